@@ -1,0 +1,123 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, by working concrete cases through it. Each row gives the failing
+case, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Bench runs are
+named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 20 MHz legacy frame leaves three subchannels empty; y/h there is heavy-tailed noise, and adding those copies
+       fails L-SIG parity at any SNR (SIG-A of a 40 MHz frame likewise)
+     - serious
+     - conj(h) y, subchannels weighted by their L-LTF SNR and dropped below ``SUBCHANNEL``
+     - ``formats``: 20, 40 and 80 MHz frames decoded against the model
+   * - R2
+     - A 0 dB bin leaves at 0.5 s and a 20 dB bin at 0.99 s with no way for the demapper to tell them apart
+     - serious
+     - 12-bit I and Q plus an 8-bit gain (diagonal of W H) a stream; W at 14 bits with the gains in its word
+     - ``fading``: gains checked against the model on a deep-fade channel
+   * - R3
+     - With ``dm_ready`` registered a beat either goes twice or ``dm_valid`` drops every other cycle (768 cycles a pair)
+     - serious
+     - ``dm_ready`` drives only the output register's enable and the skid select
+     - ``workload`` reports ``symbol_cycles`` of at most 512; ``backpressure`` checks every beat once and in order
+   * - R4
+     - VHT NSTS 2, MCS 4 at 30 dB meets the MCS 4 threshold, so chain B sleeps and two streams cannot be separated
+       (STBC likewise)
+     - serious
+     - always wake for NSTS of 2 or more, STBC and HT MCS 8 and above; thresholds indexed by MCS for one stream
+     - ``escalate``: each kind at high SNR must wake
+   * - R5
+     - Parking {A1, B1} in the channel-estimate macro makes the B2 pass read and write it every bin, 512 accesses in 256
+       cycles
+     - serious
+     - {A1, B1} go to the weights macro; the B2 pass writes H to the channel-estimate macro
+     - ``escalate``: two-stream frame against the model; an assertion in the combiner that no macro takes two accesses
+       a cycle
+   * - R6
+     - With toggle handshakes a one-sided reset repeats, loses or invents register transfers
+     - serious
+     - four-phase level handshake, each side's flop reset low, held flops without reset, a request still high after a core
+       reset served once
+     - ``resets``: each reset alone mid-transfer, an access in the first cycle after each release, read-back
+   * - R7
+     - ``adc_a_rst_n`` alone leaves the read pointer ahead of the write pointer, and 19 stale entries are read as samples
+     - serious
+     - either reset clears both sides through cross-domain synchronizers; the read side takes the synchronized write
+       pointer; a FIFO reset ends the frame
+     - ``resets``: each reset alone mid-frame, then the next frame decoded against the model
+   * - R8
+     - In ``shift`` the opposite edge is 5 ns away, under the 5.95 ns input delay
+     - none
+     - no fault: the sample-port budget binds in ``func`` only, and ``scan_en`` deselects the capture flops' D pins in
+       ``shift``
+     - sign-off timing in ``shift`` shows no path from ``adc_*_data``
+   * - R9
+     - A chain SI, R1 (SDFH), F1 (SDFL), R2 makes F1 copy R1 on every falling edge, so the chain is a stage short
+     - serious
+     - SDFL flops at the head of each ADC chain
+     - scan shift simulation through every chain, length equal to its flop count
+   * - R10
+     - A late or missing acknowledge leaves FIFO B closed, bin pairing waits for chain B for ever and the detector stays
+       idle
+     - serious
+     - liveness check at the first LTF window, fallback to chain A, pairing waits only for a live chain B, frame watchdog
+     - ``wake``: acknowledge missing and late, each finishing on chain A, then a frame received
+   * - R11
+     - ``dm_ready`` low for about 700 samples lets the rings overwrite unread samples
+     - minor
+     - the frame is aborted with a status and the block returns to listening
+     - ``stall``: ``dm_ready`` low for 10 us mid-frame, status and next frame checked
+   * - R12
+     - Sixteen fakeram clock pins at 3 mW each plus the locked 3 mW a macro give 84 mW, so the block reaches 4 to 5 W/mm2
+     - serious
+     - idle macros clock-gated; mesh to M9 with wide straps, several feed points a bump, FFT register files over
+       different bumps
+     - sign-off power and IR drop on the first routed database
+   * - R13
+     - A decision bit written straight from the compare into a macro clocked 100 ps early has 90 ps less than the ACS loop
+     - serious
+     - decisions are registered before the macro write
+     - placed timing of the decision-write paths
+   * - R14
+     - A port register at mean plus 25 ps passes the plan's 30 ps but fails the 20 ps group tolerance
+     - serious
+     - port registers at mean within 20 ps
+     - achieved-arrival report on the routed database
+   * - R15
+     - A 100 ps advance built at SS is about 56 ps at FF, so the macro input hold margin at FF is about zero
+     - minor
+     - the schedule gives SS and FF arrivals, the report checks both, one hold buffer a macro input is budgeted
+     - arrival report at SS and FF, hold-buffer area script
+   * - R16
+     - Sizing the core from synthesized cells alone gives 60% placed and 62 to 67% routed
+     - minor
+     - size for the routed area (1.25 times the synthesized cells plus the macros), 56% measured on the routed database
+     - utilization and aspect script on the first routed run
+   * - R17
+     - The coarse CFO from one 64-sample correlation at 10 dB has a sigma of 7.9 kHz; with no refinement SIG-A2 sees
+       34 degrees of phase error, and about 18% of frames read QBPSK as BPSK
+     - serious
+     - fine CFO from conj(L-LTF1) L-LTF2 on the vectoring CORDIC, applied to the NCO from the L-SIG window with a phase
+       step to the L-LTF reference
+     - ``cfo``: VHT frames at 10 dB with CFO, SIG-A decoded against the model
+   * - R18
+     - W with one s^2 from chain A: chain B 12 dB weaker with 16 times the noise gives 6.3 dB less than chain A alone
+     - serious
+     - per-chain noise from the LTF null bins; ``W = (H^H D H + s^2 I)^-1 H^H D`` with ``D = diag(1, noise_A/noise_B)``
+     - ``chains``: unequal chain noise, output against the model
+   * - R19
+     - An asynchronously asserted cross-domain reset reaches synchronous logic of a running core inside its setup window,
+       so the frame state machine can reach a mixed state
+     - serious
+     - two ordinary flops follow every reset synchronizer, so assertion is synchronous as well
+     - ``resets``: ADC resets mid-frame; the crossing check on the final netlist

@@ -1,0 +1,405 @@
+lrx_top interface
+=================
+
+The block has four clock domains and five interfaces: two sample ports, the demapper stream, the MAC report, the wake
+handshake and the register port. Every port of the core, register and sample domains is registered at the pin, with one
+exception, ``dm_ready``. This note gives what a testbench or an integrator sees at the ports, and is the reference for
+verification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1,120 MHz (892.8 ps)
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``adc_a_clk``, ``adc_b_clk``
+     - in
+     - 1
+     -
+     - sample clocks, 80 MHz, forwarded with the data; ``adc_b_clk`` may stop while chain B sleeps
+   * - ``adc_a_rst_n``, ``adc_b_rst_n``
+     - in
+     - 1
+     - async
+     - sample port resets, active low
+   * - ``adc_a_data``, ``adc_b_data``
+     - in
+     - 12
+     - ``adc_x_clk``, both edges
+     - I on the rising edge, Q on the falling edge, two's complement
+   * - ``dm_valid``
+     - out
+     - 1
+     - core
+     - demapper stream valid
+   * - ``dm_ready``
+     - in
+     - 1
+     - core
+     - demapper ready
+   * - ``dm_data``
+     - out
+     - 64
+     - core
+     - one bin of up to two streams (below)
+   * - ``dm_last``
+     - out
+     - 1
+     - core
+     - last bin of a symbol
+   * - ``mac_sig_valid``
+     - out
+     - 1
+     - core
+     - report strobe, one cycle
+   * - ``mac_sig_format``
+     - out
+     - 2
+     - core
+     - 0 legacy, 1 HT-mixed, 2 VHT, 3 unsupported
+   * - ``mac_sig_ok``
+     - out
+     - 1
+     - core
+     - signal fields passed their checks
+   * - ``mac_sig_escalated``
+     - out
+     - 1
+     - core
+     - chain B was woken for the frame
+   * - ``mac_lsig``
+     - out
+     - 24
+     - core
+     - decoded L-SIG, bit 0 first in time
+   * - ``mac_siga``
+     - out
+     - 48
+     - core
+     - decoded HT-SIG or VHT-SIG-A, first symbol in bits 23:0, bit 0 first in time, zero for legacy
+   * - ``rf_wake_req``
+     - out
+     - 1
+     - core
+     - wake request for chain B
+   * - ``rf_wake_ack``
+     - in
+     - 1
+     - core
+     - chain B powered and clocked
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register port clock, 200 MHz
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - register port reset, active low
+   * - ``reg_req``, ``reg_write``
+     - in
+     - 1
+     - reg
+     - request and direction
+   * - ``reg_addr``
+     - in
+     - 16
+     - reg
+     - byte address, bits 1:0 ignored
+   * - ``reg_wdata``
+     - in
+     - 32
+     - reg
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - reg
+     - acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - reg
+     - read data, valid while ``reg_ack`` is high
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - scan shift enable and test mode, both low in function
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     -
+     - scan chains; ``scan_out`` is low in function
+
+Port timing budgets are the specification's: the sample data is valid from 300 ps before to 400 ps after each edge at
+the pins, the demapper stream has 400 ps, the wake handshake and MAC outputs 450 ps, and the register port 2.5 ns, each
+counted from the mean clock arrival at the port registers.
+
+Sample ports
+------------
+
+Each ADC sample is a pair. I is taken on a rising edge of ``adc_x_clk`` and Q on the falling edge that follows it. The
+pair enters a 16-entry asynchronous FIFO. The core reads chain A from the first edges after reset. Chain B is read only
+while it is awake and settled (see the wake handshake), and its FIFO is flushed otherwise, so samples written while chain
+B sleeps are discarded. A sample arriving when the FIFO is full is dropped, which cannot happen at the nominal rates.
+
+Demapper stream
+---------------
+
+A beat is transferred in every cycle in which ``dm_valid`` and ``dm_ready`` are both high. While ``dm_valid`` is high and
+``dm_ready`` is low, ``dm_data`` and ``dm_last`` hold. ``dm_ready`` may be low for any time, and the block then stops
+after at most the beats already held in the output register and skid buffer. With ``dm_ready`` high the stream moves one
+beat a cycle.
+
+Every data symbol of a frame (VHT-SIG-B included) leaves as 256 beats, one for each bin of the 256-point FFT, in the FFT's
+bit-reversed order, with ``dm_last`` on the 256th. Bin ``b`` is at frequency ``(b < 128 ? b : b - 256) x 312.5 kHz``.
+Bins with no tone in the frame's bandwidth carry zero.
+
+.. list-table:: One beat of ``dm_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 11:0
+     - stream 0 I, signed
+   * - 23:12
+     - stream 0 Q, signed
+   * - 31:24
+     - stream 0 gain, unsigned, 255 = 1.0
+   * - 43:32
+     - stream 1 I
+   * - 55:44
+     - stream 1 Q
+   * - 63:56
+     - stream 1 gain
+
+The equalized value is scaled so that a transmitted constellation point of unit average power arrives at 512 times the
+gain. The gain is the diagonal element of W H for the stream, where W is the MMSE weight of the bin and H its channel
+estimate, so the demapper can scale its LLRs by it. One-stream frames carry zero in stream 1.
+
+If the rings would overwrite samples that have not been read, because ``dm_ready`` stayed low for about 700 samples
+(8.8 us), the frame is aborted: ``STATUS.abort_backpressure`` sets, ``ABORTS`` counts, no further beats of the frame are
+sent after those already in the output stage, and the block returns to listening. The symbol in flight then has no
+``dm_last``.
+
+MAC report
+----------
+
+Every detected frame whose L-SIG was decoded gives one report: ``mac_sig_valid`` is high for one cycle and the other
+``mac_`` outputs hold their values until the next report. The report is given after the second symbol after L-SIG has
+been decoded, or right after L-SIG when its parity fails or its RATE is reserved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - format
+     - ok
+     - siga
+   * - L-SIG parity error or reserved RATE
+     - 0
+     - 0
+     - 0
+   * - legacy (neither of the next two symbols is QBPSK, or L-SIG RATE is not 6 Mbps)
+     - 0
+     - 1
+     - 0
+   * - HT-mixed (first symbol after L-SIG is QBPSK)
+     - 1
+     - CRC-8
+     - HT-SIG1, HT-SIG2
+   * - VHT (first BPSK, second QBPSK)
+     - 2
+     - CRC-8
+     - VHT-SIG-A1, A2
+   * - HT or VHT beyond the block (more than two streams, HT extension streams, VHT MCS above 9)
+     - 3
+     - CRC-8
+     - as decoded
+
+A failed or unsupported frame sends no bins, and the block returns to listening after the report.
+``mac_sig_escalated`` is high when ``rf_wake_req`` was raised for the frame.
+
+Two frames never overlap, since the block listens again only after a frame ends, so reports come in frame order.
+
+Wake handshake
+--------------
+
+For an HT or VHT frame with good signal fields the block decides, within 600 core cycles of the last sample of the second
+signal symbol at the pins, whether chain B is needed. It is needed when escalation is enabled and the frame has two or more
+space-time streams, uses STBC, is an HT frame of MCS 8 or above, ``CONTROL.force_wake`` is set, or its SNR is below the
+one-stream threshold of its MCS (HT MCS 0 to 7 use the thresholds of VHT MCS 0 to 7). The SNR test is
+``16 S < T N``, where S and N are the signal and noise sums of the L-LTF over the 20 MHz subchannels of the frame's
+bandwidth and T is the threshold register entry. Legacy frames never wake chain B.
+
+The handshake is four-phase. ``rf_wake_req`` rises only while ``rf_wake_ack`` is low, so a request that meets an old
+acknowledge still high waits until it falls. After ``rf_wake_ack`` is seen high, the block waits ``SETTLE`` core cycles for
+the AGC, then opens chain B's FIFO. At the start of the first HT-LTF or VHT-LTF window chain B is live if the acknowledge
+is high and the settle time has passed. If it is not, ``rf_wake_req`` falls, ``STATUS.fallback`` sets, and the frame is
+received on chain A alone from its first LTF symbol, whatever its number of streams. An acknowledge that rises after this
+point is ignored, and the next request waits for it to fall. ``rf_wake_req`` falls at the end of the frame.
+
+Register port
+-------------
+
+A transfer follows four phases in ``reg_clk``: the requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+``reg_wdata`` stable; the block raises ``reg_ack``, with ``reg_rdata`` valid for a read and zero for a write; the
+requester lowers ``reg_req``; the block lowers ``reg_ack``. The inputs must hold until ``reg_ack`` rises. A new request
+may be raised once ``reg_ack`` is low. Inside, the request crosses to the core by a four-phase level handshake, so a
+transfer takes about 10 ``reg_clk`` cycles.
+
+Unmapped addresses read zero and ignore writes, and are still acknowledged.
+
+.. list-table:: Registers (32 bits, byte addresses)
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4C52_5801
+     - constant
+   * - 0x004
+     - CONTROL
+     - RW
+     - 0x0000_0003
+     - [0] listen_enable, [1] escalate_enable, [2] force_wake
+   * - 0x008
+     - STATUS
+     - RO, W1C 15:8
+     - 0
+     - [3:0] frame state, [8] abort_backpressure, [9] abort_fifo_reset, [10] abort_watchdog, [11] fallback
+   * - 0x00C
+     - DETECT
+     - RW
+     - 0x0040_10B4
+     - [7:0] plateau ratio (unsigned 0.8), [15:8] minimum plateau in samples, [31:16] minimum energy
+   * - 0x010
+     - SUBCHANNEL
+     - RW
+     - 0x0000_0010
+     - [15:0] minimum subchannel SNR for signal-field combining, unsigned 12.4
+   * - 0x014
+     - SETTLE
+     - RW
+     - 0x0000_0400
+     - [15:0] AGC settle time in core cycles
+   * - 0x018
+     - WATCHDOG
+     - RW
+     - 0x0002_0000
+     - [23:0] frame watchdog in units of 64 core cycles, counted from detection
+   * - 0x020 to 0x030
+     - THRESHOLD0 to 4
+     - RW
+     - see below
+     - one-stream SNR threshold of MCS 2k in [15:0] and of MCS 2k+1 in [31:16], unsigned 12.4
+   * - 0x040
+     - FRAMES
+     - RO
+     - 0
+     - reports given, wrapping
+   * - 0x044
+     - ESCALATIONS
+     - RO
+     - 0
+     - wake requests raised
+   * - 0x048
+     - ABORTS
+     - RO
+     - 0
+     - frames aborted
+   * - 0x04C
+     - LAST_SIGNAL
+     - RO
+     - 0
+     - S of the last decision
+   * - 0x050
+     - LAST_NOISE
+     - RO
+     - 0
+     - N of the last decision
+
+The threshold reset values are 0x0065_0033, 0x0192_00C9, 0x07DD_03F1, 0x13C4_0C77 and 0x4E85_319B, which are the
+linear SNRs of 5, 8, 11, 14, 18, 21, 23, 25, 29 and 31 dB for MCS 0 to 9.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - CONTROL write during a frame
+     - takes effect at the next frame start; clearing listen_enable lets the frame in progress finish and stops new
+       detections
+   * - THRESHOLD or SUBCHANNEL write during a frame
+     - used by every decision made after the write is acknowledged; a decision already made stands
+   * - STATUS read in the cycle a bit sets
+     - the read returns the bits set up to the cycle the core serves it; the new bit is seen by the next read
+   * - STATUS W1C write in the cycle a bit sets
+     - the bit that sets stays set; only bits written as 1 and not set in that cycle clear
+   * - counter read in the cycle it counts
+     - returns the value before the count
+   * - two frames' reports
+     - cannot overlap; each report holds until the next one
+   * - wake request against an old acknowledge still high
+     - the request waits for the acknowledge to fall, and the frame may then fall back to chain A
+   * - acknowledge after the HLTF start
+     - ignored for the frame, which runs on chain A with fallback set
+   * - abort and ``dm_ready`` in the same cycle
+     - the beat on the pins is delivered when ``dm_ready`` takes it, nothing after it
+
+Resets
+------
+
+Each reset input is asynchronous. Assertion enters a two-flop reset synchronizer, followed by two ordinary flops, so that
+the logic sees both assertion and release on its own clock edge. No port accepts a transfer while the logic behind it is
+in reset: in reset, ``reg_ack``, ``dm_valid``, ``mac_sig_valid`` and ``rf_wake_req`` are low, and the sample FIFOs show
+empty to the core.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+     - First cycle after release
+   * - ``core_rst_n``
+     - everything in the core: registers to reset values, frame ended, rings, FFT and outputs emptied; both FIFOs cleared,
+       the write sides through their own copy of the core reset; a register request waits unacknowledged
+     - a register request still high is served exactly once; listening starts once the FIFO read side has taken the
+       write pointer
+   * - ``adc_a_rst_n``
+     - chain A capture and both sides of FIFO A; a frame in progress ends with ``STATUS.abort_fifo_reset``
+     - listening resumes on the first samples written after release
+   * - ``adc_b_rst_n``
+     - chain B capture and FIFO B; a frame with chain B live ends with ``STATUS.abort_fifo_reset``; otherwise no effect
+     - chain B's FIFO stays flushed until the next wake
+   * - ``reg_rst_n``
+     - register front end; a transfer in flight is lost unacknowledged; the core finishes it and drops its acknowledge
+     - a request is taken once the core's acknowledge is seen low, at the earliest a few ``reg_clk`` cycles after release
+
+``adc_b_clk`` may stop while chain B sleeps. Chain B's write side then takes any reset on the first edges after the clock
+restarts, which is harmless because its FIFO is held empty until the settle time has passed.
