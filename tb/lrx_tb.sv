@@ -1,0 +1,633 @@
+// Self-checking top-level testbench of lrx_top, driven by the reference model's cases.
+`timescale 1ns/1ps
+
+module lrx_tb;
+
+  localparam int MAX_SAMPLES = 262144;
+  localparam int MAX_BINS = 65536;
+  localparam int MAX_FRAMES = 64;
+  localparam int FRAME_WORDS = 16;
+  localparam real ADC_PERIOD = 12.5;
+  localparam real REG_PERIOD = 5.0;
+
+  // DUT PORTS
+  logic        core_clk = 1'b0;
+  logic        core_rst_n = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        adc_a_clk = 1'b0;
+  logic        adc_a_rst_n = 1'b0;
+  logic [11:0] adc_a_data = '0;
+  logic        adc_b_clk = 1'b0;
+  logic        adc_b_rst_n = 1'b0;
+  logic [11:0] adc_b_data = '0;
+  logic        dm_valid;
+  logic        dm_ready = 1'b1;
+  logic [63:0] dm_data;
+  logic        dm_last;
+  logic        mac_sig_valid;
+  logic [1:0]  mac_sig_format;
+  logic        mac_sig_ok;
+  logic        mac_sig_escalated;
+  logic [23:0] mac_lsig;
+  logic [47:0] mac_siga;
+  logic        rf_wake_req;
+  logic        rf_wake_ack = 1'b0;
+  logic        reg_clk = 1'b0;
+  logic        reg_rst_n = 1'b0;
+  logic        reg_req = 1'b0;
+  logic        reg_write = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  lrx_top dut (
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .test_mode         (test_mode),
+    .adc_a_clk         (adc_a_clk),
+    .adc_a_rst_n       (adc_a_rst_n),
+    .adc_a_data        (adc_a_data),
+    .adc_b_clk         (adc_b_clk),
+    .adc_b_rst_n       (adc_b_rst_n),
+    .adc_b_data        (adc_b_data),
+    .dm_valid          (dm_valid),
+    .dm_ready          (dm_ready),
+    .dm_data           (dm_data),
+    .dm_last           (dm_last),
+    .mac_sig_valid     (mac_sig_valid),
+    .mac_sig_format    (mac_sig_format),
+    .mac_sig_ok        (mac_sig_ok),
+    .mac_sig_escalated (mac_sig_escalated),
+    .mac_lsig          (mac_lsig),
+    .mac_siga          (mac_siga),
+    .rf_wake_req       (rf_wake_req),
+    .rf_wake_ack       (rf_wake_ack),
+    .reg_clk           (reg_clk),
+    .reg_rst_n         (reg_rst_n),
+    .reg_req           (reg_req),
+    .reg_write         (reg_write),
+    .reg_addr          (reg_addr),
+    .reg_wdata         (reg_wdata),
+    .reg_ack           (reg_ack),
+    .reg_rdata         (reg_rdata),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  // CASE DATA
+  string       test;
+  logic [31:0] adc_a_file [MAX_SAMPLES];
+  logic [31:0] adc_b_file [MAX_SAMPLES];
+  logic [31:0] frame_file [MAX_FRAMES * FRAME_WORDS + 1];
+  logic [63:0] bin_file [MAX_BINS];
+  logic [15:0] tol_file [MAX_BINS];
+  logic [31:0] reg_file [256];
+  int          sample_count;
+  int          frame_count;
+  int          errors = 0;
+
+  function automatic logic [31:0] frame_word(int frame, int word);
+    return frame_file[frame * FRAME_WORDS + word];
+  endfunction
+
+  function automatic int frame_start(int frame);
+    return int'(frame_word(frame, 0));
+  endfunction
+
+  function automatic logic frame_flag(int frame, int bit_index);
+    return frame_file[(frame) * FRAME_WORDS + 1][bit_index];
+  endfunction
+
+  function automatic int frame_nsts(int frame);
+    return int'(frame_file[(frame) * FRAME_WORDS + 1][17:16]);
+  endfunction
+
+  task automatic fail(string message);
+    errors++;
+    $display("BENCH FAIL %s at %0t: %s", test, $time, message);
+  endtask
+
+  task automatic load_case();
+    string folder;
+    folder = {"tests/cases/", test, "/"};
+    foreach (adc_a_file[index]) adc_a_file[index] = 32'hFFFF_FFFF;
+    foreach (adc_b_file[index]) adc_b_file[index] = 32'hFFFF_FFFF;
+    foreach (frame_file[index]) frame_file[index] = 32'hFFFF_FFFF;
+    foreach (reg_file[index]) reg_file[index] = 32'hFFFF_FFFF;
+    $readmemh({folder, "adc_a.hex"}, adc_a_file);
+    $readmemh({folder, "adc_b.hex"}, adc_b_file);
+    $readmemh({folder, "frames.hex"}, frame_file);
+    $readmemh({folder, "bins.hex"}, bin_file);
+    $readmemh({folder, "tol.hex"}, tol_file);
+    $readmemh({folder, "regs.hex"}, reg_file);
+    sample_count = 0;
+    while (sample_count < MAX_SAMPLES && adc_a_file[sample_count] != 32'hFFFF_FFFF) sample_count++;
+    frame_count = 0;
+    while (frame_count < MAX_FRAMES && frame_file[frame_count * FRAME_WORDS] != 32'hFFFF_FFFF) frame_count++;
+    if (sample_count == 0) begin
+      $display("BENCH FAIL %s: no samples in %sadc_a.hex", test, folder);
+      $finish;
+    end
+    $display("case %s: %0d samples, %0d frames", test, sample_count, frame_count);
+  endtask
+
+  // CLOCKS
+  real core_period = 0.8928;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #3.1;
+    forever #(ADC_PERIOD / 2.0) adc_a_clk = ~adc_a_clk;
+  end
+
+  // Chain B's clock runs only while the RF model has it awake, and stops low.
+  logic adc_b_run = 1'b0;
+
+  initial begin
+    #7.3;
+    forever begin
+      #(ADC_PERIOD / 2.0);
+      if (adc_b_run || adc_b_clk) adc_b_clk = ~adc_b_clk;
+    end
+  end
+
+  initial begin
+    #1.7;
+    forever #(REG_PERIOD / 2.0) reg_clk = ~reg_clk;
+  end
+
+  // SAMPLE PORTS
+  // Data is centre-aligned: I is stable around the rising edge and Q around the falling edge.
+  logic streaming = 1'b0;
+  int   pin_index = 0;
+  real  falling_time [MAX_SAMPLES];
+  logic [23:0] a_word;
+  logic [23:0] b_word;
+
+  function automatic logic [23:0] sample_a(int index);
+    if (!streaming || index >= sample_count) return '0;
+    return adc_a_file[index][23:0];
+  endfunction
+
+  function automatic logic [23:0] sample_b(int index);
+    if (!streaming || index >= sample_count) return '0;
+    return adc_b_file[index][23:0];
+  endfunction
+
+  always @(posedge adc_a_clk) begin
+    if (streaming) pin_index <= pin_index + 1;
+    #(ADC_PERIOD / 4.0);
+    a_word = sample_a(pin_index);
+    adc_a_data = a_word[11:0];
+  end
+
+  always @(negedge adc_a_clk) begin
+    if (streaming && pin_index < MAX_SAMPLES) falling_time[pin_index] = $realtime;
+    #(ADC_PERIOD / 4.0);
+    a_word = sample_a(pin_index + 1);
+    adc_a_data = a_word[23:12];
+  end
+
+  always @(posedge adc_b_clk) begin
+    #(ADC_PERIOD / 4.0);
+    b_word = sample_b(pin_index);
+    adc_b_data = b_word[11:0];
+  end
+
+  always @(negedge adc_b_clk) begin
+    #(ADC_PERIOD / 4.0);
+    b_word = sample_b(pin_index + 1);
+    adc_b_data = b_word[23:12];
+  end
+
+  function automatic int current_frame();
+    int found;
+    found = -1;
+    for (int frame = 0; frame < frame_count; frame++) begin
+      if (frame_start(frame) <= pin_index) found = frame;
+    end
+    return found;
+  endfunction
+
+  // REGISTER PORT
+  task automatic reg_access(input logic write, input logic [15:0] addr, input logic [31:0] wdata, output logic [31:0] rdata);
+    int waited;
+    @(posedge reg_clk);
+    reg_req <= 1'b1;
+    reg_write <= write;
+    reg_addr <= addr;
+    reg_wdata <= wdata;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (!reg_ack && waited < 4000);
+    if (!reg_ack) fail($sformatf("register access to %h not acknowledged", addr));
+    rdata = reg_rdata;
+    reg_req <= 1'b0;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (reg_ack && waited < 4000);
+    if (reg_ack) fail($sformatf("acknowledge of %h stuck high", addr));
+  endtask
+
+  task automatic reg_write_word(input logic [15:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, addr, data, unused);
+  endtask
+
+  task automatic reg_read_word(input logic [15:0] addr, output logic [31:0] data);
+    reg_access(1'b0, addr, '0, data);
+  endtask
+
+  task automatic reg_expect(input logic [15:0] addr, input logic [31:0] mask, input logic [31:0] value);
+    logic [31:0] data;
+    reg_read_word(addr, data);
+    if ((data & mask) !== (value & mask)) fail($sformatf("register %h read %h, expected %h under mask %h", addr, data, value, mask));
+  endtask
+
+  task automatic apply_config();
+    for (int index = 0; index + 1 < 256 && reg_file[index] != 32'hFFFF_FFFF; index += 2) begin
+      reg_write_word(reg_file[index][15:0], reg_file[index + 1]);
+    end
+  endtask
+
+  task automatic check_config();
+    for (int index = 0; index + 1 < 256 && reg_file[index] != 32'hFFFF_FFFF; index += 2) begin
+      reg_expect(reg_file[index][15:0], 32'hFFFF_FFFF, reg_file[index + 1]);
+    end
+  endtask
+
+  // RF CONTROLLER MODEL
+  // Normal wake: chain B's clock starts 200 ns after the request and the acknowledge follows 300 ns later.
+  int  wake_fallbacks_seen = 0;
+  real wake_time [MAX_FRAMES];
+  int  wake_frame_of_request = -1;
+
+  initial begin
+    foreach (wake_time[index]) wake_time[index] = -1.0;
+    forever begin
+      int frame;
+      logic missing;
+      logic late;
+      @(posedge rf_wake_req);
+      frame = current_frame();
+      wake_frame_of_request = frame;
+      if (frame >= 0) wake_time[frame] = $realtime;
+      missing = 1'b0;
+      late = 1'b0;
+      if (test == "wake" && frame >= 0 && frame_flag(frame, 9)) begin
+        missing = (wake_fallbacks_seen == 0);
+        late = (wake_fallbacks_seen != 0);
+        wake_fallbacks_seen++;
+      end
+      if (missing) begin
+        wait (rf_wake_req == 1'b0);
+      end else begin
+        if (late) begin
+          wait (pin_index >= int'(frame_word(frame, 9)) + 100);
+        end else begin
+          #200;
+        end
+        adc_b_run = 1'b1;
+        #300;
+        rf_wake_ack = 1'b1;
+        wait (rf_wake_req == 1'b0);
+        #100;
+        rf_wake_ack = 1'b0;
+        #50;
+        adc_b_run = 1'b0;
+      end
+    end
+  end
+
+  // DEMAPPER STREAM MONITOR
+  int  symbols_seen [MAX_FRAMES];
+  int  bin_in_symbol = 0;
+  int  beat_frame = -1;
+  real symbol_done_time [MAX_FRAMES][64];
+  logic truncation_allowed [MAX_FRAMES];
+
+  function automatic int signed field12(logic [11:0] value);
+    return int'($signed(value));
+  endfunction
+
+  function automatic int absolute(int value);
+    return value < 0 ? -value : value;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (dm_valid && dm_ready) begin
+      int frame;
+      frame = current_frame();
+      if (frame != beat_frame) begin
+        if (beat_frame >= 0 && bin_in_symbol != 0 && !truncation_allowed[beat_frame]) fail($sformatf("frame %0d ended inside a symbol", beat_frame));
+        beat_frame = frame;
+        bin_in_symbol = 0;
+      end
+      if (frame < 0) begin
+        fail("demapper beat before any frame");
+      end else if (symbols_seen[frame] >= int'(frame_word(frame, 6))) begin
+        fail($sformatf("frame %0d: more symbols than the %0d expected", frame, frame_word(frame, 6)));
+      end else begin
+        if (frame_flag(frame, 24)) begin
+          int          line;
+          logic [63:0] expected;
+          logic [15:0] tolerance;
+          int          gain_tolerance;
+          line = (int'(frame_word(frame, 7)) + symbols_seen[frame]) * 256 + bin_in_symbol;
+          expected = bin_file[line];
+          tolerance = tol_file[line];
+          gain_tolerance = int'(frame_file[(frame) * FRAME_WORDS + 8][15:0]);
+          for (int stream = 0; stream < 2; stream++) begin
+            int actual_i;
+            int actual_q;
+            int actual_gain;
+            int wanted_i;
+            int wanted_q;
+            int wanted_gain;
+            int limit;
+            actual_i = field12(dm_data[32 * stream +: 12]);
+            actual_q = field12(dm_data[32 * stream + 12 +: 12]);
+            actual_gain = int'(dm_data[32 * stream + 24 +: 8]);
+            wanted_i = field12(expected[32 * stream +: 12]);
+            wanted_q = field12(expected[32 * stream + 12 +: 12]);
+            wanted_gain = int'(expected[32 * stream + 24 +: 8]);
+            limit = int'(tolerance[8 * stream +: 8]);
+            if (absolute(actual_i - wanted_i) > limit || absolute(actual_q - wanted_q) > limit || absolute(actual_gain - wanted_gain) > gain_tolerance) begin
+              if (errors < 20) fail($sformatf("frame %0d symbol %0d beat %0d stream %0d: got %0d %0d gain %0d, expected %0d %0d gain %0d (tolerance %0d, gain %0d)",
+                                              frame, symbols_seen[frame], bin_in_symbol, stream, actual_i, actual_q, actual_gain,
+                                              wanted_i, wanted_q, wanted_gain, limit, gain_tolerance));
+              else errors++;
+            end
+          end
+        end
+        if (dm_last != (bin_in_symbol == 255)) fail($sformatf("frame %0d: dm_last on beat %0d", frame, bin_in_symbol));
+        if (bin_in_symbol == 255) begin
+          if (symbols_seen[frame] < 64) symbol_done_time[frame][symbols_seen[frame]] = $realtime;
+          symbols_seen[frame]++;
+          bin_in_symbol = 0;
+        end else begin
+          bin_in_symbol++;
+        end
+      end
+    end
+  end
+
+  // MAC REPORT MONITOR
+  int reports_seen [MAX_FRAMES];
+
+  always @(posedge core_clk) begin
+    if (mac_sig_valid) begin
+      int frame;
+      frame = current_frame();
+      if (frame < 0) begin
+        if (mac_sig_ok) fail("good report before any frame");
+      end else begin
+        reports_seen[frame]++;
+        if (!frame_flag(frame, 0)) begin
+          if (mac_sig_ok) fail($sformatf("frame %0d: report with ok where none was expected", frame));
+        end else begin
+          if (mac_sig_ok !== frame_flag(frame, 1)) fail($sformatf("frame %0d: ok %0b, expected %0b", frame, mac_sig_ok, frame_flag(frame, 1)));
+          if (mac_sig_format !== frame_file[(frame) * FRAME_WORDS + 1][5:4]) fail($sformatf("frame %0d: format %0d, expected %0d", frame, mac_sig_format, frame_file[(frame) * FRAME_WORDS + 1][5:4]));
+          if (mac_sig_escalated !== frame_flag(frame, 8)) fail($sformatf("frame %0d: escalated %0b, expected %0b", frame, mac_sig_escalated, frame_flag(frame, 8)));
+          if (mac_lsig !== frame_file[(frame) * FRAME_WORDS + 2][23:0]) fail($sformatf("frame %0d: L-SIG %h, expected %h", frame, mac_lsig, frame_file[(frame) * FRAME_WORDS + 2][23:0]));
+          if (mac_sig_ok && mac_siga !== {frame_file[(frame) * FRAME_WORDS + 4][23:0], frame_file[(frame) * FRAME_WORDS + 3][23:0]}) begin
+            fail($sformatf("frame %0d: SIG %h, expected %h", frame, mac_siga, {frame_file[(frame) * FRAME_WORDS + 4][23:0], frame_file[(frame) * FRAME_WORDS + 3][23:0]}));
+          end
+        end
+      end
+    end
+  end
+
+  // DEMAPPER READY
+  // The workload holds dm_ready low for two symbol times from a frame's first beat, so that the rings hold a backlog,
+  // then keeps it high. The stall run holds it low for 10 us in mid-frame.
+  int  ready_seed = 7;
+  int  held_frame = -1;
+  real hold_until = 0.0;
+
+  always @(posedge core_clk) begin
+    int frame;
+    frame = current_frame();
+    if (test == "backpressure") begin
+      ready_seed = ready_seed * 1103515245 + 12345;
+      dm_ready <= ready_seed[16] | ready_seed[20];
+    end else if ((test == "workload" || test == "stall") && frame >= 0 && frame != held_frame && dm_valid) begin
+      held_frame = frame;
+      if (test == "workload") begin
+        hold_until = $realtime + 2.0 * 4.0 * 1000.0;
+      end else if (frame_flag(frame, 10)) begin
+        hold_until = $realtime + 300.0 + 10000.0;
+      end else begin
+        hold_until = 0.0;
+      end
+      dm_ready <= (hold_until == 0.0);
+    end else begin
+      dm_ready <= ($realtime >= hold_until);
+    end
+  end
+
+  // RESETS IN MID-TRAFFIC
+  task automatic pulse_reset(input int which);
+    case (which)
+      0: adc_a_rst_n = 1'b0;
+      1: adc_b_rst_n = 1'b0;
+      2: core_rst_n = 1'b0;
+      default: reg_rst_n = 1'b0;
+    endcase
+    #200;
+    case (which)
+      0: adc_a_rst_n = 1'b1;
+      1: adc_b_rst_n = 1'b1;
+      2: core_rst_n = 1'b1;
+      default: reg_rst_n = 1'b1;
+    endcase
+  endtask
+
+  task automatic wait_first_beat(input int frame);
+    wait (current_frame() == frame && dm_valid);
+    repeat (200) @(posedge core_clk);
+  endtask
+
+  task automatic reset_scenario();
+    logic [31:0] data;
+
+    // chain A reset in the data of frame 0; the frame ends and frame 1 must be received
+    if (frame_count > 0) begin
+      truncation_allowed[0] = 1'b1;
+      wait_first_beat(0);
+      pulse_reset(0);
+      reg_read_word(16'h0008, data);
+      if (!data[9]) fail("STATUS.abort_fifo_reset not set after adc_a_rst_n");
+      reg_write_word(16'h0008, 32'h0000_FF00);
+    end
+
+    // register reset with a write in flight, then an access in the first cycle after release
+    if (frame_count > 1) begin
+      wait (current_frame() == 1);
+      @(posedge reg_clk);
+      reg_req <= 1'b1;
+      reg_write <= 1'b1;
+      reg_addr <= 16'h0014;
+      reg_wdata <= 32'h0000_0500;
+      repeat (3) @(posedge reg_clk);
+      reg_rst_n = 1'b0;
+      reg_req <= 1'b0;
+      repeat (10) @(posedge reg_clk);
+      reg_rst_n = 1'b1;
+      reg_write_word(16'h0010, 32'h0000_0012);
+      reg_expect(16'h0010, 32'hFFFF_FFFF, 32'h0000_0012);
+      reg_write_word(16'h0010, 32'h0000_0010);
+      reg_write_word(16'h0014, 32'h0000_0400);
+    end
+
+    // core reset in the data of frame 2, with a register read waiting through it
+    if (frame_count > 2) begin
+      truncation_allowed[2] = 1'b1;
+      wait_first_beat(2);
+      fork
+        pulse_reset(2);
+        begin
+          #50;
+          reg_expect(16'h0000, 32'hFFFF_FFFF, 32'h4C52_5801);
+        end
+      join
+      reg_expect(16'h0004, 32'hFFFF_FFFF, 32'h0000_0003);
+      reg_expect(16'h0008, 32'h0000_FF00, 32'h0000_0000);
+      apply_config();
+      check_config();
+    end
+
+    // chain B reset in frame 4: ends the frame if chain B is live, otherwise no effect
+    if (frame_count > 4) begin
+      truncation_allowed[4] = frame_flag(4, 8);
+      wait_first_beat(4);
+      pulse_reset(1);
+      reg_read_word(16'h0008, data);
+      if (frame_flag(4, 8) && !data[9]) fail("STATUS.abort_fifo_reset not set after adc_b_rst_n with chain B live");
+      if (!frame_flag(4, 8) && data[9]) fail("adc_b_rst_n ended a frame that did not use chain B");
+      reg_write_word(16'h0008, 32'h0000_FF00);
+    end
+  endtask
+
+  // FINAL CHECKS AND FIGURES
+  task automatic final_checks();
+    int worst_symbol = -1;
+    int worst_escalation = -1;
+    logic [31:0] data;
+
+    for (int frame = 0; frame < frame_count; frame++) begin
+      int expected_symbols;
+      expected_symbols = int'(frame_word(frame, 6));
+      if (frame_flag(frame, 0) && reports_seen[frame] != 1) fail($sformatf("frame %0d: %0d reports, expected one", frame, reports_seen[frame]));
+      if (!frame_flag(frame, 0) && reports_seen[frame] > 1) fail($sformatf("frame %0d: %0d reports", frame, reports_seen[frame]));
+      if (frame_flag(frame, 10) || truncation_allowed[frame]) begin
+        if (symbols_seen[frame] >= expected_symbols && expected_symbols > 0) fail($sformatf("frame %0d: not aborted", frame));
+      end else if (symbols_seen[frame] != expected_symbols) begin
+        fail($sformatf("frame %0d: %0d symbols, expected %0d", frame, symbols_seen[frame], expected_symbols));
+      end
+
+      // escalation latency from the last SIG2 sample at the pins to rf_wake_req
+      if (frame_flag(frame, 8)) begin
+        int last_sig;
+        last_sig = int'(frame_word(frame, 5));
+        if (wake_time[frame] < 0.0) begin
+          fail($sformatf("frame %0d: no wake request", frame));
+        end else if (last_sig >= 0 && last_sig < MAX_SAMPLES) begin
+          int cycles;
+          cycles = int'((wake_time[frame] - falling_time[last_sig]) / core_period);
+          if (cycles > worst_escalation) worst_escalation = cycles;
+        end
+      end else if (wake_time[frame] >= 0.0) begin
+        fail($sformatf("frame %0d: unexpected wake request", frame));
+      end
+
+      // throughput while a backlog drains: a symbol counts when its last sample was at the pins before the previous
+      // symbol left
+      if (test == "workload") begin
+        int lead;
+        lead = 2560 + 320 * (frame_nsts(frame) == 0 ? 1 : frame_nsts(frame));
+        for (int symbol = 1; symbol < symbols_seen[frame] && symbol < 64; symbol++) begin
+          int arrival;
+          arrival = frame_start(frame) + lead + 320 * (symbol + 1) - 1;
+          if (arrival < MAX_SAMPLES && falling_time[arrival] + 100.0 * core_period < symbol_done_time[frame][symbol - 1]) begin
+            int cycles;
+            cycles = int'((symbol_done_time[frame][symbol] - symbol_done_time[frame][symbol - 1]) / core_period);
+            if (cycles > worst_symbol) worst_symbol = cycles;
+          end
+        end
+      end
+    end
+
+    reg_expect(16'h0000, 32'hFFFF_FFFF, 32'h4C52_5801);
+    reg_read_word(16'h0008, data);
+    for (int frame = 0; frame < frame_count; frame++) begin
+      if (frame_flag(frame, 9) && !data[11]) fail("STATUS.fallback not set");
+      if (test == "stall" && frame_flag(frame, 10) && !data[8]) fail("STATUS.abort_backpressure not set");
+    end
+
+    if (test == "workload") begin
+      if (worst_symbol < 0) fail("no backlog was measured");
+      else $display("FIGURE symbol_cycles %0d", worst_symbol);
+    end
+    if (worst_escalation >= 0) $display("FIGURE escalation_cycles %0d", worst_escalation);
+  endtask
+
+  // MAIN SEQUENCE
+  initial begin
+    real limit_ns;
+    if (!$value$plusargs("test=%s", test)) test = "formats";
+    foreach (symbols_seen[index]) symbols_seen[index] = 0;
+    foreach (reports_seen[index]) reports_seen[index] = 0;
+    foreach (truncation_allowed[index]) truncation_allowed[index] = 1'b0;
+    load_case();
+
+    #100;
+    core_rst_n = 1'b1;
+    adc_a_rst_n = 1'b1;
+    adc_b_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    repeat (4) @(posedge reg_clk);
+    reg_expect(16'h0000, 32'hFFFF_FFFF, 32'h4C52_5801);
+    apply_config();
+    check_config();
+
+    @(negedge adc_a_clk);
+    streaming = 1'b1;
+
+    limit_ns = (sample_count + 4000) * ADC_PERIOD;
+    fork
+      begin
+        if (test == "resets") reset_scenario();
+      end
+      begin
+        wait (pin_index >= sample_count + 2000);
+      end
+      begin
+        #(limit_ns);
+        fail("watchdog: the run did not finish");
+        $finish;
+      end
+    join_any
+    wait (pin_index >= sample_count + 2000);
+    disable fork;
+
+    final_checks();
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s: %0d errors", test, errors);
+    $finish;
+  end
+
+endmodule
