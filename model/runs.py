@@ -1,0 +1,218 @@
+from dataclasses import dataclass, field
+
+import numpy as np
+
+import channel
+import phy
+import receiver
+from channel import ChannelSpec
+from transmitter import FrameSpec, build_frame
+
+LEAD = 480                         # 6 us of noise before the first frame
+GAP = 1280                         # 16 us from the end of a frame to the next start
+TAIL = 1280
+NOISE_RAMP = 160                   # noise level changes only this far inside a gap
+
+
+@dataclass
+class Entry:
+    frame: FrameSpec
+    link: ChannelSpec
+    scenario: str = "normal"       # normal, fallback, abort
+    gap: int = GAP
+    check_bins: bool = True
+
+
+@dataclass
+class Run:
+    name: str
+    seed: int
+    entries: list
+    register_writes: list = field(default_factory=list)
+    tail: int = TAIL
+
+
+@dataclass
+class Record:
+    entry: Entry
+    frame: object
+    start: int
+    bin_noise: tuple = None
+    paths: list = None
+
+
+# RUN TABLE
+def vht(width, mcs, data=1, nsts=1, **options):
+    return FrameSpec("vht", width, mcs, nsts, data_symbols=data, **options)
+
+
+def ht(width, mcs, data=2, **options):
+    return FrameSpec("ht", width, mcs, 2 if (mcs >= 8 or options.get("stbc")) else 1, data_symbols=data, **options)
+
+
+def legacy(rate, data=2, **options):
+    return FrameSpec("legacy", 20, rate, 1, data_symbols=data, **options)
+
+
+def link(snr, seed, **options):
+    return ChannelSpec(snr_db=snr, seed=seed, **options)
+
+
+RUNS = [
+    Run("formats", 1, [
+        Entry(legacy(36), link(30, 11)),
+        Entry(ht(20, 0), link(30, 12)),
+        Entry(ht(40, 4), link(30, 13)),
+        Entry(vht(20, 2), link(30, 14)),
+        Entry(vht(40, 5), link(30, 15)),
+        Entry(vht(80, 8), link(34, 16)),
+    ]),
+    Run("fading", 2, [
+        Entry(vht(80, 0, data=2), link(28, 21, taps="deep")),
+        Entry(vht(80, 9), link(27, 22, taps="deep")),
+    ]),
+    Run("workload", 3, [
+        Entry(vht(80, 4, data=4, nsts=2), link(36, 31)),
+        Entry(vht(80, 4, data=4, nsts=2), link(36, 32)),
+    ]),
+    Run("backpressure", 4, [
+        Entry(vht(80, 3, data=2), link(28, 41)),
+        Entry(vht(40, 2, data=2, nsts=2), link(36, 42)),
+    ]),
+    Run("escalate", 5, [
+        Entry(vht(20, 4, nsts=2), link(36, 51)),
+        Entry(vht(40, 3, data=2, nsts=2, stbc=True), link(36, 52)),
+        Entry(ht(20, 12), link(36, 53)),
+        Entry(vht(80, 9), link(27, 54)),
+        Entry(vht(80, 2), link(25, 55)),
+    ]),
+    Run("resets", 6, [
+        Entry(legacy(54), link(30, 61)),
+        Entry(vht(20, 3, nsts=2), link(36, 62), gap=1600),
+        Entry(legacy(24), link(30, 63), gap=1600),
+        Entry(vht(40, 4), link(30, 64), gap=1600),
+        Entry(legacy(36), link(30, 65), gap=1600),
+    ], register_writes=[(0x010, 0x0000_0010), (0x018, 0x0001_C000), (0x030, 0x4E84_319A)]),
+    Run("wake", 7, [
+        Entry(vht(80, 9), link(27, 71), scenario="fallback"),
+        Entry(vht(80, 9), link(27, 72), scenario="fallback", gap=1920),
+        Entry(vht(80, 9), link(27, 73), gap=1920),
+    ]),
+    Run("stall", 8, [
+        Entry(vht(80, 2, data=6), link(30, 81), scenario="abort", check_bins=False),
+        Entry(vht(40, 3), link(30, 82), gap=1920),
+    ]),
+    Run("sigerr", 9, [
+        Entry(legacy(36, parity_error=True), link(30, 91), check_bins=False),
+        Entry(vht(20, 0, crc_error=True), link(30, 92), check_bins=False),
+        Entry(FrameSpec("noise_burst"), link(30, 93, taps="flat"), check_bins=False),
+        Entry(FrameSpec("stf_burst"), link(30, 94), check_bins=False),
+        Entry(vht(20, 1), link(30, 95)),
+    ]),
+    Run("chains", 10, [
+        Entry(vht(80, 9), link(26, 101, chain_b_gain_db=-12, chain_b_noise_db=12)),
+        Entry(vht(40, 8), link(25, 102, chain_b_gain_db=-12, chain_b_noise_db=12)),
+    ]),
+    Run("cfo", 11, [
+        Entry(vht(80, 3), link(10, 111, cfo_hz=200e3), check_bins=False),
+        Entry(vht(20, 3), link(10, 112, cfo_hz=-180e3), check_bins=False),
+        Entry(vht(40, 3, data=2, short_gi=True), link(10, 113, cfo_hz=120e3), check_bins=False),
+    ]),
+]
+
+
+# ASSEMBLY
+def occupied_tones(spec):
+    if spec.format in ("legacy", "stf_burst"):
+        return 52
+    if spec.format == "noise_burst":
+        return 242
+    return {20: 56, 40: 114, 80: 242}[spec.width]
+
+
+def assemble(run):
+    """Transmit, propagate and quantise a run. Returns (adc chain A, adc chain B, records)."""
+    rng = np.random.default_rng(run.seed)
+    records = []
+    position = LEAD
+    for index, entry in enumerate(run.entries):
+        if index:
+            position += entry.gap
+        frame = build_frame(entry.frame, rng)
+        records.append(Record(entry, frame, position))
+        position += frame.length
+    total = position + run.tail
+
+    signal = np.zeros((2, total + channel.MAX_DELAY), dtype=complex)
+    knots = []
+    levels = []
+    for record in records:
+        spec = record.entry.link
+        link_rng = np.random.default_rng(spec.seed)
+        frame = record.frame
+        record.paths = channel.draw_paths(spec, 2, frame.tx_count, link_rng)
+        n = np.arange(record.start, record.start + frame.length + channel.MAX_DELAY)
+        rotation = np.exp(2j * np.pi * spec.cfo_hz / phy.SAMPLE_RATE * n)
+        chain_gain = (1.0, 10 ** (spec.chain_b_gain_db / 20))
+        for c in range(2):
+            received = channel.apply_paths(frame.samples, record.paths[c])
+            signal[c, n] += received * rotation * chain_gain[c]
+        variance = channel.noise_variance(spec.snr_db, occupied_tones(record.entry.frame))
+        level = np.array([variance, variance * 10 ** (spec.chain_b_noise_db / 10)])
+        knots += [record.start - NOISE_RAMP, record.start + frame.length + NOISE_RAMP]
+        levels += [level, level]
+        unit = channel.ADC_UNIT ** 2
+        record.bin_noise = tuple(phy.FFT_SIZE * (level[c] * unit + channel.QUANTISATION_VARIANCE)
+                                 for c in range(2))
+
+    levels = np.array(levels)
+    time = np.arange(total)
+    noise_rng = np.random.default_rng(run.seed + 1000)
+    adc = []
+    clipped = 0
+    for c in range(2):
+        sigma = np.sqrt(np.interp(time, knots, levels[:, c]) / 2)
+        noise = sigma * (noise_rng.standard_normal(total) + 1j * noise_rng.standard_normal(total))
+        samples, count = channel.quantise(signal[c, :total] + noise)
+        adc.append(samples)
+        clipped += count
+    return adc[0], adc[1], records, clipped
+
+
+# EXPECTATIONS
+def expected_mode(record, result):
+    spec = record.entry.frame
+    if spec.format == "legacy":
+        return 0
+    if record.entry.scenario == "fallback":
+        return 1
+    if result.wake:
+        return 3 if record.frame.tx_count == 2 else 2
+    return 1
+
+
+def report_fields(record):
+    """Report fields from the transmitted bits, as the standard defines them."""
+    frame = record.frame
+    spec = frame.spec
+    if spec.format in ("noise_burst", "stf_burst"):
+        return None
+    lsig_ok = phy.lsig_parity_ok(frame.lsig) and tuple(frame.lsig[0:4]) in phy.VALID_RATE_CODES
+    fields = {"lsig": phy.bits_to_int(frame.lsig), "siga": 0, "format": 0, "ok": lsig_ok,
+              "nsts": 1, "sig2_end": None, "emitted": 0, "hltf": None}
+    if not lsig_ok:
+        return fields
+    if spec.format == "legacy":
+        fields["emitted"] = frame.emitted
+        return fields
+    fields["format"] = 1 if spec.format == "ht" else 2
+    fields["siga"] = phy.bits_to_int(frame.siga)
+    fields["ok"] = phy.sig_crc_ok(frame.siga)
+    fields["nsts"] = spec.nsts
+    sig2 = next(s for s in frame.symbols if s.kind == "SIG2")
+    fields["sig2_end"] = record.start + sig2.start + sig2.guard + phy.FFT_SIZE - 1
+    first_hltf = next(s for s in frame.symbols if s.kind == "HLTF")
+    fields["hltf"] = record.start + first_hltf.body - receiver.WINDOW_BACKOFF
+    if fields["ok"]:
+        fields["emitted"] = frame.emitted
+    return fields
