@@ -11,3 +11,7 @@ bench:
 	signoff run signoff/lrx_top.toml --only lock,design,bench --out build/signoff/bench
 
 -include flow/flow.mk
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci: bench
