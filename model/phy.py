@@ -132,14 +132,14 @@ def lsig_parity_ok(bits):
     return (sum(bits[0:18]) & 1) == 0
 
 
-def crc8(bits):
-    register = 0xFF
+def crc8(bits, preset=0xFF, invert=True):
+    register = preset
     for b in bits:
         feedback = ((register >> 7) & 1) ^ int(b)
         register = (register << 1) & 0xFF
         if feedback:
             register ^= 0x07
-    return (~register) & 0xFF
+    return (~register) & 0xFF if invert else register
 
 
 def crc_bits(bits):

@@ -15,6 +15,7 @@ DETECT_RATIO = 0xB4 / 256
 DETECT_MIN_PLATEAU = 0x10
 DETECT_MIN_ENERGY = 0x0040
 DETECTOR_LAG = 32
+END_HOLD = 16
 
 # TOLERANCE
 WINDOW_SHIFT_MARGIN = 24           # samples of window shift covered (detector spec is 16)
@@ -50,7 +51,7 @@ class FrameResult:
 
 # DETECTOR
 def detect(adc_a):
-    """Plateau runs of the delayed autocorrelation: (plateau end, stf_end_index, cfo turns per sample)."""
+    """Plateau runs of the delayed autocorrelation: (plateau end, stf_end_index, plateau middle)."""
     r = adc_a * NCO_SCALE
     lagged = np.zeros_like(r)
     lagged[64:] = r[:-64]
@@ -65,18 +66,28 @@ def detect(adc_a):
     corr[:128] = 0
     energy[:128] = 0
     plateau = (np.abs(corr) >= DETECT_RATIO * energy) & (energy / 2 ** 20 >= DETECT_MIN_ENERGY)
+
+    # the end of a plateau counts only after END_HOLD failing samples in a row
     runs = []
-    n = 0
-    length = len(plateau)
-    while n < length:
-        if plateau[n]:
-            begin = n
-            while n < length and plateau[n]:
-                n += 1
-            if n - begin >= DETECT_MIN_PLATEAU and n < length:
-                middle = (begin + n) // 2
-                runs.append((n, n - DETECTOR_LAG, np.angle(corr[middle]) / (2 * np.pi * 64)))
-        n += 1
+    length = 0
+    failing = 0
+    begin = 0
+    for n, passing in enumerate(plateau):
+        if length == 0:
+            if passing:
+                begin = n
+                length = 1
+                failing = 0
+        elif passing:
+            length += 1
+            failing = 0
+        elif length < DETECT_MIN_PLATEAU:
+            length = 0
+        elif failing == END_HOLD - 1:
+            runs.append((n, n - DETECTOR_LAG, (begin + n - END_HOLD) // 2))
+            length = 0
+        else:
+            failing += 1
     return runs
 
 
@@ -163,13 +174,13 @@ def _weights(h, noise_a, noise_b):
 def receive(adc, record, mode, offset=0, coarse_offset=0, want_outputs=True):
     """Run the contract's algorithm on one frame. adc is (chain A, chain B) complex samples."""
     frame = record.frame
-    start = record.start
-    stf_end = start + STF_SAMPLES + offset
+    start = record.start + record.timing_error + offset
+    stf_end = start + STF_SAMPLES
     result = FrameResult(mode=mode)
 
     # coarse CFO from the middle of the plateau
     r = adc[0] * NCO_SCALE
-    middle = start + 383 + offset + coarse_offset
+    middle = record.plateau_middle + offset + coarse_offset
     k = np.arange(middle - 63, middle + 1)
     correlation = np.sum(r[k] * np.conj(r[k - 64]))
     result.coarse_turns = np.angle(correlation) / (2 * np.pi * 64)
@@ -250,7 +261,7 @@ def receive(adc, record, mode, offset=0, coarse_offset=0, want_outputs=True):
         for b, v in phy.frame_tone_bins(width).items():
             signs[b] = v
         hltf = [s for s in frame.symbols if s.kind == "HLTF"]
-        spectra = [[derotator.spectrum(adc[c], start + s.body - WINDOW_BACKOFF + offset) for s in hltf]
+        spectra = [[derotator.spectrum(adc[c], start + s.body - WINDOW_BACKOFF) for s in hltf]
                    for c in range(chains)]
         noise = [np.mean(np.abs(spectra[c][0][list(phy.NOISE_BINS)]) ** 2) for c in range(chains)]
         noise_a = noise[0]
@@ -273,7 +284,7 @@ def receive(adc, record, mode, offset=0, coarse_offset=0, want_outputs=True):
     # emitted symbols
     emitted = [s for s in frame.symbols if s.kind in ("DATA", "SIGB")]
     for symbol in emitted:
-        window = start + symbol.body - WINDOW_BACKOFF + offset
+        window = start + symbol.body - WINDOW_BACKOFF
         y = np.stack([derotator.spectrum(adc[c], window) for c in range(chains)], axis=1)
         z = np.einsum("bsc,bc->bs", w, y).T * OUTPUT_SCALE
         points = symbol.streams[:streams] if streams > 1 else symbol.streams[:1]

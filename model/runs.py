@@ -6,7 +6,7 @@ import channel
 import phy
 import receiver
 from channel import ChannelSpec
-from transmitter import FrameSpec, build_frame
+from transmitter import STF_SAMPLES, FrameSpec, build_frame
 
 LEAD = 480                         # 6 us of noise before the first frame
 GAP = 1280                         # 16 us from the end of a frame to the next start
@@ -39,6 +39,8 @@ class Record:
     start: int
     bin_noise: tuple = None
     paths: list = None
+    timing_error: int = 0          # detected stf_end_index minus the true L-STF end
+    plateau_middle: int = 0
 
 
 # RUN TABLE
@@ -115,7 +117,7 @@ RUNS = [
     ]),
     Run("cfo", 11, [
         Entry(vht(80, 3), link(10, 111, cfo_hz=200e3), check_bins=False),
-        Entry(vht(20, 3), link(10, 112, cfo_hz=-180e3), check_bins=False),
+        Entry(vht(20, 5), link(14, 112, cfo_hz=-180e3), check_bins=False),
         Entry(vht(40, 3, data=2, short_gi=True), link(10, 113, cfo_hz=120e3), check_bins=False),
     ]),
 ]
@@ -176,6 +178,17 @@ def assemble(run):
         samples, count = channel.quantise(signal[c, :total] + noise)
         adc.append(samples)
         clipped += count
+
+    # frame timing as the contract's detector finds it
+    detections = receiver.detect(adc[0])
+    for record in records:
+        true_end = record.start + STF_SAMPLES
+        found = [d for d in detections if record.start <= d[0] < true_end + 64]
+        if found:
+            record.timing_error = found[0][1] - true_end
+            record.plateau_middle = found[0][2]
+        else:
+            assert record.entry.frame.format == "noise_burst", "frame at %d not detected" % record.start
     return adc[0], adc[1], records, clipped
 
 

@@ -1,0 +1,205 @@
+Reference model
+===============
+
+The reference model is a Python 3 package in ``model/`` (numpy only). It transmits 802.11 frames at 80 Msps in
+the 80 MHz channel, passes them through two receive chains with multipath, noise, carrier offset and a 12-bit ADC,
+and runs a floating-point receiver that follows the block's algorithm as the interface specification states it.
+``make model`` runs ``model/gen_cases.py``, which writes the bench runs in ``tests/cases/`` from fixed seeds, so two
+runs give identical files. ``python3 model/test_model.py`` checks the model itself.
+
+What is compared bit for bit (L-SIG, HT-SIG and VHT-SIG-A fields, format, ok, NSTS, the number of emitted symbols)
+comes from the transmitted bits and the rules of IEEE 802.11-2016, never from the receiver model. The receiver
+model gives the expected equalized bins, the gains, the escalation decision and the tolerances.
+
+Transmitter
+-----------
+
+The transmitter (``model/transmitter.py``, sequences and coding in ``model/phy.py``) builds every field of
+IEEE 802.11-2016 clauses 17, 19 and 21 on a 256-point IFFT: L-STF, L-LTF, L-SIG, HT-SIG1/2, HT-STF and HT-LTFs, or
+VHT-SIG-A1/2, VHT-STF, VHT-LTFs and VHT-SIG-B, then the data symbols.
+
+* A 20 or 40 MHz frame sits in the lowest 20 or 40 MHz of the channel. A 20 MHz pattern is centred on subcarrier
+  -96, a 40 MHz frame on -64 and an 80 MHz frame on 0. Subcarrier k is FFT bin k mod 256.
+* Non-HT fields are duplicated over the frame's 20 MHz subchannels with the gamma rotation of the standard
+  (1, j for 40 MHz and 1, -1, -1, -1 for 80 MHz). HT and VHT fields take the same rotation per subcarrier.
+* L-SIG, HT-SIG and VHT-SIG-A are real: BCC rate 1/2, K = 7 (133, 171), interleaved with N_CBPS = 48, BPSK or QBPSK
+  (HT-SIG1, HT-SIG2 and VHT-SIG-A2 on the Q axis), with the L-SIG parity and the CRC-8 of the standard.
+* HT/VHT LTF signs are the standard's HT-LTF 20 and 40 and VHT-LTF 80 sequences (``phy.LTF20``, ``LTF40``,
+  ``LTF80``), spread over the LTF symbols by P = [[1, -1], [1, 1]] (rows are streams). On VHT-LTF pilot tones every
+  stream uses the first row of P, as the standard's R matrix says. HT-LTFs use P on every tone.
+* Cyclic shifts are the standard's: 0 and -200 ns (0 and -16 samples) on the two antennas in the non-HT part, 0 and
+  -400 ns (0 and -32 samples) on the two space-time streams from HT-STF or VHT-STF on. Streams map directly to
+  antennas.
+* Data symbols carry random points of the MCS's constellation (legacy: the rate's). STBC is Alamouti over symbol
+  pairs on two space-time streams. VHT-SIG-B carries random BPSK on the data tones, the same on both streams (first
+  column of P). Every pilot tone carries the polarity sequence p_n. The per-pilot pattern of the standard is left
+  out because the block does no pilot tracking.
+* L-SIG LENGTH is set from the standard's TXTIME rule, so (LENGTH + 3) / 3 - 3 - N_LTF is the number of symbols
+  after the HLTFs (VHT-SIG-B included). A short guard interval sets the VHT-SIG-A2 disambiguation bit as the
+  standard says. HT-SIG LENGTH matches the number of data symbols at the MCS.
+
+Channel
+-------
+
+Each receive chain sees every transmit antenna through its own tapped delay line (``model/channel.py``), with taps
+at integer delays up to 12 samples, so that the channel stays inside the guard interval left after the 32-sample
+window back-off and a 16-sample detector error. Two profiles are used. The ordinary one is a direct path with three
+weaker echoes (notches no deeper than 9 dB). The deep-fade one has two nearly equal paths. Each path has unit
+energy.
+
+The SNR of a frame is the ratio of signal power to noise power per occupied subcarrier of its data field on
+chain A. Noise is white over the 80 MHz channel and independent per chain. Chain B can be weaker and noisier
+(``chains``: 12 dB weaker with 16 times the noise power). The carrier offset is the same on both chains. The signal
+is scaled to 256 LSB RMS per ADC (I and Q each), then rounded and clipped to 12 bits; no run clips. The noise level
+changes only inside the gaps between frames, on a ramp, so that a step in the noise floor cannot look like a
+plateau.
+
+Reference receiver
+------------------
+
+The receiver (``model/receiver.py``) follows the interface specification step by step in floating point.
+
+* Detector on chain A: delayed autocorrelation over 64 samples, plateau while abs(C) >= 0.70 P and P >> 20 >= 64,
+  end confirmed after 16 failing samples in a row, stf_end_index = confirming sample - 32. The model's windows come
+  from this detector, not from the known frame timing. Over all generated frames its stf_end error is -7 to +15
+  samples (mean +0.5).
+* Coarse CFO from C in the middle of the plateau, derotation from the L-STF end on. L-LTF windows at w1 and
+  w1 + 256, per-subchannel signal and noise sums, fine CFO from the active subchannels, applied from w1 + 576 with
+  the phase jump of 5/4 of the fine angle.
+* L-SIG, SIG1 and SIG2 by conj(h) y on chain A, weighted by 1/noise per active subchannel, QBPSK test, deinterleaver
+  and a soft-decision Viterbi decoder, then parity, RATE and CRC-8, and the format rule.
+* Escalation by the specification's rule (16 S < T N with the reset thresholds, NSTS >= 2, STBC).
+* Channel estimates per mode: L-LTF for legacy, HLTF 1 of chain A, 2x1, or 2x2 as H = Y P^T / 2. Chain noise is the
+  mean power of the null bins {0, 1, 255, 123..131} of the first HLTF symbol.
+* W = (H^H D H + s^2 I)^-1 H^H D with D = diag(1, noise_A/noise_B) and s^2 = noise_A, or conj(h)/(|h|^2 + s^2)
+  with s^2 from subchannel 0 for legacy. The output is 512 W y, rounded and saturated to 12 bits, and the gain is
+  255 (W H)_kk, rounded.
+
+Tolerances
+----------
+
+A window that starts d samples away from the model's sees the same signal (the channel estimate absorbs the shift)
+but a slightly different noise realisation: 2|d| of its 256 noise samples are new. The part of the output noise that
+changes is then sqrt(2|d|/256) of the whole. For each bin and stream the model computes the output noise
+sigma (per component) from W, the true chain noise, and the channel-estimate noise scaled by the transmitted point's
+energy (the estimate from one HLTF symbol has the noise of one symbol, the L-LTF and the 2x2 estimate half of it).
+The tolerance of I and Q is
+
+    tol = max(5 sigma sqrt(48/256), 1.5 c) + 4 + 0.02 max(abs(I), abs(Q))
+
+in LSB, capped at 254. The first term covers a window shift of 24 samples at five sigma. c is the largest change of
+I or Q that the model itself shows when its windows move by -16 and +16 samples, which covers bins where the
+linear noise estimate does not hold (deep fades, badly conditioned 2x2 channels). The last two terms allow for the
+block's fixed-point arithmetic (16-bit FFT, 14-bit weights, shared reciprocal). Typical tolerances are 35 to 80 LSB
+at 30 dB and reach the cap in deep fades.
+
+The gain tolerance of a frame is 3 + 1.5 g LSB, where g is the largest gain change over the same two shifted runs.
+It is 3 to 6 LSB on ordinary channels, 11 to 45 LSB in the deep-fade and 2x2 frames.
+
+Two kinds of bins are not checked (tolerance FF). In a legacy frame the three empty subchannels have an L-LTF
+estimate of pure noise, so their equalized value cannot be predicted. In a VHT frame with two streams the pilot
+tones of the VHT-LTF use the R matrix, so H = Y P^T / 2 is singular there and stream 1's output is noise.
+
+Escalation decisions are predicted with a margin. The generator stops unless 16 S / (T N) is at least 3 dB away
+from 1 for every frame decided by SNR. A 20 MHz frame at 10 dB in-band SNR has about 3 dB over the 80 MHz channel,
+below the SNR of 3.7 dB that a plateau ratio of 0.70 needs, so the 20 MHz frame of ``cfo`` is at 14 dB.
+
+Runs
+----
+
+Every run starts with 6 us of noise, leaves at least 16 us between frames and ends with 16 us of noise. A core cycle
+is 1/14 of a sample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 12 12
+
+   * - Run
+     - Frames (SNR)
+     - Samples
+     - Core cycles
+   * - formats
+     - legacy 36 Mbit/s, HT 20 MCS 0, HT 40 MCS 4, VHT 20 MCS 2, VHT 40 MCS 5 (30 dB), VHT 80 MCS 8 (34 dB), one
+       stream, no wake
+     - 28,000
+     - 392,000
+   * - fading
+     - VHT 80 MCS 0 (28 dB, no wake), VHT 80 MCS 9 (27 dB, wake, 2x1), deep fades
+     - 10,400
+     - 145,600
+   * - workload
+     - two VHT 80 NSTS 2 MCS 4 frames with VHT-SIG-B and 4 data symbols (36 dB)
+     - 12,640
+     - 176,960
+   * - backpressure
+     - VHT 80 MCS 3 one stream (28 dB), VHT 40 NSTS 2 MCS 2 (36 dB)
+     - 11,040
+     - 154,560
+   * - escalate
+     - VHT 20 NSTS 2, VHT 40 STBC, HT 20 MCS 12 (36 dB), VHT 80 MCS 9 at 27 dB (wake), VHT 80 MCS 2 at 25 dB (no wake)
+     - 25,760
+     - 360,640
+   * - resets
+     - legacy, VHT 20 NSTS 2, legacy, VHT 40, legacy, 20 us gaps, non-default register writes
+     - 22,240
+     - 311,360
+   * - wake
+     - three VHT 80 MCS 9 frames at 27 dB, the first two with the fallback expected
+     - 16,160
+     - 226,240
+   * - stall
+     - VHT 80 with 6 data symbols (abort expected), then VHT 40
+     - 12,320
+     - 172,480
+   * - sigerr
+     - legacy frame with a wrong L-SIG parity bit, VHT 20 with a bad CRC, a noise burst, a lone L-STF, a good VHT 20
+     - 17,440
+     - 244,160
+   * - chains
+     - VHT 80 MCS 9 (26 dB) and VHT 40 MCS 8 (25 dB), chain B 12 dB weaker with 16 times the noise
+     - 10,080
+     - 141,120
+   * - cfo
+     - VHT 80 (10 dB, +200 kHz), VHT 20 (14 dB, -180 kHz), VHT 40 short GI (10 dB, +120 kHz), MCS 3 or 5, bins
+       not checked
+     - 15,200
+     - 212,800
+
+Together the runs are 181,280 samples, about 2.5 million core cycles.
+
+What the model leaves out
+-------------------------
+
+The model has no fixed-point arithmetic and no clock-level timing. It does not decode data symbols, and it models no
+phase noise, sampling-clock offset, I/Q imbalance, DC offset, AGC or Doppler. Channel taps sit at whole samples. The
+detector's coarse angle is taken at the middle of the plateau, while the RTL may average C over the plateau; the
+self-check shows that moving that point leaves the outputs inside their tolerance. After a failed report the model
+does not follow the block back into listening, so a second detection on the rest of a failed frame is allowed for in
+the expected results rather than predicted.
+
+Self-check
+----------
+
+``model/test_model.py`` checks the model and prints one line a check and a closing count:
+
+* The L-SIG of the standard's annex example (36 Mbit/s, LENGTH 100) against its SIGNAL bits, parity, coded bits and
+  interleaved bits as printed in the annex.
+* The CRC-8 generator against the polynomial's catalogue check value (0xF4 for "123456789", preset 0, no inversion),
+  and the SIG CRC against a flipped bit. We did not have a worked HT-SIG CRC example from the standard to type in.
+* The Viterbi decoder on clean and noisy code words of the encoder.
+* For every generated frame, detection within the tolerance's 24 samples, and the reference receiver decoding the
+  transmitted signal fields at the generated SNR. The noise burst must not be detected.
+* For every frame with checked bins, that the tolerances hold when the windows move by -12, -6, 6 and 12 samples
+  and when the coarse CFO is taken 100 samples earlier.
+
+The check was seen to fail on a bad input. ``python3 model/test_model.py --bad-input --quick`` flips bit 7 of the
+annex SIGNAL field and reports::
+
+    FAIL annex L-SIG bits
+    FAIL annex L-SIG parity
+    FAIL annex BCC coded bits
+    FAIL annex interleaved bits
+    ...
+    5 passed, 4 failed
+
+with exit status 1. Without ``--bad-input`` the full check reports 110 passed, 0 failed.

@@ -1,0 +1,152 @@
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import phy                                   # noqa: E402
+import receiver                              # noqa: E402
+import runs                                  # noqa: E402
+
+# ANNEX EXAMPLE OF IEEE 802.11-2016 (36 Mbit/s, LENGTH 100): SIGNAL, coded and interleaved bits
+ANNEX_SIGNAL = "101100010011000000000000"
+ANNEX_CODED = "110100011010000100000010001111100111000000000000"
+ANNEX_INTERLEAVED = "100101001101000000010100100000110010010010010100"
+
+# CRC-8 catalogue check value of the generator x^8+x^2+x+1 ("123456789", preset 0, not inverted)
+CRC_CHECK_VALUE = 0xF4
+
+results = []
+timings = []
+
+
+def check(name, passed, detail=""):
+    results.append(passed)
+    print("%s %s%s" % ("PASS" if passed else "FAIL", name, (": " + detail) if detail else ""))
+
+
+def bits(text):
+    return [int(c) for c in text]
+
+
+def test_signal_field(bad_input):
+    signal = bits(ANNEX_SIGNAL)
+    if bad_input:
+        signal[7] ^= 1
+    built = phy.lsig_bits(phy.LEGACY_RATES[36][0], 100)
+    check("annex L-SIG bits", built == signal)
+    check("annex L-SIG parity", phy.lsig_parity_ok(signal))
+    coded = phy.bcc_encode(signal)
+    check("annex BCC coded bits", coded == bits(ANNEX_CODED))
+    check("annex interleaved bits", phy.interleave(coded) == bits(ANNEX_INTERLEAVED))
+    check("deinterleave inverts interleave", list(phy.deinterleave(phy.interleave(coded))) == coded)
+
+
+def test_crc():
+    message = []
+    for character in b"123456789":
+        message += [(character >> (7 - i)) & 1 for i in range(8)]
+    check("CRC-8 generator check value", phy.crc8(message, preset=0, invert=False) == CRC_CHECK_VALUE)
+    rng = np.random.default_rng(5)
+    field = list(rng.integers(0, 2, 34))
+    sig = field + phy.crc_bits(field) + [0] * 6
+    damaged = list(sig)
+    damaged[12] ^= 1
+    check("SIG CRC accepts its own CRC and rejects a flipped bit", phy.sig_crc_ok(sig) and not phy.sig_crc_ok(damaged))
+
+
+def test_viterbi():
+    rng = np.random.default_rng(7)
+    clean = 0
+    noisy = 0
+    for trial in range(20):
+        message = list(rng.integers(0, 2, 42)) + [0] * 6
+        coded = np.array(phy.bcc_encode(message)) * 2.0 - 1.0
+        clean += phy.viterbi_decode(coded) == message
+        noisy += phy.viterbi_decode(coded + 0.6 * rng.standard_normal(coded.size)) == message
+    check("Viterbi decodes clean code words", clean == 20, "%d of 20" % clean)
+    check("Viterbi decodes code words with noise of 0.6 RMS on unit soft values", noisy == 20, "%d of 20" % noisy)
+
+
+def test_runs():
+    for run in runs.RUNS:
+        adc_a, adc_b, records, _ = runs.assemble(run)
+        adc = (adc_a, adc_b)
+        detections = receiver.detect(adc_a)
+        for record in records:
+            spec = record.entry.frame
+            end = record.start + record.frame.length
+            found = [d for d in detections if record.start <= d[0] < end + 64]
+            label = "%s %s %d MHz at %d" % (run.name, spec.format, spec.width, record.start)
+            if spec.format == "noise_burst":
+                check(label + ": no detection", not found)
+                continue
+            stf_end = record.start + 640
+            timing = found[0][1] - stf_end if found else None
+            timings.append(timing)
+            check(label + ": detected, window inside the tolerance's %d samples" % receiver.WINDOW_SHIFT_MARGIN,
+                  timing is not None and abs(timing) <= receiver.WINDOW_SHIFT_MARGIN, "stf_end error %s" % timing)
+            if spec.format == "stf_burst":
+                continue
+            fields = runs.report_fields(record)
+            result = receiver.receive(adc, record, 0, want_outputs=False)
+            decoded = result.lsig == list(record.frame.lsig)
+            if fields["format"]:
+                decoded = decoded and result.siga == list(record.frame.siga) and result.format == fields["format"]
+            check(label + ": signal fields decoded", decoded)
+            if not (record.entry.check_bins and fields["emitted"]):
+                continue
+            mode = runs.expected_mode(record, result)
+            test_tolerance(adc, record, mode, label)
+
+
+def test_tolerance(adc, record, mode, label):
+    """Tolerances made from shifts of 16 must also hold for other shifts and coarse CFO points."""
+    nominal = receiver.receive(adc, record, mode)
+    shifted = [receiver.receive(adc, record, mode, offset=d) for d in (-16, 16)]
+    variants = [receiver.receive(adc, record, mode, offset=d) for d in (-12, -6, 6, 12)]
+    variants.append(receiver.receive(adc, record, mode, coarse_offset=-100))
+    misses = 0
+    values = 0
+    for index, z in enumerate(nominal.outputs):
+        observed = np.zeros(z.shape)
+        for other in shifted:
+            change = other.outputs[index] - z
+            observed = np.maximum(observed, np.maximum(np.abs(change.real), np.abs(change.imag)))
+        tol = receiver.tolerance(nominal.sigma[index], z, observed)
+        live = nominal.gains[index] > 0
+        if mode == 0:
+            for s in (1, 2, 3):
+                live[0, list(receiver.LEGACY_BINS[s])] = False
+        if record.entry.frame.format == "vht" and z.shape[0] == 2:
+            for k in phy.PILOTS[record.entry.frame.width]:
+                live[:, phy.bin_of(phy.frame_centre(record.entry.frame.width) + k)] = False
+        i, q = receiver.quantise_output(z)
+        for other in variants:
+            oi, oq = receiver.quantise_output(other.outputs[index])
+            error = np.maximum(np.abs(oi - i), np.abs(oq - q))
+            misses += int(np.count_nonzero((error > tol) & live))
+            values += int(np.count_nonzero(live))
+    check(label + ": tolerance holds for shifts of 6 and 12 and a moved coarse CFO point",
+          misses == 0, "%d of %d bin values outside" % (misses, values))
+
+
+def main():
+    bad_input = "--bad-input" in sys.argv
+    test_signal_field(bad_input)
+    test_crc()
+    test_viterbi()
+    if "--quick" not in sys.argv:
+        test_runs()
+    if timings:
+        known = [t for t in timings if t is not None]
+        print("detector stf_end error over %d bursts: %d to %d samples, mean %.1f"
+              % (len(known), min(known), max(known), np.mean(known)))
+    failed = results.count(False)
+    print("%d passed, %d failed" % (len(results) - failed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
