@@ -401,5 +401,10 @@ empty to the core.
      - register front end; a transfer in flight is lost unacknowledged; the core finishes it and drops its acknowledge
      - a request is taken once the core's acknowledge is seen low, at the earliest a few ``reg_clk`` cycles after release
 
+Each reset must be held low for at least four cycles of the slowest running clock that it reaches: 50 ns for
+``core_rst_n`` and the ADC resets while the ADC clocks run, 20 ns for ``reg_rst_n``. A shorter pulse of ``core_rst_n`` can
+end on one side of a FIFO before the other side has seen it, and the write pointer can then restart behind a read side
+that has already left its flush.
+
 ``adc_b_clk`` may stop while chain B sleeps. Chain B's write side then takes any reset on the first edges after the clock
 restarts, which is harmless because its FIFO is held empty until the settle time has passed.
