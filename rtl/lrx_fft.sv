@@ -215,17 +215,30 @@ module lrx_fft (
   // POSITION COUNTERS
   // One counter per consumer, each offset by that point's latency and reset to its idle value between bursts.
   localparam int POSITIONS = 12;
-  localparam logic [7:0] POSITION_START [POSITIONS] = '{
-    START_STAGE1, START_STAGE2, START_STAGE3, START_STAGE4, START_STAGE5, START_STAGE6,
-    START_STAGE7, START_STAGE8, START_TWIDDLE1, START_TWIDDLE2, START_TWIDDLE3, START_OUTPUT
-  };
+
+  function automatic logic [7:0] position_start(input int index);
+    case (index)
+      0: position_start = START_STAGE1;
+      1: position_start = START_STAGE2;
+      2: position_start = START_STAGE3;
+      3: position_start = START_STAGE4;
+      4: position_start = START_STAGE5;
+      5: position_start = START_STAGE6;
+      6: position_start = START_STAGE7;
+      7: position_start = START_STAGE8;
+      8: position_start = START_TWIDDLE1;
+      9: position_start = START_TWIDDLE2;
+      10: position_start = START_TWIDDLE3;
+      default: position_start = START_OUTPUT;
+    endcase
+  endfunction
 
   logic [7:0] position [POSITIONS];
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < POSITIONS; k++) begin
       if (!rst_n || clear || finish) begin
-        position[k] <= POSITION_START[k];
+        position[k] <= position_start(k);
       end else if (run) begin
         position[k] <= position[k] + 8'd1;
       end
