@@ -28,9 +28,12 @@ Each run folder holds ``adc_a.hex``, ``adc_b.hex``, ``frames.hex``, ``bins.hex``
 * ``bins.hex`` holds only frames whose flags[24] is set. Word 7 of a frame without checked bins is
   FFFFFFFF. Within a symbol the lines follow the emission order, so line p carries FFT bin
   bitrev8(p).
-* A stream tolerance of FF in ``tol.hex`` marks a bin that is not checked. It is used only for
-  legacy frames, in the three 20 MHz subchannels that the frame leaves empty, where the L-LTF
-  estimate is noise and the equalized value cannot be predicted.
+* A stream tolerance of FF in ``tol.hex`` marks a bin that is not checked. It is used for legacy
+  frames, in the three 20 MHz subchannels that the frame leaves empty (the L-LTF estimate there is
+  noise), and for the pilot bins of two-stream VHT frames (the VHT-LTF pilots use the standard's
+  R matrix, so H = Y P^T / 2 is singular there).
+* Word 9 is the first HLTF window start for the true frame timing. The block's own window can be
+  up to 16 samples either side of it, so a late acknowledge should come well after it.
 * Word 6 counts the emitted symbols including VHT-SIG-B. For a frame with flags[10] (abort
   expected) it holds the count the frame would emit without the abort.
 * A frame with flags[0] clear (noise burst, lone L-STF) may or may not be detected. Any report in
