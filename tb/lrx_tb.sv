@@ -365,7 +365,9 @@ module lrx_tb;
             wanted_q = field12(expected[32 * stream + 12 +: 12]);
             wanted_gain = int'(expected[32 * stream + 24 +: 8]);
             limit = int'(tolerance[8 * stream +: 8]);
-            if (absolute(actual_i - wanted_i) > limit || absolute(actual_q - wanted_q) > limit || absolute(actual_gain - wanted_gain) > gain_tolerance) begin
+            // A tolerance of 255 marks a bin that the model cannot predict (an empty subchannel's estimate, the
+            // pilots of a two-stream VHT-LTF).
+            if (limit != 255 && (absolute(actual_i - wanted_i) > limit || absolute(actual_q - wanted_q) > limit || absolute(actual_gain - wanted_gain) > gain_tolerance)) begin
               if (errors < 20) fail($sformatf("frame %0d symbol %0d beat %0d stream %0d: got %0d %0d gain %0d, expected %0d %0d gain %0d (tolerance %0d, gain %0d)",
                                               frame, symbols_seen[frame], bin_in_symbol, stream, actual_i, actual_q, actual_gain,
                                               wanted_i, wanted_q, wanted_gain, limit, gain_tolerance));
@@ -387,6 +389,7 @@ module lrx_tb;
 
   // MAC REPORT MONITOR
   int reports_seen [MAX_FRAMES];
+  int good_reports [MAX_FRAMES];
 
   always @(posedge core_clk) begin
     if (mac_sig_valid) begin
@@ -394,8 +397,14 @@ module lrx_tb;
       frame = current_frame();
       if (frame < 0) begin
         if (mac_sig_ok) fail("good report before any frame");
+      end else if (reports_seen[frame] > 0) begin
+        // A failed frame stays on air after its report, and its periodic STF may be detected again; such a second
+        // report must not pass its checks.
+        if (mac_sig_ok || good_reports[frame] != 0) fail($sformatf("frame %0d: a second report", frame));
+        reports_seen[frame]++;
       end else begin
         reports_seen[frame]++;
+        if (mac_sig_ok) good_reports[frame]++;
         if (!frame_flag(frame, 0)) begin
           if (mac_sig_ok) fail($sformatf("frame %0d: report with ok where none was expected", frame));
         end else begin
@@ -531,8 +540,8 @@ module lrx_tb;
     for (int frame = 0; frame < frame_count; frame++) begin
       int expected_symbols;
       expected_symbols = int'(frame_word(frame, 6));
-      if (frame_flag(frame, 0) && reports_seen[frame] != 1) fail($sformatf("frame %0d: %0d reports, expected one", frame, reports_seen[frame]));
-      if (!frame_flag(frame, 0) && reports_seen[frame] > 1) fail($sformatf("frame %0d: %0d reports", frame, reports_seen[frame]));
+      if (frame_flag(frame, 0) && reports_seen[frame] == 0) fail($sformatf("frame %0d: no report", frame));
+      if (good_reports[frame] > 1) fail($sformatf("frame %0d: %0d good reports", frame, good_reports[frame]));
       if (frame_flag(frame, 10) || truncation_allowed[frame]) begin
         if (symbols_seen[frame] >= expected_symbols && expected_symbols > 0) fail($sformatf("frame %0d: not aborted", frame));
       end else if (symbols_seen[frame] != expected_symbols) begin
@@ -591,6 +600,7 @@ module lrx_tb;
     if (!$value$plusargs("test=%s", test)) test = "formats";
     foreach (symbols_seen[index]) symbols_seen[index] = 0;
     foreach (reports_seen[index]) reports_seen[index] = 0;
+    foreach (good_reports[index]) good_reports[index] = 0;
     foreach (truncation_allowed[index]) truncation_allowed[index] = 1'b0;
     load_case();
 
