@@ -1,4 +1,4 @@
-// Pipelined vectoring CORDIC giving the angle and magnitude of a complex value.
+// Vectoring CORDIC giving the angle and magnitude of a complex value, one iteration a cycle.
 module lrx_cordic_vec (
   input  logic        clk,
   input  logic        rst_n,
@@ -11,12 +11,12 @@ module lrx_cordic_vec (
 );
 
   localparam int ITERATIONS = 16;
-  localparam int GUARD = 2;
-  localparam int WIDTH = 24 + 2 + GUARD;  // one bit for the half-turn fold, one for the gain
+  localparam int GUARD = 8;
+  localparam int WIDTH = 24 + 2 + GUARD;  // growth of the fold and the gain, 2.33 at most
   localparam int ANGLE_WIDTH = 22;        // turns x 2^20
 
   // Arc tangent of 2^-i in turns x 2^20
-  function automatic logic signed [ANGLE_WIDTH-1:0] arc(input int i);
+  function automatic logic signed [ANGLE_WIDTH-1:0] arc(input logic [3:0] i);
     case (i)
       0:       arc = 22'sd131072;
       1:       arc = 22'sd77376;
@@ -37,61 +37,77 @@ module lrx_cordic_vec (
     endcase
   endfunction
 
-  logic                          valid [ITERATIONS+1];
-  logic signed [WIDTH-1:0]       x [ITERATIONS+1];
-  logic signed [WIDTH-1:0]       y [ITERATIONS+1];
-  logic signed [ANGLE_WIDTH-1:0] z [ITERATIONS+1];
+  // SEQUENCE
+  // One iteration a cycle on a single stage: the two users ask once a frame each, so a pipeline would idle.
+  logic       busy;
+  logic [3:0] iteration;
+  logic       finish;
+  logic       start;
 
-  // HALF-TURN FOLD
-  // A value in the left half-plane is negated and starts from half a turn.
-  logic signed [WIDTH-1:0] start_x;
-  logic signed [WIDTH-1:0] start_y;
-
-  assign start_x = {{(WIDTH-24-GUARD){in_x[23]}}, in_x, {GUARD{1'b0}}};
-  assign start_y = {{(WIDTH-24-GUARD){in_y[23]}}, in_y, {GUARD{1'b0}}};
+  assign start = in_valid & ~busy;
 
   always_ff @(posedge clk) begin
-    if (in_x[23]) begin
-      x[0] <= -start_x;
-      y[0] <= -start_y;
-      z[0] <= 22'sd524288;
+    if (!rst_n) begin
+      busy <= 1'b0;
+      iteration <= '0;
+      finish <= 1'b0;
+      out_valid <= 1'b0;
     end else begin
-      x[0] <= start_x;
-      y[0] <= start_y;
-      z[0] <= '0;
-    end
-  end
-
-  // ITERATIONS
-  for (genvar i = 0; i < ITERATIONS; i++) begin : g_stage
-    always_ff @(posedge clk) begin
-      if (!y[i][WIDTH-1]) begin
-        x[i+1] <= x[i] + (y[i] >>> i);
-        y[i+1] <= y[i] - (x[i] >>> i);
-        z[i+1] <= z[i] + arc(i);
-      end else begin
-        x[i+1] <= x[i] - (y[i] >>> i);
-        y[i+1] <= y[i] + (x[i] >>> i);
-        z[i+1] <= z[i] - arc(i);
+      finish <= busy & (iteration == 4'(ITERATIONS - 1));
+      out_valid <= finish;
+      if (start) begin
+        busy <= 1'b1;
+        iteration <= '0;
+      end else if (busy) begin
+        busy <= (iteration != 4'(ITERATIONS - 1));
+        iteration <= iteration + 4'd1;
       end
     end
   end
 
-  // VALID
+  // A request while busy would be lost.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid[0] <= 1'b0;
-    end else begin
-      valid[0] <= in_valid;
+    if (rst_n) begin
+      assert (!(in_valid && busy))
+        else $error("lrx_cordic_vec: request while busy");
     end
   end
 
-  for (genvar i = 0; i < ITERATIONS; i++) begin : g_valid
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        valid[i+1] <= 1'b0;
+  // HALF-TURN FOLD AND ITERATIONS
+  // A value in the left half-plane is negated and starts from half a turn.
+  logic signed [WIDTH-1:0]       x;
+  logic signed [WIDTH-1:0]       y;
+  logic signed [ANGLE_WIDTH-1:0] z;
+  logic signed [WIDTH-1:0]       start_x;
+  logic signed [WIDTH-1:0]       start_y;
+  logic signed [WIDTH-1:0]       shifted_x;
+  logic signed [WIDTH-1:0]       shifted_y;
+
+  assign start_x = {{(WIDTH-24-GUARD){in_x[23]}}, in_x, {GUARD{1'b0}}};
+  assign start_y = {{(WIDTH-24-GUARD){in_y[23]}}, in_y, {GUARD{1'b0}}};
+  assign shifted_x = x >>> iteration;
+  assign shifted_y = y >>> iteration;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      if (in_x[23]) begin
+        x <= -start_x;
+        y <= -start_y;
+        z <= 22'sd524288;
       end else begin
-        valid[i+1] <= valid[i];
+        x <= start_x;
+        y <= start_y;
+        z <= '0;
+      end
+    end else if (busy) begin
+      if (!y[WIDTH-1]) begin
+        x <= x + shifted_y;
+        y <= y - shifted_x;
+        z <= z + arc(iteration);
+      end else begin
+        x <= x - shifted_y;
+        y <= y + shifted_x;
+        z <= z - arc(iteration);
       end
     end
   end
@@ -103,23 +119,17 @@ module lrx_cordic_vec (
   logic [WIDTH-1:0]       magnitude_rounded;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign angle_rounded = z[ITERATIONS] + 22'sd8;
-  assign magnitude_rounded = x[ITERATIONS] + WIDTH'(1 << (GUARD-1));
+  assign angle_rounded = z + 22'sd8;
+  assign magnitude_rounded = x + WIDTH'(1 << (GUARD-1));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-    end else begin
-      out_valid <= valid[ITERATIONS];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    out_angle <= angle_rounded[19:4];
-    if (magnitude_rounded[WIDTH-1:24+GUARD] != '0) begin
-      out_magnitude <= '1;
-    end else begin
-      out_magnitude <= magnitude_rounded[24+GUARD-1:GUARD];
+    if (finish) begin
+      out_angle <= angle_rounded[19:4];
+      if (magnitude_rounded[WIDTH-1:24+GUARD] != '0) begin
+        out_magnitude <= '1;
+      end else begin
+        out_magnitude <= magnitude_rounded[24+GUARD-1:GUARD];
+      end
     end
   end
 
