@@ -1,0 +1,98 @@
+# CLOCKS
+# Scan shift runs every domain at 100 MHz from its own port
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name adc_a_clk -period 10000 [get_ports adc_a_clk]
+create_clock -name adc_b_clk -period 10000 [get_ports adc_b_clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM masters have a typical view only, so they carry twice the cell derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set_load 10 [get_ports {rf_* mac_*}]
+
+# TEST CONTROLS
+# Scan shift enabled for the whole mode
+set_case_analysis 1 [get_ports scan_en]
+# Test mode on for the whole mode
+set_case_analysis 1 [get_ports test_mode]
+
+source /opt/signoff/sdc.tcl
+
+# SCAN PORTS
+set core_mean [at_mean_arrival core_clk]
+set_input_delay {*}$core_mean -max 2000 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_mean -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_mean -max 2000 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_mean -min 0 [get_ports {scan_out[*]}]
+
+# FUNCTIONAL PORTS
+# The port registers shift with their chains, so every other port keeps the shift budget too
+set_input_delay {*}$core_mean -max 2000 [get_ports {dm_ready rf_wake_ack}]
+set_input_delay {*}$core_mean -min 0 [get_ports {dm_ready rf_wake_ack}]
+set_output_delay {*}$core_mean -max 2000 [get_ports {dm_valid dm_data[*] dm_last rf_wake_req mac_*}]
+set_output_delay {*}$core_mean -min 0 [get_ports {dm_valid dm_data[*] dm_last rf_wake_req mac_*}]
+
+set reg_mean [at_mean_arrival reg_clk]
+set_input_delay {*}$reg_mean -max 2000 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$reg_mean -min 0 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_output_delay {*}$reg_mean -max 2000 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$reg_mean -min 0 [get_ports {reg_ack reg_rdata[*]}]
+
+set adc_a_mean [at_mean_arrival adc_a_clk]
+set_input_delay {*}$adc_a_mean -max 2000 [get_ports {adc_a_data[*]}]
+set_input_delay {*}$adc_a_mean -min 0 [get_ports {adc_a_data[*]}]
+set adc_b_mean [at_mean_arrival adc_b_clk]
+set_input_delay {*}$adc_b_mean -max 2000 [get_ports {adc_b_data[*]}]
+set_input_delay {*}$adc_b_mean -min 0 [get_ports {adc_b_data[*]}]
+
+# ASYNCHRONOUS RESETS
+# Each reset enters its domains through reset synchronizers; the bound is the shift period
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n adc_a_rst_n adc_b_rst_n reg_rst_n}]
+# A reset assertion is asynchronous, so it has no hold requirement
+set_false_path -hold -from [get_ports {core_rst_n adc_a_rst_n adc_b_rst_n reg_rst_n}]
+
+# CLOCK DOMAIN CROSSINGS
+# Chains stay within one domain, so these are the functional crossings, bounded by the shift period
+# Gray write pointer and held FIFO words of chain A
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks adc_a_clk] -to [get_clocks core_clk]
+# Unrelated clocks, so no hold check on the chain A FIFO crossing
+set_false_path -hold -from [get_clocks adc_a_clk] -to [get_clocks core_clk]
+# Gray read pointer of chain A
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks adc_a_clk]
+# Unrelated clocks, so no hold check on the chain A read pointer
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks adc_a_clk]
+
+# Gray write pointer and held FIFO words of chain B
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks adc_b_clk] -to [get_clocks core_clk]
+# Unrelated clocks, so no hold check on the chain B FIFO crossing
+set_false_path -hold -from [get_clocks adc_b_clk] -to [get_clocks core_clk]
+# Gray read pointer of chain B
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks adc_b_clk]
+# Unrelated clocks, so no hold check on the chain B read pointer
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks adc_b_clk]
+
+# Register request with its held address and data
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# Unrelated clocks, so no hold check on the register request
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# Register acknowledge with its held read data
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+# Unrelated clocks, so no hold check on the register acknowledge
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]

@@ -1,0 +1,70 @@
+export DESIGN_NAME = lrx_top
+export DESIGN_NICKNAME = lrx_top
+export PLATFORM = asap7
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
+export PROJECT_ROOT
+
+# SOURCES
+# One module per file, so every file in rtl/ is read
+RTL_FILES ?= rtl/*.sv
+export VERILOG_FILES ?= $(sort $(wildcard $(addprefix $(PROJECT_ROOT)/,$(RTL_FILES))))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/lrx_top_func.sdc
+export LRX_SDC_FILE = $(SDC_FILE)
+export SCAN_CONTROLS_FREE = 1
+
+# MACROS
+MACRO_MASTERS = fakeram7_128x64 fakeram7_256x32 fakeram_256x64 fakeram_256x128 \
+                fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# CORNERS
+# Macros have one typical view, read at both corners and derated in the SDC
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+# LVT first gives the flops and clock buffers; RVT carries the port drivers; SLVT serves the critical paths
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 892.8
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# FLOORPLAN
+# Core 202.608 x 144.72 um (1.4:1), rows and M4 tracks both on a 2.16 um step; 2.16 um margin for the grid
+export CORE_WIDTH = 202.608
+export CORE_HEIGHT = 144.72
+export CORE_MARGIN = 2.16
+export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN)" | bc)
+export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(shell echo "$(CORE_WIDTH) + $(CORE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN)" | bc)
+export TARGET_UTILIZATION = 56
+export TARGET_ASPECT = 1.4
+
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macro_place.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
+export PLACE_DENSITY_LB_ADDON = 0.20
+
+# CLOCK TREE AND REPAIR
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# REPORTS
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/upper_layer_rc.tcl
+export SKIP_REPORT_METRICS = 1
+export NUM_CORES = 8
