@@ -1,0 +1,773 @@
+// MMSE weight engine: W = (H^H D H + s^2 I)^-1 H^H D per bin on the combiner's shared multipliers.
+module lrx_mmse #(
+  parameter int CMULS = 2
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    clear,
+  input  logic                    start,
+  input  logic [1:0]              mode,
+  input  logic [31:0]             lltf_noise,
+  input  logic [35:0]             noise_a,
+  input  logic [35:0]             noise_b,
+  output logic                    busy,
+  output logic                    done,
+
+  output logic                    est_ce,
+  output logic [7:0]              est_addr,
+  input  logic [127:0]            est_rdata,
+
+  output logic                    weight_ce,
+  output logic                    weight_we,
+  output logic [7:0]              weight_addr,
+  output logic [127:0]            weight_wdata,
+  input  logic [127:0]            weight_rdata,
+
+  output logic [CMULS*64-1:0]     unit_x,
+  output logic [CMULS*64-1:0]     unit_y,
+  input  logic [CMULS*33-1:0]     unit_a,
+  input  logic [CMULS*33-1:0]     unit_b,
+  input  logic [CMULS*34-1:0]     unit_s
+);
+
+  // SCHEDULE
+  // Every bin passes five levels, one round each; in a round each level issues its own products for a
+  // different bin. Product i goes to unit i % CMULS in round cycle i / CMULS and is taken three cycles later.
+  // With e = det H, rho = rho_A rho_B and H' = D H:
+  //   det G = rho |e|^2 + s^2 tr(H^H D H) + s^4
+  //   W     = (rho conj(e) adj(H) + s^2 H^H D) / det G, which has no cancellation for a badly conditioned H
+  //   g_k   = 1 - s^2 G_kk^-1
+  localparam int OPS = 20;
+  localparam int ISSUE = (OPS + CMULS - 1) / CMULS;
+  localparam int ROUND = ISSUE + 4;
+  localparam int ROUNDS = 262;                     // 256 bins plus the level depth
+
+  localparam int OP_DET = 0;                       // level 3: rho |e|^2 and s^2 T
+  localparam int OP_G00 = 1;                       // level 2: diagonal of G and |e|^2
+  localparam int OP_G11 = 2;
+  localparam int OP_E2 = 3;
+  localparam int OP_C = 4;                         // level 3: rho conj(e)
+  localparam int OP_CINV = 5;                      // level 4: rho conj(e) / det, s^2 / det, s^2 rho / det
+  localparam int OP_SINV = 6;
+  localparam int OP_W = 7;                         // level 5: eight W components, then the gains
+  localparam int OP_GAIN = 15;
+  localparam int OP_RS0 = 16;                      // level 1: weak row scaling and det H
+  localparam int OP_RS1 = 17;
+  localparam int OP_ER = 18;
+  localparam int OP_EI = 19;
+
+  function automatic int take_cycle(int op);
+    return op / CMULS + 3;
+  endfunction
+
+  function automatic int unit_of(int op);
+    return op % CMULS;
+  endfunction
+
+  // NOISE SCALING
+  localparam int LLTF_SHIFT = 0;                   // right shift that lrx_snr applies to noise_sub, undone here
+  localparam int LLTF_BINS = 52;
+  localparam int NULL_BINS = 12;
+  // A noise floor of 32^2 bounds |W| by 1/64, which keeps every W component inside 14 bits at 2^19 scale.
+  localparam int NOISE_FLOOR = 1024;
+  localparam int NOISE_LIMIT = (1 << 30) - 1;
+  localparam int W_SCALE = 19;                     // W stored as W x 2^19, the data pass shifts by 10
+
+  // HELPERS
+  function automatic int bit_length36(logic [35:0] value);
+    int length;
+    length = 0;
+    for (int b = 0; b < 36; b++) begin
+      if (value[b]) length = b + 1;
+    end
+    return length;
+  endfunction
+
+  function automatic logic signed [15:0] limit16(logic signed [35:0] value);
+    if (value < -36'sd32767) return -16'sd32767;
+    return value[15:0];
+  endfunction
+
+  // Normalized value: mantissa within +-32767, exponent of its weight.
+  typedef struct packed {
+    logic signed [9:0]  exponent;
+    logic signed [15:0] mantissa;
+  } real_t;
+
+  typedef struct packed {
+    logic signed [9:0]  exponent;
+    logic signed [15:0] im;
+    logic signed [15:0] re;
+  } complex_t;
+
+  function automatic real_t norm_real(logic signed [35:0] value, logic signed [9:0] exponent);
+    real_t result;
+    int shift;
+    shift = bit_length36(value ^ {36{value[35]}}) - 15;
+    if (shift < 0) shift = 0;
+    result.mantissa = limit16(value >>> shift);
+    result.exponent = exponent + 10'(shift);
+    return result;
+  endfunction
+
+  function automatic complex_t norm_complex(logic signed [35:0] re, logic signed [35:0] im,
+                                            logic signed [9:0] exponent);
+    complex_t result;
+    int shift;
+    shift = bit_length36((re ^ {36{re[35]}}) | (im ^ {36{im[35]}})) - 15;
+    if (shift < 0) shift = 0;
+    result.re = limit16(re >>> shift);
+    result.im = limit16(im >>> shift);
+    result.exponent = exponent + 10'(shift);
+    return result;
+  endfunction
+
+  function automatic logic signed [15:0] align(logic signed [15:0] value, logic signed [9:0] distance);
+    if (distance > 10'sd15) return value >>> 15;
+    return value >>> distance;
+  endfunction
+
+  // W component: value x 2^-shift, rounded and saturated to 14 bits.
+  function automatic logic [13:0] weight_component(logic signed [33:0] value, logic signed [9:0] shift);
+    logic signed [33:0] rounded;
+    if (shift > 10'sd40) return 14'd0;
+    if (shift <= 10'sd0) begin
+      rounded = (shift == 10'sd0) ? value : ((value == 34'sd0) ? 34'sd0 : {value[33], 33'h1_0000_0000});
+    end else begin
+      rounded = ((value >>> (shift - 10'sd1)) + 34'sd1) >>> 1;
+    end
+    if (rounded > 34'sd8191) return 14'sd8191;
+    if (rounded < -34'sd8191) return -14'sd8191;
+    return rounded[13:0];
+  endfunction
+
+  // Gain code round(255 (1 - x)) with x = value x 2^exponent.
+  function automatic logic [7:0] gain_code(logic [32:0] value, logic signed [9:0] exponent);
+    logic [47:0] fixed;
+    logic [16:0] remainder;
+    int shift;
+    shift = int'(exponent) + 16;
+    if (shift >= 16) begin
+      fixed = (value == 33'd0) ? 48'd0 : 48'h1_0000;
+    end else if (shift >= 0) begin
+      fixed = 48'(value) << shift;
+    end else if (shift > -40) begin
+      fixed = 48'(value) >> (-shift);
+    end else begin
+      fixed = 48'd0;
+    end
+    if (fixed > 48'h1_0000) fixed = 48'h1_0000;
+    remainder = 17'h1_0000 - fixed[16:0];
+    return 8'(((24'(remainder) << 8) - 24'(remainder) + 24'h8000) >> 16);
+  endfunction
+
+  // Reciprocal table: 2^29 / d on 32 segments of [2^14, 2^15), linear between the segment ends and lowered by
+  // half the chord error so that the error is centred.
+  function automatic int recip_node(int i);
+    return ((1 << 30) / (16384 + 512 * i) + 1) / 2;
+  endfunction
+
+  function automatic int recip_bias(int i);
+    int cube;
+    cube = (32 + i) * (32 + i) * (32 + i);
+    return (131072 + cube / 2) / cube;
+  endfunction
+
+  // CONTROL
+  typedef enum logic [2:0] {
+    IDLE,
+    DIVIDE_A,
+    DIVIDE_B,
+    DIVIDE_RATIO,
+    SCALE,
+    RUN
+  } state_t;
+
+  state_t      state;
+  logic [1:0]  frame_mode;
+  logic [5:0]  divide_count;
+  logic [47:0] dividend;
+  logic [30:0] divisor;
+  logic [30:0] remainder;                          // below the divisor
+  logic [46:0] quotient;
+  logic        divide_last;
+  logic [30:0] sigma_a;
+  logic [30:0] sigma_b;
+  logic [30:0] s2_int;
+  logic [15:0] rho;
+  logic        weak_a;                           // chain A has the larger noise and gets the weight rho
+  logic [15:0] s2_mantissa;
+  logic signed [9:0] s2_exponent;
+  real_t       s2_rho;                           // s^2 rho, from the multiplier during SCALE
+  logic [3:0]  s2_half;                            // ceil(bit length of s^2 / 2)
+  logic [2:0]  scale_step;
+  logic [4:0]  cycle;
+  logic [8:0]  round;
+  logic        running;
+  logic        boundary;
+
+  assign running = (state == RUN);
+  assign boundary = running && (cycle == 5'(ROUND - 1));
+  assign busy = (state != IDLE);
+  assign divide_last = (divide_count == 6'd47);
+
+  function automatic logic [30:0] clamp_noise(logic [47:0] value);
+    if (value > 48'(NOISE_LIMIT)) return 31'(NOISE_LIMIT);
+    if (value < 48'(NOISE_FLOOR)) return 31'(NOISE_FLOOR);
+    return value[30:0];
+  endfunction
+
+  // Restoring divider, one quotient bit a cycle.
+  logic [30:0] quotient_noise;
+  logic [47:0] quotient_next;
+  logic [31:0] remainder_shifted;
+  logic        remainder_fits;
+
+  assign remainder_shifted = {remainder, dividend[47]};
+  assign remainder_fits = (remainder_shifted >= {1'b0, divisor});
+  assign quotient_next = {quotient, remainder_fits};
+  assign quotient_noise = clamp_noise(quotient_next);
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE || divide_last) begin
+      divide_count <= 6'd0;
+    end else begin
+      divide_count <= divide_count + 6'd1;
+    end
+    remainder <= remainder_fits ? 31'(remainder_shifted - {1'b0, divisor}) : remainder_shifted[30:0];
+    quotient <= quotient_next[46:0];
+    dividend <= {dividend[46:0], 1'b0};
+    if (state == IDLE) begin
+      remainder <= '0;
+      quotient <= '0;
+      frame_mode <= mode;
+      if (mode == 2'd0) begin
+        dividend <= 48'(lltf_noise) << LLTF_SHIFT;
+        divisor <= 31'(LLTF_BINS);
+      end else begin
+        dividend <= 48'(noise_a);
+        divisor <= 31'(NULL_BINS);
+      end
+    end else if (divide_last) begin
+      remainder <= '0;
+      quotient <= '0;
+      if (state == DIVIDE_A) begin
+        dividend <= 48'(noise_b);
+        divisor <= 31'(NULL_BINS);
+      end else begin
+        dividend <= (sigma_a > quotient_noise) ? (48'(quotient_noise) << 15) : (48'(sigma_a) << 15);
+        divisor <= (sigma_a > quotient_noise) ? sigma_a : quotient_noise;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      state <= IDLE;
+      done <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (start) state <= DIVIDE_A;
+        end
+        DIVIDE_A: begin
+          if (divide_last) state <= frame_mode[1] ? DIVIDE_B : SCALE;
+        end
+        DIVIDE_B: begin
+          if (divide_last) state <= DIVIDE_RATIO;
+        end
+        DIVIDE_RATIO: begin
+          if (divide_last) state <= SCALE;
+        end
+        SCALE: begin
+          if (scale_step == 3'd4) state <= RUN;
+        end
+        default: begin
+          if (boundary && round == 9'(ROUNDS - 1)) begin
+            state <= IDLE;
+            done <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  // UNIT RESULTS
+  logic signed [32:0] result_a [CMULS];
+  logic signed [32:0] result_b [CMULS];
+  logic signed [33:0] result_s [CMULS];
+
+  always_comb begin
+    for (int u = 0; u < CMULS; u++) begin
+      result_a[u] = unit_a[33*u +: 33];
+      result_b[u] = unit_b[33*u +: 33];
+      result_s[u] = unit_s[34*u +: 34];
+    end
+  end
+
+  // FRAME CONSTANTS
+  int s2_length;
+
+  assign s2_length = bit_length36(36'(s2_int));
+
+  always_ff @(posedge clk) begin
+    if (state == DIVIDE_A && divide_last) begin
+      sigma_a <= quotient_noise;
+      s2_int <= quotient_noise;
+      rho <= 16'd0;
+      weak_a <= 1'b0;
+    end
+    if (state == DIVIDE_B && divide_last) begin
+      sigma_b <= quotient_noise;
+    end
+    if (state == DIVIDE_RATIO && divide_last) begin
+      rho <= (quotient_next > 48'd32767) ? 16'd32767 : quotient_next[15:0];
+      weak_a <= (sigma_a > sigma_b);
+      s2_int <= (sigma_a > sigma_b) ? sigma_b : sigma_a;
+    end
+    scale_step <= (state == SCALE) ? scale_step + 3'd1 : 3'd0;
+    if (state == SCALE && scale_step == 3'd0) begin
+      s2_mantissa <= (s2_length > 15) ? 16'(s2_int >> (s2_length - 15)) : 16'(s2_int << (15 - s2_length));
+      s2_exponent <= 10'(s2_length - 15);
+      s2_half <= 4'((s2_length + 1) / 2);
+    end
+    if (state == SCALE && scale_step == 3'd4) begin
+      s2_rho <= norm_real(36'(result_a[0]), s2_exponent - 10'sd15);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state != RUN) begin
+      cycle <= 5'd0;
+      round <= 9'd0;
+    end else if (boundary) begin
+      cycle <= 5'd0;
+      round <= round + 9'd1;
+    end else begin
+      cycle <= cycle + 5'd1;
+    end
+  end
+
+  // LEVEL 0: ESTIMATE READ AND BLOCK NORMALIZATION
+  logic [127:0]       load_word;
+  logic [3:0]         load_shift;
+  logic [127:0]       level0_h;
+  logic [3:0]         level0_k;
+  logic [14:0]        load_magnitude;
+  int                 load_length;
+
+  assign est_ce = running && cycle == 5'd0 && round < 9'd256;
+  assign est_addr = round[7:0];
+
+  always_comb begin
+    load_magnitude = '0;
+    for (int j = 0; j < 8; j++) begin
+      load_magnitude = load_magnitude | (load_word[16*j + 15] ? 15'(-load_word[16*j +: 16]) : load_word[16*j +: 15]);
+    end
+    load_length = bit_length36(36'(load_magnitude));
+    if (int'(s2_half) > load_length) load_length = int'(s2_half);
+  end
+
+  always_ff @(posedge clk) begin
+    if (cycle == 5'd1) load_word <= est_rdata;
+    if (cycle == 5'd2) load_shift <= 4'(15 - load_length);
+    if (cycle == 5'd3) begin
+      for (int j = 0; j < 8; j++) begin
+        level0_h[16*j +: 16] <= load_word[16*j +: 16] << load_shift;
+      end
+      level0_k <= load_shift;
+    end
+  end
+
+  // LEVEL 1: WEAK ROW x rho, det H
+  logic signed [15:0] l1_h [8];                   // A0 i q, A1 i q, B0 i q, B1 i q
+  logic [3:0]         l1_k;
+  logic signed [15:0] l1_weak [4];
+  logic signed [15:0] res_row [4];
+  logic signed [33:0] res_det_re;
+  logic signed [33:0] res_det_im;
+
+  always_ff @(posedge clk) begin
+    if (boundary) begin
+      for (int j = 0; j < 8; j++) begin
+        l1_h[j] <= level0_h[16*j +: 16];
+      end
+      l1_k <= level0_k;
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      l1_weak[j] = weak_a ? l1_h[j] : l1_h[4 + j];
+    end
+  end
+
+  function automatic logic signed [15:0] round15(logic signed [32:0] value);
+    return 16'((value + 33'sd16384) >>> 15);
+  endfunction
+
+  // LEVEL 2: DIAGONAL OF G AND |det H|^2
+  logic signed [15:0] l2_h [8];
+  logic signed [15:0] l2_row [4];
+  logic signed [15:0] l2_hp [8];                  // H' = D H (weak row scaled)
+  complex_t           l2_det;
+  logic [3:0]         l2_k;
+  logic [30:0]        l2_s2;                      // s^2 in the block's units
+  logic signed [35:0] res_g00;
+  logic signed [35:0] res_g11;
+  logic signed [35:0] res_e2;
+  logic signed [9:0]  res_e2_exponent;
+  logic signed [35:0] trace_sum;
+
+  always_ff @(posedge clk) begin
+    if (boundary) begin
+      for (int j = 0; j < 8; j++) begin
+        l2_h[j] <= l1_h[j];
+      end
+      for (int j = 0; j < 4; j++) begin
+        l2_row[j] <= res_row[j];
+      end
+      l2_det <= norm_complex(36'(res_det_re), 36'(res_det_im), 10'sd0);
+      l2_k <= l1_k;
+      l2_s2 <= s2_int << (2 * l1_k);
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      l2_hp[j] = weak_a ? l2_row[j] : l2_h[j];
+      l2_hp[4 + j] = weak_a ? l2_h[4 + j] : l2_row[j];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    trace_sum <= res_g00 + res_g11 - 36'(l2_s2);
+  end
+
+  // LEVEL 3: DETERMINANT, RECIPROCAL AND rho conj(e)
+  real_t              l3_g00;
+  real_t              l3_g11;
+  real_t              l3_trace;
+  real_t              l3_e2;
+  complex_t           l3_det;
+  logic [3:0]         l3_k;
+  logic [30:0]        det_term1;
+  logic [30:0]        det_term2;
+  logic signed [9:0]  det_exponent1;
+  logic signed [9:0]  det_exponent2;
+  logic [31:0]        det_sum;
+  logic signed [9:0]  det_sum_exponent;
+  logic [13:0]        det_fraction;               // mantissa in [2^14, 2^15) without its leading one
+  logic signed [9:0]  det_exponent;
+  logic [16:0]        recip_base;
+  logic [9:0]         recip_slope;
+  logic [8:0]         recip_fraction;
+  logic signed [9:0]  recip_exponent;
+  real_t              res_inv;
+  complex_t           res_c;
+
+  always_ff @(posedge clk) begin
+    if (boundary) begin
+      l3_g00 <= norm_real(res_g00, 10'sd0);
+      l3_g11 <= norm_real(res_g11, 10'sd0);
+      l3_trace <= norm_real(trace_sum, 10'sd0);
+      l3_e2 <= norm_real(res_e2, res_e2_exponent);
+      l3_det <= l2_det;
+      l3_k <= l2_k;
+    end
+  end
+
+  // det G = rho |e|^2 + s^2 T: both terms are positive, so a two-term alignment suffices.
+  logic signed [9:0] det_distance;
+  int                det_length;
+  logic [19:0]       recip_step;
+  logic [16:0]       recip_value;
+
+  assign det_distance = det_exponent1 - det_exponent2;
+  assign det_length = bit_length36(36'(det_sum));
+  assign recip_step = recip_slope * recip_fraction;
+  assign recip_value = recip_base - 17'(recip_step >> 9);
+
+  always_ff @(posedge clk) begin
+    if (det_distance >= 0) begin
+      det_sum <= 32'(det_term1) + ((det_distance > 10'sd31) ? 32'd0 : (32'(det_term2) >> det_distance));
+      det_sum_exponent <= det_exponent1;
+    end else begin
+      det_sum <= 32'(det_term2) + ((det_distance < -10'sd31) ? 32'd0 : (32'(det_term1) >> (-det_distance)));
+      det_sum_exponent <= det_exponent2;
+    end
+    det_fraction <= 14'(det_sum >> (det_length - 15));
+    det_exponent <= det_sum_exponent + 10'(det_length - 15);
+    recip_fraction <= det_fraction[8:0];
+    recip_exponent <= -10'sd29 - det_exponent;
+    recip_base <= '0;
+    recip_slope <= '0;
+    for (int i = 0; i < 32; i++) begin
+      if (det_fraction[13:9] == 5'(i)) begin
+        recip_base <= 17'(recip_node(i) - recip_bias(i));
+        recip_slope <= 10'(recip_node(i) - recip_node(i + 1));
+      end
+    end
+    if (cycle == 5'(take_cycle(OP_DET) + 4)) begin
+      res_inv.mantissa <= (recip_value > 17'd32767) ? 16'sd32767 : 16'(recip_value);
+      res_inv.exponent <= recip_exponent;
+    end
+  end
+
+  // LEVEL 4: SCALING BY 1 / det G
+  real_t              l4_inv;
+  real_t              l4_g00;
+  real_t              l4_g11;
+  complex_t           l4_c;
+  logic [3:0]         l4_k;
+  complex_t           res_cinv;
+  real_t              res_sinv;
+  real_t              res_srinv;
+  logic [127:0]       res_h;
+
+  always_ff @(posedge clk) begin
+    if (boundary) begin
+      l4_inv <= res_inv;
+      l4_g00 <= l3_g00;
+      l4_g11 <= l3_g11;
+      l4_c <= res_c;
+      l4_k <= l3_k;
+    end
+  end
+
+  // LEVEL 5: W AND THE GAINS
+  logic signed [15:0] l5_c_re;                    // rho conj(e) / det, aligned to l5_exponent
+  logic signed [15:0] l5_c_im;
+  logic signed [15:0] l5_s_a;                     // s^2 rho_A / det
+  logic signed [15:0] l5_s_b;                     // s^2 rho_B / det
+  logic signed [9:0]  l5_exponent;
+  real_t              l5_sinv;
+  real_t              l5_g00;
+  real_t              l5_g11;
+  logic signed [15:0] l5_h [8];
+  logic [3:0]         l5_k;
+  logic signed [9:0]  common_exponent;
+  logic signed [15:0] aligned_s;
+  logic signed [15:0] aligned_sr;
+  logic [13:0]        res_w [8];
+  logic [7:0]         res_gain0;
+  logic [7:0]         res_gain1;
+
+  always_comb begin
+    common_exponent = res_cinv.exponent;
+    if (res_sinv.exponent > common_exponent) common_exponent = res_sinv.exponent;
+    if (res_srinv.exponent > common_exponent) common_exponent = res_srinv.exponent;
+    aligned_s = align(res_sinv.mantissa, common_exponent - res_sinv.exponent);
+    aligned_sr = align(res_srinv.mantissa, common_exponent - res_srinv.exponent);
+  end
+
+  always_ff @(posedge clk) begin
+    if (boundary) begin
+      l5_c_re <= align(res_cinv.re, common_exponent - res_cinv.exponent);
+      l5_c_im <= align(res_cinv.im, common_exponent - res_cinv.exponent);
+      l5_s_a <= weak_a ? aligned_sr : aligned_s;
+      l5_s_b <= weak_a ? aligned_s : aligned_sr;
+      l5_exponent <= common_exponent;
+      l5_sinv <= res_sinv;
+      l5_g00 <= l4_g00;
+      l5_g11 <= l4_g11;
+      for (int j = 0; j < 8; j++) begin
+        l5_h[j] <= res_h[16*j +: 16];
+      end
+      l5_k <= l4_k;
+    end
+  end
+
+  // WRITE-BACK WORD
+  logic [127:0] l6_word;
+  logic         one_stream;
+
+  assign one_stream = (frame_mode != 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (boundary) begin
+      l6_word[55:0] <= {res_w[3], res_w[2], res_w[1], res_w[0]};
+      l6_word[111:56] <= one_stream ? 56'd0 : {res_w[7], res_w[6], res_w[5], res_w[4]};
+      l6_word[119:112] <= res_gain0;
+      l6_word[127:120] <= one_stream ? 8'd0 : res_gain1;
+    end
+  end
+
+  // WEIGHT MACRO
+  // Cycle 0 writes W of the bin that left level 5, cycle 1 parks H of the bin in level 2, cycle 2 reads it back
+  // for the bin in level 4.
+  always_comb begin
+    weight_ce = 1'b0;
+    weight_we = 1'b0;
+    weight_addr = 8'(round - 9'd6);
+    weight_wdata = l6_word;
+    if (running) begin
+      if (cycle == 5'd0 && round >= 9'd6) begin
+        weight_ce = 1'b1;
+        weight_we = 1'b1;
+      end
+      if (cycle == 5'd1 && round >= 9'd2 && round < 9'd258) begin
+        weight_ce = 1'b1;
+        weight_we = 1'b1;
+        weight_addr = 8'(round - 9'd2);
+        for (int j = 0; j < 8; j++) begin
+          weight_wdata[16*j +: 16] = l2_h[j];
+        end
+      end
+      if (cycle == 5'd2 && round >= 9'd4 && round < 9'd260) begin
+        weight_ce = 1'b1;
+        weight_addr = 8'(round - 9'd4);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cycle == 5'd3) res_h <= weight_rdata;
+  end
+
+  // OPERANDS
+  logic [63:0] op_x [OPS];
+  logic [63:0] op_y [OPS];
+
+  function automatic logic [63:0] pack4(logic signed [15:0] v0, logic signed [15:0] v1, logic signed [15:0] v2,
+                                        logic signed [15:0] v3);
+    return {v3, v2, v1, v0};
+  endfunction
+
+  // adj(H) entries for stream k and chain r: (0,A) hB1, (0,B) -hA1, (1,A) -hB0, (1,B) hA0
+  logic signed [15:0] adjoint [2][2][2];          // [stream][chain][re, im]
+  logic signed [15:0] scale_of_chain [2];
+
+  always_comb begin
+    adjoint[0][0][0] = l5_h[6];
+    adjoint[0][0][1] = l5_h[7];
+    adjoint[0][1][0] = -l5_h[2];
+    adjoint[0][1][1] = -l5_h[3];
+    adjoint[1][0][0] = -l5_h[4];
+    adjoint[1][0][1] = -l5_h[5];
+    adjoint[1][1][0] = l5_h[0];
+    adjoint[1][1][1] = l5_h[1];
+    scale_of_chain[0] = l5_s_a;
+    scale_of_chain[1] = l5_s_b;
+  end
+
+  always_comb begin
+    // level 1
+    op_x[OP_RS0] = pack4(rho, 16'sd0, rho, 16'sd0);
+    op_y[OP_RS0] = pack4(l1_weak[0], 16'sd0, l1_weak[1], 16'sd0);
+    op_x[OP_RS1] = pack4(rho, 16'sd0, rho, 16'sd0);
+    op_y[OP_RS1] = pack4(l1_weak[2], 16'sd0, l1_weak[3], 16'sd0);
+    op_x[OP_ER] = pack4(l1_h[0], -l1_h[1], -l1_h[2], l1_h[3]);
+    op_y[OP_ER] = pack4(l1_h[6], l1_h[7], l1_h[4], l1_h[5]);
+    op_x[OP_EI] = pack4(l1_h[0], l1_h[1], -l1_h[2], -l1_h[3]);
+    op_y[OP_EI] = pack4(l1_h[7], l1_h[6], l1_h[5], l1_h[4]);
+
+    // level 2
+    op_x[OP_G00] = pack4(l2_h[0], l2_h[1], l2_h[4], l2_h[5]);
+    op_y[OP_G00] = pack4(l2_hp[0], l2_hp[1], l2_hp[4], l2_hp[5]);
+    op_x[OP_G11] = pack4(l2_h[2], l2_h[3], l2_h[6], l2_h[7]);
+    op_y[OP_G11] = pack4(l2_hp[2], l2_hp[3], l2_hp[6], l2_hp[7]);
+    op_x[OP_E2] = pack4(l2_det.re, l2_det.im, 16'sd0, 16'sd0);
+    op_y[OP_E2] = pack4(l2_det.re, l2_det.im, 16'sd0, 16'sd0);
+
+    // level 3
+    op_x[OP_DET] = pack4(rho, 16'sd0, s2_mantissa, 16'sd0);
+    op_y[OP_DET] = pack4(l3_e2.mantissa, 16'sd0, l3_trace.mantissa, 16'sd0);
+    op_x[OP_C] = pack4(rho, 16'sd0, rho, 16'sd0);
+    op_y[OP_C] = pack4(l3_det.re, 16'sd0, -l3_det.im, 16'sd0);
+
+    // level 4
+    op_x[OP_CINV] = pack4(l4_c.re, 16'sd0, l4_c.im, 16'sd0);
+    op_y[OP_CINV] = pack4(l4_inv.mantissa, 16'sd0, l4_inv.mantissa, 16'sd0);
+    op_x[OP_SINV] = pack4(s2_mantissa, 16'sd0, s2_rho.mantissa, 16'sd0);
+    op_y[OP_SINV] = pack4(l4_inv.mantissa, 16'sd0, l4_inv.mantissa, 16'sd0);
+
+    // level 5: W[k][r] = c adj(H)[k][r] + s_r conj(h_rk), stream k, chain r
+    for (int k = 0; k < 2; k++) begin
+      for (int r = 0; r < 2; r++) begin
+        op_x[OP_W + 4*k + 2*r] = pack4(l5_c_re, -l5_c_im, scale_of_chain[r], 16'sd0);
+        op_y[OP_W + 4*k + 2*r] = pack4(adjoint[k][r][0], adjoint[k][r][1], l5_h[4*r + 2*k], 16'sd0);
+        op_x[OP_W + 4*k + 2*r + 1] = pack4(l5_c_re, l5_c_im, -scale_of_chain[r], 16'sd0);
+        op_y[OP_W + 4*k + 2*r + 1] = pack4(adjoint[k][r][1], adjoint[k][r][0], l5_h[4*r + 2*k + 1], 16'sd0);
+      end
+    end
+    op_x[OP_GAIN] = pack4(l5_sinv.mantissa, 16'sd0, l5_sinv.mantissa, 16'sd0);
+    op_y[OP_GAIN] = pack4(l5_g11.mantissa, 16'sd0, l5_g00.mantissa, 16'sd0);
+  end
+
+  always_comb begin
+    unit_x = '0;
+    unit_y = '0;
+    for (int i = 0; i < OPS; i++) begin
+      if (running && cycle == 5'(i / CMULS)) begin
+        unit_x[64*unit_of(i) +: 64] = unit_x[64*unit_of(i) +: 64] | op_x[i];
+        unit_y[64*unit_of(i) +: 64] = unit_y[64*unit_of(i) +: 64] | op_y[i];
+      end
+    end
+    if (state == SCALE && scale_step == 3'd1) begin
+      unit_x[63:0] = pack4(s2_mantissa, 16'sd0, 16'sd0, 16'sd0);
+      unit_y[63:0] = pack4(rho, 16'sd0, 16'sd0, 16'sd0);
+    end
+  end
+
+  // RESULTS
+  logic signed [9:0] weight_shift;
+
+  assign weight_shift = -(l5_exponent + 10'(l5_k) + 10'(W_SCALE));
+
+  always_ff @(posedge clk) begin
+    // level 1
+    if (cycle == 5'(take_cycle(OP_RS0))) begin
+      res_row[0] <= round15(result_a[unit_of(OP_RS0)]);
+      res_row[1] <= round15(result_b[unit_of(OP_RS0)]);
+    end
+    if (cycle == 5'(take_cycle(OP_RS1))) begin
+      res_row[2] <= round15(result_a[unit_of(OP_RS1)]);
+      res_row[3] <= round15(result_b[unit_of(OP_RS1)]);
+    end
+    if (cycle == 5'(take_cycle(OP_ER))) res_det_re <= result_s[unit_of(OP_ER)];
+    if (cycle == 5'(take_cycle(OP_EI))) res_det_im <= result_s[unit_of(OP_EI)];
+
+    // level 2
+    if (cycle == 5'(take_cycle(OP_G00))) res_g00 <= 36'(result_s[unit_of(OP_G00)]) + 36'(l2_s2);
+    if (cycle == 5'(take_cycle(OP_G11))) res_g11 <= 36'(result_s[unit_of(OP_G11)]) + 36'(l2_s2);
+    if (cycle == 5'(take_cycle(OP_E2))) begin
+      res_e2 <= 36'(result_a[unit_of(OP_E2)]);
+      res_e2_exponent <= 10'(2 * l2_det.exponent);
+    end
+
+    // level 3
+    if (cycle == 5'(take_cycle(OP_DET))) begin
+      det_term1 <= result_a[unit_of(OP_DET)][30:0];
+      det_term2 <= result_b[unit_of(OP_DET)][30:0];
+      det_exponent1 <= l3_e2.exponent - 10'sd15;
+      det_exponent2 <= s2_exponent + 10'(2 * l3_k) + l3_trace.exponent;
+    end
+    if (cycle == 5'(take_cycle(OP_C))) begin
+      res_c <= norm_complex(36'(result_a[unit_of(OP_C)]), 36'(result_b[unit_of(OP_C)]), l3_det.exponent - 10'sd15);
+    end
+
+    // level 4
+    if (cycle == 5'(take_cycle(OP_CINV))) begin
+      res_cinv <= norm_complex(36'(result_a[unit_of(OP_CINV)]), 36'(result_b[unit_of(OP_CINV)]),
+                               l4_c.exponent + l4_inv.exponent);
+    end
+    if (cycle == 5'(take_cycle(OP_SINV))) begin
+      res_sinv <= norm_real(36'(result_a[unit_of(OP_SINV)]), s2_exponent + 10'(2 * l4_k) + l4_inv.exponent);
+      res_srinv <= norm_real(36'(result_b[unit_of(OP_SINV)]), s2_rho.exponent + 10'(2 * l4_k) + l4_inv.exponent);
+    end
+
+    // level 5
+    for (int j = 0; j < 8; j++) begin
+      if (cycle == 5'(take_cycle(OP_W + j))) begin
+        res_w[j] <= weight_component(result_s[unit_of(OP_W + j)], weight_shift);
+      end
+    end
+    if (cycle == 5'(take_cycle(OP_GAIN))) begin
+      res_gain0 <= gain_code(result_a[unit_of(OP_GAIN)], l5_sinv.exponent + l5_g11.exponent);
+      res_gain1 <= gain_code(result_b[unit_of(OP_GAIN)], l5_sinv.exponent + l5_g00.exponent);
+    end
+  end
+
+endmodule
