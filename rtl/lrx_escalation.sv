@@ -1,0 +1,1041 @@
+// Frame state machine: symbol requests, signal-field checks, chain B wake decision and handshake.
+module lrx_escalation (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         listen_enable,
+  input  logic         escalate_enable,
+  input  logic         force_wake,
+  input  logic [15:0]  settle_cycles,
+  input  logic [23:0]  watchdog_limit,
+  input  logic [159:0] mcs_thresholds,
+  input  logic         fifo_a_reset,
+  input  logic         fifo_b_reset,
+
+  output logic         det_enable,
+  input  logic         det_found,
+  input  logic [15:0]  det_stf_end_index,
+  output logic         nco_clear,
+  output logic [15:0]  fine_index,
+  output logic         chain_b_open,
+  output logic         fifo_a_hold,
+  output logic         fifo_b_hold,
+  output logic         chain_b_on,
+  output logic         chain_b_live,
+  output logic         pipe_clear,
+
+  input  logic [15:0]  write_index,
+  input  logic         overflow,
+  output logic         req_valid,
+  input  logic         req_ready,
+  output logic [15:0]  req_start,
+  output logic         req_both,
+  output logic         req_early,
+  output logic [7:0]   req_tag,
+
+  output logic         pair_clock_enable,
+  output logic         vit_clock_enable,
+
+  input  logic         snr_done,
+  input  logic [31:0]  signal_sub0,
+  input  logic [31:0]  signal_sub1,
+  input  logic [31:0]  signal_sub2,
+  input  logic [31:0]  signal_sub3,
+  input  logic [31:0]  noise_sub0,
+  input  logic [31:0]  noise_sub1,
+  input  logic [31:0]  noise_sub2,
+  input  logic [31:0]  noise_sub3,
+
+  input  logic         sym_done,
+  input  logic         sym_qbpsk,
+  input  logic         lsig_valid,
+  input  logic [23:0]  lsig,
+  input  logic         lsig_parity_ok,
+  input  logic         sig_valid,
+  input  logic [47:0]  sig,
+  input  logic         sig_crc_ok,
+
+  output logic [1:0]   mode,
+  output logic [1:0]   format,
+  output logic [1:0]   bandwidth,
+  output logic         weights_start,
+  input  logic         weights_done,
+  input  logic         est_done,
+  input  logic         symbol_out,
+
+  output logic         rf_wake_req,
+  input  logic         rf_wake_ack,
+
+  output logic         report_valid,
+  output logic [1:0]   report_format,
+  output logic         report_ok,
+  output logic         report_escalated,
+  output logic [23:0]  report_lsig,
+  output logic [47:0]  report_siga,
+
+  output logic [3:0]   frame_state,
+  output logic [3:0]   status_set,
+  output logic         frame_event,
+  output logic         escalate_event,
+  output logic         abort_event,
+  output logic [31:0]  last_signal,
+  output logic [31:0]  last_noise
+);
+
+  // FRAME STATES
+  localparam logic [3:0] STATE_LISTEN   = 4'd0;
+  localparam logic [3:0] STATE_PREAMBLE = 4'd1;
+  localparam logic [3:0] STATE_SIGNAL   = 4'd2;
+  localparam logic [3:0] STATE_DECIDE   = 4'd3;
+  localparam logic [3:0] STATE_LTF_WAIT = 4'd4;
+  localparam logic [3:0] STATE_LTF      = 4'd5;
+  localparam logic [3:0] STATE_WEIGHTS  = 4'd6;
+  localparam logic [3:0] STATE_DATA     = 4'd7;
+  localparam logic [3:0] STATE_RESTART  = 4'd8;
+
+  // DIVIDER JOBS
+  localparam logic [2:0] CALC_IDLE      = 3'd0;
+  localparam logic [2:0] CALC_SUM       = 3'd1;
+  localparam logic [2:0] CALC_SNR_RUN   = 3'd2;
+  localparam logic [2:0] CALC_LAST      = 3'd3;
+  localparam logic [2:0] CALC_LEN1_LOAD = 3'd4;
+  localparam logic [2:0] CALC_LEN1_RUN  = 3'd5;
+  localparam logic [2:0] CALC_LEN2_LOAD = 3'd6;
+  localparam logic [2:0] CALC_LEN2_RUN  = 3'd7;
+
+  // SYMBOL KINDS
+  localparam logic [3:0] KIND_HLTF = 4'd5;
+  localparam logic [3:0] KIND_DATA = 4'd6;
+
+  // WINDOW OFFSETS FROM W1 (samples)
+  localparam logic [15:0] OFFSET_LTF2       = 16'd256;
+  localparam logic [15:0] SYMBOL_SPACING    = 16'd320;
+  localparam logic [15:0] SHORT_SPACING     = 16'd288;
+  localparam logic [15:0] OFFSET_HLTF       = 16'd1856;
+  localparam logic [15:0] OFFSET_LEGACY_DATA = 16'd896;
+
+  logic [3:0]  state;
+  logic        in_frame;
+  logic        rf_wake_ack_q;                // pin register
+
+  // FRAME CONTEXT
+  logic [15:0] window_first;                 // w1, the L-LTF 1 window start
+  logic        frame_escalate_enable;
+  logic        frame_force_wake;
+  logic [1:0]  symbol_count;
+  logic        sig1_qbpsk;
+  logic        sig2_qbpsk;
+  logic [23:0] lsig_field;
+  logic [47:0] siga_field;
+  logic        rate_6mbps;
+
+  // DECODED SIGNAL FIELDS
+  logic        decoded_ht;
+  logic        decoded_vht;
+  logic        decoded_crc_ok;
+  logic        decoded_unsupported;
+  logic [1:0]  decoded_bandwidth;
+  logic        decoded_two_streams;
+  logic        decoded_stbc;
+  logic        decoded_short_gi;
+  logic        decoded_disambiguation;
+  logic [15:0] decoded_threshold;
+  logic [16:0] decoded_quotient;
+
+  // WAKE HANDSHAKE
+  logic        wake_pending;
+  logic        settled;
+  logic [15:0] settle_count;
+
+  // REQUESTS
+  logic [15:0] window;
+  logic [2:0]  listen_issued;
+  logic [1:0]  ltf_total;
+  logic [1:0]  ltf_issued;
+  logic        est_seen;
+  logic [15:0] data_start;
+  logic [15:0] data_spacing;
+  logic [15:0] data_left;
+  logic [15:0] symbols_left;
+  logic        length_ready;
+  logic        ltf_reached;
+
+  // WATCHDOG
+  logic [5:0]  watchdog_prescale;
+  logic [23:0] watchdog_units;
+  logic        watchdog_expired;
+
+  // SNR QUOTIENTS, floor(16 S / N) saturated to 17 bits per frame bandwidth
+  logic [16:0] quotient_20;
+  logic [16:0] quotient_40;
+  logic [16:0] quotient_80;
+
+  // SEQUENTIAL DIVIDER
+  logic [2:0]  calc_state;
+  logic [1:0]  snr_bandwidth;
+  logic        sum_for_snr;
+  logic [1:0]  sum_index;
+  logic        divider_busy;
+  logic        divider_done;
+  logic [5:0]  divider_count;
+  logic [37:0] divider_numerator;            // shifts out the dividend, shifts in the quotient
+  logic [33:0] divider_remainder;
+  logic [33:0] divider_denominator;
+  logic [16:0] length_remaining;             // signed symbols left after the LTFs
+  logic        length_requested;
+  logic        length_loaded;
+  logic [15:0] length_symbols;
+  logic        write_index_before_window;
+
+  // INPUT DECODE AT SIG_VALID
+  logic        sig_is_ht;
+  logic        sig_is_vht;
+  logic [3:0]  sig_mcs;
+  logic [1:0]  sig_bandwidth;
+  logic [15:0] sig_threshold;
+  logic [16:0] sig_quotient;
+  logic        sig_unsupported;
+
+  assign sig_is_ht = sig1_qbpsk & rate_6mbps;
+  assign sig_is_vht = ~sig1_qbpsk & sig2_qbpsk & rate_6mbps;
+  assign sig_mcs = sig_is_vht ? sig[31:28] : {1'b0, sig[2:0]};
+
+  always_comb begin
+    if (sig_is_vht) begin
+      sig_bandwidth = sig[1:0];
+    end else if (sig_is_ht) begin
+      sig_bandwidth = {1'b0, sig[7]};
+    end else begin
+      sig_bandwidth = 2'd0;
+    end
+  end
+
+  always_comb begin
+    sig_threshold = 16'd0;
+    for (int mcs = 0; mcs < 10; mcs++) begin
+      if (sig_mcs == 4'(mcs)) begin
+        sig_threshold = mcs_thresholds[16*mcs +: 16];
+      end
+    end
+  end
+
+  always_comb begin
+    case (sig_bandwidth)
+      2'd0: sig_quotient = quotient_20;
+      2'd1: sig_quotient = quotient_40;
+      default: sig_quotient = quotient_80;
+    endcase
+  end
+
+  // Unsupported: more than two streams, HT extension streams or MCS above 15, VHT MCS above 9 or 160 MHz.
+  always_comb begin
+    if (sig_is_vht) begin
+      sig_unsupported = (sig[12:11] != 2'd0) | (sig[31:28] > 4'd9) | (sig[1:0] == 2'd3);
+    end else begin
+      sig_unsupported = (sig[6:4] != 3'd0) | (sig[33:32] != 2'd0);
+    end
+  end
+
+  // DECISION
+  // floor(16 S / N) < T is the same test as 16 S < T N for integer T, so only a 17-bit compare is left here.
+  logic        decide_supported;
+  logic        decide_below_threshold;
+  logic        decide_wake;
+  logic        decide_continue;
+  logic [1:0]  decide_format;
+  logic        decided_legacy;
+
+  assign decided_legacy = ~decoded_ht & ~decoded_vht;
+  assign decide_supported = ~decided_legacy & decoded_crc_ok & ~decoded_unsupported;
+  assign decide_below_threshold = decoded_quotient < {1'b0, decoded_threshold};
+  assign decide_wake = decide_supported & frame_escalate_enable
+                     & (decoded_two_streams | decoded_stbc | frame_force_wake | decide_below_threshold);
+  assign decide_continue = decided_legacy | decide_supported;
+
+  always_comb begin
+    if (decided_legacy) begin
+      decide_format = 2'd0;
+    end else if (decoded_crc_ok & decoded_unsupported) begin
+      decide_format = 2'd3;
+    end else if (decoded_ht) begin
+      decide_format = 2'd1;
+    end else begin
+      decide_format = 2'd2;
+    end
+  end
+
+  // SUBCHANNEL SUMS
+  // The SNR unit holds its sums from snr_done until the next frame's L-LTF, so they are read here directly and
+  // added one subchannel a cycle into the divider registers.
+  logic [1:0]  sum_bandwidth;
+  logic [1:0]  sum_last;
+  logic [31:0] signal_term;
+  logic [31:0] noise_term;
+
+  assign sum_bandwidth = sum_for_snr ? snr_bandwidth : decoded_bandwidth;
+  assign sum_last = sum_bandwidth[1] ? 2'd3 : {1'b0, sum_bandwidth[0]};
+
+  always_comb begin
+    case (sum_index)
+      2'd0: begin
+        signal_term = signal_sub0;
+        noise_term = noise_sub0;
+      end
+      2'd1: begin
+        signal_term = signal_sub1;
+        noise_term = noise_sub1;
+      end
+      2'd2: begin
+        signal_term = signal_sub2;
+        noise_term = noise_sub2;
+      end
+      default: begin
+        signal_term = signal_sub3;
+        noise_term = noise_sub3;
+      end
+    endcase
+  end
+
+  // FRAME END CONDITIONS
+  logic abort_overflow;
+  logic abort_fifo_reset;
+  logic abort_watchdog;
+  logic abort_any;
+  logic lsig_failed;
+  logic data_finished;
+  logic frame_end;
+
+  assign abort_overflow = in_frame & overflow;
+  assign abort_fifo_reset = in_frame & (fifo_a_reset | (fifo_b_reset & chain_b_live));
+  assign abort_watchdog = in_frame & watchdog_expired;
+  assign abort_any = abort_overflow | abort_fifo_reset | abort_watchdog;
+  assign lsig_failed = (state == STATE_PREAMBLE) & lsig_valid & ~(lsig_parity_ok & lsig[3]);
+  assign data_finished = (state == STATE_DATA) & symbol_out & (symbols_left == 16'd1);
+  assign frame_end = abort_any
+                   | lsig_failed
+                   | ((state == STATE_DECIDE) & ~decide_continue)
+                   | data_finished;
+
+  // REQUEST SOURCE
+  logic        request_pending;
+  logic [3:0]  request_kind;
+  logic [2:0]  request_aux;
+  logic        request_both;
+  logic        request_early;
+  logic [15:0] request_step;
+  logic        request_issue;
+  logic        listen_phase;
+
+  assign listen_phase = (state == STATE_PREAMBLE) | (state == STATE_SIGNAL);
+
+  always_comb begin
+    request_pending = 1'b0;
+    request_kind = {1'b0, listen_issued};
+    request_aux = 3'd0;
+    request_both = 1'b0;
+    request_early = 1'b1;
+    request_step = (listen_issued == 3'd0) ? OFFSET_LTF2 : SYMBOL_SPACING;
+    if (listen_phase) begin
+      request_pending = listen_issued != 3'd5;
+    end else if (state == STATE_LTF) begin
+      request_pending = ltf_issued != ltf_total;
+      request_kind = KIND_HLTF;
+      request_aux = {1'b0, ltf_issued == (ltf_total - 2'd1), ltf_issued[0]};
+      request_both = chain_b_live;
+      request_early = 1'b0;
+      request_step = SYMBOL_SPACING;
+    end else if (state == STATE_DATA) begin
+      request_pending = length_ready & (data_left != 16'd0);
+      request_kind = KIND_DATA;
+      request_aux = {2'b00, data_left == 16'd1};
+      request_both = chain_b_live;
+      request_early = 1'b0;
+      request_step = data_spacing;
+    end
+  end
+
+  assign request_issue = request_pending & ~req_valid & ~abort_any;
+
+  // FRAME STATE MACHINE
+  logic frame_start;
+  logic ltf_check;
+  logic ltf_live;
+
+  assign frame_start = (state == STATE_LISTEN) & det_found & det_enable;
+  assign ltf_check = (state == STATE_LTF_WAIT) & ltf_reached;
+  assign ltf_live = wake_pending & rf_wake_req & rf_wake_ack_q & settled;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= STATE_LISTEN;
+      in_frame <= 1'b0;
+    end else if (frame_end) begin
+      state <= STATE_RESTART;
+      in_frame <= 1'b0;
+    end else begin
+      case (state)
+        STATE_LISTEN: begin
+          if (frame_start) begin
+            state <= STATE_PREAMBLE;
+            in_frame <= 1'b1;
+          end
+        end
+        STATE_PREAMBLE: begin
+          if (lsig_valid) begin
+            state <= STATE_SIGNAL;
+          end
+        end
+        STATE_SIGNAL: begin
+          if (sig_valid) begin
+            state <= STATE_DECIDE;
+          end
+        end
+        STATE_DECIDE: begin
+          state <= decided_legacy ? STATE_WEIGHTS : STATE_LTF_WAIT;
+        end
+        STATE_LTF_WAIT: begin
+          if (ltf_reached) begin
+            state <= STATE_LTF;
+          end
+        end
+        STATE_LTF: begin
+          if ((ltf_issued == ltf_total) & (est_done | est_seen)) begin
+            state <= STATE_WEIGHTS;
+          end
+        end
+        STATE_WEIGHTS: begin
+          if (weights_done) begin
+            state <= STATE_DATA;
+          end
+        end
+        STATE_DATA: begin
+        end
+        default: begin
+          if (!fifo_a_reset) begin
+            state <= STATE_LISTEN;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign frame_state = state;
+
+  // PIN REGISTER AND FRAME CONTEXT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rf_wake_ack_q <= 1'b0;
+    end else begin
+      rf_wake_ack_q <= rf_wake_ack;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_first <= 16'd0;
+      fine_index <= 16'd0;
+      frame_escalate_enable <= 1'b0;
+      frame_force_wake <= 1'b0;
+    end else if (frame_start) begin
+      window_first <= det_stf_end_index + 16'd96;
+      fine_index <= det_stf_end_index + 16'd672;
+      frame_escalate_enable <= escalate_enable;
+      frame_force_wake <= force_wake;
+    end
+  end
+
+  // SIGNAL SYMBOL FORMATS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      symbol_count <= 2'd0;
+      sig1_qbpsk <= 1'b0;
+      sig2_qbpsk <= 1'b0;
+    end else if (state == STATE_LISTEN) begin
+      symbol_count <= 2'd0;
+      sig1_qbpsk <= 1'b0;
+      sig2_qbpsk <= 1'b0;
+    end else if (sym_done & (symbol_count != 2'd3)) begin
+      symbol_count <= symbol_count + 2'd1;
+      if (symbol_count == 2'd1) begin
+        sig1_qbpsk <= sym_qbpsk;
+      end
+      if (symbol_count == 2'd2) begin
+        sig2_qbpsk <= sym_qbpsk;
+      end
+    end
+  end
+
+  // SIGNAL FIELD CAPTURE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lsig_field <= 24'd0;
+      rate_6mbps <= 1'b0;
+      siga_field <= 48'd0;
+    end else if (frame_start) begin
+      siga_field <= 48'd0;
+    end else if ((state == STATE_PREAMBLE) & lsig_valid) begin
+      lsig_field <= lsig;
+      rate_6mbps <= lsig[3:0] == 4'b1011;
+    end else if ((state == STATE_SIGNAL) & sig_valid) begin
+      siga_field <= (sig_is_ht | sig_is_vht) ? sig : 48'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decoded_ht <= 1'b0;
+      decoded_vht <= 1'b0;
+      decoded_crc_ok <= 1'b0;
+      decoded_unsupported <= 1'b0;
+      decoded_bandwidth <= 2'd0;
+      decoded_two_streams <= 1'b0;
+      decoded_stbc <= 1'b0;
+      decoded_short_gi <= 1'b0;
+      decoded_disambiguation <= 1'b0;
+      decoded_threshold <= 16'd0;
+      decoded_quotient <= 17'd0;
+    end else if ((state == STATE_SIGNAL) & sig_valid) begin
+      decoded_ht <= sig_is_ht;
+      decoded_vht <= sig_is_vht;
+      decoded_crc_ok <= sig_crc_ok;
+      decoded_unsupported <= sig_unsupported;
+      decoded_bandwidth <= sig_bandwidth;
+      decoded_two_streams <= sig_is_vht ? (sig[12:10] != 3'd0) : (sig[3] | (sig[29:28] != 2'd0));
+      decoded_stbc <= sig_is_vht ? sig[3] : (sig[29:28] != 2'd0);
+      decoded_short_gi <= sig_is_vht ? sig[24] : (sig_is_ht & sig[31]);
+      decoded_disambiguation <= sig_is_vht & sig[25];
+      decoded_threshold <= sig_threshold;
+      decoded_quotient <= sig_quotient;
+    end
+  end
+
+  // REPORT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      report_valid <= 1'b0;
+      report_format <= 2'd0;
+      report_ok <= 1'b0;
+      report_escalated <= 1'b0;
+    end else begin
+      report_valid <= 1'b0;
+      if (~abort_any & lsig_failed) begin
+        report_valid <= 1'b1;
+        report_format <= 2'd0;
+        report_ok <= 1'b0;
+        report_escalated <= 1'b0;
+      end else if (~abort_any & (state == STATE_DECIDE)) begin
+        report_valid <= 1'b1;
+        report_format <= decide_format;
+        report_ok <= decided_legacy | decoded_crc_ok;
+        report_escalated <= decide_wake;
+      end
+    end
+  end
+
+  assign report_lsig = lsig_field;
+  assign report_siga = siga_field;
+  assign frame_event = report_valid;
+
+  // COMBINER SETTINGS AND LAST DECISION
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mode <= 2'd0;
+      format <= 2'd0;
+      bandwidth <= 2'd0;
+    end else if (frame_start) begin
+      mode <= 2'd0;
+      format <= 2'd0;
+      bandwidth <= 2'd0;
+    end else if (state == STATE_DECIDE) begin
+      format <= decide_format;
+      bandwidth <= decoded_bandwidth;
+    end else if (ltf_check) begin
+      if (ltf_live) begin
+        mode <= decoded_two_streams ? 2'd3 : 2'd2;
+      end else begin
+        mode <= 2'd1;
+      end
+    end
+  end
+
+  // WAKE HANDSHAKE AND SETTLE TIMER
+  logic wake_raise;
+  logic fallback;
+
+  assign wake_raise = ~frame_end & ~rf_wake_req & ~rf_wake_ack_q
+                    & (((state == STATE_DECIDE) & decide_wake) | ((state == STATE_LTF_WAIT) & wake_pending & ~ltf_check));
+  assign fallback = ~frame_end & ltf_check & wake_pending & ~ltf_live;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wake_pending <= 1'b0;
+      rf_wake_req <= 1'b0;
+      chain_b_on <= 1'b0;
+      chain_b_live <= 1'b0;
+      escalate_event <= 1'b0;
+    end else begin
+      escalate_event <= wake_raise;
+      if (frame_end | fallback) begin
+        wake_pending <= 1'b0;
+        rf_wake_req <= 1'b0;
+        chain_b_on <= 1'b0;
+        chain_b_live <= 1'b0;
+      end else begin
+        if ((state == STATE_DECIDE) & decide_wake) begin
+          wake_pending <= 1'b1;
+        end
+        if (wake_raise) begin
+          rf_wake_req <= 1'b1;
+          chain_b_on <= 1'b1;
+        end
+        if (ltf_check & ltf_live) begin
+          chain_b_live <= 1'b1;
+        end
+      end
+    end
+  end
+
+  logic settle_restart;
+  logic settle_count_done;
+
+  // Before the liveness check a falling acknowledge or a chain B FIFO reset restarts the settle time.
+  assign settle_restart = frame_end | fallback
+                        | (~chain_b_live & (~rf_wake_req | ~rf_wake_ack_q | fifo_b_reset));
+  assign settle_count_done = settle_count >= settle_cycles;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle_count <= 16'd0;
+      settled <= 1'b0;
+      fifo_b_hold <= 1'b1;
+      chain_b_open <= 1'b0;
+    end else begin
+      chain_b_open <= 1'b0;
+      if (settle_restart) begin
+        settle_count <= 16'd0;
+        settled <= 1'b0;
+        fifo_b_hold <= 1'b1;
+      end else if (~settled) begin
+        if (settle_count_done) begin
+          settled <= 1'b1;
+          fifo_b_hold <= 1'b0;
+          chain_b_open <= 1'b1;
+        end else begin
+          settle_count <= settle_count + 16'd1;
+        end
+      end
+    end
+  end
+
+  // LISTEN, FIFO A AND CLOCK ENABLES
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      det_enable <= 1'b0;
+      fifo_a_hold <= 1'b1;
+      pipe_clear <= 1'b0;
+      nco_clear <= 1'b0;
+      vit_clock_enable <= 1'b0;
+      pair_clock_enable <= 1'b1;
+      weights_start <= 1'b0;
+    end else begin
+      det_enable <= (state == STATE_LISTEN) & listen_enable & ~fifo_a_reset & ~det_found;
+      fifo_a_hold <= ~listen_enable & ((state == STATE_LISTEN) | (state == STATE_RESTART));
+      pipe_clear <= frame_end;
+      nco_clear <= frame_end;
+      weights_start <= 1'b0;
+      if (frame_end) begin
+        vit_clock_enable <= 1'b0;
+        pair_clock_enable <= 1'b1;
+      end else begin
+        if (frame_start) begin
+          vit_clock_enable <= 1'b1;
+        end
+        if (state == STATE_DECIDE) begin
+          vit_clock_enable <= 1'b0;
+        end
+        if (((state == STATE_DECIDE) & decided_legacy)
+            | ((state == STATE_LTF) & (ltf_issued == ltf_total) & (est_done | est_seen))) begin
+          weights_start <= 1'b1;
+          pair_clock_enable <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // STATUS PULSES
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_set <= 4'd0;
+      abort_event <= 1'b0;
+    end else begin
+      status_set <= {fallback, abort_watchdog, abort_fifo_reset, abort_overflow};
+      abort_event <= abort_any;
+    end
+  end
+
+  // WATCHDOG
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      watchdog_prescale <= 6'd0;
+      watchdog_units <= 24'd0;
+      watchdog_expired <= 1'b0;
+    end else begin
+      watchdog_expired <= in_frame & ~frame_end & (watchdog_units >= watchdog_limit);
+      if (~in_frame) begin
+        watchdog_prescale <= 6'd0;
+        watchdog_units <= 24'd0;
+      end else begin
+        watchdog_prescale <= watchdog_prescale + 6'd1;
+        if (watchdog_prescale == 6'd63) begin
+          watchdog_units <= watchdog_units + 24'd1;
+        end
+      end
+    end
+  end
+
+  // SYMBOL REQUESTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_valid <= 1'b0;
+      req_start <= 16'd0;
+      req_both <= 1'b0;
+      req_early <= 1'b0;
+      req_tag <= 8'd0;
+    end else if (frame_end) begin
+      req_valid <= 1'b0;
+    end else if (request_issue) begin
+      req_valid <= 1'b1;
+      req_start <= window;
+      req_both <= request_both;
+      req_early <= request_early;
+      req_tag <= {1'b0, request_kind, request_aux};
+    end else if (req_ready) begin
+      req_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      listen_issued <= 3'd0;
+      ltf_issued <= 2'd0;
+      ltf_total <= 2'd1;
+      est_seen <= 1'b0;
+      data_left <= 16'd0;
+      ltf_reached <= 1'b0;
+    end else begin
+      ltf_reached <= (state == STATE_LTF_WAIT) & ~ltf_check & ~write_index_before_window;
+      if (state == STATE_LISTEN) begin
+        listen_issued <= 3'd0;
+        ltf_issued <= 2'd0;
+        est_seen <= 1'b0;
+      end else if (request_issue & listen_phase) begin
+        listen_issued <= listen_issued + 3'd1;
+      end else if (request_issue & (state == STATE_LTF)) begin
+        ltf_issued <= ltf_issued + 2'd1;
+      end
+      if (ltf_check) begin
+        ltf_total <= (ltf_live & decoded_two_streams) ? 2'd2 : 2'd1;
+      end
+      if ((state == STATE_LTF) & est_done) begin
+        est_seen <= 1'b1;
+      end
+      if (length_loaded) begin
+        data_left <= length_symbols;
+      end else if (request_issue & (state == STATE_DATA)) begin
+        data_left <= data_left - 16'd1;
+      end
+    end
+  end
+
+  // Request windows advance from w1: listen symbols, then the LTFs, then the data symbols.
+
+  assign write_index_before_window = $signed(write_index - window) < 16'sd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window <= 16'd0;
+    end else if (frame_start) begin
+      window <= det_stf_end_index + 16'd96;
+    end else if (state == STATE_DECIDE) begin
+      window <= window_first + OFFSET_HLTF;
+    end else if ((state == STATE_WEIGHTS) & weights_done) begin
+      window <= data_start;
+    end else if (request_issue) begin
+      window <= window + request_step;
+    end
+  end
+
+  // DATA SYMBOL WINDOWS
+  // A short guard interval keeps 320 samples up to the last LTF (and VHT-SIG-B), then steps 288.
+  logic [15:0] data_offset;
+
+  always_comb begin
+    if (decided_legacy) begin
+      data_offset = OFFSET_LEGACY_DATA;
+    end else begin
+      data_offset = decoded_two_streams ? 16'd2496 : 16'd2176;
+      if (decoded_ht & decoded_short_gi) begin
+        data_offset = data_offset - 16'd32;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_start <= 16'd0;
+      data_spacing <= SYMBOL_SPACING;
+    end else if (state == STATE_DECIDE) begin
+      data_start <= window_first + data_offset;
+      data_spacing <= (~decided_legacy & decoded_short_gi) ? SHORT_SPACING : SYMBOL_SPACING;
+    end
+  end
+
+  // SYMBOLS OUT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      symbols_left <= 16'd0;
+    end else if (length_loaded) begin
+      symbols_left <= length_symbols;
+    end else if ((state == STATE_DATA) & symbol_out) begin
+      symbols_left <= symbols_left - 16'd1;
+    end
+  end
+
+  // DIVIDER JOBS
+  // After snr_done: floor(16 S / N) for 20, 40 and 80 MHz. After the decision: the frame's data symbol count.
+  logic [15:0] lsig_length;
+  logic [7:0]  legacy_bits_per_symbol;
+  logic [7:0]  legacy_rounding;
+  logic [15:0] quotient_low;
+  logic [16:0] quotient_saturated;
+  logic [16:0] remaining_after_ltf;
+  logic [16:0] length_vht_short;
+
+  assign lsig_length = {4'd0, lsig_field[16:5]};
+  assign quotient_low = divider_numerator[15:0];
+  assign quotient_saturated = (divider_numerator[37:17] != 21'd0) ? 17'h1FFFF : divider_numerator[16:0];
+  assign remaining_after_ltf = {1'b0, quotient_low} - 17'd4 - {16'd0, decoded_two_streams}
+                             - {16'd0, decoded_vht & decoded_short_gi};
+  assign length_vht_short = {1'b0, quotient_low} + 17'd1 - {16'd0, decoded_disambiguation};
+
+  // Data bits per symbol of the legacy rates, indexed by RATE bits R3 R2 R1.
+  always_comb begin
+    case (lsig_field[2:0])
+      3'd3: legacy_bits_per_symbol = 8'd24;
+      3'd7: legacy_bits_per_symbol = 8'd36;
+      3'd2: legacy_bits_per_symbol = 8'd48;
+      3'd6: legacy_bits_per_symbol = 8'd72;
+      3'd1: legacy_bits_per_symbol = 8'd96;
+      3'd5: legacy_bits_per_symbol = 8'd144;
+      3'd0: legacy_bits_per_symbol = 8'd192;
+      default: legacy_bits_per_symbol = 8'd216;
+    endcase
+  end
+
+  // 16 service and 6 tail bits, plus N_DBPS - 1 to round up.
+  assign legacy_rounding = legacy_bits_per_symbol + 8'd21;
+
+  always_comb begin
+    length_loaded = 1'b0;
+    length_symbols = 16'd1;
+    if (divider_done & (calc_state == CALC_LEN1_RUN)) begin
+      if (decided_legacy) begin
+        length_loaded = 1'b1;
+        length_symbols = quotient_low;
+      end else if (~decoded_short_gi) begin
+        length_loaded = 1'b1;
+        if (~remaining_after_ltf[16] & (remaining_after_ltf != 17'd0)) begin
+          length_symbols = remaining_after_ltf[15:0];
+        end
+      end
+    end else if ((calc_state == CALC_LEN2_LOAD) & (length_remaining[16] | (length_remaining == 17'd0))) begin
+      length_loaded = 1'b1;
+    end else if (divider_done & (calc_state == CALC_LEN2_RUN)) begin
+      length_loaded = 1'b1;
+      if (decoded_vht) begin
+        if (~length_vht_short[16] & (length_vht_short != 17'd0)) begin
+          length_symbols = length_vht_short[15:0];
+        end
+      end else if (quotient_low != 16'd0) begin
+        length_symbols = quotient_low;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      calc_state <= CALC_IDLE;
+      snr_bandwidth <= 2'd0;
+      sum_for_snr <= 1'b0;
+      sum_index <= 2'd0;
+      length_ready <= 1'b0;
+      length_requested <= 1'b0;
+      length_remaining <= 17'd0;
+    end else if (frame_end | (state == STATE_LISTEN)) begin
+      calc_state <= CALC_IDLE;
+      length_ready <= 1'b0;
+      length_requested <= 1'b0;
+    end else begin
+      if (length_loaded) begin
+        length_ready <= 1'b1;
+      end
+      if (state == STATE_DECIDE) begin
+        length_requested <= 1'b1;
+      end
+      case (calc_state)
+        CALC_IDLE: begin
+          sum_index <= 2'd0;
+          if (listen_phase & snr_done) begin
+            calc_state <= CALC_SUM;
+            snr_bandwidth <= 2'd0;
+            sum_for_snr <= 1'b1;
+          end else if (length_requested & ~length_ready) begin
+            calc_state <= CALC_SUM;
+            sum_for_snr <= 1'b0;
+          end
+        end
+        CALC_SUM: begin
+          sum_index <= sum_index + 2'd1;
+          if (sum_index == sum_last) begin
+            calc_state <= sum_for_snr ? CALC_SNR_RUN : CALC_LAST;
+          end
+        end
+        CALC_SNR_RUN: begin
+          sum_index <= 2'd0;
+          if (divider_done) begin
+            if (snr_bandwidth == 2'd2) begin
+              calc_state <= CALC_IDLE;
+            end else begin
+              calc_state <= CALC_SUM;
+              snr_bandwidth <= snr_bandwidth + 2'd1;
+            end
+          end
+        end
+        CALC_LAST: begin
+          calc_state <= CALC_LEN1_LOAD;
+        end
+        CALC_LEN1_LOAD: begin
+          calc_state <= CALC_LEN1_RUN;
+        end
+        CALC_LEN1_RUN: begin
+          if (divider_done) begin
+            length_remaining <= remaining_after_ltf;
+            calc_state <= length_loaded ? CALC_IDLE : CALC_LEN2_LOAD;
+          end
+        end
+        CALC_LEN2_LOAD: begin
+          calc_state <= length_loaded ? CALC_IDLE : CALC_LEN2_RUN;
+        end
+        default: begin
+          if (divider_done) begin
+            calc_state <= CALC_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // LAST DECISION
+  // Top 32 bits of the 34-bit sums, taken from the divider registers after they are summed for the decision.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_signal <= 32'd0;
+      last_noise <= 32'd0;
+    end else if ((calc_state == CALC_LAST) & ~decided_legacy) begin
+      last_signal <= divider_numerator[37:6];
+      last_noise <= divider_denominator[33:2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quotient_20 <= 17'h1FFFF;
+      quotient_40 <= 17'h1FFFF;
+      quotient_80 <= 17'h1FFFF;
+    end else if (divider_done & (calc_state == CALC_SNR_RUN)) begin
+      case (snr_bandwidth)
+        2'd0: quotient_20 <= quotient_saturated;
+        2'd1: quotient_40 <= quotient_saturated;
+        default: quotient_80 <= quotient_saturated;
+      endcase
+    end
+  end
+
+  // SEQUENTIAL DIVIDER
+  // Restoring division, one quotient bit a cycle over the 38-bit dividend. The partial remainder stays below the
+  // divisor, so a 35-bit difference holds its sign. A zero divisor (no noise) saturates the quotient.
+  logic        divider_load;
+  logic        divider_start;
+  logic        sum_step;
+  logic [37:0] load_numerator;
+  logic [33:0] load_denominator;
+  logic [34:0] remainder_shifted;
+  logic [34:0] remainder_difference;
+
+  assign sum_step = calc_state == CALC_SUM;
+  assign divider_load = (calc_state == CALC_LEN1_LOAD) | ((calc_state == CALC_LEN2_LOAD) & ~length_loaded);
+  assign divider_start = divider_load | (sum_step & sum_for_snr & (sum_index == sum_last));
+
+  always_comb begin
+    if (calc_state == CALC_LEN1_LOAD) begin
+      if (decided_legacy) begin
+        load_numerator = {22'd0, lsig_length[12:0], 3'd0} + {30'd0, legacy_rounding};
+        load_denominator = {26'd0, legacy_bits_per_symbol};
+      end else begin
+        load_numerator = {22'd0, lsig_length} + 38'd3;
+        load_denominator = 34'd3;
+      end
+    end else begin
+      load_numerator = {19'd0, length_remaining[15:0], 3'd0} + {21'd0, length_remaining[15:0], 1'b0};
+      load_denominator = 34'd9;
+    end
+  end
+
+  assign remainder_shifted = {divider_remainder, divider_numerator[37]};
+  assign remainder_difference = remainder_shifted - {1'b0, divider_denominator};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      divider_busy <= 1'b0;
+      divider_done <= 1'b0;
+      divider_count <= 6'd0;
+    end else begin
+      divider_done <= divider_busy & (divider_count == 6'd1);
+      if (divider_start) begin
+        divider_busy <= 1'b1;
+        divider_count <= 6'd38;
+      end else if (divider_busy) begin
+        divider_count <= divider_count - 6'd1;
+        if (divider_count == 6'd1) begin
+          divider_busy <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // 16 S sits in the numerator, so the signal terms enter at bit 4.
+  always_ff @(posedge clk) begin
+    if (divider_start) begin
+      divider_remainder <= 34'd0;
+    end
+    if (divider_load) begin
+      divider_numerator <= load_numerator;
+      divider_denominator <= load_denominator;
+    end else if (sum_step & (sum_index == 2'd0)) begin
+      divider_numerator <= {2'b00, signal_term, 4'd0};
+      divider_denominator <= {2'b00, noise_term};
+    end else if (sum_step) begin
+      divider_numerator <= {divider_numerator[37:4] + {2'b00, signal_term}, 4'd0};
+      divider_denominator <= divider_denominator + {2'b00, noise_term};
+    end else if (divider_busy) begin
+      if (remainder_difference[34]) begin
+        divider_remainder <= remainder_shifted[33:0];
+        divider_numerator <= {divider_numerator[36:0], 1'b0};
+      end else begin
+        divider_remainder <= remainder_difference[33:0];
+        divider_numerator <= {divider_numerator[36:0], 1'b1};
+      end
+    end
+  end
+
+endmodule
