@@ -39,7 +39,7 @@ module lrx_chanest #(
   output logic [63:0]  power_y,
   input  logic [31:0]  power_result,         // three cycles after the request
 
-  // beat one stage ahead of the estimate write
+  // beat two stages ahead of the estimate write
   input  logic [15:0]  sc_i,
   input  logic [15:0]  sc_q,
 
@@ -51,6 +51,7 @@ module lrx_chanest #(
   output logic         est_done
 );
 
+  localparam int SUMS = EST_STAGE - 2;          // stage of the sums, then the signs one stage later
   localparam int COMPUTE = EST_STAGE - 1;
 
   // TRAINING SEQUENCES
@@ -201,8 +202,8 @@ module lrx_chanest #(
   logic [COMPUTE:1] stage_write;          // the beat writes an estimate
   logic [1:0]       stage_kind [COMPUTE:1];   // 0 legacy, 1 one LTF, 2 two chains, 3 two streams
   logic [7:0]       stage_bin [COMPUTE:1];
-  logic [31:0]      stage_pair [COMPUTE:1];
-  logic [63:0]      parked_stage [COMPUTE:2];
+  logic [31:0]      stage_pair [SUMS:1];
+  logic [63:0]      parked_stage [SUMS:2];
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -227,16 +228,18 @@ module lrx_chanest #(
       stage_write[s] <= stage_write[s-1];
       stage_kind[s] <= stage_kind[s-1];
       stage_bin[s] <= stage_bin[s-1];
+    end
+    for (int s = 2; s <= SUMS; s++) begin
       stage_pair[s] <= stage_pair[s-1];
     end
-    for (int s = 3; s <= COMPUTE; s++) begin
+    for (int s = 3; s <= SUMS; s++) begin
       parked_stage[s] <= parked_stage[s-1];
     end
   end
 
   // ESTIMATE ARITHMETIC
-  logic [1:0]          legacy_sign;
-  logic [1:0]          frame_sign;
+  // Sums in stage SUMS, training signs in stage COMPUTE. Word layout: {hB1, hB0, hA1, hA0}, each {Q, I};
+  // h_rs is chain r, stream s.
   logic signed [15:0]  y_i;
   logic signed [15:0]  y_q;
   logic signed [15:0]  pair_i;
@@ -245,17 +248,39 @@ module lrx_chanest #(
   logic signed [15:0]  a1_q;
   logic signed [15:0]  b1_i;
   logic signed [15:0]  b1_q;
+  logic [127:0]        sums;
+  logic [127:0]        sums_reg;
+  logic [1:0]          legacy_sign;
+  logic [1:0]          frame_sign;
+  logic [1:0]          tone_sign;
   logic [127:0]        estimate;
 
-  assign legacy_sign = LEGACY_SIGNS[2*stage_bin[COMPUTE] +: 2];
   assign y_i = sc_i;
   assign y_q = sc_q;
-  assign pair_i = stage_pair[COMPUTE][15:0];
-  assign pair_q = stage_pair[COMPUTE][31:16];
-  assign a1_i = parked_stage[COMPUTE][15:0];
-  assign a1_q = parked_stage[COMPUTE][31:16];
-  assign b1_i = parked_stage[COMPUTE][47:32];
-  assign b1_q = parked_stage[COMPUTE][63:48];
+  assign pair_i = stage_pair[SUMS][15:0];
+  assign pair_q = stage_pair[SUMS][31:16];
+  assign a1_i = parked_stage[SUMS][15:0];
+  assign a1_q = parked_stage[SUMS][31:16];
+  assign b1_i = parked_stage[SUMS][47:32];
+  assign b1_q = parked_stage[SUMS][63:48];
+
+  always_comb begin
+    case (stage_kind[SUMS])
+      2'd0: sums = {96'd0, half_sum(y_q, pair_q, 1'b0), half_sum(y_i, pair_i, 1'b0)};
+      2'd1: sums = {96'd0, y_q, y_i};
+      2'd2: sums = {32'd0, y_q, y_i, 32'd0, pair_q, pair_i};
+      default: sums = {half_sum(b1_q, y_q, 1'b0), half_sum(b1_i, y_i, 1'b0),
+                       half_sum(b1_q, y_q, 1'b1), half_sum(b1_i, y_i, 1'b1),
+                       half_sum(a1_q, pair_q, 1'b0), half_sum(a1_i, pair_i, 1'b0),
+                       half_sum(a1_q, pair_q, 1'b1), half_sum(a1_i, pair_i, 1'b1)};
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    sums_reg <= sums;
+  end
+
+  assign legacy_sign = LEGACY_SIGNS[2*stage_bin[COMPUTE] +: 2];
 
   always_comb begin
     if (format == 2'd2 && bandwidth == 2'd2) begin
@@ -265,19 +290,10 @@ module lrx_chanest #(
     end else begin
       frame_sign = LTF20_SIGNS[2*stage_bin[COMPUTE] +: 2];
     end
-  end
-
-  // Word layout: {hB1, hB0, hA1, hA0}, each {Q, I}; h_rs is chain r, stream s.
-  always_comb begin
-    case (stage_kind[COMPUTE])
-      2'd0: estimate = {96'd0, signed_tone(legacy_sign, half_sum(y_i, pair_i, 1'b0), half_sum(y_q, pair_q, 1'b0))};
-      2'd1: estimate = {96'd0, signed_tone(frame_sign, y_i, y_q)};
-      2'd2: estimate = {32'd0, signed_tone(frame_sign, y_i, y_q), 32'd0, signed_tone(frame_sign, pair_i, pair_q)};
-      default: estimate = {signed_tone(frame_sign, half_sum(b1_i, y_i, 1'b0), half_sum(b1_q, y_q, 1'b0)),
-                           signed_tone(frame_sign, half_sum(b1_i, y_i, 1'b1), half_sum(b1_q, y_q, 1'b1)),
-                           signed_tone(frame_sign, half_sum(a1_i, pair_i, 1'b0), half_sum(a1_q, pair_q, 1'b0)),
-                           signed_tone(frame_sign, half_sum(a1_i, pair_i, 1'b1), half_sum(a1_q, pair_q, 1'b1))};
-    endcase
+    tone_sign = (stage_kind[COMPUTE] == 2'd0) ? legacy_sign : frame_sign;
+    for (int j = 0; j < 4; j++) begin
+      estimate[32*j +: 32] = signed_tone(tone_sign, sums_reg[32*j +: 16], sums_reg[32*j + 16 +: 16]);
+    end
   end
 
   // ESTIMATE WRITE

@@ -141,10 +141,9 @@ module lrx_mmse #(
     return rounded[13:0];
   endfunction
 
-  // Gain code round(255 (1 - x)) with x = value x 2^exponent.
-  function automatic logic [7:0] gain_code(logic [32:0] value, logic signed [9:0] exponent);
+  // x = value x 2^exponent at 16 fraction bits, limited to 1.0
+  function automatic logic [16:0] gain_fraction(logic [32:0] value, logic signed [9:0] exponent);
     logic [47:0] fixed;
-    logic [16:0] remainder;
     int shift;
     shift = int'(exponent) + 16;
     if (shift >= 16) begin
@@ -157,7 +156,13 @@ module lrx_mmse #(
       fixed = 48'd0;
     end
     if (fixed > 48'h1_0000) fixed = 48'h1_0000;
-    remainder = 17'h1_0000 - fixed[16:0];
+    return fixed[16:0];
+  endfunction
+
+  // Gain code round(255 (1 - x)).
+  function automatic logic [7:0] gain_code(logic [16:0] fraction);
+    logic [16:0] remainder;
+    remainder = 17'h1_0000 - fraction;
     return 8'(((24'(remainder) << 8) - 24'(remainder) + 24'h8000) >> 16);
   endfunction
 
@@ -551,8 +556,8 @@ module lrx_mmse #(
   logic signed [15:0] aligned_s;
   logic signed [15:0] aligned_sr;
   logic [13:0]        res_w [8];
-  logic [7:0]         res_gain0;
-  logic [7:0]         res_gain1;
+  logic [16:0]        res_gain0;                  // s^2 G_kk^-1 at 16 fraction bits
+  logic [16:0]        res_gain1;
 
   always_comb begin
     common_exponent = res_cinv.exponent;
@@ -589,8 +594,8 @@ module lrx_mmse #(
     if (boundary) begin
       l6_word[55:0] <= {res_w[3], res_w[2], res_w[1], res_w[0]};
       l6_word[111:56] <= one_stream ? 56'd0 : {res_w[7], res_w[6], res_w[5], res_w[4]};
-      l6_word[119:112] <= res_gain0;
-      l6_word[127:120] <= one_stream ? 8'd0 : res_gain1;
+      l6_word[119:112] <= gain_code(res_gain0);
+      l6_word[127:120] <= one_stream ? 8'd0 : gain_code(res_gain1);
     end
   end
 
@@ -765,8 +770,8 @@ module lrx_mmse #(
       end
     end
     if (cycle == 5'(take_cycle(OP_GAIN))) begin
-      res_gain0 <= gain_code(result_a[unit_of(OP_GAIN)], l5_sinv.exponent + l5_g11.exponent);
-      res_gain1 <= gain_code(result_b[unit_of(OP_GAIN)], l5_sinv.exponent + l5_g00.exponent);
+      res_gain0 <= gain_fraction(result_a[unit_of(OP_GAIN)], l5_sinv.exponent + l5_g11.exponent);
+      res_gain1 <= gain_fraction(result_b[unit_of(OP_GAIN)], l5_sinv.exponent + l5_g00.exponent);
     end
   end
 
