@@ -154,7 +154,7 @@ module lrx_escalation (
   logic [1:0]  ltf_issued;
   logic        est_seen;
   logic [15:0] data_start;
-  logic [15:0] data_spacing;
+  logic        data_short_gi;
   logic [15:0] data_left;
   logic [15:0] symbols_left;
   logic        length_ready;
@@ -162,7 +162,10 @@ module lrx_escalation (
 
   // WATCHDOG
   logic [5:0]  watchdog_prescale;
-  logic [23:0] watchdog_units;
+  logic        watchdog_tick;
+  logic [11:0] watchdog_units_low;
+  logic [11:0] watchdog_units_high;
+  logic        watchdog_carry;
   logic        watchdog_expired;
 
   // SNR QUOTIENTS, floor(16 S / N) saturated to 17 bits per frame bandwidth
@@ -174,12 +177,21 @@ module lrx_escalation (
   logic [2:0]  calc_state;
   logic [1:0]  snr_bandwidth;
   logic        sum_for_snr;
-  logic [1:0]  sum_index;
+  logic [3:0]  sum_select;                   // one-hot subchannel being added
   logic        divider_busy;
   logic        divider_done;
   logic [5:0]  divider_count;
   logic [37:0] divider_numerator;            // shifts out the dividend, shifts in the quotient
-  logic [33:0] divider_remainder;
+  logic [34:0] divider_remainder;            // signed partial remainder
+  logic        divider_load;
+  logic        divider_start;
+  logic        sum_step;
+  logic        adder_high;                   // second cycle of a two-cycle addition
+  logic        adder_carry;
+  logic        sum_noise_carry;
+  logic [17:0] remainder_low;
+  logic [37:0] load_numerator;
+  logic [33:0] load_denominator;
   logic [33:0] divider_denominator;
   logic [16:0] length_remaining;             // signed symbols left after the LTFs
   logic        length_requested;
@@ -268,32 +280,22 @@ module lrx_escalation (
   // The SNR unit holds its sums from snr_done until the next frame's L-LTF, so they are read here directly and
   // added one subchannel a cycle into the divider registers.
   logic [1:0]  sum_bandwidth;
-  logic [1:0]  sum_last;
+  logic        sum_last;
   logic [31:0] signal_term;
   logic [31:0] noise_term;
 
   assign sum_bandwidth = sum_for_snr ? snr_bandwidth : decoded_bandwidth;
-  assign sum_last = sum_bandwidth[1] ? 2'd3 : {1'b0, sum_bandwidth[0]};
+  assign sum_last = sum_bandwidth[1] ? sum_select[3] : (sum_bandwidth[0] ? sum_select[1] : sum_select[0]);
 
   always_comb begin
-    case (sum_index)
-      2'd0: begin
-        signal_term = signal_sub0;
-        noise_term = noise_sub0;
-      end
-      2'd1: begin
-        signal_term = signal_sub1;
-        noise_term = noise_sub1;
-      end
-      2'd2: begin
-        signal_term = signal_sub2;
-        noise_term = noise_sub2;
-      end
-      default: begin
-        signal_term = signal_sub3;
-        noise_term = noise_sub3;
-      end
-    endcase
+    signal_term = ({32{sum_select[0]}} & signal_sub0)
+                | ({32{sum_select[1]}} & signal_sub1)
+                | ({32{sum_select[2]}} & signal_sub2)
+                | ({32{sum_select[3]}} & signal_sub3);
+    noise_term = ({32{sum_select[0]}} & noise_sub0)
+               | ({32{sum_select[1]}} & noise_sub1)
+               | ({32{sum_select[2]}} & noise_sub2)
+               | ({32{sum_select[3]}} & noise_sub3);
   end
 
   // FRAME END CONDITIONS
@@ -324,6 +326,7 @@ module lrx_escalation (
   logic        request_early;
   logic [15:0] request_step;
   logic        request_issue;
+  logic        request_accept;
   logic        listen_phase;
 
   assign listen_phase = (state == STATE_PREAMBLE) | (state == STATE_SIGNAL);
@@ -350,11 +353,12 @@ module lrx_escalation (
       request_aux = {2'b00, data_left == 16'd1};
       request_both = chain_b_live;
       request_early = 1'b0;
-      request_step = data_spacing;
+      request_step = data_short_gi ? SHORT_SPACING : SYMBOL_SPACING;
     end
   end
 
   assign request_issue = request_pending & ~req_valid & ~abort_any;
+  assign request_accept = req_valid & req_ready & ~frame_end;
 
   // FRAME STATE MACHINE
   logic frame_start;
@@ -674,30 +678,44 @@ module lrx_escalation (
   end
 
   // WATCHDOG
+  // The unit count is two 12-bit halves with a registered carry, so the upper half follows a cycle late.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       watchdog_prescale <= 6'd0;
-      watchdog_units <= 24'd0;
+      watchdog_tick <= 1'b0;
+      watchdog_units_low <= 12'd0;
+      watchdog_units_high <= 12'd0;
+      watchdog_carry <= 1'b0;
       watchdog_expired <= 1'b0;
     end else begin
-      watchdog_expired <= in_frame & ~frame_end & (watchdog_units >= watchdog_limit);
+      watchdog_expired <= in_frame & ~frame_end & ({watchdog_units_high, watchdog_units_low} >= watchdog_limit);
       if (~in_frame) begin
         watchdog_prescale <= 6'd0;
-        watchdog_units <= 24'd0;
+        watchdog_tick <= 1'b0;
+        watchdog_units_low <= 12'd0;
+        watchdog_units_high <= 12'd0;
+        watchdog_carry <= 1'b0;
       end else begin
         watchdog_prescale <= watchdog_prescale + 6'd1;
-        if (watchdog_prescale == 6'd63) begin
-          watchdog_units <= watchdog_units + 24'd1;
+        watchdog_tick <= watchdog_prescale == 6'd62;
+        watchdog_carry <= watchdog_tick & (watchdog_units_low == 12'hFFF);
+        if (watchdog_tick) begin
+          watchdog_units_low <= watchdog_units_low + 12'd1;
+        end
+        if (watchdog_carry) begin
+          watchdog_units_high <= watchdog_units_high + 12'd1;
         end
       end
     end
   end
 
   // SYMBOL REQUESTS
+  // The window register is the request's start; it and the request counters advance when the request is taken.
+  assign req_start = window;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_valid <= 1'b0;
-      req_start <= 16'd0;
       req_both <= 1'b0;
       req_early <= 1'b0;
       req_tag <= 8'd0;
@@ -705,7 +723,6 @@ module lrx_escalation (
       req_valid <= 1'b0;
     end else if (request_issue) begin
       req_valid <= 1'b1;
-      req_start <= window;
       req_both <= request_both;
       req_early <= request_early;
       req_tag <= {1'b0, request_kind, request_aux};
@@ -728,9 +745,9 @@ module lrx_escalation (
         listen_issued <= 3'd0;
         ltf_issued <= 2'd0;
         est_seen <= 1'b0;
-      end else if (request_issue & listen_phase) begin
+      end else if (request_accept & listen_phase) begin
         listen_issued <= listen_issued + 3'd1;
-      end else if (request_issue & (state == STATE_LTF)) begin
+      end else if (request_accept & (state == STATE_LTF)) begin
         ltf_issued <= ltf_issued + 2'd1;
       end
       if (ltf_check) begin
@@ -741,7 +758,7 @@ module lrx_escalation (
       end
       if (length_loaded) begin
         data_left <= length_symbols;
-      end else if (request_issue & (state == STATE_DATA)) begin
+      end else if (request_accept & (state == STATE_DATA)) begin
         data_left <= data_left - 16'd1;
       end
     end
@@ -760,7 +777,7 @@ module lrx_escalation (
       window <= window_first + OFFSET_HLTF;
     end else if ((state == STATE_WEIGHTS) & weights_done) begin
       window <= data_start;
-    end else if (request_issue) begin
+    end else if (request_accept) begin
       window <= window + request_step;
     end
   end
@@ -783,10 +800,10 @@ module lrx_escalation (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       data_start <= 16'd0;
-      data_spacing <= SYMBOL_SPACING;
+      data_short_gi <= 1'b0;
     end else if (state == STATE_DECIDE) begin
       data_start <= window_first + data_offset;
-      data_spacing <= (~decided_legacy & decoded_short_gi) ? SHORT_SPACING : SYMBOL_SPACING;
+      data_short_gi <= ~decided_legacy & decoded_short_gi;
     end
   end
 
@@ -810,13 +827,16 @@ module lrx_escalation (
   logic [16:0] quotient_saturated;
   logic [16:0] remaining_after_ltf;
   logic [16:0] length_vht_short;
+  logic        length_found;
+  logic [15:0] length_value;
+  logic [2:0]  ltf_symbols;                  // STF, LTFs and (short GI VHT) SIG-B ahead of the data
 
   assign lsig_length = {4'd0, lsig_field[16:5]};
   assign quotient_low = divider_numerator[15:0];
   assign quotient_saturated = (divider_numerator[37:17] != 21'd0) ? 17'h1FFFF : divider_numerator[16:0];
-  assign remaining_after_ltf = {1'b0, quotient_low} - 17'd4 - {16'd0, decoded_two_streams}
-                             - {16'd0, decoded_vht & decoded_short_gi};
-  assign length_vht_short = {1'b0, quotient_low} + 17'd1 - {16'd0, decoded_disambiguation};
+  assign ltf_symbols = 3'd4 + {2'd0, decoded_two_streams} + {2'd0, decoded_vht & decoded_short_gi};
+  assign remaining_after_ltf = {1'b0, quotient_low} - {14'd0, ltf_symbols};
+  assign length_vht_short = {1'b0, quotient_low} + {16'd0, ~decoded_disambiguation};
 
   // Data bits per symbol of the legacy rates, indexed by RATE bits R3 R2 R1.
   always_comb begin
@@ -835,30 +855,41 @@ module lrx_escalation (
   // 16 service and 6 tail bits, plus N_DBPS - 1 to round up.
   assign legacy_rounding = legacy_bits_per_symbol + 8'd21;
 
+  // Data symbol count, at least one.
   always_comb begin
-    length_loaded = 1'b0;
-    length_symbols = 16'd1;
+    length_found = 1'b0;
+    length_value = 16'd1;
     if (divider_done & (calc_state == CALC_LEN1_RUN)) begin
       if (decided_legacy) begin
-        length_loaded = 1'b1;
-        length_symbols = quotient_low;
+        length_found = 1'b1;
+        length_value = quotient_low;
       end else if (~decoded_short_gi) begin
-        length_loaded = 1'b1;
+        length_found = 1'b1;
         if (~remaining_after_ltf[16] & (remaining_after_ltf != 17'd0)) begin
-          length_symbols = remaining_after_ltf[15:0];
+          length_value = remaining_after_ltf[15:0];
         end
       end
     end else if ((calc_state == CALC_LEN2_LOAD) & (length_remaining[16] | (length_remaining == 17'd0))) begin
-      length_loaded = 1'b1;
+      length_found = 1'b1;
     end else if (divider_done & (calc_state == CALC_LEN2_RUN)) begin
-      length_loaded = 1'b1;
+      length_found = 1'b1;
       if (decoded_vht) begin
         if (~length_vht_short[16] & (length_vht_short != 17'd0)) begin
-          length_symbols = length_vht_short[15:0];
+          length_value = length_vht_short[15:0];
         end
       end else if (quotient_low != 16'd0) begin
-        length_symbols = quotient_low;
+        length_value = quotient_low;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      length_loaded <= 1'b0;
+      length_symbols <= 16'd1;
+    end else begin
+      length_loaded <= length_found & ~frame_end;
+      length_symbols <= length_value;
     end
   end
 
@@ -867,7 +898,7 @@ module lrx_escalation (
       calc_state <= CALC_IDLE;
       snr_bandwidth <= 2'd0;
       sum_for_snr <= 1'b0;
-      sum_index <= 2'd0;
+      sum_select <= 4'b0001;
       length_ready <= 1'b0;
       length_requested <= 1'b0;
       length_remaining <= 17'd0;
@@ -884,24 +915,26 @@ module lrx_escalation (
       end
       case (calc_state)
         CALC_IDLE: begin
-          sum_index <= 2'd0;
+          sum_select <= 4'b0001;
           if (listen_phase & snr_done) begin
             calc_state <= CALC_SUM;
             snr_bandwidth <= 2'd0;
             sum_for_snr <= 1'b1;
-          end else if (length_requested & ~length_ready) begin
+          end else if (length_requested & ~length_ready & ~length_loaded) begin
             calc_state <= CALC_SUM;
             sum_for_snr <= 1'b0;
           end
         end
         CALC_SUM: begin
-          sum_index <= sum_index + 2'd1;
-          if (sum_index == sum_last) begin
-            calc_state <= sum_for_snr ? CALC_SNR_RUN : CALC_LAST;
+          if (adder_high) begin
+            sum_select <= {sum_select[2:0], 1'b0};
+            if (sum_last) begin
+              calc_state <= sum_for_snr ? CALC_SNR_RUN : CALC_LAST;
+            end
           end
         end
         CALC_SNR_RUN: begin
-          sum_index <= 2'd0;
+          sum_select <= 4'b0001;
           if (divider_done) begin
             if (snr_bandwidth == 2'd2) begin
               calc_state <= CALC_IDLE;
@@ -920,11 +953,11 @@ module lrx_escalation (
         CALC_LEN1_RUN: begin
           if (divider_done) begin
             length_remaining <= remaining_after_ltf;
-            calc_state <= length_loaded ? CALC_IDLE : CALC_LEN2_LOAD;
+            calc_state <= length_found ? CALC_IDLE : CALC_LEN2_LOAD;
           end
         end
         CALC_LEN2_LOAD: begin
-          calc_state <= length_loaded ? CALC_IDLE : CALC_LEN2_RUN;
+          calc_state <= length_found ? CALC_IDLE : CALC_LEN2_RUN;
         end
         default: begin
           if (divider_done) begin
@@ -962,19 +995,12 @@ module lrx_escalation (
   end
 
   // SEQUENTIAL DIVIDER
-  // Restoring division, one quotient bit a cycle over the 38-bit dividend. The partial remainder stays below the
-  // divisor, so a 35-bit difference holds its sign. A zero divisor (no noise) saturates the quotient.
-  logic        divider_load;
-  logic        divider_start;
-  logic        sum_step;
-  logic [37:0] load_numerator;
-  logic [33:0] load_denominator;
-  logic [34:0] remainder_shifted;
-  logic [34:0] remainder_difference;
+  // Every wide addition takes two cycles, the low 17 or 18 bits first with the carry registered, then the high bits.
+  // The sums and the division run thousands of cycles ahead of their use, so only the width of one step matters.
 
   assign sum_step = calc_state == CALC_SUM;
-  assign divider_load = (calc_state == CALC_LEN1_LOAD) | ((calc_state == CALC_LEN2_LOAD) & ~length_loaded);
-  assign divider_start = divider_load | (sum_step & sum_for_snr & (sum_index == sum_last));
+  assign divider_load = (calc_state == CALC_LEN1_LOAD) | ((calc_state == CALC_LEN2_LOAD) & ~length_found);
+  assign divider_start = divider_load | (sum_step & adder_high & sum_for_snr & sum_last);
 
   always_comb begin
     if (calc_state == CALC_LEN1_LOAD) begin
@@ -991,50 +1017,85 @@ module lrx_escalation (
     end
   end
 
-  assign remainder_shifted = {divider_remainder, divider_numerator[37]};
-  assign remainder_difference = remainder_shifted - {1'b0, divider_denominator};
+  // Non-restoring step: subtract after a non-negative remainder, add after a negative one. The quotient bits equal
+  // those of restoring division. The partial remainder lies in [-D, D), so 35 bits hold it, and a zero divisor
+  // (no noise) saturates the quotient.
+  logic        remainder_negative;
+  logic [34:0] divisor_operand;
+  logic [18:0] remainder_sum_low;
+  logic [16:0] remainder_sum_high;
+
+  assign remainder_negative = divider_remainder[34];
+  assign divisor_operand = remainder_negative ? {1'b0, divider_denominator} : ~{1'b0, divider_denominator};
+  assign remainder_sum_low = {1'b0, divider_remainder[16:0], divider_numerator[37]} + {1'b0, divisor_operand[17:0]}
+                           + {18'd0, ~remainder_negative};
+  assign remainder_sum_high = divider_remainder[33:17] + divisor_operand[34:18] + {16'd0, adder_carry};
+
+  // Subchannel sums; the first subchannel of a sum starts from zero. 16 S sits in the numerator at bit 4.
+  logic [33:0] numerator_base;
+  logic [33:0] denominator_base;
+  logic [17:0] signal_sum_low;
+  logic [17:0] noise_sum_low;
+  logic [16:0] signal_sum_high;
+  logic [16:0] noise_sum_high;
+
+  assign numerator_base = sum_select[0] ? 34'd0 : divider_numerator[37:4];
+  assign denominator_base = sum_select[0] ? 34'd0 : divider_denominator;
+  assign signal_sum_low = {1'b0, numerator_base[16:0]} + {1'b0, signal_term[16:0]};
+  assign noise_sum_low = {1'b0, denominator_base[16:0]} + {1'b0, noise_term[16:0]};
+  assign signal_sum_high = numerator_base[33:17] + {2'b00, signal_term[31:17]} + {16'd0, adder_carry};
+  assign noise_sum_high = denominator_base[33:17] + {2'b00, noise_term[31:17]} + {16'd0, sum_noise_carry};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       divider_busy <= 1'b0;
       divider_done <= 1'b0;
       divider_count <= 6'd0;
+      adder_high <= 1'b0;
     end else begin
-      divider_done <= divider_busy & (divider_count == 6'd1);
+      divider_done <= divider_busy & adder_high & (divider_count == 6'd1);
       if (divider_start) begin
         divider_busy <= 1'b1;
         divider_count <= 6'd38;
-      end else if (divider_busy) begin
-        divider_count <= divider_count - 6'd1;
-        if (divider_count == 6'd1) begin
-          divider_busy <= 1'b0;
+        adder_high <= 1'b0;
+      end else if (divider_busy | sum_step) begin
+        adder_high <= ~adder_high;
+        if (divider_busy & adder_high) begin
+          divider_count <= divider_count - 6'd1;
+          if (divider_count == 6'd1) begin
+            divider_busy <= 1'b0;
+          end
         end
+      end else begin
+        adder_high <= 1'b0;
       end
     end
   end
 
-  // 16 S sits in the numerator, so the signal terms enter at bit 4.
   always_ff @(posedge clk) begin
     if (divider_start) begin
-      divider_remainder <= 34'd0;
+      divider_remainder <= 35'd0;
+    end else if (divider_busy & ~adder_high) begin
+      remainder_low <= remainder_sum_low[17:0];
+    end else if (divider_busy) begin
+      divider_remainder <= {remainder_sum_high, remainder_low};
+    end
+    if (~adder_high) begin
+      adder_carry <= divider_busy ? remainder_sum_low[18] : signal_sum_low[17];
+      sum_noise_carry <= noise_sum_low[17];
     end
     if (divider_load) begin
       divider_numerator <= load_numerator;
       divider_denominator <= load_denominator;
-    end else if (sum_step & (sum_index == 2'd0)) begin
-      divider_numerator <= {2'b00, signal_term, 4'd0};
-      divider_denominator <= {2'b00, noise_term};
+    end else if (sum_step & ~adder_high) begin
+      divider_numerator[20:4] <= signal_sum_low[16:0];
+      divider_numerator[3:0] <= 4'd0;
+      divider_denominator[16:0] <= noise_sum_low[16:0];
     end else if (sum_step) begin
-      divider_numerator <= {divider_numerator[37:4] + {2'b00, signal_term}, 4'd0};
-      divider_denominator <= divider_denominator + {2'b00, noise_term};
-    end else if (divider_busy) begin
-      if (remainder_difference[34]) begin
-        divider_remainder <= remainder_shifted[33:0];
-        divider_numerator <= {divider_numerator[36:0], 1'b0};
-      end else begin
-        divider_remainder <= remainder_difference[33:0];
-        divider_numerator <= {divider_numerator[36:0], 1'b1};
-      end
+      divider_numerator[37:21] <= signal_sum_high;
+      divider_denominator[33:17] <= noise_sum_high;
+    end else if (divider_busy & adder_high) begin
+      divider_numerator <= {divider_numerator[36:0], ~remainder_sum_high[16]};
     end
   end
 
