@@ -278,7 +278,7 @@ module lrx_escalation (
 
   // SUBCHANNEL SUMS
   // The SNR unit holds its sums from snr_done until the next frame's L-LTF, so they are read here directly and
-  // added one subchannel a cycle into the divider registers.
+  // added one subchannel at a time into the divider registers.
   logic [1:0]  sum_bandwidth;
   logic        sum_last;
   logic [31:0] signal_term;
@@ -1031,7 +1031,7 @@ module lrx_escalation (
                            + {18'd0, ~remainder_negative};
   assign remainder_sum_high = divider_remainder[33:17] + divisor_operand[34:18] + {16'd0, adder_carry};
 
-  // Subchannel sums; the first subchannel of a sum starts from zero. 16 S sits in the numerator at bit 4.
+  // Subchannel sums, the first subchannel starting from zero. 16 S sits in the numerator at bit 4.
   logic [33:0] numerator_base;
   logic [33:0] denominator_base;
   logic [17:0] signal_sum_low;
