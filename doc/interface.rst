@@ -293,8 +293,8 @@ Unmapped addresses read zero and ignore writes, and are still acknowledged.
    * - 0x00C
      - DETECT
      - RW
-     - 0x0040_10B4
-     - [7:0] plateau ratio (unsigned 0.8), [15:8] minimum plateau in samples, [31:16] minimum energy
+     - 0x0040_20B4
+     - [7:0] plateau ratio (unsigned 0.8), [15:8] minimum plateau in samples (32, since a shorter false plateau can form on the first samples of the L-STF between 10 and 13 dB), [31:16] minimum energy
    * - 0x010
      - SUBCHANNEL
      - RW

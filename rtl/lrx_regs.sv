@@ -92,7 +92,7 @@ module lrx_regs (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       control <= 3'b011;
-      detect <= 32'h0040_10B4;
+      detect <= 32'h0040_20B4;
       sub_threshold <= 16'h0010;
       settle_cycles <= 16'h0400;
       watchdog_limit <= 24'h02_0000;
