@@ -5,6 +5,8 @@ proc fail {message} {
     puts "FAIL: $message"
 }
 
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]

@@ -35,11 +35,14 @@ export ABC_CLOCK_PERIOD_IN_PS = 892.8
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
+# The floorplan's own repair of the unplaced netlist ran for over ten minutes to little effect; repair follows placement
+export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
-# Core 202.608 x 144.72 um (1.4:1), rows and M4 tracks both on a 2.16 um step; 2.16 um margin for the grid
-export CORE_WIDTH = 202.608
-export CORE_HEIGHT = 144.72
+# Core from the first synthesis: (cells x 1.25 + macros) / 0.56 at 1.4:1, the height on the 2.16 um step
+# of rows and M4 tracks, the width on the 0.432 um step of sites and M5 tracks; 2.16 um margin for the grid
+export CORE_WIDTH = 296.352
+export CORE_HEIGHT = 211.68
 export CORE_MARGIN = 2.16
 export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN)" | bc)
 export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(shell echo "$(CORE_WIDTH) + $(CORE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN)" | bc)
@@ -47,8 +50,10 @@ export TARGET_UTILIZATION = 56
 export TARGET_ASPECT = 1.4
 
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macro_place.tcl
-export MACRO_ROWS_HALO_X = 2.16
-export MACRO_ROWS_HALO_Y = 2.16
+# Keep-out around every macro: rows are cut within it, and no pin or cell comes closer
+export MACRO_KEEPOUT = 2.16
+export MACRO_ROWS_HALO_X = $(MACRO_KEEPOUT)
+export MACRO_ROWS_HALO_Y = $(MACRO_KEEPOUT)
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
 

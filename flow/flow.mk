@@ -5,8 +5,8 @@ FLOW_VARIANT ?= base
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/lrx_top/$(FLOW_VARIANT)
 
 # The platform sets DONT_USE_CELLS itself, so the project's list goes on make's command line.
-# DFFHQx4 has no scan twin, so flops map to DFFHQN, which the scan swap turns into SDFH.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7*
+# DFFHQx4 and DFFLQx4 have no scan twin, so flops map to DFFHQN and DFFLQN, which the scan swap turns into SDFH and SDFL.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) 'DONT_USE_CELLS=$(FLOW_DONT_USE)' $(FLOW_ARGS)
 

@@ -1,19 +1,20 @@
 # MACRO PLAN
 # Data flows west to east. Each row: instance, master, orientation, x, y.
-# x is the distance of the macro's west side from the core's west edge, or {east D} for its east side D from the east edge.
+# x is the macro's west side as a fraction of the core width, {east D} for its east side D um from the east edge,
+# or {after NAME} to abut the east side of an earlier macro. Fractions keep the plan when the outline is resized.
 # y is south or north (flush), {south D} or {north D} (D from that edge), or {middle D} (D above the centre line).
 # R0 puts the pins (all on the west edge, M4) to the west, MY to the east.
 set macro_plan {
-    u_detector.u_delay_ram.u_macro      fakeram7_128x64     MY  16.0          {middle 0}
-    u_replay.u_ring_a0.u_macro          fakeram_256x64      R0  44.0          north
-    u_replay.u_ring_a1.u_macro          fakeram_256x64      MY  60.72         north
-    u_replay.u_ring_b0.u_macro          fakeram_256x64      R0  44.0          south
-    u_replay.u_ring_b1.u_macro          fakeram_256x64      MY  60.72         south
-    u_fft.u_delay128.u_macro            fakeregfile_128x64  R0  88.0          {middle 0}
-    u_fft.u_delay64.u_macro             fakeregfile_64x64   R0  104.0         {south 14}
-    u_fft.u_delay32.u_macro             fakeregfile_32x46   R0  122.0         {middle -14}
-    u_viterbi.u_decision_ram.u_macro    fakeregfile_64x64   R0  96.0          {north 14}
-    u_bin_pair.u_pair_ram.u_macro       fakeram7_256x32     R0  120.0         {north 14}
+    u_detector.u_delay_ram.u_macro      fakeram7_128x64     MY  0.08    {middle 0}
+    u_replay.u_ring_a0.u_macro          fakeram_256x64      R0  0.22    north
+    u_replay.u_ring_a1.u_macro          fakeram_256x64      MY  {after u_replay.u_ring_a0.u_macro}  north
+    u_replay.u_ring_b0.u_macro          fakeram_256x64      R0  0.22    south
+    u_replay.u_ring_b1.u_macro          fakeram_256x64      MY  {after u_replay.u_ring_b0.u_macro}  south
+    u_fft.u_delay128.u_macro            fakeregfile_128x64  R0  0.43    {middle 0}
+    u_fft.u_delay64.u_macro             fakeregfile_64x64   R0  0.51    {south 14}
+    u_fft.u_delay32.u_macro             fakeregfile_32x46   R0  0.60    {middle -14}
+    u_viterbi.u_decision_ram.u_macro    fakeregfile_64x64   R0  0.47    {north 14}
+    u_bin_pair.u_pair_ram.u_macro       fakeram7_256x32     R0  0.59    {north 14}
     u_combiner.u_est_ram.u_macro        fakeram_256x128     R0  {east 40.72}  {middle 0}
     u_combiner.u_weight_ram.u_macro     fakeram_256x128     R0  {east 0}      {middle 0}
 }
@@ -49,8 +50,10 @@ foreach {name master_name orient x_rule y_rule} $macro_plan {
     if {$side eq "east"} {
         set x [expr {$core_x1 - $distance - $width}]
         if {$distance != 0} { set x [snap $x 0.432] }
+    } elseif {$side eq "after"} {
+        set x [expr {[[[$block findInst $distance] getBBox] xMax] / double($dbu)}]
     } else {
-        set x [snap [expr {$core_x0 + $x_rule}] 0.432]
+        set x [snap [expr {$core_x0 + $x_rule * ($core_x1 - $core_x0)}] 0.432]
     }
 
     lassign $y_rule side distance

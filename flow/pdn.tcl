@@ -6,13 +6,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE MESH
 # Rails on M1 and M2, the stock M5 and M6 mesh, then M7 to M9 for the current of about 4 to 5 W/mm2.
+# M7 repeats every 5.4 um so that both nets cross even the 6 um wide register file, whose grid reaches the mesh only there.
 # M8 and M9 straps are 1.6 um wide on a 10.8 um pitch, so a bump of the 30 um array lands on both nets' straps.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core_grid -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
 

@@ -29,7 +29,7 @@ set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$middle_x + 6}] 
     -pin_names [concat [ports scan_*] [ports test_mode]]
 
 # EDGES BEHIND FLUSH MACROS
-set halo $::env(MACRO_ROWS_HALO_X)
+set halo $::env(MACRO_KEEPOUT)
 set excluded {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
