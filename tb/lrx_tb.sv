@@ -197,9 +197,10 @@ module lrx_tb;
     adc_a_data = a_word[23:12];
   end
 
+  // Chain B's edges do not follow chain A's, so the sample index can move between its I and its Q. Q therefore
+  // comes from the word whose I was driven before the rising edge, which keeps each pair one sample.
   always @(posedge adc_b_clk) begin
     #(ADC_PERIOD / 4.0);
-    b_word = sample_b(pin_index);
     adc_b_data = b_word[11:0];
   end
 
