@@ -116,10 +116,19 @@ module lrx_viterbi (
     assign path_metric_next[state] = decision[state] ? candidate1 : candidate0;
   end
 
-  always_ff @(posedge clk) begin
-    if (step_valid) begin
-      path_metric <= path_metric_next;
-    end
+  // The metric registers take a gated clock rather than an enable, which keeps the
+  // hold multiplexer out of the single-cycle loop.
+  logic metric_clk;
+
+  lrx_clock_gate u_metric_gate (
+    .clk         (clk),
+    .enable      (step_valid),
+    .test_enable (scan_en),
+    .gated_clk   (metric_clk)
+  );
+
+  always_ff @(posedge metric_clk) begin
+    path_metric <= path_metric_next;
   end
 
   // DECISION STORE
