@@ -65,7 +65,7 @@ module lrx_mmse #(
   endfunction
 
   // NOISE SCALING
-  localparam int LLTF_SHIFT = 0;                   // right shift that lrx_snr applies to noise_sub, undone here
+  localparam int LLTF_SHIFT = 6;                   // right shift that lrx_snr applies to noise_sub, undone here
   localparam int LLTF_BINS = 52;
   localparam int NULL_BINS = 12;
   // A noise floor of 32^2 bounds |W| by 1/64, which keeps every W component inside 14 bits at 2^19 scale.
