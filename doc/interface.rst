@@ -194,10 +194,13 @@ The equalized value is scaled so that a transmitted constellation point of unit 
 gain. The gain is the diagonal element of W H for the stream, where W is the MMSE weight of the bin and H its channel
 estimate, so the demapper can scale its LLRs by it. One-stream frames carry zero in stream 1.
 
-If the rings would overwrite samples that have not been read, because ``dm_ready`` stayed low for about 700 samples
-(8.8 us), the frame is aborted: ``STATUS.abort_backpressure`` sets, ``ABORTS`` counts, no further beats of the frame are
-sent after those already in the output stage, and the block returns to listening. The symbol in flight then has no
-``dm_last``.
+If the rings would overwrite samples that have not been read, because ``dm_ready`` stayed low too long, the frame is
+aborted: ``STATUS.abort_backpressure`` sets, ``ABORTS`` counts, no further beats of the frame are sent after those
+already in the output stage, and the block returns to listening. The symbol in flight then has no ``dm_last``. The
+abort comes when a ring has been written 1,000 samples past the start of the oldest window not yet read. Each ring
+holds 1,024 samples (12.8 us) and the FFT takes one more symbol while the output waits, so a stall that begins with no
+backlog is ridden through for 13 to 17 us, depending on where in the symbol it begins. A backlog in the rings shortens
+this by its own length.
 
 MAC report
 ----------

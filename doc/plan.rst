@@ -269,8 +269,9 @@ Errors and fallbacks
   live.
 - A frame that fails L-SIG parity or SIG-A CRC returns to listening after the MAC report. A watchdog returns to
   listening from any state.
-- If ``dm_ready`` stays low until a ring would overwrite unread samples (about 700 samples, 8.8 us), the frame is
-  aborted with a status and the block returns to listening.
+- If ``dm_ready`` stays low until a ring would overwrite unread samples, the frame is aborted with a status and the
+  block returns to listening. Without a backlog this takes 13 to 17 us of stall, the ring's 1,024 samples plus up to one
+  symbol that the FFT absorbs.
 - A FIFO reset during a frame ends the frame.
 
 Clocks

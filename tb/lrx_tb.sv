@@ -333,7 +333,7 @@ module lrx_tb;
       int frame;
       frame = current_frame();
       if (frame != beat_frame) begin
-        if (beat_frame >= 0 && bin_in_symbol != 0 && !truncation_allowed[beat_frame]) fail($sformatf("frame %0d ended inside a symbol", beat_frame));
+        if (beat_frame >= 0 && bin_in_symbol != 0 && !truncation_allowed[beat_frame] && !frame_flag(beat_frame, 10)) fail($sformatf("frame %0d ended inside a symbol", beat_frame));
         beat_frame = frame;
         bin_in_symbol = 0;
       end
@@ -423,7 +423,8 @@ module lrx_tb;
 
   // DEMAPPER READY
   // The workload holds dm_ready low for two symbol times from a frame's first beat, so that the rings hold a backlog,
-  // then keeps it high. The stall run holds it low for 10 us in mid-frame.
+  // then keeps it high. The stall run holds it low for 18 us from the first beat of a frame that expects the abort,
+  // longer than the 13 to 17 us that the rings and the FFT ride through without a backlog.
   int  ready_seed = 7;
   int  held_frame = -1;
   real hold_until = 0.0;
@@ -439,7 +440,7 @@ module lrx_tb;
       if (test == "workload") begin
         hold_until = $realtime + 2.0 * 4.0 * 1000.0;
       end else if (frame_flag(frame, 10)) begin
-        hold_until = $realtime + 300.0 + 10000.0;
+        hold_until = $realtime + 300.0 + 18000.0;
       end else begin
         hold_until = 0.0;
       end
