@@ -210,6 +210,14 @@ module lrx_tb;
     adc_b_data = b_word[23:12];
   end
 
+  // Frame on air, kept in a variable so that wait statements need no function call.
+  int cur_frame = -1;
+
+  always @(posedge adc_a_clk) begin
+    #1;
+    cur_frame = current_frame();
+  end
+
   function automatic int current_frame();
     int found;
     found = -1;
@@ -280,6 +288,7 @@ module lrx_tb;
     foreach (wake_time[index]) wake_time[index] = -1.0;
     forever begin
       int frame;
+      int hltf_index;
       logic missing;
       logic late;
       @(posedge rf_wake_req);
@@ -297,7 +306,8 @@ module lrx_tb;
         wait (rf_wake_req == 1'b0);
       end else begin
         if (late) begin
-          wait (pin_index >= int'(frame_word(frame, 9)) + 100);
+          hltf_index = int'(frame_file[frame * FRAME_WORDS + 9]) + 100;
+          wait (pin_index >= hltf_index);
         end else begin
           #200;
         end
@@ -468,9 +478,19 @@ module lrx_tb;
   endtask
 
   task automatic wait_first_beat(input int frame);
-    wait (current_frame() == frame && dm_valid);
+    wait (cur_frame == frame && dm_valid);
     repeat (200) @(posedge core_clk);
   endtask
+
+  // A register read raised 50 ns into the core reset must wait for its end and then be served once.
+  logic read_during_reset = 1'b0;
+
+  initial begin
+    wait (read_during_reset);
+    #50;
+    reg_expect(16'h0000, 32'hFFFF_FFFF, 32'h4C52_5801);
+    read_during_reset = 1'b0;
+  end
 
   task automatic reset_scenario();
     logic [31:0] data;
@@ -487,7 +507,7 @@ module lrx_tb;
 
     // register reset with a write in flight, then an access in the first cycle after release
     if (frame_count > 1) begin
-      wait (current_frame() == 1);
+      wait (cur_frame == 1);
       @(posedge reg_clk);
       reg_req <= 1'b1;
       reg_write <= 1'b1;
@@ -508,13 +528,9 @@ module lrx_tb;
     if (frame_count > 2) begin
       truncation_allowed[2] = 1'b1;
       wait_first_beat(2);
-      fork
-        pulse_reset(2);
-        begin
-          #50;
-          reg_expect(16'h0000, 32'hFFFF_FFFF, 32'h4C52_5801);
-        end
-      join
+      read_during_reset = 1'b1;
+      pulse_reset(2);
+      wait (read_during_reset == 1'b0);
       reg_expect(16'h0004, 32'hFFFF_FFFF, 32'h0000_0003);
       reg_expect(16'h0008, 32'h0000_FF00, 32'h0000_0000);
       apply_config();
@@ -596,9 +612,25 @@ module lrx_tb;
     if (worst_escalation >= 0) $display("FIGURE escalation_cycles %0d", worst_escalation);
   endtask
 
+  // WATCHDOG AND SCENARIOS
+  logic started = 1'b0;
+  logic scenario_done = 1'b0;
+
+  initial begin
+    wait (started);
+    #((sample_count + 4000) * ADC_PERIOD);
+    fail("watchdog: the run did not finish");
+    $finish;
+  end
+
+  initial begin
+    wait (started);
+    if (test == "resets") reset_scenario();
+    scenario_done = 1'b1;
+  end
+
   // MAIN SEQUENCE
   initial begin
-    real limit_ns;
     if (!$value$plusargs("test=%s", test)) test = "formats";
     foreach (symbols_seen[index]) symbols_seen[index] = 0;
     foreach (reports_seen[index]) reports_seen[index] = 0;
@@ -619,22 +651,9 @@ module lrx_tb;
     @(negedge adc_a_clk);
     streaming = 1'b1;
 
-    limit_ns = (sample_count + 4000) * ADC_PERIOD;
-    fork
-      begin
-        if (test == "resets") reset_scenario();
-      end
-      begin
-        wait (pin_index >= sample_count + 2000);
-      end
-      begin
-        #(limit_ns);
-        fail("watchdog: the run did not finish");
-        $finish;
-      end
-    join_any
+    started = 1'b1;
     wait (pin_index >= sample_count + 2000);
-    disable fork;
+    wait (scenario_done);
 
     final_checks();
     if (errors == 0) $display("BENCH PASS");
