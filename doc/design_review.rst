@@ -76,7 +76,9 @@ named by their ``+test`` argument.
      - ``dm_ready`` low for about 700 samples lets the rings overwrite unread samples
      - minor
      - the frame is aborted with a status and the block returns to listening
-     - ``stall``: ``dm_ready`` low for 10 us mid-frame, status and next frame checked
+     - ``stall``: a ring holds 12.8 us, so the overwrite comes 13 to 17 us into a stall without a backlog rather than at
+       8.8 us; ``dm_ready`` held low for 10 us must leave the frame whole, and for 18 us must abort it, with the status
+       and the next frame checked
    * - R12
      - Sixteen fakeram clock pins at 3 mW each plus the locked 3 mW a macro give 84 mW, so the block reaches 4 to 5 W/mm2
      - serious

@@ -434,7 +434,8 @@ module lrx_tb;
   // DEMAPPER READY
   // The workload holds dm_ready low for two symbol times from a frame's first beat, so that the rings hold a backlog,
   // then keeps it high. The stall run holds it low for 18 us from the first beat of a frame that expects the abort,
-  // longer than the 13 to 17 us that the rings and the FFT ride through without a backlog.
+  // longer than the 13 to 17 us that the rings and the FFT ride through without a backlog, and for 10 us in the other
+  // frames, which must then arrive whole.
   int  ready_seed = 7;
   int  held_frame = -1;
   real hold_until = 0.0;
@@ -451,6 +452,8 @@ module lrx_tb;
         hold_until = $realtime + 2.0 * 4.0 * 1000.0;
       end else if (frame_flag(frame, 10)) begin
         hold_until = $realtime + 300.0 + 18000.0;
+      end else if (test == "stall") begin
+        hold_until = $realtime + 300.0 + 10000.0;
       end else begin
         hold_until = 0.0;
       end
