@@ -18,6 +18,10 @@ Rates
 - 80 Msps gives 14 core cycles a sample. A 4 us symbol is 320 samples (256 plus a 64-sample guard interval), or 4,480
   cycles.
 - The FFT takes one sample a cycle, so a symbol of both chains takes 512 cycles, 8.75 times line rate.
+- When no symbol follows, the FFT flushes its last one with a frame of zeros. A symbol whose first sample arrives in
+  the first half of that frame, typically while the output holds the flush, takes the frame over: the samples of the
+  positions already passed are written into the stage 1 delay, which only stores in that half. A backlog that builds
+  behind a flush therefore still drains at 512 cycles a symbol pair.
 - The combiner builds each bin in two passes that follow the FFT's chain order. With ``COMB_CMULS`` = 2 each pass takes
   one cycle a bin and keeps pace with the FFT at 512 cycles a symbol pair. With 1 it takes two, stalls the FFT and gives
   1,024 cycles (4.4 times line rate). 3 and 4 shorten only the weight computation.

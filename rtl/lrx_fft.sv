@@ -116,8 +116,28 @@ module lrx_fft (
 
   assign frame_start = run & (count == 8'd0);
   assign consume = (count == 8'd0) ? buffer_count != 2'd0 : frame_valid;
-  assign in_pop = run & consume;
   assign finish = run & (pending == 10'd1);
+
+  // LATE START
+  // A first beat that arrives in the first half of a zero-fill frame takes that frame over, so that a flush stalled by
+  // the output costs no extra frame. The pipeline holds while the samples of the positions already passed go into the
+  // stage 1 delay at their addresses (the last into the input register); stage 1 only stores in its first half.
+  localparam logic [7:0] LATE_LIMIT = 8'd128;    // last count whose passed positions are all in the first half
+
+  logic       late_next;
+  logic       late_adopt;
+  logic [7:0] late_left;                         // samples still to place
+  logic [6:0] late_address;
+  logic       late_pop;
+  logic       late_write;
+  logic       late_load;
+
+  assign late_adopt = ~run & ~frame_valid & (count != 8'd0) & (count <= LATE_LIMIT) & (buffer_count != 2'd0) &
+                      (late_left == 8'd0);
+  assign late_pop = (late_left != 8'd0) & (buffer_count != 2'd0);
+  assign late_write = late_pop & (late_left != 8'd1);
+  assign late_load = late_pop & (late_left == 8'd1);
+  assign in_pop = (run & consume) | late_pop;
 
   always_comb begin
     count_next = count;
@@ -135,6 +155,10 @@ module lrx_fft (
       if (finish) begin
         frame_valid_next = 1'b0;
       end
+    end
+    if (late_adopt) begin
+      frame_valid_next = 1'b1;
+      pending_next = SYMBOL_SPAN + 10'd1 - {2'b00, count};
     end
   end
 
@@ -168,6 +192,9 @@ module lrx_fft (
       frame_tag <= buffer_tag[buffer_read];
       previous_tag <= frame_tag;
     end
+    if (late_adopt) begin
+      frame_tag <= buffer_tag[buffer_read];
+    end
     if (run && count == LAST_OUT_COUNT) begin
       output_tag <= previous_tag;
     end
@@ -195,7 +222,10 @@ module lrx_fft (
     end
   end
 
-  assign run_next = want & (outbuf_count_next != 2'd2) & ~clear;
+  // A first beat waiting in a zero-fill frame's first half holds the pipeline for the late start.
+  assign late_next = ~frame_valid_next & (count_next != 8'd0) & (count_next <= LATE_LIMIT) & (buffer_count_next != 2'd0);
+
+  assign run_next = want & (outbuf_count_next != 2'd2) & ~clear & ~late_next & ~late_adopt & (late_left == 8'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -249,9 +279,14 @@ module lrx_fft (
   logic signed [15:0] x0_i;
   logic signed [15:0] x0_q;
 
-  always_ff @(posedge datapath_clk) begin
-    x0_i <= consume ? buffer_data[buffer_read][31:16] : 16'sd0;
-    x0_q <= consume ? buffer_data[buffer_read][15:0] : 16'sd0;
+  always_ff @(posedge clk) begin
+    if (run) begin
+      x0_i <= consume ? buffer_data[buffer_read][31:16] : 16'sd0;
+      x0_q <= consume ? buffer_data[buffer_read][15:0] : 16'sd0;
+    end else if (late_load) begin
+      x0_i <= buffer_data[buffer_read][31:16];
+      x0_q <= buffer_data[buffer_read][15:0];
+    end
   end
 
   // STAGE 1, DELAY 128 IN A REGISTER FILE
@@ -281,7 +316,12 @@ module lrx_fft (
     .out_q     (s1_out_q)
   );
 
-  assign delay128_write = {30'd0, s1_feed_i, s1_feed_q};
+  logic [15:0] late_i;
+  logic [15:0] late_q;
+
+  assign late_i = buffer_data[buffer_read][31:16];
+  assign late_q = buffer_data[buffer_read][15:0];
+  assign delay128_write = late_write ? {30'd0, late_i[15], late_i, late_q[15], late_q} : {30'd0, s1_feed_i, s1_feed_q};
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -291,14 +331,33 @@ module lrx_fft (
     end
   end
 
+  // Late start writes go behind the pointer; the read port keeps the oldest word at the pointer meanwhile.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      late_left <= 8'd0;
+    end else if (late_adopt) begin
+      late_left <= count;
+    end else if (late_pop) begin
+      late_left <= late_left - 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (late_adopt) begin
+      late_address <= delay128_pointer - 7'(count) + 7'd1;
+    end else if (late_write) begin
+      late_address <= late_address + 7'd1;
+    end
+  end
+
   lrx_sram_2p_128x64 u_delay128 (
     .clk          (clk),
-    .clock_enable (run | run_next),
+    .clock_enable (run | run_next | late_write),
     .scan_en      (scan_en),
-    .wen          (run),
-    .waddr        (delay128_pointer),
+    .wen          (run | late_write),
+    .waddr        (late_write ? late_address : delay128_pointer),
     .wdata        (delay128_write),
-    .ren          (run_next),
+    .ren          (run_next | late_write),
     .raddr        (delay128_pointer + 7'(run)),
     .rdata        (delay128_read)
   );
