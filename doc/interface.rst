@@ -163,8 +163,9 @@ B sleeps are discarded. A sample arriving when the FIFO is full is dropped, whic
 Demapper stream
 ---------------
 
-A beat is transferred in every cycle in which ``dm_valid`` and ``dm_ready`` are both high. While ``dm_valid`` is high and
-``dm_ready`` is low, ``dm_data`` and ``dm_last`` hold. ``dm_ready`` may be low for any time, and the block then stops
+A beat is transferred in every cycle in which ``dm_valid`` and ``dm_ready`` are both high. ``dm_valid`` does not wait for
+``dm_ready``: a beat is offered as soon as the block has one. While ``dm_valid`` is high and ``dm_ready`` is low,
+``dm_data`` and ``dm_last`` hold. ``dm_ready`` may be low for any time, and the block then stops
 after at most the beats already held in the output register and skid buffer. With ``dm_ready`` high the stream moves one
 beat a cycle.
 

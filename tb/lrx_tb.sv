@@ -278,6 +278,47 @@ module lrx_tb;
     end
   endtask
 
+  // REGISTER MAP
+  // Reset values of every register and zero at unmapped addresses; read-only bits ignore writes.
+  localparam int MAP_SIZE = 17;
+  logic [15:0] map_address [MAP_SIZE] = '{16'h0000, 16'h0004, 16'h0008, 16'h000C, 16'h0010, 16'h0014, 16'h0018,
+                                          16'h0020, 16'h0024, 16'h0028, 16'h002C, 16'h0030, 16'h0040, 16'h0044,
+                                          16'h0048, 16'h004C, 16'h0050};
+  logic [31:0] map_reset [MAP_SIZE] = '{32'h4C52_5801, 32'h0000_0003, 32'h0000_0000, 32'h0040_20B4, 32'h0000_0010,
+                                        32'h0000_0400, 32'h0002_0000, 32'h0065_0033, 32'h0192_00C9, 32'h07DD_03F1,
+                                        32'h13C4_0C77, 32'h4E85_319B, 32'h0000_0000, 32'h0000_0000, 32'h0000_0000,
+                                        32'h0000_0000, 32'h0000_0000};
+  logic [31:0] map_writable [MAP_SIZE] = '{32'h0000_0000, 32'h0000_0007, 32'h0000_0000, 32'hFFFF_FFFF, 32'h0000_FFFF,
+                                           32'h0000_FFFF, 32'h00FF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
+                                           32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_0000, 32'h0000_0000, 32'h0000_0000,
+                                           32'h0000_0000, 32'h0000_0000};
+  logic [15:0] unmapped [4] = '{16'h001C, 16'h0034, 16'h0054, 16'hFFFC};
+
+  task automatic check_reset_map();
+    for (int index = 0; index < MAP_SIZE; index++) reg_expect(map_address[index], 32'hFFFF_FFFF, map_reset[index]);
+    foreach (unmapped[index]) reg_expect(unmapped[index], 32'hFFFF_FFFF, 32'h0000_0000);
+  endtask
+
+  // Two patterns per register, each different in every writable bit from the reset value, then the reset value back.
+  task automatic check_write_map();
+    for (int index = 0; index < MAP_SIZE; index++) begin
+      logic [31:0] pattern;
+      for (int round = 0; round < 2; round++) begin
+        pattern = (round == 0) ? ~map_reset[index] : (map_reset[index] ^ (32'h5A5A_A5A5 + 32'(index)));
+        if (map_address[index] == 16'h0008) pattern = 32'h0000_000F;
+        reg_write_word(map_address[index], pattern);
+        reg_expect(map_address[index], 32'hFFFF_FFFF,
+                   (pattern & map_writable[index]) | (map_reset[index] & ~map_writable[index]));
+      end
+      reg_write_word(map_address[index], map_reset[index]);
+    end
+    foreach (unmapped[index]) begin
+      reg_write_word(unmapped[index], 32'hFFFF_FFFF);
+      reg_expect(unmapped[index], 32'hFFFF_FFFF, 32'h0000_0000);
+    end
+    check_reset_map();
+  endtask
+
   // RF CONTROLLER MODEL
   // Normal wake: chain B's clock starts 200 ns after the request and the acknowledge follows 300 ns later.
   int  wake_fallbacks_seen = 0;
@@ -431,6 +472,47 @@ module lrx_tb;
     end
   end
 
+  // DEMAPPER OFFER
+  // A beat is offered as soon as the block has it, so dm_valid must sometimes rise while dm_ready is low. Sampled on
+  // the falling edge, where both hold the values of the rising edge before.
+  int   offers_while_held = 0;
+  logic dm_valid_before = 1'b0;
+  logic dm_ready_before = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (dm_valid && !dm_valid_before && !dm_ready_before) offers_while_held++;
+    dm_valid_before = dm_valid;
+    dm_ready_before = dm_ready;
+  end
+
+  // MAC FIELDS AND EVENT COUNTS
+  // The mac_ fields change only with a report, and a core reset clears them. Reports and wake requests are counted
+  // from the last core reset, as the FRAMES and ESCALATIONS counters are.
+  int          core_reset_age = 0;
+  int          reports_counted = 0;
+  int          wakes_counted = 0;
+  logic        wake_before = 1'b0;
+  logic [76:0] mac_fields_before = '0;
+
+  always @(negedge core_clk) begin
+    logic [76:0] fields;
+    fields = {mac_sig_format, mac_sig_ok, mac_sig_escalated, mac_lsig, mac_siga};
+    if (!core_rst_n) begin
+      core_reset_age = 0;
+      reports_counted = 0;
+      wakes_counted = 0;
+    end else if (core_reset_age < 1000) begin
+      core_reset_age++;
+    end
+    if (core_reset_age == 8 && fields !== '0) fail($sformatf("MAC fields %h not cleared by the core reset", fields));
+    if (core_reset_age > 8 && !mac_sig_valid && fields !== mac_fields_before) fail("MAC fields changed without a report");
+    if (core_reset_age > 8 && mac_sig_valid) reports_counted++;
+    if (core_reset_age > 8 && rf_wake_req && !wake_before) wakes_counted++;
+    if (core_reset_age > 0 && core_reset_age <= 8 && (mac_sig_valid || rf_wake_req || dm_valid)) fail("port active in the core reset");
+    mac_fields_before = fields;
+    wake_before = rf_wake_req;
+  end
+
   // DEMAPPER READY
   // The workload holds dm_ready low for two symbol times from a frame's first beat, so that the rings hold a backlog,
   // then keeps it high. The stall run holds it low for 18 us from the first beat of a frame that expects the abort,
@@ -527,15 +609,26 @@ module lrx_tb;
       reg_write_word(16'h0014, 32'h0000_0400);
     end
 
-    // core reset in the data of frame 2, with a register read waiting through it
-    if (frame_count > 2) begin
-      truncation_allowed[2] = 1'b1;
-      wait_first_beat(2);
+    // chain B reset in the data of frame 1, which has chain B live: the frame ends
+    if (frame_count > 1 && frame_flag(1, 8)) begin
+      truncation_allowed[1] = 1'b1;
+      wait_first_beat(1);
+      pulse_reset(1);
+      reg_read_word(16'h0008, data);
+      if (!data[9]) fail("STATUS.abort_fifo_reset not set after adc_b_rst_n with chain B live");
+      reg_write_word(16'h0008, 32'h0000_FF00);
+    end
+
+    // core reset in the data of frame 3, after an escalated report, with a register read waiting through it
+    if (frame_count > 3) begin
+      truncation_allowed[3] = 1'b1;
+      wait_first_beat(3);
       read_during_reset = 1'b1;
       pulse_reset(2);
       wait (read_during_reset == 1'b0);
       reg_expect(16'h0004, 32'hFFFF_FFFF, 32'h0000_0003);
       reg_expect(16'h0008, 32'h0000_FF00, 32'h0000_0000);
+      for (int address = 16'h0040; address <= 16'h0050; address += 4) reg_expect(16'(address), 32'hFFFF_FFFF, 32'h0000_0000);
       apply_config();
       check_config();
     end
@@ -579,6 +672,7 @@ module lrx_tb;
           int cycles;
           cycles = int'((wake_time[frame] - falling_time[last_sig]) / core_period);
           if (cycles > worst_escalation) worst_escalation = cycles;
+          if (cycles > 600) fail($sformatf("frame %0d: wake request %0d cycles after the last SIG2 sample", frame, cycles));
         end
       end else if (wake_time[frame] >= 0.0) begin
         fail($sformatf("frame %0d: unexpected wake request", frame));
@@ -602,15 +696,46 @@ module lrx_tb;
     end
 
     reg_expect(16'h0000, 32'hFFFF_FFFF, 32'h4C52_5801);
-    reg_read_word(16'h0008, data);
-    for (int frame = 0; frame < frame_count; frame++) begin
-      if (frame_flag(frame, 9) && !data[11]) fail("STATUS.fallback not set");
-      if (test == "stall" && frame_flag(frame, 10) && !data[8]) fail("STATUS.abort_backpressure not set");
+
+    // status: listening, and exactly the sticky bits that the frames call for
+    begin
+      logic [3:0] expected_sticky;
+      expected_sticky = '0;
+      for (int frame = 0; frame < frame_count; frame++) begin
+        if (frame_flag(frame, 9)) expected_sticky[3] = 1'b1;
+        if (frame_flag(frame, 10)) expected_sticky[0] = 1'b1;
+      end
+      reg_read_word(16'h0008, data);
+      if (data[3:0] != 4'd0) fail($sformatf("STATUS frame state %0d at the end, expected 0 (listening)", data[3:0]));
+      if (data[11] != expected_sticky[3]) fail($sformatf("STATUS.fallback %0b, expected %0b", data[11], expected_sticky[3]));
+      if (data[8] != expected_sticky[0]) fail($sformatf("STATUS.abort_backpressure %0b, expected %0b", data[8], expected_sticky[0]));
+      if (data[10:9] != 2'b00) fail($sformatf("STATUS abort bits %b set at the end", data[10:9]));
+      reg_write_word(16'h0008, 32'h0000_0F00);
+      reg_expect(16'h0008, 32'h0000_FF0F, 32'h0000_0000);
     end
+
+    // counters since the last core reset
+    reg_expect(16'h0040, 32'hFFFF_FFFF, 32'(reports_counted));
+    reg_expect(16'h0044, 32'hFFFF_FFFF, 32'(wakes_counted));
+    begin
+      int aborts_expected;
+      aborts_expected = 0;
+      for (int frame = 0; frame < frame_count; frame++) if (frame_flag(frame, 10)) aborts_expected++;
+      reg_expect(16'h0048, 32'hFFFF_FFFF, 32'(aborts_expected));
+    end
+    if (wakes_counted > 0) begin
+      reg_read_word(16'h004C, data);
+      if (data == 32'd0) fail("LAST_SIGNAL is zero after a decision");
+      reg_read_word(16'h0050, data);
+      if (data == 32'd0) fail("LAST_NOISE is zero after a decision");
+    end
+
+    if (test == "backpressure" && offers_while_held == 0) fail("dm_valid never rose while dm_ready was low");
 
     if (test == "workload") begin
       if (worst_symbol < 0) fail("no backlog was measured");
       else $display("FIGURE symbol_cycles %0d", worst_symbol);
+      if (worst_symbol > 512) fail($sformatf("backlog drained at %0d cycles a symbol pair", worst_symbol));
     end
     if (worst_escalation >= 0) $display("FIGURE escalation_cycles %0d", worst_escalation);
   endtask
@@ -647,7 +772,8 @@ module lrx_tb;
     adc_b_rst_n = 1'b1;
     reg_rst_n = 1'b1;
     repeat (4) @(posedge reg_clk);
-    reg_expect(16'h0000, 32'hFFFF_FFFF, 32'h4C52_5801);
+    check_reset_map();
+    if (test == "formats") check_write_map();
     apply_config();
     check_config();
 
