@@ -33,13 +33,17 @@ puts "Read $sdc_file"
 # UNCONSTRAINED ENDPOINTS
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
-sta::redirect_string_begin
-check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
-set report [sta::redirect_string_end]
-foreach line [split $report "\n"] {
-    if {[string trim $line] ne ""} {
-        fail "check_setup: [string trim $line]"
+if {$::env(CHECK_ENDPOINTS)} {
+    sta::redirect_string_begin
+    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+    set report [sta::redirect_string_end]
+    foreach line [split $report "\n"] {
+        if {[string trim $line] ne ""} {
+            fail "check_setup: [string trim $line]"
+        }
     }
+} else {
+    puts "Endpoints are not checked with $sdc_file"
 }
 
 # MACROS

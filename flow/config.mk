@@ -41,8 +41,8 @@ export REMOVE_ABC_BUFFERS = 1
 # FLOORPLAN
 # Core from the first synthesis: (cells x 1.25 + macros) / 0.56 at 1.4:1, the height on the 2.16 um step
 # of rows and M4 tracks, the width on the 0.432 um step of sites and M5 tracks; 2.16 um margin for the grid
-export CORE_WIDTH = 296.352
-export CORE_HEIGHT = 211.68
+export CORE_WIDTH = 314.496
+export CORE_HEIGHT = 224.64
 export CORE_MARGIN = 2.16
 export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN)" | bc)
 export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(shell echo "$(CORE_WIDTH) + $(CORE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN)" | bc)
@@ -56,11 +56,14 @@ export MACRO_ROWS_HALO_X = $(MACRO_KEEPOUT)
 export MACRO_ROWS_HALO_Y = $(MACRO_KEEPOUT)
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+# Scan flops replace plain ones before placement, so that placed timing includes them
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export PLACE_DENSITY_LB_ADDON = 0.20
 

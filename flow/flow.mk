@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 PLACED_ODB = $(FLOW_RESULTS)/3_5_place_dp.odb
 GLOBAL_PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 
-.PHONY: synth floorplan place global-place ci-place check-floorplan flow-checks signoff-early flow-clean
+.PHONY: synth floorplan place global-place ci-place check-floorplan flow-checks timing-report scan-sim signoff-early flow-clean
 
 synth:
 	$(ORFS) synth
@@ -33,14 +33,29 @@ ci-place: global-place
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(GLOBAL_PLACED_ODB)
 
 CHECK_ODB ?= $(PLACED_ODB)
-MODE_SDCS = constraints/lrx_top_func.sdc constraints/lrx_top_shift.sdc
+# The flow's SDC is the functional one with the scan controls free, and every endpoint must be constrained by it.
+# With scan_en held at 1, OpenSTA passes no edge through a clock gate, so the registers behind the macro and Viterbi
+# gates read as unclocked in shift; sign-off's early run times them, and here the shift SDC is only checked for matches.
+FLOW_SDC = constraints/lrx_top_func.sdc
+SHIFT_SDC = constraints/lrx_top_shift.sdc
+CHECK_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl CHECK_ODB=$(CHECK_ODB)
 flow-checks:
-	$(foreach sdc,$(MODE_SDCS),$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl \
-		RUN_LOG_NAME_STEM=checks_$(basename $(notdir $(sdc))) CHECK_ODB=$(CHECK_ODB) CHECK_SDC=$(CURDIR)/$(sdc) &&) true
+	$(CHECK_RUN) RUN_LOG_NAME_STEM=checks_flow CHECK_SDC=$(CURDIR)/$(FLOW_SDC) CHECK_ENDPOINTS=1
+	$(CHECK_RUN) RUN_LOG_NAME_STEM=checks_shift CHECK_SDC=$(CURDIR)/$(SHIFT_SDC) CHECK_ENDPOINTS=0
+
+REPORT_SDC ?= constraints/lrx_top_func.sdc
+timing-report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(basename $(notdir $(CHECK_ODB))) \
+		CHECK_ODB=$(CHECK_ODB) CHECK_SDC=$(CURDIR)/$(REPORT_SDC)
 
 check-floorplan:
 	openroad -python -exit scripts/check_floorplan.py --odb $(CHECK_ODB) --config flow/config.mk \
 		$(foreach setting,$(FLOW_CHECK_VARS),--set $(setting))
+
+# Scan shift through every chain, on the placed database until a routed one is given as SCAN_DB
+SCAN_DB ?= $(PLACED_ODB)
+scan-sim:
+	python3 scripts/scan_shift_sim.py --netlist $(SCAN_DB) --chains $(FLOW_RESULTS)/scan_chains.txt --work build/scan/sim
 
 signoff-early: global-place
 	signoff run signoff/lrx_top.toml --early $(patsubst $(CURDIR)/%,%,$(GLOBAL_PLACED_ODB)) --out build/signoff/early
