@@ -30,6 +30,7 @@ CENTRED_PINS = ("core_clk", "core_rst_n")
 MACRO_ORIENTATIONS = ("R0", "MY")
 SIGNAL_LAYERS = ("M1", "M7")
 FILL_PREFIXES = ("FILLER", "DECAP")
+PASS_THROUGH = ("BUF", "INV", "HB", "CKINV")
 
 failures = []
 passes = []
@@ -54,6 +55,9 @@ def read_settings(path, overrides):
     for item in overrides:
         name, _, value = item.partition("=")
         settings[name.strip()] = value.strip()
+    for _ in range(5):
+        for name, value in settings.items():
+            settings[name] = re.sub(r"\$\((\w+)\)", lambda m: settings.get(m.group(1), m.group(0)), value)
     return settings
 
 
@@ -152,30 +156,31 @@ def main():
         ok(f"{len(macros)} macros in R0 or MY, flush with the core or {EDGE_CLEARANCE:.0f} um from it")
 
     # KEEP-OUTS
-    # No standard cell or row within the halo around a macro
+    # No row within the halo around a macro, and once the cells are legalized, no cell either
+    rows = list(block.getRows())
+    row_ys = {row.getOrigin()[1] for row in rows}
+    legalized = all(inst.getLocation()[1] in row_ys for inst in cells if inst.isPlaced())
     if halo_x is not None and halo_y is not None:
         intruders = 0
         for name, (x0, y0, x1, y1) in boxes.items():
             kx0, ky0, kx1, ky1 = x0 - halo_x, y0 - halo_y, x1 + halo_x, y1 + halo_y
-            for inst in cells:
-                if not inst.isPlaced():
-                    continue
-                box = inst.getBBox()
+            inside = []
+            for row in rows:
+                box = row.getBBox()
+                inside.append((f"row {row.getName()}", box))
+            if legalized:
+                inside += [(inst.getName(), inst.getBBox()) for inst in cells if inst.isPlaced()]
+            for label, box in inside:
                 if box.xMin() / dbu < kx1 - 1e-6 and box.xMax() / dbu > kx0 + 1e-6 and \
                    box.yMin() / dbu < ky1 - 1e-6 and box.yMax() / dbu > ky0 + 1e-6:
                     intruders += 1
                     if intruders <= 5:
-                        fail(f"{inst.getName()} lies within the keep-out of {name}")
-            for row in block.getRows():
-                box = row.getBBox()
-                if box.xMin() / dbu < kx1 - 1e-6 and box.xMax() / dbu > kx0 + 1e-6 and \
-                   box.yMin() / dbu < ky1 - 1e-6 and box.yMax() / dbu > ky0 + 1e-6:
-                    intruders += 1
-                    fail(f"row {row.getName()} runs within the keep-out of {name}")
+                        fail(f"{label} lies within the keep-out of {name}")
         if intruders > 5:
             fail(f"{intruders} cells or rows in macro keep-outs in all")
         elif not intruders:
-            ok(f"no cell or row within the {halo_x} x {halo_y} um keep-out of any macro")
+            what = "cell or row" if legalized else "row (cells are not legalized yet, so only rows are checked)"
+            ok(f"no {what} within the {halo_x} x {halo_y} um keep-out of any macro")
 
     # NARROW CHANNELS
     soft = [(b.getBBox().xMin() / dbu, b.getBBox().yMin() / dbu, b.getBBox().xMax() / dbu, b.getBBox().yMax() / dbu)
@@ -209,6 +214,8 @@ def main():
     for bterm in block.getBTerms():
         name = bterm.getName()
         base = name.split("[")[0]
+        if bterm.getNet() is not None and bterm.getNet().getSigType() in ("POWER", "GROUND"):
+            continue
         sides = [side for pattern, side in PIN_SIDES if fnmatch.fnmatch(base, pattern)]
         if not sides:
             fail(f"port {name} has no side in the plan")
@@ -267,9 +274,30 @@ def main():
     return finish()
 
 
+def next_stage(net, out_name, seen):
+    """From a flop's output net, through buffers and inverters only, to the next SI pin or to the chain's scan_out."""
+    frontier = [net]
+    for _ in range(8):
+        following = []
+        for current in frontier:
+            if any(b.getName() == out_name for b in current.getBTerms()):
+                return "end", None
+            for iterm in current.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                inst = iterm.getInst()
+                master = inst.getMaster().getName()
+                if master.startswith("SDF") and iterm.getMTerm().getName() == "SI" and inst.getName() not in seen:
+                    return "flop", inst
+                if master.startswith(PASS_THROUGH):
+                    following += [t.getNet() for t in inst.getITerms() if t.isOutputSignal() and t.getNet() is not None]
+        frontier = following
+    return None, None
+
+
 def check_scan_chains(block):
     # SCAN CHAINS
-    # Follow each scan_in port through buffers and inverters from SI to the flop's output to the next SI
+    # Follow each scan_in port from SI to the flop's output to the next SI, through buffers and inverters
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")]
     scan_in = sorted((b for b in block.getBTerms() if b.getName().startswith("scan_in")), key=lambda b: b.getName())
     if not scan_in:
@@ -284,30 +312,15 @@ def check_scan_chains(block):
         net = port.getNet()
         order = []
         ended = False
-        for _ in range(len(flops) + 10000):
-            if net is None:
-                break
-            if any(b.getName() == out_name for b in net.getBTerms()):
+        while net is not None:
+            kind, inst = next_stage(net, out_name, seen)
+            if kind == "end":
                 ended = True
                 break
-            step = None
-            for iterm in net.getITerms():
-                if iterm.isInputSignal():
-                    master = iterm.getInst().getMaster().getName()
-                    if master.startswith("SDF") and iterm.getMTerm().getName() == "SI":
-                        step = ("flop", iterm.getInst())
-                        break
-                    if len([t for t in iterm.getInst().getITerms() if t.isInputSignal()]) == 1:
-                        step = ("through", iterm.getInst())
-            if step is None:
+            if kind is None:
                 break
-            inst = step[1]
-            if step[0] == "flop":
-                if inst.getName() in seen:
-                    fail(f"scan chains: {inst.getName()} is reached twice")
-                    break
-                seen.add(inst.getName())
-                order.append(inst.getMaster().getName())
+            seen.add(inst.getName())
+            order.append(inst.getMaster().getName())
             outputs = [t for t in inst.getITerms() if t.isOutputSignal() and t.getNet() is not None]
             net = outputs[0].getNet() if outputs else None
         if not ended:
@@ -317,7 +330,7 @@ def check_scan_chains(block):
         rising = [i for i, master in enumerate(order) if master.startswith("SDFH")]
         if falling and rising and max(falling) > min(rising):
             fail(f"scan chains: {port.getName()} has a falling-edge flop after a rising-edge one")
-        ok(f"scan chain {port.getName()} to {out_name}: {len(order)} flops")
+        ok(f"scan chain {port.getName()} to {out_name}: {len(order)} flops, {len(falling)} falling-edge first")
     missing = len(flops) - len(seen)
     if missing:
         fail(f"scan chains: {missing} of {len(flops)} scan flops are on no chain")
