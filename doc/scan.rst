@@ -117,15 +117,16 @@ Runs
      - 2,730 or 2,731 (x5), 453, 453, 133
      - passed, 2,795 cycles
    * - full RTL
-     - flow's synthesis of every unit, stitched database after global placement
+     - flow's synthesis of every unit, placed and legalized by the flow with its repair buffers
      - 17,021, 24
      - 38 synchronizer stages, 16 asynchronous-clear flops
      - 3,201 or 3,202 (x5), 453, 453, 130
      - passed, 3,266 cycles
 
 Each chain's measured length equalled its flop count, with the expected inversion, and every bit after the first
-pass through the chain matched. A run takes about three minutes, most of it in the Verilator build. The routed netlist
-has not been simulated yet.
+pass through the chain matched. The full RTL's stitched database after global placement, before the flow's repair, passed
+as well. A run takes about three and a half minutes, most of it in the Verilator build. The routed netlist has not been
+simulated yet.
 
 The check was seen to fail. On a copy of the placed netlist of the development run, with two SI connections of chain 5
 swapped (``u_fifo_a.entry[5][16]`` and ``u_capture_a.sample[16]``), the first flop fed itself, chain 5 became one flop
