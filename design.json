@@ -13,6 +13,7 @@
     "rtl/lrx_dm_out.sv",
     "rtl/lrx_escalation.sv",
     "rtl/lrx_fft.sv",
+    "rtl/lrx_fft_adder.sv",
     "rtl/lrx_fft_butterfly.sv",
     "rtl/lrx_fft_cmul.sv",
     "rtl/lrx_fft_delay.sv",

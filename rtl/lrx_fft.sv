@@ -637,8 +637,10 @@ module lrx_fft (
   logic signed [21:0] s8_feed_i;
   logic signed [21:0] s8_feed_q;
   logic [43:0]        s8_delayed;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic signed [21:0] s8_out_i;
   logic signed [21:0] s8_out_q;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   lrx_fft_butterfly #(.WIDTH(21)) u_stage8 (
     .clk       (datapath_clk),
@@ -667,23 +669,30 @@ module lrx_fft (
   logic [15:0]        bin_i;
   logic [15:0]        bin_q;
 
-  assign scaled_i = 20'((s8_out_i + 22'sd2) >>> 2);
-  assign scaled_q = 20'((s8_out_q + 22'sd2) >>> 2);
+  lrx_fft_adder #(.WIDTH(20)) u_round_i (
+    .a        (s8_out_i[21:2]),
+    .b        (20'd0),
+    .carry_in (s8_out_i[1]),
+    .sum      (scaled_i)
+  );
+
+  lrx_fft_adder #(.WIDTH(20)) u_round_q (
+    .a        (s8_out_q[21:2]),
+    .b        (20'd0),
+    .carry_in (s8_out_q[1]),
+    .sum      (scaled_q)
+  );
 
   always_comb begin
-    if (scaled_i > 20'sd32767) begin
-      bin_i = 16'h7FFF;
-    end else if (scaled_i < -20'sd32768) begin
-      bin_i = 16'h8000;
-    end else begin
+    if (scaled_i[19:15] == {5{scaled_i[19]}}) begin
       bin_i = scaled_i[15:0];
-    end
-    if (scaled_q > 20'sd32767) begin
-      bin_q = 16'h7FFF;
-    end else if (scaled_q < -20'sd32768) begin
-      bin_q = 16'h8000;
     end else begin
+      bin_i = scaled_i[19] ? 16'h8000 : 16'h7FFF;
+    end
+    if (scaled_q[19:15] == {5{scaled_q[19]}}) begin
       bin_q = scaled_q[15:0];
+    end else begin
+      bin_q = scaled_q[19] ? 16'h8000 : 16'h7FFF;
     end
   end
 

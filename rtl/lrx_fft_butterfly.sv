@@ -31,10 +31,41 @@ module lrx_fft_butterfly #(
   assign operand_i = rotate ? wide_q : wide_i;
   assign operand_q = rotate ? wide_i : wide_q;
 
-  assign sum_i = delayed_i + operand_i;
-  assign difference_i = delayed_i - operand_i;
-  assign sum_q = rotate ? delayed_q - operand_q : delayed_q + operand_q;
-  assign difference_q = rotate ? delayed_q + operand_q : delayed_q - operand_q;
+  // ADDERS
+  // The delayed operand comes from a register file on the first stages, so the sums use prefix adders.
+  logic signed [WIDTH:0] plus_q;
+  logic signed [WIDTH:0] minus_q;
+
+  lrx_fft_adder #(.WIDTH(WIDTH+1)) u_sum_i (
+    .a        (delayed_i),
+    .b        (operand_i),
+    .carry_in (1'b0),
+    .sum      (sum_i)
+  );
+
+  lrx_fft_adder #(.WIDTH(WIDTH+1)) u_difference_i (
+    .a        (delayed_i),
+    .b        (~operand_i),
+    .carry_in (1'b1),
+    .sum      (difference_i)
+  );
+
+  lrx_fft_adder #(.WIDTH(WIDTH+1)) u_plus_q (
+    .a        (delayed_q),
+    .b        (operand_q),
+    .carry_in (1'b0),
+    .sum      (plus_q)
+  );
+
+  lrx_fft_adder #(.WIDTH(WIDTH+1)) u_minus_q (
+    .a        (delayed_q),
+    .b        (~operand_q),
+    .carry_in (1'b1),
+    .sum      (minus_q)
+  );
+
+  assign sum_q = rotate ? minus_q : plus_q;
+  assign difference_q = rotate ? plus_q : minus_q;
 
   // DELAY FEED
   assign feed_i = phase ? difference_i : wide_i;
