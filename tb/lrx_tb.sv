@@ -366,6 +366,9 @@ module lrx_tb;
 
   // DEMAPPER STREAM MONITOR
   int  symbols_seen [MAX_FRAMES];
+  real symbol_error_power = 0.0;
+  real symbol_tolerance_power = 0.0;
+  int  symbol_checked = 0;
   int  bin_in_symbol = 0;
   int  beat_frame = -1;
   real symbol_done_time [MAX_FRAMES][64];
@@ -387,6 +390,9 @@ module lrx_tb;
         if (beat_frame >= 0 && bin_in_symbol != 0 && !truncation_allowed[beat_frame] && !frame_flag(beat_frame, 10)) fail($sformatf("frame %0d ended inside a symbol", beat_frame));
         beat_frame = frame;
         bin_in_symbol = 0;
+        symbol_error_power = 0.0;
+        symbol_tolerance_power = 0.0;
+        symbol_checked = 0;
       end
       if (frame < 0) begin
         fail("demapper beat before any frame");
@@ -417,6 +423,11 @@ module lrx_tb;
             wanted_q = field12(expected[32 * stream + 12 +: 12]);
             wanted_gain = int'(expected[32 * stream + 24 +: 8]);
             limit = int'(tolerance[8 * stream +: 8]);
+            if (limit != 255) begin
+              symbol_error_power += real'((actual_i - wanted_i) * (actual_i - wanted_i) + (actual_q - wanted_q) * (actual_q - wanted_q));
+              symbol_tolerance_power += 2.0 * real'(limit * limit);
+              symbol_checked++;
+            end
             // A tolerance of 255 marks a bin that the model cannot predict (an empty subchannel's estimate, the
             // pilots of a two-stream VHT-LTF).
             if (limit != 255 && (absolute(actual_i - wanted_i) > limit || absolute(actual_q - wanted_q) > limit || absolute(actual_gain - wanted_gain) > gain_tolerance)) begin
@@ -428,6 +439,19 @@ module lrx_tb;
           end
         end
         if (dm_last != (bin_in_symbol == 255)) fail($sformatf("frame %0d: dm_last on beat %0d", frame, bin_in_symbol));
+
+        // A bin's tolerance spans five standard deviations of the model's output noise plus fixed allowances. Over a
+        // whole symbol the error must average out to at most 1.5 deviations RMS, so a common rotation or scale error
+        // fails here before any single bin leaves its tolerance.
+        if (bin_in_symbol == 255) begin
+          if (symbol_checked >= 32 && symbol_error_power > 0.09 * symbol_tolerance_power) begin
+            fail($sformatf("frame %0d symbol %0d: RMS error %.2f of the RMS tolerance, at most 0.30 allowed", frame,
+                           symbols_seen[frame], $sqrt(symbol_error_power / symbol_tolerance_power)));
+          end
+          symbol_error_power = 0.0;
+          symbol_tolerance_power = 0.0;
+          symbol_checked = 0;
+        end
         if (bin_in_symbol == 255) begin
           if (symbols_seen[frame] < 64) symbol_done_time[frame][symbols_seen[frame]] = $realtime;
           symbols_seen[frame]++;
@@ -571,11 +595,24 @@ module lrx_tb;
   logic read_during_reset = 1'b0;
 
   initial begin
-    wait (read_during_reset);
-    #50;
-    reg_expect(16'h0000, 32'hFFFF_FFFF, 32'h4C52_5801);
-    read_during_reset = 1'b0;
+    forever begin
+      wait (read_during_reset);
+      #50;
+      reg_expect(16'h0000, 32'hFFFF_FFFF, 32'h4C52_5801);
+      read_during_reset = 1'b0;
+    end
   end
+
+  task automatic core_reset_with_read();
+    read_during_reset = 1'b1;
+    pulse_reset(2);
+    wait (read_during_reset == 1'b0);
+    reg_expect(16'h0004, 32'hFFFF_FFFF, 32'h0000_0003);
+    reg_expect(16'h0008, 32'h0000_FF00, 32'h0000_0000);
+    for (int address = 16'h0040; address <= 16'h0050; address += 4) reg_expect(16'(address), 32'hFFFF_FFFF, 32'h0000_0000);
+    apply_config();
+    check_config();
+  endtask
 
   task automatic reset_scenario();
     logic [31:0] data;
@@ -609,7 +646,8 @@ module lrx_tb;
       reg_write_word(16'h0014, 32'h0000_0400);
     end
 
-    // chain B reset in the data of frame 1, which has chain B live: the frame ends
+    // chain B reset in the data of frame 1, which has chain B live: the frame ends; then a core reset while its
+    // escalated report is still on the MAC port, which must clear it
     if (frame_count > 1 && frame_flag(1, 8)) begin
       truncation_allowed[1] = 1'b1;
       wait_first_beat(1);
@@ -617,20 +655,14 @@ module lrx_tb;
       reg_read_word(16'h0008, data);
       if (!data[9]) fail("STATUS.abort_fifo_reset not set after adc_b_rst_n with chain B live");
       reg_write_word(16'h0008, 32'h0000_FF00);
+      core_reset_with_read();
     end
 
-    // core reset in the data of frame 3, after an escalated report, with a register read waiting through it
-    if (frame_count > 3) begin
-      truncation_allowed[3] = 1'b1;
-      wait_first_beat(3);
-      read_during_reset = 1'b1;
-      pulse_reset(2);
-      wait (read_during_reset == 1'b0);
-      reg_expect(16'h0004, 32'hFFFF_FFFF, 32'h0000_0003);
-      reg_expect(16'h0008, 32'h0000_FF00, 32'h0000_0000);
-      for (int address = 16'h0040; address <= 16'h0050; address += 4) reg_expect(16'(address), 32'hFFFF_FFFF, 32'h0000_0000);
-      apply_config();
-      check_config();
+    // core reset in the data of frame 2, with a register read waiting through it
+    if (frame_count > 2) begin
+      truncation_allowed[2] = 1'b1;
+      wait_first_beat(2);
+      core_reset_with_read();
     end
 
     // chain B reset in frame 4: ends the frame if chain B is live, otherwise no effect
