@@ -44,7 +44,7 @@ module lrx_combiner #(
   // the kind, so that beats of different kinds can follow each other without two accesses in one cycle.
   localparam int SLOW = (COMB_CMULS == 1) ? 1 : 0;          // one multiplier: two cycles a bin
   localparam int EST_STAGE = 5 + SLOW;
-  localparam int OUT_STAGE = EST_STAGE + 2;
+  localparam int OUT_STAGE = EST_STAGE + 3;
   localparam int DEPTH = OUT_STAGE + 3;                       // output buffer, covers the beats in flight
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
   localparam int PASS_UNITS = 2 - SLOW;                      // multipliers used by the data pass
@@ -376,7 +376,9 @@ module lrx_combiner #(
   logic                data_fetch;
   logic                signal_fetch;
   logic signed [32:0]  product_hold [4];
+  logic signed [32:0]  product_late [4];
   logic                fetch_hold;
+  logic signed [31:0]  parked [4];
   logic signed [33:0]  total [4];
 
   assign est_stage_data = stage_valid[EST_STAGE] & is_data(stage_tag[EST_STAGE][6:3]);
@@ -384,11 +386,15 @@ module lrx_combiner #(
   assign data_fetch = est_stage_data & two_chains & stage_tag[EST_STAGE][7];
   assign signal_fetch = stage_valid[EST_STAGE] & is_signal(stage_tag[EST_STAGE][6:3]);
 
+  // The parked partials are registered straight from the macro and added one cycle later, since a macro read
+  // leaves too little of the cycle for a 34-bit addition.
   always_ff @(posedge clk) begin
     product_hold <= product;
+    product_late <= product_hold;
     fetch_hold <= data_fetch;
     for (int j = 0; j < 4; j++) begin
-      total[j] <= 34'(product_hold[j]) + (fetch_hold ? 34'($signed(est_rdata[32*j +: 32])) : 34'sd0);
+      parked[j] <= fetch_hold ? $signed(est_rdata[32*j +: 32]) : 32'sd0;
+      total[j] <= 34'(product_late[j]) + 34'(parked[j]);
     end
   end
 
