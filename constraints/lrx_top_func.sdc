@@ -77,6 +77,11 @@ set_input_delay {*}$core_mean -min 0 [get_ports {scan_en test_mode scan_in[*]}]
 set_output_delay {*}$core_mean -max 450 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_mean -min 0 [get_ports {scan_out[*]}]
 
+if {[info exists ::env(SCAN_CONTROLS_FREE)]} {
+    # Flow only: test_mode is static and each sign-off mode holds it by case analysis, so its paths are not repaired
+    set_false_path -from [get_ports test_mode]
+}
+
 # ASYNCHRONOUS RESETS
 # Each reset enters its domains through reset synchronizers; the bound is the shortest period it meets
 set_max_delay 892.8 -ignore_clock_latency -from [get_ports {core_rst_n adc_a_rst_n adc_b_rst_n reg_rst_n}]

@@ -34,7 +34,8 @@ export SYNTH_HDL_FRONTEND = slang
 export ABC_CLOCK_PERIOD_IN_PS = 892.8
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
-export ABC_AREA = 0
+# The area script gave the same area as the speed script (25,802 against 25,788 um2) in 7.5 minutes instead of 13
+export ABC_AREA = 1
 # The floorplan's own repair of the unplaced netlist ran for over ten minutes to little effect; repair follows placement
 export REMOVE_ABC_BUFFERS = 1
 
@@ -66,6 +67,9 @@ export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export PLACE_DENSITY_LB_ADDON = 0.20
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/global_connect.tcl
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/global_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/global_connect.tcl
 
 # CLOCK TREE AND REPAIR
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -7,4 +7,5 @@ estimate_parasitics -placement
 # SETUP AND HOLD REPAIR
 repair_timing_helper
 detailed_placement
+global_connect
 check_placement -verbose

@@ -1,0 +1,308 @@
+Floorplan
+=========
+
+lrx_top is placed flat in ASAP7 with its twelve SRAM macros. The floorplan follows the data flow from the sample ports
+on the west edge to the demapper stream on the east edge. Everything here is built by the flow hooks in ``flow/`` from
+the settings in ``flow/config.mk``, and ``make ci-place`` holds the placed result to it.
+
+Outline
+-------
+
+Utilization is cells and taps plus macros over the core, measured on the routed database, with a target of 56% within
+one point. The core is sized as ``(1.25 A_synth + A_macros) / 0.56`` at 1.4:1, where 1.25 allows for the scan swap and
+for growth in placement, clock tree and repair.
+
+.. list-table:: Macro area
+   :header-rows: 1
+
+   * - Master
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - ``fakeram7_128x64``
+     - 1
+     - 16.72 x 21.6
+     - 361
+   * - ``fakeram7_256x32``
+     - 1
+     - 8.36 x 42.0
+     - 351
+   * - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42.0
+     - 2,809
+   * - ``fakeram_256x128``
+     - 2
+     - 16.72 x 84.0
+     - 2,809
+   * - ``fakeregfile_128x64``
+     - 1
+     - 8.36 x 33.6
+     - 281
+   * - ``fakeregfile_64x64``
+     - 2
+     - 8.36 x 28.0
+     - 468
+   * - ``fakeregfile_32x46``
+     - 1
+     - 6.08 x 16.8
+     - 102
+   * - total
+     - 12
+     -
+     - 7,181
+
+The first synthesis of the whole RTL (ABC's speed script, LVT, RVT and SLVT) gave 151,014 cells and 25,788 um2, of
+which 17,059 flops take 4,987 um2. That is three times the cell count of the plan's estimate, and the outline follows it:
+
+- routed cells: 1.25 x 25,788 = 32,235 um2
+- core: (32,235 + 7,181) / 0.56 = 70,390 um2
+- height: sqrt(70,390 / 1.4) = 224.2 um, rounded to 224.64 um (104 steps of 2.16 um, the common step of the 0.27 um rows
+  and the 0.048 um M4 tracks)
+- width: 1.4 x 224.64 = 314.496 um (728 steps of 0.432 um, the common step of the 0.054 um sites and the M5 tracks)
+
+The core is then 70,648 um2, against 29,600 um2 (204 x 146 um) in the plan, which assumed about 7,500 um2 of synthesized
+cells. The die adds a 2.16 um margin on each side for the grid, so it is 318.816 x 228.96 um. The outline is derived
+again from the first routed run.
+
+Macro placement
+---------------
+
+``flow/macro_place.tcl`` finds each macro by instance path and checks its master, then places it from a table. The x
+positions are fractions of the core width, so the plan survives a change of outline. Every macro has its pins on its
+west edge on M4, so R0 faces them west and MY faces them east, toward the logic that uses them. A macro is flush with a
+core edge or at least 14 um from it.
+
+.. list-table:: Macro placement (die coordinates of the lower-left corner, um)
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - Orientation
+     - x
+     - y
+     - Position
+   * - ``u_detector.u_delay_ram.u_macro``
+     - ``fakeram7_128x64``
+     - MY
+     - 27.216
+     - 103.680
+     - west third, pins east to the detector
+   * - ``u_replay.u_ring_a0.u_macro``
+     - ``fakeram_256x64``
+     - R0
+     - 71.280
+     - 184.800
+     - flush north, pins west to the NCO
+   * - ``u_replay.u_ring_a1.u_macro``
+     - ``fakeram_256x64``
+     - MY
+     - 88.000
+     - 184.800
+     - abuts A0, pins east to the FFT
+   * - ``u_replay.u_ring_b0.u_macro``
+     - ``fakeram_256x64``
+     - R0
+     - 71.280
+     - 2.160
+     - flush south, pins west to the NCO
+   * - ``u_replay.u_ring_b1.u_macro``
+     - ``fakeram_256x64``
+     - MY
+     - 88.000
+     - 2.160
+     - abuts B0, pins east to the FFT
+   * - ``u_fft.u_delay128.u_macro``
+     - ``fakeregfile_128x64``
+     - R0
+     - 137.376
+     - 97.680
+     - middle third, on the centre line
+   * - ``u_fft.u_delay64.u_macro``
+     - ``fakeregfile_64x64``
+     - R0
+     - 162.432
+     - 16.176
+     - middle third, 14 um from the south edge
+   * - ``u_fft.u_delay32.u_macro``
+     - ``fakeregfile_32x46``
+     - R0
+     - 190.944
+     - 92.064
+     - middle third, below the centre line
+   * - ``u_viterbi.u_decision_ram.u_macro``
+     - ``fakeregfile_64x64``
+     - R0
+     - 149.904
+     - 184.800
+     - 14 um from the north edge
+   * - ``u_bin_pair.u_pair_ram.u_macro``
+     - ``fakeram7_256x32``
+     - R0
+     - 187.920
+     - 170.784
+     - 14 um from the north edge, toward the combiner
+   * - ``u_combiner.u_est_ram.u_macro``
+     - ``fakeram_256x128``
+     - R0
+     - 259.200
+     - 72.480
+     - east third, pins west to the bin pairing and combiner
+   * - ``u_combiner.u_weight_ram.u_macro``
+     - ``fakeram_256x128``
+     - R0
+     - 299.936
+     - 72.480
+     - flush east, pins west into the combiner channel
+
+- The detector's delay line sits in the west third, with its pins toward the detector and the rings.
+- The four ring macros stand west of centre in two back-to-back pairs, chain A's pair flush with the north edge and
+  chain B's flush with the south edge. Each pair faces one macro's pins west, toward the NCO and the ring writes, and
+  the other's east, toward the FFT that reads the rings.
+- The three FFT register files are spread over the middle third, at least 30 um apart, so that each draws from a
+  different bump of the 30 um array. The bin-pairing macro and the Viterbi decisions sit near the north edge.
+- The channel estimate and the weights stand on the east side, both facing west, with a 24 um channel in front of the
+  weights for the combiner.
+
+Rows are cut within 2.16 um of every macro (``MACRO_KEEPOUT``), which is the keep-out. Channels under 10 um between two
+macros, or between a macro and the core edge, get a soft blockage so that the placer leaves them to buffers and routing.
+This plan has none: the rings of a pair abut, and every other gap is wider.
+
+Pins
+----
+
+``flow/pins.tcl`` constrains each group of ports to its side before the pin placer runs, and leaves out any edge behind a
+macro that is flush with it. Pins are on M4 on the west and east edges and on M5 on the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Side
+   * - ``adc_a_*``
+     - west, upper half (chain A's rings are north)
+   * - ``adc_b_*``
+     - west, lower half
+   * - ``dm_*``
+     - east
+   * - ``reg_*``
+     - north, west fifth
+   * - ``mac_*``, ``rf_*``
+     - north, from 40% of the width eastward
+   * - ``core_clk``, ``core_rst_n``
+     - south, within 2 um of the centre
+   * - ``scan_*``, ``test_mode``
+     - south, east of the clock
+
+Power grid
+----------
+
+The grid in ``flow/pdn.tcl`` is a mesh from M1 to M9, with the block's supply pins on M9. Signal routing is limited to M2
+to M7 (``MIN_ROUTING_LAYER`` and ``MAX_ROUTING_LAYER``), inside the M1 to M7 of the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Note
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails
+   * - M5
+     - 0.12
+     - 5.4
+     -
+   * - M6
+     - 0.288
+     - 5.4
+     -
+   * - M7
+     - 0.544
+     - 5.4
+     - both nets cross every macro, the 6 um wide register file included
+   * - M8
+     - 1.6
+     - 10.8
+     -
+   * - M9
+     - 1.6
+     - 10.8
+     - supply pins
+
+The M6 to M7 vias use a cut pitch of 0.34 by 0.08 um and the M8 to M9 vias 0.114 um, because the default via arrays
+break the deck's cut spacing. Each macro has its own grid of M5 and M6 straps over its M4 supply rails, joined to the M7
+straps above it. An earlier M7 pitch of 10.8 um left the two narrowest register files without a strap of one net, which
+``make flow-checks`` reported as unconnected (PSM-0069).
+
+The sign-off configuration feeds the grid at ``power.sources``: a 30 um bump array centred on the die, VDD and VSS
+alternating, with three points on each M9 strap of the bump's net under its 16 um pad. ``flow/power_sources.tcl``
+prints those points from a floorplanned database.
+
+Checks
+------
+
+``make ci-place`` runs the flow through global placement and then two checks on the placed database:
+
+- ``flow/ci_checks.tcl``, once for each mode's SDC: every object query in the SDC must match something, ``check_setup``
+  must report no unconstrained endpoint, missing clock, loop or generated-clock fault, every macro must be fixed, in R0
+  or MY, inside the core, on the manufacturing grid and clear of the others, and every supply pin must be on its net,
+  with ``check_power_grid`` clean on VDD and VSS.
+- ``scripts/check_floorplan.py`` holds the database and the settings to the plan: outline and aspect ratio, placed
+  utilization in a window below the routed target, macro orientation and edge clearance, keep-outs, soft blockages in
+  narrow channels, pin sides, signal routing layers and the scan chains.
+
+The first run on the whole RTL went through detailed placement with ABC's area script (``ABC_AREA=1``), which
+synthesized to 156,705 cells and 25,802 um2. The figures below are from its placed database, with placement
+parasitics and ideal clocks, at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Placed
+     - Target
+   * - utilization
+     - 40.5% (21,448 um2 cells and taps, scan swap included, and 7,181 um2 macros)
+     - 56% routed; placed window 42.2 to 57.0%
+   * - aspect ratio
+     - 1.400
+     - 1.4:1
+   * - setup WNS, TNS
+     - -180.0 ps, -689.7 ns
+     - 0
+   * - hold WNS
+     - -12.2 ps
+     - 0
+   * - SLVT share of cells
+     - 7.4% (RVT 69.1%, LVT 23.5%)
+     - at most 25%
+   * - scan chains
+     - five core chains of 3,205 flops, 453 on each sample clock (12 falling-edge flops first), 130 on ``reg_clk``
+     -
+
+The placed utilization misses its window. The synthesized area counts the ABC buffers, which the floorplan removes, and
+the scan swap and repair so far have not made up for them, so the 1.25 factor on the synthesized area oversizes the core
+by about a tenth. The outline is to be derived again from the first routed run, as the plan says. The worst setup path
+runs from the channel-estimate macro's read to ``u_combiner.total``, before the macros are clocked early.
+
+That database was built before ``flow/global_connect.tcl`` ran after global placement, resizing and detailed
+placement, so its repair buffers were still off the supplies and ``make flow-checks`` failed on them. Run after
+``global_connect`` in a separate session, the same database had no unconnected supply pin.
+
+The floorplan check fails on a wrong setting given on make's command line, for example::
+
+    make check-floorplan FLOW_CHECK_VARS="MAX_ROUTING_LAYER=M9"
+
+On the placed database above this printed::
+
+    FAIL: signal routing M2 to M9, the plan gives M1 to M7
+    FLOORPLAN CHECK FAILED
+
+``make flow-checks`` was seen to fail in the same way on deliberate faults in copies of a database and the SDC: a
+``set_false_path`` on a port that does not exist (``get_ports no_such_port matches nothing``), the functional SDC
+without the demapper's output delays (66 unconstrained endpoints), and a ring macro moved onto its neighbour, turned to
+R90 and unfixed, with one cell's VDD pin disconnected (four failures). Its first run on a floorplan also found the two
+narrowest register files off the M7 straps (PSM-0069), which the 5.4 um M7 pitch mended.
