@@ -9,6 +9,7 @@
     "rtl/lrx_cmul.sv",
     "rtl/lrx_combiner.sv",
     "rtl/lrx_cordic_vec.sv",
+    "rtl/lrx_csa_tree.sv",
     "rtl/lrx_detector.sv",
     "rtl/lrx_dm_out.sv",
     "rtl/lrx_escalation.sv",
