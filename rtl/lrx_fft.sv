@@ -290,13 +290,15 @@ module lrx_fft (
   end
 
   // STAGE 1, DELAY 128 IN A REGISTER FILE
-  // Each register file is read one cycle ahead at the address the next advance will overwrite, so its read
-  // data always holds the oldest word when an advance comes, stalls included.
+  // Each register file is read in the cycle before an advance at the address that the advance after it will
+  // overwrite, and the word is registered by that advance. The butterfly then starts from a flop, since the read
+  // port's clock-to-output leaves too little of the cycle for an adder before the write port's setup.
   logic [6:0]         delay128_pointer;
   logic [63:0]        delay128_write;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0]        delay128_read;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [33:0]        delay128_word;
   logic signed [16:0] s1_feed_i;
   logic signed [16:0] s1_feed_q;
   logic signed [16:0] s1_out_i;
@@ -308,8 +310,8 @@ module lrx_fft (
     .rotate    (1'b0),
     .in_i      (x0_i),
     .in_q      (x0_q),
-    .delayed_i (delay128_read[33:17]),
-    .delayed_q (delay128_read[16:0]),
+    .delayed_i (delay128_word[33:17]),
+    .delayed_q (delay128_word[16:0]),
     .feed_i    (s1_feed_i),
     .feed_q    (s1_feed_q),
     .out_i     (s1_out_i),
@@ -331,7 +333,7 @@ module lrx_fft (
     end
   end
 
-  // Late start writes go behind the pointer; the read port keeps the oldest word at the pointer meanwhile.
+  // Late start writes go behind the pointer, at least a cycle before the read that precedes the restart.
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       late_left <= 8'd0;
@@ -357,10 +359,14 @@ module lrx_fft (
     .wen          (run | late_write),
     .waddr        (late_write ? late_address : delay128_pointer),
     .wdata        (delay128_write),
-    .ren          (run_next | late_write),
-    .raddr        (delay128_pointer + 7'(run)),
+    .ren          (run_next),
+    .raddr        (delay128_pointer + 7'(run) + 7'd1),
     .rdata        (delay128_read)
   );
+
+  always_ff @(posedge datapath_clk) begin
+    delay128_word <= delay128_read[33:0];
+  end
 
   // STAGE 2, DELAY 64 IN A REGISTER FILE
   logic [5:0]         delay64_pointer;
@@ -368,6 +374,7 @@ module lrx_fft (
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0]        delay64_read;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [35:0]        delay64_word;
   logic signed [17:0] s2_feed_i;
   logic signed [17:0] s2_feed_q;
   logic signed [17:0] s2_out_i;
@@ -379,8 +386,8 @@ module lrx_fft (
     .rotate    (position[1][7] & position[1][6]),
     .in_i      (s1_out_i),
     .in_q      (s1_out_q),
-    .delayed_i (delay64_read[35:18]),
-    .delayed_q (delay64_read[17:0]),
+    .delayed_i (delay64_word[35:18]),
+    .delayed_q (delay64_word[17:0]),
     .feed_i    (s2_feed_i),
     .feed_q    (s2_feed_q),
     .out_i     (s2_out_i),
@@ -405,9 +412,13 @@ module lrx_fft (
     .waddr        (delay64_pointer),
     .wdata        (delay64_write),
     .ren          (run_next),
-    .raddr        (delay64_pointer + 6'(run)),
+    .raddr        (delay64_pointer + 6'(run) + 6'd1),
     .rdata        (delay64_read)
   );
+
+  always_ff @(posedge datapath_clk) begin
+    delay64_word <= delay64_read[35:0];
+  end
 
   // TWIDDLE 1, W256
   logic signed [13:0] t1_c;
@@ -438,6 +449,7 @@ module lrx_fft (
   /* verilator lint_off UNUSEDSIGNAL */
   logic [45:0]        delay32_read;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [39:0]        delay32_word;
   logic signed [19:0] s3_feed_i;
   logic signed [19:0] s3_feed_q;
   logic signed [19:0] s3_out_i;
@@ -449,8 +461,8 @@ module lrx_fft (
     .rotate    (1'b0),
     .in_i      (t1_out_i),
     .in_q      (t1_out_q),
-    .delayed_i (delay32_read[39:20]),
-    .delayed_q (delay32_read[19:0]),
+    .delayed_i (delay32_word[39:20]),
+    .delayed_q (delay32_word[19:0]),
     .feed_i    (s3_feed_i),
     .feed_q    (s3_feed_q),
     .out_i     (s3_out_i),
@@ -475,9 +487,13 @@ module lrx_fft (
     .waddr        (delay32_pointer),
     .wdata        (delay32_write),
     .ren          (run_next),
-    .raddr        (delay32_pointer + 5'(run)),
+    .raddr        (delay32_pointer + 5'(run) + 5'd1),
     .rdata        (delay32_read)
   );
+
+  always_ff @(posedge datapath_clk) begin
+    delay32_word <= delay32_read[39:0];
+  end
 
   // STAGE 4, DELAY 16 IN FLOPS
   logic signed [20:0] s4_feed_i;
