@@ -54,6 +54,43 @@ stage = "layout"
 reason = "flops are swapped to scan flops and stitched by location in the placed database; the RTL ties scan_out low"
 
 # CROSSINGS
+# The synchronizer flops are lrx_sync and lrx_reset_sync instances (stage names contain sync_stage), kept off the chains.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo_a.wr_gray_exposed", "u_fifo_b.wr_gray_exposed", "u_fifo_a.rd_gray", "u_fifo_b.rd_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes a step, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo_a.entry", "u_fifo_b.entry"]
+reason = "FIFO words, written a cycle before the write pointer that exposes them and read only at addresses that the synchronized pointer has released"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.xreq", "u_regs.xack"]
+reason = "four-phase handshake levels between reg_clk and core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.xwrite", "u_reg_port.xaddr", "u_reg_port.xwdata", "u_regs.xrdata"]
+reason = "held by their side from before the handshake level rises until it falls, and taken only behind the synchronized level"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "adc_a_rst_n", "adc_b_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each into reset synchronizers of every domain that it clears"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "adc_a_rst_n", "adc_b_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in test mode each domain takes its reset straight from its port, so that scan controls it"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+reason = "test controls, held by the tester for a whole test and by case analysis in each mode"
 
 # POWER
 # Feed points on the M9 straps under each bump of the 30 um array, three to a strap, printed by flow/power_sources.tcl
