@@ -3,7 +3,7 @@ module lrx_fft_cmul #(
   parameter int WIDTH_IN = 18,
   parameter int WIDTH_OUT = 19,
   parameter int SHIFT = 0,     // extra right shift beyond the factor's 13 fraction bits
-  parameter int KEPT = 3       // carry-save rows registered between the two stages
+  parameter int KEPT = 2       // carry-save rows registered between the two stages
 ) (
   input  logic                        clk,
   input  logic signed [WIDTH_IN-1:0]  in_i,
