@@ -317,10 +317,12 @@ module lrx_chanest #(
   end
 
   // NULL-BIN NOISE
-  // The first HLTF symbol of each chain is squared on the shared multiplier, three cycles of latency.
-  logic       power_request;
-  logic [3:1] power_valid;
-  logic [3:1] power_chain_b;
+  // The first HLTF symbol of each chain is squared on the shared multiplier, three cycles of latency, and the
+  // square is registered once more before it is accumulated.
+  logic        power_request;
+  logic [4:1]  power_valid;
+  logic [4:1]  power_chain_b;
+  logic [31:0] power_hold;
 
   assign power_request = s2_valid & (s2_kind == KIND_HLTF) & ~s2_second & is_null_bin(s2_bin);
   assign power_x = power_request ? {32'd0, s2_q, s2_i} : 64'd0;
@@ -330,12 +332,13 @@ module lrx_chanest #(
     if (!rst_n || clear) begin
       power_valid <= '0;
     end else begin
-      power_valid <= {power_valid[2:1], power_request};
+      power_valid <= {power_valid[3:1], power_request};
     end
   end
 
   always_ff @(posedge clk) begin
-    power_chain_b <= {power_chain_b[2:1], s2_chain_b};
+    power_chain_b <= {power_chain_b[3:1], s2_chain_b};
+    power_hold <= power_result;
   end
 
   always_ff @(posedge clk) begin
@@ -345,11 +348,11 @@ module lrx_chanest #(
     end else if (s0_valid && s0_kind == KIND_LTF2) begin
       noise_a <= '0;
       noise_b <= '0;
-    end else if (power_valid[3]) begin
-      if (power_chain_b[3]) begin
-        noise_b <= noise_b + 36'(power_result);
+    end else if (power_valid[4]) begin
+      if (power_chain_b[4]) begin
+        noise_b <= noise_b + 36'(power_hold);
       end else begin
-        noise_a <= noise_a + 36'(power_result);
+        noise_a <= noise_a + 36'(power_hold);
       end
     end
   end

@@ -39,7 +39,7 @@ module lrx_mmse #(
   //   g_k   = 1 - s^2 G_kk^-1
   localparam int OPS = 20;
   localparam int ISSUE = (OPS + CMULS - 1) / CMULS;
-  localparam int ROUND = ISSUE + 4;
+  localparam int ROUND = ISSUE + 5;
   localparam int ROUNDS = 262;                     // 256 bins plus the level depth
 
   localparam int OP_DET = 0;                       // level 3: rho |e|^2 and s^2 T
@@ -127,18 +127,19 @@ module lrx_mmse #(
     return value >>> distance;
   endfunction
 
-  // W component: value x 2^-shift, rounded and saturated to 14 bits.
-  function automatic logic [13:0] weight_component(logic signed [33:0] value, logic signed [9:0] shift);
-    logic signed [33:0] rounded;
-    if (shift > 10'sd40) return 14'd0;
-    if (shift <= 10'sd0) begin
-      rounded = (shift == 10'sd0) ? value : ((value == 34'sd0) ? 34'sd0 : {value[33], 33'h1_0000_0000});
-    end else begin
-      rounded = ((value >>> (shift - 10'sd1)) + 34'sd1) >>> 1;
-    end
-    if (rounded > 34'sd8191) return 14'sd8191;
-    if (rounded < -34'sd8191) return -14'sd8191;
-    return rounded[13:0];
+  // W component: value x 2^-shift, rounded and saturated to 14 bits, over two cycles. The first shifts to one
+  // fraction bit, the second rounds and saturates.
+  function automatic logic signed [34:0] weight_scaled(logic signed [33:0] value, logic signed [9:0] shift);
+    if (shift > 10'sd40) return 35'sd0;
+    if (shift == 10'sd0) return {value, 1'b0};
+    if (shift < 10'sd0) return (value == 34'sd0) ? 35'sd0 : (value[33] ? -35'sh1_0000_0000 : 35'sh1_0000_0000);
+    return 35'(value >>> (shift - 10'sd1));
+  endfunction
+
+  function automatic logic [13:0] weight_component(logic signed [34:0] scaled);
+    if (scaled >= 35'sd16383) return 14'sd8191;
+    if (scaled <= -35'sd16384) return -14'sd8191;
+    return 14'((16'(scaled) + 16'sd1) >>> 1);
   endfunction
 
   // x = value x 2^exponent at 16 fraction bits, limited to 1.0
@@ -204,6 +205,7 @@ module lrx_mmse #(
   logic [15:0] s2_mantissa;
   logic signed [9:0] s2_exponent;
   real_t       s2_rho;                           // s^2 rho, from the multiplier during SCALE
+  logic signed [32:0] s2_rho_product;
   logic [3:0]  s2_half;                            // ceil(bit length of s^2 / 2)
   logic [2:0]  scale_step;
   logic [4:0]  cycle;
@@ -214,7 +216,7 @@ module lrx_mmse #(
   assign running = (state == RUN);
   assign boundary = running && (cycle == 5'(ROUND - 1));
   assign busy = (state != IDLE);
-  assign divide_last = (divide_count == 6'd47);
+  assign divide_last = (divide_count == 6'd49);
 
   function automatic logic [30:0] clamp_noise(logic [47:0] value);
     if (value > 48'(NOISE_LIMIT)) return 31'(NOISE_LIMIT);
@@ -222,16 +224,22 @@ module lrx_mmse #(
     return value[30:0];
   endfunction
 
-  // Restoring divider, one quotient bit a cycle.
+  // Restoring divider, one quotient bit a cycle for 48 cycles. The clamped quotient is registered in the next
+  // cycle and used in the one after, which keeps the clamp and the comparisons out of the step's cycle.
   logic [30:0] quotient_noise;
-  logic [47:0] quotient_next;
+  logic [46:0] quotient_next;
   logic [31:0] remainder_shifted;
   logic        remainder_fits;
+  logic        divide_step;
 
   assign remainder_shifted = {remainder, dividend[47]};
   assign remainder_fits = (remainder_shifted >= {1'b0, divisor});
-  assign quotient_next = {quotient, remainder_fits};
-  assign quotient_noise = clamp_noise(quotient_next);
+  assign quotient_next = {quotient[45:0], remainder_fits};
+  assign divide_step = (divide_count < 6'd48);
+
+  always_ff @(posedge clk) begin
+    quotient_noise <= clamp_noise({1'b0, quotient});
+  end
 
   always_ff @(posedge clk) begin
     if (state == IDLE || divide_last) begin
@@ -239,9 +247,11 @@ module lrx_mmse #(
     end else begin
       divide_count <= divide_count + 6'd1;
     end
-    remainder <= remainder_fits ? 31'(remainder_shifted - {1'b0, divisor}) : remainder_shifted[30:0];
-    quotient <= quotient_next[46:0];
-    dividend <= {dividend[46:0], 1'b0};
+    if (divide_step) begin
+      remainder <= remainder_fits ? 31'(remainder_shifted - {1'b0, divisor}) : remainder_shifted[30:0];
+      quotient <= quotient_next;
+      dividend <= {dividend[46:0], 1'b0};
+    end
     if (state == IDLE) begin
       remainder <= '0;
       quotient <= '0;
@@ -286,7 +296,7 @@ module lrx_mmse #(
           if (divide_last) state <= SCALE;
         end
         SCALE: begin
-          if (scale_step == 3'd4) state <= RUN;
+          if (scale_step == 3'd5) state <= RUN;
         end
         default: begin
           if (boundary && round == 9'(ROUNDS - 1)) begin
@@ -327,7 +337,7 @@ module lrx_mmse #(
       sigma_b <= quotient_noise;
     end
     if (state == DIVIDE_RATIO && divide_last) begin
-      rho <= (quotient_next > 48'd32767) ? 16'd32767 : quotient_next[15:0];
+      rho <= (quotient > 47'd32767) ? 16'd32767 : quotient[15:0];
       weak_a <= (sigma_a > sigma_b);
       s2_int <= (sigma_a > sigma_b) ? sigma_b : sigma_a;
     end
@@ -338,7 +348,10 @@ module lrx_mmse #(
       s2_half <= 4'((s2_length + 1) / 2);
     end
     if (state == SCALE && scale_step == 3'd4) begin
-      s2_rho <= norm_real(36'(result_a[0]), s2_exponent - 10'sd15);
+      s2_rho_product <= result_a[0];
+    end
+    if (state == SCALE && scale_step == 3'd5) begin
+      s2_rho <= norm_real(36'(s2_rho_product), s2_exponent - 10'sd15);
     end
   end
 
@@ -417,6 +430,7 @@ module lrx_mmse #(
   logic signed [15:0] l2_row [4];
   logic signed [15:0] l2_hp [8];                  // H' = D H (weak row scaled)
   complex_t           l2_det;
+  complex_t           det_norm;
   logic [3:0]         l2_k;
   logic [30:0]        l2_s2;                      // s^2 in the block's units
   logic signed [35:0] res_g00;
@@ -424,6 +438,13 @@ module lrx_mmse #(
   logic signed [35:0] res_e2;
   logic signed [9:0]  res_e2_exponent;
   logic signed [35:0] trace_sum;
+  logic signed [35:0] diagonal_sum;
+  logic signed [35:0] g00_sum;
+  logic signed [35:0] g11_sum;
+  real_t              g00_norm;
+  real_t              g11_norm;
+  real_t              trace_norm;
+  real_t              e2_norm;
 
   always_ff @(posedge clk) begin
     if (boundary) begin
@@ -433,7 +454,7 @@ module lrx_mmse #(
       for (int j = 0; j < 4; j++) begin
         l2_row[j] <= res_row[j];
       end
-      l2_det <= norm_complex(36'(res_det_re), 36'(res_det_im), 10'sd0);
+      l2_det <= det_norm;
       l2_k <= l1_k;
       l2_s2 <= s2_int << (2 * l1_k);
     end
@@ -446,8 +467,18 @@ module lrx_mmse #(
     end
   end
 
+  // The products are taken raw and s^2 is added in the following cycles: G_kk = product + s^2,
+  // T = G00 + G11 - s^2.
   always_ff @(posedge clk) begin
-    trace_sum <= res_g00 + res_g11 - 36'(l2_s2);
+    det_norm <= norm_complex(36'(res_det_re), 36'(res_det_im), 10'sd0);
+    g00_sum <= res_g00 + 36'(l2_s2);
+    g11_sum <= res_g11 + 36'(l2_s2);
+    diagonal_sum <= res_g00 + res_g11;
+    trace_sum <= diagonal_sum + 36'(l2_s2);
+    g00_norm <= norm_real(g00_sum, 10'sd0);
+    g11_norm <= norm_real(g11_sum, 10'sd0);
+    trace_norm <= norm_real(trace_sum, 10'sd0);
+    e2_norm <= norm_real(res_e2, res_e2_exponent);
   end
 
   // LEVEL 3: DETERMINANT, RECIPROCAL AND rho conj(e)
@@ -474,10 +505,10 @@ module lrx_mmse #(
 
   always_ff @(posedge clk) begin
     if (boundary) begin
-      l3_g00 <= norm_real(res_g00, 10'sd0);
-      l3_g11 <= norm_real(res_g11, 10'sd0);
-      l3_trace <= norm_real(trace_sum, 10'sd0);
-      l3_e2 <= norm_real(res_e2, res_e2_exponent);
+      l3_g00 <= g00_norm;
+      l3_g11 <= g11_norm;
+      l3_trace <= trace_norm;
+      l3_e2 <= e2_norm;
       l3_det <= l2_det;
       l3_k <= l2_k;
     end
@@ -487,12 +518,12 @@ module lrx_mmse #(
   logic signed [9:0] det_distance;
   int                det_length;
   logic [19:0]       recip_step;
+  logic [16:0]       recip_start;
+  logic signed [9:0] recip_exponent_late;
   logic [16:0]       recip_value;
 
-  assign det_distance = det_exponent1 - det_exponent2;
   assign det_length = bit_length36(36'(det_sum));
-  assign recip_step = recip_slope * recip_fraction;
-  assign recip_value = recip_base - 17'(recip_step >> 9);
+  assign recip_value = recip_start - 17'(recip_step >> 9);
 
   always_ff @(posedge clk) begin
     if (det_distance >= 0) begin
@@ -506,6 +537,9 @@ module lrx_mmse #(
     det_exponent <= det_sum_exponent + 10'(det_length - 15);
     recip_fraction <= det_fraction[8:0];
     recip_exponent <= -10'sd29 - det_exponent;
+    recip_step <= recip_slope * recip_fraction;
+    recip_start <= recip_base;
+    recip_exponent_late <= recip_exponent;
     recip_base <= '0;
     recip_slope <= '0;
     for (int i = 0; i < 32; i++) begin
@@ -514,9 +548,9 @@ module lrx_mmse #(
         recip_slope <= 10'(recip_node(i) - recip_node(i + 1));
       end
     end
-    if (cycle == 5'(take_cycle(OP_DET) + 4)) begin
+    if (cycle == 5'(take_cycle(OP_DET) + 5)) begin
       res_inv.mantissa <= (recip_value > 17'd32767) ? 16'sd32767 : 16'(recip_value);
-      res_inv.exponent <= recip_exponent;
+      res_inv.exponent <= recip_exponent_late;
     end
   end
 
@@ -541,6 +575,21 @@ module lrx_mmse #(
     end
   end
 
+  // NORMALIZED PRODUCTS
+  logic signed [32:0] product_c_re;
+  logic signed [32:0] product_c_im;
+  logic signed [32:0] product_cinv_re;
+  logic signed [32:0] product_cinv_im;
+  logic signed [32:0] product_sinv;
+  logic signed [32:0] product_srinv;
+
+  always_ff @(posedge clk) begin
+    res_c <= norm_complex(36'(product_c_re), 36'(product_c_im), l3_det.exponent - 10'sd15);
+    res_cinv <= norm_complex(36'(product_cinv_re), 36'(product_cinv_im), l4_c.exponent + l4_inv.exponent);
+    res_sinv <= norm_real(36'(product_sinv), s2_exponent + 10'(2 * l4_k) + l4_inv.exponent);
+    res_srinv <= norm_real(36'(product_srinv), s2_rho.exponent + 10'(2 * l4_k) + l4_inv.exponent);
+  end
+
   // LEVEL 5: W AND THE GAINS
   logic signed [15:0] l5_c_re;                    // rho conj(e) / det, aligned to l5_exponent
   logic signed [15:0] l5_c_im;
@@ -553,27 +602,38 @@ module lrx_mmse #(
   logic signed [15:0] l5_h [8];
   logic [3:0]         l5_k;
   logic signed [9:0]  common_exponent;
+  logic signed [15:0] aligned_c_re;
+  logic signed [15:0] aligned_c_im;
   logic signed [15:0] aligned_s;
   logic signed [15:0] aligned_sr;
+  logic signed [9:0]  aligned_exponent;
   logic [13:0]        res_w [8];
   logic [16:0]        res_gain0;                  // s^2 G_kk^-1 at 16 fraction bits
   logic [16:0]        res_gain1;
 
-  always_comb begin
-    common_exponent = res_cinv.exponent;
-    if (res_sinv.exponent > common_exponent) common_exponent = res_sinv.exponent;
-    if (res_srinv.exponent > common_exponent) common_exponent = res_srinv.exponent;
-    aligned_s = align(res_sinv.mantissa, common_exponent - res_sinv.exponent);
-    aligned_sr = align(res_srinv.mantissa, common_exponent - res_srinv.exponent);
+  // Common exponent in one cycle, the aligned values in the next, both ahead of the boundary.
+  always_ff @(posedge clk) begin
+    common_exponent <= res_cinv.exponent;
+    if (res_sinv.exponent > res_cinv.exponent && res_sinv.exponent >= res_srinv.exponent) begin
+      common_exponent <= res_sinv.exponent;
+    end
+    if (res_srinv.exponent > res_cinv.exponent && res_srinv.exponent > res_sinv.exponent) begin
+      common_exponent <= res_srinv.exponent;
+    end
+    aligned_c_re <= align(res_cinv.re, common_exponent - res_cinv.exponent);
+    aligned_c_im <= align(res_cinv.im, common_exponent - res_cinv.exponent);
+    aligned_s <= align(res_sinv.mantissa, common_exponent - res_sinv.exponent);
+    aligned_sr <= align(res_srinv.mantissa, common_exponent - res_srinv.exponent);
+    aligned_exponent <= common_exponent;
   end
 
   always_ff @(posedge clk) begin
     if (boundary) begin
-      l5_c_re <= align(res_cinv.re, common_exponent - res_cinv.exponent);
-      l5_c_im <= align(res_cinv.im, common_exponent - res_cinv.exponent);
+      l5_c_re <= aligned_c_re;
+      l5_c_im <= aligned_c_im;
       l5_s_a <= weak_a ? aligned_sr : aligned_s;
       l5_s_b <= weak_a ? aligned_s : aligned_sr;
-      l5_exponent <= common_exponent;
+      l5_exponent <= aligned_exponent;
       l5_sinv <= res_sinv;
       l5_g00 <= l4_g00;
       l5_g11 <= l4_g11;
@@ -587,6 +647,13 @@ module lrx_mmse #(
   // WRITE-BACK WORD
   logic [127:0] l6_word;
   logic         one_stream;
+  logic [7:0]   gain_code0;
+  logic [7:0]   gain_code1;
+
+  always_ff @(posedge clk) begin
+    gain_code0 <= gain_code(res_gain0);
+    gain_code1 <= gain_code(res_gain1);
+  end
 
   assign one_stream = (frame_mode != 2'd3);
 
@@ -594,8 +661,8 @@ module lrx_mmse #(
     if (boundary) begin
       l6_word[55:0] <= {res_w[3], res_w[2], res_w[1], res_w[0]};
       l6_word[111:56] <= one_stream ? 56'd0 : {res_w[7], res_w[6], res_w[5], res_w[4]};
-      l6_word[119:112] <= gain_code(res_gain0);
-      l6_word[127:120] <= one_stream ? 8'd0 : gain_code(res_gain1);
+      l6_word[119:112] <= gain_code0;
+      l6_word[127:120] <= one_stream ? 8'd0 : gain_code1;
     end
   end
 
@@ -717,9 +784,20 @@ module lrx_mmse #(
   end
 
   // RESULTS
-  logic signed [9:0] weight_shift;
+  logic signed [9:0]  weight_shift;
+  logic signed [34:0] scaled_w [CMULS];
 
-  assign weight_shift = -(l5_exponent + 10'(l5_k) + 10'(W_SCALE));
+  logic signed [9:0]  gain_exponent0;
+  logic signed [9:0]  gain_exponent1;
+
+  always_ff @(posedge clk) begin
+    weight_shift <= -(l5_exponent + 10'(l5_k) + 10'(W_SCALE));
+    gain_exponent0 <= l5_sinv.exponent + l5_g11.exponent;
+    gain_exponent1 <= l5_sinv.exponent + l5_g00.exponent;
+    for (int u = 0; u < CMULS; u++) begin
+      scaled_w[u] <= weight_scaled(result_s[u], weight_shift);
+    end
+  end
 
   always_ff @(posedge clk) begin
     // level 1
@@ -735,8 +813,8 @@ module lrx_mmse #(
     if (cycle == 5'(take_cycle(OP_EI))) res_det_im <= result_s[unit_of(OP_EI)];
 
     // level 2
-    if (cycle == 5'(take_cycle(OP_G00))) res_g00 <= 36'(result_s[unit_of(OP_G00)]) + 36'(l2_s2);
-    if (cycle == 5'(take_cycle(OP_G11))) res_g11 <= 36'(result_s[unit_of(OP_G11)]) + 36'(l2_s2);
+    if (cycle == 5'(take_cycle(OP_G00))) res_g00 <= 36'(result_s[unit_of(OP_G00)]);
+    if (cycle == 5'(take_cycle(OP_G11))) res_g11 <= 36'(result_s[unit_of(OP_G11)]);
     if (cycle == 5'(take_cycle(OP_E2))) begin
       res_e2 <= 36'(result_a[unit_of(OP_E2)]);
       res_e2_exponent <= 10'(2 * l2_det.exponent);
@@ -748,30 +826,32 @@ module lrx_mmse #(
       det_term2 <= result_b[unit_of(OP_DET)][30:0];
       det_exponent1 <= l3_e2.exponent - 10'sd15;
       det_exponent2 <= s2_exponent + 10'(2 * l3_k) + l3_trace.exponent;
+      det_distance <= (l3_e2.exponent - 10'sd15) - (s2_exponent + 10'(2 * l3_k) + l3_trace.exponent);
     end
     if (cycle == 5'(take_cycle(OP_C))) begin
-      res_c <= norm_complex(36'(result_a[unit_of(OP_C)]), 36'(result_b[unit_of(OP_C)]), l3_det.exponent - 10'sd15);
+      product_c_re <= result_a[unit_of(OP_C)];
+      product_c_im <= result_b[unit_of(OP_C)];
     end
 
     // level 4
     if (cycle == 5'(take_cycle(OP_CINV))) begin
-      res_cinv <= norm_complex(36'(result_a[unit_of(OP_CINV)]), 36'(result_b[unit_of(OP_CINV)]),
-                               l4_c.exponent + l4_inv.exponent);
+      product_cinv_re <= result_a[unit_of(OP_CINV)];
+      product_cinv_im <= result_b[unit_of(OP_CINV)];
     end
     if (cycle == 5'(take_cycle(OP_SINV))) begin
-      res_sinv <= norm_real(36'(result_a[unit_of(OP_SINV)]), s2_exponent + 10'(2 * l4_k) + l4_inv.exponent);
-      res_srinv <= norm_real(36'(result_b[unit_of(OP_SINV)]), s2_rho.exponent + 10'(2 * l4_k) + l4_inv.exponent);
+      product_sinv <= result_a[unit_of(OP_SINV)];
+      product_srinv <= result_b[unit_of(OP_SINV)];
     end
 
     // level 5
     for (int j = 0; j < 8; j++) begin
-      if (cycle == 5'(take_cycle(OP_W + j))) begin
-        res_w[j] <= weight_component(result_s[unit_of(OP_W + j)], weight_shift);
+      if (cycle == 5'(take_cycle(OP_W + j) + 1)) begin
+        res_w[j] <= weight_component(scaled_w[unit_of(OP_W + j)]);
       end
     end
     if (cycle == 5'(take_cycle(OP_GAIN))) begin
-      res_gain0 <= gain_fraction(result_a[unit_of(OP_GAIN)], l5_sinv.exponent + l5_g11.exponent);
-      res_gain1 <= gain_fraction(result_b[unit_of(OP_GAIN)], l5_sinv.exponent + l5_g00.exponent);
+      res_gain0 <= gain_fraction(result_a[unit_of(OP_GAIN)], gain_exponent0);
+      res_gain1 <= gain_fraction(result_b[unit_of(OP_GAIN)], gain_exponent1);
     end
   end
 
