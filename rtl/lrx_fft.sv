@@ -612,7 +612,8 @@ module lrx_fft (
     .coef_s   (t3_s)
   );
 
-  lrx_fft_cmul #(.WIDTH_IN(21), .WIDTH_OUT(20), .SHIFT(1)) u_cmul3 (
+  // Booth digit 1 is zero for every W16 factor.
+  lrx_fft_cmul #(.WIDTH_IN(21), .WIDTH_OUT(20), .SHIFT(1), .DIGIT_USE(7'b1111101)) u_cmul3 (
     .clk    (datapath_clk),
     .in_i   (s6_out_i),
     .in_q   (s6_out_q),

@@ -3,7 +3,8 @@ module lrx_fft_cmul #(
   parameter int WIDTH_IN = 18,
   parameter int WIDTH_OUT = 19,
   parameter int SHIFT = 0,     // extra right shift beyond the factor's 13 fraction bits
-  parameter int KEPT = 2       // carry-save rows registered between the two stages
+  parameter int KEPT = 2,      // carry-save rows registered between the two stages
+  parameter logic [6:0] DIGIT_USE = 7'h7F   // Booth digits that can be nonzero for this stage's factors
 ) (
   input  logic                        clk,
   input  logic signed [WIDTH_IN-1:0]  in_i,
@@ -19,7 +20,32 @@ module lrx_fft_cmul #(
   localparam int WIDTH = DROP + WIDTH_OUT;
   localparam int DIGITS = 7;
   localparam int ROW = WIDTH_IN + 1;
-  localparam int ROWS = 2 * DIGITS + 3;
+
+  // DIGIT SELECTION
+  // A digit that is zero for every factor of the stage has no row; its neighbours' sign bits skip it.
+  function automatic int used_below(input int digit);
+    int count;
+    count = 0;
+    for (int j = 0; j < digit; j++) begin
+      count += int'(DIGIT_USE[j]);
+    end
+    return count;
+  endfunction
+
+  function automatic int previous_used(input int digit);
+    int found;
+    found = -1;
+    for (int j = 0; j < digit; j++) begin
+      if (DIGIT_USE[j]) begin
+        found = j;
+      end
+    end
+    return found;
+  endfunction
+
+  localparam int USED = used_below(DIGITS);
+  localparam int LAST = previous_used(DIGITS);
+  localparam int ROWS = 2 * USED + 3;
 
   // ROW COUNTS
   function automatic int rows_at(input int level);
@@ -48,12 +74,14 @@ module lrx_fft_cmul #(
 
   // SIGN CORRECTION AND ROUNDING
   // Each partial product is stored with its sign bit inverted (offset by 2^(ROW-1)); one constant row removes the
-  // offsets of all fourteen rows and adds half an output LSB.
+  // offsets of all the rows and adds half an output LSB.
   function automatic logic [WIDTH-1:0] correction();
     logic [WIDTH-1:0] total;
     total = WIDTH'(1) << (DROP - 1);
     for (int j = 0; j < DIGITS; j++) begin
-      total = total - (WIDTH'(1) << (ROW + 2 * j));
+      if (DIGIT_USE[j]) begin
+        total = total - (WIDTH'(1) << (ROW + 2 * j));
+      end
     end
     return total;
   endfunction
@@ -74,8 +102,10 @@ module lrx_fft_cmul #(
     return (negative ? ~multiple : multiple) ^ (ROW'(1) << (ROW - 1));
   endfunction
 
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [14:0] c_bits;
   logic [14:0] s_bits;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign c_bits = {coef_c, 1'b0};
   assign s_bits = {coef_s, 1'b0};
@@ -86,31 +116,39 @@ module lrx_fft_cmul #(
   /* verilator lint_off UNOPTFLAT */
   logic [WIDTH-1:0] tree [2][LEVELS+1][ROWS];
   /* verilator lint_on UNOPTFLAT */
+  /* verilator lint_off UNUSEDSIGNAL */
   logic             negative [2][2][DIGITS];
+  /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar p = 0; p < 2; p++) begin : part
     for (genvar j = 0; j < DIGITS; j++) begin : digit
-      logic [2:0] first_bits;
-      logic [2:0] second_bits;
+      assign negative[p][0][j] = (p == 0) ? c_bits[2*j+2] : s_bits[2*j+2];
+      assign negative[p][1][j] = (p == 0) ? ~s_bits[2*j+2] : c_bits[2*j+2];
 
-      assign first_bits = (p == 0) ? c_bits[2*j+2:2*j] : s_bits[2*j+2:2*j];
-      assign second_bits = (p == 0) ? s_bits[2*j+2:2*j] : c_bits[2*j+2:2*j];
-      assign negative[p][0][j] = first_bits[2];
-      assign negative[p][1][j] = second_bits[2] ^ (p == 0);
+      if (DIGIT_USE[j]) begin : used
+        localparam int INDEX = 3 + used_below(j);
+        localparam int PREVIOUS = previous_used(j);
 
-      if (j == 0) begin : low
-        assign tree[p][0][3] = WIDTH'(booth_row(in_i, first_bits, 1'b0));
-        assign tree[p][0][3+DIGITS] = WIDTH'(booth_row(in_q, second_bits, p == 0));
-      end else begin : high
-        assign tree[p][0][3+j] = (WIDTH'(booth_row(in_i, first_bits, 1'b0)) << (2 * j)) |
-                                 (WIDTH'(negative[p][0][j-1]) << (2 * j - 2));
-        assign tree[p][0][3+DIGITS+j] = (WIDTH'(booth_row(in_q, second_bits, p == 0)) << (2 * j)) |
-                                        (WIDTH'(negative[p][1][j-1]) << (2 * j - 2));
+        logic [2:0] first_bits;
+        logic [2:0] second_bits;
+
+        assign first_bits = (p == 0) ? c_bits[2*j+2:2*j] : s_bits[2*j+2:2*j];
+        assign second_bits = (p == 0) ? s_bits[2*j+2:2*j] : c_bits[2*j+2:2*j];
+
+        if (PREVIOUS < 0) begin : lowest
+          assign tree[p][0][INDEX] = WIDTH'(booth_row(in_i, first_bits, 1'b0)) << (2 * j);
+          assign tree[p][0][INDEX+USED] = WIDTH'(booth_row(in_q, second_bits, p == 0)) << (2 * j);
+        end else begin : higher
+          assign tree[p][0][INDEX] = (WIDTH'(booth_row(in_i, first_bits, 1'b0)) << (2 * j)) |
+                                     (WIDTH'(negative[p][0][PREVIOUS]) << (2 * PREVIOUS));
+          assign tree[p][0][INDEX+USED] = (WIDTH'(booth_row(in_q, second_bits, p == 0)) << (2 * j)) |
+                                          (WIDTH'(negative[p][1][PREVIOUS]) << (2 * PREVIOUS));
+        end
       end
     end
 
-    assign tree[p][0][0] = WIDTH'(negative[p][0][DIGITS-1]) << (2 * DIGITS - 2);
-    assign tree[p][0][1] = WIDTH'(negative[p][1][DIGITS-1]) << (2 * DIGITS - 2);
+    assign tree[p][0][0] = WIDTH'(negative[p][0][LAST]) << (2 * LAST);
+    assign tree[p][0][1] = WIDTH'(negative[p][1][LAST]) << (2 * LAST);
     assign tree[p][0][2] = correction();
 
     // CARRY-SAVE REDUCTION
