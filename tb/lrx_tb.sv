@@ -488,7 +488,9 @@ module lrx_tb;
           if (mac_sig_format !== frame_file[(frame) * FRAME_WORDS + 1][5:4]) fail($sformatf("frame %0d: format %0d, expected %0d", frame, mac_sig_format, frame_file[(frame) * FRAME_WORDS + 1][5:4]));
           if (mac_sig_escalated !== frame_flag(frame, 8)) fail($sformatf("frame %0d: escalated %0b, expected %0b", frame, mac_sig_escalated, frame_flag(frame, 8)));
           if (mac_lsig !== frame_file[(frame) * FRAME_WORDS + 2][23:0]) fail($sformatf("frame %0d: L-SIG %h, expected %h", frame, mac_lsig, frame_file[(frame) * FRAME_WORDS + 2][23:0]));
-          if (mac_sig_ok && mac_siga !== {frame_file[(frame) * FRAME_WORDS + 4][23:0], frame_file[(frame) * FRAME_WORDS + 3][23:0]}) begin
+          // A failed frame reports its fields as decoded too: zero after an L-SIG failure, the received bits after a CRC
+          // failure.
+          if (mac_siga !== {frame_file[(frame) * FRAME_WORDS + 4][23:0], frame_file[(frame) * FRAME_WORDS + 3][23:0]}) begin
             fail($sformatf("frame %0d: SIG %h, expected %h", frame, mac_siga, {frame_file[(frame) * FRAME_WORDS + 4][23:0], frame_file[(frame) * FRAME_WORDS + 3][23:0]}));
           end
         end
