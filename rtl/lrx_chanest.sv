@@ -280,17 +280,24 @@ module lrx_chanest #(
     sums_reg <= sums;
   end
 
-  assign legacy_sign = LEGACY_SIGNS[2*stage_bin[COMPUTE] +: 2];
+  // Training signs looked up one stage ahead, beside the sums.
+  assign legacy_sign = LEGACY_SIGNS[2*stage_bin[SUMS] +: 2];
 
   always_comb begin
     if (format == 2'd2 && bandwidth == 2'd2) begin
-      frame_sign = LTF80_SIGNS[2*stage_bin[COMPUTE] +: 2];
+      frame_sign = LTF80_SIGNS[2*stage_bin[SUMS] +: 2];
     end else if (bandwidth != 2'd0) begin
-      frame_sign = LTF40_SIGNS[2*stage_bin[COMPUTE] +: 2];
+      frame_sign = LTF40_SIGNS[2*stage_bin[SUMS] +: 2];
     end else begin
-      frame_sign = LTF20_SIGNS[2*stage_bin[COMPUTE] +: 2];
+      frame_sign = LTF20_SIGNS[2*stage_bin[SUMS] +: 2];
     end
-    tone_sign = (stage_kind[COMPUTE] == 2'd0) ? legacy_sign : frame_sign;
+  end
+
+  always_ff @(posedge clk) begin
+    tone_sign <= (stage_kind[SUMS] == 2'd0) ? legacy_sign : frame_sign;
+  end
+
+  always_comb begin
     for (int j = 0; j < 4; j++) begin
       estimate[32*j +: 32] = signed_tone(tone_sign, sums_reg[32*j +: 16], sums_reg[32*j + 16 +: 16]);
     end

@@ -39,22 +39,23 @@ module lrx_mmse #(
   //   g_k   = 1 - s^2 G_kk^-1
   localparam int OPS = 20;
   localparam int ISSUE = (OPS + CMULS - 1) / CMULS;
-  localparam int ROUND = ISSUE + 5;
+  localparam int ROUND = (ISSUE + 5 > 11) ? ISSUE + 5 : 11;   // the reciprocal takes ten cycles
   localparam int ROUNDS = 262;                     // 256 bins plus the level depth
 
+  // Products whose results pass the longest chains before the boundary are issued first.
   localparam int OP_DET = 0;                       // level 3: rho |e|^2 and s^2 T
-  localparam int OP_G00 = 1;                       // level 2: diagonal of G and |e|^2
-  localparam int OP_G11 = 2;
-  localparam int OP_E2 = 3;
-  localparam int OP_C = 4;                         // level 3: rho conj(e)
-  localparam int OP_CINV = 5;                      // level 4: rho conj(e) / det, s^2 / det, s^2 rho / det
-  localparam int OP_SINV = 6;
-  localparam int OP_W = 7;                         // level 5: eight W components, then the gains
-  localparam int OP_GAIN = 15;
-  localparam int OP_RS0 = 16;                      // level 1: weak row scaling and det H
-  localparam int OP_RS1 = 17;
-  localparam int OP_ER = 18;
-  localparam int OP_EI = 19;
+  localparam int OP_ER = 1;                        // level 1: det H
+  localparam int OP_EI = 2;
+  localparam int OP_G00 = 3;                       // level 2: diagonal of G and |e|^2
+  localparam int OP_G11 = 4;
+  localparam int OP_E2 = 5;
+  localparam int OP_C = 6;                         // level 3: rho conj(e)
+  localparam int OP_CINV = 7;                      // level 4: rho conj(e) / det, s^2 / det, s^2 rho / det
+  localparam int OP_SINV = 8;
+  localparam int OP_W = 9;                         // level 5: eight W components, then the gains
+  localparam int OP_GAIN = 17;
+  localparam int OP_RS0 = 18;                      // level 1: weak row scaling
+  localparam int OP_RS1 = 19;
 
   function automatic int take_cycle(int op);
     return op / CMULS + 3;
@@ -100,25 +101,57 @@ module lrx_mmse #(
     logic signed [15:0] re;
   } complex_t;
 
-  function automatic real_t norm_real(logic signed [35:0] value, logic signed [9:0] exponent);
-    real_t result;
+  // Normalization over two cycles: the shift is found in the first and applied in the second.
+  typedef struct packed {
+    logic signed [9:0]  exponent;
+    logic [4:0]         shift;
+    logic signed [35:0] value;
+  } real_shift_t;
+
+  typedef struct packed {
+    logic signed [9:0]  exponent;
+    logic [4:0]         shift;
+    logic signed [35:0] im;
+    logic signed [35:0] re;
+  } complex_shift_t;
+
+  function automatic logic [4:0] norm_shift(logic [35:0] magnitude);
     int shift;
-    shift = bit_length36(value ^ {36{value[35]}}) - 15;
+    shift = bit_length36(magnitude) - 15;
     if (shift < 0) shift = 0;
-    result.mantissa = limit16(value >>> shift);
-    result.exponent = exponent + 10'(shift);
+    return 5'(shift);
+  endfunction
+
+  function automatic real_shift_t find_real(logic signed [35:0] value, logic signed [9:0] exponent);
+    real_shift_t result;
+    result.value = value;
+    result.exponent = exponent;
+    result.shift = norm_shift(value ^ {36{value[35]}});
     return result;
   endfunction
 
-  function automatic complex_t norm_complex(logic signed [35:0] re, logic signed [35:0] im,
-                                            logic signed [9:0] exponent);
+  function automatic complex_shift_t find_complex(logic signed [35:0] re, logic signed [35:0] im,
+                                                  logic signed [9:0] exponent);
+    complex_shift_t result;
+    result.re = re;
+    result.im = im;
+    result.exponent = exponent;
+    result.shift = norm_shift((re ^ {36{re[35]}}) | (im ^ {36{im[35]}}));
+    return result;
+  endfunction
+
+  function automatic real_t apply_real(real_shift_t found);
+    real_t result;
+    result.mantissa = limit16(found.value >>> found.shift);
+    result.exponent = found.exponent + 10'(found.shift);
+    return result;
+  endfunction
+
+  function automatic complex_t apply_complex(complex_shift_t found);
     complex_t result;
-    int shift;
-    shift = bit_length36((re ^ {36{re[35]}}) | (im ^ {36{im[35]}})) - 15;
-    if (shift < 0) shift = 0;
-    result.re = limit16(re >>> shift);
-    result.im = limit16(im >>> shift);
-    result.exponent = exponent + 10'(shift);
+    result.re = limit16(found.re >>> found.shift);
+    result.im = limit16(found.im >>> found.shift);
+    result.exponent = found.exponent + 10'(found.shift);
     return result;
   endfunction
 
@@ -160,10 +193,8 @@ module lrx_mmse #(
     return fixed[16:0];
   endfunction
 
-  // Gain code round(255 (1 - x)).
-  function automatic logic [7:0] gain_code(logic [16:0] fraction);
-    logic [16:0] remainder;
-    remainder = 17'h1_0000 - fraction;
+  // Gain code round(255 (1 - x)) from the remainder 1 - x.
+  function automatic logic [7:0] gain_code(logic [16:0] remainder);
     return 8'(((24'(remainder) << 8) - 24'(remainder) + 24'h8000) >> 16);
   endfunction
 
@@ -206,6 +237,7 @@ module lrx_mmse #(
   logic signed [9:0] s2_exponent;
   real_t       s2_rho;                           // s^2 rho, from the multiplier during SCALE
   logic signed [32:0] s2_rho_product;
+  real_shift_t        s2_rho_found;
   logic [3:0]  s2_half;                            // ceil(bit length of s^2 / 2)
   logic [2:0]  scale_step;
   logic [4:0]  cycle;
@@ -296,7 +328,7 @@ module lrx_mmse #(
           if (divide_last) state <= SCALE;
         end
         SCALE: begin
-          if (scale_step == 3'd5) state <= RUN;
+          if (scale_step == 3'd6) state <= RUN;
         end
         default: begin
           if (boundary && round == 9'(ROUNDS - 1)) begin
@@ -351,7 +383,10 @@ module lrx_mmse #(
       s2_rho_product <= result_a[0];
     end
     if (state == SCALE && scale_step == 3'd5) begin
-      s2_rho <= norm_real(36'(s2_rho_product), s2_exponent - 10'sd15);
+      s2_rho_found <= find_real(36'(s2_rho_product), s2_exponent - 10'sd15);
+    end
+    if (state == SCALE && scale_step == 3'd6) begin
+      s2_rho <= apply_real(s2_rho_found);
     end
   end
 
@@ -373,6 +408,7 @@ module lrx_mmse #(
   logic [127:0]       level0_h;
   logic [3:0]         level0_k;
   logic [14:0]        load_magnitude;
+  logic [14:0]        load_bound;
   int                 load_length;
 
   assign est_ce = running && cycle == 5'd0 && round < 9'd256;
@@ -383,14 +419,15 @@ module lrx_mmse #(
     for (int j = 0; j < 8; j++) begin
       load_magnitude = load_magnitude | (load_word[16*j + 15] ? 15'(-load_word[16*j +: 16]) : load_word[16*j +: 15]);
     end
-    load_length = bit_length36(36'(load_magnitude));
+    load_length = bit_length36(36'(load_bound));
     if (int'(s2_half) > load_length) load_length = int'(s2_half);
   end
 
   always_ff @(posedge clk) begin
     if (cycle == 5'd1) load_word <= est_rdata;
-    if (cycle == 5'd2) load_shift <= 4'(15 - load_length);
-    if (cycle == 5'd3) begin
+    if (cycle == 5'd2) load_bound <= load_magnitude;
+    if (cycle == 5'd3) load_shift <= 4'(15 - load_length);
+    if (cycle == 5'd4) begin
       for (int j = 0; j < 8; j++) begin
         level0_h[16*j +: 16] <= load_word[16*j +: 16] << load_shift;
       end
@@ -431,6 +468,7 @@ module lrx_mmse #(
   logic signed [15:0] l2_hp [8];                  // H' = D H (weak row scaled)
   complex_t           l2_det;
   complex_t           det_norm;
+  complex_shift_t     det_found;
   logic [3:0]         l2_k;
   logic [30:0]        l2_s2;                      // s^2 in the block's units
   logic signed [35:0] res_g00;
@@ -445,6 +483,10 @@ module lrx_mmse #(
   real_t              g11_norm;
   real_t              trace_norm;
   real_t              e2_norm;
+  real_shift_t        g00_found;
+  real_shift_t        g11_found;
+  real_shift_t        trace_found;
+  real_shift_t        e2_found;
 
   always_ff @(posedge clk) begin
     if (boundary) begin
@@ -470,15 +512,20 @@ module lrx_mmse #(
   // The products are taken raw and s^2 is added in the following cycles: G_kk = product + s^2,
   // T = G00 + G11 - s^2.
   always_ff @(posedge clk) begin
-    det_norm <= norm_complex(36'(res_det_re), 36'(res_det_im), 10'sd0);
+    det_found <= find_complex(36'(res_det_re), 36'(res_det_im), 10'sd0);
+    det_norm <= apply_complex(det_found);
     g00_sum <= res_g00 + 36'(l2_s2);
     g11_sum <= res_g11 + 36'(l2_s2);
     diagonal_sum <= res_g00 + res_g11;
     trace_sum <= diagonal_sum + 36'(l2_s2);
-    g00_norm <= norm_real(g00_sum, 10'sd0);
-    g11_norm <= norm_real(g11_sum, 10'sd0);
-    trace_norm <= norm_real(trace_sum, 10'sd0);
-    e2_norm <= norm_real(res_e2, res_e2_exponent);
+    g00_found <= find_real(g00_sum, 10'sd0);
+    g11_found <= find_real(g11_sum, 10'sd0);
+    trace_found <= find_real(trace_sum, 10'sd0);
+    e2_found <= find_real(res_e2, res_e2_exponent);
+    g00_norm <= apply_real(g00_found);
+    g11_norm <= apply_real(g11_found);
+    trace_norm <= apply_real(trace_found);
+    e2_norm <= apply_real(e2_found);
   end
 
   // LEVEL 3: DETERMINANT, RECIPROCAL AND rho conj(e)
@@ -525,14 +572,23 @@ module lrx_mmse #(
   assign det_length = bit_length36(36'(det_sum));
   assign recip_value = recip_start - 17'(recip_step >> 9);
 
+  // The smaller term is aligned in one cycle and added in the next.
+  logic [31:0]       det_larger;
+  logic [31:0]       det_aligned;
+  logic signed [9:0] det_aligned_exponent;
+
   always_ff @(posedge clk) begin
     if (det_distance >= 0) begin
-      det_sum <= 32'(det_term1) + ((det_distance > 10'sd31) ? 32'd0 : (32'(det_term2) >> det_distance));
-      det_sum_exponent <= det_exponent1;
+      det_larger <= 32'(det_term1);
+      det_aligned <= (det_distance > 10'sd31) ? 32'd0 : (32'(det_term2) >> det_distance);
+      det_aligned_exponent <= det_exponent1;
     end else begin
-      det_sum <= 32'(det_term2) + ((det_distance < -10'sd31) ? 32'd0 : (32'(det_term1) >> (-det_distance)));
-      det_sum_exponent <= det_exponent2;
+      det_larger <= 32'(det_term2);
+      det_aligned <= (det_distance < -10'sd31) ? 32'd0 : (32'(det_term1) >> (-det_distance));
+      det_aligned_exponent <= det_exponent2;
     end
+    det_sum <= det_larger + det_aligned;
+    det_sum_exponent <= det_aligned_exponent;
     det_fraction <= 14'(det_sum >> (det_length - 15));
     det_exponent <= det_sum_exponent + 10'(det_length - 15);
     recip_fraction <= det_fraction[8:0];
@@ -548,7 +604,7 @@ module lrx_mmse #(
         recip_slope <= 10'(recip_node(i) - recip_node(i + 1));
       end
     end
-    if (cycle == 5'(take_cycle(OP_DET) + 5)) begin
+    if (cycle == 5'(take_cycle(OP_DET) + 6)) begin
       res_inv.mantissa <= (recip_value > 17'd32767) ? 16'sd32767 : 16'(recip_value);
       res_inv.exponent <= recip_exponent_late;
     end
@@ -583,11 +639,20 @@ module lrx_mmse #(
   logic signed [32:0] product_sinv;
   logic signed [32:0] product_srinv;
 
+  complex_shift_t     c_found;
+  complex_shift_t     cinv_found;
+  real_shift_t        sinv_found;
+  real_shift_t        srinv_found;
+
   always_ff @(posedge clk) begin
-    res_c <= norm_complex(36'(product_c_re), 36'(product_c_im), l3_det.exponent - 10'sd15);
-    res_cinv <= norm_complex(36'(product_cinv_re), 36'(product_cinv_im), l4_c.exponent + l4_inv.exponent);
-    res_sinv <= norm_real(36'(product_sinv), s2_exponent + 10'(2 * l4_k) + l4_inv.exponent);
-    res_srinv <= norm_real(36'(product_srinv), s2_rho.exponent + 10'(2 * l4_k) + l4_inv.exponent);
+    c_found <= find_complex(36'(product_c_re), 36'(product_c_im), l3_det.exponent - 10'sd15);
+    cinv_found <= find_complex(36'(product_cinv_re), 36'(product_cinv_im), l4_c.exponent + l4_inv.exponent);
+    sinv_found <= find_real(36'(product_sinv), s2_exponent + 10'(2 * l4_k) + l4_inv.exponent);
+    srinv_found <= find_real(36'(product_srinv), s2_rho.exponent + 10'(2 * l4_k) + l4_inv.exponent);
+    res_c <= apply_complex(c_found);
+    res_cinv <= apply_complex(cinv_found);
+    res_sinv <= apply_real(sinv_found);
+    res_srinv <= apply_real(srinv_found);
   end
 
   // LEVEL 5: W AND THE GAINS
@@ -650,9 +715,14 @@ module lrx_mmse #(
   logic [7:0]   gain_code0;
   logic [7:0]   gain_code1;
 
+  logic [16:0]  gain_remainder0;
+  logic [16:0]  gain_remainder1;
+
   always_ff @(posedge clk) begin
-    gain_code0 <= gain_code(res_gain0);
-    gain_code1 <= gain_code(res_gain1);
+    gain_remainder0 <= 17'h1_0000 - res_gain0;
+    gain_remainder1 <= 17'h1_0000 - res_gain1;
+    gain_code0 <= gain_code(gain_remainder0);
+    gain_code1 <= gain_code(gain_remainder1);
   end
 
   assign one_stream = (frame_mode != 2'd3);
