@@ -9,8 +9,9 @@ Outline
 -------
 
 Utilization is cells and taps plus macros over the core, measured on the routed database, with a target of 56% within
-one point. The core is sized as ``(1.25 A_synth + A_macros) / 0.56`` at 1.4:1, where 1.25 allows for the scan swap and
-for growth in placement, clock tree and repair.
+one point. The core is sized from a detailed-placed database of the whole RTL as ``(g A_placed + A_macros) / 0.56`` at
+1.4:1. Here ``A_placed`` is the area of cells and taps after the scan swap and the placer's repair, and ``g`` = 1.11
+allows for the growth from detailed placement to routing (clock tree, hold buffers and repair, 10 to 12%).
 
 .. list-table:: Macro area
    :header-rows: 1
@@ -52,18 +53,39 @@ for growth in placement, clock tree and repair.
      -
      - 7,181
 
-The first synthesis of the whole RTL (ABC's speed script, LVT, RVT and SLVT) gave 151,014 cells and 25,788 um2, of
-which 17,059 flops take 4,987 um2. That is three times the cell count of the plan's estimate, and the outline follows it:
+The first outline (314.496 x 224.64 um) came from the first synthesis, 25,788 um2 times 1.25. Its placed run had
+21,448 um2 of cells and taps (ABC's area script, scan flops, repair buffers), only 40.5% of that core, because the
+synthesized area still counted the ABC buffers that the floorplan removes. The outline follows the placed figure:
 
-- routed cells: 1.25 x 25,788 = 32,235 um2
-- core: (32,235 + 7,181) / 0.56 = 70,390 um2
-- height: sqrt(70,390 / 1.4) = 224.2 um, rounded to 224.64 um (104 steps of 2.16 um, the common step of the 0.27 um rows
+- routed cells: 1.11 x 21,448 = 23,807 um2
+- core: (23,807 + 7,181) / 0.56 = 55,336 um2
+- height: sqrt(55,336 / 1.4) = 198.8 um, rounded to 198.72 um (92 steps of 2.16 um, the common step of the 0.27 um rows
   and the 0.048 um M4 tracks)
-- width: 1.4 x 224.64 = 314.496 um (728 steps of 0.432 um, the common step of the 0.054 um sites and the M5 tracks)
+- width: 1.4 x 198.72 = 278.208 um (644 steps of 0.432 um, the common step of the 0.054 um sites and the M5 tracks)
 
-The core is then 70,648 um2, against 29,600 um2 (204 x 146 um) in the plan, which assumed about 7,500 um2 of synthesized
-cells. The die adds a 2.16 um margin on each side for the grid, so it is 318.816 x 228.96 um. The outline is derived
-again from the first routed run.
+The core is 55,285 um2 and the die, with a 2.16 um margin on each side for the grid, 282.528 x 203.04 um. With 10, 11
+or 12% growth the routed utilization comes to 55.7, 56.1 or 56.4%.
+
+CI checks the placed database, so ``scripts/check_floorplan.py`` holds it to the window from which routing can reach
+56% within one point with 10 to 12% growth. Macros do not grow, so the window's ends are
+
+- low: ((0.55 x 55,285 - 7,181) / 1.12 + 7,181) / 55,285 = 50.5%
+- high: ((0.57 x 55,285 - 7,181) / 1.10 + 7,181) / 55,285 = 53.0%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Placed
+     - Routed
+   * - cells and taps
+     - 21,448 um2 (first placed run)
+     - 23,593 to 24,022 um2
+   * - utilization
+     - 51.8%, window 50.5 to 53.0%
+     - 56% within one point
+
+The outline is derived again from the first routed run.
 
 Macro placement
 ---------------
@@ -85,74 +107,74 @@ core edge or at least 14 um from it.
    * - ``u_detector.u_delay_ram.u_macro``
      - ``fakeram7_128x64``
      - MY
-     - 27.216
-     - 103.680
+     - 24.624
+     - 90.720
      - west third, pins east to the detector
    * - ``u_replay.u_ring_a0.u_macro``
      - ``fakeram_256x64``
      - R0
-     - 71.280
-     - 184.800
+     - 63.504
+     - 158.880
      - flush north, pins west to the NCO
    * - ``u_replay.u_ring_a1.u_macro``
      - ``fakeram_256x64``
      - MY
-     - 88.000
-     - 184.800
+     - 80.224
+     - 158.880
      - abuts A0, pins east to the FFT
    * - ``u_replay.u_ring_b0.u_macro``
      - ``fakeram_256x64``
      - R0
-     - 71.280
+     - 63.504
      - 2.160
      - flush south, pins west to the NCO
    * - ``u_replay.u_ring_b1.u_macro``
      - ``fakeram_256x64``
      - MY
-     - 88.000
+     - 80.224
      - 2.160
      - abuts B0, pins east to the FFT
    * - ``u_fft.u_delay128.u_macro``
      - ``fakeregfile_128x64``
      - R0
-     - 137.376
-     - 97.680
+     - 121.824
+     - 84.720
      - middle third, on the centre line
    * - ``u_fft.u_delay64.u_macro``
      - ``fakeregfile_64x64``
      - R0
-     - 162.432
+     - 143.856
      - 16.176
      - middle third, 14 um from the south edge
    * - ``u_fft.u_delay32.u_macro``
      - ``fakeregfile_32x46``
      - R0
-     - 190.944
-     - 92.064
+     - 168.912
+     - 79.104
      - middle third, below the centre line
    * - ``u_viterbi.u_decision_ram.u_macro``
      - ``fakeregfile_64x64``
      - R0
-     - 149.904
-     - 184.800
+     - 133.056
+     - 158.880
      - 14 um from the north edge
    * - ``u_bin_pair.u_pair_ram.u_macro``
      - ``fakeram7_256x32``
      - R0
-     - 187.920
-     - 170.784
+     - 166.320
+     - 144.864
      - 14 um from the north edge, toward the combiner
    * - ``u_combiner.u_est_ram.u_macro``
      - ``fakeram_256x128``
      - R0
-     - 259.200
-     - 72.480
+     - 222.912
+     - 59.520
      - east third, pins west to the bin pairing and combiner
    * - ``u_combiner.u_weight_ram.u_macro``
      - ``fakeram_256x128``
      - R0
-     - 299.936
-     - 72.480
+     - 263.648
+     - 59.520
      - flush east, pins west into the combiner channel
 
 - The detector's delay line sits in the west third, with its pins toward the detector and the rings.

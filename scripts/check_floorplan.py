@@ -11,7 +11,7 @@ import sys
 import odb
 
 ROUTED_TOLERANCE = 1.0   # points of utilization around the routed target
-CELL_GROWTH = 1.40       # most growth of cell area from placement to routing: scan swap 1.13, layout 1.24
+CELL_GROWTH = (1.10, 1.12)  # growth of cell area from detailed placement to routing: tree, hold buffers, repair
 ASPECT_TOLERANCE = 0.02
 EDGE_CLEARANCE = 14.0    # a macro is flush with a core edge or at least this far from it
 CHANNEL_LIMIT = 10.0     # narrower channels between macros must carry a soft blockage
@@ -123,10 +123,10 @@ def main():
     macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros) / dbu / dbu
     utilization = 100.0 * (cell_area + macro_area) / (core_width * core_height)
     if target is not None:
-        # Macros do not grow, so the placed window follows from the routed one and the cells' growth
+        # Macros do not grow, so the placed window is the routed one with the cells' growth taken back out
         core_area = core_width * core_height
-        low = 100.0 * (((target - ROUTED_TOLERANCE) / 100 * core_area - macro_area) / CELL_GROWTH + macro_area) / core_area
-        high = target + ROUTED_TOLERANCE
+        low = 100.0 * (((target - ROUTED_TOLERANCE) / 100 * core_area - macro_area) / CELL_GROWTH[1] + macro_area) / core_area
+        high = 100.0 * (((target + ROUTED_TOLERANCE) / 100 * core_area - macro_area) / CELL_GROWTH[0] + macro_area) / core_area
         summary = (f"placed utilization {utilization:.1f}% ({cell_area:.0f} um2 cells and taps, {macro_area:.0f} um2 macros); "
                    f"routed target {target:.0f}% +-{ROUTED_TOLERANCE:.0f}, placed window {low:.1f} to {high:.1f}%")
         if low <= utilization <= high:

@@ -94,71 +94,57 @@ reason = "test controls, held by the tester for a whole test and by case analysi
 
 # POWER
 # Feed points on the M9 straps under each bump of the 30 um array, three to a strap, printed by flow/power_sources.tcl
-# from the floorplan of a 314.496 x 224.64 um core; print them again when the outline or the M9 straps change
+# from the floorplan of a 278.208 x 198.72 um core; print them again when the outline or the M9 straps change
 [power]
 sources.VDD = [
-    ["M9", 31.860, 18.480], ["M9", 31.860, 24.480], ["M9", 31.860, 30.480], ["M9", 21.060, 18.480], ["M9", 21.060, 24.480],
-    ["M9", 21.060, 30.480], ["M9", 31.860, 78.480], ["M9", 31.860, 84.480], ["M9", 31.860, 90.480], ["M9", 21.060, 78.480],
-    ["M9", 21.060, 84.480], ["M9", 21.060, 90.480], ["M9", 31.860, 138.480], ["M9", 31.860, 144.480], ["M9", 31.860, 150.480],
-    ["M9", 21.060, 138.480], ["M9", 21.060, 144.480], ["M9", 21.060, 150.480], ["M9", 31.860, 198.480], ["M9", 31.860, 204.480],
-    ["M9", 31.860, 210.480], ["M9", 21.060, 198.480], ["M9", 21.060, 204.480], ["M9", 21.060, 210.480], ["M9", 53.460, 48.480],
-    ["M9", 53.460, 54.480], ["M9", 53.460, 60.480], ["M9", 53.460, 108.480], ["M9", 53.460, 114.480], ["M9", 53.460, 120.480],
-    ["M9", 53.460, 168.480], ["M9", 53.460, 174.480], ["M9", 53.460, 180.480], ["M9", 85.860, 18.480], ["M9", 85.860, 24.480],
-    ["M9", 85.860, 30.480], ["M9", 85.860, 78.480], ["M9", 85.860, 84.480], ["M9", 85.860, 90.480], ["M9", 85.860, 138.480],
-    ["M9", 85.860, 144.480], ["M9", 85.860, 150.480], ["M9", 85.860, 198.480], ["M9", 85.860, 204.480], ["M9", 85.860, 210.480],
-    ["M9", 118.260, 48.480], ["M9", 118.260, 54.480], ["M9", 118.260, 60.480], ["M9", 107.460, 48.480], ["M9", 107.460, 54.480],
-    ["M9", 107.460, 60.480], ["M9", 118.260, 108.480], ["M9", 118.260, 114.480], ["M9", 118.260, 120.480], ["M9", 107.460, 108.480],
-    ["M9", 107.460, 114.480], ["M9", 107.460, 120.480], ["M9", 118.260, 168.480], ["M9", 118.260, 174.480], ["M9", 118.260, 180.480],
-    ["M9", 107.460, 168.480], ["M9", 107.460, 174.480], ["M9", 107.460, 180.480], ["M9", 150.660, 18.480], ["M9", 150.660, 24.480],
-    ["M9", 150.660, 30.480], ["M9", 139.860, 18.480], ["M9", 139.860, 24.480], ["M9", 139.860, 30.480], ["M9", 150.660, 78.480],
-    ["M9", 150.660, 84.480], ["M9", 150.660, 90.480], ["M9", 139.860, 78.480], ["M9", 139.860, 84.480], ["M9", 139.860, 90.480],
-    ["M9", 150.660, 138.480], ["M9", 150.660, 144.480], ["M9", 150.660, 150.480], ["M9", 139.860, 138.480], ["M9", 139.860, 144.480],
-    ["M9", 139.860, 150.480], ["M9", 150.660, 198.480], ["M9", 150.660, 204.480], ["M9", 150.660, 210.480], ["M9", 139.860, 198.480],
-    ["M9", 139.860, 204.480], ["M9", 139.860, 210.480], ["M9", 172.260, 48.480], ["M9", 172.260, 54.480], ["M9", 172.260, 60.480],
-    ["M9", 172.260, 108.480], ["M9", 172.260, 114.480], ["M9", 172.260, 120.480], ["M9", 172.260, 168.480], ["M9", 172.260, 174.480],
-    ["M9", 172.260, 180.480], ["M9", 204.660, 18.480], ["M9", 204.660, 24.480], ["M9", 204.660, 30.480], ["M9", 204.660, 78.480],
-    ["M9", 204.660, 84.480], ["M9", 204.660, 90.480], ["M9", 204.660, 138.480], ["M9", 204.660, 144.480], ["M9", 204.660, 150.480],
-    ["M9", 204.660, 198.480], ["M9", 204.660, 204.480], ["M9", 204.660, 210.480], ["M9", 237.060, 48.480], ["M9", 237.060, 54.480],
-    ["M9", 237.060, 60.480], ["M9", 237.060, 108.480], ["M9", 237.060, 114.480], ["M9", 237.060, 120.480], ["M9", 237.060, 168.480],
-    ["M9", 237.060, 174.480], ["M9", 237.060, 180.480], ["M9", 269.460, 18.480], ["M9", 269.460, 24.480], ["M9", 269.460, 30.480],
-    ["M9", 258.660, 18.480], ["M9", 258.660, 24.480], ["M9", 258.660, 30.480], ["M9", 269.460, 78.480], ["M9", 269.460, 84.480],
-    ["M9", 269.460, 90.480], ["M9", 258.660, 78.480], ["M9", 258.660, 84.480], ["M9", 258.660, 90.480], ["M9", 269.460, 138.480],
-    ["M9", 269.460, 144.480], ["M9", 269.460, 150.480], ["M9", 258.660, 138.480], ["M9", 258.660, 144.480], ["M9", 258.660, 150.480],
-    ["M9", 269.460, 198.480], ["M9", 269.460, 204.480], ["M9", 269.460, 210.480], ["M9", 258.660, 198.480], ["M9", 258.660, 204.480],
-    ["M9", 258.660, 210.480], ["M9", 301.860, 48.480], ["M9", 301.860, 54.480], ["M9", 301.860, 60.480], ["M9", 291.060, 48.480],
-    ["M9", 291.060, 54.480], ["M9", 291.060, 60.480], ["M9", 301.860, 108.480], ["M9", 301.860, 114.480], ["M9", 301.860, 120.480],
-    ["M9", 291.060, 108.480], ["M9", 291.060, 114.480], ["M9", 291.060, 120.480], ["M9", 301.860, 168.480], ["M9", 301.860, 174.480],
-    ["M9", 301.860, 180.480], ["M9", 291.060, 168.480], ["M9", 291.060, 174.480], ["M9", 291.060, 180.480],
+    ["M9", 21.060, 20.520], ["M9", 21.060, 26.520], ["M9", 21.060, 32.520], ["M9", 21.060, 80.520], ["M9", 21.060, 86.520],
+    ["M9", 21.060, 92.520], ["M9", 21.060, 140.520], ["M9", 21.060, 146.520], ["M9", 21.060, 152.520], ["M9", 53.460, 50.520],
+    ["M9", 53.460, 56.520], ["M9", 53.460, 62.520], ["M9", 53.460, 110.520], ["M9", 53.460, 116.520], ["M9", 53.460, 122.520],
+    ["M9", 53.460, 170.520], ["M9", 53.460, 176.520], ["M9", 53.460, 182.520], ["M9", 85.860, 20.520], ["M9", 85.860, 26.520],
+    ["M9", 85.860, 32.520], ["M9", 75.060, 20.520], ["M9", 75.060, 26.520], ["M9", 75.060, 32.520], ["M9", 85.860, 80.520],
+    ["M9", 85.860, 86.520], ["M9", 85.860, 92.520], ["M9", 75.060, 80.520], ["M9", 75.060, 86.520], ["M9", 75.060, 92.520],
+    ["M9", 85.860, 140.520], ["M9", 85.860, 146.520], ["M9", 85.860, 152.520], ["M9", 75.060, 140.520], ["M9", 75.060, 146.520],
+    ["M9", 75.060, 152.520], ["M9", 118.260, 50.520], ["M9", 118.260, 56.520], ["M9", 118.260, 62.520], ["M9", 107.460, 50.520],
+    ["M9", 107.460, 56.520], ["M9", 107.460, 62.520], ["M9", 118.260, 110.520], ["M9", 118.260, 116.520], ["M9", 118.260, 122.520],
+    ["M9", 107.460, 110.520], ["M9", 107.460, 116.520], ["M9", 107.460, 122.520], ["M9", 118.260, 170.520], ["M9", 118.260, 176.520],
+    ["M9", 118.260, 182.520], ["M9", 107.460, 170.520], ["M9", 107.460, 176.520], ["M9", 107.460, 182.520], ["M9", 139.860, 20.520],
+    ["M9", 139.860, 26.520], ["M9", 139.860, 32.520], ["M9", 139.860, 80.520], ["M9", 139.860, 86.520], ["M9", 139.860, 92.520],
+    ["M9", 139.860, 140.520], ["M9", 139.860, 146.520], ["M9", 139.860, 152.520], ["M9", 172.260, 50.520], ["M9", 172.260, 56.520],
+    ["M9", 172.260, 62.520], ["M9", 172.260, 110.520], ["M9", 172.260, 116.520], ["M9", 172.260, 122.520], ["M9", 172.260, 170.520],
+    ["M9", 172.260, 176.520], ["M9", 172.260, 182.520], ["M9", 204.660, 20.520], ["M9", 204.660, 26.520], ["M9", 204.660, 32.520],
+    ["M9", 193.860, 20.520], ["M9", 193.860, 26.520], ["M9", 193.860, 32.520], ["M9", 204.660, 80.520], ["M9", 204.660, 86.520],
+    ["M9", 204.660, 92.520], ["M9", 193.860, 80.520], ["M9", 193.860, 86.520], ["M9", 193.860, 92.520], ["M9", 204.660, 140.520],
+    ["M9", 204.660, 146.520], ["M9", 204.660, 152.520], ["M9", 193.860, 140.520], ["M9", 193.860, 146.520], ["M9", 193.860, 152.520],
+    ["M9", 237.060, 50.520], ["M9", 237.060, 56.520], ["M9", 237.060, 62.520], ["M9", 226.260, 50.520], ["M9", 226.260, 56.520],
+    ["M9", 226.260, 62.520], ["M9", 237.060, 110.520], ["M9", 237.060, 116.520], ["M9", 237.060, 122.520], ["M9", 226.260, 110.520],
+    ["M9", 226.260, 116.520], ["M9", 226.260, 122.520], ["M9", 237.060, 170.520], ["M9", 237.060, 176.520], ["M9", 237.060, 182.520],
+    ["M9", 226.260, 170.520], ["M9", 226.260, 176.520], ["M9", 226.260, 182.520], ["M9", 258.660, 20.520], ["M9", 258.660, 26.520],
+    ["M9", 258.660, 32.520], ["M9", 258.660, 80.520], ["M9", 258.660, 86.520], ["M9", 258.660, 92.520], ["M9", 258.660, 140.520],
+    ["M9", 258.660, 146.520], ["M9", 258.660, 152.520],
 ]
 sources.VSS = [
-    ["M9", 26.460, 48.480], ["M9", 26.460, 54.480], ["M9", 26.460, 60.480], ["M9", 26.460, 108.480], ["M9", 26.460, 114.480],
-    ["M9", 26.460, 120.480], ["M9", 26.460, 168.480], ["M9", 26.460, 174.480], ["M9", 26.460, 180.480], ["M9", 58.860, 18.480],
-    ["M9", 58.860, 24.480], ["M9", 58.860, 30.480], ["M9", 48.060, 18.480], ["M9", 48.060, 24.480], ["M9", 48.060, 30.480],
-    ["M9", 58.860, 78.480], ["M9", 58.860, 84.480], ["M9", 58.860, 90.480], ["M9", 48.060, 78.480], ["M9", 48.060, 84.480],
-    ["M9", 48.060, 90.480], ["M9", 58.860, 138.480], ["M9", 58.860, 144.480], ["M9", 58.860, 150.480], ["M9", 48.060, 138.480],
-    ["M9", 48.060, 144.480], ["M9", 48.060, 150.480], ["M9", 58.860, 198.480], ["M9", 58.860, 204.480], ["M9", 58.860, 210.480],
-    ["M9", 48.060, 198.480], ["M9", 48.060, 204.480], ["M9", 48.060, 210.480], ["M9", 91.260, 48.480], ["M9", 91.260, 54.480],
-    ["M9", 91.260, 60.480], ["M9", 80.460, 48.480], ["M9", 80.460, 54.480], ["M9", 80.460, 60.480], ["M9", 91.260, 108.480],
-    ["M9", 91.260, 114.480], ["M9", 91.260, 120.480], ["M9", 80.460, 108.480], ["M9", 80.460, 114.480], ["M9", 80.460, 120.480],
-    ["M9", 91.260, 168.480], ["M9", 91.260, 174.480], ["M9", 91.260, 180.480], ["M9", 80.460, 168.480], ["M9", 80.460, 174.480],
-    ["M9", 80.460, 180.480], ["M9", 112.860, 18.480], ["M9", 112.860, 24.480], ["M9", 112.860, 30.480], ["M9", 112.860, 78.480],
-    ["M9", 112.860, 84.480], ["M9", 112.860, 90.480], ["M9", 112.860, 138.480], ["M9", 112.860, 144.480], ["M9", 112.860, 150.480],
-    ["M9", 112.860, 198.480], ["M9", 112.860, 204.480], ["M9", 112.860, 210.480], ["M9", 145.260, 48.480], ["M9", 145.260, 54.480],
-    ["M9", 145.260, 60.480], ["M9", 145.260, 108.480], ["M9", 145.260, 114.480], ["M9", 145.260, 120.480], ["M9", 145.260, 168.480],
-    ["M9", 145.260, 174.480], ["M9", 145.260, 180.480], ["M9", 177.660, 18.480], ["M9", 177.660, 24.480], ["M9", 177.660, 30.480],
-    ["M9", 166.860, 18.480], ["M9", 166.860, 24.480], ["M9", 166.860, 30.480], ["M9", 177.660, 78.480], ["M9", 177.660, 84.480],
-    ["M9", 177.660, 90.480], ["M9", 166.860, 78.480], ["M9", 166.860, 84.480], ["M9", 166.860, 90.480], ["M9", 177.660, 138.480],
-    ["M9", 177.660, 144.480], ["M9", 177.660, 150.480], ["M9", 166.860, 138.480], ["M9", 166.860, 144.480], ["M9", 166.860, 150.480],
-    ["M9", 177.660, 198.480], ["M9", 177.660, 204.480], ["M9", 177.660, 210.480], ["M9", 166.860, 198.480], ["M9", 166.860, 204.480],
-    ["M9", 166.860, 210.480], ["M9", 210.060, 48.480], ["M9", 210.060, 54.480], ["M9", 210.060, 60.480], ["M9", 199.260, 48.480],
-    ["M9", 199.260, 54.480], ["M9", 199.260, 60.480], ["M9", 210.060, 108.480], ["M9", 210.060, 114.480], ["M9", 210.060, 120.480],
-    ["M9", 199.260, 108.480], ["M9", 199.260, 114.480], ["M9", 199.260, 120.480], ["M9", 210.060, 168.480], ["M9", 210.060, 174.480],
-    ["M9", 210.060, 180.480], ["M9", 199.260, 168.480], ["M9", 199.260, 174.480], ["M9", 199.260, 180.480], ["M9", 231.660, 18.480],
-    ["M9", 231.660, 24.480], ["M9", 231.660, 30.480], ["M9", 231.660, 78.480], ["M9", 231.660, 84.480], ["M9", 231.660, 90.480],
-    ["M9", 231.660, 138.480], ["M9", 231.660, 144.480], ["M9", 231.660, 150.480], ["M9", 231.660, 198.480], ["M9", 231.660, 204.480],
-    ["M9", 231.660, 210.480], ["M9", 264.060, 48.480], ["M9", 264.060, 54.480], ["M9", 264.060, 60.480], ["M9", 264.060, 108.480],
-    ["M9", 264.060, 114.480], ["M9", 264.060, 120.480], ["M9", 264.060, 168.480], ["M9", 264.060, 174.480], ["M9", 264.060, 180.480],
-    ["M9", 296.460, 18.480], ["M9", 296.460, 24.480], ["M9", 296.460, 30.480], ["M9", 296.460, 78.480], ["M9", 296.460, 84.480],
-    ["M9", 296.460, 90.480], ["M9", 296.460, 138.480], ["M9", 296.460, 144.480], ["M9", 296.460, 150.480], ["M9", 296.460, 198.480],
-    ["M9", 296.460, 204.480], ["M9", 296.460, 210.480],
+    ["M9", 26.460, 50.520], ["M9", 26.460, 56.520], ["M9", 26.460, 62.520], ["M9", 15.660, 50.520], ["M9", 15.660, 56.520],
+    ["M9", 15.660, 62.520], ["M9", 26.460, 110.520], ["M9", 26.460, 116.520], ["M9", 26.460, 122.520], ["M9", 15.660, 110.520],
+    ["M9", 15.660, 116.520], ["M9", 15.660, 122.520], ["M9", 26.460, 170.520], ["M9", 26.460, 176.520], ["M9", 26.460, 182.520],
+    ["M9", 15.660, 170.520], ["M9", 15.660, 176.520], ["M9", 15.660, 182.520], ["M9", 58.860, 20.520], ["M9", 58.860, 26.520],
+    ["M9", 58.860, 32.520], ["M9", 48.060, 20.520], ["M9", 48.060, 26.520], ["M9", 48.060, 32.520], ["M9", 58.860, 80.520],
+    ["M9", 58.860, 86.520], ["M9", 58.860, 92.520], ["M9", 48.060, 80.520], ["M9", 48.060, 86.520], ["M9", 48.060, 92.520],
+    ["M9", 58.860, 140.520], ["M9", 58.860, 146.520], ["M9", 58.860, 152.520], ["M9", 48.060, 140.520], ["M9", 48.060, 146.520],
+    ["M9", 48.060, 152.520], ["M9", 80.460, 50.520], ["M9", 80.460, 56.520], ["M9", 80.460, 62.520], ["M9", 80.460, 110.520],
+    ["M9", 80.460, 116.520], ["M9", 80.460, 122.520], ["M9", 80.460, 170.520], ["M9", 80.460, 176.520], ["M9", 80.460, 182.520],
+    ["M9", 112.860, 20.520], ["M9", 112.860, 26.520], ["M9", 112.860, 32.520], ["M9", 112.860, 80.520], ["M9", 112.860, 86.520],
+    ["M9", 112.860, 92.520], ["M9", 112.860, 140.520], ["M9", 112.860, 146.520], ["M9", 112.860, 152.520], ["M9", 145.260, 50.520],
+    ["M9", 145.260, 56.520], ["M9", 145.260, 62.520], ["M9", 134.460, 50.520], ["M9", 134.460, 56.520], ["M9", 134.460, 62.520],
+    ["M9", 145.260, 110.520], ["M9", 145.260, 116.520], ["M9", 145.260, 122.520], ["M9", 134.460, 110.520], ["M9", 134.460, 116.520],
+    ["M9", 134.460, 122.520], ["M9", 145.260, 170.520], ["M9", 145.260, 176.520], ["M9", 145.260, 182.520], ["M9", 134.460, 170.520],
+    ["M9", 134.460, 176.520], ["M9", 134.460, 182.520], ["M9", 177.660, 20.520], ["M9", 177.660, 26.520], ["M9", 177.660, 32.520],
+    ["M9", 166.860, 20.520], ["M9", 166.860, 26.520], ["M9", 166.860, 32.520], ["M9", 177.660, 80.520], ["M9", 177.660, 86.520],
+    ["M9", 177.660, 92.520], ["M9", 166.860, 80.520], ["M9", 166.860, 86.520], ["M9", 166.860, 92.520], ["M9", 177.660, 140.520],
+    ["M9", 177.660, 146.520], ["M9", 177.660, 152.520], ["M9", 166.860, 140.520], ["M9", 166.860, 146.520], ["M9", 166.860, 152.520],
+    ["M9", 199.260, 50.520], ["M9", 199.260, 56.520], ["M9", 199.260, 62.520], ["M9", 199.260, 110.520], ["M9", 199.260, 116.520],
+    ["M9", 199.260, 122.520], ["M9", 199.260, 170.520], ["M9", 199.260, 176.520], ["M9", 199.260, 182.520], ["M9", 231.660, 20.520],
+    ["M9", 231.660, 26.520], ["M9", 231.660, 32.520], ["M9", 231.660, 80.520], ["M9", 231.660, 86.520], ["M9", 231.660, 92.520],
+    ["M9", 231.660, 140.520], ["M9", 231.660, 146.520], ["M9", 231.660, 152.520], ["M9", 264.060, 50.520], ["M9", 264.060, 56.520],
+    ["M9", 264.060, 62.520], ["M9", 264.060, 110.520], ["M9", 264.060, 116.520], ["M9", 264.060, 122.520], ["M9", 264.060, 170.520],
+    ["M9", 264.060, 176.520], ["M9", 264.060, 182.520],
 ]
