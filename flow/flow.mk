@@ -13,7 +13,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 PLACED_ODB = $(FLOW_RESULTS)/3_5_place_dp.odb
 GLOBAL_PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 
-.PHONY: synth floorplan place global-place ci-place check-floorplan flow-checks timing-report scan-sim signoff-early flow-clean
+.PHONY: synth floorplan place global-place ci-place check-floorplan flow-checks timing-report layout-image scan-sim signoff-early \
+	flow-clean
 
 synth:
 	$(ORFS) synth
@@ -47,6 +48,14 @@ REPORT_SDC ?= constraints/lrx_top_func.sdc
 timing-report:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(basename $(notdir $(CHECK_ODB))) \
 		CHECK_ODB=$(CHECK_ODB) CHECK_SDC=$(CURDIR)/$(REPORT_SDC)
+
+# Picture of the placed layout for the documents, kept under 300 kB
+IMAGE_FILE ?= doc/images/lrx_top_placed.png
+layout-image:
+	mkdir -p $(dir $(IMAGE_FILE))
+	CHECK_ODB=$(CHECK_ODB) IMAGE_FILE=$(IMAGE_FILE) IMAGE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/layout_image.tcl
+	test $$(stat -c %s $(IMAGE_FILE)) -lt 300000
 
 check-floorplan:
 	openroad -python -exit scripts/check_floorplan.py --odb $(CHECK_ODB) --config flow/config.mk \

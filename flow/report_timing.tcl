@@ -31,3 +31,53 @@ dict for {flavour count} $counts {
     puts [format "Vt %-3s %7d cells  %5.1f%%" $flavour $count [expr {100.0 * $count / $total}]]
 }
 report_design_area
+
+# WORST PATHS BY UNIT
+# Failing paths, one per endpoint, summed by the unit (top-level instance) of the endpoint and by start and end unit.
+# Setup is read at the slow corner and hold at the fast one.
+proc unit_of {pin} {
+    if {[regexp {^\\?(u_[A-Za-z0-9_]+)[./]} [get_full_name $pin] -> unit]} {
+        return $unit
+    }
+    if {[get_property $pin is_port]} {
+        return port
+    }
+    return top
+}
+
+proc report_units {delay scene} {
+    set ends [dict create]
+    set pairs [dict create]
+    set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 200000 -endpoint_path_count 1 \
+        -slack_max 0 -sort_by_slack]
+    foreach path $paths {
+        set slack [get_property $path slack]
+        set start [get_property $path startpoint]
+        set end [get_property $path endpoint]
+        set end_unit [unit_of $end]
+        set pair "[unit_of $start] -> $end_unit"
+        if {![dict exists $ends $end_unit]} {
+            dict set ends $end_unit [list 0 0.0 $slack [get_full_name $start] [get_full_name $end]]
+        }
+        lassign [dict get $ends $end_unit] count total worst start_name end_name
+        dict set ends $end_unit [list [incr count] [expr {$total + $slack}] $worst $start_name $end_name]
+        if {![dict exists $pairs $pair]} {
+            dict set pairs $pair [list 0 $slack]
+        }
+        lassign [dict get $pairs $pair] count worst
+        dict set pairs $pair [list [incr count] $worst]
+    }
+    puts "Failing $delay paths at $scene: [llength $paths] endpoints"
+    puts [format "%-16s %9s %10s %10s  %s" "end unit" endpoints "TNS (ns)" "WNS (ps)" "worst path"]
+    foreach unit [lsort [dict keys $ends]] {
+        lassign [dict get $ends $unit] count total worst start_name end_name
+        puts [format "%-16s %9d %10.1f %10.1f  %s -> %s" $unit $count [expr {$total / 1000.0}] $worst $start_name $end_name]
+    }
+    puts [format "%-34s %9s %10s" "start unit -> end unit" endpoints "WNS (ps)"]
+    foreach pair [lsort [dict keys $pairs]] {
+        lassign [dict get $pairs $pair] count worst
+        puts [format "%-34s %9d %10.1f" $pair $count $worst]
+    }
+}
+report_units max slow
+report_units min fast
