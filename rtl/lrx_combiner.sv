@@ -375,11 +375,12 @@ module lrx_combiner #(
   logic                data_park;
   logic                data_fetch;
   logic                signal_fetch;
-  logic signed [32:0]  product_hold [4];
-  logic signed [32:0]  product_late [4];
+  // |w| <= 8191 and |y| <= 32768 bound each product sum below 2^29 and the total below 2^30.
+  logic signed [29:0]  product_hold [4];
+  logic signed [29:0]  product_late [4];
   logic                fetch_hold;
-  logic signed [31:0]  parked [4];
-  logic signed [33:0]  total [4];
+  logic signed [29:0]  parked [4];
+  logic signed [30:0]  total [4];
 
   assign est_stage_data = stage_valid[EST_STAGE] & is_data(stage_tag[EST_STAGE][6:3]);
   assign data_park = est_stage_data & two_chains & ~stage_tag[EST_STAGE][7];
@@ -389,20 +390,20 @@ module lrx_combiner #(
   // The parked partials are registered straight from the macro and added one cycle later, since a macro read
   // leaves too little of the cycle for a 34-bit addition.
   always_ff @(posedge clk) begin
-    product_hold <= product;
+    for (int j = 0; j < 4; j++) begin
+      product_hold[j] <= 30'(product[j]);
+      parked[j] <= fetch_hold ? $signed(est_rdata[32*j +: 30]) : 30'sd0;
+      total[j] <= 31'(product_late[j]) + 31'(parked[j]);
+    end
     product_late <= product_hold;
     fetch_hold <= data_fetch;
-    for (int j = 0; j < 4; j++) begin
-      parked[j] <= fetch_hold ? $signed(est_rdata[32*j +: 32]) : 32'sd0;
-      total[j] <= 34'(product_late[j]) + 34'(parked[j]);
-    end
   end
 
-  function automatic logic [11:0] output_component(logic signed [33:0] value);
-    logic signed [33:0] rounded;
-    rounded = (value + 34'sd512) >>> 10;
-    if (rounded > 34'sd2047) return 12'sd2047;
-    if (rounded < -34'sd2047) return -12'sd2047;
+  function automatic logic [11:0] output_component(logic signed [30:0] value);
+    logic signed [30:0] rounded;
+    rounded = (value + 31'sd512) >>> 10;
+    if (rounded > 31'sd2047) return 12'sd2047;
+    if (rounded < -31'sd2047) return -12'sd2047;
     return rounded[11:0];
   endfunction
 

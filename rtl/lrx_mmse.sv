@@ -405,8 +405,6 @@ module lrx_mmse #(
   // LEVEL 0: ESTIMATE READ AND BLOCK NORMALIZATION
   logic [127:0]       load_word;
   logic [3:0]         load_shift;
-  logic [127:0]       level0_h;
-  logic [3:0]         level0_k;
   logic [14:0]        load_magnitude;
   logic [14:0]        load_bound;
   int                 load_length;
@@ -427,12 +425,6 @@ module lrx_mmse #(
     if (cycle == 5'd1) load_word <= est_rdata;
     if (cycle == 5'd2) load_bound <= load_magnitude;
     if (cycle == 5'd3) load_shift <= 4'(15 - load_length);
-    if (cycle == 5'd4) begin
-      for (int j = 0; j < 8; j++) begin
-        level0_h[16*j +: 16] <= load_word[16*j +: 16] << load_shift;
-      end
-      level0_k <= load_shift;
-    end
   end
 
   // LEVEL 1: WEAK ROW x rho, det H
@@ -446,9 +438,9 @@ module lrx_mmse #(
   always_ff @(posedge clk) begin
     if (boundary) begin
       for (int j = 0; j < 8; j++) begin
-        l1_h[j] <= level0_h[16*j +: 16];
+        l1_h[j] <= load_word[16*j +: 16] << load_shift;
       end
-      l1_k <= level0_k;
+      l1_k <= load_shift;
     end
   end
 
@@ -619,7 +611,6 @@ module lrx_mmse #(
   complex_t           res_cinv;
   real_t              res_sinv;
   real_t              res_srinv;
-  logic [127:0]       res_h;
 
   always_ff @(posedge clk) begin
     if (boundary) begin
@@ -703,14 +694,14 @@ module lrx_mmse #(
       l5_g00 <= l4_g00;
       l5_g11 <= l4_g11;
       for (int j = 0; j < 8; j++) begin
-        l5_h[j] <= res_h[16*j +: 16];
+        l5_h[j] <= weight_rdata[16*j +: 16];
       end
       l5_k <= l4_k;
     end
   end
 
   // WRITE-BACK WORD
-  logic [127:0] l6_word;
+  logic [127:0] write_word;
   logic         one_stream;
   logic [7:0]   gain_code0;
   logic [7:0]   gain_code1;
@@ -727,23 +718,22 @@ module lrx_mmse #(
 
   assign one_stream = (frame_mode != 2'd3);
 
-  always_ff @(posedge clk) begin
-    if (boundary) begin
-      l6_word[55:0] <= {res_w[3], res_w[2], res_w[1], res_w[0]};
-      l6_word[111:56] <= one_stream ? 56'd0 : {res_w[7], res_w[6], res_w[5], res_w[4]};
-      l6_word[119:112] <= gain_code0;
-      l6_word[127:120] <= one_stream ? 8'd0 : gain_code1;
-    end
+  // The results of a bin hold until the next bin's are taken, later than cycle 0 of the next round.
+  always_comb begin
+    write_word[55:0] = {res_w[3], res_w[2], res_w[1], res_w[0]};
+    write_word[111:56] = one_stream ? 56'd0 : {res_w[7], res_w[6], res_w[5], res_w[4]};
+    write_word[119:112] = gain_code0;
+    write_word[127:120] = one_stream ? 8'd0 : gain_code1;
   end
 
   // WEIGHT MACRO
-  // Cycle 0 writes W of the bin that left level 5, cycle 1 parks H of the bin in level 2, cycle 2 reads it back
-  // for the bin in level 4.
+  // Cycle 0 writes W of the bin that left level 5, cycle 1 parks H of the bin in level 2, the cycle before the
+  // boundary reads it back for the bin that enters level 5.
   always_comb begin
     weight_ce = 1'b0;
     weight_we = 1'b0;
     weight_addr = 8'(round - 9'd6);
-    weight_wdata = l6_word;
+    weight_wdata = write_word;
     if (running) begin
       if (cycle == 5'd0 && round >= 9'd6) begin
         weight_ce = 1'b1;
@@ -757,15 +747,11 @@ module lrx_mmse #(
           weight_wdata[16*j +: 16] = l2_h[j];
         end
       end
-      if (cycle == 5'd2 && round >= 9'd4 && round < 9'd260) begin
+      if (cycle == 5'(ROUND - 2) && round >= 9'd4 && round < 9'd260) begin
         weight_ce = 1'b1;
         weight_addr = 8'(round - 9'd4);
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (cycle == 5'd3) res_h <= weight_rdata;
   end
 
   // OPERANDS
