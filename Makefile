@@ -13,5 +13,10 @@ bench:
 -include flow/flow.mk
 
 # CONTINUOUS INTEGRATION
-.PHONY: ci
-ci: bench
+# Sources, bench and mutants by sign-off, then the flow through global placement with its own checks, the early
+# sign-off of the placed database and the floorplan check (in ci-place).
+.PHONY: ci ci-signoff
+ci: ci-signoff ci-place signoff-early
+
+ci-signoff:
+	signoff run signoff/lrx_top.toml --only lock,design,bench,mutants --out build/signoff/ci
