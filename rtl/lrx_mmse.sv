@@ -564,6 +564,26 @@ module lrx_mmse #(
   assign det_length = bit_length36(36'(det_sum));
   assign recip_value = recip_start - 17'(recip_step >> 9);
 
+  // Interpolation product slope x fraction, reduced in carry-save form.
+  logic [9*19-1:0] step_rows;
+  logic [18:0]     step_sum;
+  logic [18:0]     step_carry;
+
+  always_comb begin
+    for (int k = 0; k < 9; k++) begin
+      step_rows[19*k +: 19] = recip_fraction[k] ? (19'(recip_slope) << k) : 19'd0;
+    end
+  end
+
+  lrx_csa_tree #(
+    .ROWS  (9),
+    .WIDTH (19)
+  ) u_step_tree (
+    .rows  (step_rows),
+    .sum   (step_sum),
+    .carry (step_carry)
+  );
+
   // The smaller term is aligned in one cycle and added in the next.
   logic [31:0]       det_larger;
   logic [31:0]       det_aligned;
@@ -585,7 +605,7 @@ module lrx_mmse #(
     det_exponent <= det_sum_exponent + 10'(det_length - 15);
     recip_fraction <= det_fraction[8:0];
     recip_exponent <= -10'sd29 - det_exponent;
-    recip_step <= recip_slope * recip_fraction;
+    recip_step <= 20'(step_sum + step_carry);
     recip_start <= recip_base;
     recip_exponent_late <= recip_exponent;
     recip_base <= '0;
