@@ -1,0 +1,132 @@
+Project checks
+==============
+
+lrx_top is signed off by the ``signoff`` command. A few checks that the command does not make are the project's own
+scripts, and each is described here with what it does, how it was seen to fail and the run that gave its present figure.
+Every one of them fails when it cannot run, for a missing tool or file, an elaboration error or a time-out.
+
+Four-state reset simulation
+---------------------------
+
+``python3 scripts/four_state_reset.py`` simulates the RTL of ``lrx_top`` with Icarus Verilog (``iverilog -g2012``, version
+13.0) from a cold start with every reset asserted, and checks that no output with a defined reset value is unknown
+(X or Z) once reset has acted. It builds in ``build/fourstate/`` and ends with ``FOUR-STATE PASS`` or with
+``FOUR-STATE FAIL`` and the reason, exiting non-zero on a failure.
+
+The simulation compiles the RTL files listed in ``design.json``, the macro models in ``tb/macros/`` and the ASAP7 model
+of ``ICGx1_ASAP7_75t_R`` (which ``lrx_clock_gate`` instantiates), read from the platform's
+``asap7sc7p5t_SEQ_RVT_TT_220101.v`` under ``$FLOW_HOME``. The bench, ``scripts/four_state_reset_tb.sv``, does the following:
+
+- runs ``core_clk`` at 892.8 ps, both ADC clocks at 12.5 ns and ``reg_clk`` at 5 ns, with unrelated phases
+- ties the data inputs, ``rf_wake_ack``, ``reg_req``, ``scan_en`` and ``test_mode`` to 0 and ``dm_ready`` to 1
+- holds all four resets low from time zero to 200.3 ns, four times the longest minimum pulse in the
+  *lrx_top interface* (Resets), and releases them one after another over 7.6 ns, away from any clock edge
+- reads ID once after release and compares it with 0x4C52_5801
+- runs 600 core cycles after the read
+
+Outputs are sampled on the falling edge of their own clock from the 17th cycle after time zero, through the rest of
+reset and everything after it.
+
+.. list-table:: Outputs judged
+   :header-rows: 1
+
+   * - Output
+     - Clock
+     - Judged
+   * - ``dm_valid``, ``dm_last``, ``mac_sig_valid``, ``mac_sig_format``, ``mac_sig_ok``, ``mac_sig_escalated``,
+       ``rf_wake_req``, ``scan_out``
+     - core
+     - yes, control
+   * - ``mac_lsig``, ``mac_siga``
+     - core
+     - yes, cleared by a core reset
+   * - ``reg_ack``
+     - reg
+     - yes, control
+   * - ``reg_rdata``
+     - reg
+     - yes, resets to zero
+   * - ``dm_data``
+     - core
+     - reported only, it has no reset value
+
+Icarus does not accept every form in the RTL. The script then writes a copy of the file under
+``build/fourstate/rewritten/`` with the rejected lines put in an equivalent form, simulates that copy and reports the
+lines. The check still fails while any line needs such a rewrite, because the RTL as written cannot be simulated by
+Icarus. These are the lines rejected on the present RTL.
+
+.. list-table:: RTL lines rejected by Icarus 13.0
+   :header-rows: 1
+
+   * - File and line
+     - Icarus message
+     - Simulated as
+   * - ``rtl/lrx_chanest.sv`` 59, 60, 62 to 66
+     - unpacked array parameters are not supported
+     - the training sign tables as packed vectors of negative signs
+   * - ``rtl/lrx_cmul.sv`` 74, 75
+     - type of the variable does not match the context type
+     - element-by-element copy of the unpacked array
+   * - ``rtl/lrx_combiner.sv`` 398
+     - type of the variable does not match the context type
+     - element-by-element copy of the unpacked array
+   * - ``rtl/lrx_viterbi.sv`` 131
+     - type of the variable does not match the context type
+     - element-by-element copy of the unpacked array
+   * - ``rtl/lrx_mmse.sv`` 322
+     - assignment requires an explicit cast
+     - the conditional cast to ``state_t``
+
+Icarus also gives 165 notes that do not stop it. The kit's cell models have conditional delay paths that Icarus ignores,
+which leaves the cell function intact. Several ``always_comb`` processes are made sensitive to whole vectors where a
+constant select would do, which costs run time and changes no value.
+
+How it was seen to fail
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A small module compiled beside the bench (``--inject FILE``) forces a port net of the bench. The files stay in
+``build/fourstate/inject/`` and are not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Last line
+   * - ``rf_wake_req`` forced to X from 300 to 320 ns
+     - ``FOUR-STATE FAIL: unknown or wrong after reset: dm_last rf_wake_req and Icarus rejects 12 RTL lines in 5
+       files as written`` (``rf_wake_req`` unknown in 22 cycles from 300.874 ns)
+   * - ``dm_last`` forced to 0 throughout
+     - bench verdict ``FOUR-STATE BENCH PASS``, then ``FOUR-STATE FAIL: Icarus rejects 12 RTL lines in 5 files as
+       written``
+   * - both of the above
+     - ``FOUR-STATE FAIL: unknown or wrong after reset: rf_wake_req and Icarus rejects 12 RTL lines in 5 files as
+       written``
+   * - ``PATH`` without Icarus
+     - ``FOUR-STATE FAIL: iverilog is not installed``
+
+The second run shows the bench passing once the one unknown output is masked, and the third shows it failing again on
+the injected X alone.
+
+Present result
+~~~~~~~~~~~~~~
+
+The run on commit a704d1b took 4 s and ended with
+``FOUR-STATE FAIL: unknown or wrong after reset: dm_last and Icarus rejects 12 RTL lines in 5 files as written``.
+903 core cycles and 148 ``reg_clk`` cycles were watched, and ID read 0x4C52_5801.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Cycles unknown
+   * - ``dm_last``
+     - 903 of 903, from 15.178 ns (FAIL)
+   * - ``dm_data``
+     - 903 of 903, from 15.178 ns (reported)
+   * - every other output
+     - none
+
+``dm_last`` is loaded from the combiner's last flag whenever the output register loads, which with ``dm_ready`` high
+is every cycle. That flag has no reset and is unknown while no beat is valid, so ``dm_last`` stays unknown as long as
+``dm_valid`` is low. The fix lies in the RTL, either a reset on ``dm_last`` or a load only with a valid beat.
+Resets of one domain alone and resets in mid-traffic are not part of this check.
