@@ -10,6 +10,11 @@ model:
 bench:
 	signoff run signoff/lrx_top.toml --only lock,design,bench --out build/signoff/bench
 
+# OWN CHECKS
+.PHONY: fourstate
+fourstate:
+	$(PYTHON) scripts/four_state_reset.py
+
 -include flow/flow.mk
 
 # CONTINUOUS INTEGRATION
