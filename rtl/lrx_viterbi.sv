@@ -128,7 +128,9 @@ module lrx_viterbi (
   );
 
   always_ff @(posedge metric_clk) begin
-    path_metric <= path_metric_next;
+    foreach (path_metric[state]) begin
+      path_metric[state] <= path_metric_next[state];
+    end
   end
 
   // DECISION STORE
