@@ -25,14 +25,24 @@ module lrx_dm_out (
   assign load = ~dm_valid | dm_ready;
   assign take = in_valid & ~skid_valid;
 
+  // The last flag of the input is unknown while no beat is valid, so dm_last takes it only with a beat and reads
+  // low between beats.
+  logic next_valid;
+  logic next_last;
+
+  assign next_valid = skid_valid | take;
+  assign next_last = skid_valid ? skid_last : (in_last & in_valid);
+
   // CONTROL
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dm_valid <= 1'b0;
+      dm_last <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
       if (load) begin
-        dm_valid <= skid_valid | take;
+        dm_valid <= next_valid;
+        dm_last <= next_last;
         skid_valid <= 1'b0;
       end else if (take) begin
         skid_valid <= 1'b1;
@@ -44,7 +54,6 @@ module lrx_dm_out (
   always_ff @(posedge clk) begin
     if (load) begin
       dm_data <= skid_valid ? skid_data : in_data;
-      dm_last <= skid_valid ? skid_last : in_last;
     end
     if (take & ~load) begin
       skid_data <= in_data;
