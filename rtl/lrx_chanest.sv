@@ -56,18 +56,22 @@ module lrx_chanest #(
 
   // TRAINING SEQUENCES
   // IEEE Std 802.11-2016: L-LTF in 17.3.3, HT-LTF in 19.3.9.4.6, VHT-LTF in 21.3.8.3.5.
-  localparam int LTF_LEFT [26] = '{1, 1, -1, -1, 1, 1, -1, 1, -1, 1, 1, 1, 1, 1, 1, -1, -1, 1, 1, -1, 1, -1, 1, 1, 1, 1};
-  localparam int LTF_RIGHT [26] = '{1, -1, -1, 1, 1, -1, 1, -1, 1, -1, -1, -1, -1, -1, 1, 1, -1, -1, 1, -1, 1, -1, 1, 1,
-                                     1, 1};
-  localparam int GAP_40_LOW [4] = '{-1, -1, -1, 1};
-  localparam int GAP_40_HIGH [4] = '{-1, 1, 1, -1};
-  localparam int GAP_80_EDGE [11] = '{-1, -1, -1, 1, 1, -1, 1, -1, 1, 1, -1};
-  localparam int GAP_80_LOW [4] = '{1, -1, 1, -1};
-  localparam int GAP_80_HIGH [4] = '{1, -1, -1, 1};
+  // Bit i of each table is set where tone i of the sequence is -1.
+  localparam logic [25:0] LTF_LEFT_NEGATIVE = 26'b00001010011000000101001100;
+  localparam logic [25:0] LTF_RIGHT_NEGATIVE = 26'b00001010110011111010100110;
+  localparam logic [3:0] GAP_40_LOW_NEGATIVE = 4'b0111;
+  localparam logic [3:0] GAP_40_HIGH_NEGATIVE = 4'b1001;
+  localparam logic [10:0] GAP_80_EDGE_NEGATIVE = 11'b10010100111;
+  localparam logic [3:0] GAP_80_LOW_NEGATIVE = 4'b1010;
+  localparam logic [3:0] GAP_80_HIGH_NEGATIVE = 4'b0110;
+
+  function automatic int sequence_sign(logic negative);
+    return negative ? -1 : 1;
+  endfunction
 
   function automatic int lltf_tone(int k);
-    if (k >= -26 && k <= -1) return LTF_LEFT[k + 26];
-    if (k >= 1 && k <= 26) return LTF_RIGHT[k - 1];
+    if (k >= -26 && k <= -1) return sequence_sign(LTF_LEFT_NEGATIVE[k + 26]);
+    if (k >= 1 && k <= 26) return sequence_sign(LTF_RIGHT_NEGATIVE[k - 1]);
     return 0;
   endfunction
 
@@ -78,34 +82,34 @@ module lrx_chanest #(
   endfunction
 
   function automatic int ltf40_tone(int k);
-    if (k >= -58 && k <= -33) return LTF_LEFT[k + 58];
+    if (k >= -58 && k <= -33) return sequence_sign(LTF_LEFT_NEGATIVE[k + 58]);
     if (k == -32) return 1;
-    if (k >= -31 && k <= -6) return LTF_RIGHT[k + 31];
-    if (k >= -5 && k <= -2) return GAP_40_LOW[k + 5];
-    if (k >= 2 && k <= 5) return GAP_40_HIGH[k - 2];
-    if (k >= 6 && k <= 31) return LTF_LEFT[k - 6];
+    if (k >= -31 && k <= -6) return sequence_sign(LTF_RIGHT_NEGATIVE[k + 31]);
+    if (k >= -5 && k <= -2) return sequence_sign(GAP_40_LOW_NEGATIVE[k + 5]);
+    if (k >= 2 && k <= 5) return sequence_sign(GAP_40_HIGH_NEGATIVE[k - 2]);
+    if (k >= 6 && k <= 31) return sequence_sign(LTF_LEFT_NEGATIVE[k - 6]);
     if (k == 32) return 1;
-    if (k >= 33 && k <= 58) return LTF_RIGHT[k - 33];
+    if (k >= 33 && k <= 58) return sequence_sign(LTF_RIGHT_NEGATIVE[k - 33]);
     return 0;
   endfunction
 
   function automatic int ltf80_tone(int k);
-    if (k >= -122 && k <= -97) return LTF_LEFT[k + 122];
+    if (k >= -122 && k <= -97) return sequence_sign(LTF_LEFT_NEGATIVE[k + 122]);
     if (k == -96) return 1;
-    if (k >= -95 && k <= -70) return LTF_RIGHT[k + 95];
-    if (k >= -69 && k <= -59) return GAP_80_EDGE[k + 69];
-    if (k >= -58 && k <= -33) return LTF_LEFT[k + 58];
+    if (k >= -95 && k <= -70) return sequence_sign(LTF_RIGHT_NEGATIVE[k + 95]);
+    if (k >= -69 && k <= -59) return sequence_sign(GAP_80_EDGE_NEGATIVE[k + 69]);
+    if (k >= -58 && k <= -33) return sequence_sign(LTF_LEFT_NEGATIVE[k + 58]);
     if (k == -32) return 1;
-    if (k >= -31 && k <= -6) return LTF_RIGHT[k + 31];
-    if (k >= -5 && k <= -2) return GAP_80_LOW[k + 5];
-    if (k >= 2 && k <= 5) return GAP_80_HIGH[k - 2];
-    if (k >= 6 && k <= 31) return LTF_LEFT[k - 6];
+    if (k >= -31 && k <= -6) return sequence_sign(LTF_RIGHT_NEGATIVE[k + 31]);
+    if (k >= -5 && k <= -2) return sequence_sign(GAP_80_LOW_NEGATIVE[k + 5]);
+    if (k >= 2 && k <= 5) return sequence_sign(GAP_80_HIGH_NEGATIVE[k - 2]);
+    if (k >= 6 && k <= 31) return sequence_sign(LTF_LEFT_NEGATIVE[k - 6]);
     if (k == 32) return 1;
-    if (k >= 33 && k <= 58) return LTF_RIGHT[k - 33];
-    if (k >= 59 && k <= 69) return GAP_80_EDGE[k - 59];
-    if (k >= 70 && k <= 95) return LTF_LEFT[k - 70];
+    if (k >= 33 && k <= 58) return sequence_sign(LTF_RIGHT_NEGATIVE[k - 33]);
+    if (k >= 59 && k <= 69) return sequence_sign(GAP_80_EDGE_NEGATIVE[k - 59]);
+    if (k >= 70 && k <= 95) return sequence_sign(LTF_LEFT_NEGATIVE[k - 70]);
     if (k == 96) return 1;
-    if (k >= 97 && k <= 122) return LTF_RIGHT[k - 97];
+    if (k >= 97 && k <= 122) return sequence_sign(LTF_RIGHT_NEGATIVE[k - 97]);
     return 0;
   endfunction
 

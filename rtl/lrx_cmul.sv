@@ -71,8 +71,10 @@ module lrx_cmul (
   end
 
   always_ff @(posedge clk) begin
-    sum_reg <= pair_sum;
-    carry_reg <= pair_carry;
+    for (int p = 0; p < 2; p++) begin
+      sum_reg[p] <= pair_sum[p];
+      carry_reg[p] <= pair_carry[p];
+    end
   end
 
   // SUMS

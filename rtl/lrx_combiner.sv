@@ -394,8 +394,8 @@ module lrx_combiner #(
       product_hold[j] <= 30'(product[j]);
       parked[j] <= fetch_hold ? $signed(est_rdata[32*j +: 30]) : 30'sd0;
       total[j] <= 31'(product_late[j]) + 31'(parked[j]);
+      product_late[j] <= product_hold[j];
     end
-    product_late <= product_hold;
     fetch_hold <= data_fetch;
   end
 

@@ -319,7 +319,7 @@ module lrx_mmse #(
           if (start) state <= DIVIDE_A;
         end
         DIVIDE_A: begin
-          if (divide_last) state <= frame_mode[1] ? DIVIDE_B : SCALE;
+          if (divide_last) state <= state_t'(frame_mode[1] ? DIVIDE_B : SCALE);
         end
         DIVIDE_B: begin
           if (divide_last) state <= DIVIDE_RATIO;
