@@ -96,6 +96,12 @@ at 30 dB and reach the cap in deep fades.
 The gain tolerance of a frame is 3 + 1.5 g LSB, where g is the largest gain change over the same two shifted runs.
 It is 3 to 6 LSB on ordinary channels, 11 to 45 LSB in the deep-fade and 2x2 frames.
 
+Over a symbol the bench also tests the mean error of I and of Q of each stream against zero. The bins carry
+independent noise and zero-mean constellation points, so the sum of the N errors has a deviation of sqrt(sum s^2),
+where s = tol / 5 bounds the deviation of each bin. The sum must stay within 4 sqrt(sum s^2) + 1.5 N LSB, the last
+term for the block's rounding. A bias common to every bin, which a per-bin tolerance of 35 to 80 LSB lets through,
+fails here at a few LSB. Over the eleven runs of the first bench the largest mean error was 0.16 of this bound.
+
 Two kinds of bins are not checked (tolerance FF). In a legacy frame the three empty subchannels have an L-LTF
 estimate of pure noise, so their equalized value cannot be predicted. In a VHT frame with two streams the pilot
 tones of the VHT-LTF use the R matrix, so H = Y P^T / 2 is singular there and stream 1's output is noise.

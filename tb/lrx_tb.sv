@@ -369,6 +369,10 @@ module lrx_tb;
   real symbol_error_power = 0.0;
   real symbol_tolerance_power = 0.0;
   int  symbol_checked = 0;
+  real bias_sum [2][2];
+  real bias_variance [2];
+  int  bias_count [2];
+  real worst_bias = 0.0;
   int  bin_in_symbol = 0;
   int  beat_frame = -1;
   real symbol_done_time [MAX_FRAMES][64];
@@ -382,6 +386,41 @@ module lrx_tb;
     return value < 0 ? -value : value;
   endfunction
 
+  function automatic real magnitude(real value);
+    return value < 0.0 ? -value : value;
+  endfunction
+
+  task automatic clear_bias();
+    for (int stream = 0; stream < 2; stream++) begin
+      bias_sum[stream][0] = 0.0;
+      bias_sum[stream][1] = 0.0;
+      bias_variance[stream] = 0.0;
+      bias_count[stream] = 0;
+    end
+  endtask
+
+  // The bins of a symbol carry independent noise and zero-mean constellation points, so the mean error of I and of
+  // Q over a symbol has a deviation of sqrt(sum s^2) / N, where s = tol / 5 bounds a bin's deviation. Four such
+  // deviations and 1.5 LSB of rounding allowance bound it; a bias common to all bins fails here long before any bin
+  // leaves its tolerance.
+  task automatic check_bias(int frame, int symbol);
+    for (int stream = 0; stream < 2; stream++) begin
+      if (bias_count[stream] >= 32) begin
+        real bound;
+        bound = 4.0 * $sqrt(bias_variance[stream]) + 1.5 * real'(bias_count[stream]);
+        for (int part = 0; part < 2; part++) begin
+          if (magnitude(bias_sum[stream][part]) / bound > worst_bias) worst_bias = magnitude(bias_sum[stream][part]) / bound;
+          if (magnitude(bias_sum[stream][part]) > bound) begin
+            fail($sformatf("frame %0d symbol %0d stream %0d: mean %s error %.2f LSB over %0d bins, at most %.2f allowed", frame,
+                           symbol, stream, part == 0 ? "I" : "Q", bias_sum[stream][part] / real'(bias_count[stream]),
+                           bias_count[stream], bound / real'(bias_count[stream])));
+          end
+        end
+      end
+    end
+    clear_bias();
+  endtask
+
   always @(posedge core_clk) begin
     if (dm_valid && dm_ready) begin
       int frame;
@@ -393,6 +432,7 @@ module lrx_tb;
         symbol_error_power = 0.0;
         symbol_tolerance_power = 0.0;
         symbol_checked = 0;
+        clear_bias();
       end
       if (frame < 0) begin
         fail("demapper beat before any frame");
@@ -427,6 +467,10 @@ module lrx_tb;
               symbol_error_power += real'((actual_i - wanted_i) * (actual_i - wanted_i) + (actual_q - wanted_q) * (actual_q - wanted_q));
               symbol_tolerance_power += 2.0 * real'(limit * limit);
               symbol_checked++;
+              bias_sum[stream][0] += real'(actual_i - wanted_i);
+              bias_sum[stream][1] += real'(actual_q - wanted_q);
+              bias_variance[stream] += real'(limit * limit) / 25.0;
+              bias_count[stream]++;
             end
             // A tolerance of 255 marks a bin that the model cannot predict (an empty subchannel's estimate, the
             // pilots of a two-stream VHT-LTF).
@@ -451,6 +495,7 @@ module lrx_tb;
           symbol_error_power = 0.0;
           symbol_tolerance_power = 0.0;
           symbol_checked = 0;
+          check_bias(frame, symbols_seen[frame]);
         end
         if (bin_in_symbol == 255) begin
           if (symbols_seen[frame] < 64) symbol_done_time[frame][symbols_seen[frame]] = $realtime;
@@ -772,6 +817,7 @@ module lrx_tb;
       if (worst_symbol > 512) fail($sformatf("backlog drained at %0d cycles a symbol pair", worst_symbol));
     end
     if (worst_escalation >= 0) $display("FIGURE escalation_cycles %0d", worst_escalation);
+    $display("largest symbol mean error %.2f of its bound", worst_bias);
   endtask
 
   // WATCHDOG AND SCENARIOS
@@ -798,6 +844,7 @@ module lrx_tb;
     foreach (reports_seen[index]) reports_seen[index] = 0;
     foreach (good_reports[index]) good_reports[index] = 0;
     foreach (truncation_allowed[index]) truncation_allowed[index] = 1'b0;
+    clear_bias();
     load_case();
 
     #100;
