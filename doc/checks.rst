@@ -53,7 +53,8 @@ reset and everything after it.
 Icarus does not accept every form in the RTL. The script then writes a copy of the file under
 ``build/fourstate/rewritten/`` with the rejected lines put in an equivalent form, simulates that copy and reports the
 lines. The check still fails while any line needs such a rewrite, because the RTL as written cannot be simulated by
-Icarus. These are the lines rejected on the present RTL.
+Icarus. The first run, on commit a704d1b, found the lines below. All of them have since been put in forms that Icarus,
+Yosys and Verilator accept, and the present RTL needs no rewrite.
 
 .. list-table:: RTL lines rejected by Icarus 13.0
    :header-rows: 1
@@ -105,28 +106,27 @@ A small module compiled beside the bench (``--inject FILE``) forces a port net o
      - ``FOUR-STATE FAIL: iverilog is not installed``
 
 The second run shows the bench passing once the one unknown output is masked, and the third shows it failing again on
-the injected X alone.
+the injected X alone. These runs were made on commit a704d1b. On commit 882f8bd, where the RTL passes, the first
+injection ends with ``FOUR-STATE FAIL: unknown or wrong after reset: rf_wake_req``.
 
 Present result
 ~~~~~~~~~~~~~~
 
-The run on commit a704d1b took 4 s and ended with
-``FOUR-STATE FAIL: unknown or wrong after reset: dm_last and Icarus rejects 12 RTL lines in 5 files as written``.
-903 core cycles and 148 ``reg_clk`` cycles were watched, and ID read 0x4C52_5801.
+The run on commit 882f8bd took 2.4 s and ended with ``FOUR-STATE PASS``. Icarus compiled the RTL as written, with
+no line rewritten. 903 core cycles and 148 ``reg_clk`` cycles were watched, and ID read 0x4C52_5801.
 
 .. list-table::
    :header-rows: 1
 
    * - Output
      - Cycles unknown
-   * - ``dm_last``
-     - 903 of 903, from 15.178 ns (FAIL)
    * - ``dm_data``
      - 903 of 903, from 15.178 ns (reported)
    * - every other output
      - none
 
-``dm_last`` is loaded from the combiner's last flag whenever the output register loads, which with ``dm_ready`` high
-is every cycle. That flag has no reset and is unknown while no beat is valid, so ``dm_last`` stays unknown as long as
-``dm_valid`` is low. The fix lies in the RTL, either a reset on ``dm_last`` or a load only with a valid beat.
+The first run, on commit a704d1b, failed on ``dm_last``, unknown in all 903 cycles, and on the 12 rejected lines. The
+output register loaded ``dm_last`` from the combiner's last flag whenever it loaded, which with ``dm_ready`` high is
+every cycle, and that flag has no reset and is unknown while no beat is valid. ``lrx_dm_out`` now resets ``dm_last``
+and takes the flag only with a valid beat, so ``dm_last`` is low between beats.
 Resets of one domain alone and resets in mid-traffic are not part of this check.
