@@ -106,7 +106,8 @@
       "+test=stall",
       "+test=sigerr",
       "+test=chains",
-      "+test=cfo"
+      "+test=cfo",
+      "+test=levels"
     ]
   },
   "spec": "doc/plan.rst",

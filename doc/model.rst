@@ -50,7 +50,9 @@ energy.
 The SNR of a frame is the ratio of signal power to noise power per occupied subcarrier of its data field on
 chain A. Noise is white over the 80 MHz channel and independent per chain. Chain B can be weaker and noisier
 (``chains``: 12 dB weaker with 16 times the noise power). The carrier offset is the same on both chains. The signal
-is scaled to 256 LSB RMS per ADC (I and Q each), then rounded and clipped to 12 bits; no run clips. The noise level
+is scaled to 256 LSB RMS per ADC (I and Q each), then rounded and clipped to 12 bits; no run clips. In the
+``levels`` run a frame can set another ADC level, given in dB against 256 LSB RMS for signal and noise together,
+or as the fraction of full scale that its largest I or Q value reaches on either chain. The noise level
 changes only inside the gaps between frames, on a ramp, so that a step in the noise floor cannot look like a
 plateau.
 
@@ -62,7 +64,7 @@ The receiver (``model/receiver.py``) follows the interface specification step by
 * Detector on chain A: delayed autocorrelation over 64 samples, plateau while abs(C) >= 0.70 P and P >> 20 >= 64,
   end confirmed after 16 failing samples in a row, stf_end_index = confirming sample - 32. The model's windows come
   from this detector, not from the known frame timing. Over all generated frames its stf_end error is -7 to +15
-  samples (mean +0.5).
+  samples (mean +0.3).
 * Coarse CFO from C in the middle of the plateau, derotation from the L-STF end on. L-LTF windows at w1 and
   w1 + 256, per-subchannel signal and noise sums, fine CFO from the active subchannels, applied from w1 + 576 with
   the phase jump of 5/4 of the fine angle.
@@ -100,7 +102,7 @@ Over a symbol the bench also tests the mean error of I and of Q of each stream a
 independent noise and zero-mean constellation points, so the sum of the N errors has a deviation of sqrt(sum s^2),
 where s = tol / 5 bounds the deviation of each bin. The sum must stay within 4 sqrt(sum s^2) + 1.5 N LSB, the last
 term for the block's rounding. A bias common to every bin, which a per-bin tolerance of 35 to 80 LSB lets through,
-fails here at a few LSB. Over the eleven runs of the first bench the largest mean error was 0.16 of this bound.
+fails here at a few LSB. Over the twelve runs the largest mean error was 0.20 of this bound.
 
 Two kinds of bins are not checked (tolerance FF). In a legacy frame the three empty subchannels have an L-LTF
 estimate of pure noise, so their equalized value cannot be predicted. In a VHT frame with two streams the pilot
@@ -170,8 +172,26 @@ is 1/14 of a sample.
        not checked
      - 15,200
      - 212,800
+   * - levels
+     - VHT 80 MCS 2 at -18 dB (30 dB SNR), HT 20 MCS 0 at -6 dB (14 dB), VHT 40 MCS 5 at +4 dB (24 dB), VHT 20
+       MCS 1 with its largest value at 0.96 of full scale (30 dB, +150 kHz), minimum energy lowered to 8
+     - 19,680
+     - 275,520
 
-Together the runs are 181,280 samples, about 2.5 million core cycles.
+Together the runs are 200,960 samples, about 2.8 million core cycles.
+
+The ``levels`` run writes 8 to the minimum energy of DETECT, and the model's detector uses the same floor, so that
+the frame at -18 dB (32 LSB RMS) is still detected. Across the gap before the 14 dB frame the noise rises to about
+52 LSB RMS, above that floor. The two near full scale frames reach 1,810 and 1,759 LSB without
+clipping. A frame with an ADC value above 2,488 LSB in magnitude would reach the NCO's output saturation, but at
+these crest factors no such value occurs before the I or Q value clips, so that line stays unreached.
+
+In the first simulation of this run the block failed the frame at -18 dB, and only on its gains: 94 bin values
+in its two symbols came out 6 to 11 LSB below the model's 254 and 255, against a gain tolerance of 5, while I and Q
+stayed inside their tolerances and the symbol means inside their bounds. The other three frames passed. A gain of
+about 247 means that the weights saw a noise about 30 times the model's. The weight unit clamps its noise estimate
+to at least 32 squared, a floor that the interface specification does not state and that matters only at low
+levels; whether it explains the whole loss has not been checked. The run stays in the bench as a listed miss.
 
 What the model leaves out
 -------------------------
@@ -208,4 +228,4 @@ annex SIGNAL field and reports::
     ...
     5 passed, 4 failed
 
-with exit status 1. Without ``--bad-input`` the full check reports 110 passed, 0 failed.
+with exit status 1. Without ``--bad-input`` the full check reports 122 passed, 0 failed.

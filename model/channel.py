@@ -16,6 +16,8 @@ class ChannelSpec:
     taps: str = "mild"             # flat, mild, deep
     chain_b_gain_db: float = 0.0
     chain_b_noise_db: float = 0.0  # chain B noise power relative to chain A
+    level_db: float = 0.0          # ADC level relative to SIGNAL_RMS, signal and noise together
+    peak: float = None             # if set, level so that the largest I or Q of either chain is this fraction of full scale
     seed: int = 0
 
 

@@ -50,7 +50,7 @@ class FrameResult:
 
 
 # DETECTOR
-def detect(adc_a):
+def detect(adc_a, min_energy=DETECT_MIN_ENERGY):
     """Plateau runs of the delayed autocorrelation: (plateau end, stf_end_index, plateau middle)."""
     r = adc_a * NCO_SCALE
     lagged = np.zeros_like(r)
@@ -65,7 +65,7 @@ def detect(adc_a):
     energy[64:] = p[64:] - p[:-64]
     corr[:128] = 0
     energy[:128] = 0
-    plateau = (np.abs(corr) >= DETECT_RATIO * energy) & (energy / 2 ** 20 >= DETECT_MIN_ENERGY)
+    plateau = (np.abs(corr) >= DETECT_RATIO * energy) & (energy / 2 ** 20 >= min_energy)
 
     # the end of a plateau counts only after END_HOLD failing samples in a row
     runs = []

@@ -30,6 +30,7 @@ class Run:
     entries: list
     register_writes: list = field(default_factory=list)
     tail: int = TAIL
+    min_energy: int = receiver.DETECT_MIN_ENERGY   # DETECT[31:16] as the run's register writes leave it
 
 
 @dataclass
@@ -40,6 +41,7 @@ class Record:
     bin_noise: tuple = None
     paths: list = None
     timing_error: int = 0          # detected stf_end_index minus the true L-STF end
+    level_db: float = 0.0          # ADC level applied, relative to SIGNAL_RMS
     plateau_middle: int = 0
 
 
@@ -120,6 +122,14 @@ RUNS = [
         Entry(vht(20, 5), link(14, 112, cfo_hz=-180e3), check_bins=False),
         Entry(vht(40, 3, data=2, short_gi=True), link(10, 113, cfo_hz=120e3), check_bins=False),
     ]),
+    # The minimum energy is lowered to 8 so that the frame at -18 dB is still detected. The noise that rises
+    # before the 14 dB frame is then above the detector's floor.
+    Run("levels", 12, [
+        Entry(vht(80, 2), link(30, 121, level_db=-18)),
+        Entry(ht(20, 0), link(14, 122, level_db=-6)),
+        Entry(vht(40, 5), link(24, 123, level_db=4)),
+        Entry(vht(20, 1), link(30, 124, peak=0.96, cfo_hz=150e3)),
+    ], register_writes=[(0x00C, 0x0008_20B4)], min_energy=0x0008),
 ]
 
 
@@ -156,10 +166,15 @@ def assemble(run):
         n = np.arange(record.start, record.start + frame.length + channel.MAX_DELAY)
         rotation = np.exp(2j * np.pi * spec.cfo_hz / phy.SAMPLE_RATE * n)
         chain_gain = (1.0, 10 ** (spec.chain_b_gain_db / 20))
+        received = [channel.apply_paths(frame.samples, record.paths[c]) * rotation * chain_gain[c] for c in range(2)]
+        adc_gain = 10 ** (spec.level_db / 20)
+        if spec.peak is not None:
+            largest = max(max(np.max(np.abs(x.real)), np.max(np.abs(x.imag))) for x in received)
+            adc_gain = spec.peak * channel.ADC_LIMIT / (largest * channel.ADC_UNIT)
+        record.level_db = 20 * np.log10(adc_gain)
         for c in range(2):
-            received = channel.apply_paths(frame.samples, record.paths[c])
-            signal[c, n] += received * rotation * chain_gain[c]
-        variance = channel.noise_variance(spec.snr_db, occupied_tones(record.entry.frame))
+            signal[c, n] += received[c] * adc_gain
+        variance = channel.noise_variance(spec.snr_db, occupied_tones(record.entry.frame)) * adc_gain ** 2
         level = np.array([variance, variance * 10 ** (spec.chain_b_noise_db / 10)])
         knots += [record.start - NOISE_RAMP, record.start + frame.length + NOISE_RAMP]
         levels += [level, level]
@@ -180,7 +195,7 @@ def assemble(run):
         clipped += count
 
     # frame timing as the contract's detector finds it
-    detections = receiver.detect(adc[0])
+    detections = receiver.detect(adc[0], run.min_energy)
     for record in records:
         true_end = record.start + STF_SAMPLES
         found = [d for d in detections if record.start <= d[0] < true_end + 64]

@@ -73,7 +73,7 @@ def test_runs():
     for run in runs.RUNS:
         adc_a, adc_b, records, _ = runs.assemble(run)
         adc = (adc_a, adc_b)
-        detections = receiver.detect(adc_a)
+        detections = receiver.detect(adc_a, run.min_energy)
         for record in records:
             spec = record.entry.frame
             end = record.start + record.frame.length
