@@ -26,6 +26,16 @@ Rates
   one cycle a bin and keeps pace with the FFT at 512 cycles a symbol pair. With 1 it takes two, stalls the FFT and gives
   1,024 cycles (4.4 times line rate). 3 and 4 shorten only the weight computation.
 
+Size
+----
+
+The first synthesis of the full RTL (run r01) gave 151,150 cells and 25,821 um2 at ``COMB_CMULS`` = 2, with about 17,000
+flops, three times the estimate of 50,000 cells. Each step of ``COMB_CMULS`` moves the count by about 8,000 cells, so no
+setting comes near the estimate. We keep 2, the smallest setting that clears a symbol pair in 512 cycles. The largest
+units are the combiner with its weight engine (about 51,000 cells synthesized alone), the FFT (about 28,000) and the
+signal-field path (about 27,000 for the SNR unit, the demodulator and the Viterbi decoder). Their multipliers are
+carry-save trees with a final prefix adder, pipelined so that no path needs more than about 20 gate levels.
+
 Units
 -----
 
