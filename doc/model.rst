@@ -191,7 +191,9 @@ in its two symbols came out 6 to 11 LSB below the model's 254 and 255, against a
 stayed inside their tolerances and the symbol means inside their bounds. The other three frames passed. A gain of
 about 247 means that the weights saw a noise about 30 times the model's. The weight unit clamps its noise estimate
 to at least 32 squared, a floor that the interface specification does not state and that matters only at low
-levels; whether it explains the whole loss has not been checked. The run stays in the bench as a listed miss.
+levels. In a simulation of a build copy with that floor set to 1 (the repository's RTL unchanged) the whole run
+passed, so the floor accounts for the miss. Either the specification and the model take the floor over, or the
+design scales it; until one is chosen the run stays in the bench as a listed miss.
 
 What the model leaves out
 -------------------------
