@@ -34,13 +34,14 @@ report_design_area
 
 # WORST PATHS BY UNIT
 # Failing paths, one per endpoint, summed by the unit (top-level instance) of the endpoint and by start and end unit.
-# Setup is read at the slow corner and hold at the fast one.
+# Setup is read at the slow corner and hold at the fast one. Ports stand by name. Paths from scan_en end only on
+# scan-enable pins and are timed only in the flow, which leaves scan_en free, so they are summed on their own.
 proc unit_of {pin} {
+    if {[get_property $pin is_port]} {
+        return [get_full_name $pin]
+    }
     if {[regexp {^\\?(u_[A-Za-z0-9_]+)[./]} [get_full_name $pin] -> unit]} {
         return $unit
-    }
-    if {[get_property $pin is_port]} {
-        return port
     }
     return top
 }
@@ -48,14 +49,24 @@ proc unit_of {pin} {
 proc report_units {delay scene} {
     set ends [dict create]
     set pairs [dict create]
+    set scan_count 0
+    set scan_total 0.0
+    set scan_worst 0.0
     set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 200000 -endpoint_path_count 1 \
         -slack_max 0 -sort_by_slack]
     foreach path $paths {
         set slack [get_property $path slack]
         set start [get_property $path startpoint]
         set end [get_property $path endpoint]
+        set start_unit [unit_of $start]
+        if {$start_unit eq "scan_en"} {
+            incr scan_count
+            set scan_total [expr {$scan_total + $slack}]
+            set scan_worst [expr {min($scan_worst, $slack)}]
+            continue
+        }
         set end_unit [unit_of $end]
-        set pair "[unit_of $start] -> $end_unit"
+        set pair "$start_unit -> $end_unit"
         if {![dict exists $ends $end_unit]} {
             dict set ends $end_unit [list 0 0.0 $slack [get_full_name $start] [get_full_name $end]]
         }
@@ -67,7 +78,18 @@ proc report_units {delay scene} {
         lassign [dict get $pairs $pair] count worst
         dict set pairs $pair [list [incr count] $worst]
     }
-    puts "Failing $delay paths at $scene: [llength $paths] endpoints"
+    set count 0
+    set total 0.0
+    set worst 0.0
+    dict for {unit figures} $ends {
+        incr count [lindex $figures 0]
+        set total [expr {$total + [lindex $figures 1]}]
+        set worst [expr {min($worst, [lindex $figures 2])}]
+    }
+    puts [format "Failing %s paths at %s: %d endpoints, TNS %.1f ns, WNS %.1f ps, not counting scan_en" \
+        $delay $scene $count [expr {$total / 1000.0}] $worst]
+    puts [format "Failing %s paths at %s from scan_en: %d endpoints, TNS %.1f ns, WNS %.1f ps" \
+        $delay $scene $scan_count [expr {$scan_total / 1000.0}] $scan_worst]
     puts [format "%-16s %9s %10s %10s  %s" "end unit" endpoints "TNS (ns)" "WNS (ps)" "worst path"]
     foreach unit [lsort [dict keys $ends]] {
         lassign [dict get $ends $unit] count total worst start_name end_name
