@@ -2,7 +2,8 @@ Runs
 ====
 
 One row for each run of the flow that decided something. Slacks are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV
-and 25 ps setup uncertainty unless the record says otherwise. Area is standard-cell area without the macros.
+and 25 ps setup uncertainty unless the record says otherwise, and hold is at the fast corner. Cells and area are
+standard cells (area with taps) without the macros, at the last stage reached.
 
 .. list-table::
    :header-rows: 1
@@ -29,3 +30,25 @@ and 25 ps setup uncertainty unless the record says otherwise. Area is standard-c
      - 151,150 at 2
      - 25,821 at 2
      - ``r01_synthesis_size.rst``
+   * - r02 first placement, first outline
+     - c487e5e
+     - detailed placement
+     - -180.0
+     - -689.7
+     - -12.2
+     - 0.47% of tiles (placer)
+     - 
+     - 169,380
+     - 21,448
+     - ``r02_first_placement.rst``
+   * - r03 clean placement, second outline
+     - f95809a
+     - detailed placement
+     - -191.3
+     - -84.0 (-240.9 from ``scan_en``)
+     - -9.9
+     - 0.83% of tiles (placer)
+     - 
+     - 156,181
+     - 20,093
+     - ``r03_placed_timing.rst``
