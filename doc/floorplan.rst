@@ -55,22 +55,25 @@ allows for the growth from detailed placement to routing (clock tree, hold buffe
 
 The first outline (314.496 x 224.64 um) came from the first synthesis, 25,788 um2 times 1.25. Its placed run had
 21,448 um2 of cells and taps (ABC's area script, scan flops, repair buffers), only 40.5% of that core, because the
-synthesized area still counted the ABC buffers that the floorplan removes. The outline follows the placed figure:
+synthesized area still counted the ABC buffers that the floorplan removes. A second outline of 278.208 x 198.72 um
+followed from that placed figure, but the RTL had shrunk by 4% before the next run, whose placed database held
+20,093 um2 of cells and taps (49.3%, below the window). The outline now follows that run:
 
-- routed cells: 1.11 x 21,448 = 23,807 um2
-- core: (23,807 + 7,181) / 0.56 = 55,336 um2
-- height: sqrt(55,336 / 1.4) = 198.8 um, rounded to 198.72 um (92 steps of 2.16 um, the common step of the 0.27 um rows
+- routed cells: 1.11 x 20,093 = 22,303 um2
+- core: (22,303 + 7,181) / 0.56 = 52,650 um2
+- height: sqrt(52,650 / 1.4) = 193.9 um, rounded to 194.4 um (90 steps of 2.16 um, the common step of the 0.27 um rows
   and the 0.048 um M4 tracks)
-- width: 1.4 x 198.72 = 278.208 um (644 steps of 0.432 um, the common step of the 0.054 um sites and the M5 tracks)
+- width: 1.4 x 194.4 = 272.16 um (630 steps of 0.432 um, the common step of the 0.054 um sites and the M5 tracks)
 
-The core is 55,285 um2 and the die, with a 2.16 um margin on each side for the grid, 282.528 x 203.04 um. With 10, 11
-or 12% growth the routed utilization comes to 55.7, 56.1 or 56.4%.
+The core is 52,908 um2 and the die, with a 2.16 um margin on each side for the grid, 276.48 x 198.72 um. With 10, 11
+or 12% growth the routed utilization comes to 55.3, 55.7 or 56.1%. The height is rounded up rather than down, because
+89 steps would put 11% growth at 57.0%, on the edge of the tolerance.
 
 CI checks the placed database, so ``scripts/check_floorplan.py`` holds it to the window from which routing can reach
 56% within one point with 10 to 12% growth. Macros do not grow, so the window's ends are
 
-- low: ((0.55 x 55,285 - 7,181) / 1.12 + 7,181) / 55,285 = 50.5%
-- high: ((0.57 x 55,285 - 7,181) / 1.10 + 7,181) / 55,285 = 53.0%
+- low: ((0.55 x 52,908 - 7,181) / 1.12 + 7,181) / 52,908 = 50.6%
+- high: ((0.57 x 52,908 - 7,181) / 1.10 + 7,181) / 52,908 = 53.1%
 
 .. list-table::
    :header-rows: 1
@@ -79,13 +82,14 @@ CI checks the placed database, so ``scripts/check_floorplan.py`` holds it to the
      - Placed
      - Routed
    * - cells and taps
-     - 21,448 um2 (first placed run)
-     - 23,593 to 24,022 um2
+     - 20,093 um2 (run r03)
+     - 22,102 to 22,504 um2
    * - utilization
-     - 51.8%, window 50.5 to 53.0%
+     - 51.5%, window 50.6 to 53.1%
      - 56% within one point
 
-The outline is derived again from the first routed run.
+Every RTL change moves these figures, so the outline is derived again whenever the placed utilization leaves the
+window, and from the first routed run.
 
 Macro placement
 ---------------
@@ -107,74 +111,74 @@ core edge or at least 14 um from it.
    * - ``u_detector.u_delay_ram.u_macro``
      - ``fakeram7_128x64``
      - MY
-     - 24.624
-     - 90.720
+     - 23.760
+     - 88.560
      - west third, pins east to the detector
    * - ``u_replay.u_ring_a0.u_macro``
      - ``fakeram_256x64``
      - R0
-     - 63.504
-     - 158.880
+     - 62.208
+     - 154.560
      - flush north, pins west to the NCO
    * - ``u_replay.u_ring_a1.u_macro``
      - ``fakeram_256x64``
      - MY
-     - 80.224
-     - 158.880
+     - 78.928
+     - 154.560
      - abuts A0, pins east to the FFT
    * - ``u_replay.u_ring_b0.u_macro``
      - ``fakeram_256x64``
      - R0
-     - 63.504
+     - 62.208
      - 2.160
      - flush south, pins west to the NCO
    * - ``u_replay.u_ring_b1.u_macro``
      - ``fakeram_256x64``
      - MY
-     - 80.224
+     - 78.928
      - 2.160
      - abuts B0, pins east to the FFT
    * - ``u_fft.u_delay128.u_macro``
      - ``fakeregfile_128x64``
      - R0
-     - 121.824
-     - 84.720
+     - 119.232
+     - 82.560
      - middle third, on the centre line
    * - ``u_fft.u_delay64.u_macro``
      - ``fakeregfile_64x64``
      - R0
-     - 143.856
+     - 140.832
      - 16.176
      - middle third, 14 um from the south edge
    * - ``u_fft.u_delay32.u_macro``
      - ``fakeregfile_32x46``
      - R0
-     - 168.912
-     - 79.104
+     - 165.456
+     - 76.944
      - middle third, below the centre line
    * - ``u_viterbi.u_decision_ram.u_macro``
      - ``fakeregfile_64x64``
      - R0
-     - 133.056
-     - 158.880
+     - 130.032
+     - 154.560
      - 14 um from the north edge
    * - ``u_bin_pair.u_pair_ram.u_macro``
      - ``fakeram7_256x32``
      - R0
-     - 166.320
-     - 144.864
+     - 162.864
+     - 140.544
      - 14 um from the north edge, toward the combiner
    * - ``u_combiner.u_est_ram.u_macro``
      - ``fakeram_256x128``
      - R0
-     - 222.912
-     - 59.520
+     - 216.864
+     - 57.360
      - east third, pins west to the bin pairing and combiner
    * - ``u_combiner.u_weight_ram.u_macro``
      - ``fakeram_256x128``
      - R0
-     - 263.648
-     - 59.520
+     - 257.600
+     - 57.360
      - flush east, pins west into the combiner channel
 
 - The detector's delay line sits in the west third, with its pins toward the detector and the rings.

@@ -40,11 +40,11 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
-# Core from the first placed run: (placed cells and taps x 1.11 + macros) / 0.56 at 1.4:1, where 1.11 is the growth
+# Core from the placed run: (placed cells and taps x 1.11 + macros) / 0.56 at 1.4:1, where 1.11 is the growth
 # from detailed placement to routing; the height on the 2.16 um step of rows and M4 tracks, the width on the
 # 0.432 um step of sites and M5 tracks; 2.16 um margin for the grid
-export CORE_WIDTH = 278.208
-export CORE_HEIGHT = 198.72
+export CORE_WIDTH = 272.16
+export CORE_HEIGHT = 194.4
 export CORE_MARGIN = 2.16
 export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN)" | bc)
 export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(shell echo "$(CORE_WIDTH) + $(CORE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN)" | bc)

@@ -94,57 +94,59 @@ reason = "test controls, held by the tester for a whole test and by case analysi
 
 # POWER
 # Feed points on the M9 straps under each bump of the 30 um array, three to a strap, printed by flow/power_sources.tcl
-# from the floorplan of a 278.208 x 198.72 um core; print them again when the outline or the M9 straps change
+# from the floorplan of a 272.16 x 194.4 um core; print them again when the outline or the M9 straps change
 [power]
 sources.VDD = [
-    ["M9", 21.060, 20.520], ["M9", 21.060, 26.520], ["M9", 21.060, 32.520], ["M9", 21.060, 80.520], ["M9", 21.060, 86.520],
-    ["M9", 21.060, 92.520], ["M9", 21.060, 140.520], ["M9", 21.060, 146.520], ["M9", 21.060, 152.520], ["M9", 53.460, 50.520],
-    ["M9", 53.460, 56.520], ["M9", 53.460, 62.520], ["M9", 53.460, 110.520], ["M9", 53.460, 116.520], ["M9", 53.460, 122.520],
-    ["M9", 53.460, 170.520], ["M9", 53.460, 176.520], ["M9", 53.460, 182.520], ["M9", 85.860, 20.520], ["M9", 85.860, 26.520],
-    ["M9", 85.860, 32.520], ["M9", 75.060, 20.520], ["M9", 75.060, 26.520], ["M9", 75.060, 32.520], ["M9", 85.860, 80.520],
-    ["M9", 85.860, 86.520], ["M9", 85.860, 92.520], ["M9", 75.060, 80.520], ["M9", 75.060, 86.520], ["M9", 75.060, 92.520],
-    ["M9", 85.860, 140.520], ["M9", 85.860, 146.520], ["M9", 85.860, 152.520], ["M9", 75.060, 140.520], ["M9", 75.060, 146.520],
-    ["M9", 75.060, 152.520], ["M9", 118.260, 50.520], ["M9", 118.260, 56.520], ["M9", 118.260, 62.520], ["M9", 107.460, 50.520],
-    ["M9", 107.460, 56.520], ["M9", 107.460, 62.520], ["M9", 118.260, 110.520], ["M9", 118.260, 116.520], ["M9", 118.260, 122.520],
-    ["M9", 107.460, 110.520], ["M9", 107.460, 116.520], ["M9", 107.460, 122.520], ["M9", 118.260, 170.520], ["M9", 118.260, 176.520],
-    ["M9", 118.260, 182.520], ["M9", 107.460, 170.520], ["M9", 107.460, 176.520], ["M9", 107.460, 182.520], ["M9", 139.860, 20.520],
-    ["M9", 139.860, 26.520], ["M9", 139.860, 32.520], ["M9", 139.860, 80.520], ["M9", 139.860, 86.520], ["M9", 139.860, 92.520],
-    ["M9", 139.860, 140.520], ["M9", 139.860, 146.520], ["M9", 139.860, 152.520], ["M9", 172.260, 50.520], ["M9", 172.260, 56.520],
-    ["M9", 172.260, 62.520], ["M9", 172.260, 110.520], ["M9", 172.260, 116.520], ["M9", 172.260, 122.520], ["M9", 172.260, 170.520],
-    ["M9", 172.260, 176.520], ["M9", 172.260, 182.520], ["M9", 204.660, 20.520], ["M9", 204.660, 26.520], ["M9", 204.660, 32.520],
-    ["M9", 193.860, 20.520], ["M9", 193.860, 26.520], ["M9", 193.860, 32.520], ["M9", 204.660, 80.520], ["M9", 204.660, 86.520],
-    ["M9", 204.660, 92.520], ["M9", 193.860, 80.520], ["M9", 193.860, 86.520], ["M9", 193.860, 92.520], ["M9", 204.660, 140.520],
-    ["M9", 204.660, 146.520], ["M9", 204.660, 152.520], ["M9", 193.860, 140.520], ["M9", 193.860, 146.520], ["M9", 193.860, 152.520],
-    ["M9", 237.060, 50.520], ["M9", 237.060, 56.520], ["M9", 237.060, 62.520], ["M9", 226.260, 50.520], ["M9", 226.260, 56.520],
-    ["M9", 226.260, 62.520], ["M9", 237.060, 110.520], ["M9", 237.060, 116.520], ["M9", 237.060, 122.520], ["M9", 226.260, 110.520],
-    ["M9", 226.260, 116.520], ["M9", 226.260, 122.520], ["M9", 237.060, 170.520], ["M9", 237.060, 176.520], ["M9", 237.060, 182.520],
-    ["M9", 226.260, 170.520], ["M9", 226.260, 176.520], ["M9", 226.260, 182.520], ["M9", 258.660, 20.520], ["M9", 258.660, 26.520],
-    ["M9", 258.660, 32.520], ["M9", 258.660, 80.520], ["M9", 258.660, 86.520], ["M9", 258.660, 92.520], ["M9", 258.660, 140.520],
-    ["M9", 258.660, 146.520], ["M9", 258.660, 152.520],
+    ["M9", 21.060, 18.360], ["M9", 21.060, 24.360], ["M9", 21.060, 30.360], ["M9", 10.260, 18.360], ["M9", 10.260, 24.360],
+    ["M9", 10.260, 30.360], ["M9", 21.060, 78.360], ["M9", 21.060, 84.360], ["M9", 21.060, 90.360], ["M9", 10.260, 78.360],
+    ["M9", 10.260, 84.360], ["M9", 10.260, 90.360], ["M9", 21.060, 138.360], ["M9", 21.060, 144.360], ["M9", 21.060, 150.360],
+    ["M9", 10.260, 138.360], ["M9", 10.260, 144.360], ["M9", 10.260, 150.360], ["M9", 53.460, 48.360], ["M9", 53.460, 54.360],
+    ["M9", 53.460, 60.360], ["M9", 42.660, 48.360], ["M9", 42.660, 54.360], ["M9", 42.660, 60.360], ["M9", 53.460, 108.360],
+    ["M9", 53.460, 114.360], ["M9", 53.460, 120.360], ["M9", 42.660, 108.360], ["M9", 42.660, 114.360], ["M9", 42.660, 120.360],
+    ["M9", 53.460, 168.360], ["M9", 53.460, 174.360], ["M9", 53.460, 180.360], ["M9", 42.660, 168.360], ["M9", 42.660, 174.360],
+    ["M9", 42.660, 180.360], ["M9", 85.860, 18.360], ["M9", 85.860, 24.360], ["M9", 85.860, 30.360], ["M9", 75.060, 18.360],
+    ["M9", 75.060, 24.360], ["M9", 75.060, 30.360], ["M9", 85.860, 78.360], ["M9", 85.860, 84.360], ["M9", 85.860, 90.360],
+    ["M9", 75.060, 78.360], ["M9", 75.060, 84.360], ["M9", 75.060, 90.360], ["M9", 85.860, 138.360], ["M9", 85.860, 144.360],
+    ["M9", 85.860, 150.360], ["M9", 75.060, 138.360], ["M9", 75.060, 144.360], ["M9", 75.060, 150.360], ["M9", 107.460, 48.360],
+    ["M9", 107.460, 54.360], ["M9", 107.460, 60.360], ["M9", 107.460, 108.360], ["M9", 107.460, 114.360], ["M9", 107.460, 120.360],
+    ["M9", 107.460, 168.360], ["M9", 107.460, 174.360], ["M9", 107.460, 180.360], ["M9", 139.860, 18.360], ["M9", 139.860, 24.360],
+    ["M9", 139.860, 30.360], ["M9", 139.860, 78.360], ["M9", 139.860, 84.360], ["M9", 139.860, 90.360], ["M9", 139.860, 138.360],
+    ["M9", 139.860, 144.360], ["M9", 139.860, 150.360], ["M9", 172.260, 48.360], ["M9", 172.260, 54.360], ["M9", 172.260, 60.360],
+    ["M9", 161.460, 48.360], ["M9", 161.460, 54.360], ["M9", 161.460, 60.360], ["M9", 172.260, 108.360], ["M9", 172.260, 114.360],
+    ["M9", 172.260, 120.360], ["M9", 161.460, 108.360], ["M9", 161.460, 114.360], ["M9", 161.460, 120.360], ["M9", 172.260, 168.360],
+    ["M9", 172.260, 174.360], ["M9", 172.260, 180.360], ["M9", 161.460, 168.360], ["M9", 161.460, 174.360], ["M9", 161.460, 180.360],
+    ["M9", 204.660, 18.360], ["M9", 204.660, 24.360], ["M9", 204.660, 30.360], ["M9", 193.860, 18.360], ["M9", 193.860, 24.360],
+    ["M9", 193.860, 30.360], ["M9", 204.660, 78.360], ["M9", 204.660, 84.360], ["M9", 204.660, 90.360], ["M9", 193.860, 78.360],
+    ["M9", 193.860, 84.360], ["M9", 193.860, 90.360], ["M9", 204.660, 138.360], ["M9", 204.660, 144.360], ["M9", 204.660, 150.360],
+    ["M9", 193.860, 138.360], ["M9", 193.860, 144.360], ["M9", 193.860, 150.360], ["M9", 226.260, 48.360], ["M9", 226.260, 54.360],
+    ["M9", 226.260, 60.360], ["M9", 226.260, 108.360], ["M9", 226.260, 114.360], ["M9", 226.260, 120.360], ["M9", 226.260, 168.360],
+    ["M9", 226.260, 174.360], ["M9", 226.260, 180.360], ["M9", 258.660, 18.360], ["M9", 258.660, 24.360], ["M9", 258.660, 30.360],
+    ["M9", 258.660, 78.360], ["M9", 258.660, 84.360], ["M9", 258.660, 90.360], ["M9", 258.660, 138.360], ["M9", 258.660, 144.360],
+    ["M9", 258.660, 150.360],
 ]
 sources.VSS = [
-    ["M9", 26.460, 50.520], ["M9", 26.460, 56.520], ["M9", 26.460, 62.520], ["M9", 15.660, 50.520], ["M9", 15.660, 56.520],
-    ["M9", 15.660, 62.520], ["M9", 26.460, 110.520], ["M9", 26.460, 116.520], ["M9", 26.460, 122.520], ["M9", 15.660, 110.520],
-    ["M9", 15.660, 116.520], ["M9", 15.660, 122.520], ["M9", 26.460, 170.520], ["M9", 26.460, 176.520], ["M9", 26.460, 182.520],
-    ["M9", 15.660, 170.520], ["M9", 15.660, 176.520], ["M9", 15.660, 182.520], ["M9", 58.860, 20.520], ["M9", 58.860, 26.520],
-    ["M9", 58.860, 32.520], ["M9", 48.060, 20.520], ["M9", 48.060, 26.520], ["M9", 48.060, 32.520], ["M9", 58.860, 80.520],
-    ["M9", 58.860, 86.520], ["M9", 58.860, 92.520], ["M9", 48.060, 80.520], ["M9", 48.060, 86.520], ["M9", 48.060, 92.520],
-    ["M9", 58.860, 140.520], ["M9", 58.860, 146.520], ["M9", 58.860, 152.520], ["M9", 48.060, 140.520], ["M9", 48.060, 146.520],
-    ["M9", 48.060, 152.520], ["M9", 80.460, 50.520], ["M9", 80.460, 56.520], ["M9", 80.460, 62.520], ["M9", 80.460, 110.520],
-    ["M9", 80.460, 116.520], ["M9", 80.460, 122.520], ["M9", 80.460, 170.520], ["M9", 80.460, 176.520], ["M9", 80.460, 182.520],
-    ["M9", 112.860, 20.520], ["M9", 112.860, 26.520], ["M9", 112.860, 32.520], ["M9", 112.860, 80.520], ["M9", 112.860, 86.520],
-    ["M9", 112.860, 92.520], ["M9", 112.860, 140.520], ["M9", 112.860, 146.520], ["M9", 112.860, 152.520], ["M9", 145.260, 50.520],
-    ["M9", 145.260, 56.520], ["M9", 145.260, 62.520], ["M9", 134.460, 50.520], ["M9", 134.460, 56.520], ["M9", 134.460, 62.520],
-    ["M9", 145.260, 110.520], ["M9", 145.260, 116.520], ["M9", 145.260, 122.520], ["M9", 134.460, 110.520], ["M9", 134.460, 116.520],
-    ["M9", 134.460, 122.520], ["M9", 145.260, 170.520], ["M9", 145.260, 176.520], ["M9", 145.260, 182.520], ["M9", 134.460, 170.520],
-    ["M9", 134.460, 176.520], ["M9", 134.460, 182.520], ["M9", 177.660, 20.520], ["M9", 177.660, 26.520], ["M9", 177.660, 32.520],
-    ["M9", 166.860, 20.520], ["M9", 166.860, 26.520], ["M9", 166.860, 32.520], ["M9", 177.660, 80.520], ["M9", 177.660, 86.520],
-    ["M9", 177.660, 92.520], ["M9", 166.860, 80.520], ["M9", 166.860, 86.520], ["M9", 166.860, 92.520], ["M9", 177.660, 140.520],
-    ["M9", 177.660, 146.520], ["M9", 177.660, 152.520], ["M9", 166.860, 140.520], ["M9", 166.860, 146.520], ["M9", 166.860, 152.520],
-    ["M9", 199.260, 50.520], ["M9", 199.260, 56.520], ["M9", 199.260, 62.520], ["M9", 199.260, 110.520], ["M9", 199.260, 116.520],
-    ["M9", 199.260, 122.520], ["M9", 199.260, 170.520], ["M9", 199.260, 176.520], ["M9", 199.260, 182.520], ["M9", 231.660, 20.520],
-    ["M9", 231.660, 26.520], ["M9", 231.660, 32.520], ["M9", 231.660, 80.520], ["M9", 231.660, 86.520], ["M9", 231.660, 92.520],
-    ["M9", 231.660, 140.520], ["M9", 231.660, 146.520], ["M9", 231.660, 152.520], ["M9", 264.060, 50.520], ["M9", 264.060, 56.520],
-    ["M9", 264.060, 62.520], ["M9", 264.060, 110.520], ["M9", 264.060, 116.520], ["M9", 264.060, 122.520], ["M9", 264.060, 170.520],
-    ["M9", 264.060, 176.520], ["M9", 264.060, 182.520],
+    ["M9", 15.660, 48.360], ["M9", 15.660, 54.360], ["M9", 15.660, 60.360], ["M9", 15.660, 108.360], ["M9", 15.660, 114.360],
+    ["M9", 15.660, 120.360], ["M9", 15.660, 168.360], ["M9", 15.660, 174.360], ["M9", 15.660, 180.360], ["M9", 48.060, 18.360],
+    ["M9", 48.060, 24.360], ["M9", 48.060, 30.360], ["M9", 48.060, 78.360], ["M9", 48.060, 84.360], ["M9", 48.060, 90.360],
+    ["M9", 48.060, 138.360], ["M9", 48.060, 144.360], ["M9", 48.060, 150.360], ["M9", 80.460, 48.360], ["M9", 80.460, 54.360],
+    ["M9", 80.460, 60.360], ["M9", 80.460, 108.360], ["M9", 80.460, 114.360], ["M9", 80.460, 120.360], ["M9", 80.460, 168.360],
+    ["M9", 80.460, 174.360], ["M9", 80.460, 180.360], ["M9", 112.860, 18.360], ["M9", 112.860, 24.360], ["M9", 112.860, 30.360],
+    ["M9", 102.060, 18.360], ["M9", 102.060, 24.360], ["M9", 102.060, 30.360], ["M9", 112.860, 78.360], ["M9", 112.860, 84.360],
+    ["M9", 112.860, 90.360], ["M9", 102.060, 78.360], ["M9", 102.060, 84.360], ["M9", 102.060, 90.360], ["M9", 112.860, 138.360],
+    ["M9", 112.860, 144.360], ["M9", 112.860, 150.360], ["M9", 102.060, 138.360], ["M9", 102.060, 144.360], ["M9", 102.060, 150.360],
+    ["M9", 145.260, 48.360], ["M9", 145.260, 54.360], ["M9", 145.260, 60.360], ["M9", 134.460, 48.360], ["M9", 134.460, 54.360],
+    ["M9", 134.460, 60.360], ["M9", 145.260, 108.360], ["M9", 145.260, 114.360], ["M9", 145.260, 120.360], ["M9", 134.460, 108.360],
+    ["M9", 134.460, 114.360], ["M9", 134.460, 120.360], ["M9", 145.260, 168.360], ["M9", 145.260, 174.360], ["M9", 145.260, 180.360],
+    ["M9", 134.460, 168.360], ["M9", 134.460, 174.360], ["M9", 134.460, 180.360], ["M9", 166.860, 18.360], ["M9", 166.860, 24.360],
+    ["M9", 166.860, 30.360], ["M9", 166.860, 78.360], ["M9", 166.860, 84.360], ["M9", 166.860, 90.360], ["M9", 166.860, 138.360],
+    ["M9", 166.860, 144.360], ["M9", 166.860, 150.360], ["M9", 199.260, 48.360], ["M9", 199.260, 54.360], ["M9", 199.260, 60.360],
+    ["M9", 199.260, 108.360], ["M9", 199.260, 114.360], ["M9", 199.260, 120.360], ["M9", 199.260, 168.360], ["M9", 199.260, 174.360],
+    ["M9", 199.260, 180.360], ["M9", 231.660, 18.360], ["M9", 231.660, 24.360], ["M9", 231.660, 30.360], ["M9", 220.860, 18.360],
+    ["M9", 220.860, 24.360], ["M9", 220.860, 30.360], ["M9", 231.660, 78.360], ["M9", 231.660, 84.360], ["M9", 231.660, 90.360],
+    ["M9", 220.860, 78.360], ["M9", 220.860, 84.360], ["M9", 220.860, 90.360], ["M9", 231.660, 138.360], ["M9", 231.660, 144.360],
+    ["M9", 231.660, 150.360], ["M9", 220.860, 138.360], ["M9", 220.860, 144.360], ["M9", 220.860, 150.360], ["M9", 264.060, 48.360],
+    ["M9", 264.060, 54.360], ["M9", 264.060, 60.360], ["M9", 253.260, 48.360], ["M9", 253.260, 54.360], ["M9", 253.260, 60.360],
+    ["M9", 264.060, 108.360], ["M9", 264.060, 114.360], ["M9", 264.060, 120.360], ["M9", 253.260, 108.360], ["M9", 253.260, 114.360],
+    ["M9", 253.260, 120.360], ["M9", 264.060, 168.360], ["M9", 264.060, 174.360], ["M9", 264.060, 180.360], ["M9", 253.260, 168.360],
+    ["M9", 253.260, 174.360], ["M9", 253.260, 180.360],
 ]
