@@ -23,7 +23,7 @@ named by their ``+test`` argument.
    * - R2
      - A 0 dB bin leaves at 0.5 s and a 20 dB bin at 0.99 s with no way for the demapper to tell them apart
      - serious
-     - 12-bit I and Q plus an 8-bit gain (diagonal of W H) a stream; W at 14 bits with the gains in its word
+     - 12-bit I and Q plus an 8-bit gain (diagonal of W H) a stream; W as 13-bit mantissas with a shift a bin, the gains in its word
      - ``fading``: gains checked against the model on a deep-fade channel
    * - R3
      - With ``dm_ready`` registered a beat either goes twice or ``dm_valid`` drops every other cycle (768 cycles a pair)

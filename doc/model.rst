@@ -92,7 +92,7 @@ The tolerance of I and Q is
 in LSB, capped at 254. The first term covers a window shift of 24 samples at five sigma. c is the largest change of
 I or Q that the model itself shows when its windows move by -16 and +16 samples, which covers bins where the
 linear noise estimate does not hold (deep fades, badly conditioned 2x2 channels). The last two terms allow for the
-block's fixed-point arithmetic (16-bit FFT, 14-bit weights, shared reciprocal). Typical tolerances are 35 to 80 LSB
+block's fixed-point arithmetic (16-bit FFT, 13-bit weight mantissas, shared reciprocal). Typical tolerances are 35 to 80 LSB
 at 30 dB and reach the cap in deep fades.
 
 The gain tolerance of a frame is 3 + 1.5 g LSB, where g is the largest gain change over the same two shifted runs.
@@ -189,11 +189,10 @@ these crest factors no such value occurs before the I or Q value clips, so that 
 In the first simulation of this run the block failed the frame at -18 dB, and only on its gains: 94 bin values
 in its two symbols came out 6 to 11 LSB below the model's 254 and 255, against a gain tolerance of 5, while I and Q
 stayed inside their tolerances and the symbol means inside their bounds. The other three frames passed. A gain of
-about 247 means that the weights saw a noise about 30 times the model's. The weight unit clamps its noise estimate
-to at least 32 squared, a floor that the interface specification does not state and that matters only at low
-levels. In a simulation of a build copy with that floor set to 1 (the repository's RTL unchanged) the whole run
-passed, so the floor accounts for the miss. Either the specification and the model take the floor over, or the
-design scales it; until one is chosen the run stays in the bench as a listed miss.
+about 247 means that the weights saw a noise about 30 times the model's. The weight unit then clamped its noise
+estimate to at least 32 squared, a floor that the interface specification does not state, so that W fitted its fixed
+scale. The weight unit now stores each bin's W as 13-bit mantissas with the bin's own output shift and clamps the
+noise only to at least 1, and the whole run passes.
 
 What the model leaves out
 -------------------------

@@ -265,8 +265,10 @@ The chains can settle to different AGC gains, so their noise differs. Each chain
 bins (DC, the two next to it, and the 80 MHz band edges) of its first LTF symbol. The weights are
 ``W = (H^H D H + s^2 I)^-1 H^H D`` with ``D = diag(1, r)``, ``r = noise_A / noise_B`` and ``s^2 = noise_A``. This is the
 MMSE weight of the whitened channel, so a weak, noisy chain B no longer pulls the result below chain A's alone. One real
-reciprocal a bin is shared by all four entries. W is stored at 14-bit I and Q with the two 8-bit gains (the diagonal of
-W H) in the same 128-bit word.
+reciprocal a bin is shared by all four entries. W is stored as 13-bit I and Q mantissas with one 5-bit shift a bin,
+chosen from the bin's largest entry, and the two 8-bit gains (the diagonal of W H) in the same 128-bit word. The data
+pass shifts each product by its bin's exponent. A fixed W scale would need a floor on the noise estimate to keep W in
+range, and at an ADC level 18 dB below the usual one that floor made the gains come out low.
 
 Combiner passes
 ~~~~~~~~~~~~~~~

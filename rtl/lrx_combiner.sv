@@ -277,26 +277,31 @@ module lrx_combiner #(
 
   // DATA PASS: WEIGHTS OF THE BIN
   logic         data_weight_read;
-  logic [127:0] weight_word;
+  logic [108:0] weight_word;
+  logic [15:0]  weight_gains;
   logic [15:0]  stage_gains [3:OUT_STAGE];
+  logic [4:0]   stage_shift [3:OUT_STAGE];        // output shift of the bin's weights
 
   assign data_weight_read = stage_valid[0] & is_data(stage_tag[0][6:3]);
 
   always_ff @(posedge clk) begin
     if (stage_valid[1] & is_data(stage_tag[1][6:3])) begin
-      weight_word <= weight_rdata;
+      weight_word <= weight_rdata[108:0];
+      weight_gains <= weight_rdata[127:112];
     end
-    stage_gains[3] <= weight_word[127:112];
+    stage_gains[3] <= weight_gains;
+    stage_shift[3] <= weight_word[108:104];
     for (int s = 4; s <= OUT_STAGE; s++) begin
       stage_gains[s] <= stage_gains[s-1];
+      stage_shift[s] <= stage_shift[s-1];
     end
   end
 
-  function automatic logic [63:0] complex_operands_x(logic [27:0] w);
+  function automatic logic [63:0] complex_operands_x(logic [25:0] w);
     logic signed [15:0] w_i;
     logic signed [15:0] w_q;
-    w_i = 16'($signed(w[13:0]));
-    w_q = 16'($signed(w[27:14]));
+    w_i = 16'($signed(w[12:0]));
+    w_q = 16'($signed(w[25:13]));
     return {w_q, w_i, -w_q, w_i};
   endfunction
 
@@ -305,16 +310,16 @@ module lrx_combiner #(
   endfunction
 
   // Chain A uses w00 and w10, chain B w01 and w11.
-  logic [27:0] weight_stream0;
-  logic [27:0] weight_stream1;
+  logic [25:0] weight_stream0;
+  logic [25:0] weight_stream1;
 
   // DATA PASS: PRODUCTS
   if (SLOW == 0) begin : g_fast
     logic chain_b;
 
     assign chain_b = stage_tag[2][7];
-    assign weight_stream0 = chain_b ? weight_word[55:28] : weight_word[27:0];
-    assign weight_stream1 = chain_b ? weight_word[111:84] : weight_word[83:56];
+    assign weight_stream0 = chain_b ? weight_word[51:26] : weight_word[25:0];
+    assign weight_stream1 = chain_b ? weight_word[103:78] : weight_word[77:52];
 
     always_comb begin
       data_x = '0;
@@ -326,8 +331,8 @@ module lrx_combiner #(
     end
   end else begin : g_slow
     // The second product of a bin uses the single multiplier one cycle after the first.
-    assign weight_stream0 = (stage_tag[2][7]) ? weight_word[55:28] : weight_word[27:0];
-    assign weight_stream1 = (stage_tag[3][7]) ? weight_word[111:84] : weight_word[83:56];
+    assign weight_stream0 = (stage_tag[2][7]) ? weight_word[51:26] : weight_word[25:0];
+    assign weight_stream1 = (stage_tag[3][7]) ? weight_word[103:78] : weight_word[77:52];
 
     always_comb begin
       data_x = '0;
@@ -375,12 +380,14 @@ module lrx_combiner #(
   logic                data_park;
   logic                data_fetch;
   logic                signal_fetch;
-  // |w| <= 8191 and |y| <= 32768 bound each product sum below 2^29 and the total below 2^30.
+  // |w| <= 4095 and |y| <= 32768 bound each product sum below 2^28, and the total with its rounding of at most
+  // 2^29 below 2^30.
   logic signed [29:0]  product_hold [4];
-  logic signed [29:0]  product_late [4];
+  logic signed [30:0]  product_late [4];
   logic                fetch_hold;
   logic signed [29:0]  parked [4];
   logic signed [30:0]  total [4];
+  logic signed [30:0]  output_round;
 
   assign est_stage_data = stage_valid[EST_STAGE] & is_data(stage_tag[EST_STAGE][6:3]);
   assign data_park = est_stage_data & two_chains & ~stage_tag[EST_STAGE][7];
@@ -394,14 +401,17 @@ module lrx_combiner #(
       product_hold[j] <= 30'(product[j]);
       parked[j] <= fetch_hold ? $signed(est_rdata[32*j +: 30]) : 30'sd0;
       total[j] <= 31'(product_late[j]) + 31'(parked[j]);
-      product_late[j] <= product_hold[j];
+      product_late[j] <= 31'(product_hold[j]) + output_round;
     end
     fetch_hold <= data_fetch;
   end
 
-  function automatic logic [11:0] output_component(logic signed [30:0] value);
+  // Rounding is added to the partials before the sum, so that only the bin's shift and the saturation follow it.
+  assign output_round = 31'sd1 <<< (stage_shift[OUT_STAGE-2] - 5'd1);
+
+  function automatic logic [11:0] output_component(logic signed [30:0] value, logic [4:0] shift);
     logic signed [30:0] rounded;
-    rounded = (value + 31'sd512) >>> 10;
+    rounded = value >>> shift;
     if (rounded > 31'sd2047) return 12'sd2047;
     if (rounded < -31'sd2047) return -12'sd2047;
     return rounded[11:0];
@@ -410,8 +420,10 @@ module lrx_combiner #(
   logic [63:0] result_word;
   logic        result_write;
 
-  assign result_word = {stage_gains[OUT_STAGE][15:8], output_component(total[3]), output_component(total[2]),
-                        stage_gains[OUT_STAGE][7:0], output_component(total[1]), output_component(total[0])};
+  assign result_word = {stage_gains[OUT_STAGE][15:8], output_component(total[3], stage_shift[OUT_STAGE]),
+                        output_component(total[2], stage_shift[OUT_STAGE]), stage_gains[OUT_STAGE][7:0],
+                        output_component(total[1], stage_shift[OUT_STAGE]),
+                        output_component(total[0], stage_shift[OUT_STAGE])};
   assign result_write = stage_valid[OUT_STAGE] & leaves(stage_tag[OUT_STAGE][7:3], two_chains);
 
   // MACRO REQUESTS

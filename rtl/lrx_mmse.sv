@@ -69,10 +69,16 @@ module lrx_mmse #(
   localparam int LLTF_SHIFT = 6;                   // right shift that lrx_snr applies to noise_sub, undone here
   localparam int LLTF_BINS = 52;
   localparam int NULL_BINS = 12;
-  // A noise floor of 32^2 bounds |W| by 1/64, which keeps every W component inside 14 bits at 2^19 scale.
-  localparam int NOISE_FLOOR = 1024;
+  localparam int NOISE_FLOOR = 1;
   localparam int NOISE_LIMIT = (1 << 30) - 1;
-  localparam int W_SCALE = 19;                     // W stored as W x 2^19, the data pass shifts by 10
+
+  // W is stored per bin as 13-bit mantissas with the data pass shift of the bin, so that its precision does not
+  // depend on the input level or the noise. The shift is limited to 1..30.
+  localparam int MANTISSA_BITS = 12;
+  localparam int GUARD_BITS = 2;                   // taken back when the bound was loose
+  localparam int SHIFT_MIN = 1;
+  localparam int SHIFT_MAX = 30;
+  localparam int OUTPUT_SCALE = 9;                 // output = W y x 2^9
 
   // HELPERS
   function automatic int bit_length36(logic [35:0] value);
@@ -160,8 +166,7 @@ module lrx_mmse #(
     return value >>> distance;
   endfunction
 
-  // W component: value x 2^-shift, rounded and saturated to 14 bits, over two cycles. The first shifts to one
-  // fraction bit, the second rounds and saturates.
+  // W component: value x 2^-shift at one fraction bit, then limited to 16 bits.
   function automatic logic signed [34:0] weight_scaled(logic signed [33:0] value, logic signed [9:0] shift);
     if (shift > 10'sd40) return 35'sd0;
     if (shift == 10'sd0) return {value, 1'b0};
@@ -169,10 +174,23 @@ module lrx_mmse #(
     return 35'(value >>> (shift - 10'sd1));
   endfunction
 
-  function automatic logic [13:0] weight_component(logic signed [34:0] scaled);
-    if (scaled >= 35'sd16383) return 14'sd8191;
-    if (scaled <= -35'sd16384) return -14'sd8191;
-    return 14'((16'(scaled) + 16'sd1) >>> 1);
+  function automatic logic [15:0] wide_component(logic signed [34:0] scaled);
+    if (scaled > 35'sd32767) return 16'sd32767;
+    if (scaled < -35'sd32767) return -16'sd32767;
+    return scaled[15:0];
+  endfunction
+
+  // Mantissa round(value x 2^-(shift + 1)), saturated to 13 bits.
+  function automatic logic [12:0] weight_component(logic signed [15:0] wide, logic [1:0] shift);
+    logic signed [17:0] rounded;
+    rounded = (18'(wide) + (18'sd1 <<< shift)) >>> (shift + 2'd1);
+    if (rounded > 18'sd4095) return 13'sd4095;
+    if (rounded < -18'sd4095) return -13'sd4095;
+    return rounded[12:0];
+  endfunction
+
+  function automatic logic [16:0] magnitude17(logic signed [15:0] value);
+    return value[15] ? 17'(-17'(value)) : 17'(value);
   endfunction
 
   // x = value x 2^exponent at 16 fraction bits, limited to 1.0
@@ -683,7 +701,11 @@ module lrx_mmse #(
   logic signed [15:0] aligned_s;
   logic signed [15:0] aligned_sr;
   logic signed [9:0]  aligned_exponent;
-  logic [13:0]        res_w [8];
+  logic signed [15:0] res_wide [8];               // W at one fraction bit, up to GUARD_BITS too wide
+  logic [15:0]        wide_magnitude;
+  logic [1:0]         fine_shift;
+  logic [12:0]        res_w [8];
+  logic [4:0]         res_shift;                  // data pass shift of the bin
   logic [16:0]        res_gain0;                  // s^2 G_kk^-1 at 16 fraction bits
   logic [16:0]        res_gain1;
 
@@ -740,8 +762,10 @@ module lrx_mmse #(
 
   // The results of a bin hold until the next bin's are taken, later than cycle 0 of the next round.
   always_comb begin
-    write_word[55:0] = {res_w[3], res_w[2], res_w[1], res_w[0]};
-    write_word[111:56] = one_stream ? 56'd0 : {res_w[7], res_w[6], res_w[5], res_w[4]};
+    write_word[51:0] = {res_w[3], res_w[2], res_w[1], res_w[0]};
+    write_word[103:52] = one_stream ? 52'd0 : {res_w[7], res_w[6], res_w[5], res_w[4]};
+    write_word[108:104] = res_shift;
+    write_word[111:109] = 3'd0;
     write_word[119:112] = gain_code0;
     write_word[127:120] = one_stream ? 8'd0 : gain_code1;
   end
@@ -860,14 +884,69 @@ module lrx_mmse #(
   end
 
   // RESULTS
+  // A W component of chain r is c adj(H) + s_r conj(h_r), and adj(H) holds the other chain's entries, so the
+  // bit lengths of the operands bound it per chain. The bin's mantissas are scaled by that bound, then the shift
+  // is limited to the output's range, which saturates a W too large for any input and flushes one too small.
+  logic [16:0]        operand_c;
+  logic [16:0]        operand_h [2];
+  logic [4:0]         length_c;
+  logic [4:0]         length_s [2];
+  logic [4:0]         length_h [2];
+  logic [5:0]         bound_term [4];
+  logic [5:0]         bound_max;
+  logic signed [9:0]  bound_length;
+  logic signed [9:0]  bin_exponent;               // W = result x 2^bin_exponent
+  logic signed [9:0]  shift_low;
+  logic signed [9:0]  shift_high;
   logic signed [9:0]  weight_shift;
   logic signed [34:0] scaled_w [CMULS];
 
   logic signed [9:0]  gain_exponent0;
   logic signed [9:0]  gain_exponent1;
 
+  always_comb begin
+    wide_magnitude = '0;
+    for (int j = 0; j < 8; j++) begin
+      wide_magnitude = wide_magnitude | (res_wide[j][15] ? 16'(-res_wide[j]) : res_wide[j]);
+    end
+  end
+
+  always_comb begin
+    operand_c = magnitude17(l5_c_re) | magnitude17(l5_c_im);
+    for (int r = 0; r < 2; r++) begin
+      operand_h[r] = magnitude17(l5_h[4*r]) | magnitude17(l5_h[4*r + 1]) | magnitude17(l5_h[4*r + 2])
+                     | magnitude17(l5_h[4*r + 3]);
+    end
+  end
+
+  // Bit lengths in one cycle, the bound in the next.
   always_ff @(posedge clk) begin
-    weight_shift <= -(l5_exponent + 10'(l5_k) + 10'(W_SCALE));
+    length_c <= 5'(bit_length36(36'(operand_c)));
+    length_s[0] <= 5'(bit_length36(36'(magnitude17(l5_s_a))));
+    length_s[1] <= 5'(bit_length36(36'(magnitude17(l5_s_b))));
+    length_h[0] <= 5'(bit_length36(36'(operand_h[0])));
+    length_h[1] <= 5'(bit_length36(36'(operand_h[1])));
+  end
+
+  always_comb begin
+    bound_term[0] = 6'(length_c) + 6'(length_h[1]) + 6'd1;
+    bound_term[1] = 6'(length_s[0]) + 6'(length_h[0]);
+    bound_term[2] = 6'(length_c) + 6'(length_h[0]) + 6'd1;
+    bound_term[3] = 6'(length_s[1]) + 6'(length_h[1]);
+    bound_max = bound_term[0];
+    for (int t = 1; t < 4; t++) begin
+      if (bound_term[t] > bound_max) bound_max = bound_term[t];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bound_length <= 10'(bound_max) + 10'sd1 - 10'(MANTISSA_BITS + GUARD_BITS);
+    bin_exponent <= l5_exponent + 10'(l5_k);
+    shift_low <= -(l5_exponent + 10'(l5_k) + 10'(OUTPUT_SCALE + SHIFT_MAX));
+    shift_high <= -(l5_exponent + 10'(l5_k) + 10'(OUTPUT_SCALE + SHIFT_MIN + GUARD_BITS));
+    weight_shift <= bound_length;
+    if (bound_length < shift_low) weight_shift <= shift_low;
+    if (bound_length > shift_high) weight_shift <= shift_high;
     gain_exponent0 <= l5_sinv.exponent + l5_g11.exponent;
     gain_exponent1 <= l5_sinv.exponent + l5_g00.exponent;
     for (int u = 0; u < CMULS; u++) begin
@@ -922,8 +1001,21 @@ module lrx_mmse #(
     // level 5
     for (int j = 0; j < 8; j++) begin
       if (cycle == 5'(take_cycle(OP_W + j) + 1)) begin
-        res_w[j] <= weight_component(scaled_w[unit_of(OP_W + j)]);
+        res_wide[j] <= wide_component(scaled_w[unit_of(OP_W + j)]);
       end
+    end
+
+    // The guard bits that the largest component does not need are dropped in the last two cycles.
+    if (cycle == 5'(take_cycle(OP_W + 7) + 2)) begin
+      fine_shift <= 2'd0;
+      if (wide_magnitude[14:13] != 2'd0) fine_shift <= 2'd1;
+      if (wide_magnitude[14]) fine_shift <= 2'd2;
+    end
+    if (cycle == 5'(take_cycle(OP_W + 7) + 3)) begin
+      for (int j = 0; j < 8; j++) begin
+        res_w[j] <= weight_component(res_wide[j], fine_shift);
+      end
+      res_shift <= 5'(-(weight_shift + 10'(fine_shift) + bin_exponent + 10'(OUTPUT_SCALE)));
     end
     if (cycle == 5'(take_cycle(OP_GAIN))) begin
       res_gain0 <= gain_fraction(result_a[unit_of(OP_GAIN)], gain_exponent0);
