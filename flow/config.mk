@@ -34,7 +34,7 @@ export SYNTH_HDL_FRONTEND = slang
 export ABC_CLOCK_PERIOD_IN_PS = 892.8
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
-# The area script gave the same area as the speed script (25,802 against 25,788 um2) in 7.5 minutes instead of 13
+# The area script maps for delay: placed, it gave -191 ps functional WNS against the speed script's -362, in less time
 export ABC_AREA = 1
 # The floorplan's own repair of the unplaced netlist ran for over ten minutes to little effect; repair follows placement
 export REMOVE_ABC_BUFFERS = 1

@@ -52,3 +52,14 @@ standard cells (area with taps) without the macros, at the last stage reached.
      - 156,181
      - 20,093
      - ``r03_placed_timing.rst``
+   * - r04 ABC speed script, third outline
+     - f95809a
+     - detailed placement
+     - -362.0
+     - -340.8 (-179.9 from ``scan_en``)
+     - -10.2
+     - 0.73% of tiles (placer)
+     - 
+     - 155,388
+     - 20,525
+     - ``r04_abc_script.rst``
