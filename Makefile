@@ -21,7 +21,7 @@ fourstate:
 # Sources, bench and mutants by sign-off, then the flow through global placement with its own checks, the early
 # sign-off of the placed database and the floorplan check (in ci-place).
 .PHONY: ci ci-signoff
-ci: ci-signoff ci-place signoff-early
+ci: ci-signoff fourstate ci-place signoff-early
 
 ci-signoff:
 	signoff run signoff/lrx_top.toml --only lock,design,bench,mutants --out build/signoff/ci
