@@ -51,9 +51,10 @@ timing-report:
 
 # Picture of the placed layout for the documents, kept under 300 kB
 IMAGE_FILE ?= doc/images/lrx_top_placed.png
+IMAGE_WIDTH ?= 900
 layout-image:
 	mkdir -p $(dir $(IMAGE_FILE))
-	CHECK_ODB=$(CHECK_ODB) IMAGE_FILE=$(IMAGE_FILE) IMAGE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	CHECK_ODB=$(CHECK_ODB) IMAGE_FILE=$(IMAGE_FILE) IMAGE_WIDTH=$(IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/layout_image.tcl
 	test $$(stat -c %s $(IMAGE_FILE)) -lt 300000
 
