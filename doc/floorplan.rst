@@ -277,12 +277,13 @@ Checks
   or MY, inside the core, on the manufacturing grid and clear of the others, and every supply pin must be on its net,
   with ``check_power_grid`` clean on VDD and VSS.
 - ``scripts/check_floorplan.py`` holds the database and the settings to the plan: outline and aspect ratio, placed
-  utilization in a window below the routed target, macro orientation and edge clearance, keep-outs, soft blockages in
+  utilization in the window derived under Outline, macro orientation and edge clearance, keep-outs, soft blockages in
   narrow channels, pin sides, signal routing layers and the scan chains.
 
-The first run on the whole RTL went through detailed placement with ABC's area script (``ABC_AREA=1``), which
-synthesized to 156,705 cells and 25,802 um2. The figures below are from its placed database, with placement
-parasitics and ideal clocks, at the slow corner.
+The runs log keeps each placed run. The first clean pass of ``make ci-place`` was run r04, in this outline, with
+52.4% placed and both SDCs' flow checks clean; ``make signoff-early`` passed on the same database. The figures below are
+from the last run with the flow's own settings (run r05, commit 769db7f), with placement parasitics and ideal clocks. Setup is read
+at the slow corner and hold at the fast one.
 
 .. list-table::
    :header-rows: 1
@@ -291,41 +292,45 @@ parasitics and ideal clocks, at the slow corner.
      - Placed
      - Target
    * - utilization
-     - 40.5% (21,448 um2 cells and taps, scan swap included, and 7,181 um2 macros)
-     - 56% routed; placed window 42.2 to 57.0%
+     - 52.3% (20,493 um2 cells and taps, scan flops included, and 7,181 um2 macros)
+     - 56% routed within one point; placed window 50.6 to 53.1%
    * - aspect ratio
      - 1.400
      - 1.4:1
-   * - setup WNS, TNS
-     - -180.0 ps, -689.7 ns
-     - 0
+   * - setup WNS, TNS of functional paths
+     - -15.6 ps, -0.1 ns (12 endpoints)
+     - about -45 ps at this stage
+   * - setup WNS, TNS of ``scan_en`` paths
+     - -99.3 ps, -125.0 ns
+     -
    * - hold WNS
-     - -12.2 ps
-     - 0
+     - -10.7 ps, on macro inputs before hold repair
+     - 0 after repair
    * - SLVT share of cells
-     - 7.4% (RVT 69.1%, LVT 23.5%)
+     - 16.3% (RVT 67.0%, LVT 16.8%)
      - at most 25%
-   * - scan chains
-     - five core chains of 3,205 flops, 453 on each sample clock (12 falling-edge flops first), 130 on ``reg_clk``
+   * - placer's overflowed tiles
+     - 0.86%
      -
 
-The placed utilization misses its window. The synthesized area counts the ABC buffers, which the floorplan removes, and
-the scan swap and repair so far have not made up for them, so the 1.25 factor on the synthesized area oversizes the core
-by about a tenth. The outline is to be derived again from the first routed run, as the plan says. The worst setup path
-runs from the channel-estimate macro's read to ``u_combiner.total``, before the macros are clocked early.
+.. figure:: images/lrx_top_placed.png
+   :width: 600
 
-That database was built before ``flow/global_connect.tcl`` ran after global placement, resizing and detailed
-placement, so its repair buffers were still off the supplies and ``make flow-checks`` failed on them. Run after
-``global_connect`` in a separate session, the same database had no unconnected supply pin.
+   Run r05 after detailed placement: the twelve macros and the placement density.
 
 The floorplan check fails on a wrong setting given on make's command line, for example::
 
     make check-floorplan FLOW_CHECK_VARS="MAX_ROUTING_LAYER=M9"
 
-On the placed database above this printed::
+On the first placed database this printed::
 
     FAIL: signal routing M2 to M9, the plan gives M1 to M7
     FLOORPLAN CHECK FAILED
+
+The utilization window failed where it should: on r03's database, placed in the previous outline after the RTL had
+shrunk, it printed::
+
+    FAIL: placed utilization 49.3% (20093 um2 cells and taps, 7181 um2 macros); routed target 56% +-1, placed window 50.5 to 53.0%
 
 ``make flow-checks`` was seen to fail in the same way on deliberate faults in copies of a database and the SDC: a
 ``set_false_path`` on a port that does not exist (``get_ports no_such_port matches nothing``), the functional SDC

@@ -63,3 +63,14 @@ standard cells (area with taps) without the macros, at the last stage reached.
      - 155,388
      - 20,525
      - ``r04_abc_script.rst``
+   * - r05 ci-place, flow's own settings
+     - 769db7f
+     - detailed placement
+     - -15.6 (-99.3 from ``scan_en``)
+     - -0.1 (-125.0 from ``scan_en``)
+     - -10.7
+     - 0.86% of tiles (placer)
+     - 
+     - 157,191
+     - 20,493
+     - ``r05_ci_place.rst``
