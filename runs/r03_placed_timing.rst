@@ -121,9 +121,9 @@ flop, repair buffers included.
 
 Hold at FF fails on 78 macro inputs by up to 9.9 ps (detector delay line, FFT 64-word register file, ring A0, Viterbi
 decisions), with ideal clocks and no hold repair yet. The Vt mix is 71.8% RVT, 22.8% LVT and 5.4% SLVT of 156,181
-cells. The global placer's routability mode ended at 0.83% overflowed tiles without reaching its target. The density
-picture (``doc/images/lrx_top_placed.png``) shows the cells spread evenly between the macros at about 50 to 60%, with
-the corners beside the ring pairs nearly empty.
+cells. The global placer's routability mode ended at 0.83% overflowed tiles without reaching its target. Its density
+picture (later replaced by r05's in ``doc/images/lrx_top_placed.png``, which looks alike) showed the cells spread
+evenly between the macros at about 50 to 60%, with the corners beside the ring pairs nearly empty.
 
 .. list-table::
    :header-rows: 1
