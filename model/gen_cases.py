@@ -23,7 +23,7 @@ seeds. Do not edit them by hand; change the generator and regenerate. The model 
 are described in the reference model document (doc/model.rst).
 
 Each run folder holds ``adc_a.hex``, ``adc_b.hex``, ``frames.hex``, ``bins.hex``, ``tol.hex`` and
-``regs.hex`` in the formats of the integration contract. Conventions that the formats leave open:
+``regs.hex`` in the formats that tb/lrx_tb.sv reads. Conventions that the formats leave open:
 
 * ``bins.hex`` holds only frames whose flags[24] is set. Word 7 of a frame without checked bins is
   FFFFFFFF. Within a symbol the lines follow the emission order, so line p carries FFT bin

@@ -172,7 +172,7 @@ def _weights(h, noise_a, noise_b):
 
 # REFERENCE RECEIVER
 def receive(adc, record, mode, offset=0, coarse_offset=0, want_outputs=True):
-    """Run the contract's algorithm on one frame. adc is (chain A, chain B) complex samples."""
+    """Run the specified receive algorithm on one frame. adc is (chain A, chain B) complex samples."""
     frame = record.frame
     start = record.start + record.timing_error + offset
     stf_end = start + STF_SAMPLES

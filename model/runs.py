@@ -194,7 +194,7 @@ def assemble(run):
         adc.append(samples)
         clipped += count
 
-    # frame timing as the contract's detector finds it
+    # frame timing as the specified detector finds it
     detections = receiver.detect(adc[0], run.min_energy)
     for record in records:
         true_end = record.start + STF_SAMPLES

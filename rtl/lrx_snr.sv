@@ -197,7 +197,7 @@ module lrx_snr (
 
   // SUBCHANNEL SUMS
   // signal_sub = 16 x sum |a|^2 with a = |Y1+Y2| / 64, noise_sub = 2 x sum |d|^2 with
-  // d = |Y1-Y2| / 16: both are the exact sums of the contract shifted right by 6.
+  // d = |Y1-Y2| / 16: both are the exact sums of the specification shifted right by 6.
   logic [26:0]        signal_sum [4];
   logic [26:0]        noise_sum [4];
   logic signed [23:0] cross_sum [4];
