@@ -73,8 +73,8 @@ The receiver (``model/receiver.py``) follows the interface specification step by
 * Escalation by the specification's rule (16 S < T N with the reset thresholds, NSTS >= 2, STBC).
 * Channel estimates per mode: L-LTF for legacy, HLTF 1 of chain A, 2x1, or 2x2 as H = Y P^T / 2. Chain noise is the
   mean power of the null bins {0, 1, 255, 123..131} of the first HLTF symbol.
-* W = (H^H D H + s^2 I)^-1 H^H D with D = diag(1, noise_A/noise_B) and s^2 = noise_A, or conj(h)/(|h|^2 + s^2)
-  with s^2 from subchannel 0 for legacy. The output is 512 W y, rounded and saturated to 12 bits, and the gain is
+* ``W = (H^H D H + s^2 I)^-1 H^H D`` with ``D = diag(1, noise_A/noise_B)`` and ``s^2 = noise_A``, or
+  ``conj(h)/(|h|^2 + s^2)`` with ``s^2`` from subchannel 0 for legacy. The output is 512 W y, rounded and saturated to 12 bits, and the gain is
   255 (W H)_kk, rounded.
 
 Tolerances
