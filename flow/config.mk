@@ -73,6 +73,11 @@ export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/global_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/global_connect.tcl
 
 # CLOCK TREE AND REPAIR
+# One buffer for the whole tree: the large SLVT buffer keeps insertion delay under the 350 ps target over the core
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pre_cts.tcl
+export LRX_SKEW_SCHEDULE = $(PROJECT_ROOT)/flow/skew_schedule.tsv
+# Port budgets follow the tree, so timing repair waits for post_cts.tcl, which reads the SDC again
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
