@@ -6,24 +6,16 @@ set_wire_rc -clock -layer M5
 # Each macro is clocked through a clock gate of its own, whose output drives only the macro. The skew schedule clocks
 # the macros early, and the tree builder ignores latency on pins, so the clock pins of these gates leave the tree here
 # and post_cts.tcl hangs each on the tree node that gives its scheduled arrival.
-set ::lrx_macro_gates {}
-set ::lrx_macro_gate_nets {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set gclk [$inst findITerm GCLK]
-    set macro_loads 0
-    set other_loads 0
-    foreach load [[$gclk getNet] getITerms] {
-        if {$load == $gclk} continue
-        if {[[[$load getInst] getMaster] isBlock]} { incr macro_loads } else { incr other_loads }
-    }
-    if {$macro_loads == 0 || $other_loads != 0} continue
-    set clk [$inst findITerm CLK]
-    lappend ::lrx_macro_gates [$inst getName]
-    lappend ::lrx_macro_gate_nets [[$clk getNet] getName]
-    $clk disconnect
+source $::env(PROJECT_ROOT)/flow/hang_macro_clocks.tcl
+set gates [lrx_macro_gates]
+if {[llength $gates] != 12} {
+    error "pre_cts: expected the 12 macro clock gates, found [llength $gates]"
 }
-puts "pre_cts: [llength $::lrx_macro_gates] macro clock gates taken off the tree"
-if {[llength $::lrx_macro_gates] != 12} {
-    error "pre_cts: expected the 12 macro clock gates, found [llength $::lrx_macro_gates]"
+# The wrapper's ICGx1 takes 200 to 400 ps at SS to drive the macros' 25 fF clock pins, so the macro gates are sized up
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+foreach gate $gates {
+    set inst [[ord::get_db_block] findInst $gate]
+    $inst swapMaster $gate_master
+    [$inst findITerm CLK] disconnect
 }
+puts "pre_cts: [llength $gates] macro clock gates taken off the tree"

@@ -82,6 +82,7 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--set", action="append", default=[], help="NAME=VALUE, as on make's command line")
+    parser.add_argument("--routed", action="store_true", help="judge utilization as routed, with no growth to come")
     args = parser.parse_args()
     settings = read_settings(args.config, args.set)
 
@@ -122,7 +123,17 @@ def main():
                     if not inst.getMaster().getName().startswith(FILL_PREFIXES)) / dbu / dbu
     macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros) / dbu / dbu
     utilization = 100.0 * (cell_area + macro_area) / (core_width * core_height)
-    if target is not None:
+    if target is not None and args.routed:
+        low = target - ROUTED_TOLERANCE
+        high = target + ROUTED_TOLERANCE
+        summary = (f"routed utilization {utilization:.1f}% ({cell_area:.0f} um2 cells and taps, {macro_area:.0f} um2 "
+                   f"macros, core {core_width:.2f} x {core_height:.2f} um, die {die.dx() / dbu:.2f} x "
+                   f"{die.dy() / dbu:.2f} um); target {target:.0f}% +-{ROUTED_TOLERANCE:.0f}")
+        if low <= utilization <= high:
+            ok(summary)
+        else:
+            fail(summary)
+    elif target is not None:
         # Macros do not grow, so the placed window is the routed one with the cells' growth taken back out
         core_area = core_width * core_height
         low = 100.0 * (((target - ROUTED_TOLERANCE) / 100 * core_area - macro_area) / CELL_GROWTH[1] + macro_area) / core_area

@@ -1,0 +1,130 @@
+Clock tree and skew schedule
+============================
+
+``core_clk`` enters at the south centre of the die and is built by the flow's clock tree stage (TritonCTS) with one
+buffer, ``BUFx12f_ASAP7_75t_SL``, and clock wires estimated with M5's resistance and capacitance
+(``flow/pre_cts.tcl``). The same run builds the small trees of ``adc_a_clk``, ``adc_b_clk`` and ``reg_clk``. The
+targets for ``core_clk`` are at most 350 ps of insertion delay and at most 80 ps of skew outside the scheduled groups,
+with every register of a scheduled group within 20 ps of its intended arrival.
+
+Skew schedule
+-------------
+
+The schedule is written before the tree, from the timing of the detailed-placed database with ideal clocks (run r05,
+commit 769db7f, SS with the SDC's derates for setup, FF for hold). It lives in ``flow/skew_schedule.tsv``, which the
+clock tree hooks and the arrival report both read. Arrivals are given against the mean arrival at ``core_clk``'s
+registers, at SS and at FF.
+
+.. list-table:: Schedule
+   :header-rows: 1
+
+   * - Group
+     - Members
+     - SS (ps)
+     - FF (ps)
+     - Tolerance (ps)
+     - Reason
+   * - ``macros``
+     - clock pins of the 12 SRAM macros
+     - 0
+     - 0
+     - 20
+     - writes bind and reads do not (table below), so an advance would take from the writes and a delay would add
+       hold buffers on about 1,000 macro inputs at FF
+   * - ``viterbi_acs``
+     - the 64 path-metric registers of the Viterbi decoder
+     - 0
+     - 0
+     - 20
+     - the add-compare-select recurrence is a one-cycle loop, so skew borrowed inside it nets to zero
+   * - ``port_registers``
+     - registers on paths from and to ``dm_*``, ``rf_*`` and ``mac_*``
+     - 0
+     - 0
+     - 20
+     - port budgets count from the mean arrival
+   * - ``other``
+     - every other register of ``core_clk``
+     - 0
+     - 0
+     - skew 80
+     -
+
+The plan expected the SRAM read paths to bind, with 218 ps of access time before any logic. In this RTL every macro's
+read data is registered next to the macro, so the read paths keep 290 ps or more at placement. The writes are tighter,
+because address, data and enable come from pipeline logic that may sit far from the macro.
+
+.. list-table:: Macro paths at placement (run r05, ideal clocks)
+   :header-rows: 1
+
+   * - Macro
+     - Read setup slack at SS (ps)
+     - Write setup slack at SS (ps)
+     - Write hold slack at FF (ps)
+   * - ``u_bin_pair.u_pair_ram``
+     - 530.4
+     - 343.6
+     - 13.5
+   * - ``u_combiner.u_est_ram``
+     - 522.9
+     - 211.5
+     - 1.9
+   * - ``u_combiner.u_weight_ram``
+     - 513.9
+     - 111.7
+     - 8.9
+   * - ``u_detector.u_delay_ram``
+     - 576.6
+     - 662.5
+     - -10.7
+   * - ``u_fft.u_delay128``
+     - 598.9
+     - 149.9
+     - 6.6
+   * - ``u_fft.u_delay32``
+     - 594.9
+     - 115.9
+     - -9.8
+   * - ``u_fft.u_delay64``
+     - 599.1
+     - 73.9
+     - -9.6
+   * - ``u_replay.u_ring_a0``
+     - 324.5
+     - 602.4
+     - -9.2
+   * - ``u_replay.u_ring_a1``
+     - 297.7
+     - 593.8
+     - 1.9
+   * - ``u_replay.u_ring_b0``
+     - 292.4
+     - 609.2
+     - -4.9
+   * - ``u_replay.u_ring_b1``
+     - 365.5
+     - 581.0
+     - 2.2
+   * - ``u_viterbi.u_decision_ram``
+     - 325.5
+     - 614.5
+     - -7.9
+
+The ACS loop kept 97.7 ps at placement. The Viterbi decisions are registered before the decision memory, so the
+decision write (614.5 ps) is far from the loop.
+
+Macro clocks
+------------
+
+Each macro is clocked through its own clock gate (``lrx_clock_gate``), whose output drives only that macro. The
+tree builder would balance the gate's clock pin with the registers, which puts the macro one gate delay late, and it
+ignores latency set on pins. ``flow/pre_cts.tcl`` therefore takes the twelve gates off the tree before clock tree
+synthesis. It also sizes them from the wrapper's ``ICGx1`` to ``ICGx5_ASAP7_75t_SL``, since an ``ICGx1`` took 190 to
+420 ps at SS to drive the macros' 25 fF clock pins (two pins on the register files), against 47 to 96 ps for the
+larger gate.
+
+After the tree, ``flow/hang_macro_clocks.tcl`` hangs each gate's clock pin on the output net of an ungated tree
+buffer of ``core_clk``, chosen so that the macro's arrival comes nearest its scheduled arrival at SS. A tree net takes
+one gate at most, so that no buffer's load grows by more than one pin. The delay from the source buffer to the macro
+is modelled as the gate's own delay, measured with the gate on its nearest tree net, plus a part that grows with the
+distance, fitted over the rounds. After five rounds each gate is left on the source that came nearest.
