@@ -1,3 +1,4 @@
+SHELL := /bin/bash
 PYTHON ?= python3
 
 .PHONY: model bench

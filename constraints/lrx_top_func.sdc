@@ -22,7 +22,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram* */fakeregfi
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views leave the input drivers to the parent's own timing, which would otherwise count them twice
+if {![info exists ::env(LRX_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 set_load 10 [get_ports {rf_* mac_*}]
 
@@ -80,6 +83,9 @@ set_output_delay {*}$core_mean -min 0 [get_ports {scan_out[*]}]
 if {[info exists ::env(SCAN_CONTROLS_FREE)]} {
     # Flow only: test_mode is static and each sign-off mode holds it by case analysis, so its paths are not repaired
     set_false_path -from [get_ports test_mode]
+    # Flow only: scan_en is held at 0 in the functional mode and timed at the shift mode's 10 ns, so its setup at
+    # the core period is not repaired; its hold through the scan multiplexers still is
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # ASYNCHRONOUS RESETS

@@ -12,8 +12,10 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 
 PLACED_ODB = $(FLOW_RESULTS)/3_5_place_dp.odb
 GLOBAL_PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 
-.PHONY: synth floorplan place global-place ci-place check-floorplan flow-checks timing-report layout-image scan-sim signoff-early \
+.PHONY: synth floorplan place global-place cts route final ci-place check-floorplan flow-checks timing-report layout-image scan-sim signoff-early \
 	flow-clean
 
 synth:
@@ -27,6 +29,17 @@ global-place:
 
 place:
 	$(ORFS) $(PLACED_ODB)
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+# Fill, extraction, final reports and the merged GDS
+final:
+	$(ORFS) finish
+	$(ORFS) gds
 
 # CI: through global placement, then constraints, macros and supplies on the placed database
 ci-place: global-place
@@ -62,8 +75,8 @@ check-floorplan:
 	openroad -python -exit scripts/check_floorplan.py --odb $(CHECK_ODB) --config flow/config.mk \
 		$(foreach setting,$(FLOW_CHECK_VARS),--set $(setting))
 
-# Scan shift through every chain, on the placed database until a routed one is given as SCAN_DB
-SCAN_DB ?= $(PLACED_ODB)
+# Scan shift through every chain, on the routed database, or on another given as SCAN_DB
+SCAN_DB ?= $(FINAL_ODB)
 scan-sim:
 	python3 scripts/scan_shift_sim.py --netlist $(SCAN_DB) --chains $(FLOW_RESULTS)/scan_chains.txt --work build/scan/sim
 
@@ -72,3 +85,61 @@ signoff-early: global-place
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports
+
+# OWN TARGET CHECKS ON THE ROUTED DATABASE
+# Each corner is timed in a session of its own, since with both loaded the fast corner's clock arrivals are mixed
+# with the slow corner's.
+REPORT_DIR = build/reports
+SCHEDULE = flow/skew_schedule.tsv
+PORT_PATTERNS = $(shell awk '$$2 == "ports" {print $$3}' $(SCHEDULE))
+ARRIVAL_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_arrivals.tcl CHECK_ODB=$(FINAL_ODB) \
+	CHECK_SDC=$(CURDIR)/constraints/lrx_top_func.sdc CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef PORT_PATTERNS='$(PORT_PATTERNS)'
+
+.PHONY: clock-report cell-report check-routed own-checks
+clock-report:
+	mkdir -p $(REPORT_DIR)
+	$(ARRIVAL_RUN) CORNERS=slow RUN_LOG_NAME_STEM=clock_arrivals_ss ARRIVALS_FILE=$(CURDIR)/$(REPORT_DIR)/arrivals_ss.txt
+	$(ARRIVAL_RUN) CORNERS=fast RUN_LOG_NAME_STEM=clock_arrivals_ff ARRIVALS_FILE=$(CURDIR)/$(REPORT_DIR)/arrivals_ff.txt
+	set -o pipefail; python3 scripts/clock_report.py --schedule $(SCHEDULE) --arrivals ss=$(REPORT_DIR)/arrivals_ss.txt \
+		--arrivals ff=$(REPORT_DIR)/arrivals_ff.txt | tee $(REPORT_DIR)/clock_report.txt
+
+cell-report:
+	mkdir -p $(REPORT_DIR)
+	set -o pipefail; openroad -python -exit scripts/cell_report.py --odb $(FINAL_ODB) | tee $(REPORT_DIR)/cell_report.txt
+
+check-routed:
+	mkdir -p $(REPORT_DIR)
+	set -o pipefail; openroad -python -exit scripts/check_floorplan.py --routed --odb $(FINAL_ODB) --config flow/config.mk \
+		$(foreach setting,$(FLOW_CHECK_VARS),--set $(setting)) | tee $(REPORT_DIR)/check_routed.txt
+
+# The clock report on its own cases: one must pass and three must fail
+CLOCK_CASES = tests/cases/clock_report
+.PHONY: check-selftest
+check-selftest:
+	python3 scripts/clock_report.py --schedule $(CLOCK_CASES)/schedule.tsv --arrivals ss=$(CLOCK_CASES)/arrivals_good.txt
+	for case in late_port unclocked wide_skew; do \
+		if python3 scripts/clock_report.py --schedule $(CLOCK_CASES)/schedule.tsv \
+			--arrivals ss=$(CLOCK_CASES)/arrivals_$$case.txt; then echo "clock report passed the bad case $$case"; exit 1; fi; \
+	done
+	@echo "clock report self-test: PASS"
+
+# Every own check runs, whatever an earlier one gave; the target fails if any failed
+own-checks:
+	$(MAKE) --no-print-directory -k clock-report cell-report check-routed scan-sim fourstate
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and both modes' SDC. Each corner's Liberty is written in a
+# session of its own, since with both corners loaded the fast view takes the slow clock-to-output.
+VIEWS_DIR = build/views
+VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl CHECK_ODB=$(FINAL_ODB) LRX_VIEWS=1 \
+	CHECK_SDC=$(CURDIR)/constraints/lrx_top_func.sdc CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR)
+
+.PHONY: views
+views:
+	mkdir -p $(VIEWS_DIR)
+	$(VIEW_RUN) CORNERS=slow RUN_LOG_NAME_STEM=views_slow
+	$(VIEW_RUN) CORNERS=fast RUN_LOG_NAME_STEM=views_fast
+	cp $(FINAL_GDS) $(VIEWS_DIR)/lrx_top.gds
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/lrx_top.spef
+	cp constraints/lrx_top_func.sdc constraints/lrx_top_shift.sdc $(VIEWS_DIR)/
+	ls -l $(VIEWS_DIR)
