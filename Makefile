@@ -19,10 +19,19 @@ fourstate:
 -include flow/flow.mk
 
 # CONTINUOUS INTEGRATION
-# Sources, bench and mutants by sign-off, then the flow through global placement with its own checks, the early
-# sign-off of the placed database and the floorplan check (in ci-place).
+# Sources, bench, coverage and mutants by sign-off, then the flow through global placement with its own checks, the
+# early sign-off of the placed database and the floorplan check (in ci-place).
 .PHONY: ci ci-signoff
-ci: ci-signoff fourstate ci-place signoff-early
+ci: ci-signoff fourstate check-selftest ci-place signoff-early
 
 ci-signoff:
-	signoff run signoff/lrx_top.toml --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run signoff/lrx_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+# SIGN-OFF
+# From a clean checkout: the flow to GDS, the whole sign-off run, then the own checks on the routed database, which
+# run whatever the verdict. The target fails if either failed.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory final
+	status=0; signoff run signoff/lrx_top.toml --out build/signoff/lrx_top || status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; exit $$status

@@ -86,6 +86,9 @@ if {[info exists ::env(SCAN_CONTROLS_FREE)]} {
     # Flow only: scan_en is held at 0 in the functional mode and timed at the shift mode's 10 ns, so its setup at
     # the core period is not repaired; its hold through the scan multiplexers still is
     set_false_path -setup -from [get_ports scan_en]
+    # Flow only: each scan_in port feeds a chain of one domain and is timed against that domain in the shift mode,
+    # while here it carries the core clock's port budget into the ADC and register domains
+    set_false_path -setup -from [get_ports {scan_in[*]}]
 }
 
 # ASYNCHRONOUS RESETS

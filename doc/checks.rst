@@ -130,3 +130,45 @@ output register loaded ``dm_last`` from the combiner's last flag whenever it loa
 every cycle, and that flag has no reset and is unknown while no beat is valid. ``lrx_dm_out`` now resets ``dm_last``
 and takes the flag only with a valid beat, so ``dm_last`` is low between beats.
 Resets of one domain alone and resets in mid-traffic are not part of this check.
+
+Clock arrival report
+--------------------
+
+``make clock-report`` measures the clock arrival at every sink of ``core_clk`` on the routed database and judges it
+against the skew schedule (``flow/skew_schedule.tsv``, described in the clock tree note). ``scripts/clock_arrivals.tcl``
+runs once at SS and once at FF, each in an OpenROAD session with only that corner's Liberty loaded and the flow's
+extracted ``6_final.spef`` read, and writes the late arrival (with the SDC's derates) at each register clock pin and
+macro clock pin, with a flag for the registers on paths from and to the ports that the schedule names.
+``scripts/clock_report.py`` then gives for each corner:
+
+- the insertion delay, the latest arrival at any sink, against 350 ps
+- for each scheduled group, every member's arrival against the mean register arrival plus the group's offset, within
+  the group's tolerance
+- for the other registers, their skew (latest less earliest) against 80 ps
+
+It prints one table a corner, a ``MISS`` line for each miss, and ends with ``clock report: PASS`` or
+``clock report: FAIL``. A line that it cannot parse, a sink with no clock arrival, a group with no member or a corner
+missing from the schedule fails it. The table is kept in ``build/reports/clock_report.txt``.
+
+``make check-selftest`` runs the report on the cases in ``tests/cases/clock_report/``. The good case passes, and the
+three bad ones fail as they should: a port register 35 ps late (``MISS: ss group port_registers off its arrival by
++26.1 ps``), a register with no arrival (``FAIL: ... has no clock arrival (inf)``) and a register 90 ps late
+(``MISS: ss insertion delay 354.4 ps`` and ``MISS: ss skew of group other 104.4 ps``).
+
+Cell report
+-----------
+
+``make cell-report`` runs ``scripts/cell_report.py`` under OpenROAD's Python on the routed database. It gives the
+hold buffers' share of standard-cell area against 8% and the SLVT share of cells against 25%. Fill, decap and tap
+cells count in neither figure, and hold buffers are the cells that the flow's hold repair names ``hold<N>``. A cell
+of unknown threshold voltage, or a database with no clock tree, fails it, since hold repair follows the tree. Run on
+the detailed-placed database (``--odb build/flow/results/asap7/lrx_top/base/3_5_place_dp.odb``), it ends with
+``FAIL: the database has no clock tree``.
+
+Routed floorplan check
+----------------------
+
+``make check-routed`` runs ``scripts/check_floorplan.py`` with ``--routed`` on the routed database: utilization (cells
+and taps plus macros over the core, fill and decap left out) within one point of 56%, the aspect ratio within 0.02 of
+1.4, macro keep-outs and orientations, port sides, signal wires no higher than M7, and the scan chains. The placed
+form of the check, which CI runs, is described in the floorplan note.

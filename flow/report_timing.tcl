@@ -3,9 +3,22 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHECK_ODB)
+# Clocks are propagated once the database has a clock tree
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+        set ::clock_tree_built 1
+        break
+    }
+}
 source $::env(CHECK_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) != ""} {
+    read_spef $::env(CHECK_SPEF)
+} elseif {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
 
 # TIMING
 # Setup binds at the slow corner and hold at the fast one, so the worst over both corners is reported
