@@ -128,3 +128,55 @@ buffer of ``core_clk``, chosen so that the macro's arrival comes nearest its sch
 one gate at most, so that no buffer's load grows by more than one pin. The delay from the source buffer to the macro
 is modelled as the gate's own delay, measured with the gate on its nearest tree net, plus a part that grows with the
 distance, fitted over the rounds. After five rounds each gate is left on the source that came nearest.
+
+Achieved arrivals
+-----------------
+
+``make clock-report`` gives the arrivals of the routed database against the schedule (see the checks note). The
+figures below are from the global-routed database of run r06 (global-route parasitics, late arrivals with the SDC's
+5% derate), read with the same scripts.
+
+.. list-table:: Arrivals against the mean, run r06 at global route
+   :header-rows: 1
+
+   * - Group
+     - Sinks
+     - SS earliest to latest (ps)
+     - FF earliest to latest (ps)
+     - Verdict
+   * - mean register arrival
+     - 17,254
+     - 337.4
+     - 224.5
+     -
+   * - insertion delay
+     -
+     - 383.1
+     - 261.0
+     - miss at SS (350)
+   * - ``macros``
+     - 16 pins
+     - -63.5 to -9.0
+     - -46.1 to -2.3
+     - miss (20)
+   * - ``viterbi_acs``
+     - 297
+     - -18.8 to -7.8
+     - -22.9 to -12.6
+     - miss at FF (20)
+   * - ``port_registers``
+     - 211
+     - -27.3 to +19.1
+     - -19.3 to +15.3
+     - miss at SS (20)
+   * - ``other``
+     - 16,746
+     - -27.5 to +45.8 (skew 73.2)
+     - -23.8 to +36.5 (skew 60.3)
+     - met (80)
+
+The tree was sized, and the macro gates hung, with clock wires estimated on M5 (288.7 ps mean at SS), but global
+routing put the clock nets on M2 to M7 like any other net, and the mean moved 49 ps later. The macro paths, with
+fewer buffers and longer wires from higher tree levels, moved less and ended 9 to 64 ps early. The next pass
+restricts clock routing to M5 and above (``MIN_CLK_ROUTING_LAYER``), so that the estimate that the tree and the hang
+use is the wiring that they get, and hangs the macros on the global-routed database.

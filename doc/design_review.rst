@@ -89,22 +89,26 @@ named by their ``+test`` argument.
      - A decision bit written straight from the compare into a macro clocked 100 ps early has 90 ps less than the ACS loop
      - serious
      - decisions are registered before the macro write
-     - placed timing of the decision-write paths
+     - placed timing of the decision-write paths: 614.5 ps of slack against 97.7 ps in the ACS loop (r05 database, clock
+       tree note)
    * - R14
      - A port register at mean plus 25 ps passes the plan's 30 ps but fails the 20 ps group tolerance
      - serious
      - port registers at mean within 20 ps
-     - achieved-arrival report on the routed database
+     - achieved-arrival report (``make clock-report``): at global route of run r06 the port registers lay -27.3 to
+       +19.1 ps from the mean at SS, a miss that stays open
    * - R15
      - A 100 ps advance built at SS is about 56 ps at FF, so the macro input hold margin at FF is about zero
      - minor
-     - the schedule gives SS and FF arrivals, the report checks both, one hold buffer a macro input is budgeted
-     - arrival report at SS and FF, hold-buffer area script
+     - the schedule gives SS and FF arrivals, the report checks both, one hold buffer a macro input is budgeted; the
+       placed paths then showed that the macro writes bind, so the macros are scheduled at the mean
+     - arrival report at SS and FF, hold-buffer area script (``make clock-report``, ``make cell-report``)
    * - R16
      - Sizing the core from synthesized cells alone gives 60% placed and 62 to 67% routed
      - minor
      - size for the routed area (1.25 times the synthesized cells plus the macros), 56% measured on the routed database
-     - utilization and aspect script on the first routed run
+     - utilization and aspect script on the first routed run (``make check-routed``): the growth from placement to
+       routing was 3%, not the 11% allowed, so run r06 lands near 53%, a miss that the next outline corrects
    * - R17
      - The coarse CFO from one 64-sample correlation at 10 dB has a sigma of 7.9 kHz; with no refinement SIG-A2 sees
        34 degrees of phase error, and about 18% of frames read QBPSK as BPSK

@@ -62,12 +62,13 @@ timing-report:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(basename $(notdir $(CHECK_ODB))) \
 		CHECK_ODB=$(CHECK_ODB) CHECK_SDC=$(CURDIR)/$(REPORT_SDC)
 
-# Picture of the placed layout for the documents, kept under 300 kB
+# Picture of the layout for the documents, kept under 300 kB
 IMAGE_FILE ?= doc/images/lrx_top_placed.png
 IMAGE_WIDTH ?= 900
+IMAGE_KIND ?= placed
 layout-image:
 	mkdir -p $(dir $(IMAGE_FILE))
-	CHECK_ODB=$(CHECK_ODB) IMAGE_FILE=$(IMAGE_FILE) IMAGE_WIDTH=$(IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	CHECK_ODB=$(CHECK_ODB) IMAGE_FILE=$(IMAGE_FILE) IMAGE_WIDTH=$(IMAGE_WIDTH) IMAGE_KIND=$(IMAGE_KIND) QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/layout_image.tcl
 	test $$(stat -c %s $(IMAGE_FILE)) -lt 300000
 

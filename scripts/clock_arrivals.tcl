@@ -11,6 +11,8 @@ source $::env(CHECK_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) != ""} {
     read_spef $::env(CHECK_SPEF)
+} elseif {[grt::have_routes]} {
+    estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
 }
@@ -21,10 +23,14 @@ set port_registers [dict create]
 foreach pattern [split $::env(PORT_PATTERNS) ","] {
     foreach port [get_ports -quiet $pattern] {
         if {[get_property $port direction] == "input"} {
-            set pins [all_fanout -from $port -endpoints_only -flat]
+            set paths [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+            set end endpoint
         } else {
-            set pins [all_fanin -to $port -startpoints_only -flat]
+            set paths [find_timing_paths -to $port -path_delay max -group_path_count 64 -endpoint_path_count 64]
+            set end startpoint
         }
+        set pins {}
+        foreach path $paths { lappend pins [get_property $path $end] }
         foreach pin $pins {
             if {[get_property $pin is_port]} continue
             dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
@@ -38,8 +44,10 @@ set out [open $::env(ARRIVALS_FILE) w]
 puts $out "# corner $::env(CORNERS), database $::env(CHECK_ODB)"
 puts $out "# pin kind port arrival_ps"
 set sinks [all_registers -clock core_clk -clock_pins]
+set macros [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
+    dict set macros [$inst getName] 1
     foreach iterm [$inst getITerms] {
         if {[string match *clk [[$iterm getMTerm] getName]]} {
             lappend sinks [get_pins [$iterm getName]]
@@ -52,7 +60,7 @@ foreach pin $sinks {
     if {[dict exists $written $name]} continue
     dict set written $name 1
     set inst [get_full_name [get_cells -of_objects $pin]]
-    set kind [expr {[[[[ord::get_db_block] findInst $inst] getMaster] isBlock] ? "macro" : "register"}]
+    set kind [expr {[dict exists $macros $inst] ? "macro" : "register"}]
     set arrival [get_property $pin arrival_max_rise]
     puts $out [format "%s %s %d %.2f" $name $kind [dict exists $port_registers $inst] $arrival]
 }
