@@ -148,7 +148,8 @@ macro clock pin, with a flag for the registers on paths from and to the ports th
 
 It prints one table a corner, a ``MISS`` line for each miss, and ends with ``clock report: PASS`` or
 ``clock report: FAIL``. A line that it cannot parse, a sink with no clock arrival, a group with no member or a corner
-missing from the schedule fails it. The table is kept in ``build/reports/clock_report.txt``.
+missing from the schedule fails it. The table is kept in ``build/reports/clock_report.txt``. Its present figures, from
+the global-routed database of run r06, are in the clock tree note.
 
 ``make check-selftest`` runs the report on the cases in ``tests/cases/clock_report/``. The good case passes, and the
 three bad ones fail as they should: a port register 35 ps late (``MISS: ss group port_registers off its arrival by
@@ -165,6 +166,9 @@ of unknown threshold voltage, or a database with no clock tree, fails it, since 
 the detailed-placed database (``--odb build/flow/results/asap7/lrx_top/base/3_5_place_dp.odb``), it ends with
 ``FAIL: the database has no clock tree``.
 
+On the global-routed database of run r06 (``5_1_grt.odb``, whose cells are the routed ones) the report gave 2,670
+hold buffers, 194.6 um2 or 0.93% of 20,922 um2 of standard-cell area, and 27,250 SLVT cells of 162,029, 16.8%.
+
 Routed floorplan check
 ----------------------
 
@@ -172,3 +176,7 @@ Routed floorplan check
 and taps plus macros over the core, fill and decap left out) within one point of 56%, the aspect ratio within 0.02 of
 1.4, macro keep-outs and orientations, port sides, signal wires no higher than M7, and the scan chains. The placed
 form of the check, which CI runs, is described in the floorplan note.
+
+On the global-routed database of run r06 it fails on utilization alone (53.5%, with 21,124 um2 of cells and taps and
+7,181 um2 of macros in the 272.16 x 194.4 um core), and passes the aspect ratio (1.400), the macros, the 279 port
+sides, the routing layers and the eight scan chains. The check has not run on a detailed-routed database yet.

@@ -91,6 +91,17 @@ CI checks the placed database, so ``scripts/check_floorplan.py`` holds it to the
 Every RTL change moves these figures, so the outline is derived again whenever the placed utilization leaves the
 window, and from the first routed run.
 
+The first run through the clock tree and global routing (r06) grew the cells and taps by only 3%, from 20,493 to
+21,124 um2, because hold repair added 195 um2 and setup repair little more. Utilization there is 53.5%, outside the
+target, and detailed routing adds no cell. With that area the outline for 56% is
+
+- core: (21,124 + 7,181) / 0.56 = 50,545 um2
+- height: sqrt(50,545 / 1.4) = 190.0 um, rounded to 190.08 um (88 steps of 2.16 um)
+- width: 50,545 / 190.08 = 265.9 um, rounded to 266.112 um (616 steps of 0.432 um), 1.400:1
+- utilization 55.96%; die 270.432 x 194.4 um, 52,572 um2
+
+This outline is not built yet, and the placed window then follows from a growth of about 3%.
+
 Macro placement
 ---------------
 

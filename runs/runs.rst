@@ -5,6 +5,11 @@ One row for each run of the flow that decided something. Slacks are at the slow 
 and 25 ps setup uncertainty unless the record says otherwise, and hold is at the fast corner. Cells and area are
 standard cells (area with taps) without the macros, at the last stage reached.
 
+The RTL is frozen at commit 717feb8 (``rtl/`` and ``tb/``), with coverage of 98.5% of lines and 97.0% of branches
+(sign-off ``coverage`` at commit 14b6276, no exclusion). Runs from r06 on take that RTL. The runs of the clock tree and
+routing called for no RTL change: the macro clock gates are sized by the flow, and setup and hold met at global route
+but for 1.4 ps on two endpoints.
+
 .. list-table::
    :header-rows: 1
 
@@ -74,3 +79,14 @@ standard cells (area with taps) without the macros, at the last stage reached.
      - 157,191
      - 20,493
      - ``r05_ci_place.rst``
+   * - r06 clock tree, global route, detailed route of r05's placement
+     - 7613fd6
+     - global route; detailed routing not finished (memory)
+     - -1.4
+     - -0.0
+     - +5.4
+     - 0
+     - 38,731 after the first pass
+     - 162,029
+     - 21,124
+     - ``r06_first_route.rst``
