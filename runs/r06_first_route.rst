@@ -135,8 +135,9 @@ into the second pass, at 49 GB, the machine's memory::
 
 A second attempt with glibc's malloc arenas limited to two ran its pin access at half the speed and was stopped. A
 third, with eight arenas and the router held to its first two passes, took the same 44 GB through the first pass, and
-a 24 GB swap file was added to the machine (not to the repository) during its second pass. It had not finished when
-this record was written, so the run has no routed database, GDS, extracted timing or sign-off run.
+a 24 GB swap file was added to the machine (not to the repository) during its second pass. It was stopped 5 minutes
+into that pass, at 10%, to leave the machine to the checks of the changed constraints, so the run has no routed
+database, GDS, extracted timing or sign-off run.
 
 Next
 ----
