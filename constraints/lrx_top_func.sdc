@@ -74,11 +74,20 @@ set_output_delay {*}$reg_mean -max 2500 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$reg_mean -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
 # SCAN PORTS
-# Unused in functional mode, but timed so that no chain end is left unconstrained
-set_input_delay {*}$core_mean -max 450 [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core_mean -min 0 [get_ports {scan_en test_mode scan_in[*]}]
-set_output_delay {*}$core_mean -max 450 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_mean -min 0 [get_ports {scan_out[*]}]
+# Unused in functional mode, but timed so that no chain end is left unconstrained. Chains 5, 6 and 7 hold the
+# registers of adc_a_clk, adc_b_clk and reg_clk, so their ports are timed against those clocks.
+set core_chains {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}
+set_input_delay {*}$core_mean -max 450 [get_ports [concat scan_en test_mode $core_chains]]
+set_input_delay {*}$core_mean -min 0 [get_ports [concat scan_en test_mode $core_chains]]
+set_output_delay {*}$core_mean -max 450 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
+set_output_delay {*}$core_mean -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
+foreach {clock chain} {adc_a_clk 5 adc_b_clk 6 reg_clk 7} {
+    set chain_mean [at_mean_arrival $clock]
+    set_input_delay {*}$chain_mean -max 450 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$chain_mean -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$chain_mean -max 450 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$chain_mean -min 0 [get_ports "scan_out\[$chain\]"]
+}
 
 if {[info exists ::env(SCAN_CONTROLS_FREE)]} {
     # Flow only: test_mode is static and each sign-off mode holds it by case analysis, so its paths are not repaired
@@ -86,9 +95,6 @@ if {[info exists ::env(SCAN_CONTROLS_FREE)]} {
     # Flow only: scan_en is held at 0 in the functional mode and timed at the shift mode's 10 ns, so its setup at
     # the core period is not repaired; its hold through the scan multiplexers still is
     set_false_path -setup -from [get_ports scan_en]
-    # Flow only: each scan_in port feeds a chain of one domain and is timed against that domain in the shift mode,
-    # while here it carries the core clock's port budget into the ADC and register domains
-    set_false_path -setup -from [get_ports {scan_in[*]}]
 }
 
 # ASYNCHRONOUS RESETS

@@ -126,4 +126,5 @@ named by their ``+test`` argument.
        so the frame state machine can reach a mixed state
      - serious
      - two ordinary flops follow every reset synchronizer, so assertion is synchronous as well
-     - ``resets``: ADC resets mid-frame; the crossing check on the final netlist
+     - ``resets``: ADC resets mid-frame; the crossing check on the final netlist, which passes on the global-routed
+       netlist of run r06

@@ -120,6 +120,23 @@ area at 1.4:1 is a core of 266.112 x 190.08 um (55.96%), a die of 270.432 x 194.
 Sign-off's size check on the synthesized netlist (``--only size``) fails: 151,050 cells without buffers and ties,
 against 1.5 times the 100,000 planned.
 
+Sign-off's logic checks were run on the global-routed database, given as ``files.odb`` through a variant folder that
+links it, since its netlist is the routed one (``--only crossings,structure``). The first run failed three ways::
+
+    fail unread_input: 2 unread inputs not listed under [[allow]] what = "unread_input": reg_addr[0], reg_addr[1]
+    fail unlisted/func: 2 crossings with no [[crossing]] entry: u_fifo_a.rd_pointer[4] (core_clk) to u_fifo_a.u_rd_pointer_sync.sync_stage1[4] (adc_a_clk), ...
+    fail qualified/u_fifo_a.entry: scan_out[5] takes u_fifo_a.entry with no select, enable or clock gate that follows from a listed synchroniser out of adc_a_clk ...
+    fail synchroniser/u_reg_port.xreq: u_reg_port.xreq reaches scan_out[7], which is no flip-flop
+
+The two low address bits are ignored by the interface, and are now allowed with that reason. Synthesis merged the top
+bit of each Gray read pointer with the equal top bit of the binary pointer, so the merged register is listed as a
+synchroniser source. The ADC and register chains end on a FIFO word and on ``xreq``, and the functional SDC timed
+every ``scan_out`` against ``core_clk``, which made each chain's last flop a crossing into the core. Each chain's
+``scan_in`` and ``scan_out`` are now timed against the clock of its own chain, which also removes the flow-only
+exception on ``scan_in`` that the ADC and register chains had needed. With those changes both checks pass
+(``PASS structure 7 of 7``, ``PASS crossings 10 of 10``), as do the early sign-off of r05's global-placed database
+and the flow's constraint checks.
+
 Detailed routing
 ----------------
 

@@ -57,6 +57,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops and stitched by location in the placed database; the RTL ties scan_out low"
 
+# NETLIST STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32 bits at byte addresses, so the two low address bits are not decoded"
+
 # CROSSINGS
 # The synchronizer flops are lrx_sync and lrx_reset_sync instances (stage names contain sync_stage), kept off the chains.
 [[crossing]]
@@ -68,6 +74,11 @@ reason = "Gray-coded FIFO pointers, one bit changes a step, each through a two-f
 scheme = "qualified"
 from = ["u_fifo_a.entry", "u_fifo_b.entry"]
 reason = "FIFO words, written a cycle before the write pointer that exposes them and read only at addresses that the synchronized pointer has released"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo_a.rd_pointer[4]", "u_fifo_b.rd_pointer[4]"]
+reason = "the top bit of each Gray read pointer, which synthesis merges with the equal top bit of the binary pointer"
 
 [[crossing]]
 scheme = "synchroniser"
