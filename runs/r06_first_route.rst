@@ -24,8 +24,10 @@ The second stop came from the flow SDC. With the tree built, the ports' budgets 
            0* | ... | -361.036 | ... | u_fifo_b.entry\[11\]\[10\]$_DFFE_PP_/SE
 
 Those paths are timed at the shift mode's 10 ns in sign-off, and ``scan_en`` is held at 0 in the functional mode, so
-the flow SDC now leaves their setup out (its hold through the scan multiplexers is still repaired). The same holds
-for the ``scan_in`` ports (-177.7 ps after the tree), changed after this run's tree stage.
+the flow SDC now leaves their setup out (its hold through the scan multiplexers is still repaired). The ``scan_in``
+ports of the ADC and register chains failed the same way (-177.7 ps after the tree), because the SDC timed them
+against ``core_clk``; they are now timed against their own chains' clocks (below), a change made after this run's
+tree stage.
 
 The tree builder made 859 buffers for the 15,078 ungated sinks of ``core_clk`` (768 leaf buffers, six to seven
 levels), 163 behind the FFT's datapath gate (2,455 sinks) and 36 behind the Viterbi metric gate (603 sinks), and 26,
