@@ -96,7 +96,7 @@ Global routing had no overflow, with 18.7% of the resources of M2 to M7 used::
 
 Repair with global-route parasitics fixed 628 setup endpoints down to the three ``scan_in`` paths, inserted 309 more
 hold buffers and 27 buffers for slew, and antenna checking found no violation (ASAP7 has no diode cell, and none was
-needed). The stage took 31 minutes and 4.5 GB. Timed in a session of its own with the present functional SDC and
+needed). The stage took 31 minutes and 4.5 GB. Timed in a session of its own with the functional SDC of commit e24527e and
 global-route parasitics (``make timing-report``), setup failed on two endpoints, by 1.4 ps (``u_fft``) and 0.1 ps
 (``u_cordic``), and hold met with 5.4 ps at FF. The database held 162,029 cells (SLVT 16.8%) and 28,305 um2 with
 the macros, 53% of the core.
