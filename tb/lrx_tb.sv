@@ -421,8 +421,15 @@ module lrx_tb;
     clear_bias();
   endtask
 
+  // POWER-UP STATE
+  // The core's logic takes its synchronized reset as a synchronous reset, so its outputs hold the power-up state of
+  // their flops until the first core_clk edge in reset. The port monitors start after that edge; outputs in a reset
+  // that comes later are still judged (port activity in the first cycles after each reset as well).
+  logic core_reset_seen = 1'b0;
+  always @(posedge core_clk) if (!core_rst_n) core_reset_seen <= 1'b1;
+
   always @(posedge core_clk) begin
-    if (dm_valid && dm_ready) begin
+    if (core_reset_seen && dm_valid && dm_ready) begin
       int frame;
       frame = current_frame();
       if (frame != beat_frame) begin
@@ -513,7 +520,7 @@ module lrx_tb;
   int good_reports [MAX_FRAMES];
 
   always @(posedge core_clk) begin
-    if (mac_sig_valid) begin
+    if (core_reset_seen && mac_sig_valid) begin
       int frame;
       frame = current_frame();
       if (frame < 0) begin
