@@ -194,6 +194,14 @@ estimate to at least 32 squared, a floor that the interface specification does n
 scale. The weight unit now stores each bin's W as 13-bit mantissas with the bin's own output shift and clamps the
 noise only to at least 1, and the whole run passes.
 
+The port monitors start after the third ``core_clk`` edge of the first reset. The reset synchronizer drives its
+output low on the second edge and the core's logic takes it as a synchronous reset on the third, so until then the
+ports show the power-up state of their flops. Gate-level runs from random starts failed on those edges, with "good
+report before any frame" and "demapper beat before any frame" (seed 2 of the synthesized netlist, and every start of the
+three runs simulated on the global-routed netlist of run r06), until the monitors waited for them. With the wait,
+sign-off's gatesim passes 24 of 24 on that netlist. RTL runs start from zeros and never showed it.
+Outputs in any later reset are still judged.
+
 What the model leaves out
 -------------------------
 

@@ -422,14 +422,14 @@ module lrx_tb;
   endtask
 
   // POWER-UP STATE
-  // The core's logic takes its synchronized reset as a synchronous reset, so its outputs hold the power-up state of
-  // their flops until the first core_clk edge in reset. The port monitors start after that edge; outputs in a reset
-  // that comes later are still judged (port activity in the first cycles after each reset as well).
-  logic core_reset_seen = 1'b0;
-  always @(posedge core_clk) if (!core_rst_n) core_reset_seen <= 1'b1;
+  // The reset synchronizer asserts its output on the second core_clk edge, and the logic takes it as a synchronous
+  // reset on the third, so until then the ports show the power-up state of their flops. The port monitors start after
+  // the third edge in reset; outputs in a later reset are still judged, as is port activity after each reset.
+  int core_reset_edges = 0;
+  always @(posedge core_clk) if (!core_rst_n && core_reset_edges < 3) core_reset_edges <= core_reset_edges + 1;
 
   always @(posedge core_clk) begin
-    if (core_reset_seen && dm_valid && dm_ready) begin
+    if (core_reset_edges == 3 && dm_valid && dm_ready) begin
       int frame;
       frame = current_frame();
       if (frame != beat_frame) begin
@@ -520,7 +520,7 @@ module lrx_tb;
   int good_reports [MAX_FRAMES];
 
   always @(posedge core_clk) begin
-    if (core_reset_seen && mac_sig_valid) begin
+    if (core_reset_edges == 3 && mac_sig_valid) begin
       int frame;
       frame = current_frame();
       if (frame < 0) begin
