@@ -40,11 +40,11 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
-# Core from the placed run: (placed cells and taps x 1.11 + macros) / 0.56 at 1.4:1, where 1.11 is the growth
-# from detailed placement to routing; the height on the 2.16 um step of rows and M4 tracks, the width on the
-# 0.432 um step of sites and M5 tracks; 2.16 um margin for the grid
-export CORE_WIDTH = 272.16
-export CORE_HEIGHT = 194.4
+# Core from the global-routed run r06: (cells and taps at global route + macros) / 0.56 at 1.4:1, which gives
+# 55.96% with r06's 21,124 um2 of cells and taps and 7,181 um2 of macros; the height on the 2.16 um step of rows and
+# M4 tracks, the width on the 0.432 um step of sites and M5 tracks; 2.16 um margin for the grid
+export CORE_WIDTH = 266.112
+export CORE_HEIGHT = 190.08
 export CORE_MARGIN = 2.16
 export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN)" | bc)
 export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(shell echo "$(CORE_WIDTH) + $(CORE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN)" | bc)
@@ -63,6 +63,9 @@ export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Clock nets from M5 up, as the tree is sized for (flow/pre_grt.tcl sets them again before global routing)
+export MIN_CLK_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pre_grt.tcl
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl

@@ -42,7 +42,8 @@ proc lrx_macro_gates {} {
     return $gates
 }
 
-# True when the buffer's clock comes from the core_clk port through tree buffers only, so through no clock gate
+# True when the buffer's clock comes from the core_clk port through buffers only (tree, root and the tree builder's
+# delay buffers), so through no clock gate
 proc lrx_ungated {inst} {
     if {[info exists ::lrx_ungated($inst)]} { return $::lrx_ungated($inst) }
     set result 0
@@ -54,7 +55,7 @@ proc lrx_ungated {inst} {
         foreach iterm [$net getITerms] {
             if {![$iterm isOutputSignal]} continue
             set driver [$iterm getInst]
-            if {[string match clkbuf_* [$driver getName]]} { set result [lrx_ungated $driver] }
+            if {[string match BUF* [[$driver getMaster] getName]]} { set result [lrx_ungated $driver] }
         }
     }
     set ::lrx_ungated($inst) $result
@@ -77,7 +78,7 @@ proc lrx_hang_macro_gates {} {
     # Candidate nets: outputs of core_clk's tree buffers ahead of every clock gate
     set candidates {}
     foreach inst [$block getInsts] {
-        if {![string match clkbuf_* [$inst getName]]} continue
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
         set out [$inst findITerm Y]
         if {$out == "NULL" || [$out getNet] == "NULL" || ![lrx_ungated $inst]} continue
         lassign [$inst getLocation] x y
@@ -116,6 +117,7 @@ proc lrx_hang_macro_gates {} {
                 }
                 if {$cost < $best_cost} { set best_cost $cost; set best $candidate }
             }
+            if {$best == ""} { error "hang: no free tree net left for $gate" }
             dict set used [lindex $best 4] 1
             [$inst findITerm CLK] connect [lindex $best 0]
             lassign $best net arrival x y name

@@ -1,6 +1,6 @@
 # BEFORE THE CLOCK TREE
-# Clock wires are routed on M5 and above, whose resistance is far below the platform's estimate for clock nets, so
-# the tree builder sizes the tree with M5's RC
+# Clock wires are routed on M5 and above (flow/pre_grt.tcl), whose resistance is far below the platform's estimate for
+# clock nets, so the tree builder sizes the tree with M5's RC
 set_wire_rc -clock -layer M5
 
 # Each macro is clocked through a clock gate of its own, whose output drives only the macro. The skew schedule clocks

@@ -11,7 +11,7 @@ import sys
 import odb
 
 ROUTED_TOLERANCE = 1.0   # points of utilization around the routed target
-CELL_GROWTH = (1.10, 1.12)  # growth of cell area from detailed placement to routing: tree, hold buffers, repair
+CELL_GROWTH = (1.02, 1.05)  # growth of cell area from placement to routing: 3.1% to global routing in run r06
 ASPECT_TOLERANCE = 0.02
 EDGE_CLEARANCE = 14.0    # a macro is flush with a core edge or at least this far from it
 CHANNEL_LIMIT = 10.0     # narrower channels between macros must carry a soft blockage
