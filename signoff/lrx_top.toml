@@ -109,59 +109,59 @@ reason = "test controls, held by the tester for a whole test and by case analysi
 
 # POWER
 # Feed points on the M9 straps under each bump of the 30 um array, three to a strap, printed by flow/power_sources.tcl
-# from the floorplan of a 272.16 x 194.4 um core; print them again when the outline or the M9 straps change
+# from the floorplan of a 266.112 x 190.08 um core (run r07); print them again when the outline or the M9 straps change
 [power]
 sources.VDD = [
-    ["M9", 21.060, 18.360], ["M9", 21.060, 24.360], ["M9", 21.060, 30.360], ["M9", 10.260, 18.360], ["M9", 10.260, 24.360],
-    ["M9", 10.260, 30.360], ["M9", 21.060, 78.360], ["M9", 21.060, 84.360], ["M9", 21.060, 90.360], ["M9", 10.260, 78.360],
-    ["M9", 10.260, 84.360], ["M9", 10.260, 90.360], ["M9", 21.060, 138.360], ["M9", 21.060, 144.360], ["M9", 21.060, 150.360],
-    ["M9", 10.260, 138.360], ["M9", 10.260, 144.360], ["M9", 10.260, 150.360], ["M9", 53.460, 48.360], ["M9", 53.460, 54.360],
-    ["M9", 53.460, 60.360], ["M9", 42.660, 48.360], ["M9", 42.660, 54.360], ["M9", 42.660, 60.360], ["M9", 53.460, 108.360],
-    ["M9", 53.460, 114.360], ["M9", 53.460, 120.360], ["M9", 42.660, 108.360], ["M9", 42.660, 114.360], ["M9", 42.660, 120.360],
-    ["M9", 53.460, 168.360], ["M9", 53.460, 174.360], ["M9", 53.460, 180.360], ["M9", 42.660, 168.360], ["M9", 42.660, 174.360],
-    ["M9", 42.660, 180.360], ["M9", 85.860, 18.360], ["M9", 85.860, 24.360], ["M9", 85.860, 30.360], ["M9", 75.060, 18.360],
-    ["M9", 75.060, 24.360], ["M9", 75.060, 30.360], ["M9", 85.860, 78.360], ["M9", 85.860, 84.360], ["M9", 85.860, 90.360],
-    ["M9", 75.060, 78.360], ["M9", 75.060, 84.360], ["M9", 75.060, 90.360], ["M9", 85.860, 138.360], ["M9", 85.860, 144.360],
-    ["M9", 85.860, 150.360], ["M9", 75.060, 138.360], ["M9", 75.060, 144.360], ["M9", 75.060, 150.360], ["M9", 107.460, 48.360],
-    ["M9", 107.460, 54.360], ["M9", 107.460, 60.360], ["M9", 107.460, 108.360], ["M9", 107.460, 114.360], ["M9", 107.460, 120.360],
-    ["M9", 107.460, 168.360], ["M9", 107.460, 174.360], ["M9", 107.460, 180.360], ["M9", 139.860, 18.360], ["M9", 139.860, 24.360],
-    ["M9", 139.860, 30.360], ["M9", 139.860, 78.360], ["M9", 139.860, 84.360], ["M9", 139.860, 90.360], ["M9", 139.860, 138.360],
-    ["M9", 139.860, 144.360], ["M9", 139.860, 150.360], ["M9", 172.260, 48.360], ["M9", 172.260, 54.360], ["M9", 172.260, 60.360],
-    ["M9", 161.460, 48.360], ["M9", 161.460, 54.360], ["M9", 161.460, 60.360], ["M9", 172.260, 108.360], ["M9", 172.260, 114.360],
-    ["M9", 172.260, 120.360], ["M9", 161.460, 108.360], ["M9", 161.460, 114.360], ["M9", 161.460, 120.360], ["M9", 172.260, 168.360],
-    ["M9", 172.260, 174.360], ["M9", 172.260, 180.360], ["M9", 161.460, 168.360], ["M9", 161.460, 174.360], ["M9", 161.460, 180.360],
-    ["M9", 204.660, 18.360], ["M9", 204.660, 24.360], ["M9", 204.660, 30.360], ["M9", 193.860, 18.360], ["M9", 193.860, 24.360],
-    ["M9", 193.860, 30.360], ["M9", 204.660, 78.360], ["M9", 204.660, 84.360], ["M9", 204.660, 90.360], ["M9", 193.860, 78.360],
-    ["M9", 193.860, 84.360], ["M9", 193.860, 90.360], ["M9", 204.660, 138.360], ["M9", 204.660, 144.360], ["M9", 204.660, 150.360],
-    ["M9", 193.860, 138.360], ["M9", 193.860, 144.360], ["M9", 193.860, 150.360], ["M9", 226.260, 48.360], ["M9", 226.260, 54.360],
-    ["M9", 226.260, 60.360], ["M9", 226.260, 108.360], ["M9", 226.260, 114.360], ["M9", 226.260, 120.360], ["M9", 226.260, 168.360],
-    ["M9", 226.260, 174.360], ["M9", 226.260, 180.360], ["M9", 258.660, 18.360], ["M9", 258.660, 24.360], ["M9", 258.660, 30.360],
-    ["M9", 258.660, 78.360], ["M9", 258.660, 84.360], ["M9", 258.660, 90.360], ["M9", 258.660, 138.360], ["M9", 258.660, 144.360],
-    ["M9", 258.660, 150.360],
+    ["M9", 21.060, 16.200], ["M9", 21.060, 22.200], ["M9", 21.060, 28.200], ["M9", 10.260, 16.200], ["M9", 10.260, 22.200],
+    ["M9", 10.260, 28.200], ["M9", 21.060, 76.200], ["M9", 21.060, 82.200], ["M9", 21.060, 88.200], ["M9", 10.260, 76.200],
+    ["M9", 10.260, 82.200], ["M9", 10.260, 88.200], ["M9", 21.060, 136.200], ["M9", 21.060, 142.200], ["M9", 21.060, 148.200],
+    ["M9", 10.260, 136.200], ["M9", 10.260, 142.200], ["M9", 10.260, 148.200], ["M9", 42.660, 46.200], ["M9", 42.660, 52.200],
+    ["M9", 42.660, 58.200], ["M9", 42.660, 106.200], ["M9", 42.660, 112.200], ["M9", 42.660, 118.200], ["M9", 42.660, 166.200],
+    ["M9", 42.660, 172.200], ["M9", 42.660, 178.200], ["M9", 75.060, 16.200], ["M9", 75.060, 22.200], ["M9", 75.060, 28.200],
+    ["M9", 75.060, 76.200], ["M9", 75.060, 82.200], ["M9", 75.060, 88.200], ["M9", 75.060, 136.200], ["M9", 75.060, 142.200],
+    ["M9", 75.060, 148.200], ["M9", 107.460, 46.200], ["M9", 107.460, 52.200], ["M9", 107.460, 58.200], ["M9", 107.460, 106.200],
+    ["M9", 107.460, 112.200], ["M9", 107.460, 118.200], ["M9", 107.460, 166.200], ["M9", 107.460, 172.200], ["M9", 107.460, 178.200],
+    ["M9", 139.860, 16.200], ["M9", 139.860, 22.200], ["M9", 139.860, 28.200], ["M9", 129.060, 16.200], ["M9", 129.060, 22.200],
+    ["M9", 129.060, 28.200], ["M9", 139.860, 76.200], ["M9", 139.860, 82.200], ["M9", 139.860, 88.200], ["M9", 129.060, 76.200],
+    ["M9", 129.060, 82.200], ["M9", 129.060, 88.200], ["M9", 139.860, 136.200], ["M9", 139.860, 142.200], ["M9", 139.860, 148.200],
+    ["M9", 129.060, 136.200], ["M9", 129.060, 142.200], ["M9", 129.060, 148.200], ["M9", 172.260, 46.200], ["M9", 172.260, 52.200],
+    ["M9", 172.260, 58.200], ["M9", 161.460, 46.200], ["M9", 161.460, 52.200], ["M9", 161.460, 58.200], ["M9", 172.260, 106.200],
+    ["M9", 172.260, 112.200], ["M9", 172.260, 118.200], ["M9", 161.460, 106.200], ["M9", 161.460, 112.200], ["M9", 161.460, 118.200],
+    ["M9", 172.260, 166.200], ["M9", 172.260, 172.200], ["M9", 172.260, 178.200], ["M9", 161.460, 166.200], ["M9", 161.460, 172.200],
+    ["M9", 161.460, 178.200], ["M9", 193.860, 16.200], ["M9", 193.860, 22.200], ["M9", 193.860, 28.200], ["M9", 193.860, 76.200],
+    ["M9", 193.860, 82.200], ["M9", 193.860, 88.200], ["M9", 193.860, 136.200], ["M9", 193.860, 142.200], ["M9", 193.860, 148.200],
+    ["M9", 226.260, 46.200], ["M9", 226.260, 52.200], ["M9", 226.260, 58.200], ["M9", 226.260, 106.200], ["M9", 226.260, 112.200],
+    ["M9", 226.260, 118.200], ["M9", 226.260, 166.200], ["M9", 226.260, 172.200], ["M9", 226.260, 178.200], ["M9", 258.660, 16.200],
+    ["M9", 258.660, 22.200], ["M9", 258.660, 28.200], ["M9", 247.860, 16.200], ["M9", 247.860, 22.200], ["M9", 247.860, 28.200],
+    ["M9", 258.660, 76.200], ["M9", 258.660, 82.200], ["M9", 258.660, 88.200], ["M9", 247.860, 76.200], ["M9", 247.860, 82.200],
+    ["M9", 247.860, 88.200], ["M9", 258.660, 136.200], ["M9", 258.660, 142.200], ["M9", 258.660, 148.200], ["M9", 247.860, 136.200],
+    ["M9", 247.860, 142.200], ["M9", 247.860, 148.200],
 ]
 sources.VSS = [
-    ["M9", 15.660, 48.360], ["M9", 15.660, 54.360], ["M9", 15.660, 60.360], ["M9", 15.660, 108.360], ["M9", 15.660, 114.360],
-    ["M9", 15.660, 120.360], ["M9", 15.660, 168.360], ["M9", 15.660, 174.360], ["M9", 15.660, 180.360], ["M9", 48.060, 18.360],
-    ["M9", 48.060, 24.360], ["M9", 48.060, 30.360], ["M9", 48.060, 78.360], ["M9", 48.060, 84.360], ["M9", 48.060, 90.360],
-    ["M9", 48.060, 138.360], ["M9", 48.060, 144.360], ["M9", 48.060, 150.360], ["M9", 80.460, 48.360], ["M9", 80.460, 54.360],
-    ["M9", 80.460, 60.360], ["M9", 80.460, 108.360], ["M9", 80.460, 114.360], ["M9", 80.460, 120.360], ["M9", 80.460, 168.360],
-    ["M9", 80.460, 174.360], ["M9", 80.460, 180.360], ["M9", 112.860, 18.360], ["M9", 112.860, 24.360], ["M9", 112.860, 30.360],
-    ["M9", 102.060, 18.360], ["M9", 102.060, 24.360], ["M9", 102.060, 30.360], ["M9", 112.860, 78.360], ["M9", 112.860, 84.360],
-    ["M9", 112.860, 90.360], ["M9", 102.060, 78.360], ["M9", 102.060, 84.360], ["M9", 102.060, 90.360], ["M9", 112.860, 138.360],
-    ["M9", 112.860, 144.360], ["M9", 112.860, 150.360], ["M9", 102.060, 138.360], ["M9", 102.060, 144.360], ["M9", 102.060, 150.360],
-    ["M9", 145.260, 48.360], ["M9", 145.260, 54.360], ["M9", 145.260, 60.360], ["M9", 134.460, 48.360], ["M9", 134.460, 54.360],
-    ["M9", 134.460, 60.360], ["M9", 145.260, 108.360], ["M9", 145.260, 114.360], ["M9", 145.260, 120.360], ["M9", 134.460, 108.360],
-    ["M9", 134.460, 114.360], ["M9", 134.460, 120.360], ["M9", 145.260, 168.360], ["M9", 145.260, 174.360], ["M9", 145.260, 180.360],
-    ["M9", 134.460, 168.360], ["M9", 134.460, 174.360], ["M9", 134.460, 180.360], ["M9", 166.860, 18.360], ["M9", 166.860, 24.360],
-    ["M9", 166.860, 30.360], ["M9", 166.860, 78.360], ["M9", 166.860, 84.360], ["M9", 166.860, 90.360], ["M9", 166.860, 138.360],
-    ["M9", 166.860, 144.360], ["M9", 166.860, 150.360], ["M9", 199.260, 48.360], ["M9", 199.260, 54.360], ["M9", 199.260, 60.360],
-    ["M9", 199.260, 108.360], ["M9", 199.260, 114.360], ["M9", 199.260, 120.360], ["M9", 199.260, 168.360], ["M9", 199.260, 174.360],
-    ["M9", 199.260, 180.360], ["M9", 231.660, 18.360], ["M9", 231.660, 24.360], ["M9", 231.660, 30.360], ["M9", 220.860, 18.360],
-    ["M9", 220.860, 24.360], ["M9", 220.860, 30.360], ["M9", 231.660, 78.360], ["M9", 231.660, 84.360], ["M9", 231.660, 90.360],
-    ["M9", 220.860, 78.360], ["M9", 220.860, 84.360], ["M9", 220.860, 90.360], ["M9", 231.660, 138.360], ["M9", 231.660, 144.360],
-    ["M9", 231.660, 150.360], ["M9", 220.860, 138.360], ["M9", 220.860, 144.360], ["M9", 220.860, 150.360], ["M9", 264.060, 48.360],
-    ["M9", 264.060, 54.360], ["M9", 264.060, 60.360], ["M9", 253.260, 48.360], ["M9", 253.260, 54.360], ["M9", 253.260, 60.360],
-    ["M9", 264.060, 108.360], ["M9", 264.060, 114.360], ["M9", 264.060, 120.360], ["M9", 253.260, 108.360], ["M9", 253.260, 114.360],
-    ["M9", 253.260, 120.360], ["M9", 264.060, 168.360], ["M9", 264.060, 174.360], ["M9", 264.060, 180.360], ["M9", 253.260, 168.360],
-    ["M9", 253.260, 174.360], ["M9", 253.260, 180.360],
+    ["M9", 15.660, 46.200], ["M9", 15.660, 52.200], ["M9", 15.660, 58.200], ["M9", 15.660, 106.200], ["M9", 15.660, 112.200],
+    ["M9", 15.660, 118.200], ["M9", 15.660, 166.200], ["M9", 15.660, 172.200], ["M9", 15.660, 178.200], ["M9", 48.060, 16.200],
+    ["M9", 48.060, 22.200], ["M9", 48.060, 28.200], ["M9", 37.260, 16.200], ["M9", 37.260, 22.200], ["M9", 37.260, 28.200],
+    ["M9", 48.060, 76.200], ["M9", 48.060, 82.200], ["M9", 48.060, 88.200], ["M9", 37.260, 76.200], ["M9", 37.260, 82.200],
+    ["M9", 37.260, 88.200], ["M9", 48.060, 136.200], ["M9", 48.060, 142.200], ["M9", 48.060, 148.200], ["M9", 37.260, 136.200],
+    ["M9", 37.260, 142.200], ["M9", 37.260, 148.200], ["M9", 80.460, 46.200], ["M9", 80.460, 52.200], ["M9", 80.460, 58.200],
+    ["M9", 69.660, 46.200], ["M9", 69.660, 52.200], ["M9", 69.660, 58.200], ["M9", 80.460, 106.200], ["M9", 80.460, 112.200],
+    ["M9", 80.460, 118.200], ["M9", 69.660, 106.200], ["M9", 69.660, 112.200], ["M9", 69.660, 118.200], ["M9", 80.460, 166.200],
+    ["M9", 80.460, 172.200], ["M9", 80.460, 178.200], ["M9", 69.660, 166.200], ["M9", 69.660, 172.200], ["M9", 69.660, 178.200],
+    ["M9", 112.860, 16.200], ["M9", 112.860, 22.200], ["M9", 112.860, 28.200], ["M9", 102.060, 16.200], ["M9", 102.060, 22.200],
+    ["M9", 102.060, 28.200], ["M9", 112.860, 76.200], ["M9", 112.860, 82.200], ["M9", 112.860, 88.200], ["M9", 102.060, 76.200],
+    ["M9", 102.060, 82.200], ["M9", 102.060, 88.200], ["M9", 112.860, 136.200], ["M9", 112.860, 142.200], ["M9", 112.860, 148.200],
+    ["M9", 102.060, 136.200], ["M9", 102.060, 142.200], ["M9", 102.060, 148.200], ["M9", 134.460, 46.200], ["M9", 134.460, 52.200],
+    ["M9", 134.460, 58.200], ["M9", 134.460, 106.200], ["M9", 134.460, 112.200], ["M9", 134.460, 118.200], ["M9", 134.460, 166.200],
+    ["M9", 134.460, 172.200], ["M9", 134.460, 178.200], ["M9", 166.860, 16.200], ["M9", 166.860, 22.200], ["M9", 166.860, 28.200],
+    ["M9", 166.860, 76.200], ["M9", 166.860, 82.200], ["M9", 166.860, 88.200], ["M9", 166.860, 136.200], ["M9", 166.860, 142.200],
+    ["M9", 166.860, 148.200], ["M9", 199.260, 46.200], ["M9", 199.260, 52.200], ["M9", 199.260, 58.200], ["M9", 188.460, 46.200],
+    ["M9", 188.460, 52.200], ["M9", 188.460, 58.200], ["M9", 199.260, 106.200], ["M9", 199.260, 112.200], ["M9", 199.260, 118.200],
+    ["M9", 188.460, 106.200], ["M9", 188.460, 112.200], ["M9", 188.460, 118.200], ["M9", 199.260, 166.200], ["M9", 199.260, 172.200],
+    ["M9", 199.260, 178.200], ["M9", 188.460, 166.200], ["M9", 188.460, 172.200], ["M9", 188.460, 178.200], ["M9", 231.660, 16.200],
+    ["M9", 231.660, 22.200], ["M9", 231.660, 28.200], ["M9", 220.860, 16.200], ["M9", 220.860, 22.200], ["M9", 220.860, 28.200],
+    ["M9", 231.660, 76.200], ["M9", 231.660, 82.200], ["M9", 231.660, 88.200], ["M9", 220.860, 76.200], ["M9", 220.860, 82.200],
+    ["M9", 220.860, 88.200], ["M9", 231.660, 136.200], ["M9", 231.660, 142.200], ["M9", 231.660, 148.200], ["M9", 220.860, 136.200],
+    ["M9", 220.860, 142.200], ["M9", 220.860, 148.200], ["M9", 253.260, 46.200], ["M9", 253.260, 52.200], ["M9", 253.260, 58.200],
+    ["M9", 253.260, 106.200], ["M9", 253.260, 112.200], ["M9", 253.260, 118.200], ["M9", 253.260, 166.200], ["M9", 253.260, 172.200],
+    ["M9", 253.260, 178.200],
 ]
