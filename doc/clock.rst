@@ -175,8 +175,27 @@ figures below are from the global-routed database of run r06 (global-route paras
      - -23.8 to +36.5 (skew 60.3)
      - met (80)
 
-The tree was sized, and the macro gates hung, with clock wires estimated on M5 (288.7 ps mean at SS), but global
-routing put the clock nets on M2 to M7 like any other net, and the mean moved 49 ps later. The macro paths, with
-fewer buffers and longer wires from higher tree levels, moved less and ended 9 to 64 ps early. The next pass
-restricts clock routing to M5 and above (``MIN_CLK_ROUTING_LAYER``), so that the estimate that the tree and the hang
-use is the wiring that they get, and hangs the macros on the global-routed database.
+The tree was sized, and the macro gates hung, with clock wires estimated on M5 (288.7 ps mean at SS), but the
+database kept the platform's clock layers, M4 to M7, and global routing gave the clock nets M4 to M7 trunks with M1 to
+M3 stacks at the pins; the mean moved 49 ps later. Of the 383.1 ps to the latest register, 78.2 ps came before the
+first tree buffer: the SDC's port driver (a ``BUFx4``) drove the 100 um wire from the pin at the south edge to the
+tree's first buffers at the centre of the sinks, with a 131 ps slew. The macro paths, with fewer buffers and longer
+wires from higher tree levels, moved less and ended 9 to 64 ps early.
+
+Root buffer and clock layers
+----------------------------
+
+From run r07 the flow changes three things, each for a cause above:
+
+- ``flow/post_cts.tcl`` puts a ``BUFx24_ASAP7_75t_SL`` at the ``core_clk`` pin (``clkbuf_root_core_clk``), which
+  drives the wire to the tree in place of the port driver. It goes in after the tree: with the buffer in place before
+  clock tree synthesis, the tree builder balanced the gated trees against the ungated one with 21 delay buffers ahead
+  of the register tree, and the mean arrival at SS rose from 289 to 383 ps.
+- ``flow/pre_grt.tcl`` sets the clock nets' layers to M5 to M7 (``MIN_CLK_ROUTING_LAYER``) before global routing, so
+  that the wiring that the tree and the hang were sized with is the wiring that they get.
+- ``flow/hang_macro_clocks.tcl`` follows any buffer back to the port, since the tree builder's delay buffers and the
+  root buffer stand between the port and the tree nets, and stops with an error when no free tree net is left for a
+  gate.
+
+The macro gates are still hung on the placement estimate after the tree; tuning them on global-route parasitics is
+open (see the runs' records).

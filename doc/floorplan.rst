@@ -9,9 +9,10 @@ Outline
 -------
 
 Utilization is cells and taps plus macros over the core, measured on the routed database, with a target of 56% within
-one point. The core is sized from a detailed-placed database of the whole RTL as ``(g A_placed + A_macros) / 0.56`` at
-1.4:1. Here ``A_placed`` is the area of cells and taps after the scan swap and the placer's repair, and ``g`` = 1.11
-allows for the growth from detailed placement to routing (clock tree, hold buffers and repair, 10 to 12%).
+one point. The core was first sized from a detailed-placed database of the whole RTL as ``(g A_placed + A_macros) /
+0.56`` at 1.4:1, where ``A_placed`` is the area of cells and taps after the scan swap and the placer's repair, and
+``g`` = 1.11 allowed for the growth from detailed placement to routing (clock tree, hold buffers and repair). The first
+global-routed run showed a growth of 3%, and the outline now comes from that run's area (below).
 
 .. list-table:: Macro area
    :header-rows: 1
@@ -100,7 +101,10 @@ target, and detailed routing adds no cell. With that area the outline for 56% is
 - width: 50,545 / 190.08 = 265.9 um, rounded to 266.112 um (616 steps of 0.432 um), 1.400:1
 - utilization 55.96%; die 270.432 x 194.4 um, 52,572 um2
 
-This outline is not built yet, and the placed window then follows from a growth of about 3%.
+Run r07 built this outline (``flow/config.mk``). ``scripts/check_floorplan.py`` now takes the growth from placement
+to routing as 2 to 5% (r06 grew 3.1% to global routing), which puts the placed window at 53.1 to 56.2%. r07's
+global-placed database came to 54.6%, and its global-routed database to 55.8% (21,023 um2 of cells and taps, 1.400:1),
+inside 56% within one point.
 
 Macro placement
 ---------------

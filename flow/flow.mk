@@ -93,8 +93,10 @@ flow-clean:
 REPORT_DIR = build/reports
 SCHEDULE = flow/skew_schedule.tsv
 PORT_PATTERNS = $(shell awk '$$2 == "ports" {print $$3}' $(SCHEDULE))
+# On a database before routing give ARRIVAL_SPEF= (empty): the script then estimates from the global routes
+ARRIVAL_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 ARRIVAL_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_arrivals.tcl CHECK_ODB=$(FINAL_ODB) \
-	CHECK_SDC=$(CURDIR)/constraints/lrx_top_func.sdc CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef PORT_PATTERNS='$(PORT_PATTERNS)'
+	CHECK_SDC=$(CURDIR)/constraints/lrx_top_func.sdc CHECK_SPEF=$(ARRIVAL_SPEF) PORT_PATTERNS='$(PORT_PATTERNS)'
 
 .PHONY: clock-report cell-report check-routed own-checks
 clock-report:
