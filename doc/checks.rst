@@ -168,6 +168,8 @@ the detailed-placed database (``--odb build/flow/results/asap7/lrx_top/base/3_5_
 
 On the global-routed database of run r06 (``5_1_grt.odb``, whose cells are the routed ones) the report gave 2,670
 hold buffers, 194.6 um2 or 0.93% of 20,922 um2 of standard-cell area, and 27,250 SLVT cells of 162,029, 16.8%.
+On the routed database of run r07 it gave 2,287 hold buffers, 166.7 um2 or 0.80% of 20,828 um2, and 27,208 SLVT
+cells of 161,216, 16.9%: ``cell report: PASS``.
 
 Routed floorplan check
 ----------------------
@@ -179,4 +181,6 @@ form of the check, which CI runs, is described in the floorplan note.
 
 On the global-routed database of run r06 it fails on utilization alone (53.5%, with 21,124 um2 of cells and taps and
 7,181 um2 of macros in the 272.16 x 194.4 um core), and passes the aspect ratio (1.400), the macros, the 279 port
-sides, the routing layers and the eight scan chains. The check has not run on a detailed-routed database yet.
+sides, the routing layers and the eight scan chains. On the routed database of run r07 (``6_final.odb``) it passes
+all 16 items: 55.8% utilization (21,023 um2 of cells and taps, 7,181 um2 of macros, 266.112 x 190.08 um core), aspect
+1.400, the 279 port sides, signal routing on M2 to M7 and the eight chains.

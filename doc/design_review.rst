@@ -95,20 +95,24 @@ named by their ``+test`` argument.
      - A port register at mean plus 25 ps passes the plan's 30 ps but fails the 20 ps group tolerance
      - serious
      - port registers at mean within 20 ps
-     - achieved-arrival report (``make clock-report``): at global route of run r06 the port registers lay -27.3 to
-       +19.1 ps from the mean at SS, a miss that stays open
+     - achieved-arrival report (``make clock-report``): on the routed database of run r07 (extracted parasitics) the
+       port registers lie -15.0 to +8.7 ps from the mean at SS and -10.8 to +11.2 ps at FF, within 20 ps (at global
+       route of run r06 they had reached -27.3 ps)
    * - R15
      - A 100 ps advance built at SS is about 56 ps at FF, so the macro input hold margin at FF is about zero
      - minor
      - the schedule gives SS and FF arrivals, the report checks both, one hold buffer a macro input is budgeted; the
        placed paths then showed that the macro writes bind, so the macros are scheduled at the mean
-     - arrival report at SS and FF, hold-buffer area script (``make clock-report``, ``make cell-report``)
+     - arrival report at SS and FF, hold-buffer area script (``make clock-report``, ``make cell-report``): on the routed
+       database of run r07 hold buffers are 0.80% of cell area; the macros arrive 15 to 56 ps early at SS and 8 to
+       37 ps early at FF, a miss that stays open (``signoff/pending``)
    * - R16
      - Sizing the core from synthesized cells alone gives 60% placed and 62 to 67% routed
      - minor
      - size for the routed area (1.25 times the synthesized cells plus the macros), 56% measured on the routed database
-     - utilization and aspect script on the first routed run (``make check-routed``): the growth from placement to
-       routing was 3%, not the 11% allowed, so run r06 lands near 53%, a miss that the next outline corrects
+     - utilization and aspect script on the routed database (``make check-routed``): the growth from placement to
+       routing was 3%, not the 11% allowed, so run r06 landed at 53.5%; the outline derived from it gives 55.8% at
+       1.400:1 on the routed database of run r07
    * - R17
      - The coarse CFO from one 64-sample correlation at 10 dB has a sigma of 7.9 kHz; with no refinement SIG-A2 sees
        34 degrees of phase error, and about 18% of frames read QBPSK as BPSK

@@ -122,11 +122,17 @@ Runs
      - 38 synchronizer stages, 16 asynchronous-clear flops
      - 3,201 or 3,202 (x5), 453, 453, 130
      - passed, 3,266 cycles
+   * - run r07, routed
+     - ``6_final.odb`` of run r07 (``make scan-sim FLOW_VARIANT=r07``), with the flow's hold and repair buffers
+     - 18,243, 24
+     - 38 synchronizer stages, 16 asynchronous-clear flops
+     - 3,446 (x4), 3,447, 453, 453, 130
+     - passed, 3,511 cycles
 
 Each chain's measured length equalled its flop count, with the expected inversion, and every bit after the first
 pass through the chain matched. The full RTL's stitched database after global placement, before the flow's repair, passed
-as well. A run takes about three and a half minutes, most of it in the Verilator build. The routed netlist has not been
-simulated yet.
+as well. A run takes about three and a half minutes, most of it in the Verilator build. The routed netlist of run r07
+passed every chain at its flop count.
 
 The check was seen to fail. On a copy of the placed netlist of the development run, with two SI connections of chain 5
 swapped (``u_fifo_a.entry[5][16]`` and ``u_capture_a.sample[16]``), the first flop fed itself, chain 5 became one flop
