@@ -132,9 +132,10 @@ distance, fitted over the rounds. After five rounds each gate is left on the sou
 Achieved arrivals
 -----------------
 
-``make clock-report`` gives the arrivals of the routed database against the schedule (see the checks note). The
-figures below are from the global-routed database of run r06 (global-route parasitics, late arrivals with the SDC's
-5% derate), read with the same scripts.
+``make clock-report`` gives the arrivals of the routed database against the schedule (see the checks note), late
+arrivals with the SDC's 5% derate. The first table is from the global-routed database of run r06 (global-route
+parasitics), the second from the routed database of run r07 (extracted parasitics of ``6_final.spef``), with the root
+buffer and the clock layers below.
 
 .. list-table:: Arrivals against the mean, run r06 at global route
    :header-rows: 1
@@ -173,6 +174,45 @@ figures below are from the global-routed database of run r06 (global-route paras
      - 16,746
      - -27.5 to +45.8 (skew 73.2)
      - -23.8 to +36.5 (skew 60.3)
+     - met (80)
+
+.. list-table:: Arrivals against the mean, run r07 routed
+   :header-rows: 1
+
+   * - Group
+     - Sinks
+     - SS earliest to latest (ps)
+     - FF earliest to latest (ps)
+     - Verdict
+   * - mean register arrival
+     - 17,270
+     - 280.1
+     - 191.2
+     -
+   * - insertion delay
+     -
+     - 325.6
+     - 235.3
+     - met (350)
+   * - ``macros``
+     - 16 pins
+     - -55.6 to -15.4
+     - -36.9 to -8.0
+     - miss (20)
+   * - ``viterbi_acs``
+     - 297
+     - +14.1 to +24.0
+     - -1.5 to +8.6
+     - miss at SS (20)
+   * - ``port_registers``
+     - 211
+     - -15.0 to +8.7
+     - -10.8 to +11.2
+     - met (20)
+   * - ``other``
+     - 16,746
+     - -17.4 to +45.5 (skew 62.9)
+     - -14.7 to +44.1 (skew 58.8)
      - met (80)
 
 The tree was sized, and the macro gates hung, with clock wires estimated on M5 (288.7 ps mean at SS), but the

@@ -84,7 +84,9 @@ named by their ``+test`` argument.
      - serious
      - idle macros clock-gated; mesh to M9 with wide straps, several feed points a bump, FFT register files over
        different bumps
-     - sign-off power and IR drop on the first routed database
+     - sign-off power and IR drop on the first routed database: on run r07, 84.3 mW on the sustained workload, 44.6 mW
+       of it in the macros, and a static drop of 1.37% on VSS and 1.29% on VDD with the feed points under the bumps,
+       against 3% (``power`` and ``ir`` pass)
    * - R13
      - A decision bit written straight from the compare into a macro clocked 100 ps early has 90 ps less than the ACS loop
      - serious

@@ -113,3 +113,99 @@ which find the differences above. The same check on a netlist synthesized with `
 --no-implicit-memories`` (variant r07nim, not used further) left 4,356 RTL registers without a partner, so that
 setting is not the fix. The bench passes on the synthesized and global-routed netlists (sign-off ``gatesim`` on
 r06), so no functional difference is known; the check stays open until synthesis keeps names that it can match.
+
+The whole sign-off run
+----------------------
+
+``signoff run signoff/lrx_top.toml -D variant=r07 --record -j 8`` on the routed database and GDS, started when the GDS
+was written, beside the project's own checks and the hand-off views (``make own-checks views FLOW_VARIANT=r07``)::
+
+    PASS  lock         2 of 2 items passed
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed
+    OPEN  size         1 of 2 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  bench        18 of 18 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    10 of 10 items passed
+    PASS  lvs          7 of 7 items passed, 1666 s
+    PASS  grid         7 of 7 items passed
+    PASS  power        6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed, 5000 s
+    PASS  ir           2 of 2 items passed
+    FAIL  electrical   9 of 13 items passed
+    PASS  macros       31 of 31 items passed
+    PASS  parasitics   3 of 3 items passed
+    FAIL  slack        38 of 42 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  routing      5 of 5 items passed
+    FAIL  rtl          3 of 6 items passed, 6174 s
+    PASS  drc          3 of 3 items passed, 6374 s
+    OPEN  mutants      1 of 2 items passed, 6500 s
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       28 of 28 items passed
+    PASS  sdc          23 of 23 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL lrx_top (not signed off): 23 passed; failed: rtl, slack, electrical; open: mutants, size; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run took 114 minutes on this machine; gatesim ended 5,000 s and DRC 6,374 s into it.
+``runs/signoff.csv`` holds its figures (``--record``). The three failed checks now stand in ``signoff/pending``.
+Functional hold is met at every corner (+3.6 ps at FF, +11.4 ps at TT, +20.0 ps at SS), as is shift-mode setup.
+Setup fails at SS in the functional mode by 40.8 ps on 21 endpoints (TNS -0.20 ns), where global routing had read
+-0.4 ps on one. The worst paths run from the combiner's state registers through a placer buffer
+(``BUFx12f_ASAP7_75t_SL``, 43 loads) that takes 163 ps with the extracted wires, into the input multiplexers of the
+complex multipliers. Hold fails only in the shift mode, on the ``adc_b_data`` inputs into the capture registers
+(-8.7 ps at SS, -11.4 ps at TT, -13.7 ps at FF, 11 endpoints at FF), since the flow repairs hold against the
+functional SDC alone. Slew exceeds 0.32 ns on 49 pins at SS (worst 0.390 ns) and 3 at FF (0.3207 ns). All three
+are for an ECO on the routed database: repair of slew and setup with the extracted parasitics, and hold buffers on
+the ADC data inputs against the shift SDC.
+
+The static drop, with the 243 feed points under the bumps, is 1.29% on VDD and 1.37% on VSS at 84.3 mW (the total
+power in the ``ir`` check's log), against 3%. DRC passes: its 94,830 markers lie in 17 rules that stock blocks
+break too, on the 112 of the die's 560 windows that the check draws; it ended 6,374 s into the run, with one
+thread a window. ``rtl`` fails as on the synthesized netlist (above), with 1,697 RTL registers and 1,240 netlist registers
+without a partner. The mutants stay at 23 of 30.
+
+The project's own checks on the same database (``make own-checks FLOW_VARIANT=r07``, extracted parasitics of
+``6_final.spef``)::
+
+    corner ss: 17270 sinks, mean register arrival 280.1 ps
+      insertion delay 325.6 ps (limit 350)  ok
+      macros               16     +0.0     -55.6    -15.4   -33.8  -55.6 (tolerance 20)  MISS
+      viterbi_acs         297     +0.0     +14.1    +24.0   +20.4  +24.0 (tolerance 20)  MISS
+      port_registers      211     +0.0     -15.0     +8.7    -2.0  -15.0 (tolerance 20)  ok
+      other             16746     +0.0     -17.4    +45.5    -0.3  skew 62.9 (limit 80)  ok
+    corner ff: 17270 sinks, mean register arrival 191.2 ps
+      insertion delay 235.3 ps (limit 350)  ok
+      macros               16     +0.0     -36.9     -8.0   -21.3  -36.9 (tolerance 20)  MISS
+      viterbi_acs         297     +0.0      -1.5     +8.6    +4.4  +8.6 (tolerance 20)  ok
+      port_registers      211     +0.0     -10.8    +11.2    +1.6  +11.2 (tolerance 20)  ok
+      other             16746     +0.0     -14.7    +44.1    -0.1  skew 58.8 (limit 80)  ok
+    hold buffers: 2287 cells, 166.7 um2 of 20827.8 um2 standard-cell area, 0.80% (limit 8%)  ok
+    SLVT: 27208 of 161216 cells, 16.88% (limit 25%)  ok
+    check_floorplan: 16 passed, 0 failed
+    SCAN SHIFT PASSED: 8 chains, 3511 shift cycles
+    FOUR-STATE PASS
+
+``make views`` wrote the GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and both SDC files.
+
+Routed outline
+--------------
+
+The routed database of r07 is at 55.8% in a core of 266.112 x 190.08 um (50,582 um2), at 1.400:1, in a die of
+270.432 x 194.4 um (52,572 um2), with the core 2.16 um inside the die on each side.
+
+Next
+----
+
+- An ECO stage on the routed database for setup, slew and the shift-mode hold above.
+- The macro gates hung, and the ACS group tuned, on global-route parasitics.
+- Synthesis that keeps the array registers' names, for sign-off's ``rtl``.

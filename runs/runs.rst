@@ -8,7 +8,10 @@ standard cells (area with taps) without the macros, at the last stage reached.
 The RTL is frozen at commit 717feb8 (``rtl/`` and ``tb/``), with coverage of 98.5% of lines and 97.0% of branches
 (sign-off ``coverage`` at commit 14b6276, no exclusion). Runs from r06 on take that RTL. The runs of the clock tree and
 routing called for no RTL change: the macro clock gates are sized by the flow, and setup and hold met at global route
-but for 1.4 ps on two endpoints.
+but for 1.4 ps on two endpoints. The bench changed twice after the freeze (commits d9514ef and 95f0ff3): its demapper
+and MAC port monitors wait for the third ``core_clk`` edge of the first reset, when the synchronized reset reaches the
+logic, since gate-level runs from random starts had failed on the power-up state. No check of the RTL changed, and the
+bench passes 18 of 18 items on the RTL and on the netlists (sign-off ``bench`` and ``gatesim``).
 
 .. list-table::
    :header-rows: 1
@@ -90,3 +93,14 @@ but for 1.4 ps on two endpoints.
      - 162,029
      - 21,124
      - ``r06_first_route.rst``
+   * - r07 first full pass: new outline, root buffer, clock on M5 to M7, from synthesis to GDS
+     - a325fb9
+     - GDS, whole sign-off run (DRC unfinished)
+     - -40.8 (sign-off extraction)
+     - -0.20
+     - functional met; shift -13.7
+     - 0
+     - 0 after detailed routing
+     - 161,216
+     - 21,023
+     - ``r07_full_pass.rst``
