@@ -75,7 +75,9 @@ Detailed routing
 
 Detailed routing ran on 12 threads with glibc's malloc arenas limited to twelve, at most eight iterations and no
 antenna repair after routing (global routing had found no antenna violation), alone on the machine with a 24 GB swap
-file. It ended clean after seven iterations::
+file, which is the same as ``MALLOC_ARENA_MAX=12 make route final FLOW_VARIANT=r07 NUM_CORES=12
+FLOW_ARGS='DETAILED_ROUTE_END_ITERATION=8 SKIP_ANTENNA_REPAIR_POST_DRT=1'``. It ended clean after seven iterations, so
+the cap on iterations did not act, and the router's own antenna check after routing found no violation::
 
     [INFO DRT-0199]   Number of violations = 35449.     (iteration 0, 32 minutes)
     [INFO DRT-0199]   Number of violations = 3882.      (iteration 1, 38 minutes)

@@ -95,7 +95,7 @@ bench passes 18 of 18 items on the RTL and on the netlists (sign-off ``bench`` a
      - ``r06_first_route.rst``
    * - r07 first full pass: new outline, root buffer, clock on M5 to M7, from synthesis to GDS
      - a325fb9
-     - GDS, whole sign-off run (DRC unfinished)
+     - GDS, whole sign-off run (SIGNOFF FAIL)
      - -40.8 (sign-off extraction)
      - -0.20
      - functional met; shift -13.7
