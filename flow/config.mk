@@ -31,6 +31,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # LVT first gives the flops and clock buffers; RVT carries the port drivers; SLVT serves the critical paths
 export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HDL_FRONTEND = slang
+# Arrays become registers named as in the RTL before synthesis proper (see the script)
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_memories.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 892.8
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
@@ -84,6 +86,11 @@ export LRX_SKEW_SCHEDULE = $(PROJECT_ROOT)/flow/skew_schedule.tsv
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# Run r07 met setup at global route (-0.4 ps) and missed it by 40.8 ps on the extracted database, and its slews at SS
+# came out up to 22% over the estimates (0.390 ns against the 0.32 ns limit): repair aims past both
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # REPORTS
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/upper_layer_rc.tcl

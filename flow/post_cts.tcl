@@ -36,7 +36,10 @@ source $::env(PROJECT_ROOT)/flow/hang_macro_clocks.tcl
 lrx_hang_macro_gates
 
 # SETUP AND HOLD REPAIR
+source $::env(PROJECT_ROOT)/flow/shift_hold.tcl
 repair_timing_helper
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 detailed_placement
 global_connect
 check_placement -verbose

@@ -868,16 +868,39 @@ module lrx_mmse #(
     op_y[OP_GAIN] = pack4(l5_g11.mantissa, 16'sd0, l5_g00.mantissa, 16'sd0);
   end
 
+  // Issue slots, one-hot and registered from the next state and cycle, so that the operand selects leave a register
+  // of their own. Decoded from state and cycle in the same cycle (run r07), the select took a 43-load buffer of 163 ps
+  // on the worst setup path at SS, from u_mmse.state into the multipliers' input registers.
+  logic [ISSUE-1:0] issue_slot;                    // issue_slot[c] == running && cycle == c
+  logic             scale_issue;                   // scale_issue == (state == SCALE && scale_step == 1)
+  logic             running_next;
+  logic [4:0]       cycle_next;
+
+  assign running_next = (state == SCALE && scale_step == 3'd6) || (running && !(boundary && round == 9'(ROUNDS - 1)));
+  assign cycle_next = (!running || boundary) ? 5'd0 : cycle + 5'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      issue_slot <= '0;
+      scale_issue <= 1'b0;
+    end else begin
+      for (int c = 0; c < ISSUE; c++) begin
+        issue_slot[c] <= running_next && cycle_next == 5'(c);
+      end
+      scale_issue <= (state == SCALE && scale_step == 3'd0);
+    end
+  end
+
   always_comb begin
     unit_x = '0;
     unit_y = '0;
     for (int i = 0; i < OPS; i++) begin
-      if (running && cycle == 5'(i / CMULS)) begin
+      if (issue_slot[i / CMULS]) begin
         unit_x[64*unit_of(i) +: 64] = unit_x[64*unit_of(i) +: 64] | op_x[i];
         unit_y[64*unit_of(i) +: 64] = unit_y[64*unit_of(i) +: 64] | op_y[i];
       end
     end
-    if (state == SCALE && scale_step == 3'd1) begin
+    if (scale_issue) begin
       unit_x[63:0] = pack4(s2_mantissa, 16'sd0, 16'sd0, 16'sd0);
       unit_y[63:0] = pack4(rho, 16'sd0, 16'sd0, 16'sd0);
     end
