@@ -19,8 +19,9 @@ fourstate:
 -include flow/flow.mk
 
 # CONTINUOUS INTEGRATION
-# Sources, bench, coverage and mutants by sign-off, then the flow through global placement with its own checks, the
-# early sign-off of the placed database and the floorplan check (in ci-place).
+# Sources, bench, coverage and mutants by sign-off, the flow through global placement with its own checks, the early
+# sign-off of the placed database and the floorplan check (in ci-place). The sign-off of the sources and the flow share
+# no files, so make -j 3 runs them side by side.
 .PHONY: ci ci-signoff
 ci: ci-signoff fourstate check-selftest ci-place signoff-early
 

@@ -4,8 +4,11 @@
 # mapped to flops, and each flop is then named by its position in that word (u_nco.y[0][199] in run r07), which the
 # sign-off comparison with the RTL cannot pair with the array element u_nco.y[9][19]: 1,694 registers of r07's
 # synthesized netlist had no partner. Mapped here, each word becomes a register of its own with the element's name.
-# Processes are converted without ROM inference, so that case tables stay logic, as sign-off reads the RTL.
-proc -norom
+# The frontend has converted the processes already; proc here only takes any that are left, without ROM inference.
+yosys proc -norom
 memory_collect
 memory_map
+
+# A read beyond an array's last word leaves the mapped read multiplexer undriven, which sign-off reads as 0
+setundef -undriven -zero
 opt_clean
