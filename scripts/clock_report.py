@@ -1,8 +1,10 @@
 """Achieved core_clk arrivals against the skew schedule, with insertion delay and skew, at each corner given.
 
-    python3 scripts/clock_report.py --schedule flow/skew_schedule.tsv --arrivals ss=SS.txt --arrivals ff=FF.txt
+    python3 scripts/clock_report.py --schedule flow/skew_schedule.tsv --arrivals ss=SS.txt --arrivals ff=FF.txt \
+        [--reasons doc/clock.rst]
 
-The arrival files come from scripts/clock_arrivals.tcl. Exits 1 on any miss or unreadable input.
+The arrival files come from scripts/clock_arrivals.tcl. With --reasons each group's row ends with its reason from
+the clock note's 'Schedule' table. Exits 1 on any miss or unreadable input.
 """
 import argparse
 import fnmatch
@@ -38,6 +40,39 @@ def read_schedule(path):
     if not rows:
         raise InputError(f"{path}: empty schedule")
     return rows
+
+
+def read_reasons(path):
+    lines = open(path).read().splitlines()
+    starts = [number for number, line in enumerate(lines) if line.strip() == ".. list-table:: Schedule"]
+    if len(starts) != 1:
+        raise InputError(f"{path}: no single list-table 'Schedule'")
+    rows = []
+    row_indent = None
+    for line in lines[starts[0] + 1:]:
+        text = line.strip()
+        if not text or text.startswith(":"):
+            continue
+        indent = len(line) - len(line.lstrip())
+        if indent == 0:
+            break
+        if text.startswith("* -"):
+            row_indent = indent
+            rows.append([text[3:].strip()])
+        elif rows and indent == row_indent + 2 and (text == "-" or text.startswith("- ")):
+            rows[-1].append(text[1:].strip())
+        elif rows:
+            rows[-1][-1] = f"{rows[-1][-1]} {text}".strip()
+    if not rows or "Group" not in rows[0] or "Reason" not in rows[0]:
+        raise InputError(f"{path}: the 'Schedule' table has no Group and Reason columns")
+    group_column = rows[0].index("Group")
+    reason_column = rows[0].index("Reason")
+    reasons = {}
+    for row in rows[1:]:
+        if len(row) != len(rows[0]):
+            raise InputError(f"{path}: a row of the 'Schedule' table has {len(row)} cells, not {len(rows[0])}")
+        reasons[row[group_column].strip("`")] = row[reason_column].replace("``", "")
+    return reasons
 
 
 def read_arrivals(path):
@@ -78,7 +113,7 @@ def group_of(sink, schedule):
     return None
 
 
-def report_corner(corner, sinks, schedule):
+def report_corner(corner, sinks, schedule, reasons=None):
     misses = []
     registers = [sink["arrival"] for sink in sinks if sink["kind"] == "register"]
     mean = sum(registers) / len(registers)
@@ -97,7 +132,8 @@ def report_corner(corner, sinks, schedule):
             continue
         members[row["group"]].append(sink)
 
-    print(f"  {'group':<16}{'sinks':>7}{'target':>9}{'earliest':>10}{'latest':>9}{'mean':>8}{'worst':>8}  verdict")
+    print(f"  {'group':<16}{'sinks':>7}{'target':>9}{'earliest':>10}{'latest':>9}{'mean':>8}{'worst':>8}  verdict"
+          + ("  reason" if reasons is not None else ""))
     for row in schedule:
         group = members[row["group"]]
         if not group:
@@ -121,7 +157,8 @@ def report_corner(corner, sinks, schedule):
             if verdict != "ok":
                 misses.append(f"{corner} group {row['group']} off its arrival by {worst:+.1f} ps")
         print(f"  {row['group']:<16}{len(group):>7}{target:>+9.1f}{min(offsets):>+10.1f}{max(offsets):>+9.1f}"
-              f"{sum(offsets) / len(offsets):>+8.1f}  {worst_text}  {verdict}")
+              f"{sum(offsets) / len(offsets):>+8.1f}  {worst_text}  {verdict}"
+              + (f"  {reasons.get(row['group']) or '-'}" if reasons is not None else ""))
     return misses
 
 
@@ -129,15 +166,22 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--schedule", required=True)
     parser.add_argument("--arrivals", action="append", required=True, help="CORNER=FILE, corner ss or ff")
+    parser.add_argument("--reasons", help="the clock note, whose 'Schedule' table gives each group's reason")
     args = parser.parse_args()
     misses = []
     try:
         schedule = read_schedule(args.schedule)
+        reasons = None
+        if args.reasons:
+            reasons = read_reasons(args.reasons)
+            for row in schedule:
+                if row["kind"] != "rest" and not reasons.get(row["group"]):
+                    raise InputError(f"{args.reasons}: no reason for group {row['group']}")
         for item in args.arrivals:
             corner, _, path = item.partition("=")
             if corner not in ("ss", "ff") or not path:
                 raise InputError(f"--arrivals {item}: give ss=FILE or ff=FILE")
-            misses += report_corner(corner, read_arrivals(path), schedule)
+            misses += report_corner(corner, read_arrivals(path), schedule, reasons)
     except (InputError, OSError) as error:
         print(f"FAIL: {error}")
         return 1
