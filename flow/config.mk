@@ -92,6 +92,12 @@ export SETUP_SLACK_MARGIN = 20
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
+# DETAILED ROUTING
+# Run r07 routed clean in seven iterations; the cap keeps a run that does not converge from taking the session
+export DETAILED_ROUTE_END_ITERATION = 8
+# Global routing's antenna repair leaves none, and the router's own check after routing found none in r07
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # REPORTS
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/upper_layer_rc.tcl
 export SKIP_REPORT_METRICS = 1
