@@ -36,10 +36,52 @@ cts:
 route:
 	$(ORFS) route
 
-# Fill, extraction, final reports and the merged GDS
+# Fill, extraction, final reports and the merged GDS, then the ECO on the routed database
 final:
 	$(ORFS) finish
 	$(ORFS) gds
+	$(MAKE) --no-print-directory eco
+
+# ECO ON THE ROUTED DATABASE
+# The ECO runs once for each new 6_report.log. ORFS's report and GDS steps then rewrite the 6_final files from its
+# database, and the pre-ECO files stay beside them as 6_final_pre_eco.*, from which a run that stopped half way starts
+# again. ECO_STOP=route stops before detailed routing, and ECO_START=route resumes there. The thread count is pinned,
+# so that the ECO repeats exactly.
+ECO_RUN = $(ORFS) run NUM_CORES=4
+ECO_PRE = $(FLOW_RESULTS)/6_final_pre_eco
+ECO_STARTED = $(FLOW_RESULTS)/6_eco.started
+ECO_DONE = $(FLOW_RESULTS)/6_eco.done
+ECO_REPORTS = $(FLOW_WORK)/reports/asap7/lrx_top/$(FLOW_VARIANT)
+ECO_FIGURES = $(ECO_REPORTS)/6_eco_figures.rpt
+ECO_STOP ?=
+ECO_START ?=
+ECO_MEASURE = $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl ECO_FIGURES=$(ECO_FIGURES)
+
+.PHONY: eco
+eco: $(ECO_DONE)
+
+$(ECO_DONE): $(FLOW_WORK)/logs/asap7/lrx_top/$(FLOW_VARIANT)/6_report.log
+	if [ ! -f $(ECO_STARTED) ]; then \
+		for kind in odb spef gds sdc v def; do cp $(FLOW_RESULTS)/6_final.$$kind $(ECO_PRE).$$kind || exit 1; done; \
+		mkdir -p $(ECO_REPORTS) && rm -f $(ECO_FIGURES) && \
+		$(ECO_MEASURE) RUN_LOG_NAME_STEM=6_eco_before_shift CHECK_ODB=$(ECO_PRE).odb CHECK_SPEF=$(ECO_PRE).spef \
+			CHECK_SDC=$(CURDIR)/$(SHIFT_SDC) ECO_LABEL="before ECO, shift" && \
+		touch $(ECO_STARTED); \
+	fi
+	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco$(if $(ECO_START),_from_$(ECO_START)) \
+		ECO_STOP=$(ECO_STOP) ECO_START=$(ECO_START)
+	if [ -n "$(ECO_STOP)" ]; then echo "eco: stopped before detailed routing, the ECO is not complete"; exit 1; fi
+	cp $(ECO_PRE).sdc $(FLOW_RESULTS)/6_1_fill.sdc
+	$(ORFS) NUM_CORES=4 do-6_report do-gds
+	cp $(ECO_PRE).sdc $(FLOW_RESULTS)/6_final.sdc
+	$(ECO_MEASURE) RUN_LOG_NAME_STEM=6_eco_after_func CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef \
+		CHECK_SDC= ECO_LABEL="after ECO, func with shift budgets"
+	$(ECO_MEASURE) RUN_LOG_NAME_STEM=6_eco_after_shift CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef \
+		CHECK_SDC=$(CURDIR)/$(SHIFT_SDC) ECO_LABEL="after ECO, shift"
+	cat $(ECO_REPORTS)/6_eco_changes.rpt $(ECO_REPORTS)/6_eco_before.rpt $(ECO_FIGURES) > $(ECO_REPORTS)/6_eco.rpt
+	cat $(ECO_REPORTS)/6_eco.rpt
+	rm $(ECO_STARTED)
+	touch $@
 
 # CI: through global placement, then constraints, macros and supplies on the placed database
 ci-place: global-place
