@@ -165,6 +165,10 @@ module lrx_tb;
     forever #(REG_PERIOD / 2.0) reg_clk = ~reg_clk;
   end
 
+  // Frame on air, kept in a variable so that wait statements need no function call. It follows pin_index a quarter
+  // period after each rising adc_a_clk edge, with the I value, so that no extra time step is simulated.
+  int cur_frame = -1;
+
   // SAMPLE PORTS
   // Data is centre-aligned: I is stable around the rising edge and Q around the falling edge.
   logic streaming = 1'b0;
@@ -188,6 +192,7 @@ module lrx_tb;
     #(ADC_PERIOD / 4.0);
     a_word = sample_a(pin_index);
     adc_a_data = a_word[11:0];
+    cur_frame = current_frame();
   end
 
   always @(negedge adc_a_clk) begin
@@ -208,14 +213,6 @@ module lrx_tb;
     #(ADC_PERIOD / 4.0);
     b_word = sample_b(pin_index + 1);
     adc_b_data = b_word[23:12];
-  end
-
-  // Frame on air, kept in a variable so that wait statements need no function call.
-  int cur_frame = -1;
-
-  always @(posedge adc_a_clk) begin
-    #1;
-    cur_frame = current_frame();
   end
 
   function automatic int current_frame();
@@ -373,6 +370,10 @@ module lrx_tb;
   real bias_variance [2];
   int  bias_count [2];
   real worst_bias = 0.0;
+  int  frame_error_count [MAX_FRAMES][2];
+  real frame_error_sum [MAX_FRAMES][2][2];
+  real frame_error_square [MAX_FRAMES][2][2];
+  real worst_frame_bias = 0.0;
   int  bin_in_symbol = 0;
   int  beat_frame = -1;
   real symbol_done_time [MAX_FRAMES][64];
@@ -421,15 +422,43 @@ module lrx_tb;
     clear_bias();
   endtask
 
+  // Over a whole frame the block's error against the model must have no mean beyond half an LSB, the most that
+  // rounding to nearest can leave, plus four standard errors of the frame's own scatter. The scatter is measured
+  // rather than taken from the tolerances, which allow for window shifts that move the noise, so a low-order
+  // arithmetic fault that biases one stream by an LSB fails here although no symbol's mean leaves its bound.
+  task automatic check_frame_bias(int frame);
+    for (int stream = 0; stream < 2; stream++) begin
+      int count;
+      count = frame_error_count[frame][stream];
+      if (count >= 100) begin
+        for (int part = 0; part < 2; part++) begin
+          real mean;
+          real deviation;
+          real bound;
+          mean = frame_error_sum[frame][stream][part] / real'(count);
+          deviation = $sqrt((frame_error_square[frame][stream][part] - real'(count) * mean * mean) / real'(count - 1));
+          bound = 0.5 + 4.0 * deviation / $sqrt(real'(count));
+          if (magnitude(mean) / bound > worst_frame_bias) worst_frame_bias = magnitude(mean) / bound;
+          if (magnitude(mean) > bound) begin
+            fail($sformatf("frame %0d stream %0d: mean %s error %.2f LSB over %0d bins (deviation %.2f), at most %.2f allowed",
+                           frame, stream, part == 0 ? "I" : "Q", mean, count, deviation, bound));
+          end
+        end
+      end
+    end
+  endtask
+
   // POWER-UP STATE
-  // The reset synchronizer asserts its output on the second core_clk edge, and the logic takes it as a synchronous
-  // reset on the third, so until then the ports show the power-up state of their flops. The port monitors start after
-  // the third edge in reset; outputs in a later reset are still judged, as is port activity after each reset.
+  // The reset is low from time zero, so the synchronizer's asynchronous clear may act only on the first core_clk
+  // edge. Its output is then low after the third edge and the logic takes it as a synchronous reset on the fourth, so
+  // until then the ports show the power-up state of their flops. The port monitors start after the fourth edge in
+  // reset; outputs in a later reset are still judged, as is port activity after each reset.
+  localparam int POWER_UP_EDGES = 4;
   int core_reset_edges = 0;
-  always @(posedge core_clk) if (!core_rst_n && core_reset_edges < 3) core_reset_edges <= core_reset_edges + 1;
+  always @(posedge core_clk) if (!core_rst_n && core_reset_edges < POWER_UP_EDGES) core_reset_edges <= core_reset_edges + 1;
 
   always @(posedge core_clk) begin
-    if (core_reset_edges == 3 && dm_valid && dm_ready) begin
+    if (core_reset_edges == POWER_UP_EDGES && dm_valid && dm_ready) begin
       int frame;
       frame = current_frame();
       if (frame != beat_frame) begin
@@ -478,6 +507,11 @@ module lrx_tb;
               bias_sum[stream][1] += real'(actual_q - wanted_q);
               bias_variance[stream] += real'(limit * limit) / 25.0;
               bias_count[stream]++;
+              frame_error_count[frame][stream]++;
+              frame_error_sum[frame][stream][0] += real'(actual_i - wanted_i);
+              frame_error_sum[frame][stream][1] += real'(actual_q - wanted_q);
+              frame_error_square[frame][stream][0] += real'((actual_i - wanted_i) * (actual_i - wanted_i));
+              frame_error_square[frame][stream][1] += real'((actual_q - wanted_q) * (actual_q - wanted_q));
             end
             // A tolerance of 255 marks a bin that the model cannot predict (an empty subchannel's estimate, the
             // pilots of a two-stream VHT-LTF).
@@ -520,7 +554,7 @@ module lrx_tb;
   int good_reports [MAX_FRAMES];
 
   always @(posedge core_clk) begin
-    if (core_reset_edges == 3 && mac_sig_valid) begin
+    if (core_reset_edges == POWER_UP_EDGES && mac_sig_valid) begin
       int frame;
       frame = current_frame();
       if (frame < 0) begin
@@ -748,6 +782,8 @@ module lrx_tb;
         fail($sformatf("frame %0d: %0d symbols, expected %0d", frame, symbols_seen[frame], expected_symbols));
       end
 
+      check_frame_bias(frame);
+
       // escalation latency from the last SIG2 sample at the pins to rf_wake_req
       if (frame_flag(frame, 8)) begin
         int last_sig;
@@ -825,6 +861,7 @@ module lrx_tb;
     end
     if (worst_escalation >= 0) $display("FIGURE escalation_cycles %0d", worst_escalation);
     $display("largest symbol mean error %.2f of its bound", worst_bias);
+    $display("largest frame mean error %.2f of its bound", worst_frame_bias);
   endtask
 
   // WATCHDOG AND SCENARIOS
@@ -844,6 +881,20 @@ module lrx_tb;
     scenario_done = 1'b1;
   end
 
+  // END OF A RUN
+  // Every case ends with 16 us of noise. The run ends once STATUS shows listening with no beat offered, polled each
+  // microsecond, and at the latest 25 us after the last sample.
+  task automatic wait_until_idle();
+    logic [31:0] data;
+    real         limit;
+    limit = $realtime + 2000.0 * ADC_PERIOD;
+    reg_read_word(16'h0008, data);
+    while ((data[3:0] != 4'd0 || dm_valid || rf_wake_req) && $realtime < limit) begin
+      #1000;
+      reg_read_word(16'h0008, data);
+    end
+  endtask
+
   // MAIN SEQUENCE
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "formats";
@@ -851,6 +902,13 @@ module lrx_tb;
     foreach (reports_seen[index]) reports_seen[index] = 0;
     foreach (good_reports[index]) good_reports[index] = 0;
     foreach (truncation_allowed[index]) truncation_allowed[index] = 1'b0;
+    foreach (frame_error_count[frame, stream]) begin
+      frame_error_count[frame][stream] = 0;
+      for (int part = 0; part < 2; part++) begin
+        frame_error_sum[frame][stream][part] = 0.0;
+        frame_error_square[frame][stream][part] = 0.0;
+      end
+    end
     clear_bias();
     load_case();
 
@@ -869,8 +927,9 @@ module lrx_tb;
     streaming = 1'b1;
 
     started = 1'b1;
-    wait (pin_index >= sample_count + 2000);
+    wait (pin_index >= sample_count);
     wait (scenario_done);
+    wait_until_idle();
 
     final_checks();
     if (errors == 0) $display("BENCH PASS");
