@@ -43,9 +43,9 @@ Channel
 
 Each receive chain sees every transmit antenna through its own tapped delay line (``model/channel.py``), with taps
 at integer delays up to 12 samples, so that the channel stays inside the guard interval left after the 32-sample
-window back-off and a 16-sample detector error. Two profiles are used. The ordinary one is a direct path with three
-weaker echoes (notches no deeper than 9 dB). The deep-fade one has two nearly equal paths. Each path has unit
-energy.
+window back-off and a 16-sample detector error. Three profiles are used. The ordinary one is a direct path with three
+weaker echoes (notches no deeper than 9 dB). The deep-fade one has two nearly equal paths. The flat one is a single
+path, so one gain and one phase hold across the band. Each path has unit energy.
 
 The SNR of a frame is the ratio of signal power to noise power per occupied subcarrier of its data field on
 chain A. Noise is white over the 80 MHz channel and independent per chain. Chain B can be weaker and noisier
@@ -54,7 +54,9 @@ is scaled to 256 LSB RMS per ADC (I and Q each), then rounded and clipped to 12 
 ``levels`` run a frame can set another ADC level, given in dB against 256 LSB RMS for signal and noise together,
 or as the fraction of full scale that its largest I or Q value reaches on either chain. The noise level
 changes only inside the gaps between frames, on a ramp, so that a step in the noise floor cannot look like a
-plateau.
+plateau. A frame can also raise the noise density of single 20 MHz subchannels over the white floor, as an
+overlapping neighbour would. That noise is filtered from its own generator and lasts for the frame, so the white
+noise of every run stays as it was.
 
 Reference receiver
 ------------------
@@ -63,8 +65,8 @@ The receiver (``model/receiver.py``) follows the interface specification step by
 
 * Detector on chain A: delayed autocorrelation over 64 samples, plateau while abs(C) >= 0.70 P and P >> 20 >= 64,
   end confirmed after 16 failing samples in a row, stf_end_index = confirming sample - 32. The model's windows come
-  from this detector, not from the known frame timing. Over all generated frames its stf_end error is -7 to +15
-  samples (mean +0.3).
+  from this detector, not from the known frame timing. Over all generated frames its stf_end error is -10 to +15
+  samples (mean +0.4).
 * Coarse CFO from C in the middle of the plateau, derotation from the L-STF end on. L-LTF windows at w1 and
   w1 + 256, per-subchannel signal and noise sums, fine CFO from the active subchannels, applied from w1 + 576 with
   the phase jump of 5/4 of the fine angle.
@@ -102,7 +104,17 @@ Over a symbol the bench also tests the mean error of I and of Q of each stream a
 independent noise and zero-mean constellation points, so the sum of the N errors has a deviation of sqrt(sum s^2),
 where s = tol / 5 bounds the deviation of each bin. The sum must stay within 4 sqrt(sum s^2) + 1.5 N LSB, the last
 term for the block's rounding. A bias common to every bin, which a per-bin tolerance of 35 to 80 LSB lets through,
-fails here at a few LSB. Over the twelve runs the largest mean error was 0.20 of this bound.
+fails here at a few LSB. In the twelve runs on the RTL of commit 8f79bb6 the largest mean error was 0.15 of this
+bound, in ``workload``.
+
+Over a whole frame the bench tests the same means once more, against the scatter that the frame itself shows. For
+each stream and each of I and Q with at least 100 checked bins, the mean error must stay within 0.5 LSB plus four
+standard errors, where the standard error is the sample deviation of the frame's errors over the square root of
+their number. Half an LSB is the most that rounding to nearest can leave. The tolerances above allow for a window
+that moves the noise, but the block and the model read the same samples, and the error that we see is 0.3 to 5 LSB
+RMS against tolerances of 10 to 95 LSB. A fault in a low-order product bit that pulls one stream's Q down by an LSB
+on average therefore passes every symbol's bound and fails here. In the same runs the largest frame mean error was
+0.34 of this bound, in ``fading``.
 
 Two kinds of bins are not checked (tolerance FF). In a legacy frame the three empty subchannels have an L-LTF
 estimate of pure noise, so their equalized value cannot be predicted. In a VHT frame with two streams the pilot
@@ -174,15 +186,18 @@ is 1/14 of a sample.
      - 212,800
    * - levels
      - VHT 80 MCS 2 at -18 dB (30 dB SNR), HT 20 MCS 0 at -6 dB (14 dB), VHT 40 MCS 5 at +4 dB (24 dB), VHT 20
-       MCS 1 with its largest value at 0.96 of full scale (30 dB, +150 kHz), minimum energy lowered to 8
-     - 19,680
-     - 275,520
+       MCS 1 with its largest value at 0.96 of full scale (30 dB, +150 kHz), VHT 80 MCS 1 at -12 dB (deep fades,
+       three subchannels 18 dB noisier) and VHT 40 MCS 1 at -15 dB (upper subchannel 18 dB noisier), both with
+       bins not checked, VHT 40 NSTS 2 MCS 3 at -20 dB (40 dB, flat), minimum energy lowered to 8
+     - 35,040
+     - 490,560
 
-Together the runs are 200,960 samples, about 2.8 million core cycles.
+Together the runs are 216,320 samples, about 3.0 million core cycles. A run ends when STATUS shows the block
+listening with no beat offered, polled each microsecond from the last sample on, or 25 us after the last sample.
 
 The ``levels`` run writes 8 to the minimum energy of DETECT, and the model's detector uses the same floor, so that
-the frame at -18 dB (32 LSB RMS) is still detected. Across the gap before the 14 dB frame the noise rises to about
-52 LSB RMS, above that floor. The two near full scale frames reach 1,810 and 1,759 LSB without
+the frames at -18 and -20 dB (32 and 26 LSB RMS) are still detected. Across the gap before the 14 dB frame the
+noise rises to about 52 LSB RMS, above that floor. The two near full scale frames reach 1,869 and 1,997 LSB without
 clipping. A frame with an ADC value above 2,488 LSB in magnitude would reach the NCO's output saturation, but at
 these crest factors no such value occurs before the I or Q value clips, so that line stays unreached.
 
@@ -194,13 +209,27 @@ estimate to at least 32 squared, a floor that the interface specification does n
 scale. The weight unit now stores each bin's W as 13-bit mantissas with the bin's own output shift and clamps the
 noise only to at least 1, and the whole run passes.
 
-The port monitors start after the third ``core_clk`` edge of the first reset. The reset synchronizer drives its
-output low on the second edge and the core's logic takes it as a synchronous reset on the third, so until then the
-ports show the power-up state of their flops. Gate-level runs from random starts failed on those edges, with "good
-report before any frame" and "demapper beat before any frame" (seed 2 of the synthesized netlist, and every start of the
-three runs simulated on the global-routed netlist of run r06), until the monitors waited for them. With the wait,
-sign-off's gatesim passes 24 of 24 on that netlist. RTL runs start from zeros and never showed it.
-Outputs in any later reset are still judged.
+The last three frames of ``levels`` test the signal-field and weight arithmetic where the values are small. The
+signal-field path sums conj(h) y over the subchannels with weights of 256 times the least subchannel noise over each
+subchannel's own, and keeps each sum as a 5-bit mantissa and an exponent. With subchannels 18 dB noisier their
+weights fall to about 4, and at -12 and -15 dB some VHT-SIG-A2 values on the QBPSK axis come out between 16 and 63,
+where the exponent of a wrong leading-one position wraps and zeroes the soft bits of the whole symbol. The two-stream
+frame at -20 dB has a flat channel, so every bin has the same weights, and its products are small enough that a
+low-order bit of a product moves the rounded output. The run now draws from seed 241, since with the added frames
+seed 12 left the +4 dB frame 2.9 dB from its threshold, inside the generator's 3 dB margin. In trial runs the block
+did not decode L-SIG at -21 dB on a flat channel (a VHT 80 and an HT 40 frame) nor at -24 and -27 dB, while the model
+did, so no frame goes below -20 dB.
+
+The port monitors start after the fourth ``core_clk`` edge of the first reset. The reset is low from time zero, so
+the synchronizer's asynchronous clear may only act on the first edge. Its output is then low after the third edge,
+and the core's logic takes it as a synchronous reset on the fourth, so until then the ports show the power-up state
+of their flops. Gate-level runs from random starts failed on the first edges, with "good report before any frame"
+and "demapper beat before any frame" (seed 2 of the synthesized netlist, and every start of the three runs simulated
+on the global-routed netlist of run r06), until the monitors waited for three edges. With that wait sign-off's
+gatesim passed 24 of 24 on that netlist. Three edges were still one short. Mutant runs also start the RTL from random
+values, and once the bench had changed, ``backpressure`` failed "demapper beat before any frame" on the fourth edge
+with no mutant on, which would have counted every mutant as caught. RTL bench runs start from zeros and never showed
+it. Outputs in any later reset are still judged.
 
 What the model leaves out
 -------------------------
@@ -237,4 +266,4 @@ annex SIGNAL field and reports::
     ...
     5 passed, 4 failed
 
-with exit status 1. Without ``--bad-input`` the full check reports 122 passed, 0 failed.
+with exit status 1. Without ``--bad-input`` the full check reports 129 passed, 0 failed.

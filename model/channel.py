@@ -18,6 +18,7 @@ class ChannelSpec:
     chain_b_noise_db: float = 0.0  # chain B noise power relative to chain A
     level_db: float = 0.0          # ADC level relative to SIGNAL_RMS, signal and noise together
     peak: float = None             # if set, level so that the largest I or Q of either chain is this fraction of full scale
+    subchannel_noise_db: tuple = (0.0, 0.0, 0.0, 0.0)   # noise density per 20 MHz subchannel against the white floor
     seed: int = 0
 
 
@@ -61,6 +62,15 @@ def apply_paths(samples, paths_of_chain):
 def noise_variance(snr_db, occupied_tones):
     """Complex noise variance per sample, in units of unit signal power, for a per-tone SNR."""
     return phy.FFT_SIZE / (occupied_tones * 10 ** (snr_db / 10))
+
+
+def subchannel_noise(length, variance, levels_db, rng):
+    """Complex noise that raises each 20 MHz subchannel's density to its level over a white floor of this variance."""
+    frequency = np.fft.fftfreq(length)
+    subchannel = np.clip(np.floor((frequency + 0.5) * 4).astype(int), 0, 3)
+    extra = np.array([10 ** (level / 10) - 1 for level in levels_db])[subchannel]
+    white = np.sqrt(variance / 2) * (rng.standard_normal(length) + 1j * rng.standard_normal(length))
+    return np.fft.ifft(np.fft.fft(white) * np.sqrt(extra))
 
 
 def quantise(signal):

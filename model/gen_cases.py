@@ -42,6 +42,14 @@ Each run folder holds ``adc_a.hex``, ``adc_b.hex``, ``frames.hex``, ``bins.hex``
   with ok clear may follow inside that frame's span.
 * In the wake run, the first frame is meant for a missing acknowledge and the second for an
   acknowledge after the first HLTF window (word 9). Both expect the fallback.
+
+Clock report cases
+------------------
+
+``clock_report/`` holds the inputs of the clock report's own test, written by
+``tests/cases/clock_report/make_cases.py``: a schedule, one set of arrivals that passes and three that must fail (a
+port register 35 ps late, a register with no clock arrival, and a register 90 ps late, which breaks both the skew and
+the insertion delay limits). ``make check-selftest`` runs them.
 """
 
 

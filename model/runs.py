@@ -122,13 +122,19 @@ RUNS = [
         Entry(vht(20, 5), link(14, 112, cfo_hz=-180e3), check_bins=False),
         Entry(vht(40, 3, data=2, short_gi=True), link(10, 113, cfo_hz=120e3), check_bins=False),
     ]),
-    # The minimum energy is lowered to 8 so that the frame at -18 dB is still detected. The noise that rises
-    # before the 14 dB frame is then above the detector's floor.
-    Run("levels", 12, [
+    # The minimum energy is lowered to 8 so that the frames at -18 dB are still detected. The noise that rises
+    # before the 14 dB frame is then above the detector's floor. The fifth and sixth frames carry 18 dB more noise
+    # in some subchannels, whose signal-field weights fall to about 4 against 255, so that some QBPSK values of
+    # VHT-SIG-A2 fall below 64. The seventh has two streams on a flat channel, so one phase holds across its bins.
+    Run("levels", 241, [
         Entry(vht(80, 2), link(30, 121, level_db=-18)),
         Entry(ht(20, 0), link(14, 122, level_db=-6)),
         Entry(vht(40, 5), link(24, 123, level_db=4)),
         Entry(vht(20, 1), link(30, 124, peak=0.96, cfo_hz=150e3)),
+        Entry(vht(80, 1), link(30, 125, taps="deep", level_db=-12, subchannel_noise_db=(0, 18, 18, 18)),
+              check_bins=False),
+        Entry(vht(40, 1), link(30, 126, level_db=-15, subchannel_noise_db=(0, 18, 0, 0)), check_bins=False),
+        Entry(vht(40, 3, data=3, nsts=2), link(40, 127, taps="flat", level_db=-20)),
     ], register_writes=[(0x00C, 0x0008_20B4)], min_energy=0x0008),
 ]
 
@@ -176,6 +182,12 @@ def assemble(run):
             signal[c, n] += received[c] * adc_gain
         variance = channel.noise_variance(spec.snr_db, occupied_tones(record.entry.frame)) * adc_gain ** 2
         level = np.array([variance, variance * 10 ** (spec.chain_b_noise_db / 10)])
+
+        # coloured noise has its own generator, so that the white noise of every run stays as it was
+        if any(spec.subchannel_noise_db):
+            band_rng = np.random.default_rng(spec.seed + 2000)
+            for c in range(2):
+                signal[c, n] += channel.subchannel_noise(len(n), level[c], spec.subchannel_noise_db, band_rng)
         knots += [record.start - NOISE_RAMP, record.start + frame.length + NOISE_RAMP]
         levels += [level, level]
         unit = channel.ADC_UNIT ** 2
