@@ -86,10 +86,10 @@ export LRX_SKEW_SCHEDULE = $(PROJECT_ROOT)/flow/skew_schedule.tsv
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
-# Run r07 met setup at global route (-0.4 ps) and missed it by 40.8 ps on the extracted database, and its slews at SS
-# came out up to 22% over the estimates (0.390 ns against the 0.32 ns limit): repair aims past both
-export SETUP_SLACK_MARGIN = 20
-export SLEW_MARGIN = 20
+# Margins from run r07's estimate against its extraction (runs/r07_correlation.rst): long nets and buffer trees read
+# up to 53 ps optimistic on global-route parasitics, and long nets' slews up to 28% low
+export SETUP_SLACK_MARGIN = 50
+export SLEW_MARGIN = 25
 export CAP_MARGIN = 20
 
 # DETAILED ROUTING
