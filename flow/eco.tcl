@@ -40,7 +40,7 @@ if {$start == ""} {
     if {[env_var_exists_and_non_empty ECO_SPEF_FAST]} { set spef_fast $::env(ECO_SPEF_FAST) }
     eco_load $results/6_final_pre_eco.odb $spef_slow $spef_fast
     set block [ord::get_db_block]
-        file delete $reports/6_eco_before.rpt
+    file delete $reports/6_eco_before.rpt
     eco_figures "before ECO, func with shift budgets" $reports/6_eco_before.rpt
     eco_step "timing before the ECO"
 
@@ -198,7 +198,7 @@ for {set attempt 1} {1} {incr attempt} {
     set route_log ""
     if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} break
     set access_nets [eco_access_nets "$message\n$route_log"]
-    if {$attempt >= 3 || ![llength $access_nets]} { error "eco: detailed_route failed: $message" }
+    if {$attempt > 3 || ![llength $access_nets]} { error "eco: detailed_route failed: $message" }
     puts "eco: DRT-1231 on [llength $access_nets] nets, routing again without their wires: $access_nets"
     foreach name $access_nets {
         set net [$block findNet $name]
