@@ -47,10 +47,7 @@ final:
 # database, and the pre-ECO files stay beside them as 6_final_pre_eco.*, from which a run that stopped half way starts
 # again. ECO_STOP=route stops before detailed routing, and ECO_START=route resumes there. The thread count is pinned,
 # so that the ECO repeats exactly.
-# The ECO times on extracted parasitics, where only the new wires are estimated, so it keeps margins of its own in
-# place of the flow's, which cover the global-route estimate's error
-ECO_MARGINS = SETUP_SLACK_MARGIN=20 HOLD_SLACK_MARGIN=10 SLEW_MARGIN=20 CAP_MARGIN=20
-ECO_RUN = $(ORFS) run NUM_CORES=4 $(ECO_MARGINS)
+ECO_RUN = $(ORFS) run NUM_CORES=4
 ECO_PRE = $(FLOW_RESULTS)/6_final_pre_eco
 ECO_STARTED = $(FLOW_RESULTS)/6_eco.started
 ECO_DONE = $(FLOW_RESULTS)/6_eco.done
@@ -176,18 +173,64 @@ own-checks:
 	$(MAKE) --no-print-directory -k clock-report cell-report check-routed scan-sim fourstate
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and both modes' SDC. Each corner's Liberty is written in a
-# session of its own, since with both corners loaded the fast view takes the slow clock-to-output.
+# GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, both modes' SDC and the clock report, then each view read
+# back by the tool that uses it. Each corner's Liberty is written in a session of its own, since with both corners
+# loaded the fast view takes the slow clock-to-output. ASAP7 has one extraction model, so one SPEF serves both
+# corners.
 VIEWS_DIR = build/views
+VIEWS_REPORT_DIR = $(REPORT_DIR)/views
 VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl CHECK_ODB=$(FINAL_ODB) LRX_VIEWS=1 \
 	CHECK_SDC=$(CURDIR)/constraints/lrx_top_func.sdc CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR)
+VIEW_READ = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/read_views.tcl VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR) \
+	VIEW_REPORT_DIR=$(CURDIR)/$(VIEWS_REPORT_DIR)
+VIEW_READ_TIMING = $(VIEW_READ) VIEW_CHECK=timing CORNERS='slow fast'
+CLOCK_REPORT_ARGS = --schedule $(SCHEDULE) --reasons doc/clock.rst --arrivals ss=$(REPORT_DIR)/arrivals_ss.txt \
+	--arrivals ff=$(REPORT_DIR)/arrivals_ff.txt
 
-.PHONY: views
-views:
+.PHONY: views views-write views-read views-selftest
+views: views-write
+	$(MAKE) --no-print-directory views-read
+
+# A clock report with misses is still handed over; a report that could not be made stops the target
+views-write:
 	mkdir -p $(VIEWS_DIR)
+	rm -f $(VIEWS_DIR)/lrx_top*
 	$(VIEW_RUN) CORNERS=slow RUN_LOG_NAME_STEM=views_slow
 	$(VIEW_RUN) CORNERS=fast RUN_LOG_NAME_STEM=views_fast
 	cp $(FINAL_GDS) $(VIEWS_DIR)/lrx_top.gds
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/lrx_top.spef
 	cp constraints/lrx_top_func.sdc constraints/lrx_top_shift.sdc $(VIEWS_DIR)/
+	rm -f $(REPORT_DIR)/clock_report.txt
+	$(MAKE) --no-print-directory clock-report || grep -q '^clock report: FAIL (' $(REPORT_DIR)/clock_report.txt
+	python3 scripts/clock_report.py $(CLOCK_REPORT_ARGS) > $(VIEWS_DIR)/lrx_top_clock_report.txt || \
+		grep -q '^clock report: FAIL (' $(VIEWS_DIR)/lrx_top_clock_report.txt
+	cat $(VIEWS_DIR)/lrx_top_clock_report.txt
 	ls -l $(VIEWS_DIR)
+
+# check_setup without its input-delay check, which flow/read_views.tcl replaces: the resets have no input delay and
+# are bounded by set_max_delay. The shift mode also leaves out the unconstrained-endpoint check, since with scan_en
+# held at 1 no edge passes a clock gate and the endpoints behind the macro and Viterbi gates are untimed (see FLOW_SDC
+# above; 4,743 endpoints in run r07).
+VIEW_CHECKS_FUNC = -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks
+VIEW_CHECKS_SHIFT = -no_output_delay -multiple_clock -no_clock -loops -generated_clocks
+views-read:
+	mkdir -p $(VIEWS_REPORT_DIR)
+	rm -f $(VIEWS_REPORT_DIR)/pins_*.txt
+	$(VIEW_READ) VIEW_CHECK=abstract RUN_LOG_NAME_STEM=views_read_abstract
+	$(VIEW_READ_TIMING) VIEW_SDC=$(CURDIR)/$(VIEWS_DIR)/lrx_top_func.sdc VIEW_SETUP_CHECKS='$(VIEW_CHECKS_FUNC)' \
+		RUN_LOG_NAME_STEM=views_read_func
+	diff $(VIEWS_REPORT_DIR)/pins_lef.txt $(VIEWS_REPORT_DIR)/pins_netlist.txt
+	$(VIEW_READ_TIMING) VIEW_SDC=$(CURDIR)/$(VIEWS_DIR)/lrx_top_shift.sdc VIEW_SETUP_CHECKS='$(VIEW_CHECKS_SHIFT)' \
+		RUN_LOG_NAME_STEM=views_read_shift
+	python3 scripts/read_views_gds.py --gds $(VIEWS_DIR)/lrx_top.gds --lef $(VIEWS_DIR)/lrx_top.lef --top lrx_top
+	@echo "views read-back: PASS"
+
+# The read-back on a functional SDC cut short after the demapper stream must fail on the inputs left without delay
+VIEW_BAD_SDC = tests/cases/views/lrx_top_func_truncated.sdc
+views-selftest:
+	mkdir -p $(VIEWS_REPORT_DIR)
+	if $(VIEW_READ_TIMING) VIEW_SDC=$(CURDIR)/$(VIEW_BAD_SDC) VIEW_SETUP_CHECKS='$(VIEW_CHECKS_FUNC)' \
+		RUN_LOG_NAME_STEM=views_read_truncated > $(VIEWS_REPORT_DIR)/truncated.log 2>&1; then \
+		echo "views read-back passed $(VIEW_BAD_SDC)"; exit 1; fi
+	grep 'inputs with neither an input delay nor a timed path: .*rf_wake_ack' $(VIEWS_REPORT_DIR)/truncated.log
+	@echo "views read-back self-test: PASS"
