@@ -146,7 +146,8 @@ Ports
      - in, out
      - 8
      -
-     - scan chains; ``scan_out`` is low in function
+     - scan chains; the RTL ties ``scan_out`` low, and after stitching each follows the last flop of its chain, so it
+       toggles in function
 
 Port timing budgets are the specification's: the sample data is valid from 300 ps before to 400 ps after each edge at
 the pins, the demapper stream has 400 ps, the wake handshake and MAC outputs 450 ps, and the register port 2.5 ns, each

@@ -57,6 +57,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops and stitched by location in the placed database; the RTL ties scan_out low"
 
+# Synthesis reads the legacy sign table as a ROM and registers its read from the bin one stage earlier
+# (u_combiner.u_chanest.legacy_sign), so the tone sign register takes its next state from a register the RTL lacks
+[[retimed]]
+registers = ["u_combiner.u_chanest.tone_sign"]
+reason = "the sign table's lookup becomes a registered ROM read ahead of the tone sign register"
+
 # NETLIST STRUCTURE
 [[allow]]
 what = "unread_input"
