@@ -35,7 +35,9 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_memories.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 892.8
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# No state machine recoding: sign-off pairs registers with the RTL's by name, and the recoded u_escalation.calc_state
+# left 192 registers of the escalation unit unproved (synthesis-only run r08f)
+export SYNTH_ARGS = -noabc -nofsm
 # The area script maps for delay: placed, it gave -191 ps functional WNS against the speed script's -362, in less time
 export ABC_AREA = 1
 # The floorplan's own repair of the unplaced netlist ran for over ten minutes to little effect; repair follows placement
