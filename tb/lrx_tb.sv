@@ -586,13 +586,14 @@ module lrx_tb;
 
   // DEMAPPER OFFER
   // A beat is offered as soon as the block has it, so dm_valid must sometimes rise while dm_ready is low. Sampled on
-  // the falling edge, where both hold the values of the rising edge before.
+  // the falling edge, where both hold the values of the rising edge before, and only once the reset has acted, since
+  // a power-up dm_valid of one would count as an offer.
   int   offers_while_held = 0;
   logic dm_valid_before = 1'b0;
   logic dm_ready_before = 1'b0;
 
   always @(negedge core_clk) begin
-    if (dm_valid && !dm_valid_before && !dm_ready_before) offers_while_held++;
+    if (core_reset_edges == POWER_UP_EDGES && dm_valid && !dm_valid_before && !dm_ready_before) offers_while_held++;
     dm_valid_before = dm_valid;
     dm_ready_before = dm_ready;
   end
