@@ -213,7 +213,8 @@ The last three frames of ``levels`` test the signal-field and weight arithmetic 
 signal-field path sums conj(h) y over the subchannels with weights of 256 times the least subchannel noise over each
 subchannel's own, and keeps each sum as a 5-bit mantissa and an exponent. With subchannels 18 dB noisier their
 weights fall to about 4, and at -12 and -15 dB some VHT-SIG-A2 values on the QBPSK axis come out between 16 and 63,
-where the exponent of a wrong leading-one position wraps and zeroes the soft bits of the whole symbol. The two-stream
+the two octaves with the smallest nonzero exponents. A wrong exponent there wraps the symbol's output shift and
+zeroes all its soft bits, so the CRC fails. The two-stream
 frame at -20 dB has a flat channel, so every bin has the same weights, and its products are small enough that a
 low-order bit of a product moves the rounded output. The run now draws from seed 241, since with the added frames
 seed 12 left the +4 dB frame 2.9 dB from its threshold, inside the generator's 3 dB margin. In trial runs the block
@@ -229,7 +230,8 @@ on the global-routed netlist of run r06), until the monitors waited for three ed
 gatesim passed 24 of 24 on that netlist. Three edges were still one short. Mutant runs also start the RTL from random
 values, and once the bench had changed, ``backpressure`` failed "demapper beat before any frame" on the fourth edge
 with no mutant on, which would have counted every mutant as caught. RTL bench runs start from zeros and never showed
-it. Outputs in any later reset are still judged.
+it. The count of demapper offers that ``backpressure`` needs starts there too, since a power-up dm_valid of one
+counted as an offer. Outputs in any later reset are still judged.
 
 What the model leaves out
 -------------------------
