@@ -159,6 +159,10 @@ def report_corner(corner, sinks, schedule, reasons=None):
         print(f"  {row['group']:<16}{len(group):>7}{target:>+9.1f}{min(offsets):>+10.1f}{max(offsets):>+9.1f}"
               f"{sum(offsets) / len(offsets):>+8.1f}  {worst_text}  {verdict}"
               + (f"  {reasons.get(row['group']) or '-'}" if reasons is not None else ""))
+        # Each macro pin on a line of its own, since each macro is hung and sized alone
+        if row["kind"] == "macro":
+            for sink in sorted(group, key=lambda sink: sink["pin"]):
+                print(f"    {sink['pin']:<44}{sink['arrival'] - mean - target:>+8.1f}")
     return misses
 
 
