@@ -155,6 +155,15 @@ Times and resident memory are from the ``eco step`` lines of the second run (``6
      - 5.1
      - 3.5
 
+Extraction and GDS steps
+------------------------
+
+We ran the recipe's last steps, from ``do-6_report`` on, by hand in a scratch variant (``r07ecotail``) on r07's
+unchanged database, to check them and to time them on 4 threads. ``do-6_report`` took 19.8 minutes at 5.2 GB and
+``do-gds`` 0.8 minutes at 1.1 GB. Each measuring session (``flow/eco_report.tcl``) took 6 to 7 minutes at 3.7 GB.
+On the new SPEF both modes read as before the ECO at both corners (setup -40.8 ps, TNS -0.204 ns, hold -8.5 and
+-13.7 ps, 49 and 3 slew pins), so the stage's extraction and the SPEF it starts from agree.
+
 What was not run
 ----------------
 
@@ -162,8 +171,9 @@ What was not run
   of about 95,000 instance groups, so that it would not run into r08's detailed routing. r07's own pin access took
   10 minutes on 12 threads (``5_2_route.log``), so on 4 threads we expect 35 to 45 minutes of pin access before the
   routing iterations. Its memory was 2.2 GB at that point. The DRT-1231 retry has therefore never been triggered.
-- Antenna check, fill, ``global_connect``, ``do-6_report`` (extraction) and ``do-gds``, and the figures after the
-  ECO in both modes.
-- Sign-off on the ECO's database.
+- The antenna check, fill and ``global_connect`` after routing, the recipe's extraction and GDS on the ECO's own
+  database, and the figures after the ECO in both modes. The table's last row stays empty until then.
+- ``make final`` as a whole on a variant with the full flow behind it, and sign-off on the ECO's database. The rule
+  that keeps a second ``make final`` from running the ECO again was checked on empty marker files only.
 
 The run goes on from the kept database with ``make eco FLOW_VARIANT=r07eco ECO_START=route``.
