@@ -47,7 +47,10 @@ final:
 # database, and the pre-ECO files stay beside them as 6_final_pre_eco.*, from which a run that stopped half way starts
 # again. ECO_STOP=route stops before detailed routing, and ECO_START=route resumes there. The thread count is pinned,
 # so that the ECO repeats exactly.
-ECO_RUN = $(ORFS) run NUM_CORES=4
+# The ECO times on extracted parasitics, where only the new wires are estimated, so it keeps margins of its own in
+# place of the flow's, which cover the global-route estimate's error
+ECO_MARGINS = SETUP_SLACK_MARGIN=20 HOLD_SLACK_MARGIN=10 SLEW_MARGIN=20 CAP_MARGIN=20
+ECO_RUN = $(ORFS) run NUM_CORES=4 $(ECO_MARGINS)
 ECO_PRE = $(FLOW_RESULTS)/6_final_pre_eco
 ECO_STARTED = $(FLOW_RESULTS)/6_eco.started
 ECO_DONE = $(FLOW_RESULTS)/6_eco.done
