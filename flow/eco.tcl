@@ -1,8 +1,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_ROOT)/flow/eco_common.tcl
 
-# The ECO must repeat exactly, and the router's and the resizer's results depend on the thread count
-set_thread_count 4
+# The ECO must repeat exactly, and the router's and the resizer's results depend on the thread count, which
+# flow/flow.mk pins (ECO_CORES)
+set_thread_count $::env(NUM_CORES)
 
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)

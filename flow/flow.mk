@@ -33,11 +33,15 @@ place:
 cts:
 	$(ORFS) cts
 
+# Detailed routing grew to 48.8 GB with glibc's allocator (run r07, 12 threads; 49 GB on 8 threads in r06), most of it
+# freed worker memory that the allocator kept; jemalloc, where the machine has it, returns it
+ROUTE_CORES ?= 12
+ROUTE_ALLOCATOR = $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2 /lib/x86_64-linux-gnu/libjemalloc.so.2))
 route:
-	$(ORFS) route
+	$(if $(ROUTE_ALLOCATOR),LD_PRELOAD=$(ROUTE_ALLOCATOR)) $(ORFS) NUM_CORES=$(ROUTE_CORES) route
 
 # Fill, extraction, final reports and the merged GDS, then the ECO on the routed database
-final:
+final: route
 	$(ORFS) finish
 	$(ORFS) gds
 	$(MAKE) --no-print-directory eco
@@ -50,7 +54,9 @@ final:
 # The ECO times on extracted parasitics, where only the new wires are estimated, so it keeps margins of its own in
 # place of the flow's, which cover the global-route estimate's error
 ECO_MARGINS = SETUP_SLACK_MARGIN=20 HOLD_SLACK_MARGIN=10 SLEW_MARGIN=20 CAP_MARGIN=20
-ECO_RUN = $(ORFS) run NUM_CORES=4 $(ECO_MARGINS)
+# The ECO's detailed routing reads the whole routed design, so it takes the router's threads and allocator
+ECO_CORES = $(ROUTE_CORES)
+ECO_RUN = $(if $(ROUTE_ALLOCATOR),LD_PRELOAD=$(ROUTE_ALLOCATOR)) $(ORFS) run NUM_CORES=$(ECO_CORES) $(ECO_MARGINS)
 ECO_PRE = $(FLOW_RESULTS)/6_final_pre_eco
 ECO_STARTED = $(FLOW_RESULTS)/6_eco.started
 ECO_DONE = $(FLOW_RESULTS)/6_eco.done
@@ -75,7 +81,7 @@ $(ECO_DONE): $(FLOW_WORK)/logs/asap7/lrx_top/$(FLOW_VARIANT)/6_report.log
 		ECO_STOP=$(ECO_STOP) ECO_START=$(ECO_START)
 	if [ -n "$(ECO_STOP)" ]; then echo "eco: stopped before detailed routing, the ECO is not complete"; exit 1; fi
 	cp $(ECO_PRE).sdc $(FLOW_RESULTS)/6_1_fill.sdc
-	$(ORFS) NUM_CORES=4 do-6_report do-gds
+	$(ORFS) NUM_CORES=$(ECO_CORES) do-6_report do-gds
 	cp $(ECO_PRE).sdc $(FLOW_RESULTS)/6_final.sdc
 	$(ECO_MEASURE) RUN_LOG_NAME_STEM=6_eco_after_func CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef \
 		CHECK_SDC= ECO_LABEL="after ECO, func with shift budgets"
