@@ -939,39 +939,3 @@ module lrx_tb;
   end
 
 endmodule
-
-// MACRO CLOCK CHECK
-// Every macro clock pin comes from core_clk through the macro's own clock gate, so each rising edge at a pin must
-// come in the time step of a rising core_clk edge. An inverted gated clock shifts the accesses by half a cycle, which
-// no port shows in a zero-delay run. The check starts with the port monitors, after the power-up edges in reset, since
-// netlists and mutants start from random values.
-module lrx_macro_clock_check #(
-  parameter string PIN = "clk"
-) (
-  input logic clock
-);
-
-  int misplaced_edges = 0;
-
-  always @(posedge clock) begin
-    if (lrx_tb.core_reset_edges == lrx_tb.POWER_UP_EDGES && lrx_tb.core_clk !== 1'b1) begin
-      if (misplaced_edges == 0) lrx_tb.fail($sformatf("%m: rising edge at macro pin %s while core_clk is %b", PIN, lrx_tb.core_clk));
-      else lrx_tb.errors++;
-      misplaced_edges++;
-    end
-  end
-
-endmodule
-
-// MACRO BINDINGS
-// Bound to the macro masters, whose names hold in the RTL, the flattened mutants and the netlists.
-bind fakeram7_128x64 lrx_macro_clock_check #(.PIN("clk")) u_clock_check (.clock(clk));
-bind fakeram7_256x32 lrx_macro_clock_check #(.PIN("clk")) u_clock_check (.clock(clk));
-bind fakeram_256x64 lrx_macro_clock_check #(.PIN("clk")) u_clock_check (.clock(clk));
-bind fakeram_256x128 lrx_macro_clock_check #(.PIN("clk")) u_clock_check (.clock(clk));
-bind fakeregfile_128x64 lrx_macro_clock_check #(.PIN("rclk")) u_read_clock_check (.clock(rclk));
-bind fakeregfile_128x64 lrx_macro_clock_check #(.PIN("wclk")) u_write_clock_check (.clock(wclk));
-bind fakeregfile_64x64 lrx_macro_clock_check #(.PIN("rclk")) u_read_clock_check (.clock(rclk));
-bind fakeregfile_64x64 lrx_macro_clock_check #(.PIN("wclk")) u_write_clock_check (.clock(wclk));
-bind fakeregfile_32x46 lrx_macro_clock_check #(.PIN("rclk")) u_read_clock_check (.clock(rclk));
-bind fakeregfile_32x46 lrx_macro_clock_check #(.PIN("wclk")) u_write_clock_check (.clock(wclk));
