@@ -1,6 +1,8 @@
 # pre_cts.tcl took the macros' clock gates off the tree. Each gate's clock pin now goes on the output net of an ungated
-# tree buffer of core_clk, chosen so that the macro's arrival comes nearest the schedule's SS arrival. A tree net
-# takes one gate at most, so that no buffer's load and slew grow by more than one pin.
+# tree buffer of core_clk, chosen so that the macro's arrival comes near the schedule's SS arrival, and the gate is
+# then sized to close the rest. A tree net takes one gate at most, so that no buffer's load and slew grow by more
+# than one pin. The hang runs after the tree on the placement estimate (post_cts.tcl), again after global routing on
+# its parasitics (post_grt.tcl), and the sizing alone on the extracted database (lrx_trim_macro_clocks).
 proc lrx_read_schedule {path} {
     set rows {}
     set file [open $path]
@@ -11,6 +13,15 @@ proc lrx_read_schedule {path} {
     }
     close $file
     return $rows
+}
+
+proc lrx_macro_offset {} {
+    set offset ""
+    foreach row [lrx_read_schedule $::env(LRX_SKEW_SCHEDULE)] {
+        if {[lindex $row 1] == "macro"} { set offset [lindex $row 3] }
+    }
+    if {$offset == ""} { error "skew schedule: no macro group" }
+    return $offset
 }
 
 proc lrx_macro_pins {gate} {
@@ -24,6 +35,38 @@ proc lrx_macro_pins {gate} {
 
 proc lrx_arrival {pin} {
     return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc lrx_macro_arrival {gate} {
+    set arrival 0.0
+    foreach pin [lrx_macro_pins $gate] { set arrival [expr {max($arrival, [lrx_arrival $pin])}] }
+    return $arrival
+}
+
+proc lrx_macro_slew {gate} {
+    set slew 0.0
+    foreach pin [lrx_macro_pins $gate] {
+        set slew [expr {max($slew, [get_property [get_pins $pin] slew_max_rise])}]
+    }
+    return $slew
+}
+
+# The skew schedule counts from the mean late arrival at core_clk's register clock pins, macros left out, as
+# scripts/clock_report.py does. The signoff SDC's mean_clock_arrival is the midpoint of the early and late arrivals,
+# 22 to 30 ps below the late mean at SS on run r07, and macros hung against it landed that much early.
+proc lrx_register_mean {} {
+    # A fresh session builds the timing graph only on a timing update
+    sta::worst_slack_cmd max
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst != "NULL" && [[$inst getMaster] isBlock]} continue
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    if {!$count} { error "hang: no register of core_clk" }
+    return [expr {$sum / $count}]
 }
 
 proc lrx_macro_gates {} {
@@ -62,92 +105,200 @@ proc lrx_ungated {inst} {
     return $result
 }
 
-proc lrx_hang_macro_gates {} {
-    set block [ord::get_db_block]
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set gates [lrx_macro_gates]
-    set offset ""
-    foreach row [lrx_read_schedule $::env(LRX_SKEW_SCHEDULE)] {
-        if {[lindex $row 1] == "macro"} { set offset [lindex $row 3] }
+# Clock sinks below a buffer, and -1 when a clock gate other than a macro gate lies below it
+proc lrx_cone {inst macro_gates} {
+    if {[info exists ::lrx_cone($inst)]} { return $::lrx_cone($inst) }
+    set sinks 0
+    set out [$inst findITerm Y]
+    if {$out != "NULL" && [$out getNet] != "NULL"} {
+        foreach load [[$out getNet] getITerms] {
+            if {$load == $out} continue
+            set load_inst [$load getInst]
+            set master [[$load_inst getMaster] getName]
+            if {[string match ICG* $master] && [lsearch -exact $macro_gates [$load_inst getName]] < 0} {
+                set sinks -1
+                break
+            }
+            if {[string match BUF* $master]} {
+                set below [lrx_cone $load_inst $macro_gates]
+                if {$below < 0} {
+                    set sinks -1
+                    break
+                }
+                incr sinks $below
+            } else {
+                incr sinks
+            }
+        }
     }
-    if {$offset == ""} { error "skew schedule: no macro group" }
-    set mean [mean_clock_arrival core_clk slow]
-    set target [expr {$mean + $offset}]
-    puts [format "hang: mean core_clk arrival %.1f ps at SS, macro target %.1f ps" $mean $target]
+    set ::lrx_cone($inst) $sinks
+    return $sinks
+}
 
-    # Candidate nets: outputs of core_clk's tree buffers ahead of every clock gate
+# CANDIDATE TREE NETS
+# Output nets of core_clk's ungated tree buffers as {net arrival x y buffer penalty}. Nets above another clock gate are
+# left out: on run r07 three macro gates hung on the delay buffers ahead of the Viterbi metric gate made it 22.6 ps
+# later and the ACS registers 14 to 24 ps late. A net above more than a sixth of the registers costs 20 ps in the
+# choice, since a gate with its wire there moves the mean arrival, which is the target itself.
+proc lrx_hang_candidates {gates} {
+    array unset ::lrx_cone
+    set registers [llength [all_registers -clock core_clk -clock_pins]]
     set candidates {}
-    foreach inst [$block getInsts] {
+    foreach inst [[ord::get_db_block] getInsts] {
         if {![string match BUF* [[$inst getMaster] getName]]} continue
         set out [$inst findITerm Y]
         if {$out == "NULL" || [$out getNet] == "NULL" || ![lrx_ungated $inst]} continue
+        set cone [lrx_cone $inst $gates]
+        if {$cone < 0} continue
+        set penalty [expr {$cone > $registers / 6 ? 20.0 : 0.0}]
         lassign [$inst getLocation] x y
-        lappend candidates [list [$out getNet] [lrx_arrival [$inst getName]/Y] $x $y [$inst getName]]
+        lappend candidates [list [$out getNet] [lrx_arrival [$inst getName]/Y] $x $y [$inst getName] $penalty]
     }
-    puts "hang: [llength $candidates] ungated tree buffers of core_clk as candidates"
     if {![llength $candidates]} { error "hang: no tree buffer found" }
+    return $candidates
+}
 
-    # Each gate's delay from its source buffer to the macro is taken as its own part, measured with the gate on its
-    # nearest candidate, plus a part that grows with the distance to the source, fitted over all rounds
+proc lrx_refresh_arrivals {candidates} {
+    set refreshed {}
+    foreach candidate $candidates {
+        lassign $candidate net arrival x y name penalty
+        lappend refreshed [list $net [lrx_arrival $name/Y] $x $y $name $penalty]
+    }
+    return $refreshed
+}
+
+# PARASITICS OF CHANGED NETS
+# mode names the parasitics that arrivals are timed with: placement, global_routing or extracted. Global routes of
+# the changed nets are redone incrementally, and an extracted database reads its SPEF again.
+proc lrx_start_change {mode} {
+    if {$mode == "global_routing"} { global_route -start_incremental }
+}
+
+proc lrx_end_change {mode} {
+    if {$mode == "global_routing"} {
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+    } elseif {$mode == "extracted"} {
+        dict for {corner spef} $::lrx_spef { read_spef -corner $corner $spef }
+    } else {
+        estimate_parasitics -placement
+    }
+}
+
+proc lrx_connect_gate {gate net} {
+    set clk [[[ord::get_db_block] findInst $gate] findITerm CLK]
+    if {[$clk getNet] != "NULL"} { $clk disconnect }
+    $clk connect $net
+}
+
+proc lrx_source_buffer {gate} {
+    set net [[[[ord::get_db_block] findInst $gate] findITerm CLK] getNet]
+    if {$net == "NULL"} { return "" }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [[$iterm getInst] getName] }
+    }
+    return ""
+}
+
+proc lrx_report_macros {label} {
+    set target [expr {[lrx_register_mean] + [lrx_macro_offset]}]
+    puts [format "%s: target %.1f ps at SS" $label $target]
+    set worst 0.0
+    foreach gate [lrx_macro_gates] {
+        set error [expr {[lrx_macro_arrival $gate] - $target}]
+        if {abs($error) > abs($worst)} { set worst $error }
+        puts [format "%s: %-45s %-20s on %-30s %+6.1f ps, slew %5.1f ps" $label $gate \
+            [[[[ord::get_db_block] findInst $gate] getMaster] getName] [lrx_source_buffer $gate] $error [lrx_macro_slew $gate]]
+    }
+    puts [format "%s: worst macro arrival error %+.1f ps" $label $worst]
+}
+
+# HANG
+# Sizing can only delay a macro, so the hang aims 15 ps ahead of the target, a gate stays once its macro lands within
+# 10 ps of that, and the sizing closes the rest
+set ::lrx_hang_lead 15.0
+set ::lrx_hang_window 10.0
+
+proc lrx_hang_macro_gates {{mode placement}} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set gates [lrx_macro_gates]
+    set offset [expr {[lrx_macro_offset] - $::lrx_hang_lead}]
+    set target [expr {[lrx_register_mean] + $offset}]
+    set candidates [lrx_hang_candidates $gates]
+    puts "hang: [llength $candidates] tree nets of core_clk as candidates, $mode parasitics"
+
+    # Each gate's delay from its source buffer to the macro is taken as its own part, measured on its first source,
+    # plus a part that grows with the distance to the source, fitted over all rounds, plus the gate's error in the
+    # round before. A gate off the tree starts on its nearest candidate.
     set own_delay [dict create]
+    set correction [dict create]
     set best_seen [dict create]
     set samples {}
-    set per_micron 0.0
-    for {set round 0} {$round <= 4} {incr round} {
+    set per_micron 0.3
+    set moving $gates
+    for {set round 0} {$round <= 5} {incr round} {
         set used [dict create]
         foreach gate $gates {
-            set inst [$block findInst $gate]
-            set clk [$inst findITerm CLK]
-            if {[$clk getNet] != "NULL"} { $clk disconnect }
+            if {[lsearch -exact $moving $gate] < 0} { dict set used [lrx_source_buffer $gate] 1 }
         }
-        foreach gate $gates {
+        lrx_start_change $mode
+        foreach gate $moving {
             set inst [$block findInst $gate]
             lassign [$inst getLocation] gx gy
+            set current [lrx_source_buffer $gate]
             set best ""
             set best_cost 1e12
             foreach candidate $candidates {
-                lassign $candidate net arrival x y name
+                lassign $candidate net arrival x y name penalty
                 if {[dict exists $used $name]} continue
                 set distance [expr {double(abs($x - $gx) + abs($y - $gy)) / $dbu}]
-                if {$round == 0} {
-                    set cost $distance
+                if {![dict exists $own_delay $gate]} {
+                    set cost [expr {$name == $current ? -1 : $distance + $penalty}]
                 } else {
-                    set predicted [expr {$arrival + [dict get $own_delay $gate] + $per_micron * $distance}]
-                    set cost [expr {abs($predicted - $target) + 0.1 * $distance}]
+                    set predicted [expr {$arrival + [dict get $own_delay $gate] + $per_micron * $distance \
+                        + [dict get $correction $gate]}]
+                    set cost [expr {abs($predicted - $target) + 0.1 * $distance + $penalty}]
                 }
                 if {$cost < $best_cost} { set best_cost $cost; set best $candidate }
             }
             if {$best == ""} { error "hang: no free tree net left for $gate" }
-            dict set used [lindex $best 4] 1
-            [$inst findITerm CLK] connect [lindex $best 0]
-            lassign $best net arrival x y name
-            dict set source $gate [list $arrival [expr {double(abs($x - $gx) + abs($y - $gy)) / $dbu}] $name]
+            lassign $best net arrival x y name penalty
+            dict set used $name 1
+            if {$name != $current} { lrx_connect_gate $gate $net }
+            set distance [expr {double(abs($x - $gx) + abs($y - $gy)) / $dbu}]
+            dict set source $gate [list $arrival $distance $name]
         }
-        estimate_parasitics -placement
+        lrx_end_change $mode
 
+        set target [expr {[lrx_register_mean] + $offset}]
         set worst_error 0.0
-        foreach gate $gates {
+        set next {}
+        foreach gate $moving {
             lassign [dict get $source $gate] source_arrival distance name
-            set arrival 0.0
-            foreach pin [lrx_macro_pins $gate] {
-                set arrival [expr {max($arrival, [lrx_arrival $pin])}]
-            }
+            set arrival [lrx_macro_arrival $gate]
             set delay [expr {$arrival - $source_arrival}]
-            if {$round == 0} {
-                dict set own_delay $gate $delay
+            if {![dict exists $own_delay $gate]} {
+                dict set own_delay $gate [expr {$delay - $per_micron * $distance}]
+                dict set correction $gate 0.0
             } else {
                 lappend samples [list [expr {$delay - [dict get $own_delay $gate]}] $distance]
+                set predicted [expr {$source_arrival + [dict get $own_delay $gate] + $per_micron * $distance}]
+                dict set correction $gate [expr {$arrival - $predicted}]
             }
             set error [expr {$arrival - $target}]
             if {abs($error) > abs($worst_error)} { set worst_error $error }
             if {![dict exists $best_seen $gate] || abs($error) < abs([lindex [dict get $best_seen $gate] 0])} {
                 dict set best_seen $gate [list $error $name]
             }
+            if {abs($error) > $::lrx_hang_window} { lappend next $gate }
             puts [format "hang: round %d %-45s on %-30s %5.1f um %6.1f ps (%+.1f)" $round $gate $name $distance \
                 $arrival $error]
         }
-        puts [format "hang: round %d worst macro arrival error %+.1f ps" $round $worst_error]
-        if {$round > 0 && abs($worst_error) <= 5.0} break
+        puts [format "hang: round %d target %.1f ps, worst error %+.1f ps, %d gates to move" $round $target \
+            $worst_error [llength $next]]
+        set moving $next
+        if {![llength $moving]} break
         set sum_product 0.0
         set sum_square 0.0
         foreach sample $samples {
@@ -156,21 +307,103 @@ proc lrx_hang_macro_gates {} {
             set sum_square [expr {$sum_square + $distance * $distance}]
         }
         if {$sum_square > 0} { set per_micron [expr {$sum_product / $sum_square}] }
-        if {$round == 0} { set per_micron 0.3 }
         puts [format "hang: %.3f ps a micron from source buffer to gate" $per_micron]
+        set candidates [lrx_refresh_arrivals $candidates]
     }
 
-    # Each gate goes back to the source that came nearest in any round
-    foreach gate $gates {
-        set clk [[$block findInst $gate] findITerm CLK]
-        $clk disconnect
-        $clk connect [[[$block findInst [lindex [dict get $best_seen $gate] 1]] findITerm Y] getNet]
+    # Gates still outside the window go back to the source that came nearest in any round
+    if {[llength $moving]} {
+        lrx_start_change $mode
+        foreach gate $moving {
+            set name [lindex [dict get $best_seen $gate] 1]
+            if {$name != [lrx_source_buffer $gate]} {
+                lrx_connect_gate $gate [[[$block findInst $name] findITerm Y] getNet]
+            }
+        }
+        lrx_end_change $mode
     }
-    estimate_parasitics -placement
-    foreach gate $gates {
-        set arrival 0.0
-        foreach pin [lrx_macro_pins $gate] { set arrival [expr {max($arrival, [lrx_arrival $pin])}] }
-        puts [format "hang: final %-45s on %-30s %6.1f ps (%+.1f)" $gate [lindex [dict get $best_seen $gate] 1] \
-            $arrival [expr {$arrival - $target}]]
+    lrx_size_macro_gates $mode
+    lrx_report_macros hang
+}
+
+# GATE SIZES
+# A smaller or slower gate of the same row height delays its macro without a new wire and fits where the ICGx5
+# stands. A gate that changes master loses the estimated parasitics of its two nets, so every gate, each on a net of
+# its own, is timed at one size at a time with the parasitics estimated again. Parasitics read from a SPEF stay with
+# the nets, so on the extracted database each gate is timed at each size directly.
+set ::lrx_gate_sizes {ICGx5_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx2_ASAP7_75t_SL
+    ICGx5_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx2_ASAP7_75t_L
+    ICGx5_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx2_ASAP7_75t_R}
+# Macro clock slew limit at SS, below the sign-off limit of 320 ps to leave room for the extracted wires
+set ::lrx_macro_slew_limit 250.0
+
+proc lrx_size_macro_gates {mode} {
+    set block [ord::get_db_block]
+    set gates [lrx_macro_gates]
+    set present [dict create]
+    foreach gate $gates { dict set present $gate [[[$block findInst $gate] getMaster] getName] }
+    if {$mode == "extracted"} {
+        lrx_size_in_place $gates
+        return
     }
+
+    # Arrival and slew of every gate at every size, {gate {size {arrival slew}}}
+    set timed [dict create]
+    foreach size $::lrx_gate_sizes {
+        lrx_start_change $mode
+        foreach gate $gates { [$block findInst $gate] swapMaster [[ord::get_db] findMaster $size] }
+        lrx_end_change $mode
+        foreach gate $gates { dict set timed $gate $size [list [lrx_macro_arrival $gate] [lrx_macro_slew $gate]] }
+    }
+    set target [expr {[lrx_register_mean] + [lrx_macro_offset]}]
+    lrx_start_change $mode
+    foreach gate $gates {
+        set best [dict get $present $gate]
+        lassign [dict get $timed $gate $best] arrival slew
+        set best_error [expr {$arrival - $target}]
+        foreach size $::lrx_gate_sizes {
+            lassign [dict get $timed $gate $size] arrival slew
+            set error [expr {$arrival - $target}]
+            if {$slew <= $::lrx_macro_slew_limit && abs($error) < abs($best_error) - 0.5} {
+                set best $size
+                set best_error $error
+            }
+        }
+        [$block findInst $gate] swapMaster [[ord::get_db] findMaster $best]
+        puts [format "size: %-45s %-20s %+.1f ps" $gate $best $best_error]
+    }
+    lrx_end_change $mode
+}
+
+proc lrx_size_in_place {gates} {
+    set block [ord::get_db_block]
+    set target [expr {[lrx_register_mean] + [lrx_macro_offset]}]
+    foreach gate $gates {
+        set inst [$block findInst $gate]
+        set best [[$inst getMaster] getName]
+        set best_error [expr {[lrx_macro_arrival $gate] - $target}]
+        foreach size $::lrx_gate_sizes {
+            $inst swapMaster [[ord::get_db] findMaster $size]
+            set error [expr {[lrx_macro_arrival $gate] - $target}]
+            if {[lrx_macro_slew $gate] <= $::lrx_macro_slew_limit && abs($error) < abs($best_error) - 0.5} {
+                set best $size
+                set best_error $error
+            }
+        }
+        $inst swapMaster [[ord::get_db] findMaster $best]
+        puts [format "size: %-45s %-20s %+.1f ps" $gate $best $best_error]
+    }
+}
+
+# ECO ON THE EXTRACTED DATABASE
+# The gates are only sized here, since a gate hung on another net would leave the extracted parasitics of two nets
+# behind until routing and extraction are run again. A size keeps every wire, so the SPEF files that the caller has
+# read for each corner time the result, and the SPEF is read again to time it once more. The caller routes the sized
+# gates' nets again. A gate left outside the tolerance needs a hang before detailed routing.
+proc lrx_trim_macro_clocks {spef_slow spef_fast} {
+    set ::lrx_spef [dict create slow $spef_slow fast $spef_fast]
+    lrx_report_macros trim_before
+    lrx_size_macro_gates extracted
+    lrx_end_change extracted
+    lrx_report_macros trim
 }
