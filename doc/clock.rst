@@ -123,11 +123,43 @@ synthesis. It also sizes them from the wrapper's ``ICGx1`` to ``ICGx5_ASAP7_75t_
 420 ps at SS to drive the macros' 25 fF clock pins (two pins on the register files), against 47 to 96 ps for the
 larger gate.
 
-After the tree, ``flow/hang_macro_clocks.tcl`` hangs each gate's clock pin on the output net of an ungated tree
-buffer of ``core_clk``, chosen so that the macro's arrival comes nearest its scheduled arrival at SS. A tree net takes
-one gate at most, so that no buffer's load grows by more than one pin. The delay from the source buffer to the macro
-is modelled as the gate's own delay, measured with the gate on its nearest tree net, plus a part that grows with the
-distance, fitted over the rounds. After five rounds each gate is left on the source that came nearest.
+``flow/hang_macro_clocks.tcl`` puts each gate back on the tree in two steps. Both time the macro's late arrival at
+SS against the mean late arrival at the register clock pins, which is what the arrival report measures.
+
+- The hang connects the gate's clock pin to the output net of an ungated tree buffer of ``core_clk``, aiming 15 ps
+  ahead of the scheduled arrival. A tree net takes one gate at most. Nets above another clock gate are left out, and
+  a net above more than a sixth of the registers costs 20 ps in the choice, because a gate with its wire there moves
+  the mean. The delay from the source buffer to the macro is modelled as the gate's own part plus a part that grows
+  with the distance, and the gates more than 10 ps off the aim move again, for at most five more rounds.
+- The sizing then gives each gate the master among ``ICGx2`` to ``ICGx5`` in SL, L and R that brings its macro
+  nearest the scheduled arrival, with the macro clock slew at most 250 ps at SS. These masters have the row height
+  of the ``ICGx5`` and are no wider, so a sized gate keeps its place and its wires. Sizing can only delay a macro,
+  hence the 15 ps lead of the hang.
+
+Both steps run three times in the flow.
+
+.. list-table:: Macro clock steps
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Parasitics
+     - Steps
+   * - after the tree
+     - ``flow/post_cts.tcl`` (``lrx_hang_macro_gates``)
+     - placement estimate with M5's RC
+     - hang and sizing
+   * - after global routing
+     - ``flow/post_grt.tcl`` (``POST_GLOBAL_ROUTE_TCL``)
+     - global routes, those of the changed nets redone incrementally
+     - hang and sizing, and the route guides written again
+   * - ECO on the routed database
+     - ``lrx_trim_macro_clocks`` in ``flow/hang_macro_clocks.tcl``
+     - extracted SPEF of each corner, read again after the sizing
+     - sizing only
+
+On the extracted database the gates are only sized. A gate hung on another net would carry estimated parasitics
+until its nets are routed and extracted again, whereas a sized gate keeps its extracted wires.
 
 Achieved arrivals
 -----------------
@@ -237,5 +269,28 @@ From run r07 the flow changes three things, each for a cause above:
   root buffer stand between the port and the tree nets, and stops with an error when no free tree net is left for a
   gate.
 
-The macro gates are still hung on the placement estimate after the tree; tuning them on global-route parasitics is
-open (see the runs' records).
+Macro and ACS arrivals by stage
+-------------------------------
+
+We timed run r07's databases at each stage (the run record *r07 clock groups* gives the tables). The macros were
+already 19 to 48 ps early at SS on the placement estimate that they were hung with, and routing moved them by no more
+than 10 ps against the mean, but for the decision memory (below). The error lay in the hang's target. It aimed at the
+sign-off SDC's ``mean_clock_arrival``, the midpoint of each register's early and late arrival, which was 30.5 ps below
+the late mean that the report counts from (277.6 against 308.1 ps at SS). The 37 ps by which the mean seemed to move
+from the clock tree to global routing is the same difference. The late mean moved 6.7 ps.
+
+The ACS registers lay at -3.5 to +7.0 ps at SS on the tree before the hang. The Viterbi metric gate stands behind four
+delay buffers that the tree builder added to balance its subtree, and the hang, which took these nets for ungated
+tree nets, put three macro gates on that branch with 75 to 80 um of wire each. The metric gate's clock came 22.6 ps
+later while the mean moved 9.4 ps, so the group landed 14 to 24 ps late. The gate, its place and its own subtree
+were as balanced.
+
+The decision memory's gate stands 52 um west of the macro's clock pins, so 107 to 137 ps of its delay is that wire,
+which the placement estimate put 30 ps too high, and its clock slew is 251 to 319 ps. A gate placed at its macro's
+clock pins before the tree would remove both.
+
+The fixes were tried on copies of r07's databases (run record *r07 clock groups*). On global routes the hook took the
+macros from -53.5 to -22.6 ps to -15.6 to +3.4 ps at SS, eleven of them within 5 ps. On the extracted database the
+ECO's sizing alone took eleven macros from -55.6 to -15.4 ps to -10.4 to +7.4 ps, and left the decision memory at
+-48.6 ps, since its slew allows no smaller gate. The repair of setup and hold after the hook stopped with EST-0104,
+so the macro paths wait for the ECO stage's repair.
