@@ -136,7 +136,8 @@ SS against the mean late arrival at the register clock pins, which is what the a
   of the ``ICGx5`` and are no wider, so a sized gate keeps its place and its wires. Sizing can only delay a macro,
   hence the 15 ps lead of the hang.
 
-Both steps run three times in the flow.
+The steps run at three stages of the flow. After the tree the gates are only hung, which is the step that the
+repair in ``flow/post_cts.tcl`` was seen to follow on run r07.
 
 .. list-table:: Macro clock steps
    :header-rows: 1
@@ -148,7 +149,7 @@ Both steps run three times in the flow.
    * - after the tree
      - ``flow/post_cts.tcl`` (``lrx_hang_macro_gates``)
      - placement estimate with M5's RC
-     - hang and sizing
+     - hang on the scheduled arrival, without the lead and without sizing
    * - after global routing
      - ``flow/post_grt.tcl`` (``POST_GLOBAL_ROUTE_TCL``)
      - global routes, those of the changed nets redone incrementally

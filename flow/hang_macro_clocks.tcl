@@ -1,8 +1,8 @@
 # pre_cts.tcl took the macros' clock gates off the tree. Each gate's clock pin now goes on the output net of an ungated
-# tree buffer of core_clk, chosen so that the macro's arrival comes near the schedule's SS arrival, and the gate is
-# then sized to close the rest. A tree net takes one gate at most, so that no buffer's load and slew grow by more
-# than one pin. The hang runs after the tree on the placement estimate (post_cts.tcl), again after global routing on
-# its parasitics (post_grt.tcl), and the sizing alone on the extracted database (lrx_trim_macro_clocks).
+# tree buffer of core_clk, chosen so that the macro's arrival comes near the schedule's SS arrival. A tree net takes
+# one gate at most, so that no buffer's load and slew grow by more than one pin. The gates are hung after the tree on
+# the placement estimate (post_cts.tcl), hung again and sized after global routing on its parasitics (post_grt.tcl),
+# and sized alone on the extracted database (lrx_trim_macro_clocks).
 proc lrx_read_schedule {path} {
     set rows {}
     set file [open $path]
@@ -214,8 +214,9 @@ proc lrx_report_macros {label} {
 }
 
 # HANG
-# Sizing can only delay a macro, so the hang aims 15 ps ahead of the target, a gate stays once its macro lands within
-# 10 ps of that, and the sizing closes the rest
+# Sizing can only delay a macro, so a hang that sizes afterwards aims 15 ps ahead of the target. A gate stays once its
+# macro lands within 10 ps of the aim. After the tree (placement mode) the gates are hung on the target and not sized,
+# the step that post_cts.tcl's repair was seen to follow on run r07; the hook after global routing sizes them.
 set ::lrx_hang_lead 15.0
 set ::lrx_hang_window 10.0
 
@@ -223,7 +224,8 @@ proc lrx_hang_macro_gates {{mode placement}} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set gates [lrx_macro_gates]
-    set offset [expr {[lrx_macro_offset] - $::lrx_hang_lead}]
+    set sizing [expr {$mode != "placement"}]
+    set offset [expr {[lrx_macro_offset] - ($sizing ? $::lrx_hang_lead : 0.0)}]
     set target [expr {[lrx_register_mean] + $offset}]
     set candidates [lrx_hang_candidates $gates]
     puts "hang: [llength $candidates] tree nets of core_clk as candidates, $mode parasitics"
@@ -322,7 +324,7 @@ proc lrx_hang_macro_gates {{mode placement}} {
         }
         lrx_end_change $mode
     }
-    lrx_size_macro_gates $mode
+    if {$sizing} { lrx_size_macro_gates $mode }
     lrx_report_macros hang
 }
 
