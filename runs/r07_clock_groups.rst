@@ -200,8 +200,10 @@ All three are in ``flow/hang_macro_clocks.tcl`` (see the clock tree note, Macro 
 - The target is the mean late arrival at the register clock pins, as in the report.
 - Nets above a clock gate other than the macro gates are no candidates, so the gated trees keep the latency that
   the tree builder balanced. Nets above more than a sixth of the registers cost 20 ps in the choice.
-- After the hang each gate is sized among ``ICGx2`` to ``ICGx5`` in SL, L and R, which closes the rest without new
-  wires. The hang aims 15 ps early for it.
+- After global routing each gate is hung 15 ps early and then sized among ``ICGx2`` to ``ICGx5`` in SL, L and R,
+  which closes the rest without new wires. After the tree the gates are only hung, on the target itself, since that
+  is the step that ``flow/post_cts.tcl``'s repair followed on r07, and repair after the sizing was not seen to work
+  (below).
 
 ``flow/post_grt.tcl`` runs the hang and the sizing again on global-route parasitics, with the changed nets routed
 again incrementally, then repairs setup and hold and writes the route guides again. ``lrx_trim_macro_clocks`` sizes
@@ -384,7 +386,9 @@ Not run
 -------
 
 - Detailed routing and extraction after either fix.
-- The clock tree stage with the new hang (``flow/post_cts.tcl`` on the placement estimate): its code paths are those
-  of the global-route hook with the placement estimate in place of incremental routing, and it was not timed.
+- The clock tree stage with the new hang (``flow/post_cts.tcl`` on the placement estimate, hang only): its code path
+  is the global-route hook's with the placement estimate in place of incremental routing, and it was not timed.
+- A repair of setup and hold after the hook (EST-0104 above). The macros' input hold at FF after they move later
+  by 20 to 50 ps is left to the ECO stage.
 - The committed one-pass trim: the figures above are from the two-pass version, which gave the same sizes in both
   passes.
