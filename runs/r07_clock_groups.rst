@@ -310,8 +310,31 @@ The hook's own figures on global-route parasitics at SS::
 
 The decision memory needs the earliest source of all, since 120 ps of its path is the wire from its gate, and its
 slew of 280 ps (over the sizing's 250 ps limit) rules out any smaller gate. Its gate went to the register tree's
-first net, 100 um away, and that wire moved the mean 5 ps later during the rounds. The three gates left the
-Viterbi branch, so the ACS group loses the 22.6 ps that they had added there.
+first net, 100 um away, and that wire moved the mean 5 ps later during the rounds.
+
+The hook wrote ``5_1_grt_hung.odb`` (hang and sizing took 1,084 s), and ``make clock-report FLOW_VARIANT=r07clkdev
+FINAL_ODB=.../r07clkdev/5_1_grt_hung.odb ARRIVAL_SPEF=`` passes on it::
+
+    corner ss: 17270 sinks, mean register arrival 317.6 ps
+      insertion delay 346.0 ps (limit 350)  ok
+      macros               16     +0.0     -15.6     +3.4    -2.2  -15.6 (tolerance 20)  ok
+      viterbi_acs         297     +0.0     -15.1     -3.3    -8.4  -15.1 (tolerance 20)  ok
+      port_registers      211     +0.0     -12.4     +9.9    +0.7  -12.4 (tolerance 20)  ok
+      other             16746     +0.0     -21.0    +28.3    +0.1  skew 49.3 (limit 80)  ok
+    corner ff: 17270 sinks, mean register arrival 219.2 ps
+      insertion delay 250.0 ps (limit 350)  ok
+      macros               16     +0.0     -16.1    +16.9    -3.6  +16.9 (tolerance 20)  ok
+      viterbi_acs         297     +0.0     -18.1     -7.4   -12.2  -18.1 (tolerance 20)  ok
+      port_registers      211     +0.0      -8.4    +10.4    +2.8  +10.4 (tolerance 20)  ok
+      other             16746     +0.0     -20.0    +30.7    +0.2  skew 50.7 (limit 80)  ok
+    clock report: PASS
+
+With the three gates off the Viterbi branch the ACS group moved 30 ps earlier against the mean, from +21.8 to -8.4
+ps on average at SS: 22.6 ps of it is the branch's own load, and the rest is the mean, which the decision memory's
+gate on the register tree's first net made later without touching the gated trees. The group is now early by up to
+15.1 ps at SS and 18.1 ps at FF, inside its 20 ps but with little room, and the decision memory is 16.9 ps late at FF.
+Both margins come from that one gate, which a place at its macro would free (clock tree note, Macro and ACS
+arrivals by stage). Insertion delay is 346.0 ps at SS against 349.1 ps on r07's global routes.
 
 Trim on the extracted database
 ------------------------------
