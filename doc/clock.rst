@@ -293,6 +293,6 @@ clock pins before the tree would remove both.
 The fixes were tried on copies of r07's databases (run record *r07 clock groups*). On global routes the hook took the
 macros from -53.5 to -22.6 ps to -15.6 to +3.4 ps at SS (-16.1 to +16.9 ps at FF), eleven of them within 5 ps at SS,
 and the ACS group from +15.2 to +27.0 ps to -15.1 to -3.3 ps, and the clock report passes at both corners. On the extracted database the
-ECO's sizing alone took eleven macros from -55.6 to -15.4 ps to -10.4 to +7.4 ps, and left the decision memory at
--48.6 ps, since its slew allows no smaller gate. The repair of setup and hold after the hook stopped with EST-0104,
+ECO's sizing alone took eleven macros from -55.6 to -15.4 ps to -10.4 to +7.4 ps at SS, but to -21.1 to -7.4 ps at
+FF, since it aims at SS alone, and left the decision memory at -48.6 ps, since its slew allows no smaller gate. The repair of setup and hold after the hook stopped with EST-0104,
 so the macro paths wait for the ECO stage's repair.

@@ -403,7 +403,19 @@ SPEF once more at the end.
      - -48.6
 
 The trim does not move the decision memory, whose 251 ps slew is over the sizing's limit, nor the ACS group, which
-only the hang's choice of nets fixes.
+only the hang's choice of nets fixes. ``make clock-report FLOW_VARIANT=r07clktrim FINAL_ODB=.../r07clktrim/6_final.odb
+ARRIVAL_SPEF=.../r07/6_final.spef`` on the trimmed copy::
+
+    corner ss: 17270 sinks, mean register arrival 280.1 ps
+      macros               16     +0.0     -49.2     +7.4    -6.0  -49.2 (tolerance 20)  MISS
+      viterbi_acs         297     +0.0     +14.1    +24.0   +20.4  +24.0 (tolerance 20)  MISS
+    corner ff: 17270 sinks, mean register arrival 191.2 ps
+      macros               16     +0.0     -21.1     -7.4   -11.8  -21.1 (tolerance 20)  MISS
+    clock report: FAIL (3 misses)
+
+The sizing aims at SS alone, and the slower masters that it chose lose more of their delay at FF, so at FF the eleven
+sized macros lie 7.4 to 21.1 ps early (``u_replay.u_ring_a1`` with ``ICGx3_ASAP7_75t_R`` at -21.1 ps). A sizing that
+weighs both corners is the next step for the trim.
 
 Not run
 -------
