@@ -45,13 +45,6 @@ if {$start == ""} {
     eco_figures "before ECO, func with shift budgets" $reports/6_eco_before.rpt
     eco_step "timing before the ECO"
 
-    # MACRO CLOCK GATES
-    source $::env(PROJECT_ROOT)/flow/hang_macro_clocks.tcl
-    if {[info commands lrx_trim_macro_clocks] != ""} {
-        lrx_trim_macro_clocks
-        eco_step "macro clock gates"
-    }
-
     # STATE BEFORE THE EDITS
     # Taken without the fillers, which go now and come back after routing
     remove_fillers
@@ -73,6 +66,12 @@ if {$start == ""} {
 
     global_route -start_incremental
     eco_step "incremental global routing opened"
+
+    # MACRO CLOCK GATES
+    # Sized on the extracted parasitics after the snapshot, so that the resized gates count as changed and are rerouted
+    source $::env(PROJECT_ROOT)/flow/hang_macro_clocks.tcl
+    lrx_trim_macro_clocks $spef_slow $spef_fast
+    eco_step "macro clock gates"
 
     # SLEW AND CAPACITANCE
     if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_USE_CELLS) }
