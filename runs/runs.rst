@@ -13,6 +13,11 @@ and MAC port monitors wait for the third ``core_clk`` edge of the first reset, w
 logic, since gate-level runs from random starts had failed on the power-up state. No check of the RTL changed, and the
 bench passes 18 of 18 items on the RTL and on the netlists (sign-off ``bench`` and ``gatesim``).
 
+The RTL changed once after the freeze, at commit 8f79bb6: the MMSE engine's issue slots are registered one-hot, since
+run r07's worst setup path went through its state decode (``r07_full_pass.rst``). The bench passed 18 of 18 items on
+the changed RTL, and coverage (98.58% of lines, 97.10% of branches) and mutants (25 of 30) were run again on it with
+the bench of commit 8177acc. Runs from r08 on take that RTL.
+
 .. list-table::
    :header-rows: 1
 
@@ -104,3 +109,36 @@ bench passes 18 of 18 items on the RTL and on the netlists (sign-off ``bench`` a
      - 161,216
      - 21,023
      - ``r07_full_pass.rst``
+   * - r07 studies on r07's databases: estimate against extraction, clock groups, ECO up to routing
+     - 5c07698, 5657b0b, 1aa9a0b
+     - no new database
+     - setup gap up to 53 ps (estimate against extraction)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r07_correlation.rst``, ``r07_clock_groups.rst``, ``r07_eco.rst``
+   * - r08f synthesis without state machine recoding
+     - b39a9cb
+     - synthesis; sign-off ``size`` and ``rtl`` pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 149,093 logic cells
+     - 
+     - ``r08_closure.rst``
+   * - r08 MMSE issue slots, arrays under RTL names, shift hold budgets, margins from extraction, jemalloc routing
+     - 25e4a68 to b0df13f
+     - detailed route, 0 violations; fill and extraction
+     - +30.4 at global route
+     - 
+     - +10.0 at global route
+     - 0
+     - 0 after detailed routing
+     - 160,232 synthesized
+     - 
+     - ``r08_closure.rst``

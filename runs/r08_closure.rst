@@ -1,0 +1,81 @@
+r08: closure fixes from synthesis to routing
+============================================
+
+Run r08 takes the fixes that run r07's sign-off called for, from synthesis on, in its own variant folder
+(``FLOW_VARIANT=r08``). Against r07 it has:
+
+- the MMSE issue slots registered one-hot (``rtl/lrx_mmse.sv``), since r07's worst setup path ran from
+  ``u_combiner.u_mmse.state`` through the state decode and a 43-load buffer of 163 ps into the multipliers' input
+  registers;
+- unpacked arrays mapped to flops word by word ahead of synthesis (``flow/synth_memories.tcl``), so that registers
+  keep their RTL names, with a read past an array's last word tied to 0 as sign-off reads the RTL;
+- the shift mode's minimum delays on the sample ports added before hold repair (``flow/shift_hold.tcl``);
+- repair margins of 20 ps setup and 20% slew at the clock tree stage, then 50 ps and 25% from global routing on,
+  the values that run r07's estimate against its extraction gives (``runs/r07_correlation.rst``);
+- detailed routing under jemalloc on 12 threads (``flow/flow.mk``).
+
+Synthesis used the flow of commit 25e4a68, which still recoded state machines. Synthesis, floorplan, placement and
+the clock tree ran on 8 threads.
+
+Synthesis against the RTL
+-------------------------
+
+Sign-off ``rtl`` on r08's synthesized netlist (``-D variant=r08synth --only size,rtl``, 32 minutes) found every
+array register paired by name, where r07 had left 1,697 without a partner, but 294 registers' next states different,
+all in ``u_escalation``: synthesis had recoded ``calc_state`` into five one-hot bits (``calc_state[3]`` to ``[7]`` only
+in the netlist), and everything that the state decodes then failed to match. A synthesis-only run r08f with
+``SYNTH_ARGS = -noabc -nofsm`` (commit b39a9cb) left two registers different, ``u_combiner.u_chanest.tone_sign``,
+whose next state synthesis takes from a registered ROM read of the legacy sign table (``legacy_sign`` exists only in
+the netlist). With that register listed under ``[[retimed]]`` in ``signoff/lrx_top.toml``, ``rtl`` passes on r08f's
+netlist (44 minutes)::
+
+    FAIL  rtl          7 of 8 items passed, 2672 s
+            fail pending/*: nothing fails under the pending row lrx_top:rtl: remove the row
+            note: not a full proof: 341 of 56986 compare points rest on 20000 random cycles
+
+r08f has 149,093 logic cells (r08: 151,400). The layout of r08 was not redone for it, so the row stays in
+``signoff/pending`` until a routed netlist of the current flow passes.
+
+Synthesis to global routing
+---------------------------
+
+Synthesis gave 26,093 um2 and 151,400 logic cells (sign-off ``size`` passes against 300,000). The stages took
+14 minutes for synthesis, 4 for the floorplan, 38 for placement, 18 for the clock tree and 47 for global routing.
+
+After the tree, on the placement estimate, the mean register arrival was 268.7 ps at SS and the twelve macro gates
+were hung within -10.6 to +20.3 ps of it. Repair at 20 ps setup margin left setup at +22.2 ps, and hold repair
+inserted 2,137 buffers for 1,555 endpoints, including the sample ports' shift-mode budgets (r07: 2,026 for 1,466).
+
+Global routing had no overflow (M2 at 46.9%, total 20.3%, 1,002,956 um). With global-route parasitics, repair
+fixed 75 slew violations with 121 buffers, then worked 19 minutes on the 1,681 endpoints under the 50 ps setup margin,
+with 264 buffers and 1,705 resized cells, and inserted 295 hold buffers::
+
+    setup  final | ... |   30.437 | ... |    209 | u_snr.noise_sum\[3\]\[24\]$_SDFFCE_PN0P_/D
+    hold   final | ... |   10.006 |   0.000 | u_bin_pair.buffer[1][23]$_DFFE_PP_/SI
+
+Setup stood at +30.4 ps on the estimate, 209 endpoints short of the margin, and hold at +10.0 ps, so detailed
+routing started.
+
+Detailed routing
+----------------
+
+Detailed routing ran through the flow's ``route`` target (``make route FLOW_VARIANT=r08``: 12 threads, jemalloc
+preloaded, at most eight iterations, no antenna repair after routing). It ended clean after seven iterations in
+1 h 39 min, against r07's 1 h 53 min::
+
+    [INFO DRT-0199]   Number of violations = 35334.     (iteration 0, 36 minutes)
+    [INFO DRT-0199]   Number of violations = 3842.      (iteration 1, 30 minutes)
+    [INFO DRT-0199]   Number of violations = 2230.      (iteration 2, 13 minutes)
+    [INFO DRT-0199]   Number of violations = 79.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 751352 um.
+    Total number of vias = 1509331.
+    Elapsed time: 1:38:46[h:]min:sec. CPU time: user 58245.55 sys 2021.13 (1016%). Peak memory: 42513500KB.
+
+The router's own peak was 41.5 GB and the process's 42.5 GB, against 47.7 and 48.8 GB in r07 on the same thread count
+and glibc's allocator. A log of the process's resident memory each minute (``build/flow/r08_route_mem.log``) shows it
+rising to 28 to 41 GB within each batch of the first iterations and falling to 7 to 13 GB between them, where r07's
+grew through the first iteration and stayed above 42 GB. The machine's 48 GB then suffice for routing alone; 1.6 GB
+of swap was in use while other sessions ran beside it.
