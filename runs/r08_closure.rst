@@ -79,3 +79,58 @@ and glibc's allocator. A log of the process's resident memory each minute (``bui
 rising to 28 to 41 GB within each batch of the first iterations and falling to 7 to 13 GB between them, where r07's
 grew through the first iteration and stayed above 42 GB. The machine's 48 GB then suffice for routing alone; 1.6 GB
 of swap was in use while other sessions ran beside it.
+
+Sign-off of the routed database before the ECO
+----------------------------------------------
+
+The flow's own extraction (``6_final.spef``), read by the ECO's first measurement, gave setup +33.6 ps at SS and
+hold +7.7 ps at SS and -2.4 ps at FF in the functional mode with the shift budgets added, the sample ports' hold
++30.4 ps at SS and +5.7 ps at FF, and no slew over its limit at either corner. r07 had read -40.8 ps of setup at SS,
+-13.7 ps of hold on the sample ports and 49 slew pins.
+
+Sign-off checked the same database (``-D variant=r08pre`` on ``6_final_pre_eco.odb``, ``--only
+parasitics,slack,electrical,clocks -j 4``) with its own extraction::
+
+    FAIL  electrical   13 of 14 items passed, 1103 s
+            fail pending/*: nothing fails under the pending row lrx_top:electrical: remove the row
+    PASS  parasitics   3 of 3 items passed, 1116 s
+    OPEN  slack        40 of 42 items passed, 1119 s
+            fail hold/func/FF: -0.002372 ns (at least 0), u_replay.ring_we[0]$_SDFF_PN0_/QN to u_replay.u_ring_a0.u_macro/we_in; 2 of 37357 endpoints miss, by 0.003271 ns in all
+            fail hold/shift/FF: -0.002372 ns (at least 0), u_replay.ring_we[0]$_SDFF_PN0_/QN to u_replay.u_ring_a0.u_macro/we_in; 2 of 37352 endpoints miss, by 0.003271 ns in all
+
+Setup now passes in both modes at every corner, and slew, capacitance and fanout pass, so the ``lrx_top:electrical``
+row left ``signoff/pending``. Hold misses by 2.4 ps at FF on two macro inputs, where the flow's margin of 10 ps on the
+global-route estimate was not enough; the ECO repairs hold on the extracted database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r07, sign-off
+     - r08 before the ECO, sign-off
+   * - Setup at SS, functional mode
+     - -40.8 ps, 21 endpoints
+     - met
+   * - Hold at FF, shift mode
+     - -13.7 ps, 11 endpoints on ``adc_b_data``
+     - -2.4 ps, 2 endpoints on a macro input
+   * - Hold at FF, functional mode
+     - +3.6 ps
+     - -2.4 ps, the same 2 endpoints
+   * - Slew over 0.32 ns
+     - 49 pins at SS, 3 at FF
+     - none
+   * - Detailed routing
+     - 1 h 53 min, 48.8 GB
+     - 1 h 39 min, 42.5 GB
+
+ECO
+---
+
+``make final FLOW_VARIANT=r08`` went on into the ECO stage. On the extracted database it sized the twelve macro
+clock gates (estimated worst macro arrival error +5.2 ps at SS), then repaired slew, setup and hold, and legalized::
+
+    eco: 512 cells added, 12 resized, 0 moved, 0 removed, 1055 nets to reroute
+
+Its detailed routing re-read the whole design (pin access, then a pass over every routing window) on 12 threads, with
+a peak of 42 GB, the same as the full route.
