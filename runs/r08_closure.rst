@@ -98,7 +98,8 @@ parasitics,slack,electrical,clocks -j 4``) with its own extraction::
             fail hold/func/FF: -0.002372 ns (at least 0), u_replay.ring_we[0]$_SDFF_PN0_/QN to u_replay.u_ring_a0.u_macro/we_in; 2 of 37357 endpoints miss, by 0.003271 ns in all
             fail hold/shift/FF: -0.002372 ns (at least 0), u_replay.ring_we[0]$_SDFF_PN0_/QN to u_replay.u_ring_a0.u_macro/we_in; 2 of 37352 endpoints miss, by 0.003271 ns in all
 
-Setup now passes in both modes at every corner, and slew, capacitance and fanout pass, so the ``lrx_top:electrical``
+The ``clocks`` check passed its 28 items (2,025 s), and the run's figures were ``setup_slack_ns=0.033617`` and
+``hold_slack_ns=-0.002372``. Setup now passes in both modes at every corner, and slew, capacitance and fanout pass, so the ``lrx_top:electrical``
 row left ``signoff/pending``. Hold misses by 2.4 ps at FF on two macro inputs, where the flow's margin of 10 ps on the
 global-route estimate was not enough; the ECO repairs hold on the extracted database.
 

@@ -133,10 +133,10 @@ the bench of commit 8177acc. Runs from r08 on take that RTL.
      - ``r08_closure.rst``
    * - r08 MMSE issue slots, arrays under RTL names, shift hold budgets, margins from extraction, jemalloc routing
      - 25e4a68 to b0df13f
-     - detailed route, 0 violations; fill and extraction
-     - +30.4 at global route
-     - 
-     - +10.0 at global route
+     - GDS before the ECO; sign-off slack, electrical, clocks, parasitics on it; ECO started
+     - +33.6 (sign-off extraction; +30.4 at global route)
+     - 0
+     - -2.4 at FF on 2 macro inputs, both modes
      - 0
      - 0 after detailed routing
      - 160,232 synthesized
