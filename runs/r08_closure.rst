@@ -135,3 +135,21 @@ clock gates (estimated worst macro arrival error +5.2 ps at SS), then repaired s
 
 Its detailed routing re-read the whole design (pin access, then a pass over every routing window) on 12 threads, with
 a peak of 42 GB, the same as the full route.
+
+At the landing of this record the ECO's router was in its second pass (60% of the windows done, 501 violations
+left), so the ECO's own extraction, GDS and measurements, and a sign-off run on its result, were not reached. The run
+stops with the session, and the next run of ``make final`` starts the ECO again from ``6_final_pre_eco.*``.
+
+Hang after global routing inside the flow
+-----------------------------------------
+
+The fixed macro hang (``flow/hang_macro_clocks.tcl``) and its hook after global routing (``flow/post_grt.tcl``) were
+tried inside ORFS's global routing on a copy of r08's clock tree database (variant r08g, 4 threads,
+``POST_GLOBAL_ROUTE_TCL`` on make's command line). Global routing and its repair ran as in r08, and the hook's hang
+converged in four rounds on the global-route estimate::
+
+    hang: round 3 target 285.9 ps, worst error +3.4 ps, 0 gates to move
+
+It was still sizing the gates at landing, so the hook is not yet in ``flow/config.mk`` and no clock report was made
+on its result.
+
