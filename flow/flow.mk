@@ -7,7 +7,9 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/lrx_top/$(FLOW_VARIANT)
 # The platform sets DONT_USE_CELLS itself, so the project's list goes on make's command line.
 # DFFHQx4 and DFFLQx4 have no scan twin, so flops map to DFFHQN and DFFLQN, which the scan swap turns into SDFH and SDFL.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+# ORFS's makefile is not safe for parallel make (its 2_1_floorplan.sdc has no rule of its own and appears only as a
+# side effect of the floorplan step), so it runs serially under make -j, and the threads come from NUM_CORES.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) 'DONT_USE_CELLS=$(FLOW_DONT_USE)' $(FLOW_ARGS)
 
 PLACED_ODB = $(FLOW_RESULTS)/3_5_place_dp.odb
