@@ -25,6 +25,12 @@ fourstate:
 .PHONY: ci ci-signoff
 ci: ci-signoff fourstate check-selftest ci-place signoff-early
 
+# CI places without the timing- and routability-driven modes (3 minutes against 24 for global placement), since its
+# checks judge constraints, macros and supplies and not the placement's quality. It works in a variant of its own, so
+# that a make signoff in the same checkout never starts from that placement.
+ci: FLOW_VARIANT = ci
+ci: FLOW_ARGS = GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+
 ci-signoff:
 	signoff run signoff/lrx_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 

@@ -54,8 +54,10 @@ final: route
 # again. ECO_STOP=route stops before detailed routing, and ECO_START=route resumes there. The thread count is pinned,
 # so that the ECO repeats exactly.
 # The ECO times on extracted parasitics, where only the new wires are estimated, so it keeps margins of its own in
-# place of the flow's, which cover the global-route estimate's error
-ECO_MARGINS = SETUP_SLACK_MARGIN=20 HOLD_SLACK_MARGIN=10 SLEW_MARGIN=20 CAP_MARGIN=20
+# place of the flow's, which cover the global-route estimate's error. On run r08 the flow's extraction read the same
+# worst setup (+33.6 ps) and hold (-2.4 ps at FF) as sign-off, and a 10 ps hold margin there took 493 buffers for
+# 458 endpoints, whose rerouting left 1,038 violations after the router's first pass; the margins cover the new wires.
+ECO_MARGINS = SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=5 SLEW_MARGIN=10 CAP_MARGIN=10
 # The ECO's detailed routing reads the whole routed design, so it takes the router's threads and allocator
 ECO_CORES = $(ROUTE_CORES)
 ECO_RUN = $(if $(ROUTE_ALLOCATOR),LD_PRELOAD=$(ROUTE_ALLOCATOR)) $(ORFS) run NUM_CORES=$(ECO_CORES) $(ECO_MARGINS)
@@ -96,8 +98,8 @@ $(ECO_DONE): $(FLOW_WORK)/logs/asap7/lrx_top/$(FLOW_VARIANT)/6_report.log
 
 # CI: through global placement, then constraints, macros and supplies on the placed database
 ci-place: global-place
-	$(MAKE) --no-print-directory flow-checks CHECK_ODB=$(GLOBAL_PLACED_ODB)
-	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(GLOBAL_PLACED_ODB)
+	$(MAKE) --no-print-directory flow-checks FLOW_VARIANT=$(FLOW_VARIANT) CHECK_ODB=$(GLOBAL_PLACED_ODB)
+	$(MAKE) --no-print-directory check-floorplan FLOW_VARIANT=$(FLOW_VARIANT) CHECK_ODB=$(GLOBAL_PLACED_ODB)
 
 CHECK_ODB ?= $(PLACED_ODB)
 # The flow's SDC is the functional one with the scan controls free, and every endpoint must be constrained by it.
