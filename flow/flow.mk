@@ -51,8 +51,10 @@ final: route
 # ECO ON THE ROUTED DATABASE
 # The ECO runs once for each new 6_report.log. ORFS's report and GDS steps then rewrite the 6_final files from its
 # database, and the pre-ECO files stay beside them as 6_final_pre_eco.*, from which a run that stopped half way starts
-# again. ECO_STOP=route stops before detailed routing, and ECO_START=route resumes there. The thread count is pinned,
-# so that the ECO repeats exactly.
+# again. The edits and incremental global routing write 6_eco_placed.odb, and detailed routing runs in a session of
+# its own on it, without the libraries' timing graph and the parasitics (run r08's ECO peaked at 47.2 GB with them in
+# one session), and a run stopped in routing starts again there. ECO_STOP=route stops before detailed routing, and
+# ECO_START=route resumes there. The thread count is pinned, so that the ECO repeats exactly.
 # The ECO times on extracted parasitics, where only the new wires are estimated, so it keeps margins of its own in
 # place of the flow's, which cover the global-route estimate's error. On run r08 the flow's extraction read the same
 # worst setup (+33.6 ps) and hold (-2.4 ps at FF) as sign-off, and a 10 ps hold margin there took 493 buffers for
@@ -63,6 +65,7 @@ ECO_CORES = $(ROUTE_CORES)
 ECO_RUN = $(if $(ROUTE_ALLOCATOR),LD_PRELOAD=$(ROUTE_ALLOCATOR)) $(ORFS) run NUM_CORES=$(ECO_CORES) $(ECO_MARGINS)
 ECO_PRE = $(FLOW_RESULTS)/6_final_pre_eco
 ECO_STARTED = $(FLOW_RESULTS)/6_eco.started
+ECO_PLACED = $(FLOW_RESULTS)/6_eco_placed.done
 ECO_DONE = $(FLOW_RESULTS)/6_eco.done
 ECO_REPORTS = $(FLOW_WORK)/reports/asap7/lrx_top/$(FLOW_VARIANT)
 ECO_FIGURES = $(ECO_REPORTS)/6_eco_figures.rpt
@@ -79,11 +82,13 @@ $(ECO_DONE): $(FLOW_WORK)/logs/asap7/lrx_top/$(FLOW_VARIANT)/6_report.log
 		mkdir -p $(ECO_REPORTS) && rm -f $(ECO_FIGURES) && \
 		$(ECO_MEASURE) RUN_LOG_NAME_STEM=6_eco_before_shift CHECK_ODB=$(ECO_PRE).odb CHECK_SPEF=$(ECO_PRE).spef \
 			CHECK_SDC=$(CURDIR)/$(SHIFT_SDC) ECO_LABEL="before ECO, shift" && \
-		touch $(ECO_STARTED); \
+		rm -f $(ECO_PLACED) && touch $(ECO_STARTED); \
 	fi
-	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco$(if $(ECO_START),_from_$(ECO_START)) \
-		ECO_STOP=$(ECO_STOP) ECO_START=$(ECO_START)
+	if [ -z "$(ECO_START)" ] && [ ! -f $(ECO_PLACED) ]; then \
+		$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_STOP=route && touch $(ECO_PLACED) || exit 1; \
+	fi
 	if [ -n "$(ECO_STOP)" ]; then echo "eco: stopped before detailed routing, the ECO is not complete"; exit 1; fi
+	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_route ECO_START=route
 	cp $(ECO_PRE).sdc $(FLOW_RESULTS)/6_1_fill.sdc
 	$(ORFS) NUM_CORES=$(ECO_CORES) do-6_report do-gds
 	cp $(ECO_PRE).sdc $(FLOW_RESULTS)/6_final.sdc
@@ -93,7 +98,7 @@ $(ECO_DONE): $(FLOW_WORK)/logs/asap7/lrx_top/$(FLOW_VARIANT)/6_report.log
 		CHECK_SDC=$(CURDIR)/$(SHIFT_SDC) ECO_LABEL="after ECO, shift"
 	cat $(ECO_REPORTS)/6_eco_changes.rpt $(ECO_REPORTS)/6_eco_before.rpt $(ECO_FIGURES) > $(ECO_REPORTS)/6_eco.rpt
 	cat $(ECO_REPORTS)/6_eco.rpt
-	rm $(ECO_STARTED)
+	rm -f $(ECO_STARTED) $(ECO_PLACED)
 	touch $@
 
 # CI: through global placement, then constraints, macros and supplies on the placed database
