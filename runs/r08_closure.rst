@@ -136,9 +136,45 @@ clock gates (estimated worst macro arrival error +5.2 ps at SS), then repaired s
 Its detailed routing re-read the whole design (pin access, then a pass over every routing window) on 12 threads, with
 a peak of 42 GB, the same as the full route.
 
-At the landing of this record the ECO's router was in its second pass (60% of the windows done, 501 violations
-left), so the ECO's own extraction, GDS and measurements, and a sign-off run on its result, were not reached. The run
-stops with the session, and the next run of ``make final`` starts the ECO again from ``6_final_pre_eco.*``.
+That first ECO stopped with the session in the router's second pass (60% of the windows done, 501 violations left).
+
+The ECO was started again on r08 (``make eco FLOW_VARIANT=r08``, commit e96a8a1) with smaller margins of its own:
+10 ps setup, 5 ps hold and 10% slew and capacitance. The flow's extraction had read the same worst setup (+33.6 ps at
+SS) and hold (-2.4 ps at FF) as sign-off, so the 10 ps hold margin had only added buffers to endpoints that already
+met timing. With the smaller margins, far fewer cells were added::
+
+    eco figures: after repair, new nets without wires     fast  setup    209.6 ps  TNS    0.000 ns  hold     5.0 ps
+    eco: 101 cells added, 12 resized, 0 moved, 0 removed, 246 nets to reroute
+
+The router's passes went as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Time
+   * - 0
+     - 453
+     - 27 min
+   * - 1
+     - 88
+     - 27 min
+   * - 2
+     - stopped
+     - 11 min
+
+The first two passes reroute every window whatever the number of changed nets, which is why they take about as long
+as the full route's. Pass 2 stopped on a pin that the ECO never touched::
+
+    [ERROR DRT-1231] Pin u_viterbi.g_acs\[11\].metric0\[1\]$_DFF_P_/D does not have access point
+    eco: DRT-1231 on 5 nets, routing again without their wires: _002978_ _002979_ clknet_leaf_10_u_viterbi.metric_clk net16727 {u_viterbi.path_metric_next\[370\]}
+
+The ECO's retry then began a second routing call, which starts again from pin access. It was stopped after 77 minutes
+in all, to leave the memory to the release run's detailed routing. The peak was 47.2 GB, against 42.5 GB for the full
+route, because the session also held the timing graph and both corners' parasitics. Since commit adb68db, detailed
+routing therefore runs in a session of its own on ``6_eco_placed.odb``, and a run stopped there starts again at
+routing. The ECO's own extraction, GDS and measurements, and a sign-off run on its result, have not been reached on r08.
 
 Hang after global routing inside the flow
 -----------------------------------------
