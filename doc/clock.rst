@@ -296,3 +296,53 @@ and the ACS group from +15.2 to +27.0 ps to -15.1 to -3.3 ps, and the clock repo
 ECO's sizing alone took eleven macros from -55.6 to -15.4 ps to -10.4 to +7.4 ps at SS, but to -21.1 to -7.4 ps at
 FF, since it aims at SS alone, and left the decision memory at -48.6 ps, since its slew allows no smaller gate. The repair of setup and hold after the hook stopped with EST-0104,
 so the macro paths wait for the ECO stage's repair.
+
+Run r09 before its ECO
+----------------------
+
+Run r09 is the first routed database with the hang on the mean late arrival and without macro gates on the Viterbi
+branch. Its routed database, before the ECO, gives the table below (``make clock-report`` on ``6_final_pre_eco``). The
+ACS group lands at +7.4 to +20.1 ps at SS, 0.1 ps over its tolerance, and eleven of the twelve macros lie within 17 ps.
+The channel-estimate memory (``u_combiner.u_est_ram``) is the exception, at +26.4 ps at SS. Its gate hung within 1 ps
+of the target on the placement estimate, and the mean register arrival then fell 27 ps from the estimate (295.3 to
+268.2 ps at SS) while that gate's branch did not. The ECO's sizing already gives it the largest gate, so only a hang on
+an earlier tree net would bring it back, and the ECO does not move gates on the extracted database.
+
+.. list-table:: Arrivals against the mean, run r09 routed, before its ECO
+   :header-rows: 1
+
+   * - Group
+     - Sinks
+     - SS earliest to latest (ps)
+     - FF earliest to latest (ps)
+     - Verdict
+   * - mean register arrival
+     - 17,208
+     - 268.2
+     - 185.9
+     -
+   * - insertion delay
+     -
+     - 322.9
+     - 245.8
+     - met (350)
+   * - ``macros``
+     - 16 pins
+     - -16.7 to +26.4
+     - -13.4 to +20.9
+     - miss (20), at ``u_est_ram`` alone
+   * - ``viterbi_acs``
+     - 297
+     - +7.4 to +20.1
+     - -3.9 to +8.2
+     - miss at SS by 0.1 ps (20)
+   * - ``port_registers``
+     - 211
+     - -11.4 to +6.3
+     - -6.8 to +6.7
+     - met (20)
+   * - ``other``
+     - 16,684
+     - -19.9 to +54.7 (skew 74.6)
+     - -15.0 to +59.9 (skew 74.9)
+     - met (80)
