@@ -306,7 +306,9 @@ ACS group lands at +7.4 to +20.1 ps at SS, 0.1 ps over its tolerance, and eleven
 The channel-estimate memory (``u_combiner.u_est_ram``) is the exception, at +26.4 ps at SS. Its gate hung within 1 ps
 of the target on the placement estimate, and the mean register arrival then fell 27 ps from the estimate (295.3 to
 268.2 ps at SS) while that gate's branch did not. The ECO's sizing already gives it the largest gate, so only a hang on
-an earlier tree net would bring it back, and the ECO does not move gates on the extracted database.
+an earlier tree net would bring it back, and the ECO does not move gates on the extracted database. After the ECO's
+sizing the other eleven macros lie within -3.2 to +6.8 ps at SS and -8.6 to +8.4 ps at FF, and ``u_est_ram`` and the
+ACS group are where the table has them.
 
 .. list-table:: Arrivals against the mean, run r09 routed, before its ECO
    :header-rows: 1

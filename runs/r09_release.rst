@@ -104,5 +104,17 @@ gate), added one buffer for slew and three hold buffers below the 5 ps margin::
 
     eco: 4 cells added, 8 resized, 0 moved, 0 removed, 39 nets to reroute
 
-Its detailed routing ran in a session of its own. It was held for 20 minutes while the sign-off run above needed the
-memory, and its first pass left 360 violations.
+Its detailed routing ran in a session of its own, at a 40.0 GB peak, and ended clean after six passes (360, 60, 49, 11,
+2 and 0 violations), in 58 minutes of which 20 were a hold while the sign-off run above needed the memory. No DRT-1231
+came up. The ECO's own extraction then gave::
+
+    after ECO, func with shift budgets       slow  setup     47.5 ps  TNS    0.000 ns  hold     7.2 ps  sample-port hold    21.2 ps
+    after ECO, func with shift budgets       fast  setup    206.7 ps  TNS    0.000 ns  hold     4.3 ps  sample-port hold     7.1 ps
+    after ECO, shift                         fast  setup   2906.7 ps  TNS    0.000 ns  hold     5.5 ps  sample-port hold     7.1 ps
+
+The clock report after the ECO (``make clock-report``) puts eleven macros within -3.2 to +6.8 ps at SS and -8.6 to
++8.4 ps at FF, against -16.7 to +8.5 ps before it. ``u_est_ram`` stays at +26.4 ps at SS and +20.9 ps at FF, and the
+ACS group at +20.1 ps at SS, so the report still fails on those two. Insertion delay is 323.0 ps at SS and skew 74.4 ps.
+
+The whole sign-off run of ``make signoff`` then started on the ECO's database. It had not ended when the session
+landed, and ``make signoff`` in the same clone carries on with it.

@@ -144,13 +144,13 @@ the bench of commit 8177acc. Runs from r08 on take that RTL.
      - ``r08_closure.rst``
    * - r09 release run: ``make signoff`` from a clean clone
      - 1a7ee86, ECO from adb68db
-     - GDS; sign-off of the routed database before its ECO (15 checks pass, rtl and slack pass but for their pending
-       rows); ECO in detailed routing
+     - GDS and ECO (4 cells added, routed clean); sign-off of the routed database before its ECO (15 checks pass, rtl
+       and slack pass but for their pending rows); the whole sign-off run not finished
      - +47.5 (sign-off extraction)
      - 0
-     - +3.8 at FF
+     - +3.8 at FF before the ECO, +4.3 after it (flow extraction)
      - 0
-     - 0 after detailed routing
+     - 0 after detailed routing and after the ECO
      - 160,272
      - 20,901
      - ``r09_release.rst``
