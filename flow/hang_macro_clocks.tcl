@@ -2,7 +2,8 @@
 # tree buffer of core_clk, chosen so that the macro's arrival comes near the schedule's SS arrival. A tree net takes
 # one gate at most, so that no buffer's load and slew grow by more than one pin. The gates are hung after the tree on
 # the placement estimate (post_cts.tcl), hung again and sized after global routing on its parasitics (post_grt.tcl),
-# and sized alone on the extracted database (lrx_trim_macro_clocks).
+# and sized on the extracted database, where a gate that sizing leaves outside the window is hung on another tree net
+# (lrx_trim_macro_clocks), which also sizes the clock gate above a register group of the schedule.
 proc lrx_read_schedule {path} {
     set rows {}
     set file [open $path]
@@ -397,15 +398,183 @@ proc lrx_size_in_place {gates} {
     }
 }
 
+# HANG ON THE EXTRACTED DATABASE
+# A gate that sizing leaves outside the window moves to another free tree net within reach, with the size that
+# comes nearest its target. A net that gains a pin has no extracted wire to it until routing and extraction run
+# again, so the gate's clock arrival is predicted: the arrival at the candidate net's pin nearest to the gate, plus
+# 0.3 ps a micron from there, the starting value of the hang above. The gate's delay from its clock pin to the macro
+# is timed at each size on its present net, and a size far from the present one costs 0.2 ps for each ps of delay
+# that it adds or takes away, since the corners scale a slow gate's delay differently. On run r09 the channel-estimate memory's gate stayed 26.4 ps late after
+# sizing: its clock pin read 241.4 ps at SS where another load of the same net at the same distance read 222.8 ps.
+set ::lrx_rehang_reach 20.0
+set ::lrx_rehang_per_micron 0.3
+
+proc lrx_pin_xy {iterm} {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} { error "hang: pin [$iterm getName] has no location" }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+proc lrx_rehang_extracted {gates} {
+    set block [ord::get_db_block]
+    set target [expr {[lrx_register_mean] + [lrx_macro_offset]}]
+    set candidates [lrx_hang_candidates $gates]
+    set moves {}
+    foreach gate $gates {
+        set error [expr {[lrx_macro_arrival $gate] - $target}]
+        if {abs($error) <= $::lrx_hang_window} continue
+        set inst [$block findInst $gate]
+        set clk [$inst findITerm CLK]
+        lassign [lrx_pin_xy $clk] gx gy
+        set present [[$inst getMaster] getName]
+        # Delay from the clock pin to the macro, and the macro's clock slew, at each size on the present net
+        set delays [dict create]
+        foreach size [lsort -unique [concat $::lrx_gate_sizes $present]] {
+            $inst swapMaster [[ord::get_db] findMaster $size]
+            dict set delays $size [list [expr {[lrx_macro_arrival $gate] - [lrx_arrival $gate/CLK]}] [lrx_macro_slew $gate]]
+        }
+        $inst swapMaster [[ord::get_db] findMaster $present]
+        set present_delay [lindex [dict get $delays $present] 0]
+        set used [dict create]
+        foreach other $gates { dict set used [[[[$block findInst $other] findITerm CLK] getNet] getName] 1 }
+        set best ""
+        set best_cost 1e12
+        foreach candidate $candidates {
+            lassign $candidate net arrival x y name penalty
+            if {[dict exists $used [$net getName]]} continue
+            # Nearest pin of the candidate net, its driver included
+            set reach ""
+            foreach iterm [$net getITerms] {
+                lassign [lrx_pin_xy $iterm] px py
+                set distance [expr {abs($px - $gx) + abs($py - $gy)}]
+                if {$reach == "" || $distance < [lindex $reach 0]} {
+                    set reach [list $distance [get_property [get_pins [$iterm getName]] arrival_max_rise]]
+                }
+            }
+            lassign $reach distance pin_arrival
+            if {$distance > $::lrx_rehang_reach} continue
+            set clock_arrival [expr {$pin_arrival + $::lrx_rehang_per_micron * $distance}]
+            dict for {size timed} $delays {
+                lassign $timed delay slew
+                if {$slew > $::lrx_macro_slew_limit} continue
+                set predicted [expr {$clock_arrival + $delay - $target}]
+                set cost [expr {abs($predicted) + 0.1 * $distance + 0.2 * abs($delay - $present_delay) + $penalty}]
+                if {$cost < $best_cost} {
+                    set best_cost $cost
+                    set best [list $net $name $size $distance $predicted]
+                }
+            }
+        }
+        if {$best == ""} {
+            puts [format "rehang: %-45s %+.1f ps, no free tree net within %.0f um" $gate $error $::lrx_rehang_reach]
+            continue
+        }
+        lassign $best net name size distance predicted
+        if {abs($predicted) > abs($error) - 5.0} {
+            puts [format "rehang: %-45s %+.1f ps, best move %s %s predicts %+.1f ps, left" $gate $error $name $size $predicted]
+            continue
+        }
+        lrx_connect_gate $gate $net
+        $inst swapMaster [[ord::get_db] findMaster $size]
+        dict set used [$net getName] 1
+        lappend moves $gate
+        puts [format "rehang: %-45s %+.1f ps, to %s at %.1f um as %s, predicted %+.1f ps" $gate $error $name \
+            $distance $size $predicted]
+    }
+    return $moves
+}
+
+# REGISTER GROUPS BEHIND ONE CLOCK GATE
+# A schedule group of kind registers whose registers all hang below one clock gate is moved as a whole by that
+# gate's size. The size that brings the group's worst member nearest its target at SS is kept, since the tolerance
+# holds every member. On run r09 the Viterbi metric gate was the synthesized ICGx1 of RVT, and the ACS registers lay
+# 7.3 to 20.1 ps late at SS after the ECO.
+set ::lrx_group_gate_sizes [concat $::lrx_gate_sizes {ICGx1_ASAP7_75t_SL ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_R}]
+
+# The clock gate above a register: its clock net's driver, and the drivers above it through buffers
+proc lrx_gate_above {iterm} {
+    set net [$iterm getNet]
+    while {$net != "NULL"} {
+        set driver ""
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} { set driver [$load getInst] }
+        }
+        if {$driver == ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} { return [$driver getName] }
+        if {![string match BUF* $master]} { return "" }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+proc lrx_group_worst {pins target} {
+    set worst 0.0
+    foreach pin $pins {
+        set error [expr {[get_property $pin arrival_max_rise] - $target}]
+        if {abs($error) > abs($worst)} { set worst $error }
+    }
+    return $worst
+}
+
+proc lrx_trim_register_groups {} {
+    set block [ord::get_db_block]
+    set mean [lrx_register_mean]
+    set sinks [all_registers -clock core_clk -clock_pins]
+    foreach row [lrx_read_schedule $::env(LRX_SKEW_SCHEDULE)] {
+        lassign $row group kind match ss ff tolerance
+        if {$kind != "registers"} continue
+        set patterns [split $match ","]
+        set pins {}
+        set gates [dict create]
+        foreach pin $sinks {
+            set name [get_full_name [get_cells -of_objects $pin]]
+            set hit 0
+            foreach pattern $patterns { if {[string match $pattern $name]} { set hit 1 } }
+            if {!$hit} continue
+            lappend pins $pin
+            dict set gates [lrx_gate_above [sta::sta_to_db_pin $pin]] 1
+        }
+        if {![llength $pins]} { error "trim: group $group matches no register" }
+        if {[dict size $gates] != 1 || [dict keys $gates] == ""} {
+            puts "trim: group $group has [dict size $gates] clock gates above it, left"
+            continue
+        }
+        set gate [dict keys $gates]
+        set inst [$block findInst $gate]
+        set target [expr {$mean + $ss}]
+        set best [[$inst getMaster] getName]
+        set best_worst [lrx_group_worst $pins $target]
+        puts [format "trim: group %s, %d registers below %s (%s), worst %+.1f ps at SS" $group [llength $pins] \
+            $gate $best $best_worst]
+        foreach size $::lrx_group_gate_sizes {
+            $inst swapMaster [[ord::get_db] findMaster $size]
+            set worst [lrx_group_worst $pins $target]
+            set slew [get_property [get_pins $gate/GCLK] slew_max_rise]
+            puts [format "trim: group %s with %-20s worst %+.1f ps, gate slew %.1f ps" $group $size $worst $slew]
+            if {$slew <= $::lrx_macro_slew_limit && abs($worst) < abs($best_worst) - 0.5} {
+                set best $size
+                set best_worst $worst
+            }
+        }
+        $inst swapMaster [[ord::get_db] findMaster $best]
+        puts [format "trim: group %s gate %s as %s, worst %+.1f ps at SS" $group $gate $best $best_worst]
+    }
+}
+
 # ECO ON THE EXTRACTED DATABASE
-# The gates are only sized here, since a gate hung on another net would leave the extracted parasitics of two nets
-# behind until routing and extraction are run again. A size keeps every wire, so the SPEF files that the caller has
-# read for each corner time the result, and the SPEF is read again to time it once more. The caller routes the sized
-# gates' nets again. A gate left outside the tolerance needs a hang before detailed routing.
+# The gates are sized first, since a size keeps every wire, so the SPEF files that the caller has read for each
+# corner time the result. A gate that sizing leaves outside the window is hung on another tree net (above), and the
+# clock gates of register groups are sized. The SPEF is then read again; the caller routes the changed gates' nets
+# again.
 proc lrx_trim_macro_clocks {spef_slow spef_fast} {
     set ::lrx_spef [dict create slow $spef_slow fast $spef_fast]
     lrx_report_macros trim_before
     lrx_size_macro_gates extracted
+    lrx_report_macros trim_sized
+    lrx_rehang_extracted [lrx_macro_gates]
+    lrx_trim_register_groups
     lrx_end_change extracted
     lrx_report_macros trim
 }
