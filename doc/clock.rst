@@ -156,11 +156,18 @@ repair in ``flow/post_cts.tcl`` was seen to follow on run r07.
      - hang and sizing, and the route guides written again
    * - ECO on the routed database
      - ``lrx_trim_macro_clocks`` in ``flow/hang_macro_clocks.tcl``
-     - extracted SPEF of each corner, read again after the sizing
-     - sizing only
+     - extracted SPEF of each corner, read again after the changes
+     - sizing, then a hang for a gate that sizing leaves more than 10 ps off, and the size of the clock gate above
+       a register group
 
-On the extracted database the gates are only sized. A gate hung on another net would carry estimated parasitics
-until its nets are routed and extracted again, whereas a sized gate keeps its extracted wires.
+On the extracted database the gates are sized first, since a sized gate keeps its extracted wires. A gate that
+sizing leaves more than 10 ps off its arrival moves to another free tree net within 20 um, with the size that comes
+nearest. Its new wire has no parasitics until routing and extraction run again, so its clock arrival is predicted as
+the arrival at the candidate net's nearest pin plus 0.3 ps a micron, and its delay from the clock pin to the macro is
+timed at each size on its present net. A size far from the present one costs 0.2 ps for each ps of delay it adds or
+takes away, since the corners scale a slow gate differently. The same step sizes the clock gate above a register
+group of the schedule (the Viterbi metric gate above the ACS registers), choosing among ``ICGx1`` to ``ICGx5`` in SL,
+L and R the master that brings the group's worst member nearest its arrival at SS.
 
 Achieved arrivals
 -----------------

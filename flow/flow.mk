@@ -46,7 +46,7 @@ route:
 final: route
 	$(ORFS) finish
 	$(ORFS) gds
-	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory eco eco2
 
 # ECO ON THE ROUTED DATABASE
 # The ECO runs once for each new 6_report.log. ORFS's report and GDS steps then rewrite the 6_final files from its
@@ -100,6 +100,43 @@ $(ECO_DONE): $(FLOW_WORK)/logs/asap7/lrx_top/$(FLOW_VARIANT)/6_report.log
 	cat $(ECO_REPORTS)/6_eco.rpt
 	rm -f $(ECO_STARTED) $(ECO_PLACED)
 	touch $@
+
+# SECOND ECO ROUND
+# Run when the first round's extraction still shows a setup or hold miss. It starts from that round's routed and
+# extracted database (kept as 6_eco1.*) and repairs without the clock trim. On run r09 the first round moved a macro
+# gate off a leaf net of the tree, and the whole net was routed again, so the registers below it were clocked up to
+# 27 ps earlier than the round had timed and five hold paths failed at FF.
+ECO2_PRE = $(FLOW_RESULTS)/6_eco1
+ECO2_STARTED = $(FLOW_RESULTS)/6_eco2.started
+ECO2_PLACED = $(FLOW_RESULTS)/6_eco2_placed.done
+ECO2_DONE = $(FLOW_RESULTS)/6_eco2.done
+ECO2_RUN = $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_NAME=6_eco2 ECO_INPUT=$(ECO2_PRE) ECO_TRIM=0
+.PHONY: eco2
+eco2: $(ECO2_DONE)
+
+$(ECO2_DONE): $(ECO_DONE)
+	if [ ! -f $(ECO2_STARTED) ] && ! awk '/^after ECO,/ { for (i = 1; i < NF; i++) \
+		if (($$i == "setup" || $$i == "hold") && $$(i + 1) + 0 < 0) miss = 1 } END { exit !miss }' $(ECO_FIGURES); then \
+		echo "eco2: no setup or hold miss after the first round"; touch $@; exit 0; \
+	fi; \
+	if [ ! -f $(ECO2_STARTED) ]; then \
+		for kind in odb spef gds sdc v def; do cp $(FLOW_RESULTS)/6_final.$$kind $(ECO2_PRE).$$kind || exit 1; done; \
+		rm -f $(ECO2_PLACED) && touch $(ECO2_STARTED); \
+	fi; \
+	if [ ! -f $(ECO2_PLACED) ]; then \
+		$(ECO2_RUN) RUN_LOG_NAME_STEM=6_eco2 ECO_STOP=route && touch $(ECO2_PLACED) || exit 1; \
+	fi; \
+	$(ECO2_RUN) RUN_LOG_NAME_STEM=6_eco2_route ECO_START=route || exit 1; \
+	cp $(ECO2_PRE).sdc $(FLOW_RESULTS)/6_1_fill.sdc && \
+	$(ORFS) NUM_CORES=$(ECO_CORES) do-6_report do-gds && \
+	cp $(ECO2_PRE).sdc $(FLOW_RESULTS)/6_final.sdc && \
+	$(ECO_MEASURE) RUN_LOG_NAME_STEM=6_eco2_after_func CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef \
+		CHECK_SDC= ECO_LABEL="after ECO round 2, func with shift budgets" && \
+	$(ECO_MEASURE) RUN_LOG_NAME_STEM=6_eco2_after_shift CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef \
+		CHECK_SDC=$(CURDIR)/$(SHIFT_SDC) ECO_LABEL="after ECO round 2, shift" && \
+	cat $(ECO_REPORTS)/6_eco2_changes.rpt $(ECO_REPORTS)/6_eco2_before.rpt $(ECO_FIGURES) > $(ECO_REPORTS)/6_eco2.rpt && \
+	cat $(ECO_REPORTS)/6_eco2.rpt && \
+	rm -f $(ECO2_STARTED) $(ECO2_PLACED) && touch $@
 
 # CI: through global placement, then constraints, macros and supplies on the placed database
 ci-place: global-place
