@@ -11,18 +11,18 @@ set stop [expr {[info exists ::env(ECO_STOP)] ? $::env(ECO_STOP) : ""}]
 set start [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : ""}]
 # A round's files are named after it: 6_eco for the first, 6_eco2 for the second, which starts from the first
 # round's routed and extracted database without the clock trim
-set name [expr {[env_var_exists_and_non_empty ECO_NAME] ? $::env(ECO_NAME) : "6_eco"}]
-set input [expr {[env_var_exists_and_non_empty ECO_INPUT] ? $::env(ECO_INPUT) : "$results/6_final_pre_eco"}]
-set trim [expr {[env_var_exists_and_non_empty ECO_TRIM] ? $::env(ECO_TRIM) : 1}]
+set eco_name [expr {[env_var_exists_and_non_empty ECO_NAME] ? $::env(ECO_NAME) : "6_eco"}]
+set eco_input [expr {[env_var_exists_and_non_empty ECO_INPUT] ? $::env(ECO_INPUT) : "$results/6_final_pre_eco"}]
+set eco_trim [expr {[env_var_exists_and_non_empty ECO_TRIM] ? $::env(ECO_TRIM) : 1}]
 set block ""
 
 # RESUME AT DETAILED ROUTING
 # A run stopped by ECO_STOP=route leaves the legalized and globally routed database, with the changed nets' wires
 # already destroyed and the change lists beside it
 if {$start == "route"} {
-    eco_load $results/${name}_placed.odb
+    eco_load $results/${eco_name}_placed.odb
     set block [ord::get_db_block]
-    set changes [open $results/${name}_changes.txt]
+    set changes [open $results/${eco_name}_changes.txt]
     set rerouted {}
     # Net names hold escaped brackets, so lines are split as strings rather than as lists
     foreach line [split [read $changes] "\n"] {
@@ -40,14 +40,14 @@ if {$start == "route"} {
 
 if {$start == ""} {
     # DATABASE AND EXTRACTED PARASITICS
-    set spef_slow $input.spef
-    set spef_fast $input.spef
+    set spef_slow $eco_input.spef
+    set spef_fast $eco_input.spef
     if {[env_var_exists_and_non_empty ECO_SPEF_SLOW]} { set spef_slow $::env(ECO_SPEF_SLOW) }
     if {[env_var_exists_and_non_empty ECO_SPEF_FAST]} { set spef_fast $::env(ECO_SPEF_FAST) }
-    eco_load $input.odb $spef_slow $spef_fast
+    eco_load $eco_input.odb $spef_slow $spef_fast
     set block [ord::get_db_block]
-    file delete $reports/${name}_before.rpt
-    eco_figures "before [expr {$name == "6_eco" ? "ECO" : "ECO round 2"}], func with shift budgets" $reports/${name}_before.rpt
+    file delete $reports/${eco_name}_before.rpt
+    eco_figures "before [expr {$eco_name == "6_eco" ? "ECO" : "ECO round 2"}], func with shift budgets" $reports/${eco_name}_before.rpt
     eco_step "timing before the ECO"
 
     # STATE BEFORE THE EDITS
@@ -74,7 +74,7 @@ if {$start == ""} {
 
     # MACRO CLOCK GATES
     # Sized on the extracted parasitics after the snapshot, so that the resized gates count as changed and are rerouted
-    if {$trim} {
+    if {$eco_trim} {
         source $::env(PROJECT_ROOT)/flow/hang_macro_clocks.tcl
         lrx_trim_macro_clocks $spef_slow $spef_fast
         eco_step "macro clock gates"
@@ -161,12 +161,12 @@ if {$start == ""} {
     puts [format "eco: %d cells added, %d resized, %d moved, %d removed, %d nets to reroute" \
         [llength $added] [llength $resized] [llength $moved] $removed [llength $rerouted]]
 
-    set changes [open $results/${name}_changes.txt w]
+    set changes [open $results/${eco_name}_changes.txt w]
     foreach {kind names} [list added $added resized $resized moved $moved rerouted $rerouted] {
         foreach name $names { puts $changes "$kind $name" }
     }
     close $changes
-    set summary [open $reports/${name}_changes.rpt w]
+    set summary [open $reports/${eco_name}_changes.rpt w]
     puts $summary [format "cells added     %6d" [llength $added]]
     puts $summary [format "cells resized   %6d" [llength $resized]]
     puts $summary [format "cells moved     %6d" [llength $moved]]
@@ -179,11 +179,11 @@ if {$start == ""} {
         set net [$block findNet $name]
         if {[$net getWire] != "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    global_route -end_incremental -congestion_report_file $reports/${name}_congestion.rpt
+    global_route -end_incremental -congestion_report_file $reports/${eco_name}_congestion.rpt
     eco_step "incremental global routing"
 
     if {$stop == "route"} {
-        orfs_write_db $results/${name}_placed.odb
+        orfs_write_db $results/${eco_name}_placed.odb
         eco_step "database before detailed routing written"
         puts "eco: stopped before detailed routing (ECO_STOP=route)"
         exit
@@ -191,7 +191,7 @@ if {$start == ""} {
 }
 
 # INCREMENTAL DETAILED ROUTING
-set route_args [list -output_drc $reports/${name}_drc.rpt -output_maze $results/${name}_maze.log -verbose 1]
+set route_args [list -output_drc $reports/${eco_name}_drc.rpt -output_maze $results/${eco_name}_maze.log -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
@@ -211,17 +211,17 @@ for {set attempt 1} {1} {incr attempt} {
         set net [$block findNet $name]
         if {[$net getWire] != "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    set summary [open $reports/${name}_changes.rpt a]
+    set summary [open $reports/${eco_name}_changes.rpt a]
     puts $summary [format "nets rerouted after DRT-1231, attempt %d  %6d" $attempt [llength $access_nets]]
     close $summary
     eco_step "detailed_route attempt $attempt"
 }
 eco_step "detailed_route"
 
-set drc [open $reports/${name}_drc.rpt]
+set drc [open $reports/${eco_name}_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $drc]]
 close $drc
-set summary [open $reports/${name}_changes.rpt a]
+set summary [open $reports/${eco_name}_changes.rpt a]
 puts $summary [format "routing violations left %6d" $violations]
 close $summary
 puts "eco: $violations routing violations left"
@@ -235,7 +235,7 @@ if {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
     }
     eco_step "antenna repair"
 }
-check_antennas -report_file $reports/${name}_antennas.log
+check_antennas -report_file $reports/${eco_name}_antennas.log
 if {![design_is_routed]} { error "eco: the design has unrouted nets" }
 
 # FILL AND SUPPLIES

@@ -104,8 +104,8 @@ $(ECO_DONE): $(FLOW_WORK)/logs/asap7/lrx_top/$(FLOW_VARIANT)/6_report.log
 # SECOND ECO ROUND
 # Run when the first round's extraction still shows a setup or hold miss. It starts from that round's routed and
 # extracted database (kept as 6_eco1.*) and repairs without the clock trim. On run r09 the first round moved a macro
-# gate off a leaf net of the tree, and the whole net was routed again, so the registers below it were clocked up to
-# 27 ps earlier than the round had timed and five hold paths failed at FF.
+# gate off a leaf net of the tree, and the whole net was routed again, so 139 register clock pins below it came more
+# than 10 ps earlier at FF (up to 50 ps) than the round had timed, and five hold paths failed there (-27.4 ps).
 ECO2_PRE = $(FLOW_RESULTS)/6_eco1
 ECO2_STARTED = $(FLOW_RESULTS)/6_eco2.started
 ECO2_PLACED = $(FLOW_RESULTS)/6_eco2_placed.done
