@@ -312,10 +312,10 @@ branch. Its routed database, before the ECO, gives the table below (``make clock
 ACS group lands at +7.4 to +20.1 ps at SS, 0.1 ps over its tolerance, and eleven of the twelve macros lie within 17 ps.
 The channel-estimate memory (``u_combiner.u_est_ram``) is the exception, at +26.4 ps at SS. Its gate hung within 1 ps
 of the target on the placement estimate, and the mean register arrival then fell 27 ps from the estimate (295.3 to
-268.2 ps at SS) while that gate's branch did not. The ECO's sizing already gives it the largest gate, so only a hang on
-an earlier tree net would bring it back, and the ECO does not move gates on the extracted database. After the ECO's
-sizing the other eleven macros lie within -3.2 to +6.8 ps at SS and -8.6 to +8.4 ps at FF, and ``u_est_ram`` and the
-ACS group are where the table has them.
+268.2 ps at SS) while that gate's branch did not. Its routed clock pin read 241.4 ps at SS, where another load of
+the same leaf net at the same distance from the driver read 222.8 ps. The largest gate could not win that back, so
+the ECO's trim now hangs such a gate on another tree net, and it sizes the Viterbi metric gate, which was still the
+synthesized ``ICGx1_ASAP7_75t_R`` (33.8 ps from clock to output), for the ACS group.
 
 .. list-table:: Arrivals against the mean, run r09 routed, before its ECO
    :header-rows: 1
@@ -355,3 +355,58 @@ ACS group are where the table has them.
      - -19.9 to +54.7 (skew 74.6)
      - -15.0 to +59.9 (skew 74.9)
      - met (80)
+
+Release database of run r09
+---------------------------
+
+The ECO's trim moved the channel-estimate memory's gate to ``clkbuf_4_15_0_core_clk_regs``, 6 um away, as
+``ICGx5_ASAP7_75t_L``, with a predicted arrival of +1.5 ps. It resized the metric gate to ``ICGx1_ASAP7_75t_SL``, which
+put the ACS group's worst member at +6.4 ps at SS. On the routed and extracted release database, after both ECO
+rounds, every group lies within its tolerance at both corners (``make clock-report``, written into
+``build/views/lrx_top_clock_report.txt`` by ``make views``). ``u_est_ram`` arrives at -2.0 ps at SS, 3.5 ps from the
+prediction.
+
+.. list-table:: Arrivals against the mean, run r09 release database
+   :header-rows: 1
+
+   * - Group
+     - Sinks
+     - SS earliest to latest (ps)
+     - FF earliest to latest (ps)
+     - Verdict
+   * - mean register arrival
+     - 17,208
+     - 267.7
+     - 185.6
+     -
+   * - insertion delay
+     -
+     - 322.1
+     - 245.2
+     - met (350)
+   * - ``macros``
+     - 16 pins
+     - -2.5 to +7.5
+     - -8.5 to +8.9
+     - met (20)
+   * - ``viterbi_acs``
+     - 297
+     - -5.4 to +7.4
+     - -8.2 to +4.0
+     - met (20)
+   * - ``port_registers``
+     - 211
+     - -10.5 to +7.0
+     - -6.1 to +7.0
+     - met (20)
+   * - ``other``
+     - 16,684
+     - -19.8 to +54.4 (skew 74.2)
+     - -14.9 to +59.7 (skew 74.6)
+     - met (80)
+
+The trim's hang has a cost that its timing does not see. The ECO destroys the whole wire of every net whose pins
+change, so the leaf net that the gate left was routed again from scratch, and 139 register clock pins below it came
+more than 10 ps earlier at FF, by up to 50 ps. Five hold paths of the MMSE engine then failed at FF (-27.4 ps), and a
+second ECO round added twelve hold buffers (``runs/r09_release.rst``). The skew outside the groups stayed at 74.2 ps.
+

@@ -97,18 +97,18 @@ named by their ``+test`` argument.
      - A port register at mean plus 25 ps passes the plan's 30 ps but fails the 20 ps group tolerance
      - serious
      - port registers at mean within 20 ps
-     - achieved-arrival report (``make clock-report``): on the routed database of run r09 after its ECO (extracted
-       parasitics) the port registers lie -11.3 to +6.3 ps from the mean at SS and -6.7 to +6.6 ps at FF, within 20 ps
-       (run r07: -15.0 to +11.2 ps; at global route of run r06 they had reached -27.3 ps)
+     - achieved-arrival report (``make clock-report``): on the release database of run r09 (extracted parasitics) the
+       port registers lie -10.5 to +7.0 ps from the mean at SS and -6.1 to +7.0 ps at FF, within 20 ps (run r07: -15.0
+       to +11.2 ps; at global route of run r06 they had reached -27.3 ps)
    * - R15
      - A 100 ps advance built at SS is about 56 ps at FF, so the macro input hold margin at FF is about zero
      - minor
      - the schedule gives SS and FF arrivals, the report checks both, one hold buffer a macro input is budgeted; the
        placed paths then showed that the macro writes bind, so the macros are scheduled at the mean
-     - arrival report at SS and FF, hold-buffer area script (``make clock-report``, ``make cell-report``): on the routed
-       database of run r09 hold buffers are 1.11% of cell area, and after the ECO eleven macros arrive within -3.2 to
-       +6.8 ps at SS and -8.6 to +8.4 ps at FF; ``u_est_ram`` arrives 26.4 ps late at SS and 20.9 ps at FF, a miss that
-       stays open (``signoff/pending``; run r07: 15 to 56 ps early at SS)
+     - arrival report at SS and FF, hold-buffer area script (``make clock-report``, ``make cell-report``): on the release
+       database of run r09 hold buffers are 1.11% of cell area (3,156 cells), and the twelve macros arrive within -2.5
+       to +7.5 ps at SS and -8.5 to +8.9 ps at FF (run r07: 15 to 56 ps early at SS); sign-off ``slack`` times the
+       macro input hold at every corner
    * - R16
      - Sizing the core from synthesized cells alone gives 60% placed and 62 to 67% routed
      - minor
