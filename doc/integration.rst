@@ -4,8 +4,8 @@ lrx_top integration notes
 ``lrx_top`` is the receive front end of a 2x2 802.11ac station, one flat ASAP7 block with 12 SRAM macros and four
 asynchronous clocks. The chip places it as a hard block from its abstract LEF and GDS, and times it either from its
 Liberty models or flat from its netlist, SPEF and constraints. Figures measured on a layout stand in one table at the
-end, each with the run that made it. They are from run r07, which is not signed off, and will be replaced by the
-release run's.
+end, each with the run that made it. They are from the release database of run r09 (release 1.0), which is not
+signed off: the README gives the verdict and what is open.
 
 Views
 -----
@@ -280,11 +280,11 @@ The drops of the chip's grid and the block's add, so the 3% limit is shared betw
 is its measured drop, and the rest is left for the chip's grid and bumps. The power is from the bench's sustained
 workload at TT, with each SRAM macro counted at 3 mW.
 
-Figures of run r07
+Figures of run r09
 ------------------
 
-All figures are from the routed database of run r07 (``FLOW_VARIANT=r07``) and its whole sign-off run
-(*r07: first full pass, synthesis to GDS and the whole sign-off run*).
+All figures are from the release database of run r09 after its two ECO rounds and its whole sign-off run
+(``runs/r09_release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -296,63 +296,67 @@ All figures are from the routed database of run r07 (``FLOW_VARIANT=r07``) and i
      - 270.432 x 194.4 um (52,572 um2)
      - sign-off ``placement``, LEF ``SIZE``
    * - core
-     - 266.112 x 190.08 um from (2.16, 2.16) um, 55.8% utilization
+     - 266.112 x 190.08 um from (2.16, 2.16) um, 55.5% utilization
      - sign-off ``placement``
    * - mean register arrival of ``core_clk``, SS, TT, FF
-     - 259.6, 205.6, 178.1 ps
+     - 247.6, 197.8, 172.6 ps
      - sign-off ``clocks`` (``at_mean_arrival``)
    * - mean register arrival of ``adc_a_clk``, SS, TT, FF
-     - 91.4, 68.8, 57.3 ps
+     - 90.2, 68.2, 57.2 ps
      - sign-off ``clocks``
    * - mean register arrival of ``adc_b_clk``, SS, TT, FF
-     - 83.2, 63.0, 52.6 ps
+     - 85.4, 64.9, 54.3 ps
      - sign-off ``clocks``
    * - mean register arrival of ``reg_clk``, SS, TT, FF
-     - 70.3, 54.3, 46.8 ps
+     - 72.9, 56.1, 48.3 ps
      - sign-off ``clocks``
    * - ``core_clk`` insertion delay to the latest sink, SS, FF
-     - 325.6, 235.3 ps (limit 350)
+     - 322.1, 245.2 ps (limit 350)
      - ``make clock-report``, late arrivals with the 5% derate
    * - ``core_clk`` skew outside the scheduled groups, SS, FF
-     - 62.9, 58.8 ps (limit 80)
+     - 74.2, 74.6 ps (limit 80)
      - ``make clock-report``
    * - port registers against the mean, SS, FF
-     - -15.0 to +8.7 ps, -10.8 to +11.2 ps (tolerance 20)
+     - -10.5 to +7.0 ps, -6.1 to +7.0 ps (tolerance 20)
      - ``make clock-report``
-   * - worst setup slack, ``func`` at SS
-     - -40.8 ps on 21 endpoints
+   * - worst setup slack over both modes and three corners
+     - +49.5 ps, functional mode at SS; met in both modes at every corner (run r07: -40.8 ps on 21 endpoints)
      - sign-off ``slack``
-   * - worst hold slack, ``shift`` at FF
-     - -13.7 ps on the ``adc_b_data`` inputs
+   * - worst hold slack over both modes and three corners
+     - +5.2 ps at FF, in both modes; met at every corner (run r07: -13.7 ps on 11 ``adc_b_data`` paths in the shift
+       mode)
      - sign-off ``slack``
    * - scan chain lengths
-     - 3,446 (chains 0 to 3), 3,447 (4), 453 (5), 453 (6), 130 (7), shift passes in 3,511 cycles
+     - 3,433 (chain 0), 3,434 (1 to 4), 453 (5), 453 (6), 130 (7); every chain shifts at its length
      - ``make scan-sim``
    * - power, sustained workload at TT
-     - 84.3 mW, of which 44.6 mW in the macros
+     - 84.7 mW, of which 44.7 mW in the macros
      - sign-off ``power``
    * - feed points
      - 117 on ``VDD``, 126 on ``VSS``
-     - ``signoff/lrx_top.toml``, printed for the r07 outline
+     - ``signoff/lrx_top.toml``, printed for this outline
    * - static drop against 3%
-     - ``VDD`` 1.29% (9.06 mV), ``VSS`` 1.37% (9.61 mV), both at ``u_fft.u_delay32``
+     - ``VDD`` 1.32% (9.23 mV), ``VSS`` 1.40% (9.80 mV), both at ``u_fft.u_delay32``
      - sign-off ``ir``
    * - drop left for the chip
-     - ``VDD`` 1.71%, ``VSS`` 1.63% of the supply
+     - ``VDD`` 1.68%, ``VSS`` 1.60% of the supply
      - 3% less the block's drop
    * - views read back
-     - all pass: 279 signal pins and ``VDD``, ``VSS`` in the LEF, the same pins in both Liberty files and the
-       netlist, both SDC files clean on the netlist with the SPEF (4,743 untimed endpoints in ``shift``), GDS top
-       cell 270.432 x 194.4 um
-     - ``make views FLOW_VARIANT=r07``
+     - all pass: 279 signal pins and ``VDD``, ``VSS`` in the LEF, the same pins in both Liberty files and the netlist,
+       both SDC files clean on the netlist with the SPEF (4,710 untimed endpoints in ``shift``), GDS top cell 270.432
+       x 194.4 um
+     - ``make views`` in the release clone
 
 What was not checked
 --------------------
 
-- The block is not signed off. Run r07 ended ``SIGNOFF FAIL`` on setup at SS, shift-mode hold and slew, and on the
-  netlist's match with the RTL, and ``signoff/pending`` lists these and the project's own misses: macro clock arrivals
-  up to 56 ps early and the Viterbi ACS registers up to 24 ps late at SS against the 20 ps tolerance, the size, the
-  mutants and the bench and CI times.
+- The block is not signed off. The release run ended ``SIGNOFF OPEN`` with every check passed but mutants (25 of 30
+  caught over all modules, 26 needed), and ``signoff/pending`` lists that and the project's own misses: the cell
+  estimate, the bench and CI times, and the long frames below.
+- The fine CFO estimate drifts over long frames: VHT 80 frames of 48 data symbols fail the bench's checks, a precision
+  limit of the estimate's 9-bit operands (``runs/long_frame_study.rst``). The block has no pilot tracking, and the
+  specification states no longest frame. The demapper stream's phase can turn over a frame at the estimate's residual
+  offset, 176 Hz RMS (436 Hz largest) at -18 dB input level and 52 Hz RMS at 0 dB in the study's runs.
 - Timing through the SRAM macros rests on typical-only Liberty views with a 10% derate, so it is an estimate at SS and
   FF. The macros' power is their Liberty power plus 3 mW each.
 - Sign-off timed SS, TT and FF with one set of parasitics, since ASAP7 has one extraction model, so no RC corner was

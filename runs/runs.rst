@@ -143,14 +143,14 @@ the bench of commit 8177acc. Runs from r08 on take that RTL.
      - 
      - ``r08_closure.rst``
    * - r09 release run: ``make signoff`` from a clean clone
-     - 1a7ee86, ECO from adb68db
-     - GDS and ECO (4 cells added, routed clean); sign-off of the routed database before its ECO (15 checks pass, rtl
-       and slack pass but for their pending rows); the whole sign-off run not finished
-     - +47.5 (sign-off extraction)
+     - 1a7ee86 to GDS, ECO stage of 7fff97b
+     - GDS and two ECO rounds, routed clean (the first with the clock trim, 3 cells added and 10 resized; the second
+       12 hold buffers); whole sign-off run on the release database: SIGNOFF OPEN, 26 checks passed, mutants open
+     - +49.5 (sign-off extraction)
      - 0
-     - +3.8 at FF before the ECO, +4.3 after it (flow extraction)
+     - +5.2 at FF (sign-off); -27.4 at FF after the first ECO round, +5.2 after the second (flow extraction)
      - 0
-     - 0 after detailed routing and after the ECO
-     - 160,272
-     - 20,901
+     - 0 after detailed routing and after each ECO round
+     - 160,287
+     - 20,902
      - ``r09_release.rst``
