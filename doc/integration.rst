@@ -50,8 +50,8 @@ Points to note about the views:
 - The Liberty models the functional mode as sign-off times it, with ``scan_en`` and ``test_mode`` held low and no
   driver on the inputs, since the chip's own timing gives the drivers. The shift mode has no model and is timed flat.
 - The SRAM macros have typical-only Liberty views, read at both corners with a 10% derate. The header of each Liberty
-  file says whether any arc of the model passes through a macro. In run r07 none does, because every port is
-  registered at the pin and ``dm_ready`` reaches only the output register's enable and the skid buffer's select.
+  file says whether any arc of the model passes through a macro. In the release run r09 none does, because every port
+  is registered at the pin and ``dm_ready`` reaches only the output register's enable and the skid buffer's select.
 - ASAP7 has one extraction model, and the flow extracts with one process corner, so one SPEF serves SS and FF, as it
   does in sign-off.
 - Both SDC files source the sign-off installation's ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``. A timing session
@@ -75,8 +75,8 @@ Outline and pins
 The die is a rectangle with its origin at the south-west corner, and the core lies 2.16 um inside each edge. The LEF's
 ``SIZE`` is the die. Each pin is a shape 0.024 um wide and 0.084 um deep at the die edge, on M4 on the west and east
 edges and on M5 on the north and south edges. The sides follow the data flow (*Floorplan*, Pins), and the LEF is the
-source for every position. The positions below are from run r07's LEF, in um along the edge from the south-west
-corner.
+source for every position. The positions below are from the release LEF of run r09, in um along the edge from the
+south-west corner. The pin placer follows the cell placement, so they move from run to run.
 
 .. list-table::
    :header-rows: 1
@@ -92,11 +92,11 @@ corner.
    * - ``adc_b_clk``, ``adc_b_rst_n``, ``adc_b_data``
      - west
      - M4
-     - 13.3 to 43.0
+     - 42.3 to 61.6
    * - ``dm_valid``, ``dm_ready``, ``dm_data``, ``dm_last``
      - east
      - M4
-     - 15.1 to 30.8
+     - 12.5 to 31.0
    * - ``reg_*``
      - north
      - M5
@@ -112,7 +112,7 @@ corner.
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - south
      - M5
-     - 141.2 to 261.8
+     - 141.2 to 230.1
 
 Signal routing inside the block uses M2 to M7. M8 and M9 carry only supply straps, and the supply pins are the M9
 straps.
