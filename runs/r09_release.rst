@@ -312,4 +312,5 @@ Own checks and views on the release database
   the netlist, both SDC files clean on the netlist with the SPEF (4,710 untimed endpoints in ``shift``), GDS top cell
   270.432 x 194.4 um
 
-``signoff run --release`` on the same database had not ended when this was written.
+``signoff run --release`` on the same database was still running when this was written: every check it had reported
+passed but ``mutants``, which fails under the release bars, and ``rtl`` had not ended.
