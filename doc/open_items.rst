@@ -1,0 +1,148 @@
+Open items
+==========
+
+Each row of ``signoff/pending`` with its best figure, its cause and the attempts made on it, with their commits and
+results. Only ``lrx_top:mutants`` is a sign-off check, and it alone keeps the block from SIGNOFF PASS. The other
+rows are the project's own targets, which the sign-off verdict does not read.
+
+Mutants (``lrx_top:mutants``)
+-----------------------------
+
+Best figure: 25 of 30 caught over all modules, where 26 are needed, and 15 of 20 in control logic, where 14 are
+needed (release run r09, commit 7fff97b).
+
+Attempts, each a better test for the survivors of its time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Test
+     - Result
+   * - 1307c4c, 882f8bd
+     - the symbol RMS error held to 0.3 of the RMS tolerance, and the mean error of I and Q per symbol and stream held
+       against zero
+     - common rotation, scale and bias faults fail at a few LSB instead of at a bin's 35 to 80 LSB tolerance
+   * - 27e569a
+     - each frame's mean error held to half an LSB plus four standard errors of the frame's own scatter
+     - mutant 0 caught: a combiner product bit that pulls stream 1's Q by about an LSB
+   * - 04a27f7
+     - the ``levels`` run gains two VHT frames whose signal-field weights fall to about 4
+     - mutant 16 caught: a wrong leading one of the soft-bit exponent
+   * - bf73478
+     - demapper offers counted only once the reset has acted
+     - mutant 26 caught: a load enable stuck without its ``dm_valid`` term (25 of 30)
+   * - 0dabd09, withdrawn by da91b90
+     - a checker bound to each macro master that fails when a macro clock pin rises while ``core_clk`` is low
+     - mutants 14 and 24 caught (27 of 30), but sign-off's ``design`` check counts the binds as reaching inside the
+       design (bench/inside), which the specification's bench must not do, so the checker was withdrawn
+   * - 9bcbe14
+     - the three arithmetic survivors measured against the unmutated FFT's own error from the exact transform
+     - none moves the bench's worst bin, symbol or frame figure (below)
+
+Cause. Three survivors are arithmetic bits at or below the block's own rounding. An FFT twiddle multiplier carry
+(mutant 3) and an FFT stage 6 adder bit (mutant 7) add 0.60 and 0.43 FFT LSB RMS against the unmutated FFT's 0.52 to
+1.24 LSB RMS from the exact transform. The combiner product offset (mutant 8) is a constant +2 before the output
+shift, and it moves 3 of 55,110 output values by 1 LSB. These changes reach the ports, but by less than the
+tolerances of a floating-point model allow; only a bit-exact reference of the whole chain, from the ADC samples
+through the NCO, FFT, channel estimate and MMSE weights, could tell them apart, and the project has none.
+
+The other two survivors invert a macro clock (mutant 14 at the decision memory's write clock, mutant 24 at the
+detector's delay memory). Each moves an access half a cycle earlier with the same address, data and enables. In
+``rtl/lrx_detector.sv`` a read's word reaches the working registers one cycle after the read, so a half-cycle-early
+read differs only when another read follows within that cycle. The access after a read is the same sample's write two
+cycles later, which leaves the read port as it is, and the next read comes 14 cycles later, since ADC samples arrive
+at 80 Msps on a 1.12 GHz clock. The traceback in ``rtl/lrx_viterbi.sv`` starts reading a cycle after the last write of
+the decisions, so it never reads a word in the cycle that writes it. By this reading of the RTL, neither change shows
+at a port in a zero-delay run at the specification's sample rates; no proof of that was run. The sign-off proofs of
+both end satisfiable, as they must with the macros cut out and the changed clock pin compared.
+
+The design is not changed to kill a mutant. The row stays open, and the block is not signed off.
+
+Cell estimate (``cells_estimate``)
+----------------------------------
+
+Best figure: 149,093 logic cells at ``COMB_CMULS`` 2 (run r08f, sign-off ``size``) against the specification's
+estimate of 50,000. Sign-off ``size`` passes against its limit of 300,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit or run
+     - Attempt
+     - Result
+   * - r01 (65a492a)
+     - synthesis at ``COMB_CMULS`` 1 to 4
+     - 143,035 to 168,995 cells, about 8,000 a step; 1 halves the throughput
+   * - ef3a30f
+     - the combiner's products reduced in carry-save form
+     - combiner unit 50,631 to 48,875 cells, results bit-identical
+   * - 8b83c45
+     - the combiner's partial sums narrowed to the bits their bounds need, three 128-bit registers dropped
+     - combiner unit 52,827 to 51,178 cells, results bit-identical
+   * - 8bc2d44
+     - Booth rows that the FFT stages' twiddle factors never use dropped
+     - FFT unit 28,168 to 28,016 cells, bit-exact
+   * - b39a9cb
+     - synthesis without state machine recoding, arrays mapped to flops under their RTL names
+     - 149,093 logic cells, the release count
+
+Cause. The plan's unit estimates were low: the FFT's three twiddle multipliers, the combiner's shared multipliers and
+the NCO's rotation CORDIC are each several thousand cells once mapped, and the design holds about 17,000 flops. No
+setting of ``COMB_CMULS`` comes near the estimate, and the cells are not padded or cut.
+
+Bench time (``bench_time``)
+---------------------------
+
+Best figure: 64 s for the twelve runs in the CI run of commit e96a8a1, against the 40 s aimed at; 84 s in the whole
+sign-off run of the release run r09, and 127 s in its ``--release`` run, each beside the run's other checks.
+
+One attempt was made, in commit 27e569a: each run ends when the status register shows listening rather than 25 us
+after its last sample (2,731 us simulated over the twelve runs against 2,831 us). The runs took 111 s at commit
+769db7f on a nearly idle machine, and 84 s in the release run.
+
+Cause, measured with ``perf`` on the ``formats`` run of the release bench (Verilator as sign-off builds it): 44% of
+the run time is Verilator's trigger evaluation, and by its instruction profile most of that is the copy and compare
+of the ``tree`` arrays of the FFT's three twiddle multipliers (``rtl/lrx_fft_cmul.sv``). Each level of such an
+array reads the level before it, so Verilator watches the whole array and copies it at every evaluation pass. The RTL
+is frozen for this release. The remaining time is the design's own evaluation, spread over many small functions;
+shortening the runs further would mean fewer frames.
+
+CI time (``ci_time``)
+---------------------
+
+Best figure: 26 minutes (1,557 s) for the landing of commit e58f5cd, against the 20 minutes aimed at.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Attempt
+     - Result
+   * - 769db7f
+     - ``make ci`` with the sign-off of the sources, then the flow to global placement
+     - 47 minutes
+   * - 25e4a68
+     - the sign-off of the sources and the flow side by side (``make -j 3``)
+     - from 66 minutes at commit 28451ab, where they ran one after the other; not timed on its own
+   * - e96a8a1
+     - CI places in a variant of its own without the timing- and routability-driven modes (global placement 3 minutes
+       against 24)
+     - 29 minutes
+   * - e58f5cd
+     - the same CI, for the landing of that commit
+     - 26 minutes
+
+Cause. Synthesis of 150,000 cells takes 14 of the minutes, and the early sign-off of the placed database 3 to 13.
+
+Long frames (``long_frames``)
+-----------------------------
+
+Best figure: VHT 80 frames of 48 data symbols fail the bench's symbol RMS bound in 10 of 12 frames at -18 dB and 2 of
+2 at 0 dB; the block's carrier offset differs from the model's by 176 Hz RMS at -18 dB, where 48 symbols allow 17 to
+25 Hz (``runs/long_frame_study.rst``).
+
+Cause. ``lrx_snr`` rounds the cross-product operands of the fine estimate to 9 bits, which accounts for 175.5 Hz RMS. A
+copy with 16-bit operands passed all 14 long frames. The RTL is frozen for this release, the specification states no
+longest frame and no carrier accuracy for data symbols, and the block has no pilot tracking. The row is a weakness
+found by study, not a missed target of the specification.
