@@ -350,9 +350,10 @@ All figures are from the release database of run r09 after its two ECO rounds an
 What was not checked
 --------------------
 
-- The block is not signed off. The release run ended ``SIGNOFF OPEN`` with every check passed but mutants (25 of 30
-  caught over all modules, 26 needed), and ``signoff/pending`` lists that and the project's own misses: the cell
-  estimate, the bench and CI times, and the long frames below.
+- The block is not signed off. The release run's whole sign-off run ended ``SIGNOFF OPEN`` with every check passed
+  but mutants (25 of 30 caught over all modules, 26 needed), and ``signoff run --release`` ended ``SIGNOFF FAIL`` on
+  mutants alone. ``signoff/pending`` lists that and the project's own misses: the cell estimate, the bench and CI
+  times, and the long frames below (``doc/open_items.rst``).
 - The fine CFO estimate drifts over long frames: VHT 80 frames of 48 data symbols fail the bench's checks, a precision
   limit of the estimate's 9-bit operands (``runs/long_frame_study.rst``). The block has no pilot tracking, and the
   specification states no longest frame. The demapper stream's phase can turn over a frame at the estimate's residual

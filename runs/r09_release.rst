@@ -312,5 +312,17 @@ Own checks and views on the release database
   the netlist, both SDC files clean on the netlist with the SPEF (4,710 untimed endpoints in ``shift``), GDS top cell
   270.432 x 194.4 um
 
-``signoff run --release`` on the same database was still running when this was written: every check it had reported
-passed but ``mutants``, which fails under the release bars, and ``rtl`` had not ended.
+``signoff run --release`` on the same database ran in the release clone at commit 3246211 (changes since 7fff97b
+are documents only) and took 59 minutes::
+
+    signoff run signoff/lrx_top.toml --release --out build/signoff/lrx_top_release
+    FAIL  mutants      1 of 2 items passed, 766 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    PASS  rtl          7 of 7 items passed, 3412 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL lrx_top (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The release bars hold no row open, so ``mutants`` fails at 25 of 30 against 85%, with the same five survivors as the
+whole run. Every other check passed, and the report's 108 figures equal the whole run's but the bench's run time
+(127 s here, beside the run's other checks, against 84 s). ``record`` found its 17 figures within 2% of
+``runs/signoff.csv``.

@@ -145,7 +145,8 @@ the bench of commit 8177acc. Runs from r08 on take that RTL.
    * - r09 release run: ``make signoff`` from a clean clone
      - 1a7ee86 to GDS, ECO stage of 7fff97b
      - GDS and two ECO rounds, routed clean (the first with the clock trim, 3 cells added and 10 resized; the second
-       12 hold buffers); whole sign-off run on the release database: SIGNOFF OPEN, 26 checks passed, mutants open
+       12 hold buffers); whole sign-off run on the release database: SIGNOFF OPEN, 26 checks passed, mutants open; ``--release``:
+       SIGNOFF FAIL, 27 checks passed, mutants failed (25 of 30 against 85%)
      - +49.5 (sign-off extraction)
      - 0
      - +5.2 at FF (sign-off); -27.4 at FF after the first ECO round, +5.2 after the second (flow extraction)
