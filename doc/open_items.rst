@@ -48,7 +48,15 @@ tolerances of a floating-point model allow; only a bit-exact reference of the wh
 through the NCO, FFT, channel estimate and MMSE weights, could tell them apart, and the project has none.
 
 The other two survivors invert a macro clock (mutant 14 at the decision memory's write clock, mutant 24 at the
-detector's delay memory). Each moves an access half a cycle earlier with the same address, data and enables. In
+detector's delay memory). Each macro clock comes from its own clock gate, so the inverted pin rises on the falling
+edge of each gated pulse: while the gate is open, an access moves half a cycle earlier with the same address, data and
+enables; where the gate closes, the inverted pin adds one access with the enables of the cycle after the last pulse,
+and where it opens, it drops the access of the first pulse. By a reading of the RTL, these edges change no port. The
+detector's gate follows ``det_enable``: the dropped access falls while the detector is not armed and its enables are
+low, and the added one is at most a read whose word reaches working registers that the disarm takes out of use and
+the next arming loads again before its first product. The Viterbi unit's gate follows ``vit_clock_enable``, which
+closes at the decision or at the frame's end: an added write lands in a word that the next frame writes before its
+traceback reads it. While the gate is open, in
 ``rtl/lrx_detector.sv`` a read's word reaches the working registers one cycle after the read, so a half-cycle-early
 read differs only when another read follows within that cycle. The access after a read is the same sample's write two
 cycles later, which leaves the read port as it is, and the next read comes 14 cycles later, since ADC samples arrive

@@ -155,3 +155,17 @@ the bench of commit 8177acc. Runs from r08 on take that RTL.
      - 160,287
      - 20,902
      - ``r09_release.rst``
+   * - r10 rebuild on a new machine: ``make final`` from a clean checkout, beside a sign-off ``mutants`` run
+     - 03e3006 (flow of 1a7ee86, ECO stage of 7fff97b)
+     - GDS and the first ECO round, routed clean (3 cells added, 10 resized, as in r09); the second round was still
+       running when the session closed, and no sign-off run was made on this database. Synthesis to the end of the
+       first ECO round took 2 h 12 min; the ECO's detailed routing peaked at 41.4 GB. Sign-off ``mutants`` on the same
+       commit: 25 of 30, the same five survivors as r09, in 303 s
+     - +49.5 after the first ECO round (flow extraction), as in r09; +47.5 before it
+     - 0
+     - -27.4 at FF after the first ECO round (flow extraction), as in r09
+     - 0
+     - 0 after detailed routing and after the first ECO round
+     - 
+     - 
+     - this table
