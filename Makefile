@@ -42,3 +42,11 @@ signoff:
 	$(MAKE) --no-print-directory final
 	status=0; signoff run signoff/lrx_top.toml --out build/signoff/lrx_top || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+# SURVIVING MUTANTS AT THE PORTS
+# Sign-off's mutants, then each survivor run again with every output port traced each core cycle and compared with
+# the run with no mutant. Sign-off ends OPEN or FAIL while survivors remain, and the script fails on a missing result.
+.PHONY: mutant-ports
+mutant-ports:
+	signoff run signoff/lrx_top.toml --only mutants --out build/signoff/mutants || test $$? -eq 1
+	$(PYTHON) scripts/mutant_ports.py --mutants build/signoff/mutants/mutants --out build/mutant_ports
