@@ -120,6 +120,16 @@ Two kinds of bins are not checked (tolerance FF). In a legacy frame the three em
 estimate of pure noise, so their equalized value cannot be predicted. In a VHT frame with two streams the pilot
 tones of the VHT-LTF use the R matrix, so H = Y P^T / 2 is singular there and stream 1's output is noise.
 
+The empty subchannels of a legacy frame still carry a gain, 255 |h|^2 / (|h|^2 + s^2) with h an estimate of noise
+alone, so an MMSE weight keeps it well below 255 there. Over each whole symbol the bench holds the mean gain of those
+156 bins to the mean of the model's gains within 3 LSB plus 1.5 times the largest change of that mean over the two
+shifted runs (frame word 10). The bound is 52 LSB for the legacy frame of ``formats`` and 44 LSB for the last one of
+``resets``, where the block's mean lies 8.9 and 25.4 LSB from the model's (commit 7a40e38). The first two legacy
+frames of ``resets`` are cut by a core reset before their first symbol is complete, so they are not tested. Sign-off's
+control mutant 109, which changes the combiner mode that a legacy frame gets, passed the bench until this test was
+added: it gives a gain of 255 in every such bin and moves their I and Q by up to 2,044 LSB, while every checked bin
+stays within 2 LSB.
+
 Escalation decisions are predicted with a margin. The generator stops unless 16 S / (T N) is at least 3 dB away
 from 1 for every frame decided by SNR. A 20 MHz frame at 10 dB in-band SNR has about 3 dB over the 80 MHz channel,
 below the SNR of 3.7 dB that a plateau ratio of 0.70 needs, so the 20 MHz frame of ``cfo`` is at 14 dB.

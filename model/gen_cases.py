@@ -32,6 +32,9 @@ Each run folder holds ``adc_a.hex``, ``adc_b.hex``, ``frames.hex``, ``bins.hex``
   frames, in the three 20 MHz subchannels that the frame leaves empty (the L-LTF estimate there is
   noise), and for the pilot bins of two-stream VHT frames (the VHT-LTF pilots use the standard's
   R matrix, so H = Y P^T / 2 is singular there).
+* Word 10 of a legacy frame with checked bins bounds the mean gain of stream 0 over the three empty
+  subchannels in each symbol against the mean of the expected gains there: 3 LSB plus 1.5 times the
+  largest change of that mean when the model's windows move by 16 samples. It is FFFFFFFF otherwise.
 * Word 9 is the first HLTF window start for the true frame timing. The block's own window can be
   up to 16 samples either side of it, so a late acknowledge should come well after it.
 * Word 6 counts the emitted symbols including VHT-SIG-B. For a frame with flags[10] (abort
@@ -107,6 +110,7 @@ def generate_run(run, folder, log):
         mode = 0
         check_bins = False
         gain_tolerance = 0
+        empty_gain_tolerance = NONE
         first_symbol = NONE
         if fields is not None:
             result = receiver.receive((adc_a, adc_b), record, 0, want_outputs=False)
@@ -154,6 +158,13 @@ def generate_run(run, folder, log):
                     tol_lines.append(hex_line(tol_word, 4))
                 symbol_count += 1
             gain_tolerance = 3 + int(np.ceil(receiver.OBSERVED_FACTOR * worst_gain))
+
+            # legacy frames: the mean gain of the empty subchannels, whose single bins are not checked
+            if mode == 0:
+                empty = [b for s in (1, 2, 3) for b in receiver.LEGACY_BINS[s]]
+                mean = receiver.quantise_gain(nominal.gains[0])[0, empty].mean()
+                change = max(abs(receiver.quantise_gain(o.gains[0])[0, empty].mean() - mean) for o in shifted)
+                empty_gain_tolerance = 3 + int(np.ceil(receiver.OBSERVED_FACTOR * change))
             spread = np.concatenate(tolerances)
             shift_note = ("    I/Q tolerance median %d, 95th percentile %d, max %d LSB; gain tolerance %d LSB"
                           % (np.median(spread), np.percentile(spread, 95), spread.max(), gain_tolerance))
@@ -165,7 +176,7 @@ def generate_run(run, folder, log):
                       fields["sig2_end"] if fields["sig2_end"] is not None else NONE,
                       fields["emitted"], first_symbol, gain_tolerance,
                       fields["hltf"] if fields["hltf"] is not None else NONE]
-        words += [0] * 6
+        words += [empty_gain_tolerance] + [0] * 5
         frames_lines += [hex_line(w, 8) for w in words]
         decision = ("" if result is None or result.decision_db is None
                     else " decision %+.1f dB" % result.decision_db)

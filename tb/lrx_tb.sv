@@ -365,6 +365,8 @@ module lrx_tb;
   int  symbols_seen [MAX_FRAMES];
   real symbol_error_power = 0.0;
   real symbol_tolerance_power = 0.0;
+  real empty_gain_error = 0.0;
+  int  empty_gain_count = 0;
   int  symbol_checked = 0;
   real bias_sum [2][2];
   real bias_variance [2];
@@ -468,6 +470,8 @@ module lrx_tb;
         symbol_error_power = 0.0;
         symbol_tolerance_power = 0.0;
         symbol_checked = 0;
+        empty_gain_error = 0.0;
+        empty_gain_count = 0;
         clear_bias();
       end
       if (frame < 0) begin
@@ -499,6 +503,10 @@ module lrx_tb;
             wanted_q = field12(expected[32 * stream + 12 +: 12]);
             wanted_gain = int'(expected[32 * stream + 24 +: 8]);
             limit = int'(tolerance[8 * stream +: 8]);
+            if (limit == 255 && stream == 0 && frame_word(frame, 10) != 32'hFFFF_FFFF) begin
+              empty_gain_error += real'(actual_gain - wanted_gain);
+              empty_gain_count++;
+            end
             if (limit != 255) begin
               symbol_error_power += real'((actual_i - wanted_i) * (actual_i - wanted_i) + (actual_q - wanted_q) * (actual_q - wanted_q));
               symbol_tolerance_power += 2.0 * real'(limit * limit);
@@ -533,6 +541,14 @@ module lrx_tb;
             fail($sformatf("frame %0d symbol %0d: RMS error %.2f of the RMS tolerance, at most 0.30 allowed", frame,
                            symbols_seen[frame], $sqrt(symbol_error_power / symbol_tolerance_power)));
           end
+          // A legacy frame's empty subchannels carry an estimate of pure noise, so their bins are not checked one by
+          // one, but an MMSE weight keeps their mean gain well below 255.
+          if (empty_gain_count >= 32 && absolute(int'(empty_gain_error / real'(empty_gain_count))) > int'(frame_word(frame, 10))) begin
+            fail($sformatf("frame %0d symbol %0d: mean gain of the empty subchannels %.1f LSB from the model's, at most %0d allowed",
+                           frame, symbols_seen[frame], empty_gain_error / real'(empty_gain_count), frame_word(frame, 10)));
+          end
+          empty_gain_error = 0.0;
+          empty_gain_count = 0;
           symbol_error_power = 0.0;
           symbol_tolerance_power = 0.0;
           symbol_checked = 0;
