@@ -8,8 +8,8 @@ rows are the project's own targets, which the sign-off verdict does not read.
 Mutants (``lrx_top:mutants``)
 -----------------------------
 
-Best figure: 25 of 30 caught over all modules, where 26 are needed, and 15 of 20 in control logic, where 14 are
-needed (release run r09, commit 7fff97b).
+Best figure: 25 of 30 caught over all modules, where 26 are needed (release run r09, commit 7fff97b, and every run
+since), and 16 of 20 in control logic, where 14 are needed (``signoff run --only mutants`` at commit e1a432c).
 
 Attempts, each a better test for the survivors of its time:
 
@@ -39,6 +39,16 @@ Attempts, each a better test for the survivors of its time:
    * - 9bcbe14
      - the three arithmetic survivors measured against the unmutated FFT's own error from the exact transform
      - none moves the bench's worst bin, symbol or frame figure (below)
+   * - 1627bd5
+     - ``make mutant-ports``: every survivor run again with all output ports traced each core cycle and compared with
+       the run with no mutant, and each checked frame's RMS error against the model computed from the trace
+     - survivors 14 and 24 change no port in any cycle of the twelve runs; 3 and 7 change ``dm_data`` and the
+       LAST_SIGNAL and LAST_NOISE reads, 8 changes 7 ``dm_data`` values by 1 LSB, and none moves a checked frame's RMS
+       error by more than -0.23 to +0.11 LSB (below); control survivor 109 moves unchecked bins of legacy frames by up
+       to 2,044 LSB
+   * - e1a432c
+     - the mean gain of a legacy frame's empty subchannels held to the model's (doc/model.rst, Tolerances)
+     - control mutant 109 caught (16 of 20 in control logic); the count over all modules stays 25 of 30
 
 Cause. Three survivors are arithmetic bits at or below the block's own rounding. An FFT twiddle multiplier carry
 (mutant 3) and an FFT stage 6 adder bit (mutant 7) add 0.60 and 0.43 FFT LSB RMS against the unmutated FFT's 0.52 to
@@ -64,6 +74,19 @@ at 80 Msps on a 1.12 GHz clock. The traceback in ``rtl/lrx_viterbi.sv`` starts r
 the decisions, so it never reads a word in the cycle that writes it. By this reading of the RTL, neither change shows
 at a port in a zero-delay run at the specification's sample rates; no proof of that was run. The sign-off proofs of
 both end satisfiable, as they must with the macros cut out and the changed clock pin compared.
+
+The port trace of commit 1627bd5 (bench of commit 7a40e38, sign-off's mutant runs with their seeds) measures both
+kinds. Survivors 14 and 24 leave every output port unchanged in every core cycle of all twelve runs. Survivors 3 and 7
+change ``dm_data`` in every run and the LAST_SIGNAL and LAST_NOISE reads in most (a field by up to 20 LSB in checked
+bins and up to 202 LSB in the unchecked pilots of a two-stream frame), and survivor 8 changes 7 values by 1 LSB. Held
+against the model, the RMS error of each checked frame and stream moves by -0.23 to +0.11 LSB, against 0.3 to 5.1 LSB
+RMS with no mutant, and as often down as up. The bench's limits rest on a floating-point model whose windows differ
+from the block's by up to 16 samples, so no bound that it can honestly draw separates these changes from the
+block's own rounding.
+
+Survivors 92, 102, 105 and 106 of the control draw change no port in any of the twelve runs either. Control survivor
+109 did: it moved the unchecked bins of legacy frames by up to 2,044 LSB, and the bench's new mean gain test of
+commit e1a432c catches it.
 
 The design is not changed to kill a mutant. The row stays open, and the block is not signed off.
 
