@@ -139,10 +139,12 @@ array reads the level before it, so Verilator watches the whole array and copies
 is frozen for this release. The remaining time is the design's own evaluation, spread over many small functions;
 shortening the runs further would mean fewer frames.
 
-CI time (``ci_time``)
----------------------
+CI time (met, row removed)
+--------------------------
 
-Best figure: 26 minutes (1,557 s) for the landing of commit e58f5cd, against the 20 minutes aimed at.
+CI took 13 minutes (777 s) for the landing of commit 7a40e38 and 17 minutes (1,006 s) for the landing before it,
+against the 20 minutes aimed at, so the ``ci_time`` row has left ``signoff/pending``. The same CI took 33 minutes
+(2,009 s) two landings earlier, so the time still follows the load of the machine that runs it.
 
 .. list-table::
    :header-rows: 1
@@ -163,6 +165,9 @@ Best figure: 26 minutes (1,557 s) for the landing of commit e58f5cd, against the
    * - e58f5cd
      - the same CI, for the landing of that commit
      - 26 minutes
+   * - 7a40e38
+     - the same CI, for the landing of that commit
+     - 13 minutes
 
 Cause. Synthesis of 150,000 cells takes 14 of the minutes, and the early sign-off of the placed database 3 to 13.
 
