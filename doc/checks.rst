@@ -184,3 +184,19 @@ On the global-routed database of run r06 it fails on utilization alone (53.5%, w
 sides, the routing layers and the eight scan chains. On the routed database of run r07 (``6_final.odb``) it passes
 all 16 items: 55.8% utilization (21,023 um2 of cells and taps, 7,181 um2 of macros, 266.112 x 190.08 um core), aspect
 1.400, the 279 port sides, signal routing on M2 to M7 and the eight chains.
+
+Surviving mutants at the ports
+------------------------------
+
+``make mutant-ports`` is a measurement rather than a pass or fail check. It runs sign-off's ``mutants`` check, then
+builds the mutated bench again from sign-off's own command line with a copy of ``tb/lrx_tb.sv`` that writes every
+output port of the dut once a ``core_clk`` cycle, and runs each survivor and the design with no mutant through the
+twelve runs with sign-off's seeds. For each run and survivor it prints the ports that differ and in how many cycles,
+the largest change of a ``dm_data`` field and, from the case files, how far each checked frame's RMS error against
+the model moves. It fails on a missing sign-off result or bench command, a failed build, a run with no mutant that
+does not pass, and an empty or unparsed trace, and it was seen to fail on a folder with no ``mutants.csv``.
+
+At commit 1627bd5, on the mutants of the bench of commit 7a40e38, survivors 14 and 24 and the control survivors 92,
+102, 105 and 106 changed no port in any cycle of the twelve runs. Survivors 3, 7 and 8 changed ``dm_data`` and moved
+the checked frames' RMS errors by -0.23 to +0.11 LSB. Control survivor 109 moved the unchecked bins of legacy frames
+by up to 2,044 LSB, which led to the mean gain test of commit e1a432c (``doc/model.rst``).

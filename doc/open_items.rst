@@ -125,8 +125,9 @@ setting of ``COMB_CMULS`` comes near the estimate, and the cells are not padded 
 Bench time (``bench_time``)
 ---------------------------
 
-Best figure: 64 s for the twelve runs in the CI run of commit e96a8a1, against the 40 s aimed at; 84 s in the whole
-sign-off run of the release run r09, and 127 s in its ``--release`` run, each beside the run's other checks.
+Best figure: 43 s for the twelve runs in the whole sign-off run of run r11 (commit 7a40e38), against the 40 s aimed
+at; 64 s in the CI run of commit e96a8a1, 84 s in the whole sign-off run of the release run r09, and 127 s in its
+``--release`` run, each beside the run's other checks.
 
 One attempt was made, in commit 27e569a: each run ends when the status register shows listening rather than 25 us
 after its last sample (2,731 us simulated over the twelve runs against 2,831 us). The runs took 111 s at commit

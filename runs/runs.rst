@@ -169,3 +169,16 @@ the bench of commit 8177acc. Runs from r08 on take that RTL.
      - 
      - 
      - this table
+   * - r11 ``make signoff`` from a clean checkout of one commit
+     - 7a40e38
+     - GDS and two ECO rounds, routed clean, in 3 h 46 min with the sign-off run and the own checks; whole sign-off
+       run: SIGNOFF OPEN, 27 checks passed, mutants open (25 of 30); every figure equal to r09's; with the bench of
+       commit e1a432c on the same database, bench, gatesim and coverage pass and control mutants reach 16 of 20
+     - +49.5 (sign-off extraction)
+     - 0
+     - +5.2 at FF (sign-off)
+     - 0
+     - 0 after detailed routing and after each ECO round
+     - 160,287
+     - 20,902
+     - ``r11_clean_checkout.rst``
