@@ -12,9 +12,13 @@ bench:
 	signoff run signoff/lrx_top.toml --only lock,design,bench --out build/signoff/bench
 
 # OWN CHECKS
-.PHONY: fourstate
+.PHONY: fourstate exact
 fourstate:
 	$(PYTHON) scripts/four_state_reset.py
+
+# Units of the bit-exact listen path model against their RTL
+exact:
+	for unit in fft nco detector snr; do $(PYTHON) tests/exact/run_$$unit.py || exit 1; done
 
 -include flow/flow.mk
 
@@ -23,7 +27,7 @@ fourstate:
 # sign-off of the placed database and the floorplan check (in ci-place). The sign-off of the sources and the flow share
 # no files, so make -j 3 runs them side by side.
 .PHONY: ci ci-signoff
-ci: ci-signoff fourstate check-selftest ci-place signoff-early
+ci: ci-signoff fourstate exact check-selftest ci-place signoff-early
 
 # CI places without the timing- and routability-driven modes (3 minutes against 24 for global placement), since its
 # checks judge constraints, macros and supplies and not the placement's quality. It works in a variant of its own, so

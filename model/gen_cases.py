@@ -8,6 +8,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import phy                                   # noqa: E402
 import receiver                              # noqa: E402
 import runs                                  # noqa: E402
+from exact import decision as exact_decision  # noqa: E402
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 SHIFTS = (-16, 16)
@@ -45,6 +46,9 @@ Each run folder holds ``adc_a.hex``, ``adc_b.hex``, ``frames.hex``, ``bins.hex``
   with ok clear may follow inside that frame's span.
 * In the wake run, the first frame is meant for a missing acknowledge and the second for an
   acknowledge after the first HLTF window (word 9). Both expect the fallback.
+* ``last.hex`` gives the LAST_SIGNAL and LAST_NOISE pairs that the last decided frame of the run
+  may leave, from the bit-exact listen path model (``model/exact/decision.py``): a count, then one
+  pair a line. The bench requires one of them. A count of 0 means the run makes no decision.
 
 Clock report cases
 ------------------
@@ -198,6 +202,7 @@ def generate_run(run, folder, log):
         register_lines += [hex_line(address, 8), hex_line(data, 8)]
     write_lines(os.path.join(folder, "regs.hex"), register_lines + ["FFFFFFFF"])
 
+    log.append("%s last decision: %s" % (run.name, exact_decision.write_case(folder)))
     samples = len(adc_a)
     log.append("%s: %d samples, about %d core cycles, %d symbols in bins.hex, %d ADC values clipped"
                % (run.name, samples, samples * CYCLES_PER_SAMPLE, symbol_count, clipped))

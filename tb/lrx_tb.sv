@@ -87,6 +87,7 @@ module lrx_tb;
   logic [63:0] bin_file [MAX_BINS];
   logic [15:0] tol_file [MAX_BINS];
   logic [31:0] reg_file [256];
+  logic [31:0] last_file [64];
   int          sample_count;
   int          frame_count;
   int          errors = 0;
@@ -119,12 +120,14 @@ module lrx_tb;
     foreach (adc_b_file[index]) adc_b_file[index] = 32'hFFFF_FFFF;
     foreach (frame_file[index]) frame_file[index] = 32'hFFFF_FFFF;
     foreach (reg_file[index]) reg_file[index] = 32'hFFFF_FFFF;
+    foreach (last_file[index]) last_file[index] = 32'hFFFF_FFFF;
     $readmemh({folder, "adc_a.hex"}, adc_a_file);
     $readmemh({folder, "adc_b.hex"}, adc_b_file);
     $readmemh({folder, "frames.hex"}, frame_file);
     $readmemh({folder, "bins.hex"}, bin_file);
     $readmemh({folder, "tol.hex"}, tol_file);
     $readmemh({folder, "regs.hex"}, reg_file);
+    $readmemh({folder, "last.hex"}, last_file);
     sample_count = 0;
     while (sample_count < MAX_SAMPLES && adc_a_file[sample_count] != 32'hFFFF_FFFF) sample_count++;
     frame_count = 0;
@@ -867,6 +870,22 @@ module lrx_tb;
       if (data == 32'd0) fail("LAST_SIGNAL is zero after a decision");
       reg_read_word(16'h0050, data);
       if (data == 32'd0) fail("LAST_NOISE is zero after a decision");
+    end
+
+    // exact decision sums of the last decided frame
+    if (last_file[0] == 32'hFFFF_FFFF || last_file[0] > 32'd31) begin
+      fail("last.hex missing or unreadable");
+    end else if (last_file[0] != 32'd0) begin
+      logic [31:0] last_signal;
+      logic [31:0] last_noise;
+      logic        matched;
+      reg_read_word(16'h004C, last_signal);
+      reg_read_word(16'h0050, last_noise);
+      matched = 1'b0;
+      for (int pair = 0; pair < int'(last_file[0]); pair++) begin
+        if (last_file[1 + 2 * pair] == last_signal && last_file[2 + 2 * pair] == last_noise) matched = 1'b1;
+      end
+      if (!matched) fail($sformatf("LAST_SIGNAL %0d and LAST_NOISE %0d match none of the %0d exact pairs", last_signal, last_noise, last_file[0]));
     end
 
     if (test == "backpressure" && offers_while_held == 0) fail("dm_valid never rose while dm_ready was low");
