@@ -185,6 +185,43 @@ sides, the routing layers and the eight scan chains. On the routed database of r
 all 16 items: 55.8% utilization (21,023 um2 of cells and taps, 7,181 um2 of macros, 266.112 x 190.08 um core), aspect
 1.400, the 279 port sides, signal routing on M2 to M7 and the eight chains.
 
+Bit-exact units
+---------------
+
+``make exact`` runs one script a unit of the bit-exact listen path model (``doc/model.rst``). Each script writes its
+vectors, builds a Verilator testbench of the RTL unit alone with sign-off's Verilator options in ``build/exact/``, runs
+it and compares every output with the model. It prints one line ending in PASS or FAIL and exits non-zero on a
+mismatch, a failed build, a crash, a time-out, a missing or unparsed output line, or a missing end line. CI runs it,
+and so does ``make own-checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Vectors
+     - Result at commit 17b855a
+   * - ``tests/exact/run_fft.py``
+     - random, small, tone, impulse and extreme blocks and 100 pieces of the bench's ADC data, streamed back to back,
+       with gaps, late starts, flushes and ``out_ready`` stalls
+     - 257 blocks, 65,792 of 65,792 beats exact
+   * - ``tests/exact/run_nco.py``
+     - 74 runs of random, full-scale and small samples with coarse and fine events at many timings and angles,
+       chain B opened at many points, clears in mid-run and a run that wraps the 16-bit index
+     - 238,292 of 238,292 outputs exact
+   * - ``tests/exact/run_detector.py``
+     - 216 cases from the twelve runs' ADC data, noise and synthetic bursts, armed 0 to 700 samples ahead, with
+       both DETECT settings of the bench and random ones; 2,736 direct CORDIC vectors
+     - 216 of 216 cases and 2,736 of 2,736 vectors exact
+   * - ``tests/exact/run_snr.py``
+     - 228 pairs of L-LTF symbols: random, small, saturating, boundary and rotated bins, transforms of the bench's
+       L-LTF windows, with thresholds that put a subchannel's ratio on each side of its limit
+     - 3,648 of 3,648 outputs exact
+
+The four took 43 s together from an empty build folder. Each was seen to fail with ``--corrupt``, which flips one
+bit of one expected value: the FFT script reported "65791 exact, 1 differ", the NCO script "238291 exact, 1
+mismatched", the detector script "cases matched 215/216" and the SNR script "1 mismatches", each ending in FAIL with
+exit status 1.
+
 Surviving mutants at the ports
 ------------------------------
 

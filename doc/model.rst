@@ -243,10 +243,74 @@ with no mutant on, which would have counted every mutant as caught. RTL bench ru
 it. The count of demapper offers that ``backpressure`` needs starts there too, since a power-up dm_valid of one
 counted as an offer. Outputs in any later reset are still judged.
 
+Bit-exact listen path
+---------------------
+
+Beside the floating-point receiver, ``model/exact/`` models chain A's listen path bit for bit, from the ADC words to
+the L-LTF sums that end in LAST_SIGNAL and LAST_NOISE. It follows the RTL's own fixed-point formats, so it finds a
+departure of the RTL from those formats, not an error in the formats themselves. Each unit is a plain Python module
+with no state between calls:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - RTL
+     - What it gives
+   * - ``nco.py``
+     - ``lrx_nco``
+     - the 16-bit derotated sample of a 24-bit ADC word at a phase, and the phase of each chain-A sample after a
+       clear, given the pop count at which the coarse (and fine) event lands
+   * - ``detector.py``
+     - ``lrx_detector``, ``lrx_cordic_vec``
+     - the deciding sample, ``stf_end_index`` and the coarse angle, and the vectoring CORDIC's angle and magnitude
+   * - ``fft.py``
+     - ``lrx_fft`` and its stages
+     - the 256 output beats of a symbol in emission order, with the twiddle table's 8191 at angle 0 and rounding half
+       up in every multiplier and at the output
+   * - ``snr.py``
+     - ``lrx_bin_pair``, ``lrx_snr``
+     - the signal and noise sums of the four subchannels, the active mask, the signal-field weights and the fine
+       angle's CORDIC request
+   * - ``decision.py``
+     - ``lrx_escalation`` (sums for the decision)
+     - ``last.hex`` of each run: the (LAST_SIGNAL, LAST_NOISE) pairs that the run's last decided frame may leave
+
+``decision.py`` takes the last HT or VHT frame with a good CRC in a run, runs the detector over its ADC words from 400
+samples before the frame's start at zero phase, derotates the two L-LTF windows (96 and 352 samples after the L-STF
+end), transforms them and forms the sums. LAST_SIGNAL and LAST_NOISE are the top 32 bits of the 34-bit sums over the
+subchannels of the decoded bandwidth. One quantity is not a function of the samples: the chain-A pop count at which
+the coarse step reaches the NCO depends on how the ADC and core clocks fall. It lands 60 to 70 core cycles after the
+deciding sample's pop, so the model tries 4, 5 and 6 samples after it and lists each distinct pair. A copy of the
+bench with a probe on the NCO's pop count, which is not part of the repository, gave 5 in all 44 detections of the
+twelve runs on the RTL of commit 17b855a. ``make model`` writes ``last.hex`` with the other
+case files, and the bench requires that the registers read at the end of a run equal one listed pair. The levels run
+lists one pair, resets two and the other ten three.
+
+``make exact`` holds each unit against its RTL in a Verilator testbench of its own (``tests/exact/``, doc/checks.rst),
+with thousands of random, extreme and bench-derived vectors. A bench run with one altered LAST_NOISE in ``last.hex``
+fails with "LAST_SIGNAL 53716 and LAST_NOISE 8 match none of the 1 exact pairs", and one without the file fails with
+"last.hex missing or unreadable". Sign-off's FFT mutants 3 and 7 each move both registers of the ``escalate`` run
+(LAST_SIGNAL 5731504 and 5730344 against 5730596, LAST_NOISE 14828 and 14794 against 14804, port trace of the
+bench of commit 54bcfff). The bench read those registers before only to see that they were not zero.
+
+Writing the units brought out some properties of the RTL that the other documents do not state. None of them
+changes a port in the bench's runs, and none was changed:
+
+* The FFT's twiddle table holds 8191 for cos 0, so a sample with twiddle exponent 0 is scaled by 8191/8192 and
+  rounded. Every multiplier and the output round half up, a bias of half an LSB per rounding.
+* Chain B never takes the fine jump of ``lrx_nco``; it copies chain A's accumulator while ``b_open`` is high. By the
+  escalation unit's sequence chain B opens after the wake decision, which follows the signal fields by about 900
+  samples past the fine correction's index, so the copied phase already holds the jump. A chain B opened before that index would stay about 320 times the fine angle off.
+* The detector keeps ``in_i[15:4]``, which drops the ADC's least significant bit at the NCO's scale of about 8, and it
+  cannot decide before the 128th sample after arming.
+* ``lrx_cordic_vec`` gives an angle of 18183 for a zero vector, and its magnitude saturates above about 1.21 x 2^23.
+
 What the model leaves out
 -------------------------
 
-The model has no fixed-point arithmetic and no clock-level timing. It does not decode data symbols, and it models no
+The floating-point model has no fixed-point arithmetic and no clock-level timing, and the bit-exact model covers
+only the listen path up to LAST_SIGNAL and LAST_NOISE. It does not decode data symbols, and it models no
 phase noise, sampling-clock offset, I/Q imbalance, DC offset, AGC or Doppler. Channel taps sit at whole samples. The
 detector's coarse angle is taken at the middle of the plateau, while the RTL may average C over the plateau; the
 self-check shows that moving that point leaves the outputs inside their tolerance. After a failed report the model

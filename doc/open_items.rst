@@ -2,14 +2,14 @@ Open items
 ==========
 
 Each row of ``signoff/pending`` with its best figure, its cause and the attempts made on it, with their commits and
-results. Only ``lrx_top:mutants`` is a sign-off check, and it alone keeps the block from SIGNOFF PASS. The other
-rows are the project's own targets, which the sign-off verdict does not read.
+results. Every row left is one of the project's own targets, which the sign-off verdict does not read. The last
+sign-off row, ``lrx_top:mutants``, was closed at commit 17b855a, and its history stays below.
 
-Mutants (``lrx_top:mutants``)
------------------------------
+Mutants (``lrx_top:mutants``, closed)
+-------------------------------------
 
-Best figure: 25 of 30 caught over all modules, where 26 are needed (release run r09, commit 7fff97b, and every run
-since), and 16 of 20 in control logic, where 14 are needed (``signoff run --only mutants`` at commit e1a432c).
+Figure: 27 of 30 caught over all modules, where 26 are needed, and 16 of 20 in control logic, where 14 are needed
+(``signoff run --only mutants`` at commit 17b855a). From release run r09 to commit 54bcfff the figure was 25 of 30.
 
 Attempts, each a better test for the survivors of its time:
 
@@ -49,13 +49,20 @@ Attempts, each a better test for the survivors of its time:
    * - e1a432c
      - the mean gain of a legacy frame's empty subchannels held to the model's (doc/model.rst, Tolerances)
      - control mutant 109 caught (16 of 20 in control logic); the count over all modules stays 25 of 30
+   * - 17b855a
+     - LAST_SIGNAL and LAST_NOISE at the end of each run held to a bit-exact model of the listen path (doc/model.rst,
+       Bit-exact listen path)
+     - FFT mutants 3 and 7 caught (27 of 30); the row is closed
 
 Cause. Three survivors are arithmetic bits at or below the block's own rounding. An FFT twiddle multiplier carry
 (mutant 3) and an FFT stage 6 adder bit (mutant 7) add 0.60 and 0.43 FFT LSB RMS against the unmutated FFT's 0.52 to
 1.24 LSB RMS from the exact transform. The combiner product offset (mutant 8) is a constant +2 before the output
 shift, and it moves 3 of 55,110 output values by 1 LSB. These changes reach the ports, but by less than the
-tolerances of a floating-point model allow; only a bit-exact reference of the whole chain, from the ADC samples
-through the NCO, FFT, channel estimate and MMSE weights, could tell them apart, and the project has none.
+tolerances of a floating-point model allow. The FFT's two also move LAST_SIGNAL and LAST_NOISE, which depend only on
+chain A's listen path: derotation, detector, FFT and the L-LTF sums. A bit-exact model of that path (commit 17b855a)
+predicts both registers up to the clock phase at which the coarse step lands, and the bench now requires one of the
+two or three pairs it allows, which catches mutants 3 and 7. The combiner's mutant 8 would need a bit-exact model of
+the channel estimate, the MMSE weights and the combiner as well, and it still survives.
 
 The other two survivors invert a macro clock (mutant 14 at the decision memory's write clock, mutant 24 at the
 detector's delay memory). Each macro clock comes from its own clock gate, so the inverted pin rises on the falling
@@ -88,7 +95,7 @@ Survivors 92, 102, 105 and 106 of the control draw change no port in any of the 
 109 did: it moved the unchecked bins of legacy frames by up to 2,044 LSB, and the bench's new mean gain test of
 commit e1a432c catches it.
 
-The design is not changed to kill a mutant. The row stays open, and the block is not signed off.
+The design was not changed to kill a mutant. Mutants 8, 14 and 24 survive, within the four that the bar allows.
 
 Cell estimate (``cells_estimate``)
 ----------------------------------
