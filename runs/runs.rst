@@ -16,7 +16,8 @@ bench passes 18 of 18 items on the RTL and on the netlists (sign-off ``bench`` a
 The RTL changed once after the freeze, at commit 8f79bb6: the MMSE engine's issue slots are registered one-hot, since
 run r07's worst setup path went through its state decode (``r07_full_pass.rst``). The bench passed 18 of 18 items on
 the changed RTL, and coverage (98.58% of lines, 97.10% of branches) and mutants (25 of 30) were run again on it with
-the bench of commit 8177acc. Runs from r08 on take that RTL.
+the bench of commit 8177acc. Runs from r08 on take that RTL. The bench of commit 17b855a adds an exact check of LAST_SIGNAL and LAST_NOISE
+against a bit-exact model of the listen path, with no RTL change, and run r12 takes it.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +183,16 @@ the bench of commit 8177acc. Runs from r08 on take that RTL.
      - 160,287
      - 20,902
      - ``r11_clean_checkout.rst``
+   * - r12 ``make signoff`` from a clean checkout, with the bit-exact decision check
+     - 17b855a
+     - GDS and two ECO rounds, routed clean, in 3 h 23 min with the sign-off run and the own checks; whole sign-off
+       run: SIGNOFF PASS, 28 checks passed; mutants 27 of 30 and 16 of 20 in control; every layout figure equal to
+       r11's
+     - +49.5 (sign-off extraction)
+     - 0
+     - +5.2 at FF (sign-off)
+     - 0
+     - 0 after detailed routing and after each ECO round
+     - 160,287
+     - 20,902
+     - ``r12_signoff_pass.rst``
