@@ -13,6 +13,9 @@ removes the pending mutants row. The run ended with exit status 0 after 3 h 23 m
 report, the cell report, the routed floorplan check, the scan shift simulation of the eight chains, the four-state
 reset check and the four bit-exact units.
 
+``signoff run --release`` on the same database (``--out build/signoff/release``) ended in 30 minutes with the same
+verdict, SIGNOFF PASS with 28 checks passed, which makes it release 1.1.
+
 Flow
 ----
 
@@ -95,3 +98,6 @@ What failed or went unchecked
 - The bench's twelve runs took 45 s in the sign-off run, against the 40 s aimed at (``bench_time`` in
   ``signoff/pending``).
 - The pending rows for the cell estimate and the long frames stay open; neither is a sign-off check.
+- The hand-off views (``make views``) were not built from this database; every layout figure of release 1.0, whose views were built, equals this run's.
+- CI on a clean clone of commit 1a182eb passed in 23 min, beside the release run; at commit 17b855a, beside the flow,
+  it took 13.5 min.
