@@ -20,14 +20,51 @@ fourstate:
 exact:
 	for unit in fft nco detector snr; do $(PYTHON) tests/exact/run_$$unit.py || exit 1; done
 
+# SCAN_EN AND LAYOUT PICTURE ON THE ROUTED DATABASE
+# Both modes hold scan_en by case analysis, so its own arrival at the scan flops is timed here in the shift mode with
+# the case removed, one corner per session. CHECK_ODB on the command line names another routed database, and the SPEF
+# beside it is read unless CHECK_SPEF names one.
+.PHONY: scan-en-report scan-en-selftest layout-picture
+ROUTED_ODB = $(if $(filter command line,$(origin CHECK_ODB)),$(CHECK_ODB),$(FINAL_ODB))
+ROUTED_SPEF = $(or $(CHECK_SPEF),$(basename $(ROUTED_ODB)).spef)
+SCAN_EN_RUN = $(ORFS) run NUM_CORES=4 RUN_SCRIPT=$(CURDIR)/scripts/scan_en_arrival.tcl CHECK_ODB=$(ROUTED_ODB) \
+	CHECK_SPEF=$(ROUTED_SPEF) CHECK_SDC=$(CURDIR)/$(SHIFT_SDC)
+scan-en-report:
+	mkdir -p $(REPORT_DIR)
+	rm -f $(REPORT_DIR)/scan_en_arrival*.txt
+	status=0; \
+	$(SCAN_EN_RUN) CORNERS=slow RUN_LOG_NAME_STEM=scan_en_ss SCAN_EN_FILE=$(CURDIR)/$(REPORT_DIR)/scan_en_arrival_ss.txt || status=1; \
+	$(SCAN_EN_RUN) CORNERS=fast RUN_LOG_NAME_STEM=scan_en_ff SCAN_EN_FILE=$(CURDIR)/$(REPORT_DIR)/scan_en_arrival_ff.txt || status=1; \
+	cat $(REPORT_DIR)/scan_en_arrival_ss.txt $(REPORT_DIR)/scan_en_arrival_ff.txt > $(REPORT_DIR)/scan_en_arrival.txt || status=1; \
+	exit $$status
+
+# The report must fail when the SE pin of one scan flop is off the net
+scan-en-selftest:
+	mkdir -p $(REPORT_DIR)
+	if $(SCAN_EN_RUN) CORNERS=slow RUN_LOG_NAME_STEM=scan_en_open SCAN_EN_OPEN=first \
+		SCAN_EN_FILE=$(CURDIR)/$(REPORT_DIR)/scan_en_open.txt > $(REPORT_DIR)/scan_en_open.log 2>&1; then \
+		echo "scan_en report passed a database with an open SE pin"; exit 1; fi
+	grep '^FAIL: SE pins reached' $(REPORT_DIR)/scan_en_open.txt
+	@echo "scan_en report self-test: PASS"
+
+# Outlines, labelled macros, cell rows, faint wiring and straps, and the pins by side, from the GDS and DEF beside
+# the database; kept under 300 kB
+PICTURE_FILE ?= doc/images/lrx_top_routed.png
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+layout-picture:
+	mkdir -p $(dir $(PICTURE_FILE))
+	$(PICTURE_PYTHON) scripts/layout_picture.py --gds $(basename $(ROUTED_ODB)).gds --def $(basename $(ROUTED_ODB)).def \
+		--lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/fake*.lef) --out $(PICTURE_FILE) --width 900 --max-bytes 300000
+
 -include flow/flow.mk
+include eco/cfo_precision/eco.mk
 
 # CONTINUOUS INTEGRATION
 # Sources, bench, coverage and mutants by sign-off, the flow through global placement with its own checks, the early
 # sign-off of the placed database and the floorplan check (in ci-place). The sign-off of the sources and the flow share
 # no files, so make -j 3 runs them side by side.
 .PHONY: ci ci-signoff
-ci: ci-signoff fourstate exact check-selftest ci-place signoff-early
+ci: ci-signoff fourstate exact check-selftest ci-place signoff-early eco-cfo-bench eco-cfo-precision
 
 # CI places without the timing- and routability-driven modes (3 minutes against 24 for global placement), since its
 # checks judge constraints, macros and supplies and not the placement's quality. It works in a variant of its own, so
@@ -39,13 +76,32 @@ ci-signoff:
 	signoff run signoff/lrx_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # SIGN-OFF
-# From a clean checkout: the flow to GDS, the whole sign-off run, then the own checks on the routed database, which
-# run whatever the verdict. The target fails if either failed.
-.PHONY: signoff
+# From a clean checkout: the flow to GDS, then the base's sign-off beside the fine CFO precision ECO, whose own
+# detailed routing is the only one then running, then the ECO's sign-off and the own checks of both databases, which
+# run whatever the verdicts. The target fails if anything failed.
+.PHONY: signoff signoff-base signoff-cfo
 signoff:
 	$(MAKE) --no-print-directory final
-	status=0; signoff run signoff/lrx_top.toml --out build/signoff/lrx_top || status=$$?; \
-	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+	status=0; $(MAKE) --no-print-directory -j 2 -k signoff-base eco-cfo || status=1; \
+	$(MAKE) --no-print-directory signoff-cfo || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-cfo-checks || status=1; exit $$status
+
+signoff-base:
+	signoff run signoff/lrx_top.toml --out build/signoff/lrx_top
+
+signoff-cfo: eco-cfo-tree
+	signoff run signoff/lrx_top_cfo.toml --out build/signoff/lrx_top_cfo
+
+# RELEASE
+# The release bars on one configuration, then the hand-off views from the database that it signed off
+RELEASE_CONFIG ?= lrx_top_cfo
+RELEASE_VARIANT ?= cfo
+.PHONY: release
+release:
+	signoff run signoff/$(RELEASE_CONFIG).toml --release --out build/signoff/release_$(RELEASE_VARIANT)
+	$(MAKE) --no-print-directory views FLOW_VARIANT=$(RELEASE_VARIANT) REPORT_DIR=build/reports/$(RELEASE_VARIANT) \
+		VIEWS_DIR=build/views/$(RELEASE_VARIANT)
 
 # SURVIVING MUTANTS AT THE PORTS
 # Sign-off's mutants, then each survivor run again with every output port traced each core cycle and compared with

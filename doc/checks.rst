@@ -185,6 +185,21 @@ sides, the routing layers and the eight scan chains. On the routed database of r
 all 16 items: 55.8% utilization (21,023 um2 of cells and taps, 7,181 um2 of macros, 266.112 x 190.08 um core), aspect
 1.400, the 279 port sides, signal routing on M2 to M7 and the eight chains.
 
+scan_en arrival report
+----------------------
+
+``make scan-en-report`` times ``scan_en`` in the shift mode, which both modes otherwise hold by case analysis. One
+OpenROAD session per corner (``scripts/scan_en_arrival.tcl``) reads the routed database, its SPEF and the shift SDC,
+removes the case on ``scan_en`` and follows its net through buffers and inverters to the SE pins. It counts the scan
+flops in the database itself (every instance with SE and SI pins) and fails when the tree reaches fewer SE pins, when
+an SE pin takes ``scan_en`` inverted, when a reached pin has no arrival or no setup or hold check, or when the setup
+slack is below 0 at the shift period read from the SDC. The figures and the tester's window are in the *lrx_top
+integration notes* (Test mode and scan).
+
+``make scan-en-selftest`` disconnects the SE pin of one scan flop in memory (``SCAN_EN_OPEN=first``) and passes only
+when the report fails on it. On the release 1.1 database of run r12 it ended with ``FAIL: SE pins reached 18204, scan
+flops in the database 18205``. The report itself passed at SS and FF on that database in 2 min 43 s for both corners.
+
 Bit-exact units
 ---------------
 
@@ -221,6 +236,52 @@ The four took 43 s together from an empty build folder. Each was seen to fail wi
 bit of one expected value: the FFT script reported "65791 exact, 1 differ", the NCO script "238291 exact, 1
 mismatched", the detector script "cases matched 215/216" and the SNR script "1 mismatches", each ending in FAIL with
 exit status 1.
+
+Fine CFO precision ECO
+----------------------
+
+The ECO's patch (``eco/cfo_precision/cfo_precision.patch``) goes onto a copy of the sources in
+``build/eco/cfo_precision/tree``, and ``make eco-cfo-checks`` runs the own checks of the block on the ECO's routed
+database (clock report, cell report, routed floorplan check and scan shift, written to ``build/reports/cfo``) and the
+copy's own four-state reset and bit-exact unit checks. The patched SNR unit check takes 276 pairs of L-LTF symbols,
+the 228 of the frozen check and 48 that drive the wider operands: full-scale and saturating bins, Y2 = +/-jY1 at full
+scale, whose cross sums need all 36 bits, and sparse bins that put each cross sum on every remainder of the rounded
+scaling. It compares 4,416 outputs and failed 351 of them against the frozen unit.
+
+``make eco-cfo-precision`` holds the patched RTL to the residual carrier offset of the plan. The probed bench runs 48
+short VHT 80 frames at -18 dB and 48 at 0 dB (``model/long_frame.py check`` in the copy), and the block's offset after
+the fine correction, read from the NCO step, is compared with the model's estimate of each frame. The check fails
+unless both levels stay within 15 Hz RMS and 35 Hz worst, and on a missing or unparsed probe file, a frame count short
+of 48, or a bench that stops without its verdict. It takes 72 s. It failed on three units that the bench passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - -18 dB, RMS and worst
+     - 0 dB, RMS and worst
+     - Result
+   * - patched, 15-bit operands
+     - 12.0 Hz, 28.6 Hz
+     - 5.2 Hz, 15.0 Hz
+     - PASS
+   * - 13-bit operands
+     - 38.2 Hz, 88.3 Hz
+     - 6.3 Hz, 16.4 Hz
+     - FAIL
+   * - cross sums shifted one bit too far (half the fine angle)
+     - 51.4 Hz, 128.2 Hz
+     - 43.9 Hz, 90.9 Hz
+     - FAIL
+   * - frozen, 9-bit operands
+     - 180.9 Hz, 435.7 Hz
+     - 53.0 Hz, 108.7 Hz
+     - FAIL
+
+``scripts/eco_cones.py`` stops on a netlist with assign statements or constant connections, a master that no LEF
+holds, a net with two drivers or none, and a register pattern that matches nothing. ``flow/eco_function.tcl`` stops
+when a register of the frozen cones is not in the database, a leaf of the new cones has no net, a register is in no
+scan chain, or a changed net has no global route before detailed routing.
 
 Surviving mutants at the ports
 ------------------------------

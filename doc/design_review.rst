@@ -135,3 +135,94 @@ named by their ``+test`` argument.
      - two ordinary flops follow every reset synchronizer, so assertion is synchronous as well
      - ``resets``: ADC resets mid-frame; the crossing check on the final netlist, which passes on the global-routed
        netlist of run r06
+   * - R20
+     - ``scan_en`` is held by case analysis in both modes, so its own arrival at the 18,205 scan flops is timed in
+       neither, and a tester could switch it too late for the first shift or capture edge
+     - moderate
+     - none in the design: its arrival is reported on the routed database and the tester's window is given in the
+       *lrx_top integration notes* (Timing of scan_en); the frozen constraints stay, since the arrival fits the shift
+       cycle
+     - ``make scan-en-report`` on the release 1.1 database of run r12: latest arrival 3,197.5 ps at SS and 1,941.8 ps
+       at FF, setup slack +2,743.3 ps against the 10 ns shift clock; ``make scan-en-selftest`` fails it on one open
+       SE pin
+   * - R21
+     - The README's picture drew signal wiring over everything, so the twelve macros could not be told apart and the
+       pin sides could not be seen
+     - minor
+     - a picture of the routed database with the macros outlined and labelled, the cell rows shaded, upper-layer
+       wiring and straps faint and the pins marked by side (``scripts/layout_picture.py``)
+     - ``make layout-picture`` on the release 1.1 database (``doc/images/lrx_top_routed.png``); it fails when fewer
+       than twelve macros are drawn
+
+Review of the fine CFO precision ECO
+------------------------------------
+
+The patch of the fine CFO precision ECO (``eco/cfo_precision``) was reviewed against the requirements, the plan and
+the patch itself, with experiments on copies of the patched sources. Figures in Hz are the block's carrier offset minus
+the model's estimate, RMS and worst over the frames of each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R22
+     - The bench cannot tell a block that meets the residual-offset figure from one that misses it: a 13-bit unit
+       (36 Hz RMS, 88 Hz worst) and the patch with 38 Hz forced onto every fine estimate both pass ``levels``, since
+       the drift allowance comes on top of tolerances that already absorb 17 to 25 Hz over 48 symbols
+     - serious
+     - an own check of the figure itself: the probed bench runs 48 short frames at -18 dB and at 0 dB, and the block's
+       offset is held to 15 Hz RMS and 35 Hz worst against the model's (``make eco-cfo-precision``, in CI)
+     - passes on the patch (12.0 and 28.6 Hz at -18 dB, 5.2 and 15.0 Hz at 0 dB); fails on the 13-bit unit (38.2 and
+       88.3 Hz at -18 dB) and on the frozen 9-bit unit (180.9 and 435.7 Hz)
+   * - R23
+     - A fine angle of half its value (the cross sums shifted one bit too far) passes all twelve runs of the bench
+     - serious
+     - the same own check, and the bit-exact unit check, whose model has the right shift
+     - ``make eco-cfo-precision`` fails on it (51.4 and 128.2 Hz at -18 dB, 43.9 and 90.9 Hz at 0 dB); the SNR
+       unit check of ``make exact`` failed 474 of 4,416 outputs on a unit with the shift's sign reversed
+   * - R24
+     - The 15 x 15 signed product is formed in one 892.8 ps cycle, and a Yosys estimate of the unit alone at SS put
+       the multiplier, the accumulate and the rounded combine over the period at LVT
+     - risk
+     - none in the RTL: the flow's synthesis maps it with SLVT where needed, and the ECO repairs the new cones on
+       their global routes and again on their extraction
+     - sign-off ``slack`` on the ECO's database (runs record of the ECO)
+   * - R25
+     - The five long frames make ``levels`` the longest run (8.5 s to 28.5 s), and every mutant pays for it
+     - moderate
+     - none: the bench allows twelve runs, so the frames join ``levels``; listed with the bench time
+     - ``signoff/pending`` row ``bench_time``
+   * - R26
+     - The 35 Hz worst case is a tail (three sigma at 11.8 Hz RMS) over a finite set, and the SIG-A2 budget that
+       gives it is a choice rather than a derivation
+     - note
+     - the plan states the budget as a choice and the figure over a named set of 48 frames at each level
+     - *lrx_top specification* (Carrier frequency offset)
+   * - R27
+     - The drift term applies to every checked frame, though the figure is stated for VHT 80 at -18 and 0 dB
+     - note
+     - kept: the old runs' frames end at most 4.84 mrad after their estimate, so their bounds grow by at most 0.5% of a
+       bin's magnitude
+     - the twelve bench runs on the patched RTL
+   * - R28
+     - Rounding the per-bin drift allowance up adds 1 LSB to nearly every checked bin where the exact amount is about
+       0.45 LSB
+     - note
+     - kept, as a bound that errs by one LSB on the loose side
+     - none
+   * - R29
+     - The integration notes, open items, pending list, checks document and the RTL's comments still described the
+       9-bit unit, and no review row covered the change
+     - minor
+     - brought up to date with the ECO
+     - this table and the runs record of the ECO
+   * - R30
+     - At widths other than 15 the unused branch of the scaling gives width warnings in lint
+     - note
+     - none: only 15 bits is built
+     - lint of the patched unit at 15 bits is clean

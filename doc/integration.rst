@@ -267,6 +267,48 @@ function.
      - ``scan_in[7]``, ``scan_out[7]``
      - ``reg_clk``
 
+Timing of scan_en
+~~~~~~~~~~~~~~~~~
+
+Both SDC files hold ``scan_en`` by case analysis and give it no input delay in ``shift``, so sign-off never times its
+own switching. ``make scan-en-report`` times it on the routed database with extracted parasitics and the shift SDC,
+with the case removed. The flops of each clock are timed from ``scan_en`` switching at that clock's ideal edge at the
+block's pins, with an input delay of 0 for both maximum and minimum. The report fails when a figure cannot be read or
+when the tree does not reach the SE pin of every scan flop in the database (``make scan-en-selftest`` opens one SE pin
+and must see it fail).
+
+On the release 1.1 database of run r12 (commit 17b855a), ``scan_en`` reaches all 18,205 scan flops through 421
+buffers and inverters, and the SE pins of 14 clock gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - latest arrival at an SE pin (``u_reg_port.wdata_pin[1]``)
+     - 3,197.5 ps
+     - 1,941.8 ps
+   * - transition there
+     - 202.7 ps
+     - 173.3 ps
+   * - earliest arrival at an SE pin (``u_fft.u_stage2.out_q[1]``)
+     - 87.3 ps
+     - 46.2 ps
+   * - worst setup slack, at a falling-edge flop of chain 6
+     - +2,743.3 ps
+     - +3,545.2 ps
+   * - worst hold slack, at a ``core_clk`` flop
+     - -197.8 ps
+     - -154.1 ps
+
+The arrival fits the shift cycle of 10 ns at both corners. The falling-edge flops at the head of chains 5 and 6 bind,
+because they capture 5 ns after the rising edge. The tester must therefore switch ``scan_en`` at the block's pin no
+later than 2.74 ns after a rising shift edge at the clock pins, which is 7.26 ns before the next rising edge (the
+first shift or capture edge), and no earlier than 0.2 ns after that edge, because the nearest SE pins see it before
+their clock. The scan_en tree was not repaired for setup, since the functional SDC gives it a false path there, so
+its arrival is long against the core period but not against the shift period.
+
 Supply
 ------
 

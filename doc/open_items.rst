@@ -182,11 +182,16 @@ Cause. Synthesis of 150,000 cells takes 14 of the minutes, and the early sign-of
 Long frames (``long_frames``)
 -----------------------------
 
-Best figure: VHT 80 frames of 48 data symbols fail the bench's symbol RMS bound in 10 of 12 frames at -18 dB and 2 of
-2 at 0 dB; the block's carrier offset differs from the model's by 176 Hz RMS at -18 dB, where 48 symbols allow 17 to
-25 Hz (``runs/long_frame_study.rst``).
+Best figure of the frozen design: VHT 80 frames of 48 data symbols fail the bench's symbol RMS bound in 10 of 12 frames
+at -18 dB and 2 of 2 at 0 dB; the block's carrier offset differs from the model's by 176 Hz RMS at -18 dB, where 48
+symbols allow 17 to 25 Hz (``runs/long_frame_study.rst``).
 
 Cause. ``lrx_snr`` rounds the cross-product operands of the fine estimate to 9 bits, which accounts for 175.5 Hz RMS. A
-copy with 16-bit operands passed all 14 long frames. The RTL is frozen for this release, the specification states no
-longest frame and no carrier accuracy for data symbols, and the block has no pilot tracking. The row is a weakness
-found by study, not a missed target of the specification.
+copy with 16-bit operands passed all 14 long frames. The RTL of release 1.1 is frozen, and the block has no pilot
+tracking.
+
+The specification now states the residual offset that the fine estimate may leave (*lrx_top specification*, Carrier
+frequency offset: 35 Hz worst and 15 Hz RMS against the model, frames of up to 48 data symbols without tracking), and
+the fine CFO precision ECO meets it with 15-bit operands (``runs/cfo_width_study.rst``). On the frozen unit the ECO's
+own check measures 180.9 Hz RMS and 435.7 Hz worst at -18 dB, and the five long frames of the ECO's ``levels`` run fail
+from symbols 3, 3, 7, 8 and 10. The row stands for the frozen design, and the ECO's configuration lists nothing for it.

@@ -170,6 +170,26 @@ its step from the first sample of the L-SIG window on, and steps the phase once 
 refers to the midpoint of the two L-LTF windows, 320 samples earlier. The sigma at SIG-A2 falls to about 5 degrees. The
 fine result is due about 40 samples before the L-SIG window starts.
 
+The block does no pilot tracking, so whatever offset is left after the fine estimate turns every bin of a data symbol
+by the same angle, 360 d t degrees at a time t after the channel estimate. The block serves frames of up to 48 data
+symbols of VHT 80 without tracking. Their last symbol ends 196 us after the VHT-LTF. We budget 2.5 degrees there for
+the block's own precision, half the sigma at SIG-A2, so that it adds about 12% to that error in quadrature. The fine
+estimate must therefore lie within
+
+    d = 2.5 / (360 x 196 us) = 35 Hz
+
+of the estimate that the reference model makes from the same frame in every frame of a set of 48 at each level, and
+within 15 Hz RMS over the set, so that 35 Hz lies more than two sigma out. The sets are VHT 80 frames on the mild
+channel at 40 dB SNR, at input levels of -18 dB and 0 dB, with the offsets of the ``cfo`` run. The bench's tolerances
+carry a drift of 35 Hz for every checked bin, and an own check measures the figures themselves, since the bench alone
+cannot tell a block that meets them from one that misses them by a few hertz. The noise of the L-LTF estimate itself
+is common to the block and the model (the model's estimate lies 43 Hz RMS from the true offset at -18 dB). Longer
+frames, and that noise, are left to phase tracking on the pilots in the demapper.
+
+Release 1.1 rounds the SNR unit's cross-product operands to 9 bits and misses this by a factor of ten (176 Hz RMS and
+436 Hz worst at -18 dB). The fine CFO precision ECO keeps 15 bits, the smallest width that meets both figures
+(12.0 Hz RMS and 28.6 Hz worst at -18 dB, 5.2 and 15.0 Hz at 0 dB).
+
 Escalation latency
 ~~~~~~~~~~~~~~~~~~
 
