@@ -396,10 +396,10 @@ What was not checked
   but mutants (25 of 30 caught over all modules, 26 needed), and ``signoff run --release`` ended ``SIGNOFF FAIL`` on
   mutants alone. ``signoff/pending`` lists that and the project's own misses: the cell estimate, the bench and CI
   times, and the long frames below (``doc/open_items.rst``).
-- The fine CFO estimate drifts over long frames: VHT 80 frames of 48 data symbols fail the bench's checks, a precision
-  limit of the estimate's 9-bit operands (``runs/long_frame_study.rst``). The block has no pilot tracking, and the
-  specification states no longest frame. The demapper stream's phase can turn over a frame at the estimate's residual
-  offset, 176 Hz RMS (436 Hz largest) at -18 dB input level and 52 Hz RMS at 0 dB in the study's runs.
+- The fine CFO estimate of release 1.1 drifts over long frames: it misses the residual carrier offset that the
+  specification now states (35 Hz worst, 15 Hz RMS against the model), at 180.9 Hz RMS and 435.7 Hz worst at -18 dB
+  input level, because of its 9-bit operands (``runs/long_frame_study.rst``). The fine CFO precision ECO, which meets
+  the figure, is not yet closed (``runs/r13_cfo_eco.rst``).
 - Timing through the SRAM macros rests on typical-only Liberty views with a 10% derate, so it is an estimate at SS and
   FF. The macros' power is their Liberty power plus 3 mW each.
 - Sign-off timed SS, TT and FF with one set of parasitics, since ASAP7 has one extraction model, so no RC corner was

@@ -111,7 +111,7 @@ ORFS_CFO_FINISH = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG
 # LATER ROUNDS
 # Repairs on the previous round's extraction, with the frozen ECO script and without the clock trim, when that
 # extraction still shows a setup or hold miss; the new cells of each round are repaired on their own wires in the next
-eco-cfo: $(CFO_RESULTS)/6_cfo3.done
+eco-cfo: $(CFO_RESULTS)/6_cfo4.done
 
 define CFO_ROUND
 $$(CFO_RESULTS)/6_cfo$(1).done: $$(CFO_RESULTS)/6_cfo$(2).done
@@ -122,7 +122,7 @@ $$(CFO_RESULTS)/6_cfo$(1).done: $$(CFO_RESULTS)/6_cfo$(2).done
 		echo "eco-cfo: no setup or hold miss before round $(1)"; touch $$@; exit 0; \
 	fi; \
 	for kind in odb spef gds sdc v def; do cp $$(CFO_RESULTS)/6_final.$$$$kind $$(CFO_RESULTS)/6_cfo$(1)_pre.$$$$kind || exit 1; done; \
-	$$(CFO_RUN) run RUN_SCRIPT=$$(CURDIR)/flow/eco.tcl ECO_NAME=6_cfo$(1) ECO_INPUT=$$(CFO_RESULTS)/6_cfo$(1)_pre ECO_TRIM=0 \
+	$$(CFO_RUN) run RUN_SCRIPT=$$(CURDIR)/flow/eco.tcl ECO_NAME=6_cfo$(1) ECO_INPUT=$$(CFO_RESULTS)/6_cfo$(1)_pre ECO_TRIM=0 $(3) \
 		RUN_LOG_NAME_STEM=6_cfo$(1) ECO_STOP=route && \
 	$$(CFO_RUN) run RUN_SCRIPT=$$(CURDIR)/flow/eco.tcl ECO_NAME=6_cfo$(1) ECO_INPUT=$$(CFO_RESULTS)/6_cfo$(1)_pre ECO_TRIM=0 \
 		RUN_LOG_NAME_STEM=6_cfo$(1)_route ECO_START=route && \
@@ -136,8 +136,12 @@ $$(CFO_RESULTS)/6_cfo$(1).done: $$(CFO_RESULTS)/6_cfo$(2).done
 	cat $$(CFO_REPORTS)/6_cfo$(1)_changes.rpt $$(CFO_REPORTS)/6_cfo_figures.rpt > $$(CFO_REPORTS)/6_cfo$(1).rpt && \
 	cat $$(CFO_REPORTS)/6_cfo$(1).rpt && touch $$@
 endef
+# From the third round the setup repair sizes and swaps only. In a trial third round the resizer's buffering could not
+# build a new net's tree from its global route (RSZ-0074, after 29 RSZ-0075 warnings) and stopped the ECO.
+CFO_SIZING = SETUP_MOVE_SEQUENCE=unbuffer,vt_swap,sizeup,swap SKIP_GATE_CLONING=1
 $(eval $(call CFO_ROUND,2,))
-$(eval $(call CFO_ROUND,3,2))
+$(eval $(call CFO_ROUND,3,2,$(CFO_SIZING)))
+$(eval $(call CFO_ROUND,4,3,$(CFO_SIZING)))
 
 # SIGN-OFF OF THE ECO
 # The own checks on the ECO's database, and the patched copy's own unit checks
