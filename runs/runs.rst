@@ -197,7 +197,7 @@ against a bit-exact model of the listen path, with no RTL change, and run r12 ta
      - 20,902
      - ``r12_signoff_pass.rst``
    * - r13 fine CFO precision ECO on the release 1.1 database
-     - this commit
+     - e3e0d91, rounds of e4cf09a
      - the patched lrx_snr's cones in place of the old ones (8,613 cells added, 2,689 removed), four routing rounds,
        each routed clean; not signed off: functional setup 32.2 ps short at SS
      - -32.2 (flow extraction)
