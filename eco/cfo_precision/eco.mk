@@ -111,7 +111,7 @@ ORFS_CFO_FINISH = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG
 # LATER ROUNDS
 # Repairs on the previous round's extraction, with the frozen ECO script and without the clock trim, when that
 # extraction still shows a setup or hold miss; the new cells of each round are repaired on their own wires in the next
-eco-cfo: $(CFO_RESULTS)/6_cfo4.done
+eco-cfo: $(CFO_RESULTS)/6_cfo6.done
 
 define CFO_ROUND
 $$(CFO_RESULTS)/6_cfo$(1).done: $$(CFO_RESULTS)/6_cfo$(2).done
@@ -122,8 +122,8 @@ $$(CFO_RESULTS)/6_cfo$(1).done: $$(CFO_RESULTS)/6_cfo$(2).done
 		echo "eco-cfo: no setup or hold miss before round $(1)"; touch $$@; exit 0; \
 	fi; \
 	for kind in odb spef gds sdc v def; do cp $$(CFO_RESULTS)/6_final.$$$$kind $$(CFO_RESULTS)/6_cfo$(1)_pre.$$$$kind || exit 1; done; \
-	$$(CFO_RUN) run RUN_SCRIPT=$$(CURDIR)/flow/eco.tcl ECO_NAME=6_cfo$(1) ECO_INPUT=$$(CFO_RESULTS)/6_cfo$(1)_pre ECO_TRIM=0 $(3) \
-		RUN_LOG_NAME_STEM=6_cfo$(1) ECO_STOP=route && \
+	$$(CFO_RUN) run RUN_SCRIPT=$$(CURDIR)/flow/$(if $(4),$(4),eco.tcl) ECO_NAME=6_cfo$(1) ECO_INPUT=$$(CFO_RESULTS)/6_cfo$(1)_pre \
+		ECO_TRIM=0 $(3) RUN_LOG_NAME_STEM=6_cfo$(1) ECO_STOP=route && \
 	$$(CFO_RUN) run RUN_SCRIPT=$$(CURDIR)/flow/eco.tcl ECO_NAME=6_cfo$(1) ECO_INPUT=$$(CFO_RESULTS)/6_cfo$(1)_pre ECO_TRIM=0 \
 		RUN_LOG_NAME_STEM=6_cfo$(1)_route ECO_START=route && \
 	cp $$(CFO_RESULTS)/6_cfo$(1)_pre.sdc $$(CFO_RESULTS)/6_1_fill.sdc && \
@@ -142,6 +142,18 @@ CFO_SIZING = SETUP_MOVE_SEQUENCE=unbuffer,vt_swap,sizeup,swap SKIP_GATE_CLONING=
 $(eval $(call CFO_ROUND,2,))
 $(eval $(call CFO_ROUND,3,2,$(CFO_SIZING)))
 $(eval $(call CFO_ROUND,4,3,$(CFO_SIZING)))
+# The fifth round gives the product registers a later clock (flow/eco_useful_skew.tcl). After round 4 the misses of
+# up to 32.2 ps at SS all ended at the high bits of cross_iq and cross_qi, at the end of the 15-bit products, whose
+# own paths onward kept 140 ps or more and whose data inputs 44 ps of hold at FF, while sizing had taken 9 ps a round.
+# Their clock arrived 44 to 53 ps before the latest register of core_clk at SS, and the chains end 5 ps before that.
+CFO_SKEW = ECO_SKEW_MATCH='$(CFO_UNIT)' ECO_SKEW_CLOCK=core_clk ECO_SKEW_SLACK=15 ECO_SKEW_STAGES=3 \
+	ECO_SKEW_STAGE_SS=25 ECO_SKEW_STAGE_FF=12 ECO_SKEW_ARRIVAL_MARGIN=5 \
+	ECO_SKEW_CELLS='BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL' ECO_SKEW_VT=SL \
+	ECO_SKEW_PREFIX=$(CFO_PREFIX)clock_delay_
+$(eval $(call CFO_ROUND,5,4,$(CFO_SKEW),eco_useful_skew.tcl))
+# A sixth round with the frozen ECO script repairs what the fifth leaves: in run r14 the scan inputs of three delayed
+# registers, whose extracted clock wires took 7.7 ps more of their hold at FF than the stage had seen without them
+$(eval $(call CFO_ROUND,6,5,$(CFO_SIZING)))
 
 # SIGN-OFF OF THE ECO
 # The own checks on the ECO's database, and the patched copy's own unit checks
