@@ -76,13 +76,15 @@ ci-signoff:
 	signoff run signoff/lrx_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # SIGN-OFF
-# From a clean checkout: the flow to GDS, then the base's sign-off beside the fine CFO precision ECO, whose own
-# detailed routing is the only one then running, then the ECO's sign-off and the own checks of both databases, which
-# run whatever the verdicts. The target fails if anything failed.
+# From a clean checkout: the flow to GDS, the base's sign-off, the fine CFO precision ECO, the ECO's sign-off and the
+# own checks of both databases, which run whatever the verdicts. The target fails if anything failed. The base's
+# sign-off does not run beside the ECO: in run r14 the two took 48 GB and 21 GB of swap together, and the kernel
+# stopped the ECO's detailed routing for want of memory.
 .PHONY: signoff signoff-base signoff-cfo
 signoff:
 	$(MAKE) --no-print-directory final
-	status=0; $(MAKE) --no-print-directory -j 2 -k signoff-base eco-cfo || status=1; \
+	status=0; $(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory eco-cfo || status=1; \
 	$(MAKE) --no-print-directory signoff-cfo || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-cfo-checks || status=1; exit $$status

@@ -281,7 +281,10 @@ of 48, or a bench that stops without its verdict. It takes 72 s. It failed on th
 ``scripts/eco_cones.py`` stops on a netlist with assign statements or constant connections, a master that no LEF
 holds, a net with two drivers or none, and a register pattern that matches nothing. ``flow/eco_function.tcl`` stops
 when a register of the frozen cones is not in the database, a leaf of the new cones has no net, a register is in no
-scan chain, or a changed net has no global route before detailed routing.
+scan chain, or a changed net has no global route before detailed routing. ``flow/eco_useful_skew.tcl`` stops on a
+master that the kit lacks, when no register of the unit may take a later clock, and when a changed net has no global
+route; it writes what it saw and did to ``6_cfo5_skew.rpt`` (each candidate's setup in and out and hold at FF, each
+chain with its stages and the group's slack and clock arrival before and after, the swapped registers).
 
 Surviving mutants at the ports
 ------------------------------

@@ -410,3 +410,27 @@ change, so the leaf net that the gate left was routed again from scratch, and 13
 more than 10 ps earlier at FF, by up to 50 ps. Five hold paths of the MMSE engine then failed at FF (-27.4 ps), and a
 second ECO round added twelve hold buffers (``runs/r09_release.rst``). The skew outside the groups stayed at 74.2 ps.
 
+
+Useful skew in the fine CFO precision ECO
+-----------------------------------------
+
+After four routing rounds of the fine CFO precision ECO (run r13), the functional mode still missed setup by 32.2 ps
+at SS, on ten endpoints, all of them high bits of the 15-bit products ``cross_iq`` and ``cross_qi`` of ``lrx_snr``.
+Sizing had taken about 9 ps a round, and the resizer never touches the scan flops (``SDF*`` is a dont-use of the flow),
+although the SLVT variant of a scan flop has the same footprint and pin shapes as its LVT one. The product registers
+had 140 ps or more of setup onward and 44 ps or more of hold at FF on their data inputs, and their clock arrived 44 to
+53 ps before the latest register of ``core_clk`` at SS (283.7 against 327.1 ps).
+
+The fifth round (``flow/eco_useful_skew.tcl``, run r14) therefore works on registers only:
+
+- The registers of ``lrx_snr`` that launch or capture a path under 15 ps at SS take the SLVT variant of their master
+  in place, repeated while a swap uncovers others. Their wires stay, since the masters have the same pins.
+- The registers still under 15 ps, grouped by the leaf net that clocks them, move behind a chain of buffers hung from
+  that net, one stage at a time. A stage takes the slowest of ``BUFx2`` in R, L and SL that keeps the group's clock
+  arrival 5 ps or more before the latest register arrival of ``core_clk`` at SS (the new wires are not seen yet), so
+  that neither the insertion delay nor the skew outside the groups grows; a stage that none fits is taken out again.
+  A register joins only if its paths onward keep 15 ps after three stages of 25 ps and its data input keeps hold at FF
+  after three stages of 12 ps.
+- The flow's hold repair then mends the scan inputs that the later clock shortens.
+
+The chains are not in the skew schedule: their registers belong to the group ``other``, which the skew limit holds.

@@ -190,8 +190,11 @@ the model's estimate, RMS and worst over the frames of each level.
        the multiplier, the accumulate and the rounded combine over the period at LVT
      - risk
      - none in the RTL: the flow's synthesis maps it with SLVT where needed, and the ECO repairs the new cones on
-       their global routes and again on their extraction
-     - sign-off ``slack`` on the ECO's database (runs record of the ECO)
+       their extraction; four rounds left 32.2 ps at SS on the high product bits (run r13), which a fifth round closed
+       by swapping the unit's scan flops on those paths to SLVT in place and by a later clock on six product
+       registers, within the latest register arrival (``flow/eco_useful_skew.tcl``, ``doc/clock.rst``)
+     - sign-off ``slack`` on the ECO's database and ``make eco-cfo-checks`` (clock report); not run to the end yet
+       (run r14 stopped in the fifth round's detailed routing)
    * - R25
      - The five long frames make ``levels`` the longest run (8.5 s to 28.5 s), and every mutant pays for it
      - moderate
@@ -226,3 +229,18 @@ the model's estimate, RMS and worst over the frames of each level.
      - note
      - none: only 15 bits is built
      - lint of the patched unit at 15 bits is clean
+   * - R31
+     - The first try of the fifth round named each delay chain's net after its buffer; a netlist cannot hold a wire
+       and a cell of one name, so sign-off ``equiv`` could not read the routed netlist, and the extraction's pins of
+       those nets were not found when the SPEF was read back
+     - serious
+     - the chain nets take names of their own (``..._clock``), and rounds 5 and 6 ran again
+     - sign-off ``equiv`` and ``rtl`` on the ECO's database; not run on the renamed nets yet (run r14 stopped in the
+       fifth round's detailed routing)
+   * - R32
+     - An ECO round routes every net whose pins change again from scratch, so hanging registers behind a chain
+       reroutes their whole leaf net and moves the clock of the other registers on it
+     - risk
+     - none in the stage: the chains stay 5 ps before the latest register arrival, and the clock report is read on
+       the routed database
+     - ``make eco-cfo-checks`` (clock report at SS and FF); not run on a routed fifth round yet

@@ -192,7 +192,8 @@ dict for {net_name members} $groups {
     while {$slack < $target && [llength $stages] < $max_stages} {
         set name "${prefix}${index}_[llength $stages]"
         set buffer [odb::dbInst_create $block [lindex $masters 0] $name]
-        set next [odb::dbNet_create $block $name]
+        # The net takes a name of its own: a netlist cannot hold a wire and a cell of one name
+        set next [odb::dbNet_create $block "${name}_clock"]
         $next setSigType [$net getSigType]
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $next
