@@ -286,17 +286,6 @@ master that the kit lacks, when no register of the unit may take a later clock, 
 route; it writes what it saw and did to ``6_cfo5_skew.rpt`` (each candidate's setup in and out and hold at FF, each
 chain with its stages and the group's slack and clock arrival before and after, the swapped registers).
 
-The ECO rounds' detailed routing with held nets (``flow/eco_route_held.tcl``) has three stops of its own.
-``scripts/eco_hold.py`` stops when the change list names no net, or a changed net that is missing, still has its wire
-or has no global route. ``scripts/eco_splice.py`` stops when a changed or free net has no wire after routing, a layer,
-via, non-default rule, pin or port of a wire is not in the target database, a patch of a wire cannot be read, or any
-signal net with two pins or more is left without a wire. The routing session stops when the router fails for another
-cause than DRT-1231, or still fails after three attempts. On the flow's ``gcd`` example for ASAP7, with 14 buffers
-inserted and 28 nets to route, ``eco_hold.py`` failed on a change list that named a routed net, and ``eco_splice.py``
-failed when a free net had no wire in the routed database; the routed result had the five violations of
-``drt::check_drc`` that the flow's own routing of that example has, and no other. The retry after DRT-1231 did not
-occur there and has not been run.
-
 Surviving mutants at the ports
 ------------------------------
 

@@ -244,12 +244,3 @@ the model's estimate, RMS and worst over the frames of each level.
      - none in the stage: the chains stay 5 ps before the latest register arrival, and the clock report is read on
        the routed database
      - ``make eco-cfo-checks`` (clock report at SS and FF); not run on a routed fifth round yet
-   * - R33
-     - With held nets, the router cannot move a held wire beside a changed net, so a rule between the two that the
-       router does not check against special wiring (corner spacing was one on a trial) stays in the layout, where a
-       plain routing would have moved the neighbour
-     - risk
-     - every routed net whose wire comes within 0.54 um of a changed net's global route stays free and is routed
-       again with it (``CFO_HOLD_BLOAT``); ``CFO_ROUTE_MODE = plain`` routes the whole design as before
-     - on the flow's ``gcd`` example, ``drt::check_drc`` found the same five violations as after the flow's own
-       routing; sign-off ``drc`` on the ECO's database, not run yet

@@ -91,7 +91,7 @@ eco-cfo-edit: eco-cfo-cones
 $(CFO_RESULTS)/6_cfo.done: eco-cfo-edit
 	if [ -n "$(ECO_STOP)" ]; then echo "eco-cfo: stopped before detailed routing, the ECO is not complete"; exit 1; fi
 	if [ ! -f $@ ] || [ $(CFO_EDIT_STAMP) -nt $@ ]; then \
-		$(call CFO_ROUTE,6_cfo) && \
+		$(CFO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_cfo_route ECO_NAME=6_cfo ECO_START=route && \
 		cp $(CFO_PRE).sdc $(CFO_RESULTS)/6_1_fill.sdc && \
 		$(ORFS_CFO_FINISH) do-6_report do-gds && \
 		cp $(CFO_PRE).sdc $(CFO_RESULTS)/6_final.sdc && \
@@ -104,30 +104,6 @@ $(CFO_RESULTS)/6_cfo.done: eco-cfo-edit
 			> $(CFO_REPORTS)/6_cfo.rpt && \
 		cat $(CFO_REPORTS)/6_cfo.rpt && touch $@; \
 	fi
-
-# Detailed routing of a round (the argument names it). With CFO_ROUTE_MODE = held, the routed nets away from the
-# change are held as special nets, the router routes the rest, and their wires are copied back (flow/eco_route_held.tcl);
-# with plain, the frozen ECO script routes the whole design again.
-CFO_ROUTE_MODE ?= held
-CFO_HOLD_BLOAT ?= 540
-CFO_PY = openroad -python -no_init -exit
-CFO_ROUTE = $(if $(filter plain,$(CFO_ROUTE_MODE)),$(call CFO_ROUTE_PLAIN,$(1)),$(call CFO_ROUTE_HELD,$(1)))
-CFO_ROUTE_PLAIN = $(CFO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(1)_route ECO_NAME=$(1) \
-	ECO_INPUT=$(CFO_RESULTS)/$(1)_pre ECO_TRIM=0 ECO_START=route
-CFO_ROUTE_HELD = $(CFO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_route_held.tcl ECO_NAME=$(1) ECO_HELD_STEP=access \
-		RUN_LOG_NAME_STEM=$(1)_access && \
-	{ $(CFO_PY) scripts/eco_hold.py --db $(CFO_RESULTS)/$(1)_access.odb --changes $(CFO_RESULTS)/$(1)_changes.txt \
-		--out $(CFO_RESULTS)/$(1)_held.odb --held $(CFO_RESULTS)/$(1)_held.txt --free $(CFO_RESULTS)/$(1)_free.txt \
-		--bloat $(CFO_HOLD_BLOAT) > $(CFO_LOGS)/$(1)_hold.log 2>&1; \
-		status=$$?; grep '^eco hold' $(CFO_LOGS)/$(1)_hold.log; test $$status -eq 0; } && \
-	$(CFO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_route_held.tcl ECO_NAME=$(1) ECO_HELD_STEP=route \
-		RUN_LOG_NAME_STEM=$(1)_route && \
-	{ $(CFO_PY) scripts/eco_splice.py --db $(CFO_RESULTS)/$(1)_access.odb --routed $(CFO_RESULTS)/$(1)_routed_held.odb \
-		--changes $(CFO_RESULTS)/$(1)_changes.txt --free $(CFO_RESULTS)/$(1)_free.txt $(CFO_RESULTS)/$(1)_freed.txt \
-		--out $(CFO_RESULTS)/$(1)_spliced.odb > $(CFO_LOGS)/$(1)_splice.log 2>&1; \
-		status=$$?; grep '^eco splice' $(CFO_LOGS)/$(1)_splice.log; test $$status -eq 0; } && \
-	$(CFO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_route_held.tcl ECO_NAME=$(1) ECO_HELD_STEP=finish \
-		RUN_LOG_NAME_STEM=$(1)_finish
 
 ORFS_CFO_FINISH = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(CFO_VARIANT) 'DONT_USE_CELLS=$(FLOW_DONT_USE)' NUM_CORES=$(ECO_CORES)
@@ -148,7 +124,8 @@ $$(CFO_RESULTS)/6_cfo$(1).done: $$(CFO_RESULTS)/6_cfo$(2).done
 	for kind in odb spef gds sdc v def; do cp $$(CFO_RESULTS)/6_final.$$$$kind $$(CFO_RESULTS)/6_cfo$(1)_pre.$$$$kind || exit 1; done; \
 	$$(CFO_RUN) run RUN_SCRIPT=$$(CURDIR)/flow/$(if $(4),$(4),eco.tcl) ECO_NAME=6_cfo$(1) ECO_INPUT=$$(CFO_RESULTS)/6_cfo$(1)_pre \
 		ECO_TRIM=0 $(3) RUN_LOG_NAME_STEM=6_cfo$(1) ECO_STOP=route && \
-	$$(call CFO_ROUTE,6_cfo$(1)) && \
+	$$(CFO_RUN) run RUN_SCRIPT=$$(CURDIR)/flow/eco.tcl ECO_NAME=6_cfo$(1) ECO_INPUT=$$(CFO_RESULTS)/6_cfo$(1)_pre ECO_TRIM=0 \
+		RUN_LOG_NAME_STEM=6_cfo$(1)_route ECO_START=route && \
 	cp $$(CFO_RESULTS)/6_cfo$(1)_pre.sdc $$(CFO_RESULTS)/6_1_fill.sdc && \
 	$$(ORFS_CFO_FINISH) do-6_report do-gds && \
 	cp $$(CFO_RESULTS)/6_cfo$(1)_pre.sdc $$(CFO_RESULTS)/6_final.sdc && \
