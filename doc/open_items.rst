@@ -195,3 +195,34 @@ frequency offset: 35 Hz worst and 15 Hz RMS against the model, frames of up to 4
 the fine CFO precision ECO meets it with 15-bit operands (``runs/cfo_width_study.rst``). On the frozen unit the ECO's
 own check measures 180.9 Hz RMS and 435.7 Hz worst at -18 dB, and the five long frames of the ECO's ``levels`` run fail
 from symbols 3, 3, 7, 8 and 10. The row stands for the frozen design, and the ECO's configuration lists nothing for it.
+Fine CFO precision ECO (``cfo_eco_setup``) and release 1.2
+---------------------------------------------------------
+
+Best figure: after six routing rounds on the routed database of release 1.1 (runs r13 and r14), the flow's own
+extraction read +7.3 ps of setup at SS and +5.1 ps of hold at FF, every round routed clean; that database's netlist
+could not be read by sign-off (a chain net named after its buffer, review row R31), and the renamed rounds were lost
+with the machine before they finished. No database of the ECO has been through sign-off, and release 1.2 has not been
+made.
+
+Cause of the rounds. The first round puts the resynthesized cones in with their nets unwired and misses setup by
+262.2 ps after extraction, on the operand paths through a copy of the pair buffer's read multiplexer, which the
+patched netlist reads directly. The repairs of later rounds see the new nets without wires, and the extraction takes
+back 30 to 55 ps each time, so sizing took 15.4 and 8.8 ps a round; a register VT swap and useful skew (round 5) and a
+hold round (6) closed it.
+
+Time. ``make signoff`` has to build the base, the ECO and both sign-offs in one session of about five and a half
+hours. Measured on this machine in run r15: the base to GDS with its two ECO rounds 3 h 11 min; the ECO's edits 10
+min; each later round 40 to 45 minutes, of which detailed routing takes about 25 (the router's first iteration works
+over the whole die and peaks at 42 GB, however few nets changed), the flow's report and extraction step, the GDS and
+two timing measurements most of the rest; each sign-off run about 40 minutes, and the base's sign-off cannot run
+beside a detailed routing for memory (run r14). With six rounds that is about nine hours.
+
+Attempts on the time:
+
+- Detailed routing with held nets (run r15, reverted): the routed nets away from the change held as special nets, so
+  that the router would route only the changed ones. It took as long and as much memory as the whole-design routing
+  (24.4 against 25.0 minutes, 40.8 against 41.4 GB) on the base's first ECO round.
+
+Next: fewer rounds, by removing the cause of the first round's miss (keep one copy of the pair buffer's read
+multiplexer, so that the cones end at its outputs) and by taking the register VT swap into the first repair round,
+where it needs no wires; and skipping the GDS and the full report in the rounds that are not the last.

@@ -208,3 +208,28 @@ against a bit-exact model of the listen path, with no RTL change, and run r12 ta
      -
      -
      - ``r13_cfo_eco.rst``
+   * - r14 fine CFO precision ECO, rounds 5 and 6
+     - 5001759
+     - register VT swap and useful skew (round 5) and a hold round (6) on r13's database; routed clean to +7.3 ps at
+       SS, but the chain nets' names made the netlist unreadable to sign-off, and the renamed rounds were lost with the
+       machine; base sign-off at 5001759 on r12's database: SIGNOFF PASS, 29 passed
+     - +7.3 (flow extraction, first try)
+     - 0
+     - +5.1 at FF (flow extraction, first try)
+     - 0
+     - 0 after each round
+     -
+     -
+     - ``r14_cfo_closure.rst``
+   * - r15 base on a new machine, held-net routing trial, ECO rounds again
+     - 9490e36
+     - make final from an empty build/ in 3 h 11 min, every figure equal to r12's; held-net routing trial, no gain
+       (reverted); ECO rounds 1 and 2 again with r13's figures
+     - -56.4 (flow extraction, round 2)
+     - -0.335
+     - +5.1 at FF (flow extraction)
+     - 0
+     - 0 after each round
+     -
+     -
+     - ``r15_new_machine.rst``
