@@ -109,9 +109,16 @@ cells patched, 354 and 3,341 frozen), and each round repeated run r13's figures 
      - -56.4 ps, TNS -0.335 ns
      - +5.1 ps
      - 42 min
+   * - 3, sizing on extraction
+     - 0 added, 144 resized, 52 moved, 519 nets rerouted
+     - 25.0 min, 42.2 GB, 0 violations
+     - -41.0 ps, TNS -0.163 ns
+     - +5.1 ps
+     - 43 min
 
 Outside detailed routing a round spends about 5 minutes on its edits and repairs, 6 on the flow's report, extraction
 and GDS, and 5 on the two timing measurements.
 
-State: round 3 was started at 00:16; the record gives the rounds that had ended when the checkout was committed.
-Neither sign-off configuration ran on a database of this run.
+State: round 4 started at 00:59, and the run was stopped with the session before it ended; its database, and rounds 5
+and 6, are still to come. Round 3's routed and extracted database is the last one of this run. Neither sign-off
+configuration ran on a database of this run, nor did the own checks.

@@ -224,9 +224,9 @@ against a bit-exact model of the listen path, with no RTL change, and run r12 ta
    * - r15 base on a new machine, held-net routing trial, ECO rounds again
      - 9490e36
      - make final from an empty build/ in 3 h 11 min, every figure equal to r12's; held-net routing trial, no gain
-       (reverted); ECO rounds 1 and 2 again with r13's figures
-     - -56.4 (flow extraction, round 2)
-     - -0.335
+       (reverted); ECO rounds 1 to 3 again with r13's figures
+     - -41.0 (flow extraction, round 3)
+     - -0.163
      - +5.1 at FF (flow extraction)
      - 0
      - 0 after each round
