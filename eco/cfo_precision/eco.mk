@@ -110,13 +110,15 @@ ORFS_CFO_FINISH = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG
 
 # LATER ROUNDS
 # Repairs on the previous round's extraction, with the frozen ECO script and without the clock trim, when that
-# extraction still shows a setup or hold miss; the new cells of each round are repaired on their own wires in the next
-eco-cfo: $(CFO_RESULTS)/6_cfo6.done
+# extraction still shows a setup or hold miss; the new cells of each round are repaired on their own wires in the next.
+# CFO_ROUND's arguments: the round, the round before, the stage's settings, its script (flow/eco.tcl if empty), and
+# anything in the fifth to run the round whatever the previous extraction shows.
+eco-cfo: $(CFO_RESULTS)/6_cfo7.done
 
 define CFO_ROUND
 $$(CFO_RESULTS)/6_cfo$(1).done: $$(CFO_RESULTS)/6_cfo$(2).done
 	if [ -f $$@ ] && [ ! $$< -nt $$@ ]; then exit 0; fi; \
-	if ! awk '/^after functional ECO$(if $(2), round $(2)),/ { for (i = 1; i < NF; i++) \
+	if [ -z "$(5)" ] && ! awk '/^after functional ECO$(if $(2), round $(2)),/ { for (i = 1; i < NF; i++) \
 		if (($$$$i == "setup" || $$$$i == "hold") && $$$$(i + 1) + 0 < 0) miss = 1 } END { exit !miss }' \
 		$$(CFO_REPORTS)/6_cfo_figures.rpt; then \
 		echo "eco-cfo: no setup or hold miss before round $(1)"; touch $$@; exit 0; \
@@ -154,6 +156,13 @@ $(eval $(call CFO_ROUND,5,4,$(CFO_SKEW),eco_useful_skew.tcl))
 # A sixth round with the frozen ECO script repairs what the fifth leaves: in run r14 the scan inputs of three delayed
 # registers, whose extracted clock wires took 7.7 ps more of their hold at FF than the stage had seen without them
 $(eval $(call CFO_ROUND,6,5,$(CFO_SIZING)))
+# A seventh round makes the electrical repairs that sign-off asked for on the sixth round's database in run r16
+# (flow/eco_electrical.tcl): the new cells that read core_rst_n and test_mode ahead of their port buffers move behind
+# them (electrical, port_buffers), and the clock leaf net whose far registers rose from 57.7 to 61.4 ps of slew at TT
+# (clocks, limit 60) is routed again at double width and spacing. The threshold is the worst register clock slew of
+# the release 1.1 database at SS by the flow's extraction, 62.6 ps, where the ECO's sixth round read 66.3.
+CFO_ELECTRICAL = ECO_PREFIX=$(CFO_PREFIX) ECO_CLOCK_SLEW_SS=63
+$(eval $(call CFO_ROUND,7,6,$(CFO_ELECTRICAL),eco_electrical.tcl,always))
 
 # SIGN-OFF OF THE ECO
 # The own checks on the ECO's database, and the patched copy's own unit checks

@@ -1,0 +1,151 @@
+# ELECTRICAL REPAIRS OF A FUNCTIONAL ECO
+# Two repairs on the routed and extracted ECO database, for what sign-off's electrical and clocks items found on the
+# sixth round's database in run r16; every other cell and net stays as it is.
+#
+# Port buffers. The functional edit (flow/eco_function.tcl) joins a new cone to the routed design's net of the name
+# that the patched netlist reads, which for an input port is the port's own net, ahead of the buffer that the flow put
+# between the port and the logic: the new cell then loads the port directly, against the block's rule that every port
+# meets a buffer first. On every input port whose net has loads named ECO_PREFIX beside one buffer that is not, those
+# loads move to the buffer's output net, which carries the same signal. A port net with such loads and no buffer, or
+# more than one, stops the stage.
+#
+# Clock slew. Detailed routing of the rounds also rerouted unchanged neighbours, among them a leaf net of the clock
+# tree whose far registers then read 61.4 ps of clock slew at TT in sign-off, against a limit of 60 (57.7 ps on the
+# release 1.1 database). Each clock net that drives a register clock pin whose slew at SS, by the flow's extraction,
+# exceeds ECO_CLOCK_SLEW_SS (ps) is routed again with double width and double spacing on every layer, which about
+# halves its wire resistance. Clock-gate inputs are not counted: the block's worst, on a macro's clock gate, is the same
+# before and after the ECO.
+#
+# The stage stops before detailed routing like flow/eco.tcl with ECO_STOP=route, and that script's ECO_START=route
+# half routes it.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PROJECT_ROOT)/flow/eco_common.tcl
+
+# The thread count is pinned by flow/flow.mk, so that the ECO repeats exactly
+set_thread_count $::env(NUM_CORES)
+
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set eco_name $::env(ECO_NAME)
+set eco_input $::env(ECO_INPUT)
+set prefix $::env(ECO_PREFIX)
+set clock_slew_most $::env(ECO_CLOCK_SLEW_SS)
+
+eco_load $eco_input.odb $eco_input.spef $eco_input.spef
+set block [ord::get_db_block]
+file delete $reports/${eco_name}_before.rpt
+eco_figures "before electrical repairs, func with shift budgets" $reports/${eco_name}_before.rpt
+
+remove_fillers
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(PROJECT_ROOT)/flow/pre_grt.tcl
+global_route -start_incremental
+eco_step "fillers out, incremental global routing opened"
+
+# LOADS MOVED
+set rerouted [dict create]
+set moved_pins {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] != "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net == "NULL" || [$net isSpecial]} continue
+    set new_loads {}
+    set old_loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string first $prefix [$inst getName]] == 0} {
+            lappend new_loads $iterm
+        } else {
+            lappend old_loads $inst
+        }
+    }
+    if {![llength $new_loads]} continue
+    set buffers {}
+    foreach inst $old_loads {
+        if {[get_property [sta::find_instance [$inst getName]] is_buffer]} { lappend buffers $inst }
+    }
+    if {[llength $buffers] != 1} {
+        error "eco_electrical: port [$bterm getName] has [llength $new_loads] new loads and [llength $buffers] buffers"
+    }
+    set buffer [lindex $buffers 0]
+    set output ""
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+    }
+    if {$output == "" || $output == "NULL"} {
+        error "eco_electrical: buffer [$buffer getName] of port [$bterm getName] drives no net"
+    }
+    foreach iterm $new_loads {
+        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        $iterm disconnect
+        $iterm connect $output
+        lappend moved_pins $pin
+        puts "eco_electrical: $pin from [$net getName] to [$output getName], behind [$buffer getName]"
+    }
+    dict set rerouted [$net getName] 1
+    dict set rerouted [$output getName] 1
+}
+if {![llength $moved_pins]} { puts "eco_electrical: no new cell loads an input port" }
+eco_step "loads moved behind the port buffers"
+
+# CLOCK NETS OVER THE SLEW
+set slow_clock_nets [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[string match ICG* [[$inst getMaster] getName]]} continue
+    set slew [get_property $pin slew_max_rise]
+    if {$slew <= $clock_slew_most} continue
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    if {$net == "NULL"} { error "eco_electrical: [$inst getName]/CLK has no net" }
+    puts [format "eco_electrical: %s/CLK clock slew %.1f ps at SS, over %s, on %s" [$inst getName] $slew \
+        $clock_slew_most [$net getName]]
+    dict set slow_clock_nets [$net getName] 1
+}
+if {[dict size $slow_clock_nets]} {
+    create_ndr -name eco_clock_double -spacing {*2} -width {*2}
+    foreach name [dict keys $slow_clock_nets] {
+        assign_ndr -ndr eco_clock_double -net $name
+        dict set rerouted $name 1
+        puts "eco_electrical: $name routed again at double width and spacing"
+    }
+}
+eco_step "clock nets over the slew"
+if {![dict size $rerouted]} { error "eco_electrical: nothing to repair" }
+set rerouted [lsort [dict keys $rerouted]]
+file delete $reports/${eco_name}_judged.rpt
+eco_figures "after electrical repairs, changed nets without wires" $reports/${eco_name}_judged.rpt
+
+# CHANGES
+puts [format "eco: 0 cells added, 0 resized, 0 moved, 0 removed, %d pins moved, %d clock nets widened, %d nets to reroute" \
+    [llength $moved_pins] [dict size $slow_clock_nets] [llength $rerouted]]
+set changes [open $results/${eco_name}_changes.txt w]
+foreach name $rerouted { puts $changes "rerouted $name" }
+close $changes
+set summary [open $reports/${eco_name}_changes.rpt w]
+puts $summary [format "cells added     %6d" 0]
+puts $summary [format "cells resized   %6d" 0]
+puts $summary [format "cells moved     %6d" 0]
+puts $summary [format "cells removed   %6d" 0]
+puts $summary [format "pins moved      %6d" [llength $moved_pins]]
+puts $summary [format "clock nets widened %3d" [dict size $slow_clock_nets]]
+puts $summary [format "nets rerouted   %6d" [llength $rerouted]]
+close $summary
+
+# INCREMENTAL GLOBAL ROUTING
+foreach name $rerouted {
+    set net [$block findNet $name]
+    if {$net != "NULL" && [$net getWire] != "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental -congestion_report_file $reports/${eco_name}_congestion.rpt
+eco_step "incremental global routing"
+set unguided 0
+foreach name $rerouted {
+    set net [$block findNet $name]
+    if {$net != "NULL" && [llength [$net getGuides]] == 0} { incr unguided }
+}
+if {$unguided} { error "eco_electrical: $unguided of [llength $rerouted] changed nets have no global route" }
+orfs_write_db $results/${eco_name}_placed.odb
+eco_step "database before detailed routing written"
