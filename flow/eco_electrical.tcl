@@ -12,9 +12,11 @@
 # Clock slew. Detailed routing of the rounds also rerouted unchanged neighbours, among them a leaf net of the clock
 # tree whose far registers then read 61.4 ps of clock slew at TT in sign-off, against a limit of 60 (57.7 ps on the
 # release 1.1 database). Each clock net that drives a register clock pin whose slew at SS, by the flow's extraction,
-# exceeds ECO_CLOCK_SLEW_SS (ps) is routed again with double width and double spacing on every layer, which about
-# halves its wire resistance. Clock-gate inputs are not counted: the block's worst, on a macro's clock gate, is the same
-# before and after the ECO.
+# exceeds ECO_CLOCK_SLEW_SS (ps) is routed again, on the clock layers from M5 up that the flow sets before global
+# routing, with double spacing at the layers' own width. Clock-gate inputs are not counted: the block's worst, on a
+# macro's clock gate, is the same before and after the ECO. A first try at double width as well (run r16) brought the
+# far registers to 49.6 ps at TT but left three Rect Only violations of the wide wire on M5, and double widths are
+# not among the widths that the layers' width tables allow, so the rule keeps the width.
 #
 # The stage stops before detailed routing like flow/eco.tcl with ECO_STOP=route, and that script's ECO_START=route
 # half routes it.
@@ -105,11 +107,11 @@ foreach pin [get_pins -hierarchical */CLK] {
     dict set slow_clock_nets [$net getName] 1
 }
 if {[dict size $slow_clock_nets]} {
-    create_ndr -name eco_clock_double -spacing {*2} -width {*2}
+    create_ndr -name eco_clock_spaced -spacing {*2} -width {*1}
     foreach name [dict keys $slow_clock_nets] {
-        assign_ndr -ndr eco_clock_double -net $name
+        assign_ndr -ndr eco_clock_spaced -net $name
         dict set rerouted $name 1
-        puts "eco_electrical: $name routed again at double width and spacing"
+        puts "eco_electrical: $name routed again at double spacing"
     }
 }
 eco_step "clock nets over the slew"
@@ -119,7 +121,7 @@ file delete $reports/${eco_name}_judged.rpt
 eco_figures "after electrical repairs, changed nets without wires" $reports/${eco_name}_judged.rpt
 
 # CHANGES
-puts [format "eco: 0 cells added, 0 resized, 0 moved, 0 removed, %d pins moved, %d clock nets widened, %d nets to reroute" \
+puts [format "eco: 0 cells added, 0 resized, 0 moved, 0 removed, %d pins moved, %d clock nets spaced, %d nets to reroute" \
     [llength $moved_pins] [dict size $slow_clock_nets] [llength $rerouted]]
 set changes [open $results/${eco_name}_changes.txt w]
 foreach name $rerouted { puts $changes "rerouted $name" }
@@ -130,7 +132,7 @@ puts $summary [format "cells resized   %6d" 0]
 puts $summary [format "cells moved     %6d" 0]
 puts $summary [format "cells removed   %6d" 0]
 puts $summary [format "pins moved      %6d" [llength $moved_pins]]
-puts $summary [format "clock nets widened %3d" [dict size $slow_clock_nets]]
+puts $summary [format "clock nets spaced %4d" [dict size $slow_clock_nets]]
 puts $summary [format "nets rerouted   %6d" [llength $rerouted]]
 close $summary
 

@@ -159,7 +159,7 @@ $(eval $(call CFO_ROUND,6,5,$(CFO_SIZING)))
 # A seventh round makes the electrical repairs that sign-off asked for on the sixth round's database in run r16
 # (flow/eco_electrical.tcl): the new cells that read core_rst_n and test_mode ahead of their port buffers move behind
 # them (electrical, port_buffers), and the clock leaf net whose far registers rose from 57.7 to 61.4 ps of slew at TT
-# (clocks, limit 60) is routed again at double width and spacing. The threshold is the worst register clock slew of
+# (clocks, limit 60) is routed again at double spacing on the clock layers. The threshold is the worst register clock slew of
 # the release 1.1 database at SS by the flow's extraction, 62.6 ps, where the ECO's sixth round read 66.3.
 CFO_ELECTRICAL = ECO_PREFIX=$(CFO_PREFIX) ECO_CLOCK_SLEW_SS=63
 $(eval $(call CFO_ROUND,7,6,$(CFO_ELECTRICAL),eco_electrical.tcl,always))
