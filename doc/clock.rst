@@ -434,3 +434,16 @@ The fifth round (``flow/eco_useful_skew.tcl``, run r14) therefore works on regis
 - The flow's hold repair then mends the scan inputs that the later clock shortens.
 
 The chains are not in the skew schedule: their registers belong to the group ``other``, which the skew limit holds.
+
+Clock slew after the ECO
+------------------------
+
+The ECO's detailed routing moves wires of nets that no round changed. After its sixth round, the leaf net
+``clknet_leaf_443_core_clk_regs`` of ``u_combiner``, whose three far registers sit 24 um from its driver, had taken
+0.8 fF more wire capacitance, and sign-off read 61.4 ps of clock slew at TT on them against the limit of 60 (57.7 ps on
+release 1.1). The project's clock report reads arrivals, not slew. The seventh round (``flow/eco_electrical.tcl``,
+run r16) routes every clock net with a register clock pin over 63 ps at SS, the release 1.1 database's worst, again
+with double spacing on the clock layers from M5 up: that net alone, whose far registers then read 52.0 ps at TT by
+the flow's extraction, and the release run's ``clocks`` check passed. After the round the clock report read an
+insertion delay of 323.3 ps at SS (327.1 after round 6) and a skew of 71.6 ps in the group ``other`` (75.2).
+

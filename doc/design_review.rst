@@ -193,8 +193,10 @@ the model's estimate, RMS and worst over the frames of each level.
        their extraction; four rounds left 32.2 ps at SS on the high product bits (run r13), which a fifth round closed
        by swapping the unit's scan flops on those paths to SLVT in place and by a later clock on six product
        registers, within the latest register arrival (``flow/eco_useful_skew.tcl``, ``doc/clock.rst``)
-     - sign-off ``slack`` on the ECO's database and ``make eco-cfo-checks`` (clock report); not run to the end yet
-       (run r14 stopped in the fifth round's detailed routing)
+     - sign-off ``slack`` on the ECO's database and ``make eco-cfo-checks`` (clock report): +13.1 ps at SS by sign-off
+       on the sixth round's database and the clock report passing (run r16);
+       on the seventh round's database the release run passed ``slack`` (+13.1 ps) and ``make eco-cfo-checks``
+       passed (run r16)
    * - R25
      - The five long frames make ``levels`` the longest run (8.5 s to 28.5 s), and every mutant pays for it
      - moderate
@@ -235,12 +237,33 @@ the model's estimate, RMS and worst over the frames of each level.
        those nets were not found when the SPEF was read back
      - serious
      - the chain nets take names of their own (``..._clock``), and rounds 5 and 6 ran again
-     - sign-off ``equiv`` and ``rtl`` on the ECO's database; not run on the renamed nets yet (run r14 stopped in the
-       fifth round's detailed routing)
+     - sign-off ``equiv`` (6 of 6) and ``rtl`` pass on the sixth round's database, with the renamed nets, and the
+       extraction is read back (``parasitics`` 3 of 3) (run r16)
    * - R32
      - An ECO round routes every net whose pins change again from scratch, so hanging registers behind a chain
        reroutes their whole leaf net and moves the clock of the other registers on it
      - risk
      - none in the stage: the chains stay 5 ps before the latest register arrival, and the clock report is read on
        the routed database
-     - ``make eco-cfo-checks`` (clock report at SS and FF); not run on a routed fifth round yet
+     - ``make eco-cfo-checks`` on the sixth round's database (run r16): insertion delay 327.1 ps at SS, skew of the
+       group ``other`` 75.2 ps at SS and 75.7 ps at FF (limit 80), every scheduled group within 11.1 ps; the
+       clock report reads arrivals, not slew, and sign-off ``clocks`` found a slew miss on another unit's leaf net
+       (row R34)
+   * - R33
+     - The edit joins each new cone to the routed net of the name that the patched netlist reads; for an input port
+       that is the port's own net, ahead of the buffer that the flow put in, so a new cell of ``lrx_snr`` loaded
+       ``core_rst_n`` and ``test_mode`` directly
+     - serious
+     - a seventh round moves every new load of an input port behind the port's buffer (``flow/eco_electrical.tcl``);
+       the edit itself is unchanged, since a change there runs every round again, and is listed in the open items
+     - sign-off ``electrical`` failed ``port_buffers`` on the sixth round's database (run r16), and passed (13 of 13) on the seventh
+       round's database in the release run
+   * - R34
+     - The rounds' detailed routing moves wires of nets that no round changed; a leaf net of the clock tree in
+       ``u_combiner`` took 0.8 fF more and its far registers' clock slew rose from 57.7 to 61.4 ps at TT, over the
+       limit of 60, and the project's clock report reads arrivals only
+     - serious
+     - the seventh round routes every clock net with a register clock pin over the release 1.1 database's worst slew
+       at SS again at double width and spacing
+     - sign-off ``clocks`` failed ``slew`` on the sixth round's database (run r16), and passed (28 of 28) on the seventh
+       round's database in the release run (far registers 52.0 ps at TT by the flow's extraction)

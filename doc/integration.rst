@@ -5,7 +5,10 @@ lrx_top integration notes
 asynchronous clocks. The chip places it as a hard block from its abstract LEF and GDS, and times it either from its
 Liberty models or flat from its netlist, SPEF and constraints. Figures measured on a layout stand in one table at the
 end, each with the run that made it. They are from the release database of run r09 (release 1.0), which is not
-signed off: the README gives the verdict and what is open.
+signed off: the README gives the verdict and what is open. Release 1.2 is the fine CFO precision ECO's database,
+signed off with ``signoff run --release`` in run r16; its views (``make release``, into ``build/views/cfo``) come
+from that database and passed the read-back below, with the same 279 signal pins, outline and supplies, and its
+figures are in the README's release 1.2 table. The figures in this document were not measured again on it.
 
 Views
 -----
@@ -399,7 +402,7 @@ What was not checked
 - The fine CFO estimate of release 1.1 drifts over long frames: it misses the residual carrier offset that the
   specification now states (35 Hz worst, 15 Hz RMS against the model), at 180.9 Hz RMS and 435.7 Hz worst at -18 dB
   input level, because of its 9-bit operands (``runs/long_frame_study.rst``). The fine CFO precision ECO, which meets
-  the figure, is not yet closed (``runs/r13_cfo_eco.rst``).
+  the figure, is release 1.2, signed off in run r16 (``runs/r16_cfo_signoff.rst``).
 - Timing through the SRAM macros rests on typical-only Liberty views with a 10% derate, so it is an estimate at SS and
   FF. The macros' power is their Liberty power plus 3 mW each.
 - Sign-off timed SS, TT and FF with one set of parasitics, since ASAP7 has one extraction model, so no RC corner was

@@ -195,14 +195,26 @@ frequency offset: 35 Hz worst and 15 Hz RMS against the model, frames of up to 4
 the fine CFO precision ECO meets it with 15-bit operands (``runs/cfo_width_study.rst``). On the frozen unit the ECO's
 own check measures 180.9 Hz RMS and 435.7 Hz worst at -18 dB, and the five long frames of the ECO's ``levels`` run fail
 from symbols 3, 3, 7, 8 and 10. The row stands for the frozen design, and the ECO's configuration lists nothing for it.
-Fine CFO precision ECO (``cfo_eco_setup``) and release 1.2
----------------------------------------------------------
+Fine CFO precision ECO (``cfo_eco_setup``, closed) and the time of ``make signoff`` (``signoff_time``)
+-----------------------------------------------------------------------------------------------------
 
-Best figure: after six routing rounds on the routed database of release 1.1 (runs r13 and r14), the flow's own
-extraction read +7.3 ps of setup at SS and +5.1 ps of hold at FF, every round routed clean; that database's netlist
-could not be read by sign-off (a chain net named after its buffer, review row R31), and the renamed rounds were lost
-with the machine before they finished. No database of the ECO has been through sign-off, and release 1.2 has not been
-made.
+Best figure: signed off. ``signoff run --release`` on the seventh round's database (run r16, commit 1147a5e)
+ended::
+
+    SIGNOFF PASS lrx_top-cfo: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The row ``cfo_eco_setup`` is closed. What stays open is the time: ``make signoff`` of both configurations from a
+clean checkout does not fit a session (below), so release 1.2 was made from runs of the committed files over two
+sessions on one ``build/`` that started empty (runs r15 and r16), not by one ``make signoff``.
+
+The first sign-off of the ECO, on its sixth round's database (run r16), ended SIGNOFF FAIL on two checks that the
+rounds' own measurements do not make: a new cell of the cone loaded the input port ``core_rst_n`` ahead of its buffer
+(``electrical``, ``port_buffers``; the edit joins a cone to the routed net of the name that the patched netlist reads,
+which for a port is the port's own net), and a clock leaf net of ``u_combiner``, which no round changed but the
+routers moved as a neighbour, gave three registers 61.4 ps of clock slew at TT against 60 (``clocks``). A seventh
+round (``flow/eco_electrical.tcl``) moves such loads behind the port buffers and routes such clock nets again at
+double spacing; the edit itself still joins to the port's net, which the next rebuild of the ECO should change in
+``flow/eco_function.tcl`` (it makes every round run again).
 
 Cause of the rounds. The first round puts the resynthesized cones in with their nets unwired and misses setup by
 262.2 ps after extraction, on the operand paths through a copy of the pair buffer's read multiplexer, which the
@@ -215,7 +227,10 @@ hours. Measured on this machine in run r15: the base to GDS with its two ECO rou
 min; each later round 40 to 45 minutes, of which detailed routing takes about 25 (the router's first iteration works
 over the whole die and peaks at 42 GB, however few nets changed), the flow's report and extraction step, the GDS and
 two timing measurements most of the rest; each sign-off run about 40 minutes, and the base's sign-off cannot run
-beside a detailed routing for memory (run r14). With six rounds that is about nine hours.
+beside a detailed routing for memory (run r14). With six rounds that is about nine hours, and the seventh round of
+run r16 adds another 45 minutes. Run r16 measured rounds 4 to 6 at 40 to 41 minutes each, the ECO's sign-off at 40
+minutes and the base's at 31, and ran the base's sign-off beside the seventh round's edits with that round's detailed
+routing held stopped until it ended.
 
 Attempts on the time:
 
@@ -225,4 +240,5 @@ Attempts on the time:
 
 Next: fewer rounds, by removing the cause of the first round's miss (keep one copy of the pair buffer's read
 multiplexer, so that the cones end at its outputs) and by taking the register VT swap into the first repair round,
-where it needs no wires; and skipping the GDS and the full report in the rounds that are not the last.
+where it needs no wires; skipping the GDS and the full report in the rounds that are not the last; and joining the
+cones behind the port buffers in the edit, which makes the seventh round's first repair unneeded.

@@ -233,3 +233,17 @@ against a bit-exact model of the listen path, with no RTL change, and run r12 ta
      -
      -
      - ``r15_new_machine.rst``
+   * - r16 ECO rounds 4 to 7, sign-off of both configurations, release 1.2
+     - 1147a5e
+     - ECO rounds 4 to 6 on r15's database; sign-off of round 6 failed electrical and clocks; round 7 moved three new
+       loads behind the port buffers and rerouted one clock leaf net; base sign-off on r15's database: SIGNOFF PASS,
+       29 passed; release run of the ECO on
+       round 7: SIGNOFF PASS, 30 passed; views built and read back
+     - +13.1 (sign-off)
+     - 0
+     - +5.1 at FF (sign-off)
+     - 0
+     - 0 after each round
+     - 166,230
+     - 21,342.5
+     - ``r16_cfo_signoff.rst``
