@@ -152,5 +152,9 @@ measures 12.0 and 28.6 Hz and 5.2 and 15.0 Hz, and passes them (limits 15 Hz RMS
 Time
 ----
 
-The rounds took 40 to 41 minutes each, as in run r15. Detailed routing of round 7 was held stopped (SIGSTOP at its
-start) from 04:19 until the base's sign-off ended, so that the two never ran together.
+The rounds took 40 to 41 minutes each, as in run r15, and the second try of round 7 44 minutes. The first try's
+detailed routing was held stopped (SIGSTOP at its start) from 04:19 until the base's sign-off ended at 04:42, so that
+the two never ran together. With seven rounds, ``make signoff`` of both configurations from a clean checkout would
+take about ten hours on this machine (base 3 h 11 min, edits 10 min, seven rounds of 40 to 45 minutes, the two
+sign-off runs of 31 and 40 minutes and the own checks), against a session of about five and a half; it was not run
+as one command (``signoff/pending`` row ``signoff_time``).
