@@ -248,7 +248,7 @@ the model's estimate, RMS and worst over the frames of each level.
      - ``make eco-cfo-checks`` on the sixth round's database (run r16): insertion delay 327.1 ps at SS, skew of the
        group ``other`` 75.2 ps at SS and 75.7 ps at FF (limit 80), every scheduled group within 11.1 ps; the
        clock report reads arrivals, not slew, and sign-off ``clocks`` found a slew miss on another unit's leaf net
-       (row R34)
+       (row R34); on the seventh round's database 323.3 ps, and 71.6 and 72.3 ps (run r16)
    * - R33
      - The edit joins each new cone to the routed net of the name that the patched netlist reads; for an input port
        that is the port's own net, ahead of the buffer that the flow put in, so a new cell of ``lrx_snr`` loaded
@@ -264,6 +264,6 @@ the model's estimate, RMS and worst over the frames of each level.
        limit of 60, and the project's clock report reads arrivals only
      - serious
      - the seventh round routes every clock net with a register clock pin over the release 1.1 database's worst slew
-       at SS again at double width and spacing
+       at SS again at double spacing on the clock layers (a double-width try left three Rect Only violations on M5)
      - sign-off ``clocks`` failed ``slew`` on the sixth round's database (run r16), and passed (28 of 28) on the seventh
        round's database in the release run (far registers 52.0 ps at TT by the flow's extraction)
