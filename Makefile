@@ -57,14 +57,20 @@ layout-picture:
 		--lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/fake*.lef) --out $(PICTURE_FILE) --width 900 --max-bytes 300000
 
 -include flow/flow.mk
-include eco/cfo_precision/eco.mk
+
+# RESIDUAL CARRIER OFFSET
+# The fine CFO estimate of the RTL against the model's, over 48 short frames at -18 dB and at 0 dB, held to the
+# figures of the block plan (Carrier frequency offset); the bench's drift tolerance cannot tell them apart
+.PHONY: precision
+precision:
+	$(PYTHON) model/long_frame.py check --out build/cfo_precision
 
 # CONTINUOUS INTEGRATION
 # Sources, bench, coverage and mutants by sign-off, the flow through global placement with its own checks, the early
 # sign-off of the placed database and the floorplan check (in ci-place). The sign-off of the sources and the flow share
 # no files, so make -j 3 runs them side by side.
 .PHONY: ci ci-signoff
-ci: ci-signoff fourstate exact check-selftest ci-place signoff-early eco-cfo-bench eco-cfo-precision
+ci: ci-signoff fourstate exact precision check-selftest ci-place signoff-early
 
 # CI places without the timing- and routability-driven modes (3 minutes against 24 for global placement), since its
 # checks judge constraints, macros and supplies and not the placement's quality. It works in a variant of its own, so
@@ -76,29 +82,21 @@ ci-signoff:
 	signoff run signoff/lrx_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # SIGN-OFF
-# From a clean checkout: the flow to GDS, the base's sign-off, the fine CFO precision ECO, the ECO's sign-off and the
-# own checks of both databases, which run whatever the verdicts. The target fails if anything failed. The base's
-# sign-off does not run beside the ECO: in run r14 the two took 48 GB and 21 GB of swap together, and the kernel
-# stopped the ECO's detailed routing for want of memory.
-.PHONY: signoff signoff-base signoff-cfo
+# From a clean checkout: the flow to GDS with its ECO rounds, the whole sign-off run and the own checks, which run
+# whatever the verdict. The target fails if anything failed.
+.PHONY: signoff signoff-base
 signoff:
 	$(MAKE) --no-print-directory final
 	status=0; $(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory eco-cfo || status=1; \
-	$(MAKE) --no-print-directory signoff-cfo || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-cfo-checks || status=1; exit $$status
+	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 signoff-base:
 	signoff run signoff/lrx_top.toml --out build/signoff/lrx_top
 
-signoff-cfo: eco-cfo-tree
-	signoff run signoff/lrx_top_cfo.toml --out build/signoff/lrx_top_cfo
-
 # RELEASE
 # The release bars on one configuration, then the hand-off views from the database that it signed off
-RELEASE_CONFIG ?= lrx_top_cfo
-RELEASE_VARIANT ?= cfo
+RELEASE_CONFIG ?= lrx_top
+RELEASE_VARIANT ?= base
 .PHONY: release
 release:
 	signoff run signoff/$(RELEASE_CONFIG).toml --release --out build/signoff/release_$(RELEASE_VARIANT)

@@ -116,6 +116,23 @@ RMS against tolerances of 10 to 95 LSB. A fault in a low-order product bit that 
 on average therefore passes every symbol's bound and fails here. In the same runs the largest frame mean error was
 0.34 of this bound, in ``fading``.
 
+The block does no pilot tracking, and its carrier offset after the fine estimate may lie up to 35 Hz from the
+model's own estimate of the same frame (15 Hz RMS, at -18 and 0 dB input level and 40 dB SNR, for frames of up to 48
+data symbols of VHT 80). Every bin of an emitted symbol can then turn against the model's by 2 pi d t, with d = 35 Hz
+and t the time from the middle of the channel estimate's windows (the two L-LTF windows in a legacy frame, else the
+HLTF windows that the estimate uses) to the middle of the symbol's window. The model writes that phase for the first
+emitted symbol and its growth per symbol into frame words 11 and 12, in microradians. The bench adds to each bound
+what a common turn by that phase can cause:
+
+* the expected magnitude times the phase to a bin's I/Q tolerance,
+* the RMS of the same turn to the symbol's RMS bound, which becomes 0.30 of the RMS tolerance plus the root of the
+  sum of the squared expected magnitudes times the squared phase,
+* the phase times the magnitude of the sum of the expected bins to each symbol mean bound.
+
+The frame mean test is unchanged, since it takes its scatter from the frame itself. The phase is 0.88 mrad at
+VHT-SIG-B and 43.1 mrad (2.5 degrees) at the 48th data symbol, where a bin of 512 LSB gains 23 LSB. The frames of the
+short runs end at most 4.84 mrad after their estimate (``workload``), 0.5% of a bin's magnitude.
+
 Two kinds of bins are not checked (tolerance FF). In a legacy frame the three empty subchannels have an L-LTF
 estimate of pure noise, so their equalized value cannot be predicted. In a VHT frame with two streams the pilot
 tones of the VHT-LTF use the R matrix, so H = Y P^T / 2 is singular there and stream 1's output is noise.
@@ -198,11 +215,13 @@ is 1/14 of a sample.
      - VHT 80 MCS 2 at -18 dB (30 dB SNR), HT 20 MCS 0 at -6 dB (14 dB), VHT 40 MCS 5 at +4 dB (24 dB), VHT 20
        MCS 1 with its largest value at 0.96 of full scale (30 dB, +150 kHz), VHT 80 MCS 1 at -12 dB (deep fades,
        three subchannels 18 dB noisier) and VHT 40 MCS 1 at -15 dB (upper subchannel 18 dB noisier), both with
-       bins not checked, VHT 40 NSTS 2 MCS 3 at -20 dB (40 dB, flat), minimum energy lowered to 8
-     - 35,040
-     - 490,560
+       bins not checked, VHT 40 NSTS 2 MCS 3 at -20 dB (40 dB, flat), minimum energy lowered to 8, then five
+       VHT 80 MCS 2 frames of 48 data symbols (40 dB, mild channel), four at -18 dB (+200, -50, +50 and +120 kHz)
+       and one at 0 dB (+200 kHz)
+     - 136,640
+     - 1,912,960
 
-Together the runs are 216,320 samples, about 3.0 million core cycles. A run ends when STATUS shows the block
+Together the runs are 317,920 samples, about 4.5 million core cycles. A run ends when STATUS shows the block
 listening with no beat offered, polled each microsecond from the last sample on, or 25 us after the last sample.
 
 The ``levels`` run writes 8 to the minimum energy of DETECT, and the model's detector uses the same floor, so that
@@ -230,6 +249,14 @@ low-order bit of a product moves the rounded output. The run now draws from seed
 seed 12 left the +4 dB frame 2.9 dB from its threshold, inside the generator's 3 dB margin. In trial runs the block
 did not decode L-SIG at -21 dB on a flat channel (a VHT 80 and an HT 40 frame) nor at -24 and -27 dB, while the model
 did, so no frame goes below -20 dB.
+
+After its own frames, ``levels`` plays five VHT 80 MCS 2 frames of 48 data symbols at 40 dB SNR over the mild
+channel, for the residual carrier offset over a long frame. Each is drawn as a run of its own and appended, so that
+the first seven frames keep their samples. The four at -18 dB are the frames of the long-frame study ("Long-frame
+study: precision of the fine CFO estimate", section "Long frames on the RTL") that failed earliest. The one at 0 dB
+failed earliest of twelve drawn alike (the study's six offsets, two seeds each). With the drift term, the RTL with
+9-bit cross-product operands in ``lrx_snr`` fails all five on the symbol RMS bound, first at symbols 3, 3, 7, 8 and
+10, and the RTL with 15-bit operands passes the whole run, its largest symbol RMS error at 0.27 of its bound.
 
 The port monitors start after the fourth ``core_clk`` edge of the first reset. The reset is low from time zero, so
 the synchronizer's asynchronous clear may only act on the first edge. Its output is then low after the third edge,
@@ -284,8 +311,8 @@ the coarse step reaches the NCO depends on how the ADC and core clocks fall. It 
 deciding sample's pop, so the model tries 4, 5 and 6 samples after it and lists each distinct pair. A copy of the
 bench with a probe on the NCO's pop count, which is not part of the repository, gave 5 in all 44 detections of the
 twelve runs on the RTL of commit 17b855a. ``make model`` writes ``last.hex`` with the other
-case files, and the bench requires that the registers read at the end of a run equal one listed pair. The levels run
-lists one pair, resets two and the other ten three.
+case files, and the bench requires that the registers read at the end of a run equal one listed pair. The resets run
+lists two pairs and the other eleven three.
 
 ``make exact`` holds each unit against its RTL in a Verilator testbench of its own (``tests/exact/``, doc/checks.rst),
 with thousands of random, extreme and bench-derived vectors. A bench run with one altered LAST_NOISE in ``last.hex``

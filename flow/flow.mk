@@ -225,7 +225,7 @@ check-selftest:
 
 # Every own check runs, whatever an earlier one gave; the target fails if any failed
 own-checks:
-	$(MAKE) --no-print-directory -k clock-report cell-report check-routed scan-sim fourstate exact
+	$(MAKE) --no-print-directory -k clock-report cell-report check-routed scan-sim fourstate exact precision
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, both modes' SDC and the clock report, then each view read

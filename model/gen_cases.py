@@ -14,6 +14,7 @@ CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", 
 SHIFTS = (-16, 16)
 CYCLES_PER_SAMPLE = 14
 NONE = 0xFFFFFFFF
+MICRORADIANS = 1e6
 
 README = """\
 Generated bench cases
@@ -38,6 +39,10 @@ Each run folder holds ``adc_a.hex``, ``adc_b.hex``, ``frames.hex``, ``bins.hex``
   largest change of that mean when the model's windows move by 16 samples. It is FFFFFFFF otherwise.
 * Word 9 is the first HLTF window start for the true frame timing. The block's own window can be
   up to 16 samples either side of it, so a late acknowledge should come well after it.
+* Words 11 and 12 of a frame with checked bins give the phase that the residual carrier offset
+  allows between the block's bins and the model's, in microradians: word 11 for the first emitted
+  symbol and word 12 added for each further symbol. A bin's I/Q tolerance grows by its expected
+  magnitude times that phase, and so do the symbol's RMS and mean error bounds. Both are 0 otherwise.
 * Word 6 counts the emitted symbols including VHT-SIG-B. For a frame with flags[10] (abort
   expected) it holds the count the frame would emit without the abort.
 * A frame with flags[0] clear (noise burst, lone L-STF) may or may not be detected. Any report in
@@ -101,7 +106,7 @@ def check_decode(record, result, fields):
 
 
 def generate_run(run, folder, log):
-    adc_a, adc_b, records, clipped = runs.assemble(run)
+    adc_a, adc_b, records, clipped = runs.assemble_all(run)
     os.makedirs(folder, exist_ok=True)
     frames_lines = []
     bins_lines = []
@@ -116,6 +121,7 @@ def generate_run(run, folder, log):
         gain_tolerance = 0
         empty_gain_tolerance = NONE
         first_symbol = NONE
+        drift_words = [0, 0]
         if fields is not None:
             result = receiver.receive((adc_a, adc_b), record, 0, want_outputs=False)
             check_decode(record, result, fields)
@@ -169,9 +175,16 @@ def generate_run(run, folder, log):
                 mean = receiver.quantise_gain(nominal.gains[0])[0, empty].mean()
                 change = max(abs(receiver.quantise_gain(o.gains[0])[0, empty].mean() - mean) for o in shifted)
                 empty_gain_tolerance = 3 + int(np.ceil(receiver.OBSERVED_FACTOR * change))
+            # residual carrier offset: the allowed phase grows by the same step every symbol
+            drift = receiver.drift_allowance(record, mode)
+            step = drift[1] - drift[0] if len(drift) > 1 else 0.0
+            assert np.allclose(drift, drift[0] + step * np.arange(len(drift))), "uneven symbol spacing"
+            drift_words = [int(np.ceil(drift[0] * MICRORADIANS)), int(np.ceil(step * MICRORADIANS))]
             spread = np.concatenate(tolerances)
-            shift_note = ("    I/Q tolerance median %d, 95th percentile %d, max %d LSB; gain tolerance %d LSB"
-                          % (np.median(spread), np.percentile(spread, 95), spread.max(), gain_tolerance))
+            shift_note = ("    I/Q tolerance median %d, 95th percentile %d, max %d LSB; gain tolerance %d LSB;"
+                          " drift %.2f to %.2f mrad"
+                          % (np.median(spread), np.percentile(spread, 95), spread.max(), gain_tolerance,
+                             drift[0] * 1e3, drift[-1] * 1e3))
         words = [record.start, flags_word(fields, record, result, mode, check_bins)]
         if fields is None:
             words += [0, 0, 0, NONE, 0, NONE, 0, NONE]
@@ -180,7 +193,7 @@ def generate_run(run, folder, log):
                       fields["sig2_end"] if fields["sig2_end"] is not None else NONE,
                       fields["emitted"], first_symbol, gain_tolerance,
                       fields["hltf"] if fields["hltf"] is not None else NONE]
-        words += [empty_gain_tolerance] + [0] * 5
+        words += [empty_gain_tolerance] + drift_words + [0] * 3
         frames_lines += [hex_line(w, 8) for w in words]
         decision = ("" if result is None or result.decision_db is None
                     else " decision %+.1f dB" % result.decision_db)

@@ -1,8 +1,12 @@
 import argparse
+import glob
 import json
 import math
 import os
+import re
+import subprocess
 import sys
+import time
 
 import numpy as np
 
@@ -134,53 +138,13 @@ def write_bench_files(out):
 
 # STUDY COPY OF THE SNR UNIT
 def write_variant(out, width):
-    """A copy of lrx_snr.sv whose cross-product operands are width bits, for the build folder only."""
-    shift = 16 - width
+    """A copy of lrx_snr.sv with its cross-product operands at width bits, for the build folder only."""
     source = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "lrx_snr.sv")
     with open(source) as handle:
         text = handle.read()
-    edits = [
-        ("  localparam logic [3:0] KIND_LTF2 = 4'd1;\n",
-         "  localparam logic [3:0] KIND_LTF2 = 4'd1;\n  localparam int OPERAND = %d;\n" % width),
-        ("  // Round to nearest at 2^7 and saturate to 9 bits.\n"
-         "  function automatic logic signed [8:0] round_operand(input logic signed [15:0] value);\n"
-         "    logic signed [9:0] rounded;\n"
-         "    rounded = 10'(($signed(17'(value)) + 17'sd64) >>> 7);\n"
-         "    if (rounded > 10'sd255) begin\n"
-         "      return 9'sd255;\n"
-         "    end else if (rounded < -10'sd255) begin\n"
-         "      return -9'sd255;\n"
-         "    end\n"
-         "    return rounded[8:0];\n",
-         "  function automatic logic signed [OPERAND-1:0] round_operand(input logic signed [15:0] value);\n"
-         "    logic signed [17:0] rounded;\n"
-         "    rounded = %s;\n"
-         "    if (rounded > 18'sd%d) begin\n"
-         "      return OPERAND'(18'sd%d);\n"
-         "    end else if (rounded < -18'sd%d) begin\n"
-         "      return OPERAND'(-18'sd%d);\n"
-         "    end\n"
-         "    return rounded[OPERAND-1:0];\n"
-         % ("18'(value)" if shift == 0 else "(18'(value) + 18'sd%d) >>> %d" % (1 << (shift - 1), shift),
-            (1 << (width - 1)) - 1, (1 << (width - 1)) - 1, (1 << (width - 1)) - 1, (1 << (width - 1)) - 1)),
-        ("logic signed [17:0] cross_iq;", "logic signed [2*OPERAND-1:0] cross_iq;"),
-        ("logic signed [17:0] cross_qi;", "logic signed [2*OPERAND-1:0] cross_qi;"),
-        ("cross_iq <= 18'(first_i * second_q);", "cross_iq <= (2*OPERAND)'(first_i * second_q);"),
-        ("cross_qi <= 18'(first_q * second_i);", "cross_qi <= (2*OPERAND)'(first_q * second_i);"),
-        ("logic signed [18:0] cross_term;", "logic signed [2*OPERAND:0] cross_term;"),
-        ("cross_term <= 19'(cross_iq) - 19'(cross_qi);",
-         "cross_term <= (2*OPERAND+1)'(cross_iq) - (2*OPERAND+1)'(cross_qi);"),
-        ("logic signed [23:0] cross_sum [4];", "logic signed [2*OPERAND+6:0] cross_sum [4];"),
-        ("cross_sum[stage2_sub] + 24'(cross_term);", "cross_sum[stage2_sub] + (2*OPERAND+7)'(cross_term);"),
-        ("(36'(cross_sum[check_sub]) <<< 8)",
-         "(36'(cross_sum[check_sub]) <<< %d)" % (2 * shift - 6) if 2 * shift >= 6
-         else "36'(cross_sum[check_sub] >>> %d)" % (6 - 2 * shift)),
-    ]
-    for name in ("first_i", "first_q", "second_i", "second_q"):
-        edits.append(("  logic signed [8:0]  %s;" % name, "  logic signed [OPERAND-1:0] %s;" % name))
-    for old, new in edits:
-        assert text.count(old) == 1, "lrx_snr.sv has changed: " + old.splitlines()[0]
-        text = text.replace(old, new)
+    old = re.search(r"^  localparam int OPERAND_BITS = \d+;$", text, re.MULTILINE)
+    assert old, "lrx_snr.sv has no OPERAND_BITS"
+    text = text[:old.start()] + "  localparam int OPERAND_BITS = %d;" % width + text[old.end():]
     folder = os.path.join(out, "variant_w%d" % width)
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "lrx_snr.sv"), "w") as handle:
@@ -188,11 +152,11 @@ def write_variant(out, width):
 
 
 # GENERATION
-def generate(out):
+def generate(out, chosen=None, log_path=None):
     cases = os.path.join(out, "tests", "cases")
     summary = {}
     log = []
-    for run in selected_runs().values():
+    for run in chosen or selected_runs().values():
         gen_cases.generate_run(run, os.path.join(cases, run.name), log)
 
         # model estimates of every frame, in Hz
@@ -208,7 +172,11 @@ def generate(out):
     with open(os.path.join(out, "model.json"), "w") as handle:
         json.dump(summary, handle, indent=1)
     write_bench_files(out)
-    print("\n".join(log))
+    if log_path:
+        with open(log_path, "w") as handle:
+            handle.write("\n".join(log) + "\n")
+    else:
+        print("\n".join(log))
 
 
 # RTL ARITHMETIC OF THE FINE ESTIMATE
@@ -235,12 +203,13 @@ def fine_correlation(bins, active, width):
              - round_operand(first_q, width) * round_operand(second_i, width))
     real = int(np.sum(16 * signal[keep] - noise[keep]))
 
-    # each subchannel's cross sum is scaled to units of 64 from the operands' step of 2^(16 - width)
+    # each subchannel's cross sum is scaled to units of 64 from the operands' step of 2^(16 - width), rounding half
+    # up when it shifts right
     scale = 2 * (16 - width) - 6
     imaginary = 0
     for s in range(4):
         total = int(np.sum(cross[keep & (subchannel == s)]))
-        imaginary += total << scale if scale >= 0 else total >> -scale
+        imaginary += total << scale if scale >= 0 else (total + (1 << (-scale - 1))) >> -scale
     return real, imaginary
 
 
@@ -462,21 +431,165 @@ def analyse(out, probes, width):
             print("  width %2d           %s" % (width, spread([r["width_error_hz"][width] for r in group])))
 
 
+# CHECK OF THE RESIDUAL OFFSET
+# Limits of the block plan, section "Carrier frequency offset": the block's offset after the fine estimate against the
+# model's estimate from the same frame, at each level of SPREAD_LEVELS_DB
+OFFSET_RMS_LIMIT_HZ = 15.0
+OFFSET_WORST_LIMIT_HZ = 35.0
+
+CHECK_JOBS = 4
+BUILD_TIMEOUT_S = 1800
+RUN_TIMEOUT_S = 900
+PROBE_WORDS = {"coarse": 2, "ltf": 5, "vector": 3, "correlation": 2, "fine": 2, "apply": 2, "beat": 2}
+
+
+class CheckFailure(Exception):
+    pass
+
+
+def command_step(command, log_path, timeout, what):
+    with open(log_path, "w") as log:
+        try:
+            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout).returncode
+        except subprocess.TimeoutExpired:
+            raise CheckFailure("%s timed out after %d s (%s)" % (what, timeout, log_path))
+    if status != 0:
+        raise CheckFailure("%s exited with %d (%s)" % (what, status, log_path))
+
+
+def build_bench(rtl, out):
+    root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+    sources = sorted(glob.glob(os.path.join(rtl, "*.sv")))
+    if not sources:
+        raise CheckFailure("no RTL sources in %s" % rtl)
+    obj = os.path.join(out, "obj")
+    command = ["verilator", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL", "-DUNIT_DELAY=",
+               "--Mdir", obj, "--cc", "--main", "--exe", "--prefix", "Vbench", "--top-module", "lrx_tb",
+               "-o", "bench", "--x-initial", "unique", "--x-assign", "unique",
+               "-I" + os.path.join(root, "tb"), "-I" + rtl, os.path.join(out, "models.sv")]
+    command += sources + [os.path.join(root, "tb", "lrx_tb.sv"), os.path.join(out, "long_probe.sv")]
+    command_step(command, os.path.join(out, "verilate.log"), BUILD_TIMEOUT_S, "verilator")
+    command = ["make", "-C", obj, "-f", "Vbench.mk", "-j", str(CHECK_JOBS), "OPT_FAST=-O1", "OPT_GLOBAL=-O1"]
+    command_step(command, os.path.join(out, "make.log"), BUILD_TIMEOUT_S, "bench build")
+    return os.path.join(obj, "bench")
+
+
+def run_benches(bench, out, names):
+    """Every run at once, each with its own probe and log. A run passes only with exit 0 and BENCH PASS."""
+    started = {}
+    for name in names:
+        probe = os.path.join(out, name + ".probe")
+        if os.path.exists(probe):
+            os.remove(probe)
+        log = open(os.path.join(out, name + ".log"), "w")
+        command = [bench, "+verilator+seed+1", "+test=" + name, "+period_ns=0.8928", "+probe=" + probe]
+        started[name] = (subprocess.Popen(command, cwd=out, stdout=log, stderr=subprocess.STDOUT), log)
+    failures = []
+    deadline = time.time() + RUN_TIMEOUT_S
+    for name, (process, log) in started.items():
+        try:
+            status = process.wait(timeout=max(deadline - time.time(), 1))
+        except subprocess.TimeoutExpired:
+            process.kill()
+            process.wait()
+            status = "timed out after %d s" % RUN_TIMEOUT_S
+        log.close()
+        with open(log.name) as handle:
+            lines = handle.read().splitlines()
+        if status != 0 or "BENCH PASS" not in lines:
+            verdict = [line for line in lines if line.startswith("BENCH")]
+            failures.append("%s: exit %s, %s (%s)" % (name, status, verdict[-1] if verdict else "no bench verdict",
+                                                      log.name))
+    return failures
+
+
+def read_offsets(path):
+    """The block's offset in Hz, from the NCO step after the fine correction, of every detection in a probe file."""
+    if not os.path.exists(path):
+        raise CheckFailure("no probe file %s" % path)
+    frames = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or len(words) != PROBE_WORDS.get(words[0], -1) + 1:
+                raise CheckFailure("%s:%d: unparsed line %r" % (path, number, line.rstrip("\n")))
+            try:
+                values = [int(word, {"beat": 16, "vector": 2}.get(words[0], 10) if k == len(words) - 2 else 10)
+                          for k, word in enumerate(words[1:])]
+            except ValueError:
+                raise CheckFailure("%s:%d: unparsed line %r" % (path, number, line.rstrip("\n")))
+            if words[0] == "coarse":
+                frames.append({})
+            if words[0] in ("coarse", "fine", "apply"):
+                if not frames or words[0] in frames[-1]:
+                    raise CheckFailure("%s:%d: %s out of order" % (path, number, words[0]))
+                frames[-1][words[0]] = values
+    for index, frame in enumerate(frames):
+        if "apply" not in frame:
+            raise CheckFailure("%s: detection %d has no fine correction" % (path, index))
+    return [-frame["apply"][1] * HERTZ_PER_TURN / 2 ** 24 for frame in frames]
+
+
+def check(rtl, out):
+    chosen = [spread_run(level_db) for level_db in SPREAD_LEVELS_DB]
+    names = [run.name for run in chosen]
+    write_bench_files(out)
+    bench = build_bench(rtl, out)
+    generate(out, chosen, os.path.join(out, "generate.log"))
+    failures = run_benches(bench, out, names)
+    with open(os.path.join(out, "model.json")) as handle:
+        model = json.load(handle)
+
+    # BLOCK MINUS MODEL PER LEVEL
+    for level_db, name in zip(SPREAD_LEVELS_DB, names):
+        try:
+            block = read_offsets(os.path.join(out, name + ".probe"))
+        except CheckFailure as failure:
+            failures.append(str(failure))
+            continue
+        if len(block) != len(model[name]):
+            failures.append("%s: %d detections against %d frames" % (name, len(block), len(model[name])))
+            continue
+        error = np.array([b - m["coarse_hz"] - m["fine_hz"] for b, m in zip(block, model[name])])
+        rms = float(np.sqrt(np.mean(error ** 2)))
+        worst = float(np.max(np.abs(error)))
+        verdict = "pass" if rms <= OFFSET_RMS_LIMIT_HZ and worst <= OFFSET_WORST_LIMIT_HZ else "FAIL"
+        print("level %+3d dB  %2d frames  block - model %6.1f Hz RMS (limit %.0f)  %6.1f Hz worst (limit %.0f)  %s"
+              % (level_db, len(error), rms, OFFSET_RMS_LIMIT_HZ, worst, OFFSET_WORST_LIMIT_HZ, verdict))
+        if verdict != "pass":
+            failures.append("%s: %.1f Hz RMS, %.1f Hz worst" % (name, rms, worst))
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("step", choices=("generate", "variant", "analyse"))
+    parser.add_argument("step", choices=("generate", "variant", "analyse", "check"))
     parser.add_argument("--out", required=True, help="build folder for the cases, probes and figures")
     parser.add_argument("--probes", help="folder of the probe files, if not the build folder")
     parser.add_argument("--width", type=int, default=9,
                         help="cross-product operand width, of the copy or the RTL probed")
+    parser.add_argument("--rtl", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl"),
+                        help="RTL folder that check builds the bench from")
     options = parser.parse_args()
     os.makedirs(options.out, exist_ok=True)
     if options.step == "generate":
         generate(options.out)
     elif options.step == "variant":
         write_variant(options.out, options.width)
-    else:
+    elif options.step == "analyse":
         analyse(options.out, options.probes or options.out, options.width)
+    else:
+        try:
+            failures = check(os.path.abspath(options.rtl), os.path.abspath(options.out))
+        except CheckFailure as failure:
+            failures = [str(failure)]
+        except Exception as failure:
+            failures = ["check stopped on %s: %s" % (type(failure).__name__, failure)]
+        for failure in failures:
+            print("FAIL %s" % failure)
+        print("CFO PRECISION %s" % ("FAIL" if failures else "PASS"))
+        sys.exit(1 if failures else 0)
 
 
 if __name__ == "__main__":

@@ -27,6 +27,12 @@ TOLERANCE_LIMIT = 254
 NOT_CHECKED = 255
 ESTIMATE_NOISE = {0: 0.5, 1: 1.0, 2: 1.0, 3: 0.5}
 
+# The block's carrier offset after the fine estimate lies within 35 Hz of the model's (15 Hz RMS) at -18 and 0 dB
+# input level and 40 dB SNR, for frames of up to 48 data symbols. There is no pilot tracking, so every bin of an
+# emitted symbol may turn by 2 pi d t against the model's, with d that offset and t the time since the channel
+# estimate.
+RESIDUAL_CFO_HZ = 35
+
 
 @dataclass
 class FrameResult:
@@ -294,6 +300,20 @@ def receive(adc, record, mode, offset=0, coarse_offset=0, want_outputs=True):
         result.gains.append(gains)
         result.sigma.append(OUTPUT_SCALE * np.sqrt(variance / 2))
     return result
+
+
+def drift_allowance(record, mode):
+    """Largest phase in radians between the block's bins and the model's, per emitted symbol."""
+    frame = record.frame
+    if mode == 0:
+        first = STF_SAMPLES + 128
+        estimate = [first, first + phy.FFT_SIZE]
+    else:
+        streams = frame.tx_count if mode == 3 else 1
+        estimate = [s.body for s in frame.symbols if s.kind == "HLTF"][:streams]
+    centre = np.mean(estimate)
+    bodies = np.array([s.body for s in frame.symbols if s.kind in ("DATA", "SIGB")])
+    return 2 * np.pi * RESIDUAL_CFO_HZ * (bodies - centre) / phy.SAMPLE_RATE
 
 
 # QUANTISATION OF PREDICTIONS

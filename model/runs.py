@@ -31,6 +31,7 @@ class Run:
     register_writes: list = field(default_factory=list)
     tail: int = TAIL
     min_energy: int = receiver.DETECT_MIN_ENERGY   # DETECT[31:16] as the run's register writes leave it
+    appended: list = field(default_factory=list)   # runs drawn on their own and played after this one's samples
 
 
 @dataclass
@@ -60,6 +61,15 @@ def legacy(rate, data=2, **options):
 
 def link(snr, seed, **options):
     return ChannelSpec(snr_db=snr, seed=seed, **options)
+
+
+LOW_LEVEL_WRITES = [(0x00C, 0x0008_20B4)]     # DETECT minimum energy 8
+
+
+def long_frame(name, offset_hz, seed, level_db):
+    """One VHT 80 MCS 2 frame of 48 data symbols at 40 dB SNR over the mild channel, as a run of its own."""
+    entry = Entry(vht(80, 2, data=48), link(40, seed, level_db=level_db, cfo_hz=offset_hz))
+    return Run(name, 300 + seed, [entry], register_writes=LOW_LEVEL_WRITES, min_energy=0x0008)
 
 
 RUNS = [
@@ -135,7 +145,16 @@ RUNS = [
               check_bins=False),
         Entry(vht(40, 1), link(30, 126, level_db=-15, subchannel_noise_db=(0, 18, 0, 0)), check_bins=False),
         Entry(vht(40, 3, data=3, nsts=2), link(40, 127, taps="flat", level_db=-20)),
-    ], register_writes=[(0x00C, 0x0008_20B4)], min_energy=0x0008),
+    ], register_writes=LOW_LEVEL_WRITES, min_energy=0x0008, appended=[
+        # Long frames for the residual carrier offset, each drawn as a run of its own so that the frames above keep
+        # their samples. They are the four frames at -18 dB of the long-frame study and the one of twelve alike at
+        # 0 dB that failed earliest on the 9-bit fine estimate.
+        long_frame("long_p200_1", 200e3, 751, -18),
+        long_frame("long_m050_0", -50e3, 720, -18),
+        long_frame("long_p050_0", 50e3, 710, -18),
+        long_frame("long_p120_1", 120e3, 731, -18),
+        long_frame("long_p200_0_at00", 200e3, 800, 0),
+    ]),
 ]
 
 
@@ -217,6 +236,22 @@ def assemble(run):
         else:
             assert record.entry.frame.format == "noise_burst", "frame at %d not detected" % record.start
     return adc[0], adc[1], records, clipped
+
+
+def assemble_all(run):
+    """A run followed by its appended runs, each assembled alone, with the records moved to their place."""
+    adc_a, adc_b, records, clipped = assemble(run)
+    for part in run.appended:
+        assert part.register_writes == run.register_writes and part.min_energy == run.min_energy, part.name
+        more_a, more_b, more_records, more_clipped = assemble(part)
+        for record in more_records:
+            record.start += len(adc_a)
+            record.plateau_middle += len(adc_a)
+        adc_a = np.concatenate([adc_a, more_a])
+        adc_b = np.concatenate([adc_b, more_b])
+        records += more_records
+        clipped += more_clipped
+    return adc_a, adc_b, records, clipped
 
 
 # EXPECTATIONS

@@ -71,7 +71,7 @@ def test_viterbi():
 
 def test_runs():
     for run in runs.RUNS:
-        adc_a, adc_b, records, _ = runs.assemble(run)
+        adc_a, adc_b, records, _ = runs.assemble_all(run)
         adc = (adc_a, adc_b)
         detections = receiver.detect(adc_a, run.min_energy)
         for record in records:

@@ -47,16 +47,40 @@ module lrx_snr (
     return (scaled > 18'd1023) ? 10'd1023 : scaled[9:0];
   endfunction
 
-  // Round to nearest at 2^7 and saturate to 9 bits.
-  function automatic logic signed [8:0] round_operand(input logic signed [15:0] value);
-    logic signed [9:0] rounded;
-    rounded = 10'(($signed(17'(value)) + 17'sd64) >>> 7);
-    if (rounded > 10'sd255) begin
-      return 9'sd255;
-    end else if (rounded < -10'sd255) begin
-      return -9'sd255;
+  // FINE CFO OPERANDS
+  // The cross-product operands keep OPERAND_BITS of the 16-bit bins: each is rounded half up at 2^OPERAND_SHIFT and
+  // saturated symmetrically. The products are then in units of 2^(2 OPERAND_SHIFT), and the cross sums are brought
+  // to the correlation's units of 64 by CROSS_SHIFT (a left shift when positive, a rounded right shift otherwise).
+  localparam int OPERAND_BITS = 15;
+  localparam int OPERAND_SHIFT = 16 - OPERAND_BITS;
+  localparam int PRODUCT_BITS = 2 * OPERAND_BITS - 1;
+  localparam int CROSS_BITS = PRODUCT_BITS + 1;
+  localparam int CROSS_SUM_BITS = CROSS_BITS + 6;
+  localparam int CROSS_SHIFT = 2 * OPERAND_SHIFT - 6;
+  localparam logic signed [OPERAND_BITS:0] OPERAND_LIMIT = (OPERAND_BITS + 1)'((1 << (OPERAND_BITS - 1)) - 1);
+
+  function automatic logic signed [OPERAND_BITS-1:0] round_operand(input logic signed [15:0] value);
+    logic signed [OPERAND_BITS:0] rounded;
+    if (OPERAND_SHIFT == 0) begin
+      rounded = (OPERAND_BITS + 1)'(value);
+    end else begin
+      rounded = (OPERAND_BITS + 1)'(($signed(17'(value)) + (17'sd1 <<< (OPERAND_SHIFT - 1))) >>> OPERAND_SHIFT);
     end
-    return rounded[8:0];
+    if (rounded > OPERAND_LIMIT) begin
+      return OPERAND_LIMIT[OPERAND_BITS-1:0];
+    end else if (rounded < -OPERAND_LIMIT) begin
+      return -OPERAND_LIMIT[OPERAND_BITS-1:0];
+    end
+    return rounded[OPERAND_BITS-1:0];
+  endfunction
+
+  // A cross sum in the correlation's units of 64
+  function automatic logic signed [35:0] cross_scaled(input logic signed [CROSS_SUM_BITS-1:0] value);
+    if (CROSS_SHIFT >= 0) begin
+      return 36'(value) <<< CROSS_SHIFT;
+    end
+    return 36'((($signed((CROSS_SUM_BITS + 1)'(value)) + ((CROSS_SUM_BITS + 1)'(1) <<< (-CROSS_SHIFT - 1))) >>>
+      (-CROSS_SHIFT)));
   endfunction
 
   // Half partial-product squarer.
@@ -92,10 +116,10 @@ module lrx_snr (
   logic signed [16:0] sum_q;
   logic signed [16:0] difference_i;
   logic signed [16:0] difference_q;
-  logic signed [8:0]  first_i;
-  logic signed [8:0]  first_q;
-  logic signed [8:0]  second_i;
-  logic signed [8:0]  second_q;
+  logic signed [OPERAND_BITS-1:0] first_i;
+  logic signed [OPERAND_BITS-1:0] first_q;
+  logic signed [OPERAND_BITS-1:0] second_i;
+  logic signed [OPERAND_BITS-1:0] second_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -134,8 +158,8 @@ module lrx_snr (
   logic [9:0]         signal_q;
   logic [9:0]         noise_i;
   logic [9:0]         noise_q;
-  logic signed [17:0] cross_iq;
-  logic signed [17:0] cross_qi;
+  logic signed [PRODUCT_BITS-1:0] cross_iq;
+  logic signed [PRODUCT_BITS-1:0] cross_qi;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -156,8 +180,8 @@ module lrx_snr (
       signal_q <= magnitude_round(sum_q, 6);
       noise_i <= magnitude_round(difference_i, 4);
       noise_q <= magnitude_round(difference_q, 4);
-      cross_iq <= 18'(first_i * second_q);
-      cross_qi <= 18'(first_q * second_i);
+      cross_iq <= PRODUCT_BITS'(first_i * second_q);
+      cross_qi <= PRODUCT_BITS'(first_q * second_i);
     end
   end
 
@@ -170,7 +194,7 @@ module lrx_snr (
   logic [19:0]        signal_square_q;
   logic [19:0]        noise_square_i;
   logic [19:0]        noise_square_q;
-  logic signed [18:0] cross_term;
+  logic signed [CROSS_BITS-1:0] cross_term;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -191,7 +215,7 @@ module lrx_snr (
       signal_square_q <= square(signal_q);
       noise_square_i <= square(noise_i);
       noise_square_q <= square(noise_q);
-      cross_term <= 19'(cross_iq) - 19'(cross_qi);
+      cross_term <= CROSS_BITS'(cross_iq) - CROSS_BITS'(cross_qi);
     end
   end
 
@@ -200,7 +224,7 @@ module lrx_snr (
   // d = |Y1-Y2| / 16: both are the exact sums of the specification shifted right by 6.
   logic [26:0]        signal_sum [4];
   logic [26:0]        noise_sum [4];
-  logic signed [23:0] cross_sum [4];
+  logic signed [CROSS_SUM_BITS-1:0] cross_sum [4];
 
   always_ff @(posedge clk) begin
     if (stage2_first) begin
@@ -212,7 +236,7 @@ module lrx_snr (
     end else if (stage2_valid) begin
       signal_sum[stage2_sub] <= signal_sum[stage2_sub] + 27'(signal_square_i) + 27'(signal_square_q);
       noise_sum[stage2_sub] <= noise_sum[stage2_sub] + 27'(noise_square_i) + 27'(noise_square_q);
-      cross_sum[stage2_sub] <= cross_sum[stage2_sub] + 24'(cross_term);
+      cross_sum[stage2_sub] <= cross_sum[stage2_sub] + CROSS_SUM_BITS'(cross_term);
     end
   end
 
@@ -327,7 +351,7 @@ module lrx_snr (
 
   // CORRELATION AND SMALLEST NOISE OVER THE ACTIVE SUBCHANNELS
   // Re conj(Y1) Y2 = (|Y1+Y2|^2 - |Y1-Y2|^2) / 4 = 64 (16 signal_sum - noise_sum), and
-  // Im = 2^14 cross_sum = 64 (256 cross_sum), so both are kept in units of 64.
+  // Im = 2^(2 OPERAND_SHIFT) cross_sum, so both are kept in units of 64 (cross_scaled).
   logic signed [35:0] correlation_re;
   logic signed [35:0] correlation_im;
   logic [26:0]        noise_min;
@@ -340,7 +364,7 @@ module lrx_snr (
       noise_found <= 1'b0;
     end else if ((check_state == CHECK_COMBINE) & active[check_sub]) begin
       correlation_re <= correlation_re + 36'({signal_sum[check_sub], 4'd0}) - 36'(noise_sum[check_sub]);
-      correlation_im <= correlation_im + (36'(cross_sum[check_sub]) <<< 8);
+      correlation_im <= correlation_im + cross_scaled(cross_sum[check_sub]);
       noise_found <= 1'b1;
       if (!noise_found | (noise_sum[check_sub] < noise_min)) begin
         noise_min <= noise_sum[check_sub];

@@ -4,7 +4,7 @@
 module lrx_tb;
 
   localparam int MAX_SAMPLES = 262144;
-  localparam int MAX_BINS = 65536;
+  localparam int MAX_BINS = 131072;
   localparam int MAX_FRAMES = 64;
   localparam int FRAME_WORDS = 16;
   localparam real ADC_PERIOD = 12.5;
@@ -106,6 +106,11 @@ module lrx_tb;
 
   function automatic int frame_nsts(int frame);
     return int'(frame_file[(frame) * FRAME_WORDS + 1][17:16]);
+  endfunction
+
+  // Phase in radians that the residual carrier offset allows between the block's bins and the model's
+  function automatic real drift_allowance(int frame, int symbol);
+    return (real'(frame_word(frame, 11)) + real'(symbol) * real'(frame_word(frame, 12))) * 1.0e-6;
   endfunction
 
   task automatic fail(string message);
@@ -368,13 +373,16 @@ module lrx_tb;
   int  symbols_seen [MAX_FRAMES];
   real symbol_error_power = 0.0;
   real symbol_tolerance_power = 0.0;
+  real symbol_drift_power = 0.0;
   real empty_gain_error = 0.0;
   int  empty_gain_count = 0;
   int  symbol_checked = 0;
   real bias_sum [2][2];
+  real bias_expected [2][2];
   real bias_variance [2];
   int  bias_count [2];
   real worst_bias = 0.0;
+  real worst_rms = 0.0;
   int  frame_error_count [MAX_FRAMES][2];
   real frame_error_sum [MAX_FRAMES][2][2];
   real frame_error_square [MAX_FRAMES][2][2];
@@ -400,6 +408,8 @@ module lrx_tb;
     for (int stream = 0; stream < 2; stream++) begin
       bias_sum[stream][0] = 0.0;
       bias_sum[stream][1] = 0.0;
+      bias_expected[stream][0] = 0.0;
+      bias_expected[stream][1] = 0.0;
       bias_variance[stream] = 0.0;
       bias_count[stream] = 0;
     end
@@ -408,12 +418,15 @@ module lrx_tb;
   // The bins of a symbol carry independent noise and zero-mean constellation points, so the mean error of I and of
   // Q over a symbol has a deviation of sqrt(sum s^2) / N, where s = tol / 5 bounds a bin's deviation. Four such
   // deviations and 1.5 LSB of rounding allowance bound it; a bias common to all bins fails here long before any bin
-  // leaves its tolerance.
+  // leaves its tolerance. A common turn by the allowed drift phase moves each sum by at most that phase times the
+  // magnitude of the sum of the expected bins.
   task automatic check_bias(int frame, int symbol);
     for (int stream = 0; stream < 2; stream++) begin
       if (bias_count[stream] >= 32) begin
         real bound;
-        bound = 4.0 * $sqrt(bias_variance[stream]) + 1.5 * real'(bias_count[stream]);
+        bound = 4.0 * $sqrt(bias_variance[stream]) + 1.5 * real'(bias_count[stream]) +
+                drift_allowance(frame, symbol) * $sqrt(bias_expected[stream][0] * bias_expected[stream][0] +
+                                                       bias_expected[stream][1] * bias_expected[stream][1]);
         for (int part = 0; part < 2; part++) begin
           if (magnitude(bias_sum[stream][part]) / bound > worst_bias) worst_bias = magnitude(bias_sum[stream][part]) / bound;
           if (magnitude(bias_sum[stream][part]) > bound) begin
@@ -472,6 +485,7 @@ module lrx_tb;
         bin_in_symbol = 0;
         symbol_error_power = 0.0;
         symbol_tolerance_power = 0.0;
+        symbol_drift_power = 0.0;
         symbol_checked = 0;
         empty_gain_error = 0.0;
         empty_gain_count = 0;
@@ -487,7 +501,9 @@ module lrx_tb;
           logic [63:0] expected;
           logic [15:0] tolerance;
           int          gain_tolerance;
+          real         drift;
           line = (int'(frame_word(frame, 7)) + symbols_seen[frame]) * 256 + bin_in_symbol;
+          drift = drift_allowance(frame, symbols_seen[frame]);
           expected = bin_file[line];
           tolerance = tol_file[line];
           gain_tolerance = int'(frame_file[(frame) * FRAME_WORDS + 8][15:0]);
@@ -499,6 +515,8 @@ module lrx_tb;
             int wanted_q;
             int wanted_gain;
             int limit;
+            real wanted_power;
+            int bin_limit;
             actual_i = field12(dm_data[32 * stream +: 12]);
             actual_q = field12(dm_data[32 * stream + 12 +: 12]);
             actual_gain = int'(dm_data[32 * stream + 24 +: 8]);
@@ -506,6 +524,8 @@ module lrx_tb;
             wanted_q = field12(expected[32 * stream + 12 +: 12]);
             wanted_gain = int'(expected[32 * stream + 24 +: 8]);
             limit = int'(tolerance[8 * stream +: 8]);
+            wanted_power = real'(wanted_i * wanted_i + wanted_q * wanted_q);
+            bin_limit = limit + int'($ceil($sqrt(wanted_power) * drift));
             if (limit == 255 && stream == 0 && frame_word(frame, 10) != 32'hFFFF_FFFF) begin
               empty_gain_error += real'(actual_gain - wanted_gain);
               empty_gain_count++;
@@ -513,9 +533,12 @@ module lrx_tb;
             if (limit != 255) begin
               symbol_error_power += real'((actual_i - wanted_i) * (actual_i - wanted_i) + (actual_q - wanted_q) * (actual_q - wanted_q));
               symbol_tolerance_power += 2.0 * real'(limit * limit);
+              symbol_drift_power += wanted_power * drift * drift;
               symbol_checked++;
               bias_sum[stream][0] += real'(actual_i - wanted_i);
               bias_sum[stream][1] += real'(actual_q - wanted_q);
+              bias_expected[stream][0] += real'(wanted_i);
+              bias_expected[stream][1] += real'(wanted_q);
               bias_variance[stream] += real'(limit * limit) / 25.0;
               bias_count[stream]++;
               frame_error_count[frame][stream]++;
@@ -526,10 +549,10 @@ module lrx_tb;
             end
             // A tolerance of 255 marks a bin that the model cannot predict (an empty subchannel's estimate, the
             // pilots of a two-stream VHT-LTF).
-            if (limit != 255 && (absolute(actual_i - wanted_i) > limit || absolute(actual_q - wanted_q) > limit || absolute(actual_gain - wanted_gain) > gain_tolerance)) begin
+            if (limit != 255 && (absolute(actual_i - wanted_i) > bin_limit || absolute(actual_q - wanted_q) > bin_limit || absolute(actual_gain - wanted_gain) > gain_tolerance)) begin
               if (errors < 20) fail($sformatf("frame %0d symbol %0d beat %0d stream %0d: got %0d %0d gain %0d, expected %0d %0d gain %0d (tolerance %0d, gain %0d)",
                                               frame, symbols_seen[frame], bin_in_symbol, stream, actual_i, actual_q, actual_gain,
-                                              wanted_i, wanted_q, wanted_gain, limit, gain_tolerance));
+                                              wanted_i, wanted_q, wanted_gain, bin_limit, gain_tolerance));
               else errors++;
             end
           end
@@ -538,11 +561,18 @@ module lrx_tb;
 
         // A bin's tolerance spans five standard deviations of the model's output noise plus fixed allowances. Over a
         // whole symbol the error must average out to at most 1.5 deviations RMS, so a common rotation or scale error
-        // fails here before any single bin leaves its tolerance.
+        // fails here before any single bin leaves its tolerance. The error of a turn by the allowed drift phase adds
+        // to that bound.
         if (bin_in_symbol == 255) begin
-          if (symbol_checked >= 32 && symbol_error_power > 0.09 * symbol_tolerance_power) begin
-            fail($sformatf("frame %0d symbol %0d: RMS error %.2f of the RMS tolerance, at most 0.30 allowed", frame,
-                           symbols_seen[frame], $sqrt(symbol_error_power / symbol_tolerance_power)));
+          if (symbol_checked >= 32) begin
+            real rms_bound;
+            rms_bound = 0.30 * $sqrt(symbol_tolerance_power) + $sqrt(symbol_drift_power);
+            if ($sqrt(symbol_error_power) / rms_bound > worst_rms) worst_rms = $sqrt(symbol_error_power) / rms_bound;
+            if ($sqrt(symbol_error_power) > rms_bound) begin
+              fail($sformatf("frame %0d symbol %0d: RMS error %.2f of the RMS tolerance, at most %.2f allowed", frame,
+                             symbols_seen[frame], $sqrt(symbol_error_power / symbol_tolerance_power),
+                             rms_bound / $sqrt(symbol_tolerance_power)));
+            end
           end
           // A legacy frame's empty subchannels carry an estimate of pure noise, so their bins are not checked one by
           // one, but an MMSE weight keeps their mean gain well below 255.
@@ -554,6 +584,7 @@ module lrx_tb;
           empty_gain_count = 0;
           symbol_error_power = 0.0;
           symbol_tolerance_power = 0.0;
+          symbol_drift_power = 0.0;
           symbol_checked = 0;
           check_bias(frame, symbols_seen[frame]);
         end
@@ -897,6 +928,7 @@ module lrx_tb;
     end
     if (worst_escalation >= 0) $display("FIGURE escalation_cycles %0d", worst_escalation);
     $display("largest symbol mean error %.2f of its bound", worst_bias);
+    $display("largest symbol RMS error %.2f of its bound", worst_rms);
     $display("largest frame mean error %.2f of its bound", worst_frame_bias);
   endtask
 

@@ -4,6 +4,17 @@ LltfSums = namedtuple("LltfSums", "signal_sub noise_sub sub_active sub_weight co
 
 SUBCHANNELS = 4
 
+# FINE CFO OPERANDS
+# Operands keep OPERAND_BITS of the 16-bit bins, rounded half up at 2^OPERAND_SHIFT and saturated symmetrically.
+# Their products are in units of 2^(2 OPERAND_SHIFT), and the correlation is kept in units of 64.
+OPERAND_BITS = 15
+OPERAND_SHIFT = 16 - OPERAND_BITS
+OPERAND_LIMIT = (1 << (OPERAND_BITS - 1)) - 1
+PRODUCT_BITS = 2 * OPERAND_BITS - 1
+CROSS_BITS = PRODUCT_BITS + 1
+CROSS_SUM_BITS = CROSS_BITS + 6
+CROSS_SHIFT = 2 * OPERAND_SHIFT - 6
+
 # CORDIC ARC TABLE
 # atan(2^-i) in turns x 2^20, as lrx_cordic_vec holds it
 ARCS = (131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20, 10, 5)
@@ -42,8 +53,22 @@ def magnitude_round(value, shift):
 
 
 def round_operand(value):
-    rounded = (value + 64) >> 7
-    return max(-255, min(255, rounded))
+    rounded = wrap((value + ((1 << OPERAND_SHIFT) >> 1)) >> OPERAND_SHIFT, OPERAND_BITS + 1)
+    return max(-OPERAND_LIMIT, min(OPERAND_LIMIT, rounded))
+
+
+def cross_product(first_i, first_q, second_i, second_q):
+    """One bin's cross term Im conj(Y1) Y2 from the four rounded operands, in units of 2^(2 OPERAND_SHIFT)."""
+    cross_iq = wrap(first_i * second_q, PRODUCT_BITS)
+    cross_qi = wrap(first_q * second_i, PRODUCT_BITS)
+    return wrap(cross_iq - cross_qi, CROSS_BITS)
+
+
+def cross_scaled(value):
+    """A subchannel's cross sum in the correlation's units of 64, rounded half up when shifted right."""
+    if CROSS_SHIFT >= 0:
+        return wrap(value << CROSS_SHIFT, 36)
+    return wrap((value + (1 << (-CROSS_SHIFT - 1))) >> -CROSS_SHIFT, 36)
 
 
 def cordic_angle(x, y):
@@ -100,10 +125,10 @@ def llft_sums(ltf1, ltf2, threshold):
         signal_q = magnitude_round(pair_q + q, 6)
         noise_i = magnitude_round(pair_i - i, 4)
         noise_q = magnitude_round(pair_q - q, 4)
-        cross = round_operand(pair_i) * round_operand(q) - round_operand(pair_q) * round_operand(i)
+        cross = cross_product(round_operand(pair_i), round_operand(pair_q), round_operand(i), round_operand(q))
         signal_sum[sub] = (signal_sum[sub] + signal_i ** 2 + signal_q ** 2) & ((1 << 27) - 1)
         noise_sum[sub] = (noise_sum[sub] + noise_i ** 2 + noise_q ** 2) & ((1 << 27) - 1)
-        cross_sum[sub] = wrap(cross_sum[sub] + cross, 24)
+        cross_sum[sub] = wrap(cross_sum[sub] + cross, CROSS_SUM_BITS)
 
     # ACTIVE SUBCHANNELS
     # The serial product sets an overflow flag at 2^34, where 128 signal_sum can no longer reach it.
@@ -117,7 +142,7 @@ def llft_sums(ltf1, ltf2, threshold):
     chosen = [sub for sub in range(SUBCHANNELS) if active[sub]]
     if chosen:
         vector_x = wrap(sum(16 * signal_sum[sub] - noise_sum[sub] for sub in chosen), 36)
-        vector_y = wrap(sum(cross_sum[sub] << 8 for sub in chosen), 36)
+        vector_y = wrap(sum(cross_scaled(cross_sum[sub]) for sub in chosen), 36)
         while not (-(1 << 23) <= vector_x < (1 << 23) and -(1 << 23) <= vector_y < (1 << 23)):
             coarse = -(1 << 31) <= vector_x < (1 << 31) and -(1 << 31) <= vector_y < (1 << 31)
             vector_x >>= 1 if coarse else 8

@@ -60,10 +60,57 @@ def saturating_pair(rng):
 
 
 def boundary_symbol(rng):
-    # Values next to the rounding steps of round_operand (2^7) and of the magnitudes (2^4 and 2^6)
-    step = rng.choice((16, 64, 128))
+    # Values next to the rounding steps of the cross-product operands and of the magnitudes (2^4 and 2^6)
+    step = rng.choice((1 << snr.OPERAND_SHIFT, 16, 64, 128))
     return [tuple(clip(rng.randint(-256, 256) * step + step // 2 + rng.randint(-1, 1)) for _ in range(2))
             for _ in range(256)]
+
+
+# Full-scale codes: the two that saturate the operands and their neighbours that do not
+FULL_SCALE = (32767, 32766, 32765, -32768, -32767, -32766)
+
+
+def full_scale_symbol(rng):
+    return [(rng.choice(FULL_SCALE), rng.choice(FULL_SCALE)) for _ in range(256)]
+
+
+def subchannel_bins(sub):
+    return [bin_index for bin_index in range(256) if snr.occupied(bin_index) and snr.subchannel(bin_index) == sub]
+
+
+def extreme_cross_pair(rng, signs):
+    # Y2 = j Y1 or -j Y1 at full scale in every occupied bin, so a subchannel's cross sum is 52 times the largest term
+    first = [(0, 0)] * 256
+    second = [(0, 0)] * 256
+    for sub, sign in enumerate(signs):
+        for bin_index in subchannel_bins(sub):
+            high = rng.choice((32767, 32766))
+            low = rng.choice((-32768, -32767))
+            first[bin_index] = (high, low)
+            second[bin_index] = (high, high) if sign > 0 else (low, low)
+    return first, second
+
+
+def operand_input(rng, value):
+    # Any input that rounds to the operand value
+    half = (1 << snr.OPERAND_SHIFT) >> 1
+    return clip((value << snr.OPERAND_SHIFT) + rng.randint(-half, max(0, half - 1)))
+
+
+def rounding_pair(rng, targets):
+    # Cross sums of chosen remainders at the shift into units of 64, from two bins a subchannel with all others zero
+    first = [(0, 0)] * 256
+    second = [(0, 0)] * 256
+    for sub, target in enumerate(targets):
+        bins = rng.sample(subchannel_bins(sub), 2)
+        step = 1 << max(0, -snr.CROSS_SHIFT)
+        whole = rng.randint(-400, 400)
+        for bin_index, (a, b) in zip(bins, ((step, whole), (target, 1))):
+            if rng.random() < 0.5:
+                a, b = -a, -b
+            first[bin_index] = (operand_input(rng, a), 0)
+            second[bin_index] = (0, operand_input(rng, b))
+    return first, second
 
 
 def read_words(path):
@@ -168,6 +215,22 @@ def make_vectors(seed):
         for bin_index in range(128, 192):
             noisy[bin_index] = quiet[bin_index]
         add("quiet", quiet, noisy, threshold)
+
+    # Full-scale bins, saturating and not
+    for _ in range(12):
+        add("full", full_scale_symbol(rng), full_scale_symbol(rng))
+
+    # Cross sums at the ends of their range, in every subchannel and of both signs
+    for signs in ((1, 1, 1, 1), (-1, -1, -1, -1), (1, -1, 1, -1), (-1, 1, 1, -1)):
+        add("extreme", *extreme_cross_pair(rng, signs), threshold=0)
+    for _ in range(8):
+        add("extreme", *extreme_cross_pair(rng, [rng.choice((-1, 1)) for _ in range(4)]))
+
+    # Rounding of each subchannel's cross sum into units of 64, at and next to the half step
+    half = 1 << max(0, -snr.CROSS_SHIFT - 1)
+    remainders = (half, -half, half - 1, 1 - half, half + 1, -half - 1, 3 * half, -3 * half, 0, 1, -1)
+    for _ in range(24):
+        add("rounding", *rounding_pair(rng, [rng.choice(remainders) for _ in range(4)]), threshold=0)
 
     # L-LTF windows of the bench cases
     for name, samples, starts in case_windows():
