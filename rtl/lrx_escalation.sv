@@ -92,6 +92,7 @@ module lrx_escalation (
   localparam logic [3:0] STATE_WEIGHTS  = 4'd6;
   localparam logic [3:0] STATE_DATA     = 4'd7;
   localparam logic [3:0] STATE_RESTART  = 4'd8;
+  localparam logic [3:0] STATE_AIR_WAIT = 4'd9;
 
   // DIVIDER JOBS
   localparam logic [2:0] CALC_IDLE      = 3'd0;
@@ -113,6 +114,7 @@ module lrx_escalation (
   localparam logic [15:0] SHORT_SPACING     = 16'd288;
   localparam logic [15:0] OFFSET_HLTF       = 16'd1856;
   localparam logic [15:0] OFFSET_LEGACY_DATA = 16'd896;
+  localparam logic [15:0] OFFSET_AIR_DATA   = 16'd864;
 
   logic [3:0]  state;
   logic        in_frame;
@@ -167,6 +169,15 @@ module lrx_escalation (
   logic [11:0] watchdog_units_high;
   logic        watchdog_carry;
   logic        watchdog_expired;
+
+  // L-SIG AIR TIME
+  logic        air_busy;
+  logic [16:0] air_bits;                     // L-SIG data bits not yet covered, less one
+  logic [15:0] air_boundary;                 // chain A index of the next symbol boundary
+  logic        air_start;
+  logic        air_passed;
+  logic        air_hold;
+  logic        air_wait_exit;
 
   // SNR QUOTIENTS, floor(16 S / N) saturated to 17 bits per frame bandwidth
   logic [16:0] quotient_20;
@@ -312,7 +323,8 @@ module lrx_escalation (
   assign abort_watchdog = in_frame & watchdog_expired;
   assign abort_any = abort_overflow | abort_fifo_reset | abort_watchdog;
   assign lsig_failed = (state == STATE_PREAMBLE) & lsig_valid & ~(lsig_parity_ok & lsig[3]);
-  assign data_finished = (state == STATE_DATA) & symbol_out & (symbols_left == 16'd1);
+  assign data_finished = (state == STATE_DATA)
+                       & ((symbol_out & (symbols_left == 16'd1)) | (length_ready & (symbols_left == 16'd0)));
   assign frame_end = abort_any
                    | lsig_failed
                    | ((state == STATE_DECIDE) & ~decide_continue)
@@ -374,7 +386,7 @@ module lrx_escalation (
       state <= STATE_LISTEN;
       in_frame <= 1'b0;
     end else if (frame_end) begin
-      state <= STATE_RESTART;
+      state <= air_hold ? STATE_AIR_WAIT : STATE_RESTART;
       in_frame <= 1'b0;
     end else begin
       case (state)
@@ -413,6 +425,13 @@ module lrx_escalation (
           end
         end
         STATE_DATA: begin
+        end
+        STATE_AIR_WAIT: begin
+          if (fifo_a_reset) begin
+            state <= STATE_RESTART;
+          end else if (~air_busy) begin
+            state <= STATE_LISTEN;
+          end
         end
         default: begin
           if (!fifo_a_reset) begin
@@ -645,7 +664,7 @@ module lrx_escalation (
       det_enable <= (state == STATE_LISTEN) & listen_enable & ~fifo_a_reset & ~det_found;
       fifo_a_hold <= ~listen_enable & ((state == STATE_LISTEN) | (state == STATE_RESTART));
       pipe_clear <= frame_end;
-      nco_clear <= frame_end;
+      nco_clear <= (frame_end & ~air_hold) | air_wait_exit;
       weights_start <= 1'b0;
       if (frame_end) begin
         vit_clock_enable <= 1'b0;
@@ -855,30 +874,91 @@ module lrx_escalation (
   // 16 service and 6 tail bits, plus N_DBPS - 1 to round up.
   assign legacy_rounding = legacy_bits_per_symbol + 8'd21;
 
-  // Data symbol count, at least one.
+  // L-SIG AIR TIME
+  // Once L-SIG passes, its TXTIME is followed on chain A's index, one 4 us symbol boundary at a time from the first
+  // symbol after L-SIG, so the index may wrap during a long frame. A frame that ends earlier waits for it in
+  // STATE_AIR_WAIT. The NCO keeps its index until then, since its clear restarts chain A's count.
+  assign air_start = (state == STATE_PREAMBLE) & lsig_valid & lsig_parity_ok & lsig[3] & ~abort_any;
+  assign air_passed = $signed(write_index - air_boundary) >= 16'sd0;
+  assign air_hold = air_busy & ~abort_fifo_reset;
+  assign air_wait_exit = (state == STATE_AIR_WAIT) & (fifo_a_reset | ~air_busy);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      air_busy <= 1'b0;
+      air_bits <= 17'd0;
+      air_boundary <= 16'd0;
+    end else if (fifo_a_reset | abort_fifo_reset) begin
+      air_busy <= 1'b0;
+    end else if (air_start) begin
+      air_busy <= 1'b1;
+      air_bits <= {2'b00, lsig[16:5], 3'd0} + 17'd21;
+      air_boundary <= window_first + OFFSET_AIR_DATA;
+    end else if (air_busy & air_passed) begin
+      if (air_bits[16]) begin
+        air_busy <= 1'b0;
+      end else begin
+        air_bits <= air_bits - {9'd0, legacy_bits_per_symbol};
+        air_boundary <= air_boundary + SYMBOL_SPACING;
+      end
+    end
+  end
+
+  // HT short GI: m_STBC ceil((8 LENGTH + 16 + 6 N_ES) / (m_STBC N_DBPS)) from HT-SIG, N_ES being 1 up to MCS 15.
+  // LDPC frames drop the tail term, and an extra symbol of the LDPC encoding process is not counted.
+  logic [15:0] ht_length;
+  logic        ht_ldpc;
+  logic [9:0]  ht_stream_bits;
+  logic [11:0] ht_divisor;
+  logic [16:0] ht_length_rounded;
+  logic [15:0] length_ht_short;
+  logic        length_none;
+
+  assign ht_length = siga_field[23:8];
+  assign ht_ldpc = siga_field[30];
+
+  always_comb begin
+    case (siga_field[2:0])
+      3'd0: ht_stream_bits = siga_field[7] ? 10'd54 : 10'd26;
+      3'd1: ht_stream_bits = siga_field[7] ? 10'd108 : 10'd52;
+      3'd2: ht_stream_bits = siga_field[7] ? 10'd162 : 10'd78;
+      3'd3: ht_stream_bits = siga_field[7] ? 10'd216 : 10'd104;
+      3'd4: ht_stream_bits = siga_field[7] ? 10'd324 : 10'd156;
+      3'd5: ht_stream_bits = siga_field[7] ? 10'd432 : 10'd208;
+      3'd6: ht_stream_bits = siga_field[7] ? 10'd486 : 10'd234;
+      default: ht_stream_bits = siga_field[7] ? 10'd540 : 10'd260;
+    endcase
+  end
+
+  assign ht_divisor = {2'b00, ht_stream_bits} << {siga_field[3] & decoded_stbc, siga_field[3] ^ decoded_stbc};
+  assign ht_length_rounded = {1'b0, ht_length} + {15'd0, ~ht_ldpc, ht_ldpc};
+  assign length_ht_short = decoded_stbc ? {quotient_low[14:0], 1'b0} + 16'd2 : quotient_low + 16'd1;
+  assign length_none = length_remaining[16] | (length_remaining == 17'd0) | (decoded_ht & (ht_length == 16'd0));
+
+  // Data symbol count, none for an NDP.
   always_comb begin
     length_found = 1'b0;
-    length_value = 16'd1;
+    length_value = 16'd0;
     if (divider_done & (calc_state == CALC_LEN1_RUN)) begin
       if (decided_legacy) begin
         length_found = 1'b1;
         length_value = quotient_low;
       end else if (~decoded_short_gi) begin
         length_found = 1'b1;
-        if (~remaining_after_ltf[16] & (remaining_after_ltf != 17'd0)) begin
+        if (~remaining_after_ltf[16]) begin
           length_value = remaining_after_ltf[15:0];
         end
       end
-    end else if ((calc_state == CALC_LEN2_LOAD) & (length_remaining[16] | (length_remaining == 17'd0))) begin
+    end else if ((calc_state == CALC_LEN2_LOAD) & length_none) begin
       length_found = 1'b1;
     end else if (divider_done & (calc_state == CALC_LEN2_RUN)) begin
       length_found = 1'b1;
       if (decoded_vht) begin
-        if (~length_vht_short[16] & (length_vht_short != 17'd0)) begin
+        if (~length_vht_short[16]) begin
           length_value = length_vht_short[15:0];
         end
-      end else if (quotient_low != 16'd0) begin
-        length_value = quotient_low;
+      end else begin
+        length_value = length_ht_short;
       end
     end
   end
@@ -1011,6 +1091,9 @@ module lrx_escalation (
         load_numerator = {22'd0, lsig_length} + 38'd3;
         load_denominator = 34'd3;
       end
+    end else if (decoded_ht) begin
+      load_numerator = {18'd0, ht_length_rounded, 1'b1, ht_ldpc, 1'b1};
+      load_denominator = {22'd0, ht_divisor};
     end else begin
       load_numerator = {19'd0, length_remaining[15:0], 3'd0} + {21'd0, length_remaining[15:0], 1'b0};
       load_denominator = 34'd9;
