@@ -51,6 +51,7 @@ module lrx_combiner #(
 
   localparam logic [3:0] KIND_LSIG = 4'd2;
   localparam logic [3:0] KIND_SIG2 = 4'd4;
+  localparam logic [3:0] KIND_HLTF = 4'd5;
   localparam logic [3:0] KIND_DATA = 4'd6;
 
   // BEAT PIPELINE
@@ -515,6 +516,11 @@ module lrx_combiner #(
   // overflows and in_ready can come from a flop.
   logic [COUNT_BITS-1:0] credit_used;
   logic [COUNT_BITS-1:0] credit_next;
+  logic                  multiplier_beat;
+
+  // With one multiplier a beat that uses it takes two cycles, so only HLTF and data beats hold in_ready low for a
+  // cycle, and the signal symbols pass at full rate.
+  assign multiplier_beat = (SLOW == 1) & accept & ((in_tag[6:3] == KIND_HLTF) | is_data(in_tag[6:3]));
 
   assign credit_next = credit_used + COUNT_BITS'(accept & leaves(in_tag[7:3], two_chains)) - COUNT_BITS'(pop);
 
@@ -524,7 +530,7 @@ module lrx_combiner #(
       in_ready <= 1'b0;
     end else begin
       credit_used <= credit_next;
-      in_ready <= (credit_next < COUNT_BITS'(DEPTH)) & ~mmse_busy & ~weights_start & ~(accept & (SLOW == 1));
+      in_ready <= (credit_next < COUNT_BITS'(DEPTH)) & ~mmse_busy & ~weights_start & ~multiplier_beat;
     end
   end
 
