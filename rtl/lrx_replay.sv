@@ -53,6 +53,7 @@ module lrx_replay (
   logic [15:0] avail_a;                     // samples below this are readable from the A macros
   logic [15:0] avail_b;
   logic [3:0]  ring_write;
+  logic        b_current;                   // chain B has completed a word in this wake
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -88,6 +89,16 @@ module lrx_replay (
           avail_b <= in_index + 16'd1;
         end
       end
+    end
+  end
+
+  // Chain B's indices keep the values of an earlier wake until its first word of this one is written, so nothing
+  // compares them before that.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear || !b_enable) begin
+      b_current <= 1'b0;
+    end else if (in_valid && in_chain && in_index[0]) begin
+      b_current <= 1'b1;
     end
   end
 
@@ -151,11 +162,11 @@ module lrx_replay (
   assign act_load = !act_valid && pend_valid && !drop;
 
   assign go_a = $signed(write_index - act_need) >= 0;
-  assign go_b = $signed(write_index_b - act_need) >= 0;
+  assign go_b = b_current && ($signed(write_index_b - act_need) >= 0);
   assign go = go_a && (!act_both || act_early || go_b);
 
   assign word_diff = (act_chain ? avail_b : avail_a) - fetch_pos;
-  assign word_ready = (word_diff != '0) && !word_diff[15];
+  assign word_ready = (word_diff != '0) && !word_diff[15] && (!act_chain || b_current);
   assign target = {act_chain, fetch_pos[1]};
   assign space = ({1'b0, fifo_count} + {3'b000, s1_valid} + {3'b000, s2_valid}) < 4'(DEPTH);
   assign issue = act_valid && act_go && word_ready && space && !ring_write[target] && !drop;
@@ -426,7 +437,8 @@ module lrx_replay (
     if (!rst_n || clear) begin
       overflow_hit <= 1'b0;
     end else begin
-      overflow_hit <= !overflow_hit && ((act_valid && !act_chain && far_act_a) || (act_valid && act_both && far_act_b) ||
+      overflow_hit <= !overflow_hit && ((act_valid && !act_chain && far_act_a) ||
+                                        (act_valid && act_both && b_current && far_act_b) ||
                                         (pend_valid && far_pend));
     end
   end
