@@ -449,8 +449,16 @@ module lrx_snr (
   end
 
   // SUBCHANNEL WEIGHTS
-  // weight = min(255, floor(256 noise_min / noise_sum)) for active subchannels by a
+  // weight = min(255, floor(256 reference / noise_sum)) for active subchannels by a
   // restoring division of nine steps; inactive subchannels get 0.
+  // The reference is noise_min held to at least 64. Each of a subchannel's 104 rounded noise terms adds about 1/12
+  // to its sum, and below 64 that bias of about 9 exceeds the sum's own scatter of sqrt(2/104), so smaller sums are
+  // taken as equal rather than as ratios of rounding remainders.
+  localparam logic [26:0] NOISE_FLOOR = 27'd64;
+
+  logic [26:0]   noise_reference;
+
+  assign noise_reference = (noise_min < NOISE_FLOOR) ? NOISE_FLOOR : noise_min;
   typedef enum logic [1:0] {
     WEIGHT_IDLE,
     WEIGHT_SELECT,
@@ -536,7 +544,7 @@ module lrx_snr (
       end
       WEIGHT_SELECT: begin
         divide_step <= '0;
-        remainder <= 28'(noise_min);
+        remainder <= 28'(noise_reference);
         quotient <= '0;
         if (!active[weight_sub]) begin
           weight_sub <= weight_sub + 2'd1;

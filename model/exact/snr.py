@@ -92,8 +92,12 @@ def cordic_angle(x, y):
     return ((angle + 8) >> 4) & 0xFFFF
 
 
-def divide_weight(noise_min, noise):
-    remainder = noise_min
+# The weights' reference, the least noise sum of the active subchannels, is held to at least this
+NOISE_FLOOR = 64
+
+
+def divide_weight(reference, noise):
+    remainder = reference
     quotient = 0
     for _ in range(9):
         fits = remainder >= noise
@@ -153,9 +157,9 @@ def llft_sums(ltf1, ltf2, threshold):
     # SUBCHANNEL WEIGHTS
     weights = [0] * SUBCHANNELS
     if chosen:
-        noise_min = min(noise_sum[sub] for sub in chosen)
+        reference = max(NOISE_FLOOR, min(noise_sum[sub] for sub in chosen))
         for sub in chosen:
-            weights[sub] = divide_weight(noise_min, noise_sum[sub])
+            weights[sub] = divide_weight(reference, noise_sum[sub])
 
     return LltfSums(signal_sub=[value << 4 for value in signal_sum],
                     noise_sub=[value << 1 for value in noise_sum],

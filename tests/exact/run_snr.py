@@ -113,6 +113,28 @@ def rounding_pair(rng, targets):
     return first, second
 
 
+def noise_target_pair(rng, targets):
+    # L-LTF 2 equal to L-LTF 1 but for differences of 16 k on single components, so that subchannel s has a noise
+    # sum of exactly targets[s] at the magnitudes' rounding at 2^4
+    first = uniform_symbol(rng, -20000, 20000)
+    second = list(first)
+    for sub, target in enumerate(targets):
+        slots = [(bin_index, part) for bin_index in subchannel_bins(sub) for part in (0, 1)]
+        rng.shuffle(slots)
+        remaining = target
+        for bin_index, part in slots:
+            if remaining == 0:
+                break
+            step = min(int(np.sqrt(remaining)), 31)
+            remaining -= step * step
+            values = list(second[bin_index])
+            values[part] = first[bin_index][part] + rng.choice((-1, 1)) * (16 * step + rng.randint(-8, 7))
+            second[bin_index] = tuple(values)
+        if remaining:
+            raise ValueError("noise target %d does not fit one subchannel" % target)
+    return first, second
+
+
 def read_words(path):
     with open(path) as handle:
         return [int(word, 16) for word in handle.read().split() if not word.startswith("@")]
@@ -241,6 +263,17 @@ def make_vectors(seed):
             add("case", fft_symbol(samples, first, scale), fft_symbol(samples, first + 256, scale))
         first = rng.randint(0, max(0, len(samples) - 512))
         add("case", fft_symbol(samples, first, 1), fft_symbol(samples, first + 256, 1))
+
+    # Noise sums around the weights' reference floor of 64, of quiet frames and of one noisier subchannel
+    floor = snr.NOISE_FLOOR
+    patterns = [(1, 4, 2, 0), (0, 0, 0, 0), (floor - 1, floor, floor + 1, 2 * floor), (3, 40, 700, 2500),
+                (floor, floor - 1, 300, 9000), (20, 20, 20, 4000)]
+    for targets in patterns:
+        add("floor", *noise_target_pair(rng, targets), threshold=0)
+    for _ in range(10):
+        targets = [rng.choice((0, 1, rng.randint(0, floor), rng.randint(floor, 4 * floor), rng.randint(0, 20000)))
+                   for _ in range(4)]
+        add("floor", *noise_target_pair(rng, targets))
     return vectors
 
 
