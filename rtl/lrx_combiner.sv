@@ -159,6 +159,7 @@ module lrx_combiner #(
   logic [127:0] weight_wdata;
   logic [127:0] weight_rdata;
   logic         mmse_busy;
+  logic         mmse_hold;
   logic         macro_active;
 
   // The macros are clocked while a beat that may reach them is in flight or the weights are computed.
@@ -248,7 +249,8 @@ module lrx_combiner #(
   logic [127:0] mmse_weight_wdata;
 
   lrx_mmse #(
-    .CMULS (COMB_CMULS)
+    .CMULS       (COMB_CMULS),
+    .CLAIM_AHEAD (EST_STAGE + 2)
   ) u_mmse (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -259,6 +261,7 @@ module lrx_combiner #(
     .noise_a      (noise_a),
     .noise_b      (noise_b),
     .busy         (mmse_busy),
+    .hold_beats   (mmse_hold),
     .done         (weights_done),
     .est_ce       (mmse_est_ce),
     .est_addr     (mmse_est_addr),
@@ -524,7 +527,7 @@ module lrx_combiner #(
       in_ready <= 1'b0;
     end else begin
       credit_used <= credit_next;
-      in_ready <= (credit_next < COUNT_BITS'(DEPTH)) & ~mmse_busy & ~weights_start & ~(accept & (SLOW == 1));
+      in_ready <= (credit_next < COUNT_BITS'(DEPTH)) & ~mmse_hold & ~weights_start & ~(accept & (SLOW == 1));
     end
   end
 

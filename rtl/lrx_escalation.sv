@@ -159,6 +159,7 @@ module lrx_escalation (
   logic [15:0] symbols_left;
   logic        length_ready;
   logic        ltf_reached;
+  logic        weights_ready;
 
   // WATCHDOG
   logic [5:0]  watchdog_prescale;
@@ -408,7 +409,7 @@ module lrx_escalation (
           end
         end
         STATE_WEIGHTS: begin
-          if (weights_done) begin
+          if (weights_done | weights_ready) begin
             state <= STATE_DATA;
           end
         end
@@ -641,12 +642,18 @@ module lrx_escalation (
       vit_clock_enable <= 1'b0;
       pair_clock_enable <= 1'b1;
       weights_start <= 1'b0;
+      weights_ready <= 1'b0;
     end else begin
       det_enable <= (state == STATE_LISTEN) & listen_enable & ~fifo_a_reset & ~det_found;
       fifo_a_hold <= ~listen_enable & ((state == STATE_LISTEN) | (state == STATE_RESTART));
       pipe_clear <= frame_end;
       nco_clear <= frame_end;
       weights_start <= 1'b0;
+      if (frame_start | weights_start) begin
+        weights_ready <= 1'b0;
+      end else if (weights_done) begin
+        weights_ready <= 1'b1;
+      end
       if (frame_end) begin
         vit_clock_enable <= 1'b0;
         pair_clock_enable <= 1'b1;
@@ -657,8 +664,15 @@ module lrx_escalation (
         if (state == STATE_DECIDE) begin
           vit_clock_enable <= 1'b0;
         end
-        if (((state == STATE_DECIDE) & decided_legacy)
-            | ((state == STATE_LTF) & (ltf_issued == ltf_total) & (est_done | est_seen))) begin
+        // The L-LTF weights start once L-SIG passes, during the signal fields, so that a legacy frame's first data
+        // symbols are still in the ring when its weights end. The weights of an HT or VHT frame replace them later.
+        if ((state == STATE_PREAMBLE) & lsig_valid & ~lsig_failed) begin
+          weights_start <= 1'b1;
+        end
+        if ((state == STATE_DECIDE) & decided_legacy) begin
+          pair_clock_enable <= 1'b0;
+        end
+        if ((state == STATE_LTF) & (ltf_issued == ltf_total) & (est_done | est_seen)) begin
           weights_start <= 1'b1;
           pair_clock_enable <= 1'b0;
         end
@@ -775,7 +789,7 @@ module lrx_escalation (
       window <= det_stf_end_index + 16'd96;
     end else if (state == STATE_DECIDE) begin
       window <= window_first + OFFSET_HLTF;
-    end else if ((state == STATE_WEIGHTS) & weights_done) begin
+    end else if ((state == STATE_WEIGHTS) & (weights_done | weights_ready)) begin
       window <= data_start;
     end else if (request_accept) begin
       window <= window + request_step;

@@ -1,6 +1,7 @@
 // MMSE weight engine: W = (H^H D H + s^2 I)^-1 H^H D per bin on the combiner's shared multipliers.
 module lrx_mmse #(
-  parameter int CMULS = 2
+  parameter int CMULS = 2,
+  parameter int CLAIM_AHEAD = 7
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -11,6 +12,7 @@ module lrx_mmse #(
   input  logic [35:0]             noise_a,
   input  logic [35:0]             noise_b,
   output logic                    busy,
+  output logic                    hold_beats,
   output logic                    done,
 
   output logic                    est_ce,
@@ -266,6 +268,16 @@ module lrx_mmse #(
   assign running = (state == RUN);
   assign boundary = running && (cycle == 5'(ROUND - 1));
   assign busy = (state != IDLE);
+
+  // BEATS DURING THE L-LTF WEIGHTS
+  // Mode 0 weights are computed while the signal fields pass, whose beats read the estimate macro too. A beat is held
+  // off only when it would reach the macro in a round's cycle 0, and in_ready falls CLAIM_AHEAD cycles ahead of that.
+  // The first round's read comes at most that long after the division's last cycle and SCALE.
+  logic est_claim;
+
+  assign est_claim = (state == SCALE) || (state != IDLE && divide_last)
+                  || (running && cycle == 5'(ROUND - CLAIM_AHEAD) && round < 9'd255);
+  assign hold_beats = (frame_mode == 2'd0) ? est_claim : busy;
   assign divide_last = (divide_count == 6'd49);
 
   function automatic logic [30:0] clamp_noise(logic [47:0] value);
