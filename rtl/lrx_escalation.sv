@@ -112,6 +112,7 @@ module lrx_escalation (
   localparam logic [15:0] SYMBOL_SPACING    = 16'd320;
   localparam logic [15:0] SHORT_SPACING     = 16'd288;
   localparam logic [15:0] OFFSET_HLTF       = 16'd1856;
+  localparam logic [15:0] OFFSET_HLTF_SHORT = 16'd1872;
   localparam logic [15:0] OFFSET_LEGACY_DATA = 16'd896;
 
   logic [3:0]  state;
@@ -788,7 +789,7 @@ module lrx_escalation (
     end else if (frame_start) begin
       window <= det_stf_end_index + 16'd96;
     end else if (state == STATE_DECIDE) begin
-      window <= window_first + OFFSET_HLTF;
+      window <= window_first + (decoded_short_gi ? OFFSET_HLTF_SHORT : OFFSET_HLTF);
     end else if ((state == STATE_WEIGHTS) & (weights_done | weights_ready)) begin
       window <= data_start;
     end else if (request_accept) begin
@@ -797,7 +798,9 @@ module lrx_escalation (
   end
 
   // DATA SYMBOL WINDOWS
-  // A short guard interval keeps 320 samples up to the last LTF (and VHT-SIG-B), then steps 288.
+  // A short guard interval keeps 320 samples up to the last LTF (and VHT-SIG-B), then steps 288. Its frames take every
+  // window from the first LTF on with 16 samples of back-off, half the short guard interval, so that the estimate and
+  // the data share one phase ramp.
   logic [15:0] data_offset;
 
   always_comb begin
@@ -805,8 +808,8 @@ module lrx_escalation (
       data_offset = OFFSET_LEGACY_DATA;
     end else begin
       data_offset = decoded_two_streams ? 16'd2496 : 16'd2176;
-      if (decoded_ht & decoded_short_gi) begin
-        data_offset = data_offset - 16'd32;
+      if (decoded_short_gi) begin
+        data_offset = decoded_ht ? data_offset - 16'd16 : data_offset + 16'd16;
       end
     end
   end
