@@ -16,6 +16,10 @@ module lrx_sig_demod (
   input  logic [7:0]  sub_weight1,
   input  logic [7:0]  sub_weight2,
   input  logic [7:0]  sub_weight3,
+  input  logic [31:0] signal_sub0,
+  input  logic [31:0] signal_sub1,
+  input  logic [31:0] signal_sub2,
+  input  logic [31:0] signal_sub3,
   output logic        sym_done,
   output logic        sym_qbpsk,
   output logic        vit_valid,
@@ -50,21 +54,52 @@ module lrx_sig_demod (
     return result;
   endfunction
 
-  // MATCHED FILTER PRECISION
-  // Bins and estimates are rounded at 2^3 into 13 bits, so that an L-SIG bin of the weakest frame that DETECT takes
-  // at a minimum energy of 8 still spans about 18 operand steps, and the 16-bit range is kept whole. Only +32764 and
-  // above round out of range, and they saturate. conj(h) y is then rounded at 2^4 into 22 bits, where it cannot
-  // overflow.
-  function automatic logic signed [12:0] round_operand(input logic signed [15:0] value);
-    logic signed [13:0] rounded;
-    rounded = 14'(($signed(17'(value)) + 17'sd4) >>> 3);
-    if (rounded > 14'sd4095) begin
-      return 13'sd4095;
-    end else if (rounded < -14'sd4095) begin
-      return -13'sd4095;
+  // Round half up at 2^shift and saturate to 10 bits. Halving 2 value >> shift plus one rounds at any shift.
+  function automatic logic signed [9:0] round_operand(input logic signed [15:0] value, input logic [2:0] shift);
+    logic signed [16:0] scaled;
+    logic signed [16:0] rounded;
+    scaled = $signed({value, 1'b0}) >>> shift;
+    rounded = (scaled + 17'sd1) >>> 1;
+    if (rounded > 17'sd511) begin
+      return 10'sd511;
+    end else if (rounded < -17'sd511) begin
+      return -10'sd511;
     end
-    return rounded[12:0];
+    return rounded[9:0];
   endfunction
+
+  // OPERAND SCALE
+  // The operands are scaled to the frame's level, so that the 10-bit datapath keeps its precision from the weakest
+  // frame that DETECT takes to full scale. signal_sub is about 1.6 B^2 for a bin RMS of B per part, and the shift is
+  // chosen from its leading one m as (m - 11) / 2, between 0 and 6, which puts B at 35 to 71 operand steps with room
+  // for channel peaks of 4 B below 511. The sums hold from the frame's second L-LTF symbol to the next frame's.
+  function automatic logic [4:0] level_msb(input logic [30:0] value);
+    logic [4:0] result;
+    result = '0;
+    for (int index = 0; index < 31; index++) begin
+      if (value[index]) begin
+        result = 5'(index);
+      end
+    end
+    return result;
+  endfunction
+
+  logic [30:0] level;
+  logic [4:0]  level_bit;
+  logic [2:0]  operand_shift;
+
+  assign level = signal_sub0[30:0] | signal_sub1[30:0] | signal_sub2[30:0] | signal_sub3[30:0];
+  assign level_bit = level_msb(level);
+
+  always_ff @(posedge clk) begin
+    if (level_bit < 5'd13) begin
+      operand_shift <= 3'd0;
+    end else if (level_bit > 5'd23) begin
+      operand_shift <= 3'd6;
+    end else begin
+      operand_shift <= 3'((level_bit - 5'd11) >> 1);
+    end
+  end
 
   // INPUT STAGE
   logic [3:0] in_kind;
@@ -93,10 +128,10 @@ module lrx_sig_demod (
   logic                stage0_group_first;
   logic                stage0_group_last;
   logic [7:0]          stage0_weight;
-  logic signed [12:0]  sample_i;
-  logic signed [12:0]  sample_q;
-  logic signed [12:0]  estimate_i;
-  logic signed [12:0]  estimate_q;
+  logic signed [9:0]   sample_i;
+  logic signed [9:0]   sample_q;
+  logic signed [9:0]   estimate_i;
+  logic signed [9:0]   estimate_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -116,25 +151,25 @@ module lrx_sig_demod (
       stage0_group_first <= in_bin[7:6] == 2'b00;
       stage0_group_last <= in_bin[7:6] == 2'b11;
       stage0_weight <= in_weight;
-      sample_i <= round_operand(in_i);
-      sample_q <= round_operand(in_q);
-      estimate_i <= round_operand(in_est_i);
-      estimate_q <= round_operand(in_est_q);
+      sample_i <= round_operand(in_i, operand_shift);
+      sample_q <= round_operand(in_q, operand_shift);
+      estimate_i <= round_operand(in_est_i, operand_shift);
+      estimate_q <= round_operand(in_est_q, operand_shift);
     end
   end
 
   // MATCHED FILTER, PARTIAL PRODUCTS
-  // z = conj(h) y. Each 13 x 13 product is split at bit 6 of the sample so that
+  // z = conj(h) y. Each 10 x 10 product is split at bit 5 of the sample so that
   // the tree fits one cycle; the halves are added in the next stage.
-  logic signed [6:0]  sample_i_high;
-  logic signed [6:0]  sample_q_high;
-  logic signed [6:0]  sample_i_low;
-  logic signed [6:0]  sample_q_low;
+  logic signed [5:0]  sample_i_high;
+  logic signed [5:0]  sample_q_high;
+  logic signed [5:0]  sample_i_low;
+  logic signed [5:0]  sample_q_low;
 
-  assign sample_i_high = sample_i[12:6];
-  assign sample_q_high = sample_q[12:6];
-  assign sample_i_low = {1'b0, sample_i[5:0]};
-  assign sample_q_low = {1'b0, sample_q[5:0]};
+  assign sample_i_high = 6'($signed(sample_i[9:5]));
+  assign sample_q_high = 6'($signed(sample_q[9:5]));
+  assign sample_i_low = {1'b0, sample_i[4:0]};
+  assign sample_q_low = {1'b0, sample_q[4:0]};
 
   logic                stage1_valid;
   logic                stage1_last;
@@ -144,14 +179,14 @@ module lrx_sig_demod (
   logic                stage1_group_first;
   logic                stage1_group_last;
   logic [7:0]          stage1_weight;
-  logic signed [19:0]  product_ii_high;
-  logic signed [19:0]  product_ii_low;
-  logic signed [19:0]  product_qq_high;
-  logic signed [19:0]  product_qq_low;
-  logic signed [19:0]  product_iq_high;
-  logic signed [19:0]  product_iq_low;
-  logic signed [19:0]  product_qi_high;
-  logic signed [19:0]  product_qi_low;
+  logic signed [14:0]  product_ii_high;
+  logic signed [14:0]  product_ii_low;
+  logic signed [14:0]  product_qq_high;
+  logic signed [14:0]  product_qq_low;
+  logic signed [14:0]  product_iq_high;
+  logic signed [14:0]  product_iq_low;
+  logic signed [14:0]  product_qi_high;
+  logic signed [14:0]  product_qi_low;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -171,24 +206,24 @@ module lrx_sig_demod (
       stage1_group_first <= stage0_group_first;
       stage1_group_last <= stage0_group_last;
       stage1_weight <= stage0_weight;
-      product_ii_high <= 20'(estimate_i * sample_i_high);
-      product_ii_low <= 20'(estimate_i * sample_i_low);
-      product_qq_high <= 20'(estimate_q * sample_q_high);
-      product_qq_low <= 20'(estimate_q * sample_q_low);
-      product_iq_high <= 20'(estimate_i * sample_q_high);
-      product_iq_low <= 20'(estimate_i * sample_q_low);
-      product_qi_high <= 20'(estimate_q * sample_i_high);
-      product_qi_low <= 20'(estimate_q * sample_i_low);
+      product_ii_high <= 15'(estimate_i * sample_i_high);
+      product_ii_low <= 15'(estimate_i * sample_i_low);
+      product_qq_high <= 15'(estimate_q * sample_q_high);
+      product_qq_low <= 15'(estimate_q * sample_q_low);
+      product_iq_high <= 15'(estimate_i * sample_q_high);
+      product_iq_low <= 15'(estimate_i * sample_q_low);
+      product_qi_high <= 15'(estimate_q * sample_i_high);
+      product_qi_low <= 15'(estimate_q * sample_i_low);
     end
   end
 
   // MATCHED FILTER, SUM AND ROUNDING
-  // |z| <= 2 x 4095^2 < 2^25
-  logic signed [26:0] matched_re;
-  logic signed [26:0] matched_im;
+  // z is rounded at 2^6 into 14 bits; |z| <= 2 x 511^2 keeps it in range without saturation.
+  logic signed [19:0] matched_re;
+  logic signed [19:0] matched_im;
 
-  assign matched_re = ((27'(product_ii_high) + 27'(product_qq_high)) <<< 6) + 27'(product_ii_low) + 27'(product_qq_low);
-  assign matched_im = ((27'(product_iq_high) - 27'(product_qi_high)) <<< 6) + 27'(product_iq_low) - 27'(product_qi_low);
+  assign matched_re = ((20'(product_ii_high) + 20'(product_qq_high)) <<< 5) + 20'(product_ii_low) + 20'(product_qq_low);
+  assign matched_im = ((20'(product_iq_high) - 20'(product_qi_high)) <<< 5) + 20'(product_iq_low) - 20'(product_qi_low);
 
   logic                stage2_valid;
   logic                stage2_last;
@@ -198,8 +233,8 @@ module lrx_sig_demod (
   logic                stage2_group_first;
   logic                stage2_group_last;
   logic [7:0]          stage2_weight;
-  logic signed [21:0]  filtered_re;
-  logic signed [21:0]  filtered_im;
+  logic signed [13:0]  filtered_re;
+  logic signed [13:0]  filtered_im;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -219,8 +254,8 @@ module lrx_sig_demod (
       stage2_group_first <= stage1_group_first;
       stage2_group_last <= stage1_group_last;
       stage2_weight <= stage1_weight;
-      filtered_re <= 22'((matched_re + 27'sd8) >>> 4);
-      filtered_im <= 22'((matched_im + 27'sd8) >>> 4);
+      filtered_re <= 14'((matched_re + 20'sd32) >>> 6);
+      filtered_im <= 14'((matched_im + 20'sd32) >>> 6);
     end
   end
 
@@ -238,10 +273,10 @@ module lrx_sig_demod (
   logic [5:0]          stage3_coded;
   logic                stage3_group_first;
   logic                stage3_group_last;
-  logic signed [26:0]  weighted_re_high;
-  logic signed [26:0]  weighted_re_low;
-  logic signed [26:0]  weighted_im_high;
-  logic signed [26:0]  weighted_im_low;
+  logic signed [17:0]  weighted_re_high;
+  logic signed [17:0]  weighted_re_low;
+  logic signed [17:0]  weighted_im_high;
+  logic signed [17:0]  weighted_im_low;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -260,10 +295,10 @@ module lrx_sig_demod (
       stage3_coded <= stage2_coded;
       stage3_group_first <= stage2_group_first;
       stage3_group_last <= stage2_group_last;
-      weighted_re_high <= 27'(filtered_re * weight_high);
-      weighted_re_low <= 27'(filtered_re * weight_low);
-      weighted_im_high <= 27'(filtered_im * weight_high);
-      weighted_im_low <= 27'(filtered_im * weight_low);
+      weighted_re_high <= 18'(filtered_re * weight_high);
+      weighted_re_low <= 18'(filtered_re * weight_low);
+      weighted_im_high <= 18'(filtered_im * weight_high);
+      weighted_im_low <= 18'(filtered_im * weight_low);
     end
   end
 
@@ -271,20 +306,20 @@ module lrx_sig_demod (
   // The FFT emits bins in bit-reversed order, so the four subchannels of one offset
   // arrive as consecutive beats with b[7:6] = 00, 10, 01, 11. They are summed here
   // and the group is written once, after its fourth beat.
-  logic signed [31:0] combine_re;
-  logic signed [31:0] combine_im;
-  logic signed [31:0] combine_next_re;
-  logic signed [31:0] combine_next_im;
+  logic signed [23:0] combine_re;
+  logic signed [23:0] combine_im;
+  logic signed [23:0] combine_next_re;
+  logic signed [23:0] combine_next_im;
 
-  assign combine_next_re = (stage3_group_first ? 32'sd0 : combine_re) + (32'(weighted_re_high) <<< 4) + 32'(weighted_re_low);
-  assign combine_next_im = (stage3_group_first ? 32'sd0 : combine_im) + (32'(weighted_im_high) <<< 4) + 32'(weighted_im_low);
+  assign combine_next_re = (stage3_group_first ? 24'sd0 : combine_re) + (24'(weighted_re_high) <<< 4) + 24'(weighted_re_low);
+  assign combine_next_im = (stage3_group_first ? 24'sd0 : combine_im) + (24'(weighted_im_high) <<< 4) + 24'(weighted_im_low);
 
   logic                stage4_valid;
   logic                stage4_last;
   logic [3:0]          stage4_kind;
   logic [5:0]          stage4_coded;
-  logic signed [31:0]  group_re;
-  logic signed [31:0]  group_im;
+  logic signed [23:0]  group_re;
+  logic signed [23:0]  group_im;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -310,11 +345,11 @@ module lrx_sig_demod (
   end
 
   // MAGNITUDE
-  logic [30:0] magnitude_re;
-  logic [30:0] magnitude_im;
+  logic [22:0] magnitude_re;
+  logic [22:0] magnitude_im;
 
-  assign magnitude_re = 31'(group_re[31] ? -group_re : group_re);
-  assign magnitude_im = 31'(group_im[31] ? -group_im : group_im);
+  assign magnitude_re = 23'(group_re[23] ? -group_re : group_re);
+  assign magnitude_im = 23'(group_im[23] ? -group_im : group_im);
 
   logic         stage5_valid;
   logic         stage5_last;
@@ -322,8 +357,8 @@ module lrx_sig_demod (
   logic [5:0]   stage5_coded;
   logic         stage5_sign_re;
   logic         stage5_sign_im;
-  logic [30:0]  stage5_magnitude_re;
-  logic [30:0]  stage5_magnitude_im;
+  logic [22:0]  stage5_magnitude_re;
+  logic [22:0]  stage5_magnitude_im;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -341,8 +376,8 @@ module lrx_sig_demod (
     end
     if (stage4_valid) begin
       stage5_coded <= stage4_coded;
-      stage5_sign_re <= group_re[31];
-      stage5_sign_im <= group_im[31];
+      stage5_sign_re <= group_re[23];
+      stage5_sign_im <= group_im[23];
       stage5_magnitude_re <= magnitude_re;
       stage5_magnitude_im <= magnitude_im;
     end
@@ -353,10 +388,10 @@ module lrx_sig_demod (
   // (e = 0 below 32, else msb - 4). The output shift S is the smallest with
   // max |v| >> S <= 15, and |v| >> S = mantissa >> (S - e) exactly, so the store
   // loses nothing that the 5-bit soft values keep.
-  function automatic logic [4:0] leading_one(input logic [30:0] value);
+  function automatic logic [4:0] leading_one(input logic [22:0] value);
     logic [4:0] result;
     result = '0;
-    for (int index = 0; index < 31; index++) begin
+    for (int index = 0; index < 23; index++) begin
       if (value[index]) begin
         result = 5'(index);
       end
@@ -375,10 +410,10 @@ module lrx_sig_demod (
 
   assign msb_re = leading_one(stage5_magnitude_re);
   assign msb_im = leading_one(stage5_magnitude_im);
-  assign exponent_re = (stage5_magnitude_re[30:5] == '0) ? 5'd0 : msb_re - 5'd4;
-  assign exponent_im = (stage5_magnitude_im[30:5] == '0) ? 5'd0 : msb_im - 5'd4;
-  assign scale_re = (stage5_magnitude_re[30:4] == '0) ? 5'd0 : msb_re - 5'd3;
-  assign scale_im = (stage5_magnitude_im[30:4] == '0) ? 5'd0 : msb_im - 5'd3;
+  assign exponent_re = (stage5_magnitude_re[22:5] == '0) ? 5'd0 : msb_re - 5'd4;
+  assign exponent_im = (stage5_magnitude_im[22:5] == '0) ? 5'd0 : msb_im - 5'd4;
+  assign scale_re = (stage5_magnitude_re[22:4] == '0) ? 5'd0 : msb_re - 5'd3;
+  assign scale_im = (stage5_magnitude_im[22:4] == '0) ? 5'd0 : msb_im - 5'd3;
   assign mantissa_re = 5'(stage5_magnitude_re >> exponent_re);
   assign mantissa_im = 5'(stage5_magnitude_im >> exponent_im);
 
@@ -386,8 +421,8 @@ module lrx_sig_demod (
   logic [10:0] store_im [48];
   logic [4:0]  shift_re;
   logic [4:0]  shift_im;
-  logic [36:0] sum_re;
-  logic [36:0] sum_im;
+  logic [28:0] sum_re;
+  logic [28:0] sum_im;
   logic        symbol_open;
 
   // A new symbol's first group clears the running maxima and sums.
@@ -408,8 +443,8 @@ module lrx_sig_demod (
       if (!symbol_open) begin
         shift_re <= scale_re;
         shift_im <= scale_im;
-        sum_re <= 37'(stage5_magnitude_re);
-        sum_im <= 37'(stage5_magnitude_im);
+        sum_re <= 29'(stage5_magnitude_re);
+        sum_im <= 29'(stage5_magnitude_im);
       end else begin
         if (scale_re > shift_re) begin
           shift_re <= scale_re;
@@ -417,8 +452,8 @@ module lrx_sig_demod (
         if (scale_im > shift_im) begin
           shift_im <= scale_im;
         end
-        sum_re <= sum_re + 37'(stage5_magnitude_re);
-        sum_im <= sum_im + 37'(stage5_magnitude_im);
+        sum_re <= sum_re + 29'(stage5_magnitude_re);
+        sum_im <= sum_im + 29'(stage5_magnitude_im);
       end
     end
   end
