@@ -239,16 +239,15 @@ scale. The weight unit now stores each bin's W as 13-bit mantissas with the bin'
 noise only to at least 1, and the whole run passes.
 
 The last three frames of ``levels`` test the signal-field and weight arithmetic where the values are small. The
-signal-field path sums conj(h) y over the subchannels with weights of 256 times the least subchannel noise over each
-subchannel's own, and keeps each sum as a 5-bit mantissa and an exponent. With subchannels 18 dB noisier their
-weights fall to about 4, and at -12 and -15 dB some VHT-SIG-A2 values on the QBPSK axis come out between 16 and 63,
-the two octaves with the smallest nonzero exponents. A wrong exponent there wraps the symbol's output shift and
-zeroes all its soft bits, so the CRC fails. The two-stream
+signal-field path rounds h and y at a shift that follows the frame's L-LTF level, sums conj(h) y over the subchannels
+with weights of 256 times the least subchannel noise sum (held to at least 64) over each subchannel's own, and keeps
+each sum as a 5-bit mantissa and an exponent. With subchannels 18 dB noisier their
+weights fall to about 4, so the combined values of one symbol span many exponents. A wrong exponent wraps the
+symbol's output shift and zeroes all its soft bits, so the CRC fails. The two-stream
 frame at -20 dB has a flat channel, so every bin has the same weights, and its products are small enough that a
 low-order bit of a product moves the rounded output. The run now draws from seed 241, since with the added frames
-seed 12 left the +4 dB frame 2.9 dB from its threshold, inside the generator's 3 dB margin. In trial runs the block
-did not decode L-SIG at -21 dB on a flat channel (a VHT 80 and an HT 40 frame) nor at -24 and -27 dB, while the model
-did, so no frame goes below -20 dB.
+seed 12 left the +4 dB frame 2.9 dB from its threshold, inside the generator's 3 dB margin. A minimum energy of 8
+lets the detector take frames down to about -22.4 dB (19 LSB RMS), so no frame goes below -20 dB.
 
 After its own frames, ``levels`` plays five VHT 80 MCS 2 frames of 48 data symbols at 40 dB SNR over the mild
 channel, for the residual carrier offset over a long frame. Each is drawn as a run of its own and appended, so that
