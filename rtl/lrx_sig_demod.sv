@@ -120,6 +120,45 @@ module lrx_sig_demod (
     endcase
   end
 
+  // Beats are registered whole ahead of the rounding, whose level shift adds three mux levels, so that the path
+  // from the combiner ends at a register.
+  logic                beat_take;
+  logic                beat_last;
+  logic [3:0]          beat_kind;
+  logic [6:0]          beat_position;
+  logic                beat_group_first;
+  logic                beat_group_last;
+  logic [7:0]          beat_weight;
+  logic [15:0]         beat_i;
+  logic [15:0]         beat_q;
+  logic [15:0]         beat_est_i;
+  logic [15:0]         beat_est_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_take <= 1'b0;
+      beat_last <= 1'b0;
+    end else begin
+      beat_take <= in_take;
+      beat_last <= in_take & in_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_take) begin
+      beat_kind <= in_kind;
+      beat_position <= in_position;
+      beat_group_first <= in_bin[7:6] == 2'b00;
+      beat_group_last <= in_bin[7:6] == 2'b11;
+      beat_weight <= in_weight;
+      beat_i <= in_i;
+      beat_q <= in_q;
+      beat_est_i <= in_est_i;
+      beat_est_q <= in_est_q;
+    end
+  end
+
+  // ROUNDING
   logic                stage0_valid;
   logic                stage0_last;
   logic [3:0]          stage0_kind;
@@ -138,23 +177,23 @@ module lrx_sig_demod (
       stage0_valid <= 1'b0;
       stage0_last <= 1'b0;
     end else begin
-      stage0_valid <= in_take;
-      stage0_last <= in_take & in_last;
+      stage0_valid <= beat_take;
+      stage0_last <= beat_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_take) begin
-      stage0_kind <= in_kind;
-      stage0_data <= in_position[6];
-      stage0_coded <= in_position[5:0];
-      stage0_group_first <= in_bin[7:6] == 2'b00;
-      stage0_group_last <= in_bin[7:6] == 2'b11;
-      stage0_weight <= in_weight;
-      sample_i <= round_operand(in_i, operand_shift);
-      sample_q <= round_operand(in_q, operand_shift);
-      estimate_i <= round_operand(in_est_i, operand_shift);
-      estimate_q <= round_operand(in_est_q, operand_shift);
+    if (beat_take) begin
+      stage0_kind <= beat_kind;
+      stage0_data <= beat_position[6];
+      stage0_coded <= beat_position[5:0];
+      stage0_group_first <= beat_group_first;
+      stage0_group_last <= beat_group_last;
+      stage0_weight <= beat_weight;
+      sample_i <= round_operand(beat_i, operand_shift);
+      sample_q <= round_operand(beat_q, operand_shift);
+      estimate_i <= round_operand(beat_est_i, operand_shift);
+      estimate_q <= round_operand(beat_est_q, operand_shift);
     end
   end
 
