@@ -154,7 +154,8 @@ below the SNR of 3.7 dB that a plateau ratio of 0.70 needs, so the 20 MHz frame 
 Runs
 ----
 
-Every run starts with 6 us of noise, leaves at least 16 us between frames and ends with 16 us of noise. A core cycle
+Every run starts with 6 us of noise, leaves 16 us between frames, or 14 us after a frame that sends no bins, and
+ends with 16 us of noise. A core cycle
 is 1/14 of a sample.
 
 .. list-table::
@@ -167,9 +168,10 @@ is 1/14 of a sample.
      - Core cycles
    * - formats
      - legacy 36 Mbit/s, HT 20 MCS 0, HT 40 MCS 4, VHT 20 MCS 2, VHT 40 MCS 5 (30 dB), VHT 80 MCS 8 (34 dB), one
-       stream, no wake
-     - 28,000
-     - 392,000
+       stream, no wake. Before the last five come a VHT 80 frame with a bad CRC, an HT 20 frame with an extension
+       stream, an HT 20 NDP (30 dB), a VHT 80 frame signalling NSTS 3 and a VHT 40 frame signalling MCS 11 (38 dB)
+     - 50,240
+     - 703,360
    * - fading
      - VHT 80 MCS 0 (28 dB, no wake), VHT 80 MCS 9 (27 dB, wake, 2x1), deep fades
      - 10,400
@@ -199,9 +201,11 @@ is 1/14 of a sample.
      - 12,320
      - 172,480
    * - sigerr
-     - legacy frame with a wrong L-SIG parity bit, VHT 20 with a bad CRC, a noise burst, a lone L-STF, a good VHT 20
-     - 17,440
-     - 244,160
+     - legacy frame with a wrong L-SIG parity bit, VHT 20 with a bad CRC, a noise burst, a lone L-STF, HT 20 MCS 2
+       with a bad CRC (38 dB), a good VHT 20, HT 20 signalling MCS 17, HT 20 MCS 3 with a short guard interval and 9
+       data symbols (38 dB, flat, bins not checked)
+     - 33,440
+     - 468,160
    * - chains
      - VHT 80 MCS 9 (26 dB) and VHT 40 MCS 8 (25 dB), chain B 12 dB weaker with 16 times the noise
      - 10,080
@@ -221,7 +225,7 @@ is 1/14 of a sample.
      - 136,640
      - 1,912,960
 
-Together the runs are 317,920 samples, about 4.5 million core cycles. A run ends when STATUS shows the block
+Together the runs are 356,160 samples, about 5.0 million core cycles. A run ends when STATUS shows the block
 listening with no beat offered, polled each microsecond from the last sample on, or 25 us after the last sample.
 
 The ``levels`` run writes 8 to the minimum energy of DETECT, and the model's detector uses the same floor, so that

@@ -44,11 +44,15 @@ Each run folder holds ``adc_a.hex``, ``adc_b.hex``, ``frames.hex``, ``bins.hex``
   symbol and word 12 added for each further symbol. A bin's I/Q tolerance grows by its expected
   magnitude times that phase, and so do the symbol's RMS and mean error bounds. Both are 0 otherwise.
 * Word 6 counts the emitted symbols including VHT-SIG-B. For a frame with flags[10] (abort
-  expected) it holds the count the frame would emit without the abort.
+  expected) it holds the count the frame would emit without the abort. It is 0 for a failed or
+  unsupported frame (flags[5:4] 3) and for an HT NDP.
+* A frame's span runs from its start to the next frame's start. A frame whose L-SIG passes
+  (flags[1] set or flags[5:4] not 0) gives exactly one report in its span, also when its HT-SIG
+  or VHT-SIG-A fails or is unsupported. After an L-SIG with a parity error or a reserved RATE the
+  block listens again at once, so further reports with ok clear may follow in that frame's span,
+  and so they may after a FIFO or core reset that ends a frame in the resets run.
 * A frame with flags[0] clear (noise burst, lone L-STF) may or may not be detected. Any report in
-  its span, up to the next frame's start, must have ok clear. After a failed report the rest of
-  the failed frame is still on the air, and a VHT-STF is periodic in 0.8 us, so a further report
-  with ok clear may follow inside that frame's span.
+  its span must have ok clear.
 * In the wake run, the first frame is meant for a missing acknowledge and the second for an
   acknowledge after the first HLTF window (word 9). Both expect the fallback.
 * ``last.hex`` gives the LAST_SIGNAL and LAST_NOISE pairs that the last decided frame of the run
@@ -99,7 +103,7 @@ def check_decode(record, result, fields):
     if not fields["ok"] and fields["format"] == 0:
         assert not result.lsig_ok, name + ": L-SIG failure not seen"
         return
-    assert result.format == fields["format"], name + ": format"
+    assert result.format == fields["format"] or (fields["format"] == 3 and result.format != 0), name + ": format"
     if fields["format"]:
         assert result.siga == list(frame.siga), name + ": SIG-A decode"
         assert result.crc_ok == fields["ok"], name + ": CRC"
@@ -127,7 +131,7 @@ def generate_run(run, folder, log):
             check_decode(record, result, fields)
             if result.decision_db is not None:
                 assert abs(result.decision_db) >= 3.0, "%s frame at %d: escalation margin %.1f dB" % (run.name, record.start, result.decision_db)
-            mode = runs.expected_mode(record, result) if fields["ok"] else 0
+            mode = runs.expected_mode(record, result) if fields["ok"] and fields["format"] != 3 else 0
             check_bins = record.entry.check_bins and fields["emitted"] > 0
         if check_bins:
             nominal = receiver.receive((adc_a, adc_b), record, mode)

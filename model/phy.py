@@ -151,6 +151,14 @@ def sig_crc_ok(bits48):
     return crc_bits(bits48[0:34]) == list(bits48[34:42])
 
 
+def sig_unsupported(sig_format, bits48):
+    """HT-SIG (format 1) or VHT-SIG-A (format 2) beyond the block: three or more streams, HT extension streams,
+    HT MCS above 15, VHT MCS above 9 or 160 MHz."""
+    if sig_format == 1:
+        return bits_to_int(bits48[0:7]) > 15 or bits_to_int(bits48[32:34]) != 0
+    return bits_to_int(bits48[10:13]) > 1 or bits_to_int(bits48[28:32]) > 9 or bits_to_int(bits48[0:2]) == 3
+
+
 def scrambler_sequence(length, state=0x7F):
     out = []
     for _ in range(length):

@@ -238,7 +238,7 @@ def receive(adc, record, mode, offset=0, coarse_offset=0, want_outputs=True):
         result.crc_ok = phy.sig_crc_ok(result.siga)
 
     # escalation decision
-    if result.format != 0 and result.crc_ok:
+    if result.format != 0 and result.crc_ok and not phy.sig_unsupported(result.format, result.siga):
         width = _frame_width(result)
         subchannels = list(range(width // 20))
         signal = result.signal_sub[subchannels].sum()

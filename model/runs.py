@@ -10,6 +10,7 @@ from transmitter import STF_SAMPLES, FrameSpec, build_frame
 
 LEAD = 480                         # 6 us of noise before the first frame
 GAP = 1280                         # 16 us from the end of a frame to the next start
+SHORT_GAP = 1120                   # 14 us, after a frame that sends no bins
 TAIL = 1280
 NOISE_RAMP = 160                   # noise level changes only this far inside a gap
 
@@ -65,6 +66,12 @@ def link(snr, seed, **options):
 
 LOW_LEVEL_WRITES = [(0x00C, 0x0008_20B4)]     # DETECT minimum energy 8
 
+# signal fields beyond the block, written over HT-SIG or VHT-SIG-A: (first bit, width, value)
+HT_MCS_17 = ((0, 7, 17),)
+HT_EXTENSION_STREAM = ((32, 2, 1),)
+VHT_NSTS_3 = ((10, 3, 2),)
+VHT_MCS_11 = ((28, 4, 11),)
+
 
 def long_frame(name, offset_hz, seed, level_db):
     """One VHT 80 MCS 2 frame of 48 data symbols at 40 dB SNR over the mild channel, as a run of its own."""
@@ -73,13 +80,19 @@ def long_frame(name, offset_hz, seed, level_db):
 
 
 RUNS = [
+    # A failed or unsupported frame is followed 14 us later by a good one. The fourth frame is an HT NDP.
     Run("formats", 1, [
         Entry(legacy(36), link(30, 11)),
-        Entry(ht(20, 0), link(30, 12)),
-        Entry(ht(40, 4), link(30, 13)),
-        Entry(vht(20, 2), link(30, 14)),
-        Entry(vht(40, 5), link(30, 15)),
-        Entry(vht(80, 8), link(34, 16)),
+        Entry(vht(80, 2, crc_error=True), link(38, 171), check_bins=False),
+        Entry(ht(20, 0), link(30, 12), gap=SHORT_GAP),
+        Entry(ht(20, 1, data=1, sig_fields=HT_EXTENSION_STREAM), link(38, 172), check_bins=False),
+        Entry(ht(40, 4), link(30, 13), gap=SHORT_GAP),
+        Entry(ht(20, 0, data=0), link(30, 173)),
+        Entry(vht(20, 2), link(30, 14), gap=SHORT_GAP),
+        Entry(vht(80, 1, sig_fields=VHT_NSTS_3), link(38, 174), check_bins=False),
+        Entry(vht(40, 5), link(30, 15), gap=SHORT_GAP),
+        Entry(vht(40, 3, sig_fields=VHT_MCS_11), link(38, 175), check_bins=False),
+        Entry(vht(80, 8), link(34, 16), gap=SHORT_GAP),
     ]),
     Run("fading", 2, [
         Entry(vht(80, 0, data=2), link(28, 21, taps="deep")),
@@ -121,7 +134,10 @@ RUNS = [
         Entry(vht(20, 0, crc_error=True), link(30, 92), check_bins=False),
         Entry(FrameSpec("noise_burst"), link(30, 93, taps="flat"), check_bins=False),
         Entry(FrameSpec("stf_burst"), link(30, 94), check_bins=False),
-        Entry(vht(20, 1), link(30, 95)),
+        Entry(ht(20, 2, crc_error=True), link(38, 96), check_bins=False),
+        Entry(vht(20, 1), link(30, 95), gap=SHORT_GAP),
+        Entry(ht(20, 1, data=1, sig_fields=HT_MCS_17), link(38, 97), check_bins=False),
+        Entry(ht(20, 3, data=9, short_gi=True), link(38, 98, taps="flat"), gap=SHORT_GAP, check_bins=False),
     ]),
     Run("chains", 10, [
         Entry(vht(80, 9), link(26, 101, chain_b_gain_db=-12, chain_b_noise_db=12)),
@@ -288,6 +304,8 @@ def report_fields(record):
     fields["sig2_end"] = record.start + sig2.start + sig2.guard + phy.FFT_SIZE - 1
     first_hltf = next(s for s in frame.symbols if s.kind == "HLTF")
     fields["hltf"] = record.start + first_hltf.body - receiver.WINDOW_BACKOFF
-    if fields["ok"]:
+    if fields["ok"] and phy.sig_unsupported(fields["format"], frame.siga):
+        fields["format"] = 3
+    elif fields["ok"]:
         fields["emitted"] = frame.emitted
     return fields

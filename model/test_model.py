@@ -93,7 +93,10 @@ def test_runs():
             result = receiver.receive(adc, record, 0, want_outputs=False)
             decoded = result.lsig == list(record.frame.lsig)
             if fields["format"]:
-                decoded = decoded and result.siga == list(record.frame.siga) and result.format == fields["format"]
+                # an unsupported frame (format 3) is decoded as the HT or VHT frame it is
+                decoded_format = 1 if spec.format == "ht" else 2
+                decoded = (decoded and result.siga == list(record.frame.siga)
+                           and result.format == decoded_format and fields["format"] in (decoded_format, 3))
             check(label + ": signal fields decoded", decoded)
             if not (record.entry.check_bins and fields["emitted"]):
                 continue

@@ -31,6 +31,7 @@ class FrameSpec:
     parity_error: bool = False
     crc_error: bool = False
     partial_aid: int = 0x05A
+    sig_fields: tuple = ()         # (first bit, width, value) written over HT-SIG or VHT-SIG-A before its CRC
 
 
 @dataclass
@@ -128,8 +129,9 @@ def _ht_data_bits_per_symbol(width, mcs):
 def ht_sig_bits(spec, ht_length):
     sig1 = phy.int_to_bits(spec.mcs, 7) + [1 if spec.width == 40 else 0] + phy.int_to_bits(ht_length, 16)
     stbc = 1 if spec.stbc else 0
-    sig2 = [1, 1, 1, 0] + phy.int_to_bits(stbc, 2) + [0, 1 if spec.short_gi else 0] + [0, 0]
-    return _finish_sig(sig1 + sig2, spec.crc_error)
+    not_sounding = 1 if spec.data_symbols else 0
+    sig2 = [1, not_sounding, 1, 0] + phy.int_to_bits(stbc, 2) + [0, 1 if spec.short_gi else 0] + [0, 0]
+    return _finish_sig(sig1 + sig2, spec)
 
 
 def vht_siga_bits(spec, disambiguation):
@@ -137,12 +139,14 @@ def vht_siga_bits(spec, disambiguation):
     sig1 = (phy.int_to_bits(bw, 2) + [1] + [1 if spec.stbc else 0] + phy.int_to_bits(63, 6)
             + phy.int_to_bits(spec.nsts - 1, 3) + phy.int_to_bits(spec.partial_aid, 9) + [0, 1])
     sig2 = ([1 if spec.short_gi else 0, disambiguation, 0, 0] + phy.int_to_bits(spec.mcs, 4) + [0, 1])
-    return _finish_sig(sig1 + sig2, spec.crc_error)
+    return _finish_sig(sig1 + sig2, spec)
 
 
-def _finish_sig(bits34, crc_error):
+def _finish_sig(bits34, spec):
+    for first, width, value in spec.sig_fields:
+        bits34[first:first + width] = phy.int_to_bits(value, width)
     crc = phy.crc_bits(bits34)
-    if crc_error:
+    if spec.crc_error:
         crc[3] ^= 1
     return bits34 + crc + [0] * 6
 
@@ -210,9 +214,10 @@ def build_frame(spec, rng):
             n_dbps = _ht_data_bits_per_symbol(width, spec.mcs)
             stbc_factor = 2 if spec.stbc else 1
             assert spec.data_symbols % stbc_factor == 0
-            ht_length = (spec.data_symbols * n_dbps - 22) // 8
-            assert ht_length >= 1
-            assert stbc_factor * -(-(8 * ht_length + 22) // (stbc_factor * n_dbps)) == spec.data_symbols
+            # an NDP has no data symbols and an HT-SIG LENGTH of 0
+            ht_length = max(0, (spec.data_symbols * n_dbps - 22) // 8)
+            assert ht_length >= 1 or spec.data_symbols == 0
+            assert ht_length == 0 or stbc_factor * -(-(8 * ht_length + 22) // (stbc_factor * n_dbps)) == spec.data_symbols
             siga = ht_sig_bits(spec, ht_length)
             emitted = spec.data_symbols
         else:
