@@ -600,8 +600,15 @@ module lrx_tb;
   end
 
   // MAC REPORT MONITOR
-  int reports_seen [MAX_FRAMES];
-  int good_reports [MAX_FRAMES];
+  // A frame whose L-SIG passes gives exactly one report, whatever follows in its HT-SIG or VHT-SIG-A. After an L-SIG
+  // that fails parity or has a reserved RATE, and after a FIFO or core reset that ends a frame, the block listens
+  // again at once, so the rest of such a frame, like a burst without an L-SIG, may give further reports with ok clear.
+  int   reports_seen [MAX_FRAMES];
+  logic reset_ended [MAX_FRAMES];    // a FIFO or core reset ended the frame
+
+  function automatic logic lsig_passed(int frame);
+    return frame_flag(frame, 0) && (frame_flag(frame, 1) || frame_file[frame * FRAME_WORDS + 1][5:4] != 2'd0);
+  endfunction
 
   always @(posedge core_clk) begin
     if (core_reset_edges == POWER_UP_EDGES && mac_sig_valid) begin
@@ -610,13 +617,15 @@ module lrx_tb;
       if (frame < 0) begin
         if (mac_sig_ok) fail("good report before any frame");
       end else if (reports_seen[frame] > 0) begin
-        // A failed frame stays on air after its report, and its periodic STF may be detected again; such a second
-        // report must not pass its checks.
-        if (mac_sig_ok || good_reports[frame] != 0) fail($sformatf("frame %0d: a second report", frame));
         reports_seen[frame]++;
+        if (lsig_passed(frame) && !reset_ended[frame]) begin
+          fail($sformatf("frame %0d: report %0d (format %0d, ok %0b, L-SIG %h) after the frame's L-SIG passed", frame,
+                         reports_seen[frame], mac_sig_format, mac_sig_ok, mac_lsig));
+        end else if (mac_sig_ok) begin
+          fail($sformatf("frame %0d: further report %0d with ok", frame, reports_seen[frame]));
+        end
       end else begin
         reports_seen[frame]++;
-        if (mac_sig_ok) good_reports[frame]++;
         if (!frame_flag(frame, 0)) begin
           if (mac_sig_ok) fail($sformatf("frame %0d: report with ok where none was expected", frame));
         end else begin
@@ -710,6 +719,7 @@ module lrx_tb;
 
   // RESETS IN MID-TRAFFIC
   task automatic pulse_reset(input int which);
+    if (cur_frame >= 0 && (which == 0 || which == 2 || (which == 1 && frame_flag(cur_frame, 8)))) reset_ended[cur_frame] = 1'b1;
     case (which)
       0: adc_a_rst_n = 1'b0;
       1: adc_b_rst_n = 1'b0;
@@ -826,7 +836,7 @@ module lrx_tb;
       int expected_symbols;
       expected_symbols = int'(frame_word(frame, 6));
       if (frame_flag(frame, 0) && reports_seen[frame] == 0) fail($sformatf("frame %0d: no report", frame));
-      if (good_reports[frame] > 1) fail($sformatf("frame %0d: %0d good reports", frame, good_reports[frame]));
+      if (lsig_passed(frame) && !reset_ended[frame] && reports_seen[frame] > 1) fail($sformatf("frame %0d: %0d reports, expected one", frame, reports_seen[frame]));
       if (frame_flag(frame, 10) || truncation_allowed[frame]) begin
         if (symbols_seen[frame] >= expected_symbols && expected_symbols > 0) fail($sformatf("frame %0d: not aborted", frame));
       end else if (symbols_seen[frame] != expected_symbols) begin
@@ -968,8 +978,8 @@ module lrx_tb;
     if (!$value$plusargs("test=%s", test)) test = "formats";
     foreach (symbols_seen[index]) symbols_seen[index] = 0;
     foreach (reports_seen[index]) reports_seen[index] = 0;
-    foreach (good_reports[index]) good_reports[index] = 0;
     foreach (truncation_allowed[index]) truncation_allowed[index] = 1'b0;
+    foreach (reset_ended[index]) reset_ended[index] = 1'b0;
     foreach (frame_error_count[frame, stream]) begin
       frame_error_count[frame][stream] = 0;
       for (int part = 0; part < 2; part++) begin
