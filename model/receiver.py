@@ -3,10 +3,11 @@ from dataclasses import dataclass, field
 import numpy as np
 
 import phy
-from transmitter import P_MATRIX, STF_SAMPLES
+from transmitter import LONG_GI, P_MATRIX, STF_SAMPLES
 
 NCO_SCALE = 8 * 1.6468             # NCO output, 16-bit, CORDIC gain kept
 WINDOW_BACKOFF = 32
+SHORT_GI_BACKOFF = 16              # middle of the 32-sample short guard interval
 OUTPUT_SCALE = 512
 OUTPUT_LIMIT = 2047
 
@@ -177,8 +178,14 @@ def _weights(h, noise_a, noise_b):
 
 
 # REFERENCE RECEIVER
-def receive(adc, record, mode, offset=0, coarse_offset=0, want_outputs=True):
-    """Run the specified receive algorithm on one frame. adc is (chain A, chain B) complex samples."""
+def receive(adc, record, mode, offset=0, coarse_offset=0, want_outputs=True, short_gi_backoff=None):
+    """Run the specified receive algorithm on one frame. adc is (chain A, chain B) complex samples.
+
+    Short-GI data symbols are windowed SHORT_GI_BACKOFF samples before their body at the true frame timing, so that
+    their bins are the ideal equalized symbol whatever the detector's error and offset. With short_gi_backoff set,
+    they are windowed that far before the body at the detected timing instead, as a block would window them. Either
+    way the spectrum takes the phase ramp of its window's displacement from the channel estimate's.
+    """
     frame = record.frame
     start = record.start + record.timing_error + offset
     stf_end = start + STF_SAMPLES
@@ -289,9 +296,18 @@ def receive(adc, record, mode, offset=0, coarse_offset=0, want_outputs=True):
 
     # emitted symbols
     emitted = [s for s in frame.symbols if s.kind in ("DATA", "SIGB")]
+    bins = np.arange(phy.FFT_SIZE)
     for symbol in emitted:
         window = start + symbol.body - WINDOW_BACKOFF
-        y = np.stack([derotator.spectrum(adc[c], window) for c in range(chains)], axis=1)
+        ramp = 1.0
+        if symbol.guard < LONG_GI:
+            if short_gi_backoff is None:
+                short_window = record.start + symbol.body - SHORT_GI_BACKOFF
+            else:
+                short_window = start + symbol.body - short_gi_backoff
+            ramp = np.exp(-2j * np.pi * bins * (short_window - window) / phy.FFT_SIZE)
+            window = short_window
+        y = np.stack([derotator.spectrum(adc[c], window) * ramp for c in range(chains)], axis=1)
         z = np.einsum("bsc,bc->bs", w, y).T * OUTPUT_SCALE
         points = symbol.streams[:streams] if streams > 1 else symbol.streams[:1]
         energy = np.sum(np.abs(points) ** 2, axis=0)

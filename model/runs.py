@@ -131,6 +131,16 @@ RUNS = [
         Entry(vht(80, 3), link(10, 111, cfo_hz=200e3), check_bins=False),
         Entry(vht(20, 5), link(14, 112, cfo_hz=-180e3), check_bins=False),
         Entry(vht(40, 3, data=2, short_gi=True), link(10, 113, cfo_hz=120e3), check_bins=False),
+    ], appended=[
+        # Short-GI frames on a flat channel with small offsets, whose data bins are held to the ideal equalized
+        # symbol with the tolerance of a long-GI symbol
+        Run("short_gi", 12, [
+            Entry(vht(20, 4, data=3, short_gi=True), link(38, 114, taps="flat", cfo_hz=7e3)),
+            Entry(vht(40, 3, data=3, short_gi=True), link(38, 115, taps="flat", cfo_hz=-4e3)),
+            Entry(vht(80, 0, data=3, short_gi=True), link(38, 116, taps="flat", cfo_hz=9e3)),
+            Entry(ht(20, 2, data=2, short_gi=True), link(38, 117, taps="flat", cfo_hz=-9e3)),
+            Entry(ht(40, 4, data=2, short_gi=True), link(38, 118, taps="flat", cfo_hz=3e3)),
+        ]),
     ]),
     # The minimum energy is lowered to 8 so that the frames at -18 dB are still detected. The noise that rises
     # before the 14 dB frame is then above the detector's floor. The fifth and sixth frames carry 18 dB more noise
@@ -146,6 +156,12 @@ RUNS = [
         Entry(vht(40, 1), link(30, 126, level_db=-15, subchannel_noise_db=(0, 18, 0, 0)), check_bins=False),
         Entry(vht(40, 3, data=3, nsts=2), link(40, 127, taps="flat", level_db=-20)),
     ], register_writes=LOW_LEVEL_WRITES, min_energy=0x0008, appended=[
+        # One-stream VHT 80 frames at the two lowest levels on a flat channel at 40 dB, where the noise of each
+        # subchannel's L-LTF sums is a few LSB and the signal-field products are small, with their bins checked
+        Run("flat_low", 242, [
+            Entry(vht(80, 3), link(40, 128, taps="flat", level_db=-18)),
+            Entry(vht(80, 3), link(40, 129, taps="flat", level_db=-20)),
+        ], register_writes=LOW_LEVEL_WRITES, min_energy=0x0008),
         # Long frames for the residual carrier offset, each drawn as a run of its own so that the frames above keep
         # their samples. They are the four frames at -18 dB of the long-frame study and the one of twelve alike at
         # 0 dB that failed earliest on the 9-bit fine estimate.

@@ -102,11 +102,27 @@ def test_runs():
 
 
 def test_tolerance(adc, record, mode, label):
-    """Tolerances made from shifts of 16 must also hold for other shifts and coarse CFO points."""
+    """Tolerances made from shifts of 16 must also hold for other shifts and coarse CFO points.
+
+    Short-GI data symbols are then windowed as a block would window them, half-way into the guard interval at the
+    shifted timing. Windows at the start of the guard interval with the timing 6 samples early must fail.
+    """
     nominal = receiver.receive(adc, record, mode)
     shifted = [receiver.receive(adc, record, mode, offset=d) for d in (-16, 16)]
-    variants = [receiver.receive(adc, record, mode, offset=d) for d in (-12, -6, 6, 12)]
-    variants.append(receiver.receive(adc, record, mode, coarse_offset=-100))
+    backoff = receiver.SHORT_GI_BACKOFF
+    variants = [receiver.receive(adc, record, mode, offset=d, short_gi_backoff=backoff) for d in (-12, -6, 6, 12)]
+    variants.append(receiver.receive(adc, record, mode, coarse_offset=-100, short_gi_backoff=backoff))
+    misses, values = tolerance_misses(record, mode, nominal, shifted, variants)
+    check(label + ": tolerance holds for shifts of 6 and 12 and a moved coarse CFO point",
+          misses == 0, "%d of %d bin values outside" % (misses, values))
+    if record.entry.frame.short_gi:
+        early = [receiver.receive(adc, record, mode, offset=-6, short_gi_backoff=receiver.WINDOW_BACKOFF)]
+        misses, values = tolerance_misses(record, mode, nominal, shifted, early)
+        check(label + ": tolerance fails short-GI windows at the start of the guard interval, 6 samples early",
+              misses > 0, "%d of %d bin values outside" % (misses, values))
+
+
+def tolerance_misses(record, mode, nominal, shifted, variants):
     misses = 0
     values = 0
     for index, z in enumerate(nominal.outputs):
@@ -128,8 +144,7 @@ def test_tolerance(adc, record, mode, label):
             error = np.maximum(np.abs(oi - i), np.abs(oq - q))
             misses += int(np.count_nonzero((error > tol) & live))
             values += int(np.count_nonzero(live))
-    check(label + ": tolerance holds for shifts of 6 and 12 and a moved coarse CFO point",
-          misses == 0, "%d of %d bin values outside" % (misses, values))
+    return misses, values
 
 
 def main():
