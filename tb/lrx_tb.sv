@@ -374,6 +374,8 @@ module lrx_tb;
   real symbol_error_power = 0.0;
   real symbol_tolerance_power = 0.0;
   real symbol_drift_power = 0.0;
+  real symbol_expected_power = 0.0;
+  real symbol_error_db [MAX_FRAMES][64];
   real empty_gain_error = 0.0;
   int  empty_gain_count = 0;
   int  symbol_checked = 0;
@@ -486,6 +488,7 @@ module lrx_tb;
         symbol_error_power = 0.0;
         symbol_tolerance_power = 0.0;
         symbol_drift_power = 0.0;
+        symbol_expected_power = 0.0;
         symbol_checked = 0;
         empty_gain_error = 0.0;
         empty_gain_count = 0;
@@ -534,6 +537,7 @@ module lrx_tb;
               symbol_error_power += real'((actual_i - wanted_i) * (actual_i - wanted_i) + (actual_q - wanted_q) * (actual_q - wanted_q));
               symbol_tolerance_power += 2.0 * real'(limit * limit);
               symbol_drift_power += wanted_power * drift * drift;
+              symbol_expected_power += wanted_power;
               symbol_checked++;
               bias_sum[stream][0] += real'(actual_i - wanted_i);
               bias_sum[stream][1] += real'(actual_q - wanted_q);
@@ -580,6 +584,10 @@ module lrx_tb;
             fail($sformatf("frame %0d symbol %0d: mean gain of the empty subchannels %.1f LSB from the model's, at most %0d allowed",
                            frame, symbols_seen[frame], empty_gain_error / real'(empty_gain_count), frame_word(frame, 10)));
           end
+          if (symbol_checked >= 32 && symbol_expected_power > 0.0 && symbols_seen[frame] < 64) begin
+            symbol_error_db[frame][symbols_seen[frame]] = 10.0 * $log10((symbol_error_power + 1.0e-3) / symbol_expected_power);
+          end
+          symbol_expected_power = 0.0;
           empty_gain_error = 0.0;
           empty_gain_count = 0;
           symbol_error_power = 0.0;
@@ -927,6 +935,16 @@ module lrx_tb;
       if (worst_symbol > 512) fail($sformatf("backlog drained at %0d cycles a symbol pair", worst_symbol));
     end
     if (worst_escalation >= 0) $display("FIGURE escalation_cycles %0d", worst_escalation);
+
+    // error power of each checked symbol against its expected bins
+    for (int frame = 0; frame < frame_count; frame++) begin
+      if (frame_flag(frame, 24) && symbols_seen[frame] > 0) begin
+        string line;
+        line = "";
+        for (int symbol = 0; symbol < symbols_seen[frame] && symbol < 64; symbol++) line = {line, $sformatf(" %.1f", symbol_error_db[frame][symbol])};
+        $display("FIGURE frame %0d symbol error dB%s", frame, line);
+      end
+    end
     $display("largest symbol mean error %.2f of its bound", worst_bias);
     $display("largest symbol RMS error %.2f of its bound", worst_rms);
     $display("largest frame mean error %.2f of its bound", worst_frame_bias);
