@@ -75,6 +75,12 @@ The receiver (``model/receiver.py``) follows the interface specification step by
 * Escalation by the specification's rule (16 S < T N with the reset thresholds, NSTS >= 2, STBC).
 * Channel estimates per mode: L-LTF for legacy, HLTF 1 of chain A, 2x1, or 2x2 as H = Y P^T / 2. Chain noise is the
   mean power of the null bins {0, 1, 255, 123..131} of the first HLTF symbol.
+* Data symbols and VHT-SIG-B are windowed like the LTFs, 32 samples before their body. Short-GI data symbols are the
+  exception: their window starts 16 samples before the body at the true frame timing, whatever the detector found, and
+  their spectrum is turned by the phase ramp of that window's displacement from the channel estimate's. Their
+  expected bins are then those of the symbol without intersymbol interference, which any window inside the guard
+  interval gives, so the bench holds a short-GI symbol to the accuracy of a long-GI one and does not depend on where
+  the block places its window.
 * ``W = (H^H D H + s^2 I)^-1 H^H D`` with ``D = diag(1, noise_A/noise_B)`` and ``s^2 = noise_A``, or
   ``conj(h)/(|h|^2 + s^2)`` with ``s^2`` from subchannel 0 for legacy. The output is 512 W y, rounded and saturated to 12 bits, and the gain is
   255 (W H)_kk, rounded.
@@ -208,20 +214,21 @@ is 1/14 of a sample.
      - 141,120
    * - cfo
      - VHT 80 (10 dB, +200 kHz), VHT 20 (14 dB, -180 kHz), VHT 40 short GI (10 dB, +120 kHz), MCS 3 or 5, bins
-       not checked
-     - 15,200
-     - 212,800
+       not checked, then short GI on a flat channel at 38 dB within 10 kHz, bins checked: VHT 20 MCS 4, VHT 40 MCS 3
+       and VHT 80 MCS 0 with 3 data symbols, HT 20 MCS 2 and HT 40 MCS 4 with 2
+     - 41,600
+     - 582,400
    * - levels
      - VHT 80 MCS 2 at -18 dB (30 dB SNR), HT 20 MCS 0 at -6 dB (14 dB), VHT 40 MCS 5 at +4 dB (24 dB), VHT 20
        MCS 1 with its largest value at 0.96 of full scale (30 dB, +150 kHz), VHT 80 MCS 1 at -12 dB (deep fades,
        three subchannels 18 dB noisier) and VHT 40 MCS 1 at -15 dB (upper subchannel 18 dB noisier), both with
-       bins not checked, VHT 40 NSTS 2 MCS 3 at -20 dB (40 dB, flat), minimum energy lowered to 8, then five
-       VHT 80 MCS 2 frames of 48 data symbols (40 dB, mild channel), four at -18 dB (+200, -50, +50 and +120 kHz)
-       and one at 0 dB (+200 kHz)
-     - 136,640
-     - 1,912,960
+       bins not checked, VHT 40 NSTS 2 MCS 3 at -20 dB (40 dB, flat), minimum energy lowered to 8, then VHT 80
+       MCS 3 at -18 and -20 dB (40 dB, flat), then five VHT 80 MCS 2 frames of 48 data symbols (40 dB, mild
+       channel), four at -18 dB (+200, -50, +50 and +120 kHz) and one at 0 dB (+200 kHz)
+     - 146,720
+     - 2,054,080
 
-Together the runs are 317,920 samples, about 4.5 million core cycles. A run ends when STATUS shows the block
+Together the runs are 354,400 samples, about 5.0 million core cycles. A run ends when STATUS shows the block
 listening with no beat offered, polled each microsecond from the last sample on, or 25 us after the last sample.
 
 The ``levels`` run writes 8 to the minimum energy of DETECT, and the model's detector uses the same floor, so that
@@ -249,6 +256,11 @@ low-order bit of a product moves the rounded output. The run now draws from seed
 seed 12 left the +4 dB frame 2.9 dB from its threshold, inside the generator's 3 dB margin. In trial runs the block
 did not decode L-SIG at -21 dB on a flat channel (a VHT 80 and an HT 40 frame) nor at -24 and -27 dB, while the model
 did, so no frame goes below -20 dB.
+
+Two one-stream VHT 80 MCS 3 frames at -18 and -20 dB on a flat channel at 40 dB SNR follow, with their bins
+checked. At 40 dB SNR their noise is about as large as the ADC's rounding, so the subchannels' L-LTF noise sums are
+at their smallest, and so are the products of the signal-field demodulator. The two are drawn as a run of their own
+and appended, like the long frames below.
 
 After its own frames, ``levels`` plays five VHT 80 MCS 2 frames of 48 data symbols at 40 dB SNR over the mild
 channel, for the residual carrier offset over a long frame. Each is drawn as a run of its own and appended, so that
@@ -357,7 +369,11 @@ Self-check
 * For every generated frame, detection within the tolerance's 24 samples, and the reference receiver decoding the
   transmitted signal fields at the generated SNR. The noise burst must not be detected.
 * For every frame with checked bins, that the tolerances hold when the windows move by -12, -6, 6 and 12 samples
-  and when the coarse CFO is taken 100 samples earlier.
+  and when the coarse CFO is taken 100 samples earlier. Short-GI data symbols are windowed there as a block would
+  window them, 16 samples before the body at the moved timing.
+* For every frame with short-GI data and checked bins, that the tolerances fail when those symbols are windowed at
+  the start of their guard interval with the timing 6 samples early. The five frames of ``cfo`` have 62% to 100% of
+  their bin values outside there.
 
 The check was seen to fail on a bad input. ``python3 model/test_model.py --bad-input --quick`` flips bit 7 of the
 annex SIGNAL field and reports::
@@ -369,4 +385,4 @@ annex SIGNAL field and reports::
     ...
     5 passed, 4 failed
 
-with exit status 1. Without ``--bad-input`` the full check reports 129 passed, 0 failed.
+with exit status 1. Without ``--bad-input`` the full check reports 170 passed, 0 failed.
