@@ -112,6 +112,7 @@ module lrx_escalation (
   localparam logic [15:0] SYMBOL_SPACING    = 16'd320;
   localparam logic [15:0] SHORT_SPACING     = 16'd288;
   localparam logic [15:0] OFFSET_HLTF       = 16'd1856;
+  localparam logic [15:0] OFFSET_HLTF_SHORT = 16'd1872;
   localparam logic [15:0] OFFSET_LEGACY_DATA = 16'd896;
 
   logic [3:0]  state;
@@ -159,6 +160,7 @@ module lrx_escalation (
   logic [15:0] symbols_left;
   logic        length_ready;
   logic        ltf_reached;
+  logic        weights_ready;
 
   // WATCHDOG
   logic [5:0]  watchdog_prescale;
@@ -408,7 +410,7 @@ module lrx_escalation (
           end
         end
         STATE_WEIGHTS: begin
-          if (weights_done) begin
+          if (weights_done | weights_ready) begin
             state <= STATE_DATA;
           end
         end
@@ -641,12 +643,18 @@ module lrx_escalation (
       vit_clock_enable <= 1'b0;
       pair_clock_enable <= 1'b1;
       weights_start <= 1'b0;
+      weights_ready <= 1'b0;
     end else begin
       det_enable <= (state == STATE_LISTEN) & listen_enable & ~fifo_a_reset & ~det_found;
       fifo_a_hold <= ~listen_enable & ((state == STATE_LISTEN) | (state == STATE_RESTART));
       pipe_clear <= frame_end;
       nco_clear <= frame_end;
       weights_start <= 1'b0;
+      if (frame_start | weights_start) begin
+        weights_ready <= 1'b0;
+      end else if (weights_done) begin
+        weights_ready <= 1'b1;
+      end
       if (frame_end) begin
         vit_clock_enable <= 1'b0;
         pair_clock_enable <= 1'b1;
@@ -657,8 +665,15 @@ module lrx_escalation (
         if (state == STATE_DECIDE) begin
           vit_clock_enable <= 1'b0;
         end
-        if (((state == STATE_DECIDE) & decided_legacy)
-            | ((state == STATE_LTF) & (ltf_issued == ltf_total) & (est_done | est_seen))) begin
+        // The L-LTF weights start once L-SIG passes, during the signal fields, so that a legacy frame's first data
+        // symbols are still in the ring when its weights end. The weights of an HT or VHT frame replace them later.
+        if ((state == STATE_PREAMBLE) & lsig_valid & ~lsig_failed) begin
+          weights_start <= 1'b1;
+        end
+        if ((state == STATE_DECIDE) & decided_legacy) begin
+          pair_clock_enable <= 1'b0;
+        end
+        if ((state == STATE_LTF) & (ltf_issued == ltf_total) & (est_done | est_seen)) begin
           weights_start <= 1'b1;
           pair_clock_enable <= 1'b0;
         end
@@ -774,8 +789,8 @@ module lrx_escalation (
     end else if (frame_start) begin
       window <= det_stf_end_index + 16'd96;
     end else if (state == STATE_DECIDE) begin
-      window <= window_first + OFFSET_HLTF;
-    end else if ((state == STATE_WEIGHTS) & weights_done) begin
+      window <= window_first + (decoded_short_gi ? OFFSET_HLTF_SHORT : OFFSET_HLTF);
+    end else if ((state == STATE_WEIGHTS) & (weights_done | weights_ready)) begin
       window <= data_start;
     end else if (request_accept) begin
       window <= window + request_step;
@@ -783,7 +798,9 @@ module lrx_escalation (
   end
 
   // DATA SYMBOL WINDOWS
-  // A short guard interval keeps 320 samples up to the last LTF (and VHT-SIG-B), then steps 288.
+  // A short guard interval keeps 320 samples up to the last LTF (and VHT-SIG-B), then steps 288. Its frames take every
+  // window from the first LTF on with 16 samples of back-off, half the short guard interval, so that the estimate and
+  // the data share one phase ramp.
   logic [15:0] data_offset;
 
   always_comb begin
@@ -791,8 +808,8 @@ module lrx_escalation (
       data_offset = OFFSET_LEGACY_DATA;
     end else begin
       data_offset = decoded_two_streams ? 16'd2496 : 16'd2176;
-      if (decoded_ht & decoded_short_gi) begin
-        data_offset = data_offset - 16'd32;
+      if (decoded_short_gi) begin
+        data_offset = decoded_ht ? data_offset - 16'd16 : data_offset + 16'd16;
       end
     end
   end
