@@ -267,3 +267,37 @@ the model's estimate, RMS and worst over the frames of each level.
        at SS again at double spacing on the clock layers (a double-width try left three Rect Only violations on M5)
      - sign-off ``clocks`` failed ``slew`` on the sixth round's database (run r16), and passed (28 of 28) on the seventh
        round's database in the release run (far registers 52.0 ps at TT by the flow's extraction)
+
+Second review of the plan
+-------------------------
+
+A second review of the plan raised the two cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R35
+     - An aborted frame leaves the demapper in mid-symbol: the beats of the aborted symbol that the output stage
+       holds leave without ``dm_last`` once ``dm_ready`` returns, and the next frame's bins follow them directly, so
+       the demapper takes the first bins of the next frame as the rest of the old symbol and misframes its first
+       symbol
+     - serious
+     - after an abort the block tells the demapper where the next frame begins, without a new port (*lrx_top
+       interface*, Demapper stream)
+     - a bench run that holds ``dm_ready`` low across an abort until after the next frame's signal fields, and then
+       checks that frame's symbols from its first bin
+   * - R36
+     - A two-stream frame that falls back reaches the demapper as valid data: stream 0 is chain A's one-stream
+       equalization with the first LTF symbol's estimate, which is the sum of both streams' channels and separates
+       neither stream, while its gain is near 255
+     - moderate
+     - none in the RTL, since one chain cannot separate two streams: the interface note states what the beats carry
+       (stream 1 zero with a gain of 0) and how such a frame is told from a good one (``STATUS.fallback``, or a
+       report of two streams with a stream 1 gain of 0)
+     - no bench run: the fallbacks of ``wake`` are one-stream frames

@@ -172,7 +172,9 @@ beat a cycle.
 
 Every data symbol of a frame (VHT-SIG-B included) leaves as 256 beats, one for each bin of the 256-point FFT, in the FFT's
 bit-reversed order, with ``dm_last`` on the 256th. Bin ``b`` is at frequency ``(b < 128 ? b : b - 256) x 312.5 kHz``.
-Bins with no tone in the frame's bandwidth carry zero.
+Bins with no tone in the frame's bandwidth carry zero. A legacy frame's bandwidth is not signalled, so all four
+subchannels of a legacy frame are equalized, each with its own L-LTF estimate, and only the null tones of the 20 MHz
+pattern carry zero. The subchannels that the frame does not occupy carry equalized noise with low gains.
 
 .. list-table:: One beat of ``dm_data``
    :header-rows: 1
@@ -234,13 +236,18 @@ been decoded, or right after L-SIG when its parity fails or its RATE is reserved
      - 2
      - CRC-8
      - VHT-SIG-A1, A2
-   * - HT or VHT beyond the block (more than two streams, HT extension streams, VHT MCS above 9)
+   * - HT or VHT beyond the block (more than two streams, HT extension streams, VHT MCS above 9), CRC-8 passed
      - 3
-     - CRC-8
+     - 1
      - as decoded
 
-A failed or unsupported frame sends no bins, and the block returns to listening after the report.
-``mac_sig_escalated`` is high when ``rf_wake_req`` was raised for the frame.
+Format 3 is given only with a good CRC-8. An HT or VHT frame whose CRC-8 fails is reported in its own format (1 or
+2) with ok 0, whether or not the block supports it. A failed or unsupported frame sends no bins, and the block returns
+to listening after the report.
+
+``mac_sig_escalated`` is high when the block decided to wake chain B for the frame. The report comes with the
+decision, so a request that meets an old acknowledge is reported as 1 although it may rise late or never for the
+frame (see Requests that meet). Such a frame falls back, and ``ESCALATIONS`` counts its request only if it rises.
 
 Two frames never overlap, since the block listens again only after a frame ends, so reports come in frame order.
 
@@ -260,6 +267,12 @@ the AGC, then opens chain B's FIFO. At the start of the first HT-LTF or VHT-LTF 
 is high and the settle time has passed. If it is not, ``rf_wake_req`` falls, ``STATUS.fallback`` sets, and the frame is
 received on chain A alone from its first LTF symbol, whatever its number of streams. An acknowledge that rises after this
 point is ignored, and the next request waits for it to fall. ``rf_wake_req`` falls at the end of the frame.
+
+A frame that falls back keeps its symbol count and window timing, and its beats carry the one-stream equalization of
+chain A in stream 0, with the estimate and noise of chain A's first LTF symbol. Stream 1 carries zero with a gain of 0.
+For a frame of two space-time streams that estimate is the sum of both streams' channels (the first column of P), so
+stream 0 separates neither stream, while its gain is near 255 at a high SNR. Such a frame is told from a good one by
+``STATUS.fallback``, or by a stream 1 gain of 0 in a frame whose report gives two streams.
 
 Register port
 -------------
@@ -294,27 +307,27 @@ Unmapped addresses read zero and ignore writes, and are still acknowledged.
      - STATUS
      - RO, W1C 15:8
      - 0
-     - [3:0] frame state, [8] abort_backpressure, [9] abort_fifo_reset, [10] abort_watchdog, [11] fallback
+     - [3:0] frame state (below), [8] abort_backpressure, [9] abort_fifo_reset, [10] abort_watchdog, [11] fallback
    * - 0x00C
      - DETECT
      - RW
      - 0x0040_20B4
-     - [7:0] plateau ratio (unsigned 0.8), [15:8] minimum plateau in samples (32, since a shorter false plateau can form on the first samples of the L-STF between 10 and 13 dB), [31:16] minimum energy
+     - [7:0] plateau ratio (unsigned 0.8, below), [15:8] minimum plateau in samples (32, since a shorter false plateau can form on the first samples of the L-STF between 10 and 13 dB), [31:16] minimum energy
    * - 0x010
      - SUBCHANNEL
      - RW
      - 0x0000_0010
-     - [15:0] minimum subchannel SNR for signal-field combining, unsigned 12.4
+     - [15:0] minimum subchannel SNR for signal-field combining, unsigned 12.4 (below)
    * - 0x014
      - SETTLE
      - RW
      - 0x0000_0400
-     - [15:0] AGC settle time in core cycles
+     - [15:0] AGC settle time in core cycles, at least 64 (57 ns)
    * - 0x018
      - WATCHDOG
      - RW
      - 0x0002_0000
-     - [23:0] frame watchdog in units of 64 core cycles, counted from detection
+     - [23:0] frame watchdog in units of 64 core cycles, counted from detection (below)
    * - 0x020 to 0x030
      - THRESHOLD0 to 4
      - RW
@@ -329,12 +342,12 @@ Unmapped addresses read zero and ignore writes, and are still acknowledged.
      - ESCALATIONS
      - RO
      - 0
-     - wake requests raised
+     - wake requests raised (rising edges of ``rf_wake_req``)
    * - 0x048
      - ABORTS
      - RO
      - 0
-     - frames aborted
+     - frames ended by backpressure, a FIFO reset or the watchdog
    * - 0x04C
      - LAST_SIGNAL
      - RO
@@ -348,6 +361,25 @@ Unmapped addresses read zero and ignore writes, and are still acknowledged.
 
 The threshold reset values are 0x0065_0033, 0x0192_00C9, 0x07DD_03F1, 0x13C4_0C77 and 0x4E85_319B, which are the
 linear SNRs of 5, 8, 11, 14, 18, 21, 23, 25, 29 and 31 dB for MCS 0 to 9.
+
+The frame state in ``STATUS`` [3:0] reads 0 listening, 1 preamble, 2 signal fields, 3 decision, 4 waiting for the first
+LTF window, 5 LTFs, 6 weights, 7 data and 8 restart. A legacy frame goes from 3 to 6. States 3 and 8 last one cycle
+(8 lasts longer only while FIFO A is in reset), so the field reads 0 between frames.
+
+The plateau test compares an approximate magnitude of the autocorrelation C with the ratio field times the power,
+``256 |C| >= ratio P``. The magnitude is 15/16 of the larger plus 15/32 of the smaller of ``|Re C|`` and ``|Im C|``,
+which lies between 0.9375 and 1.048 times ``|C|`` depending on the angle of C, that is on the carrier offset. A ratio
+above 0xF0 can therefore reject a clean L-STF.
+
+A subchannel takes part in the signal-field combining when its own L-LTF sums meet ``16 S >= SUBCHANNEL x N``, the
+test of the decision for one subchannel. When no subchannel passes, every soft bit is zero and the fine CFO is left
+at zero. L-SIG then decodes as zero and the frame is reported as an L-SIG failure (format 0, ok 0, ``mac_lsig`` zero).
+
+The watchdog counts from the cycle after the detection, which follows the sample that confirms the end of the L-STF by
+about 20 core cycles (the coarse CFO's CORDIC). A frame still running ``64 WATCHDOG + 2`` cycles after its detection
+(one cycle more when ``WATCHDOG`` is a nonzero multiple of 4,096) ends with ``STATUS.abort_watchdog``, and ``ABORTS``
+counts it. At the reset value that is 7.49 ms. A ``WATCHDOG`` of 0 ends every frame two cycles after its detection,
+before its report, so the block then reports no frame.
 
 Requests that meet
 ------------------
@@ -411,5 +443,8 @@ Each reset must be held low for at least four cycles of the slowest running cloc
 end on one side of a FIFO before the other side has seen it, and the write pointer can then restart behind a read side
 that has already left its flush.
 
-``adc_b_clk`` may stop while chain B sleeps. Chain B's write side then takes any reset on the first edges after the clock
-restarts, which is harmless because its FIFO is held empty until the settle time has passed.
+``adc_b_clk`` may stop while chain B sleeps. A reset that reaches chain B's write side while its clock is stopped acts
+on the write pointer on the third rising edge after the clock restarts, since two ordinary flops follow the
+synchronizer, 25 to 37.5 ns after the restart. The acknowledge may come as the clock starts, and chain B's FIFO stays
+flushed until ``SETTLE`` cycles after it, so ``SETTLE`` must be at least 64 (57 ns). With less than about 45 the read
+side can open before the pointer resets, and then takes stale words and a pointer jump that is not Gray-coded.
