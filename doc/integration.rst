@@ -395,10 +395,12 @@ All figures are from the release database of run r09 after its two ECO rounds an
 What was not checked
 --------------------
 
-- The block is not signed off. The release run's whole sign-off run ended ``SIGNOFF OPEN`` with every check passed
-  but mutants (25 of 30 caught over all modules, 26 needed), and ``signoff run --release`` ended ``SIGNOFF FAIL`` on
-  mutants alone. ``signoff/pending`` lists that and the project's own misses: the cell estimate, the bench and CI
-  times, and the long frames below (``doc/open_items.rst``).
+- Release 1.2 is signed off: ``signoff run --release`` on the fine CFO precision ECO's routed database of run r16
+  ended ``SIGNOFF PASS`` with 30 checks passed, and its views come from that database (``make release``, in
+  ``build/views/cfo``). The figures of this note were measured on the release database of run r09 (release 1.0,
+  not signed off) and not again on release 1.2. ``signoff/pending`` lists the project's own misses, none of them a
+  sign-off check: the cell estimate, the bench time, the long frames of the frozen design and the time of ``make
+  signoff`` (``doc/open_items.rst``).
 - The fine CFO estimate of release 1.1 drifts over long frames: it misses the residual carrier offset that the
   specification now states (35 Hz worst, 15 Hz RMS against the model), at 180.9 Hz RMS and 435.7 Hz worst at -18 dB
   input level, because of its 9-bit operands (``runs/long_frame_study.rst``). The fine CFO precision ECO, which meets
