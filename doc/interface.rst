@@ -249,7 +249,11 @@ to listening after the report.
 decision, so a request that meets an old acknowledge is reported as 1 although it may rise late or never for the
 frame (see Requests that meet). Such a frame falls back, and ``ESCALATIONS`` counts its request only if it rises.
 
-Two frames never overlap, since the block listens again only after a frame ends, so reports come in frame order.
+After an L-SIG parity error or a reserved RATE no length is known, so the block listens again at once. The rest of the
+frame (its HT-STF or VHT-STF, or its data) may then be detected and give a report of its own, normally with ok clear.
+A false L-SIG there that passes parity with a valid RATE is taken as a legacy frame. Its report has ok set, its bins
+are sent, and the block stays busy for the length that it gives, up to 5.5 ms, so frames on the air in that time are
+missed. Reports come in the order of their detections.
 
 Wake handshake
 --------------
@@ -273,6 +277,27 @@ chain A in stream 0, with the estimate and noise of chain A's first LTF symbol. 
 For a frame of two space-time streams that estimate is the sum of both streams' channels (the first column of P), so
 stream 0 separates neither stream, while its gain is near 255 at a high SNR. Such a frame is told from a good one by
 ``STATUS.fallback``, or by a stream 1 gain of 0 in a frame whose report gives two streams.
+
+Listening after a frame
+-----------------------
+
+After a frame that ends normally the block listens again in the cycle after the last bin of its last symbol leaves
+the combiner for the output stage.
+
+* With ``dm_ready`` high that is about 0.1 us after the last sample of an HT or VHT frame at the pins.
+* A legacy frame is decided two symbols after its L-SIG, and its weights are computed after the decision, so the block
+  listens again 32.0 to 32.3 us after the start of a legacy frame of one or two data symbols. Up to three data
+  symbols that is later than the frame's end.
+* With ``dm_ready`` low over the frame's end, the block listens again once the output has drained, 0.46 us after
+  ``dm_ready`` returns, or at the abort that a longer stall brings, which comes at most about 9.5 us after the
+  frame's last sample.
+
+The detector finds a frame when it starts listening at least 143 samples (1.8 us) before the end of the frame's
+L-STF, since it needs 128 samples of history and then a plateau of the DETECT minimum. A frame that starts 4 us after the
+last sample of the one before is therefore received, with ``dm_ready`` high and also with ``dm_ready`` low over the
+earlier frame's end, which that frame then survives or ends in an abort. With ``dm_ready`` high, frames that follow
+an HT or VHT frame are received at any gap, and a frame that follows a legacy frame of one data symbol needs a gap of
+about 2 us. These figures were measured at ``COMB_CMULS`` = 2.
 
 Register port
 -------------
