@@ -7,6 +7,16 @@ PYTHON ?= python3
 model:
 	$(PYTHON) model/gen_cases.py
 
+# STUDIES ON THE MODEL
+# Detector sensitivity, timing and detections without a preamble on the bit-exact listen path (about 8 minutes), and
+# the noise estimate behind the gains on the reference model (about a minute), from fixed seeds
+.PHONY: detect-study noise-study
+detect-study:
+	$(PYTHON) model/detect_study.py
+
+noise-study:
+	$(PYTHON) model/noise_study.py
+
 # SIGN-OFF OF SOURCES
 bench:
 	signoff run signoff/lrx_top.toml --only lock,design,bench --out build/signoff/bench
