@@ -289,15 +289,133 @@ the combiner for the output stage.
   listens again 32.0 to 32.3 us after the start of a legacy frame of one or two data symbols. Up to three data
   symbols that is later than the frame's end.
 * With ``dm_ready`` low over the frame's end, the block listens again once the output has drained, 0.46 us after
-  ``dm_ready`` returns, or at the abort that a longer stall brings, which comes at most about 9.5 us after the
-  frame's last sample.
+  ``dm_ready`` returns, or at an abort if the rings overflow first. Once the last symbol's window has been read into
+  the FFT no abort can come, and the block waits for ``dm_ready`` however long it stays low.
 
 The detector finds a frame when it starts listening at least 143 samples (1.8 us) before the end of the frame's
-L-STF, since it needs 128 samples of history and then a plateau of the DETECT minimum. A frame that starts 4 us after the
-last sample of the one before is therefore received, with ``dm_ready`` high and also with ``dm_ready`` low over the
-earlier frame's end, which that frame then survives or ends in an abort. With ``dm_ready`` high, frames that follow
-an HT or VHT frame are received at any gap, and a frame that follows a legacy frame of one data symbol needs a gap of
-about 2 us. These figures were measured at ``COMB_CMULS`` = 2.
+L-STF, since it needs 128 samples of history and then a plateau of the DETECT minimum. With ``dm_ready`` high, frames
+that follow an HT or VHT frame are therefore received at any gap, and a frame that follows a legacy frame of one data
+symbol needs a gap of about 2 us. A frame that starts 4 us after the last sample of the one before is received. With
+``dm_ready`` low over the earlier frame's end, it is received when ``dm_ready`` returns within about 9.7 us of that
+frame's last sample or the earlier frame is aborted by then (received with ``dm_ready`` back after 3.9, 5.9 and 7.9
+us, and with an abort at 9.5 us). These figures were measured at ``COMB_CMULS`` = 2.
+
+Detection
+---------
+
+The detector sees the noise of the whole 80 MHz channel, and its 64-sample correlation holds fewer independent samples
+of a narrow frame, so a narrow frame needs more SNR in its own band. With ``DETECT`` at its reset value a frame is
+detected with its L-STF end within 24 samples of the true one from the SNRs below (per occupied subcarrier, as in the
+reference model document, mild channel, 200 frames a point). A zero carrier offset is the worst case of the magnitude
+approximation, and the other column has offsets drawn within 200 kHz.
+
+.. list-table:: Lowest in-band SNR from which a frame is detected
+   :header-rows: 1
+
+   * - Bandwidth
+     - Half the frames, offset 0 (within 200 kHz)
+     - 99% of the frames, offset 0 (within 200 kHz)
+     - 99%, over the 80 MHz channel, offset 0
+   * - 20 MHz
+     - 13.0 dB (12.0 dB)
+     - 16.5 dB (15.5 dB)
+     - 9.9 dB
+   * - 40 MHz
+     - 10.0 dB (9.0 dB)
+     - 11.0 dB (10.5 dB)
+     - 7.5 dB
+   * - 80 MHz
+     - 6.5 dB (5.5 dB)
+     - 8.0 dB (7.5 dB)
+     - 7.8 dB
+
+Below these SNRs 16 failing samples in a row end the plateau inside the L-STF, and the frame is not detected or is
+detected hundreds of samples early, so that its signal fields are read in the wrong place. A 20 MHz frame of MCS 0,
+whose escalation threshold is 5 dB, is therefore detected reliably only from 16.5 dB. On the mild channel the detected
+L-STF end lies -9 to +16 samples from the true one. On the deep-fade channel it lies up to +31 samples late, and 2 to 5% of
+frames lie more than 24 samples late. A window of a long guard interval stays inside its symbol while the timing
+error e and the channel's delay spread d meet ``d - 32 <= e <= 32`` samples. A strong late echo moves the plateau's
+end with it: with a second path of 0.8 times the first, 12 samples late, the error reached +32 samples for one-stream
+frames and +36 for two-stream HT frames at 40 dB (60 frames each), so that some of them take intersymbol
+interference.
+
+Data symbols of a frame whose start was missed can form a plateau. Listening from the first data symbol and again
+920 samples after each detection, over 10 ms of data at each SNR, the detections were:
+
+.. list-table:: Detections without a preamble, per ms of data (mild channel)
+   :header-rows: 1
+
+   * - Frame
+     - 10 dB
+     - 20 dB
+     - 30 dB
+     - 40 dB
+   * - VHT 20 MCS 7
+     - 0
+     - 0.3
+     - 1.5
+     - 0.5
+   * - legacy 54 Mbit/s
+     - 0
+     - 0.2
+     - 0.7
+     - 0.5
+   * - VHT 40 MCS 7, VHT 80 MCS 7
+     - 0
+     - 0
+     - 0
+     - 0
+
+The rate is given as measured and is not bounded. Each such detection gives a report with format 0, ok 0 and
+``mac_lsig`` zero and no bins, since L-LTF windows that fall on data pass the ``SUBCHANNEL`` test in no subchannel
+(11 of 11 detections in 15.6 ms of VHT 20 and legacy data on the bench). A detection on the HT-STF or VHT-STF of a frame whose L-SIG failed reads other fields and can give a false legacy frame
+(MAC report). The figures of this section come from the bit-exact model of the listen path (``make detect-study``)
+and the bench.
+
+Precision
+---------
+
+The bins and gains follow the MMSE result of the block's own channel and noise estimates. The figures below are what
+a user may count on. Those against the model compare the block with the reference receiver in floating point on the
+same samples (reference model document), where a point of unit power lies at 512 LSB and the bins' RMS is about 360
+LSB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Figure
+     - Source
+   * - bins against the model's MMSE result, one stream
+     - 0.35 to 5.0 LSB RMS over a frame at 24 to 40 dB, 11.6 LSB for an HT 20 MCS 0 frame at 14 dB and -6 dB input
+       level; every bin within the model's tolerance and every symbol's RMS error within 0.30 of its RMS tolerance
+     - the twelve bench runs
+   * - bins against the model's MMSE result, two streams (the combiner)
+     - 0.6 to 4.4 LSB RMS per stream over a frame, at 36 dB and at 40 dB and -20 dB input level
+     - ``workload``, ``escalate``, ``backpressure``, ``resets``, ``levels``
+   * - gains against the model's
+     - within 3 LSB, within 1 LSB in all but one frame
+     - the twelve bench runs
+   * - deep fades
+     - 5.0 and 0.4 LSB RMS against the model for the two frames of ``fading``; bins in a fade carry their low gain, and
+       the model's tolerance reaches its cap of 254 LSB there
+     - ``fading``
+   * - noise estimate of an HT or VHT frame (12 null bins of the first LTF symbol)
+     - 0.45 to 1.9 times the true noise in 98% of frames, so that a gain lies below the MMSE gain of the true noise by
+       at most 37 LSB in 99% of frames at 10 dB, 24 LSB at 20 dB and 2 LSB at 30 dB (one stream), and 33 LSB for two
+       streams at 30 dB
+     - ``make noise-study``
+   * - noise estimate of a legacy frame (L-LTF difference over subchannel 0)
+     - 1.2 to 1.3 times the true noise in the median and up to 5 times in 99% of frames, because the difference also
+       holds the L-LTF's phase drift under the residual coarse offset; a gain then lies up to 97 LSB below the MMSE
+       gain of the true noise in 99% of frames at 20 and 30 dB
+     - ``make noise-study``
+
+The noise-estimate rows come from the reference model, whose estimates are those of the block within the gain
+tolerance above. The following is not given and is free: the error against the transmitted points, which depends on
+the channel, the SNR and the estimates; any figure for a frame whose timing error leaves the window outside its
+guard interval (Detection) or that has a short guard interval; and any figure at a ``COMB_CMULS`` other than 2, at
+which the bench figures were measured.
 
 Register port
 -------------

@@ -247,3 +247,15 @@ against a bit-exact model of the listen path, with no RTL change, and run r12 ta
      - 166,230
      - 21,342.5
      - ``r16_cfo_signoff.rst``
+   * - detector, listening and noise-estimate study (bit-exact and reference models, probed bench copy)
+     - 46928d5
+     - no flow: detection 99% from 16.5, 11.0 and 8.0 dB at 20, 40 and 80 MHz; up to 1.5 detections a ms in 20 MHz
+       data; a frame 4 us behind received; gains up to 37 LSB (97 for legacy) below those of the true noise
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``detect_study.rst``
