@@ -149,7 +149,9 @@ stays within 2 LSB.
 
 Escalation decisions are predicted with a margin. The generator stops unless 16 S / (T N) is at least 3 dB away
 from 1 for every frame decided by SNR. A 20 MHz frame at 10 dB in-band SNR has about 3 dB over the 80 MHz channel,
-below the SNR of 3.7 dB that a plateau ratio of 0.70 needs, so the 20 MHz frame of ``cfo`` is at 14 dB.
+below the SNR of 3.7 dB that a plateau ratio of 0.70 needs, so the 20 MHz frame of ``cfo`` is at 14 dB. That ratio
+is a mean, and the block detects only 78% of 20 MHz frames at 14 dB with their timing, and 99% from 16.5 dB
+(*lrx_top interface*, Detection). The frames of ``cfo`` and ``levels`` at 14 dB are detected.
 
 Runs
 ----
