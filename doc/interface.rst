@@ -172,7 +172,9 @@ beat a cycle.
 
 Every data symbol of a frame (VHT-SIG-B included) leaves as 256 beats, one for each bin of the 256-point FFT, in the FFT's
 bit-reversed order, with ``dm_last`` on the 256th. Bin ``b`` is at frequency ``(b < 128 ? b : b - 256) x 312.5 kHz``.
-Bins with no tone in the frame's bandwidth carry zero.
+Bins with no tone in the frame's bandwidth carry zero. A legacy frame's bandwidth is not signalled, so all four
+subchannels of a legacy frame are equalized, each with its own L-LTF estimate, and only the null tones of the 20 MHz
+pattern carry zero. The subchannels that the frame does not occupy carry equalized noise with low gains.
 
 .. list-table:: One beat of ``dm_data``
    :header-rows: 1
@@ -234,15 +236,24 @@ been decoded, or right after L-SIG when its parity fails or its RATE is reserved
      - 2
      - CRC-8
      - VHT-SIG-A1, A2
-   * - HT or VHT beyond the block (more than two streams, HT extension streams, VHT MCS above 9)
+   * - HT or VHT beyond the block (more than two streams, HT extension streams, VHT MCS above 9), CRC-8 passed
      - 3
-     - CRC-8
+     - 1
      - as decoded
 
-A failed or unsupported frame sends no bins, and the block returns to listening after the report.
-``mac_sig_escalated`` is high when ``rf_wake_req`` was raised for the frame.
+Format 3 is given only with a good CRC-8. An HT or VHT frame whose CRC-8 fails is reported in its own format (1 or
+2) with ok 0, whether or not the block supports it. A failed or unsupported frame sends no bins, and the block returns
+to listening after the report.
 
-Two frames never overlap, since the block listens again only after a frame ends, so reports come in frame order.
+``mac_sig_escalated`` is high when the block decided to wake chain B for the frame. The report comes with the
+decision, so a request that meets an old acknowledge is reported as 1 although it may rise late or never for the
+frame (see Requests that meet). Such a frame falls back, and ``ESCALATIONS`` counts its request only if it rises.
+
+After an L-SIG parity error or a reserved RATE no length is known, so the block listens again at once. The rest of the
+frame (its HT-STF or VHT-STF, or its data) may then be detected and give a report of its own, normally with ok clear.
+A false L-SIG there that passes parity with a valid RATE is taken as a legacy frame. Its report has ok set, its bins
+are sent, and the block stays busy for the length that it gives, up to 5.5 ms, so frames on the air in that time are
+missed. Reports come in the order of their detections.
 
 Wake handshake
 --------------
@@ -260,6 +271,151 @@ the AGC, then opens chain B's FIFO. At the start of the first HT-LTF or VHT-LTF 
 is high and the settle time has passed. If it is not, ``rf_wake_req`` falls, ``STATUS.fallback`` sets, and the frame is
 received on chain A alone from its first LTF symbol, whatever its number of streams. An acknowledge that rises after this
 point is ignored, and the next request waits for it to fall. ``rf_wake_req`` falls at the end of the frame.
+
+A frame that falls back keeps its symbol count and window timing, and its beats carry the one-stream equalization of
+chain A in stream 0, with the estimate and noise of chain A's first LTF symbol. Stream 1 carries zero with a gain of 0.
+For a frame of two space-time streams that estimate is the sum of both streams' channels (the first column of P), so
+stream 0 separates neither stream, while its gain is near 255 at a high SNR. Such a frame is told from a good one by
+``STATUS.fallback``, or by a stream 1 gain of 0 in a frame whose report gives two streams.
+
+Listening after a frame
+-----------------------
+
+After a frame that ends normally the block listens again in the cycle after the last bin of its last symbol leaves
+the combiner for the output stage.
+
+* With ``dm_ready`` high that is about 0.1 us after the last sample of an HT or VHT frame at the pins.
+* A legacy frame is decided two symbols after its L-SIG, and its weights are computed after the decision, so the block
+  listens again 32.0 to 32.3 us after the start of a legacy frame of one or two data symbols. Up to three data
+  symbols that is later than the frame's end.
+* With ``dm_ready`` low over the frame's end, the block listens again once the output has drained, 0.46 us after
+  ``dm_ready`` returns, or at an abort if the rings overflow first. Once the last symbol's window has been read into
+  the FFT no abort can come, and the block waits for ``dm_ready`` however long it stays low.
+
+The detector finds a frame when it starts listening at least 143 samples (1.8 us) before the end of the frame's
+L-STF, since it needs 128 samples of history and then a plateau of the DETECT minimum. With ``dm_ready`` high, frames
+that follow an HT or VHT frame are therefore received at any gap, and a frame that follows a legacy frame of one data
+symbol needs a gap of about 2 us. A frame that starts 4 us after the last sample of the one before is received. With
+``dm_ready`` low over the earlier frame's end, it is received when ``dm_ready`` returns within about 9.7 us of that
+frame's last sample or the earlier frame is aborted by then (received with ``dm_ready`` back after 3.9, 5.9 and 7.9
+us, and with an abort at 9.5 us). These figures were measured at ``COMB_CMULS`` = 2.
+
+Detection
+---------
+
+The detector sees the noise of the whole 80 MHz channel, and its 64-sample correlation holds fewer independent samples
+of a narrow frame, so a narrow frame needs more SNR in its own band. With ``DETECT`` at its reset value a frame is
+detected with its L-STF end within 24 samples of the true one from the SNRs below (per occupied subcarrier, as in the
+reference model document, mild channel, 200 frames a point). A zero carrier offset is the worst case of the magnitude
+approximation, and the other column has offsets drawn within 200 kHz.
+
+.. list-table:: Lowest in-band SNR from which a frame is detected
+   :header-rows: 1
+
+   * - Bandwidth
+     - Half the frames, offset 0 (within 200 kHz)
+     - 99% of the frames, offset 0 (within 200 kHz)
+     - 99%, over the 80 MHz channel, offset 0
+   * - 20 MHz
+     - 13.0 dB (12.0 dB)
+     - 16.5 dB (15.5 dB)
+     - 9.9 dB
+   * - 40 MHz
+     - 10.0 dB (9.0 dB)
+     - 11.0 dB (10.5 dB)
+     - 7.5 dB
+   * - 80 MHz
+     - 6.5 dB (5.5 dB)
+     - 8.0 dB (7.5 dB)
+     - 7.8 dB
+
+Below these SNRs 16 failing samples in a row end the plateau inside the L-STF, and the frame is not detected or is
+detected hundreds of samples early, so that its signal fields are read in the wrong place. A 20 MHz frame of MCS 0,
+whose escalation threshold is 5 dB, is therefore detected reliably only from 16.5 dB. On the mild channel the detected
+L-STF end lies -9 to +16 samples from the true one. On the deep-fade channel it lies up to +31 samples late, and 2 to 5% of
+frames lie more than 24 samples late. A window of a long guard interval stays inside its symbol while the timing
+error e and the channel's delay spread d meet ``d - 32 <= e <= 32`` samples. A strong late echo moves the plateau's
+end with it: with a second path of 0.8 times the first, 12 samples late, the error reached +32 samples for one-stream
+frames and +36 for two-stream HT frames at 40 dB (60 frames each), so that some of them take intersymbol
+interference.
+
+Data symbols of a frame whose start was missed can form a plateau. Listening from the first data symbol and again
+920 samples after each detection, over 10 ms of data at each SNR, the detections were:
+
+.. list-table:: Detections without a preamble, per ms of data (mild channel)
+   :header-rows: 1
+
+   * - Frame
+     - 10 dB
+     - 20 dB
+     - 30 dB
+     - 40 dB
+   * - VHT 20 MCS 7
+     - 0
+     - 0.3
+     - 1.5
+     - 0.5
+   * - legacy 54 Mbit/s
+     - 0
+     - 0.2
+     - 0.7
+     - 0.5
+   * - VHT 40 MCS 7, VHT 80 MCS 7
+     - 0
+     - 0
+     - 0
+     - 0
+
+The rate is given as measured and is not bounded. Each such detection gives a report with format 0, ok 0 and
+``mac_lsig`` zero and no bins, since L-LTF windows that fall on data pass the ``SUBCHANNEL`` test in no subchannel
+(11 of 11 detections in 15.6 ms of VHT 20 and legacy data on the bench). A detection on the HT-STF or VHT-STF of a frame whose L-SIG failed reads other fields and can give a false legacy frame
+(MAC report). The figures of this section come from the bit-exact model of the listen path (``make detect-study``)
+and the bench.
+
+Precision
+---------
+
+The bins and gains follow the MMSE result of the block's own channel and noise estimates. The figures below are what
+a user may count on. Those against the model compare the block with the reference receiver in floating point on the
+same samples (reference model document), where a point of unit power lies at 512 LSB and the bins' RMS is about 360
+LSB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Figure
+     - Source
+   * - bins against the model's MMSE result, one stream
+     - 0.35 to 5.0 LSB RMS over a frame at 24 to 40 dB, 11.6 LSB for an HT 20 MCS 0 frame at 14 dB and -6 dB input
+       level; every bin within the model's tolerance and every symbol's RMS error within 0.30 of its RMS tolerance
+     - the twelve bench runs
+   * - bins against the model's MMSE result, two streams (the combiner)
+     - 0.6 to 4.4 LSB RMS per stream over a frame, at 36 dB and at 40 dB and -20 dB input level
+     - ``workload``, ``escalate``, ``backpressure``, ``resets``, ``levels``
+   * - gains against the model's
+     - within 3 LSB, within 1 LSB in all but one frame
+     - the twelve bench runs
+   * - deep fades
+     - 5.0 and 0.4 LSB RMS against the model for the two frames of ``fading``; bins in a fade carry their low gain, and
+       the model's tolerance reaches its cap of 254 LSB there
+     - ``fading``
+   * - noise estimate of an HT or VHT frame (12 null bins of the first LTF symbol)
+     - 0.45 to 1.9 times the true noise in 98% of frames, so that a gain lies below the MMSE gain of the true noise by
+       at most 37 LSB in 99% of frames at 10 dB, 24 LSB at 20 dB and 2 LSB at 30 dB (one stream), and 33 LSB for two
+       streams at 30 dB
+     - ``make noise-study``
+   * - noise estimate of a legacy frame (L-LTF difference over subchannel 0)
+     - 1.2 to 1.3 times the true noise in the median and up to 5 times in 99% of frames, because the difference also
+       holds the L-LTF's phase drift under the residual coarse offset; a gain then lies up to 97 LSB below the MMSE
+       gain of the true noise in 99% of frames at 20 and 30 dB
+     - ``make noise-study``
+
+The noise-estimate rows come from the reference model, whose estimates are those of the block within the gain
+tolerance above. The following is not given and is free: the error against the transmitted points, which depends on
+the channel, the SNR and the estimates; any figure for a frame whose timing error leaves the window outside its
+guard interval (Detection) or that has a short guard interval; and any figure at a ``COMB_CMULS`` other than 2, at
+which the bench figures were measured.
 
 Register port
 -------------
@@ -294,27 +450,27 @@ Unmapped addresses read zero and ignore writes, and are still acknowledged.
      - STATUS
      - RO, W1C 15:8
      - 0
-     - [3:0] frame state, [8] abort_backpressure, [9] abort_fifo_reset, [10] abort_watchdog, [11] fallback
+     - [3:0] frame state (below), [8] abort_backpressure, [9] abort_fifo_reset, [10] abort_watchdog, [11] fallback
    * - 0x00C
      - DETECT
      - RW
      - 0x0040_20B4
-     - [7:0] plateau ratio (unsigned 0.8), [15:8] minimum plateau in samples (32, since a shorter false plateau can form on the first samples of the L-STF between 10 and 13 dB), [31:16] minimum energy
+     - [7:0] plateau ratio (unsigned 0.8, below), [15:8] minimum plateau in samples (32, since a shorter false plateau can form on the first samples of the L-STF between 10 and 13 dB), [31:16] minimum energy
    * - 0x010
      - SUBCHANNEL
      - RW
      - 0x0000_0010
-     - [15:0] minimum subchannel SNR for signal-field combining, unsigned 12.4
+     - [15:0] minimum subchannel SNR for signal-field combining, unsigned 12.4 (below)
    * - 0x014
      - SETTLE
      - RW
      - 0x0000_0400
-     - [15:0] AGC settle time in core cycles
+     - [15:0] AGC settle time in core cycles, at least 64 (57 ns)
    * - 0x018
      - WATCHDOG
      - RW
      - 0x0002_0000
-     - [23:0] frame watchdog in units of 64 core cycles, counted from detection
+     - [23:0] frame watchdog in units of 64 core cycles, counted from detection (below)
    * - 0x020 to 0x030
      - THRESHOLD0 to 4
      - RW
@@ -329,12 +485,12 @@ Unmapped addresses read zero and ignore writes, and are still acknowledged.
      - ESCALATIONS
      - RO
      - 0
-     - wake requests raised
+     - wake requests raised (rising edges of ``rf_wake_req``)
    * - 0x048
      - ABORTS
      - RO
      - 0
-     - frames aborted
+     - frames ended by backpressure, a FIFO reset or the watchdog
    * - 0x04C
      - LAST_SIGNAL
      - RO
@@ -348,6 +504,25 @@ Unmapped addresses read zero and ignore writes, and are still acknowledged.
 
 The threshold reset values are 0x0065_0033, 0x0192_00C9, 0x07DD_03F1, 0x13C4_0C77 and 0x4E85_319B, which are the
 linear SNRs of 5, 8, 11, 14, 18, 21, 23, 25, 29 and 31 dB for MCS 0 to 9.
+
+The frame state in ``STATUS`` [3:0] reads 0 listening, 1 preamble, 2 signal fields, 3 decision, 4 waiting for the first
+LTF window, 5 LTFs, 6 weights, 7 data and 8 restart. A legacy frame goes from 3 to 6. States 3 and 8 last one cycle
+(8 lasts longer only while FIFO A is in reset), so the field reads 0 between frames.
+
+The plateau test compares an approximate magnitude of the autocorrelation C with the ratio field times the power,
+``256 |C| >= ratio P``. The magnitude is 15/16 of the larger plus 15/32 of the smaller of ``|Re C|`` and ``|Im C|``,
+which lies between 0.9375 and 1.048 times ``|C|`` depending on the angle of C, that is on the carrier offset. A ratio
+above 0xF0 can therefore reject a clean L-STF.
+
+A subchannel takes part in the signal-field combining when its own L-LTF sums meet ``16 S >= SUBCHANNEL x N``, the
+test of the decision for one subchannel. When no subchannel passes, every soft bit is zero and the fine CFO is left
+at zero. L-SIG then decodes as zero and the frame is reported as an L-SIG failure (format 0, ok 0, ``mac_lsig`` zero).
+
+The watchdog counts from the cycle after the detection, which follows the sample that confirms the end of the L-STF by
+about 20 core cycles (the coarse CFO's CORDIC). A frame still running ``64 WATCHDOG + 2`` cycles after its detection
+(one cycle more when ``WATCHDOG`` is a nonzero multiple of 4,096) ends with ``STATUS.abort_watchdog``, and ``ABORTS``
+counts it. At the reset value that is 7.49 ms. A ``WATCHDOG`` of 0 ends every frame two cycles after its detection,
+before its report, so the block then reports no frame.
 
 Requests that meet
 ------------------
@@ -411,5 +586,8 @@ Each reset must be held low for at least four cycles of the slowest running cloc
 end on one side of a FIFO before the other side has seen it, and the write pointer can then restart behind a read side
 that has already left its flush.
 
-``adc_b_clk`` may stop while chain B sleeps. Chain B's write side then takes any reset on the first edges after the clock
-restarts, which is harmless because its FIFO is held empty until the settle time has passed.
+``adc_b_clk`` may stop while chain B sleeps. A reset that reaches chain B's write side while its clock is stopped acts
+on the write pointer on the third rising edge after the clock restarts, since two ordinary flops follow the
+synchronizer, 25 to 37.5 ns after the restart. The acknowledge may come as the clock starts, and chain B's FIFO stays
+flushed until ``SETTLE`` cycles after it, so ``SETTLE`` must be at least 64 (57 ns). With less than about 45 the read
+side can open before the pointer resets, and then takes stale words and a pointer jump that is not Gray-coded.
