@@ -167,14 +167,36 @@ Demapper stream
 A beat is transferred in every cycle in which ``dm_valid`` and ``dm_ready`` are both high. ``dm_valid`` does not wait for
 ``dm_ready``: a beat is offered as soon as the block has one. While ``dm_valid`` is high and ``dm_ready`` is low,
 ``dm_data`` and ``dm_last`` hold. ``dm_ready`` may be low for any time, and the block then stops
-after at most the beats already held in the output register and skid buffer. With ``dm_ready`` high the stream moves one
-beat a cycle.
+after at most the beats already held in the output register and skid buffer and the end markers waiting (below). With
+``dm_ready`` high the stream moves one beat a cycle.
 
 Every data symbol of a frame (VHT-SIG-B included) leaves as 256 beats, one for each bin of the 256-point FFT, in the FFT's
 bit-reversed order, with ``dm_last`` on the 256th. Bin ``b`` is at frequency ``(b < 128 ? b : b - 256) x 312.5 kHz``.
 Bins with no tone in the frame's bandwidth carry zero. A legacy frame's bandwidth is not signalled, so all four
 subchannels of a legacy frame are equalized, each with its own L-LTF estimate, and only the null tones of the 20 MHz
 pattern carry zero. The subchannels that the frame does not occupy carry equalized noise with low gains.
+
+.. list-table:: Data symbols of a frame
+   :header-rows: 1
+
+   * - Frame
+     - Symbols of 256 beats
+   * - legacy
+     - ``ceil((22 + 8 LENGTH) / N_DBPS)`` from L-SIG
+   * - HT or VHT, long guard interval
+     - ``(LENGTH + 3) / 3 - 3 - N_LTF`` from L-SIG, VHT-SIG-B included
+   * - HT, short guard interval, BCC
+     - ``m_STBC ceil((8 LENGTH + 22) / (m_STBC N_DBPS))`` from HT-SIG's LENGTH, MCS, bandwidth and STBC
+   * - HT, short guard interval, LDPC
+     - ``m_STBC ceil((8 LENGTH + 16) / (m_STBC N_DBPS))`` from HT-SIG
+   * - VHT, short guard interval
+     - ``floor(10 r / 9)`` less VHT-SIG-A's disambiguation bit, plus VHT-SIG-B, where ``r = (LENGTH + 3) / 3 - 4 -
+       N_LTF`` from L-SIG
+
+N_LTF is 2 for two space-time streams and 1 otherwise, and m_STBC is 2 with STBC and 1 otherwise. A frame with no data
+symbol, such as an HT NDP, gives its report and no beat. It also gets none when its L-SIG leaves no symbol after the
+LTFs, or, with a short guard interval, when HT-SIG's LENGTH is 0. The extra symbol that LDPC encoding may add to an HT
+frame is not counted, so an HT short-GI frame with that symbol gets one symbol too few.
 
 .. list-table:: One beat of ``dm_data``
    :header-rows: 1
@@ -199,19 +221,27 @@ gain. The gain is the diagonal element of W H for the stream, where W is the MMS
 estimate, so the demapper can scale its LLRs by it. One-stream frames carry zero in stream 1.
 
 If the rings would overwrite samples that have not been read, because ``dm_ready`` stayed low too long, the frame is
-aborted: ``STATUS.abort_backpressure`` sets, ``ABORTS`` counts, no further beats of the frame are sent after those
-already in the output stage, and the block returns to listening. The symbol in flight then has no ``dm_last``. The
-abort comes when a ring has been written 1,000 samples past the start of the oldest window not yet read. Each ring
-holds 1,024 samples (12.8 us) and the FFT takes one more symbol while the output waits, so a stall that begins with no
-backlog is ridden through for 13 to 17 us, depending on where in the symbol it begins. A backlog in the rings shortens
-this by its own length.
+aborted: ``STATUS.abort_backpressure`` sets, ``ABORTS`` counts, and no further beats of the frame are sent after those
+already in the output stage. The abort comes when a ring has been written 1,000 samples past the start of the oldest
+window not yet read. Each ring holds 1,024 samples (12.8 us) and the FFT takes one more symbol while the output waits,
+so a stall that begins with no backlog is ridden through for 13 to 17 us, depending on where in the symbol it begins. A
+backlog in the rings shortens this by its own length.
+
+A frame that is aborted after its report, by backpressure, a FIFO reset or the watchdog, ends its stream with one
+end-marker beat after the beats already in the output stage. The marker is ``dm_data`` = 0x0000_0000_0000_0800 (stream 0
+I of -2048, every other field zero) with ``dm_last`` high. It closes the symbol in flight, or forms a one-beat symbol
+when no symbol is open, and the demapper discards the symbol that it closes. A data beat never carries -2048, since
+every component saturates at +-2047. The next frame's beats follow the marker. While ``dm_ready`` is low at most 15
+markers wait, and a frame aborted beyond those gets none. A frame aborted before its report sends no beat and no marker.
 
 MAC report
 ----------
 
 Every detected frame whose L-SIG was decoded gives one report: ``mac_sig_valid`` is high for one cycle and the other
 ``mac_`` outputs hold their values until the next report. The report is given after the second symbol after L-SIG has
-been decoded, or right after L-SIG when its parity fails or its RATE is reserved.
+been decoded, or right after L-SIG when its parity fails or its RATE is reserved. L-SIG, HT-SIG and VHT-SIG-A are
+decoded at any input level from the detector's floor to ADC full scale. With the minimum energy of ``DETECT`` at 8 that
+floor is about -22.4 dB, 19 LSB RMS on each ADC input.
 
 .. list-table::
    :header-rows: 1
@@ -242,12 +272,20 @@ been decoded, or right after L-SIG when its parity fails or its RATE is reserved
      - as decoded
 
 Format 3 is given only with a good CRC-8. An HT or VHT frame whose CRC-8 fails is reported in its own format (1 or
-2) with ok 0, whether or not the block supports it. A failed or unsupported frame sends no bins, and the block returns
-to listening after the report.
+2) with ok 0, whether or not the block supports it. A failed or unsupported frame sends no bins. An HT frame of MCS 8
+to 15 with STBC, which has three or four space-time streams, is not reported as unsupported.
 
 ``mac_sig_escalated`` is high when the block decided to wake chain B for the frame. The report comes with the
 decision, so a request that meets an old acknowledge is reported as 1 although it may rise late or never for the
 frame (see Requests that meet). Such a frame falls back, and ``ESCALATIONS`` counts its request only if it rises.
+
+After a frame whose L-SIG passed parity with a valid RATE, the block listens again only once the end of the frame
+that L-SIG gives has passed, ``ceil((22 + 8 LENGTH) / N_DBPS)`` symbols of 4 us after L-SIG at the RATE's
+``N_DBPS``. That end is timed from the detected end of the L-STF on chain A's samples. The wait follows every end of
+such a frame, whether by a failed or unsupported HT-SIG or VHT-SIG-A, an abort by backpressure or the watchdog, or a
+normal end that comes earlier, so the rest of the frame gives no detection, report or bins. ``STATUS`` shows frame
+state 9 during the wait. A reset of FIFO A, or of FIFO B while chain B is live, ends the frame without the wait
+(Resets), and a reset of FIFO A also ends a wait in progress. Clearing ``listen_enable`` lets the wait run to its end.
 
 After an L-SIG parity error or a reserved RATE no length is known, so the block listens again at once. The rest of the
 frame (its HT-STF or VHT-STF, or its data) may then be detected and give a report of its own, normally with ok clear.
@@ -258,19 +296,22 @@ missed. Reports come in the order of their detections.
 Wake handshake
 --------------
 
-For an HT or VHT frame with good signal fields the block decides, within 600 core cycles of the last sample of the second
-signal symbol at the pins, whether chain B is needed. It is needed when escalation is enabled and the frame has two or more
-space-time streams, uses STBC, is an HT frame of MCS 8 or above, ``CONTROL.force_wake`` is set, or its SNR is below the
-one-stream threshold of its MCS (HT MCS 0 to 7 use the thresholds of VHT MCS 0 to 7). The SNR test is
-``16 S < T N``, where S and N are the signal and noise sums of the L-LTF over the 20 MHz subchannels of the frame's
-bandwidth and T is the threshold register entry. Legacy frames never wake chain B.
+For an HT or VHT frame with good signal fields the block decides, within 600 core cycles of the last sample of the
+second signal symbol at the pins and at every ``COMB_CMULS`` from 1 to 4, whether chain B is needed. It is needed when
+escalation is enabled and the frame has two or more space-time streams, uses STBC, is an HT frame of MCS 8 or above,
+``CONTROL.force_wake`` is set, or its SNR is below the one-stream threshold of its MCS (HT MCS 0 to 7 use the thresholds
+of VHT MCS 0 to 7). The SNR test is ``16 S < T N``, where S and N are the signal and noise sums of the L-LTF over the 20
+MHz subchannels of the frame's bandwidth and T is the threshold register entry. Legacy frames never wake chain B.
 
 The handshake is four-phase. ``rf_wake_req`` rises only while ``rf_wake_ack`` is low, so a request that meets an old
-acknowledge still high waits until it falls. After ``rf_wake_ack`` is seen high, the block waits ``SETTLE`` core cycles for
-the AGC, then opens chain B's FIFO. At the start of the first HT-LTF or VHT-LTF window chain B is live if the acknowledge
-is high and the settle time has passed. If it is not, ``rf_wake_req`` falls, ``STATUS.fallback`` sets, and the frame is
-received on chain A alone from its first LTF symbol, whatever its number of streams. An acknowledge that rises after this
-point is ignored, and the next request waits for it to fall. ``rf_wake_req`` falls at the end of the frame.
+acknowledge still high waits until it falls. After ``rf_wake_ack`` is seen high, the block waits ``SETTLE`` core cycles
+for the AGC, then opens chain B's FIFO. At the start of the first HT-LTF or VHT-LTF window chain B is live if the
+acknowledge is high and the settle time has passed. For a short-GI frame that window starts 16 samples (224 core cycles)
+later than for a long-GI one (*lrx_top specification*, Frame timeline). A frame whose check passes runs live also when
+chain B's first sample of the wake reaches the ring after the window has started. If the check fails, ``rf_wake_req``
+falls, ``STATUS.fallback`` sets, and the frame is received on chain A alone from its first LTF symbol, whatever its
+number of streams. An acknowledge that rises after this point is ignored, and the next request waits for it to fall.
+``rf_wake_req`` falls at the end of the frame.
 
 A frame that falls back keeps its symbol count and window timing, and its beats carry the one-stream equalization of
 chain A in stream 0, with the estimate and noise of chain A's first LTF symbol. Stream 1 carries zero with a gain of 0.
@@ -282,23 +323,24 @@ Listening after a frame
 -----------------------
 
 After a frame that ends normally the block listens again in the cycle after the last bin of its last symbol leaves
-the combiner for the output stage.
+the combiner for the output stage, or at the end of the frame that L-SIG gives if that is later (MAC report).
 
-* With ``dm_ready`` high that is about 0.1 us after the last sample of an HT or VHT frame at the pins.
-* A legacy frame is decided two symbols after its L-SIG, and its weights are computed after the decision, so the block
-  listens again 32.0 to 32.3 us after the start of a legacy frame of one or two data symbols. Up to three data
-  symbols that is later than the frame's end.
+* With ``dm_ready`` high that is about 0.1 us after the last sample of a long-GI HT or VHT frame at the pins. A
+  short-GI frame can end up to 3.6 us before the end that L-SIG gives, and the block then listens again at that end.
+* A legacy frame is decided two symbols after its L-SIG, and its weights are computed while those two symbols pass.
+  The block listens again 28.5 to 28.8 us after the start of a legacy frame of one or two data symbols, which is later
+  than the frame's end, and 0.1 us after the last sample of a longer one. At ``COMB_CMULS`` = 1 these are 28.8 to
+  29.2 us and 0.35 us.
 * With ``dm_ready`` low over the frame's end, the block listens again once the output has drained, 0.46 us after
   ``dm_ready`` returns, or at an abort if the rings overflow first. Once the last symbol's window has been read into
   the FFT no abort can come, and the block waits for ``dm_ready`` however long it stays low.
 
-The detector finds a frame when it starts listening at least 143 samples (1.8 us) before the end of the frame's
-L-STF, since it needs 128 samples of history and then a plateau of the DETECT minimum. With ``dm_ready`` high, frames
-that follow an HT or VHT frame are therefore received at any gap, and a frame that follows a legacy frame of one data
-symbol needs a gap of about 2 us. A frame that starts 4 us after the last sample of the one before is received. With
-``dm_ready`` low over the earlier frame's end, it is received when ``dm_ready`` returns within about 9.7 us of that
-frame's last sample or the earlier frame is aborted by then (received with ``dm_ready`` back after 3.9, 5.9 and 7.9
-us, and with an abort at 9.5 us). These figures were measured at ``COMB_CMULS`` = 2.
+The detector finds a frame when it starts listening at least 143 samples (1.8 us) before the end of the frame's L-STF,
+since it needs 128 samples of history and then a plateau of the DETECT minimum. With ``dm_ready`` high, a frame that
+follows one that ended normally is therefore received at any gap. With ``dm_ready`` low over the earlier frame's end, it
+is received when ``dm_ready`` returns within about 9.7 us of that frame's last sample or the earlier frame is aborted by
+then (received with ``dm_ready`` back after 3.9, 5.9 and 7.9 us, and with an abort at 9.5 us). These figures were
+measured at ``COMB_CMULS`` = 2.
 
 Detection
 ---------
@@ -334,10 +376,10 @@ detected hundreds of samples early, so that its signal fields are read in the wr
 whose escalation threshold is 5 dB, is therefore detected reliably only from 16.5 dB. On the mild channel the detected
 L-STF end lies -9 to +16 samples from the true one. On the deep-fade channel it lies up to +31 samples late, and 2 to 5% of
 frames lie more than 24 samples late. A window of a long guard interval stays inside its symbol while the timing
-error e and the channel's delay spread d meet ``d - 32 <= e <= 32`` samples. A strong late echo moves the plateau's
-end with it: with a second path of 0.8 times the first, 12 samples late, the error reached +32 samples for one-stream
-frames and +36 for two-stream HT frames at 40 dB (60 frames each), so that some of them take intersymbol
-interference.
+error e and the channel's delay spread d meet ``d - 32 <= e <= 32`` samples, and a window of a short guard interval
+while they meet ``d - 16 <= e <= 16``. A strong late echo moves the plateau's end with it: with a second path of 0.8
+times the first, 12 samples late, the error reached +32 samples for one-stream frames and +36 for two-stream HT frames
+at 40 dB (60 frames each), so that some of them take intersymbol interference.
 
 Data symbols of a frame whose start was missed can form a plateau. Listening from the first data symbol and again
 920 samples after each detection, over 10 ms of data at each SNR, the detections were:
@@ -506,8 +548,9 @@ The threshold reset values are 0x0065_0033, 0x0192_00C9, 0x07DD_03F1, 0x13C4_0C7
 linear SNRs of 5, 8, 11, 14, 18, 21, 23, 25, 29 and 31 dB for MCS 0 to 9.
 
 The frame state in ``STATUS`` [3:0] reads 0 listening, 1 preamble, 2 signal fields, 3 decision, 4 waiting for the first
-LTF window, 5 LTFs, 6 weights, 7 data and 8 restart. A legacy frame goes from 3 to 6. States 3 and 8 last one cycle
-(8 lasts longer only while FIFO A is in reset), so the field reads 0 between frames.
+LTF window, 5 LTFs, 6 weights, 7 data, 8 restart and 9 waiting for the end of the frame that L-SIG gives (MAC report).
+A legacy frame goes from 3 to 6. States 3 and 8 last one cycle (8 lasts longer only while FIFO A is in reset). Between
+frames the field therefore reads 0, or 9 until the end that a passed L-SIG gives when the frame ended before it.
 
 The plateau test compares an approximate magnitude of the autocorrelation C with the ratio field times the power,
 ``256 |C| >= ratio P``. The magnitude is 15/16 of the larger plus 15/32 of the smaller of ``|Re C|`` and ``|Im C|``,
@@ -550,7 +593,8 @@ Requests that meet
    * - acknowledge after the HLTF start
      - ignored for the frame, which runs on chain A with fallback set
    * - abort and ``dm_ready`` in the same cycle
-     - the beat on the pins is delivered when ``dm_ready`` takes it, nothing after it
+     - the beat on the pins is delivered when ``dm_ready`` takes it, and after it only the end marker of a reported
+       frame
 
 Resets
 ------
