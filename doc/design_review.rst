@@ -289,9 +289,12 @@ A second review of the plan raised the two cases below.
        symbol
      - serious
      - after an abort the block tells the demapper where the next frame begins, without a new port (*lrx_top
-       interface*, Demapper stream)
-     - a bench run that holds ``dm_ready`` low across an abort until after the next frame's signal fields, and then
-       checks that frame's symbols from its first bin
+       interface*, Demapper stream). A reported frame that is aborted ends its stream with one end-marker beat, stream
+       0 I of -2048 with ``dm_last`` high, a value that no data beat carries, so the held beats of the aborted symbol
+       close before the next frame's first bin
+     - ``backpressure``, ``stall`` and ``resets``: the bench counts the beats between two ``dm_last`` as the demapper
+       does and fails a symbol of more than 256 beats, across an abort by a ``dm_ready`` held low until after the next
+       frame's signal fields, a stall abort and a chain reset in mid-symbol
    * - R36
      - A two-stream frame that falls back reaches the demapper as valid data: stream 0 is chain A's one-stream
        equalization with the first LTF symbol's estimate, which is the sum of both streams' channels and separates
