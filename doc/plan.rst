@@ -149,11 +149,30 @@ channel's delay spread stay inside the guard interval.
      - ``w1 + 576``
    * - k-th 4 us symbol after L-SIG
      - ``w1 + 576 + 320 k``
+   * - short GI, LTFs and VHT-SIG-B at k
+     - ``w1 + 592 + 320 k``
+   * - short GI, first HT data symbol at k
+     - ``w1 + 560 + 320 k``
+   * - short GI, first VHT data symbol
+     - VHT-SIG-B's window plus 288
+   * - short GI, further data symbols
+     - the previous window plus 288
 
 For HT and VHT frames, k = 1 and 2 are the signal symbols, k = 3 the STF, k = 4 and 5 the LTFs (one per space-time
-stream), then VHT-SIG-B and the data. The number of symbols after the LTFs is ``(LENGTH + 3) / 3 - 3 - N_LTF`` from the
-L-SIG length. With a short guard interval the data symbols are 288 samples apart. Legacy frames use k = 1 on as data,
-with ``ceil((22 + 8 LENGTH) / N_DBPS)`` symbols, and are equalized with chain A's L-LTF estimate.
+stream), then VHT-SIG-B and the data. With a long guard interval the number of symbols after the LTFs is
+``(LENGTH + 3) / 3 - 3 - N_LTF`` from the L-SIG length. Short-GI counts and the other formats' are in the *lrx_top
+interface* (Demapper stream). Legacy frames use k = 1 on as data and are equalized with chain A's L-LTF estimate.
+
+A short-GI HT or VHT frame takes every window from its first LTF on with 16 samples of back-off, half the short guard
+interval, so that the estimate and the data share one phase ramp and no correction is needed. A data window then
+keeps a timing error of up to 16 samples either way, less the delay spread on the early side, inside the guard
+interval.
+
+A legacy frame's weights are computed from the L-LTF estimate and noise as soon as L-SIG passes, while the two
+signal symbols pass, so that its first data symbols are still in the ring when the weights end, also with one
+combiner multiplier. Its data then follows the decision at once. With ``dm_ready`` high its oldest unread window lies
+at most 613 samples behind the ring's write index, at one and at two multipliers, against the abort at 1,000. An HT or
+VHT frame computes its weights again after its LTFs.
 
 The FFT must start reading a listen symbol from the ring before its last sample is written, or the escalation budget is
 missed. The replay unit starts a listen window once 240 of its 256 samples are in the ring. Reading at one sample a
@@ -190,6 +209,20 @@ Release 1.1 rounds the SNR unit's cross-product operands to 9 bits and misses th
 436 Hz worst at -18 dB). The fine CFO precision ECO keeps 15 bits, the smallest width that meets both figures
 (12.0 Hz RMS and 28.6 Hz worst at -18 dB, 5.2 and 15.0 Hz at 0 dB).
 
+Signal fields
+~~~~~~~~~~~~~
+
+L-SIG, HT-SIG and VHT-SIG-A must decode from the detector's floor at ``DETECT``'s minimum energy of 8 (about -22.4 dB,
+19 LSB RMS) to ADC full scale, which is more than the demodulator's 10-bit operands hold at one scale. The demodulator
+therefore rounds each frame's bins and L-LTF estimate at a shift that follows the frame's level, ``(m - 11) / 2``
+held between 0 and 6, where m is the leading one of the largest subchannel signal sum of the L-LTF. A bin's RMS then
+lies at 35 to 71 steps, with room for channel peaks of four times that below the saturation at 511. The product
+conj(h) y is rounded at 2^6 into 14 bits.
+
+The subchannel weights are ``256 max(N_min, 64) / N_k``, capped at 255, where N_k is a subchannel's L-LTF noise sum and
+N_min the least of the active subchannels'. Each sum holds 104 rounded terms, whose rounding adds about 9 to it, and
+below 64 that bias exceeds the sum's own scatter, so such sums are taken as equal.
+
 Escalation latency
 ~~~~~~~~~~~~~~~~~~
 
@@ -206,8 +239,8 @@ Escalation latency
      - 20
    * - FFT, last input to last bin (SDF delay 255, pipeline about 30)
      - 285
-   * - bin pairing, estimate look-up, soft bits, subchannel combining
-     - 16
+   * - bin pairing, estimate look-up, level scaling, soft bits, subchannel combining
+     - 17
    * - normalization, deinterleaving and 24 trellis steps of SIG2 (SIG1 is decoded 4 us earlier)
      - 30
    * - traceback 48, CRC-8, decision, port register
@@ -264,7 +297,7 @@ A single-port macro has one user at a time, and every macro sees at most one acc
      - combiner partials
    * - weights
      - ``fakeram_256x128``
-     - idle
+     - L-LTF W from the L-SIG pass
      - {A1, B1}, then W
      - W, read
    * - Viterbi decisions
@@ -277,9 +310,10 @@ Two-stream channel estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The FFT emits the LTF symbols as A1, B1, A2, B2. A1 waits in the bin-pairing macro, and the B1 pass writes {A1, B1} to
-the weights macro, which is idle until W exists. A2 waits in the bin-pairing macro, and the B2 pass reads {A1, B1} and
-writes ``H = Y P^T / 2`` with ``P = [[1, -1], [1, 1]]`` to the channel-estimate macro. A one-stream frame with chain B
-live writes ``[A1, B1]`` directly, and a frame on chain A alone writes A1.
+the weights macro over the L-LTF weights, which an HT or VHT frame no longer needs. A2 waits in the bin-pairing
+macro, and the B2 pass reads {A1, B1} and writes ``H = Y P^T / 2`` with ``P = [[1, -1], [1, 1]]`` to the
+channel-estimate macro. A one-stream frame with chain B live writes ``[A1, B1]`` directly, and a frame on chain A alone
+writes A1.
 
 Weights
 ~~~~~~~
@@ -306,11 +340,12 @@ Errors and fallbacks
 - At the first LTF window the controller checks that chain B is live (acknowledged and settled). If not, it drops
   ``rf_wake_req``, keeps FIFO B held and runs the frame on chain A. Bin pairing waits for chain B only when chain B is
   live.
-- A frame that fails L-SIG parity or SIG-A CRC returns to listening after the MAC report. A watchdog returns to
-  listening from any state.
-- If ``dm_ready`` stays low until a ring would overwrite unread samples, the frame is aborted with a status and the
-  block returns to listening. Without a backlog this takes 13 to 17 us of stall, the ring's 1,024 samples plus up to one
-  symbol that the FFT absorbs.
+- A frame that fails L-SIG parity or has a reserved RATE returns to listening after the MAC report. Any other frame
+  returns to listening no earlier than the end that its L-SIG gives, however it ends, so that its own HT-STF or
+  VHT-STF and data are not detected as a frame. A watchdog ends the frame from any state.
+- If ``dm_ready`` stays low until a ring would overwrite unread samples, the frame is aborted with a status. Without a
+  backlog this takes 13 to 17 us of stall, the ring's 1,024 samples plus up to one symbol that the FFT absorbs. A
+  reported frame's stream then ends with an end-marker beat.
 - A FIFO reset during a frame ends the frame.
 
 Clocks
