@@ -65,12 +65,19 @@ layout-picture:
 precision:
 	$(PYTHON) model/long_frame.py check --out build/cfo_precision
 
+# BENCH WITH ONE COMBINER MULTIPLIER
+# Sign-off builds the bench at the default COMB_CMULS of 2. The runs with legacy frames and with late detections are
+# run again at 1, the fewest that the requirements accept.
+.PHONY: bench-cmuls1
+bench-cmuls1:
+	$(PYTHON) scripts/bench_cmuls.py --cmuls 1 --out build/bench_cmuls1 formats escalate
+
 # CONTINUOUS INTEGRATION
 # Sources, bench, coverage and mutants by sign-off, the flow through global placement with its own checks, the early
 # sign-off of the placed database and the floorplan check (in ci-place). The sign-off of the sources and the flow share
 # no files, so make -j 3 runs them side by side.
 .PHONY: ci ci-signoff
-ci: ci-signoff fourstate exact precision check-selftest ci-place signoff-early
+ci: ci-signoff fourstate exact precision bench-cmuls1 check-selftest ci-place signoff-early
 
 # CI places without the timing- and routability-driven modes (3 minutes against 24 for global placement), since its
 # checks judge constraints, macros and supplies and not the placement's quality. It works in a variant of its own, so
