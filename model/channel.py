@@ -13,7 +13,7 @@ MAX_DELAY = 12                     # samples, inside the guard left after the wi
 class ChannelSpec:
     snr_db: float = 30.0           # per occupied subcarrier, chain A
     cfo_hz: float = 0.0
-    taps: str = "mild"             # flat, mild, deep
+    taps: str = "mild"             # flat, mild, deep, echo
     chain_b_gain_db: float = 0.0
     chain_b_noise_db: float = 0.0  # chain B noise power relative to chain A
     level_db: float = 0.0          # ADC level relative to SIGNAL_RMS, signal and noise together
@@ -41,6 +41,10 @@ def draw_paths(spec, rx_count, tx_count, rng):
                 # two strong paths of nearly equal power give notches across the band
                 delays = [0, int(rng.integers(5, 9)), MAX_DELAY]
                 gains = np.array([1.0, 0.8, 0.12]) * np.exp(2j * np.pi * rng.random(3))
+            elif spec.taps == "echo":
+                # one strong echo at the longest delay, which makes the detector late
+                delays = [0, MAX_DELAY]
+                gains = np.array([1.0, 0.8]) * np.exp(2j * np.pi * rng.random(2))
             else:
                 # a direct path and weaker echoes: frequency selective, no notch deeper than 9 dB
                 delays = [0, 2, 5, 9]

@@ -51,6 +51,11 @@ Each run folder holds ``adc_a.hex``, ``adc_b.hex``, ``frames.hex``, ``bins.hex``
   with ok clear may follow inside that frame's span.
 * In the wake run, the first frame is meant for a missing acknowledge and the second for an
   acknowledge after the first HLTF window (word 9). Both expect the fallback.
+* Word 13, where it is not 0, is the number of core cycles from the rise of rf_wake_req to
+  the rise of rf_wake_ack. Such a frame may be received live or on chain A, and neither flags[9]
+  nor the mode says which. Its bins are those of the live frame, and they are checked only if
+  rf_wake_req stays high until the frame's first beat.
+* With CONTROL.force_wake written by the run, every good HT or VHT frame expects the wake.
 * ``last.hex`` gives the LAST_SIGNAL and LAST_NOISE pairs that the last decided frame of the run
   may leave, from the bit-exact listen path model (``model/exact/decision.py``): a count, then one
   pair a line. The bench requires one of them. A count of 0 means the run makes no decision.
@@ -108,6 +113,8 @@ def check_decode(record, result, fields):
 def generate_run(run, folder, log):
     adc_a, adc_b, records, clipped = runs.assemble_all(run)
     os.makedirs(folder, exist_ok=True)
+    control = [data for address, data in run.register_writes if address == 0x004]
+    force_wake = bool(control and control[-1] & 4)
     frames_lines = []
     bins_lines = []
     tol_lines = []
@@ -125,6 +132,8 @@ def generate_run(run, folder, log):
         if fields is not None:
             result = receiver.receive((adc_a, adc_b), record, 0, want_outputs=False)
             check_decode(record, result, fields)
+            if force_wake and result.format != 0 and result.crc_ok:
+                result.wake = True
             if result.decision_db is not None:
                 assert abs(result.decision_db) >= 3.0, "%s frame at %d: escalation margin %.1f dB" % (run.name, record.start, result.decision_db)
             mode = runs.expected_mode(record, result) if fields["ok"] else 0
@@ -193,7 +202,8 @@ def generate_run(run, folder, log):
                       fields["sig2_end"] if fields["sig2_end"] is not None else NONE,
                       fields["emitted"], first_symbol, gain_tolerance,
                       fields["hltf"] if fields["hltf"] is not None else NONE]
-        words += [empty_gain_tolerance] + drift_words + [0] * 3
+        ack_word = record.entry.ack_cycles or 0
+        words += [empty_gain_tolerance] + drift_words + [ack_word] + [0] * 2
         frames_lines += [hex_line(w, 8) for w in words]
         decision = ("" if result is None or result.decision_db is None
                     else " decision %+.1f dB" % result.decision_db)

@@ -21,6 +21,7 @@ class Entry:
     scenario: str = "normal"       # normal, fallback, abort
     gap: int = GAP
     check_bins: bool = True
+    ack_cycles: int = None         # wake run: rf_wake_ack this many core cycles after rf_wake_req
 
 
 @dataclass
@@ -64,6 +65,8 @@ def link(snr, seed, **options):
 
 
 LOW_LEVEL_WRITES = [(0x00C, 0x0008_20B4)]     # DETECT minimum energy 8
+WAKE_WRITES = [(0x004, 0x0000_0007), (0x014, 0x0000_00C8)]   # force_wake, SETTLE 200
+BOUNDARY_ACK_CYCLES = (4761, 4762, 4760)
 
 
 def long_frame(name, offset_hz, seed, level_db):
@@ -92,6 +95,13 @@ RUNS = [
     Run("backpressure", 4, [
         Entry(vht(80, 3, data=2), link(28, 41)),
         Entry(vht(40, 2, data=2, nsts=2), link(36, 42)),
+    ], appended=[
+        # dm_ready is held low from the second symbol of the first frame until after the second frame's signal
+        # fields, so that the beats held from the aborted symbol leave just before the next frame's bins
+        Run("backpressure_abort", 43, [
+            Entry(vht(80, 4, data=10), link(34, 431), scenario="abort", check_bins=False),
+            Entry(vht(40, 3), link(30, 432)),
+        ]),
     ]),
     Run("escalate", 5, [
         Entry(vht(20, 4, nsts=2), link(36, 51)),
@@ -99,6 +109,14 @@ RUNS = [
         Entry(ht(20, 12), link(36, 53)),
         Entry(vht(80, 9), link(27, 54)),
         Entry(vht(80, 2), link(25, 55)),
+    ], appended=[
+        # A strong echo 12 samples late makes the detector 25 to 28 samples late, which the escalation budget must
+        # still cover at every multiplier count. The tolerances of two streams behind such an echo are too wide to
+        # judge bins by.
+        Run("escalate_echo", 56, [
+            Entry(ht(40, 9, data=1), link(24, 602, taps="echo"), check_bins=False),
+            Entry(vht(80, 4, nsts=2), link(36, 707, taps="echo"), check_bins=False),
+        ]),
     ]),
     Run("resets", 6, [
         Entry(legacy(54), link(30, 61)),
@@ -111,6 +129,14 @@ RUNS = [
         Entry(vht(80, 9), link(27, 71), scenario="fallback"),
         Entry(vht(80, 9), link(27, 72), scenario="fallback", gap=1920),
         Entry(vht(80, 9), link(27, 73), gap=1920),
+    ], register_writes=WAKE_WRITES, appended=[
+        # The acknowledge steps over the cycle in which it and SETTLE end at the liveness check, 4,761 cycles
+        # after the request. Chain B's last live frame ended more than 1,000 samples further into its listening
+        # time than these frames' first VHT-LTF window.
+        Run("wake_boundary", 74, [
+            Entry(vht(40, 3, data=2), link(35, 740 + k, taps="flat"), ack_cycles=cycles)
+            for k, cycles in enumerate(BOUNDARY_ACK_CYCLES)
+        ], register_writes=WAKE_WRITES),
     ]),
     Run("stall", 8, [
         Entry(vht(80, 2, data=6), link(30, 81), scenario="abort", check_bins=False),

@@ -333,9 +333,11 @@ module lrx_tb #(
   int  wake_fallbacks_seen = 0;
   real wake_time [MAX_FRAMES];
   int  wake_frame_of_request = -1;
+  logic wake_ended_early [MAX_FRAMES];
 
   initial begin
     foreach (wake_time[index]) wake_time[index] = -1.0;
+    foreach (wake_ended_early[index]) wake_ended_early[index] = 1'b0;
     forever begin
       int frame;
       int hltf_index;
@@ -355,16 +357,31 @@ module lrx_tb #(
       if (missing) begin
         wait (rf_wake_req == 1'b0);
       end else begin
-        if (late) begin
-          hltf_index = int'(frame_file[frame * FRAME_WORDS + 9]) + 100;
-          wait (pin_index >= hltf_index);
+        if (frame >= 0 && frame_word(frame, 13) != 32'd0) begin
+          // acknowledge a set number of core cycles after the request
+          fork
+            begin
+              #200;
+              adc_b_run = 1'b1;
+            end
+            begin
+              repeat (int'(frame_word(frame, 13))) @(posedge core_clk);
+              rf_wake_ack <= 1'b1;
+            end
+          join
         end else begin
-          #200;
+          if (late) begin
+            hltf_index = int'(frame_file[frame * FRAME_WORDS + 9]) + 100;
+            wait (pin_index >= hltf_index);
+          end else begin
+            #200;
+          end
+          adc_b_run = 1'b1;
+          #300;
+          rf_wake_ack = 1'b1;
         end
-        adc_b_run = 1'b1;
-        #300;
-        rf_wake_ack = 1'b1;
         wait (rf_wake_req == 1'b0);
+        if (frame >= 0 && symbols_seen[frame] == 0 && beat_frame != frame) wake_ended_early[frame] = 1'b1;
         #100;
         rf_wake_ack = 1'b0;
         #50;
@@ -395,6 +412,15 @@ module lrx_tb #(
   int  beat_frame = -1;
   real symbol_done_time [MAX_FRAMES][64];
   logic truncation_allowed [MAX_FRAMES];
+  logic symbol_closed [MAX_FRAMES];
+  real  last_beat_time = 0.0;
+  real  last_core_reset_time = -1.0;
+
+  always @(negedge core_rst_n) last_core_reset_time = $realtime;
+
+  function automatic logic ended_early(int frame);
+    return truncation_allowed[frame] || frame_flag(frame, 10);
+  endfunction
 
   function automatic int signed field12(logic [11:0] value);
     return int'($signed(value));
@@ -483,8 +509,18 @@ module lrx_tb #(
     if (core_reset_edges == POWER_UP_EDGES && dm_valid && dm_ready) begin
       int frame;
       frame = current_frame();
+
+      // Beats that finish a symbol begun by a frame that ended early belong to that frame, unless a core reset came
+      // between them
+      if (beat_frame >= 0 && frame != beat_frame && bin_in_symbol != 0 && ended_early(beat_frame) &&
+          last_core_reset_time < last_beat_time) begin
+        frame = beat_frame;
+      end
+      last_beat_time = $realtime;
+      if (frame >= 0 && symbol_closed[frame]) fail($sformatf("frame %0d: a beat after its shortened last symbol", frame));
+
       if (frame != beat_frame) begin
-        if (beat_frame >= 0 && bin_in_symbol != 0 && !truncation_allowed[beat_frame] && !frame_flag(beat_frame, 10)) fail($sformatf("frame %0d ended inside a symbol", beat_frame));
+        if (beat_frame >= 0 && bin_in_symbol != 0 && !ended_early(beat_frame)) fail($sformatf("frame %0d ended inside a symbol", beat_frame));
         beat_frame = frame;
         bin_in_symbol = 0;
         symbol_error_power = 0.0;
@@ -500,7 +536,7 @@ module lrx_tb #(
       end else if (symbols_seen[frame] >= int'(frame_word(frame, 6))) begin
         fail($sformatf("frame %0d: more symbols than the %0d expected", frame, frame_word(frame, 6)));
       end else begin
-        if (frame_flag(frame, 24)) begin
+        if (frame_flag(frame, 24) && !(frame_word(frame, 13) != 32'd0 && wake_ended_early[frame])) begin
           int          line;
           logic [63:0] expected;
           logic [15:0] tolerance;
@@ -561,7 +597,12 @@ module lrx_tb #(
             end
           end
         end
-        if (dm_last != (bin_in_symbol == 255)) fail($sformatf("frame %0d: dm_last on beat %0d", frame, bin_in_symbol));
+        // A frame that ended early may close its last symbol with dm_last on the last beat that it sends
+        if (dm_last && bin_in_symbol != 255 && ended_early(frame)) begin
+          symbol_closed[frame] = 1'b1;
+        end else if (dm_last != (bin_in_symbol == 255)) begin
+          fail($sformatf("frame %0d: dm_last %0b on beat %0d", frame, dm_last, bin_in_symbol));
+        end
 
         // A bin's tolerance spans five standard deviations of the model's output noise plus fixed allowances. Over a
         // whole symbol the error must average out to at most 1.5 deviations RMS, so a common rotation or scale error
@@ -596,6 +637,15 @@ module lrx_tb #(
           if (symbols_seen[frame] < 64) symbol_done_time[frame][symbols_seen[frame]] = $realtime;
           symbols_seen[frame]++;
           bin_in_symbol = 0;
+        end else if (symbol_closed[frame]) begin
+          bin_in_symbol = 0;
+          symbol_error_power = 0.0;
+          symbol_tolerance_power = 0.0;
+          symbol_drift_power = 0.0;
+          symbol_checked = 0;
+          empty_gain_error = 0.0;
+          empty_gain_count = 0;
+          clear_bias();
         end else begin
           bin_in_symbol++;
         end
@@ -652,6 +702,24 @@ module lrx_tb #(
     dm_ready_before = dm_ready;
   end
 
+  // DEMAPPER FRAMING
+  // The demapper knows a symbol only by dm_last, so no run of beats between two dm_last may be longer than a symbol.
+  // A longer run means that a frame's first bins were taken as the rest of an earlier symbol. The count starts
+  // again at a core reset, which the demapper shares.
+  int demapper_count = 0;
+  int longest_demapper_symbol = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      demapper_count = 0;
+    end else if (core_reset_edges == POWER_UP_EDGES && dm_valid && dm_ready) begin
+      demapper_count++;
+      if (demapper_count > longest_demapper_symbol) longest_demapper_symbol = demapper_count;
+      if (demapper_count == 257) fail($sformatf("the demapper sees a symbol of more than 256 beats, reaching into frame %0d", cur_frame));
+      if (dm_last) demapper_count = 0;
+    end
+  end
+
   // MAC FIELDS AND EVENT COUNTS
   // The mac_ fields change only with a report, and a core reset clears them. Reports and wake requests are counted
   // from the last core reset, as the FRAMES and ESCALATIONS counters are.
@@ -682,17 +750,31 @@ module lrx_tb #(
 
   // DEMAPPER READY
   // The workload holds dm_ready low for two symbol times from a frame's first beat, so that the rings hold a backlog,
-  // then keeps it high. The stall run holds it low for 18 us from the first beat of a frame that expects the abort,
+  // then keeps it high. In the backpressure run dm_ready is random until a frame that expects the abort reaches its
+  // second symbol, and then stays low until 2 us after the next frame's last SIG2 sample at the pins, and high after
+  // that. The stall run holds it low for 18 us from the first beat of a frame that expects the abort,
   // longer than the 13 to 17 us that the rings and the FFT ride through without a backlog, and for 10 us in the other
   // frames, which must then arrive whole.
   int  ready_seed = 7;
+  int  abort_hold_frame = -1;
   int  held_frame = -1;
   real hold_until = 0.0;
 
   always @(posedge core_clk) begin
     int frame;
     frame = current_frame();
-    if (test == "backpressure") begin
+    if (test == "backpressure" && abort_hold_frame >= 0) begin
+      dm_ready <= hold_until > 0.0 && $realtime >= hold_until;
+      if (hold_until == 0.0 && abort_hold_frame + 1 < frame_count) begin
+        int last_sig;
+        last_sig = int'(frame_word(abort_hold_frame + 1, 5));
+        if (last_sig < MAX_SAMPLES && pin_index > last_sig + 1) hold_until = falling_time[last_sig] + 2000.0;
+      end
+    end else if (test == "backpressure" && beat_frame >= 0 && frame_flag(beat_frame, 10) && symbols_seen[beat_frame] == 1 && bin_in_symbol >= 100) begin
+      abort_hold_frame = beat_frame;
+      hold_until = 0.0;
+      dm_ready <= 1'b0;
+    end else if (test == "backpressure") begin
       ready_seed = ready_seed * 1103515245 + 12345;
       dm_ready <= ready_seed[16] | ready_seed[20];
     end else if ((test == "workload" || test == "stall") && frame >= 0 && frame != held_frame && dm_valid) begin
@@ -974,6 +1056,7 @@ module lrx_tb #(
     foreach (reports_seen[index]) reports_seen[index] = 0;
     foreach (good_reports[index]) good_reports[index] = 0;
     foreach (truncation_allowed[index]) truncation_allowed[index] = 1'b0;
+    foreach (symbol_closed[index]) symbol_closed[index] = 1'b0;
     foreach (frame_error_count[frame, stream]) begin
       frame_error_count[frame][stream] = 0;
       for (int part = 0; part < 2; part++) begin
