@@ -707,14 +707,12 @@ module lrx_tb #(
   // A longer run means that a frame's first bins were taken as the rest of an earlier symbol. The count starts
   // again at a core reset, which the demapper shares.
   int demapper_count = 0;
-  int longest_demapper_symbol = 0;
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       demapper_count = 0;
     end else if (core_reset_edges == POWER_UP_EDGES && dm_valid && dm_ready) begin
       demapper_count++;
-      if (demapper_count > longest_demapper_symbol) longest_demapper_symbol = demapper_count;
       if (demapper_count == 257) fail($sformatf("the demapper sees a symbol of more than 256 beats, reaching into frame %0d", cur_frame));
       if (dm_last) demapper_count = 0;
     end
