@@ -1005,6 +1005,23 @@ module lrx_tb #(
 
     if (test == "backpressure" && offers_while_held == 0) fail("dm_valid never rose while dm_ready was low");
 
+    // The acknowledge steps must fall on both sides of the liveness check, or they no longer test its boundary
+    begin
+      int stepped;
+      int fell_back;
+      stepped = 0;
+      fell_back = 0;
+      for (int frame = 0; frame < frame_count; frame++) begin
+        if (frame_word(frame, 13) != 32'd0) begin
+          stepped++;
+          if (wake_ended_early[frame]) fell_back++;
+        end
+      end
+      if (stepped > 0 && (fell_back == 0 || fell_back == stepped)) begin
+        fail($sformatf("%0d of the %0d frames with a set acknowledge time lost the wake before their first beat, so the steps miss the liveness check", fell_back, stepped));
+      end
+    end
+
     if (test == "workload") begin
       if (worst_symbol < 0) fail("no backlog was measured");
       else $display("FIGURE symbol_cycles %0d", worst_symbol);
