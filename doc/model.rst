@@ -43,9 +43,10 @@ Channel
 
 Each receive chain sees every transmit antenna through its own tapped delay line (``model/channel.py``), with taps
 at integer delays up to 12 samples, so that the channel stays inside the guard interval left after the 32-sample
-window back-off and a 16-sample detector error. Three profiles are used. The ordinary one is a direct path with three
+window back-off and a 16-sample detector error. Four profiles are used. The ordinary one is a direct path with three
 weaker echoes (notches no deeper than 9 dB). The deep-fade one has two nearly equal paths. The flat one is a single
-path, so one gain and one phase hold across the band. Each path has unit energy.
+path, so one gain and one phase hold across the band. The echo one adds a path 2 dB below the direct one at 12
+samples, which makes the detector late. Each path has unit energy.
 
 The SNR of a frame is the ratio of signal power to noise power per occupied subcarrier of its data field on
 chain A. Noise is white over the 80 MHz channel and independent per chain. Chain B can be weaker and noisier
@@ -65,8 +66,8 @@ The receiver (``model/receiver.py``) follows the interface specification step by
 
 * Detector on chain A: delayed autocorrelation over 64 samples, plateau while abs(C) >= 0.70 P and P >> 20 >= 64,
   end confirmed after 16 failing samples in a row, stf_end_index = confirming sample - 32. The model's windows come
-  from this detector, not from the known frame timing. Over all generated frames its stf_end error is -10 to +15
-  samples (mean +0.4).
+  from this detector, not from the known frame timing. Over all generated frames but those behind the echo its
+  stf_end error is -10 to +15 samples (mean +0.1), and behind the echo it is +25 and +28.
 * Coarse CFO from C in the middle of the plateau, derotation from the L-STF end on. L-LTF windows at w1 and
   w1 + 256, per-subchannel signal and noise sums, fine CFO from the active subchannels, applied from w1 + 576 with
   the phase jump of 5/4 of the fine angle.
@@ -179,21 +180,24 @@ is 1/14 of a sample.
      - 12,640
      - 176,960
    * - backpressure
-     - VHT 80 MCS 3 one stream (28 dB), VHT 40 NSTS 2 MCS 2 (36 dB)
-     - 11,040
-     - 154,560
+     - VHT 80 MCS 3 one stream (28 dB), VHT 40 NSTS 2 MCS 2 (36 dB), then VHT 80 MCS 4 with 10 data symbols
+       (34 dB, abort expected) and VHT 40 MCS 3 (30 dB)
+     - 24,000
+     - 336,000
    * - escalate
-     - VHT 20 NSTS 2, VHT 40 STBC, HT 20 MCS 12 (36 dB), VHT 80 MCS 9 at 27 dB (wake), VHT 80 MCS 2 at 25 dB (no wake)
-     - 25,760
-     - 360,640
+     - VHT 20 NSTS 2, VHT 40 STBC, HT 20 MCS 12 (36 dB), VHT 80 MCS 9 at 27 dB (wake), VHT 80 MCS 2 at 25 dB (no
+       wake), then HT 40 MCS 9 (24 dB) and VHT 80 NSTS 2 MCS 4 (36 dB) behind an echo 12 samples late, bins not checked
+     - 36,160
+     - 506,240
    * - resets
      - legacy, VHT 20 NSTS 2, legacy, VHT 40, legacy, 20 us gaps, non-default register writes
      - 22,240
      - 311,360
    * - wake
-     - three VHT 80 MCS 9 frames at 27 dB, the first two with the fallback expected
-     - 16,160
-     - 226,240
+     - three VHT 80 MCS 9 frames at 27 dB, the first two with the fallback expected, then three VHT 40 MCS 3 frames
+       (35 dB, flat) with the acknowledge 4,760 to 4,762 cycles after the request, CONTROL 7 and SETTLE 200
+     - 32,000
+     - 448,000
    * - stall
      - VHT 80 with 6 data symbols (abort expected), then VHT 40
      - 12,320
@@ -221,7 +225,7 @@ is 1/14 of a sample.
      - 136,640
      - 1,912,960
 
-Together the runs are 317,920 samples, about 4.5 million core cycles. A run ends when STATUS shows the block
+Together the runs are 357,120 samples, about 5.0 million core cycles. A run ends when STATUS shows the block
 listening with no beat offered, polled each microsecond from the last sample on, or 25 us after the last sample.
 
 The ``levels`` run writes 8 to the minimum energy of DETECT, and the model's detector uses the same floor, so that
