@@ -411,6 +411,7 @@ module lrx_tb #(
   real frame_error_square [MAX_FRAMES][2][2];
   real worst_frame_bias = 0.0;
   int  bin_in_symbol = 0;
+  int  markers_seen = 0;
   int  beat_frame = -1;
   real symbol_done_time [MAX_FRAMES][64];
   logic truncation_allowed [MAX_FRAMES];
@@ -508,7 +509,13 @@ module lrx_tb #(
   always @(posedge core_clk) if (!core_rst_n && core_reset_edges < POWER_UP_EDGES) core_reset_edges <= core_reset_edges + 1;
 
   always @(posedge core_clk) begin
-    if (core_reset_edges == POWER_UP_EDGES && dm_valid && dm_ready) begin
+    if (core_reset_edges == POWER_UP_EDGES && dm_valid && dm_ready && dm_last && dm_data == 64'h800) begin
+      markers_seen++;
+      $display("MARKER at %0t after beat %0d of frame %0d", $time, bin_in_symbol, beat_frame);
+      if (beat_frame >= 0 && !truncation_allowed[beat_frame] && !frame_flag(beat_frame, 10) && bin_in_symbol != 0)
+        fail($sformatf("frame %0d: end marker inside a symbol of a frame not aborted", beat_frame));
+      bin_in_symbol = 0;
+    end else if (core_reset_edges == POWER_UP_EDGES && dm_valid && dm_ready) begin
       int frame;
       frame = current_frame();
 
@@ -1046,6 +1053,13 @@ module lrx_tb #(
       if (worst_symbol > 512) fail($sformatf("backlog drained at %0d cycles a symbol pair", worst_symbol));
     end
     if (worst_escalation >= 0) $display("FIGURE escalation_cycles %0d", worst_escalation);
+    begin
+      int wanted;
+      wanted = 0;
+      for (int frame = 0; frame < frame_count; frame++) if (frame_flag(frame, 10) && reports_seen[frame] > 0) wanted++;
+      $display("FIGURE end_markers %0d, reported frames flagged for abort %0d", markers_seen, wanted);
+      if (markers_seen < wanted) fail($sformatf("%0d end markers for %0d aborted reported frames", markers_seen, wanted));
+    end
 
     // error power of each checked symbol against its expected bins
     for (int frame = 0; frame < frame_count; frame++) begin
