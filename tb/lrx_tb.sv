@@ -416,10 +416,6 @@ module lrx_tb #(
   real symbol_done_time [MAX_FRAMES][64];
   logic truncation_allowed [MAX_FRAMES];
   logic symbol_closed [MAX_FRAMES];
-  real  last_beat_time = 0.0;
-  real  last_core_reset_time = -1.0;
-
-  always @(negedge core_rst_n) last_core_reset_time = $realtime;
 
   function automatic logic ended_early(int frame);
     return truncation_allowed[frame] || frame_flag(frame, 10);
@@ -519,13 +515,10 @@ module lrx_tb #(
       int frame;
       frame = current_frame();
 
-      // Beats that finish a symbol begun by a frame that ended early belong to that frame, unless a core reset came
-      // between them
-      if (beat_frame >= 0 && frame != beat_frame && bin_in_symbol != 0 && ended_early(beat_frame) &&
-          last_core_reset_time < last_beat_time) begin
+      // Beats that finish a symbol begun by a frame that ended early belong to that frame
+      if (beat_frame >= 0 && frame != beat_frame && bin_in_symbol != 0 && ended_early(beat_frame)) begin
         frame = beat_frame;
       end
-      last_beat_time = $realtime;
       if (frame >= 0 && symbol_closed[frame]) fail($sformatf("frame %0d: a beat after its shortened last symbol", frame));
 
       if (frame != beat_frame) begin
@@ -666,6 +659,15 @@ module lrx_tb #(
         end
       end
     end
+  end
+
+  // A core reset empties the block's output stage and the demapper, which shares the reset. The block still sends
+  // beats until its synchronized reset acts, a few cycles after core_rst_n falls, so the symbol in flight is closed
+  // at the release, and the next beat begins a symbol of the frame on the air when it leaves.
+  always @(posedge core_rst_n) begin
+    if (beat_frame >= 0 && bin_in_symbol != 0 && !ended_early(beat_frame)) fail($sformatf("frame %0d ended inside a symbol", beat_frame));
+    beat_frame = -1;
+    bin_in_symbol = 0;
   end
 
   // MAC REPORT MONITOR
