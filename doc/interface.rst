@@ -234,6 +234,10 @@ when no symbol is open, and the demapper discards the symbol that it closes. A d
 every component saturates at +-2047. The next frame's beats follow the marker. While ``dm_ready`` is low at most 15
 markers wait, and a frame aborted beyond those gets none. A frame aborted before its report sends no beat and no marker.
 
+A frame ended by ``core_rst_n`` gets no marker. Up to four beats can still be taken after ``core_rst_n`` falls, until
+the synchronized reset acts, and the open symbol then stops without ``dm_last``. The demapper shares the reset and
+discards that symbol. After the release the next frame's beats start a new symbol.
+
 MAC report
 ----------
 
