@@ -179,22 +179,36 @@ against the 20 minutes aimed at, so the ``ci_time`` row has left ``signoff/pendi
 
 Cause. Synthesis of 150,000 cells takes 14 of the minutes, and the early sign-off of the placed database 3 to 13.
 
-Long frames (``long_frames``)
------------------------------
+Long frames (``long_frames``, closed)
+-------------------------------------
 
-Best figure of the frozen design: VHT 80 frames of 48 data symbols fail the bench's symbol RMS bound in 10 of 12 frames
-at -18 dB and 2 of 2 at 0 dB; the block's carrier offset differs from the model's by 176 Hz RMS at -18 dB, where 48
-symbols allow 17 to 25 Hz (``runs/long_frame_study.rst``).
+The block's own RTL now holds the fine CFO estimate with 15-bit cross-product operands, which release 1.2 put in by
+ECO (``runs/cfo_width_study.rst``), so ``make final`` builds it and ``make precision`` holds it in CI and in the own
+checks: 12.0 Hz RMS and 28.6 Hz worst at -18 dB and 5.2 and 15.0 Hz at 0 dB against 15 and 35 Hz, and the five
+48-symbol frames of ``levels`` pass in the bench. Release 1.1's 9-bit operands missed it (180.9 Hz RMS at -18 dB).
 
-Cause. ``lrx_snr`` rounds the cross-product operands of the fine estimate to 9 bits, which accounts for 175.5 Hz RMS. A
-copy with 16-bit operands passed all 14 long frames. The RTL of release 1.1 is frozen, and the block has no pilot
-tracking.
+Known limits and weaknesses
+---------------------------
 
-The specification now states the residual offset that the fine estimate may leave (*lrx_top specification*, Carrier
-frequency offset: 35 Hz worst and 15 Hz RMS against the model, frames of up to 48 data symbols without tracking), and
-the fine CFO precision ECO meets it with 15-bit operands (``runs/cfo_width_study.rst``). On the frozen unit the ECO's
-own check measures 180.9 Hz RMS and 435.7 Hz worst at -18 dB, and the five long frames of the ECO's ``levels`` run fail
-from symbols 3, 3, 7, 8 and 10. The row stands for the frozen design, and the ECO's configuration lists nothing for it.
+Each was found by a probe or by reading the RTL, and none is covered by a bench run that fails:
+
+- An HT short-GI frame coded with LDPC is counted with the BCC rule less its tail, m_STBC ceil((8 LENGTH + 16) /
+  (m_STBC N_DBPS)) symbols, so a frame to which LDPC encoding adds a symbol gets one too few.
+- HT MCS 8 to 15 with STBC (three or four space-time streams) is not reported as beyond the block (format 3).
+- While ``dm_ready`` is low at most 15 end markers wait; a frame aborted beyond those sends none.
+- While ``dm_ready`` stays low after the last window of a frame has been read, no abort can come and the block waits
+  without listening for as long as ``dm_ready`` is low (16 to 22 us behind a one-symbol legacy frame in a probed copy
+  of the bench at commit 46928d5, which missed a frame 4 us behind).
+- A legacy 54 Mbit/s frame of four data symbols at 30 dB (a private case, seed 912) fails the bench's check of the mean
+  gain of the empty subchannels, 18.4 LSB against 12 allowed, on the RTL before and after the repairs of release
+  1.3. The legacy noise estimate also takes in the phase drift that the residual coarse offset leaves between the
+  two L-LTF symbols, so legacy gains can lie up to 97 LSB below the MMSE gain of the true noise
+  (``runs/detect_study.rst``).
+- In the cycle of an abort, ``pipe_clear`` is still a register stage away, so a beat from the combiner may enter the
+  output stage in that cycle, ahead of the marker. Read from the RTL, not run.
+- Behind an echo of 0.8 at 12 samples the detector can be up to 36 samples late, beyond the 32-sample back-off, and
+  the model's cases do not hold such frames.
+
 Fine CFO precision ECO (``cfo_eco_setup``, closed) and the time of ``make signoff`` (``signoff_time``)
 -----------------------------------------------------------------------------------------------------
 

@@ -3,6 +3,7 @@
 import argparse
 import glob
 import os
+import re
 import subprocess
 import sys
 import time
@@ -45,12 +46,24 @@ def build(out, cmuls):
     sources = sorted(glob.glob(os.path.join(ROOT, "rtl", "*.sv")))
     if not sources:
         raise BenchFailure("no RTL sources in rtl/")
+
+    # The bench instantiates the block with its defaults, so a copy of the top takes the multiplier count as default
+    top = os.path.join(ROOT, "rtl", "lrx_top.sv")
+    with open(top) as handle:
+        text = handle.read()
+    text, count = re.subn(r"parameter int COMB_CMULS = \d+", "parameter int COMB_CMULS = %d" % cmuls, text)
+    if count != 1:
+        raise BenchFailure("COMB_CMULS default found %d times in rtl/lrx_top.sv, expected once" % count)
+    top_copy = os.path.join(out, "lrx_top.sv")
+    with open(top_copy, "w") as handle:
+        handle.write(text)
+    sources = [top_copy if source == top else source for source in sources]
     obj = os.path.join(out, "obj")
     command = ["verilator", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL", "-DUNIT_DELAY=",
                "--Mdir", obj, "--cc", "--main", "--exe", "--prefix", "Vbench", "--top-module", "lrx_tb",
-               "-o", "bench", "--x-initial", "unique", "--x-assign", "unique", "-GCOMB_CMULS=%d" % cmuls,
-               "-I" + os.path.join(ROOT, "tb"), "-I" + os.path.join(ROOT, "rtl"), models]
+               "-o", "bench", "--x-initial", "unique", "--x-assign", "unique",
+               "-I" + os.path.join(ROOT, "tb"), models]
     command += sources + [os.path.join(ROOT, "tb", "lrx_tb.sv")]
     step(command, os.path.join(out, "verilate.log"), "verilator")
     step(["make", "-C", obj, "-f", "Vbench.mk", "-j", "2", "OPT_FAST=-O1", "OPT_GLOBAL=-O1"],

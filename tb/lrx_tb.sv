@@ -1,9 +1,7 @@
 // Self-checking top-level testbench of lrx_top, driven by the reference model's cases.
 `timescale 1ns/1ps
 
-module lrx_tb #(
-  parameter int COMB_CMULS = 2
-);
+module lrx_tb;
 
   localparam int MAX_SAMPLES = 262144;
   localparam int MAX_BINS = 131072;
@@ -46,9 +44,7 @@ module lrx_tb #(
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
 
-  lrx_top #(
-    .COMB_CMULS (COMB_CMULS)
-  ) dut (
+  lrx_top dut (
     .core_clk          (core_clk),
     .core_rst_n        (core_rst_n),
     .test_mode         (test_mode),
