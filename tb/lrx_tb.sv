@@ -1055,7 +1055,8 @@ module lrx_tb;
       int wanted;
       wanted = 0;
       for (int frame = 0; frame < frame_count; frame++) if (frame_flag(frame, 10) && reports_seen[frame] > 0) wanted++;
-      $display("FIGURE end_markers %0d, reported frames flagged for abort %0d", markers_seen, wanted);
+      $display("FIGURE end_markers %0d", markers_seen);
+      $display("aborted reported frames %0d", wanted);
       if (markers_seen < wanted) fail($sformatf("%0d end markers for %0d aborted reported frames", markers_seen, wanted));
     end
 
@@ -1065,7 +1066,7 @@ module lrx_tb;
         string line;
         line = "";
         for (int symbol = 0; symbol < symbols_seen[frame] && symbol < 64; symbol++) line = {line, $sformatf(" %.1f", symbol_error_db[frame][symbol])};
-        $display("FIGURE frame %0d symbol error dB%s", frame, line);
+        $display("symbol error of frame %0d, dB:%s", frame, line);
       end
     end
     $display("largest symbol mean error %.2f of its bound", worst_bias);
