@@ -204,6 +204,12 @@ RUNS = [
             Entry(vht(80, 3), link(40, 128, taps="flat", level_db=-18)),
             Entry(vht(80, 3), link(40, 129, taps="flat", level_db=-20)),
         ], register_writes=LOW_LEVEL_WRITES, min_energy=0x0008),
+        # A VHT 40 frame at -19 dB behind notches, with 9 dB more noise in its second subchannel. That subchannel's
+        # signal-field weight is 52, and two QBPSK values of VHT-SIG-A2 come to 52, whose leading one is bit 5.
+        Run("sig_small", 250, [
+            Entry(vht(40, 0), link(32, 1811, taps="deep", level_db=-19, subchannel_noise_db=(0, 9, 0, 0)),
+                  check_bins=False),
+        ], register_writes=LOW_LEVEL_WRITES, min_energy=0x0008),
         # Long frames for the residual carrier offset, each drawn as a run of its own so that the frames above keep
         # their samples. They are the four frames at -18 dB of the long-frame study and the one of twelve alike at
         # 0 dB that failed earliest on the 9-bit fine estimate.
