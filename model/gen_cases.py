@@ -52,7 +52,8 @@ Each run folder holds ``adc_a.hex``, ``adc_b.hex``, ``frames.hex``, ``bins.hex``
   block listens again at once, so further reports with ok clear may follow in that frame's span,
   and so they may after a FIFO or core reset that ends a frame in the resets run.
 * A frame with flags[0] clear (noise burst, lone L-STF) may or may not be detected. Any report in
-  its span must have ok clear.
+  its span must have ok clear. So it is for a good frame whose L-STF ends too soon after the block
+  listens again to be detected.
 * In the wake run, the first frame is meant for a missing acknowledge and the second for an
   acknowledge after the first HLTF window (word 9). Both expect the fallback.
 * Word 13, where it is not 0, is the number of core cycles from the rise of rf_wake_req to
@@ -125,7 +126,7 @@ def generate_run(run, folder, log):
     symbol_count = 0
     summary = []
     for record in records:
-        fields = runs.report_fields(record)
+        fields = None if record.entry.scenario == "missed" else runs.report_fields(record)
         result = None
         mode = 0
         check_bins = False

@@ -19,7 +19,7 @@ NOISE_RAMP = 160                   # noise level changes only this far inside a 
 class Entry:
     frame: FrameSpec
     link: ChannelSpec
-    scenario: str = "normal"       # normal, fallback, abort
+    scenario: str = "normal"       # normal, fallback, abort, missed
     gap: int = GAP
     check_bins: bool = True
     ack_cycles: int = None         # wake run: rf_wake_ack this many core cycles after rf_wake_req
@@ -164,6 +164,14 @@ RUNS = [
         Entry(vht(20, 1), link(30, 95), gap=SHORT_GAP),
         Entry(ht(20, 1, data=1, sig_fields=HT_MCS_17), link(38, 97), check_bins=False),
         Entry(ht(20, 3, data=9, short_gi=True), link(38, 98, taps="flat"), gap=SHORT_GAP, check_bins=False),
+    ], appended=[
+        # The block listens again about 13 us after the lone L-STF's end, when the legacy frame's L-STF has about
+        # 30 samples fewer left than detection needs, and it must not find that frame. A detector that took a plateau
+        # before its 128 samples of history were filled would find it with about 30 samples to spare.
+        Run("late_listen", 95, [
+            Entry(FrameSpec("stf_burst"), link(30, 951), check_bins=False),
+            Entry(legacy(24, data=1), link(30, 952), scenario="missed", gap=424, check_bins=False),
+        ]),
     ]),
     Run("chains", 10, [
         Entry(vht(80, 9), link(26, 101, chain_b_gain_db=-12, chain_b_noise_db=12)),
