@@ -215,9 +215,10 @@ is 1/14 of a sample.
    * - sigerr
      - legacy frame with a wrong L-SIG parity bit, VHT 20 with a bad CRC, a noise burst, a lone L-STF, HT 20 MCS 2
        with a bad CRC (38 dB), a good VHT 20, HT 20 signalling MCS 17, HT 20 MCS 3 with a short guard interval and 9
-       data symbols (38 dB, flat, bins not checked)
-     - 33,440
-     - 468,160
+       data symbols (38 dB, flat, bins not checked), then a lone L-STF and, 424 samples after it, a legacy 24 Mbit/s
+       frame whose L-STF ends too soon after the block listens again to be detected (30 dB, no report with ok allowed)
+     - 38,184
+     - 534,576
    * - chains
      - VHT 80 MCS 9 (26 dB) and VHT 40 MCS 8 (25 dB), chain B 12 dB weaker with 16 times the noise
      - 10,080
@@ -233,12 +234,13 @@ is 1/14 of a sample.
        MCS 1 with its largest value at 0.96 of full scale (30 dB, +150 kHz), VHT 80 MCS 1 at -12 dB (deep fades,
        three subchannels 18 dB noisier) and VHT 40 MCS 1 at -15 dB (upper subchannel 18 dB noisier), both with
        bins not checked, VHT 40 NSTS 2 MCS 3 at -20 dB (40 dB, flat), minimum energy lowered to 8, then VHT 80
-       MCS 3 at -18 and -20 dB (40 dB, flat), then five VHT 80 MCS 2 frames of 48 data symbols (40 dB, mild
-       channel), four at -18 dB (+200, -50, +50 and +120 kHz) and one at 0 dB (+200 kHz)
-     - 146,720
-     - 2,054,080
+       MCS 3 at -18 and -20 dB (40 dB, flat), then VHT 40 MCS 0 at -19 dB (32 dB, deep fades, upper subchannel
+       9 dB noisier, bins not checked), then five VHT 80 MCS 2 frames of 48 data symbols (40 dB, mild channel), four
+       at -18 dB (+200, -50, +50 and +120 kHz) and one at 0 dB (+200 kHz)
+     - 152,000
+     - 2,128,000
 
-Together the runs are 431,840 samples, about 6.0 million core cycles. A run ends when STATUS shows the block
+Together the runs are 441,864 samples, about 6.2 million core cycles. A run ends when STATUS shows the block
 listening with no beat offered, polled each microsecond from the last sample on, or 25 us after the last sample.
 
 The ``levels`` run writes 8 to the minimum energy of DETECT, and the model's detector uses the same floor, so that
