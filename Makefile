@@ -28,7 +28,7 @@ fourstate:
 
 # Units of the bit-exact listen path model against their RTL
 exact:
-	for unit in fft nco detector snr; do $(PYTHON) tests/exact/run_$$unit.py || exit 1; done
+	for unit in fft nco detector snr cmul; do $(PYTHON) tests/exact/run_$$unit.py || exit 1; done
 
 # SCAN_EN AND LAYOUT PICTURE ON THE ROUTED DATABASE
 # Both modes hold scan_en by case analysis, so its own arrival at the scan flops is timed here in the shift mode with

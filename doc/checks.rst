@@ -203,7 +203,8 @@ flops in the database 18205``. The report itself passed at SS and FF on that dat
 Bit-exact units
 ---------------
 
-``make exact`` runs one script a unit of the bit-exact listen path model (``doc/model.rst``). Each script writes its
+``make exact`` runs one script a unit of the bit-exact listen path model (``doc/model.rst``), and one for the
+combiner's four-product multiplier, whose results are exact integer sums of products. Each script writes its
 vectors, builds a Verilator testbench of the RTL unit alone with sign-off's Verilator options in ``build/exact/``, runs
 it and compares every output with the model. It prints one line ending in PASS or FAIL and exits non-zero on a
 mismatch, a failed build, a crash, a time-out, a missing or unparsed output line, or a missing end line. CI runs it,
@@ -231,11 +232,17 @@ and so does ``make own-checks``.
      - 228 pairs of L-LTF symbols: random, small, saturating, boundary and rotated bins, transforms of the bench's
        L-LTF windows, with thresholds that put a subchannel's ratio on each side of its limit
      - 3,648 of 3,648 outputs exact
+   * - ``tests/exact/run_cmul.py``
+     - 40,004 operand sets of ``lrx_cmul``, one a cycle: random, corner, small and mixed 16-bit operands and the four
+       full-scale sign patterns, against x0 y0 + x1 y1, x2 y2 + x3 y3 and their sum
+     - 40,004 of 40,004 operand sets exact
 
 The four took 43 s together from an empty build folder. Each was seen to fail with ``--corrupt``, which flips one
 bit of one expected value: the FFT script reported "65791 exact, 1 differ", the NCO script "238291 exact, 1
 mismatched", the detector script "cases matched 215/216" and the SNR script "1 mismatches", each ending in FAIL with
-exit status 1.
+exit status 1. The multiplier script, added later, took 10 s and reported "40003 exact, 1 mismatched" with
+``--corrupt``, which changes one expected sum by one. A sum bit of one carry-save adder in the multiplier's second
+pair held at 1 adds 2 to every second pair sum, and the script failed all 40,004 operand sets on it.
 
 Fine CFO precision ECO
 ----------------------
