@@ -241,8 +241,8 @@ The four took 43 s together from an empty build folder. Each was seen to fail wi
 bit of one expected value: the FFT script reported "65791 exact, 1 differ", the NCO script "238291 exact, 1
 mismatched", the detector script "cases matched 215/216" and the SNR script "1 mismatches", each ending in FAIL with
 exit status 1. The multiplier script, added later, took 10 s and reported "40003 exact, 1 mismatched" with
-``--corrupt``, which changes one expected sum by one. A sum bit of one carry-save adder in the multiplier's second
-pair held at 1 adds 2 to every second pair sum, and the script failed all 40,004 operand sets on it.
+``--corrupt``, which changes one expected sum by one. Bit 1 of one carry-save adder input held at 1 (level 5, group 1, in
+both pair trees) adds 2 to every pair sum, and the script failed all 40,004 operand sets on it.
 
 Fine CFO precision ECO
 ----------------------
