@@ -53,6 +53,19 @@ Attempts, each a better test for the survivors of its time:
      - LAST_SIGNAL and LAST_NOISE at the end of each run held to a bit-exact model of the listen path (doc/model.rst,
        Bit-exact listen path)
      - FFT mutants 3 and 7 caught (27 of 30); the row is closed
+   * - ee6ea06
+     - the ``levels`` run gains a VHT 40 frame at -19 dB whose noisier subchannel weighs 52, so that two QBPSK values
+       of VHT-SIG-A2 come to 52
+     - mutant 17 of the repaired RTL's draw caught: a wrong leading one of the signal-field store's imaginary
+       exponent erases VHT-SIG-A2, and the frame's report fails its CRC
+   * - cb10d4e
+     - the ``sigerr`` run gains a lone L-STF and then a legacy frame whose L-STF ends about 30 samples too soon after
+       the block listens again, which must not be reported with ok
+     - control mutant 107 caught: a detector that takes a plateau before its 128 samples of history are in finds
+       that frame
+   * - cf097d9
+     - ``make exact`` holds the combiner's multiplier against exact integer products
+     - mutant 9 applied by hand fails every operand set, but sign-off counts only the bench, where it still survives
 
 Cause. Three survivors are arithmetic bits at or below the block's own rounding. An FFT twiddle multiplier carry
 (mutant 3) and an FFT stage 6 adder bit (mutant 7) add 0.60 and 0.43 FFT LSB RMS against the unmutated FFT's 0.52 to
@@ -96,6 +109,36 @@ Survivors 92, 102, 105 and 106 of the control draw change no port in any of the 
 commit e1a432c catches it.
 
 The design was not changed to kill a mutant. Mutants 8, 14 and 24 survive, within the four that the bar allows.
+
+On the repaired RTL sign-off's draw caught 26 of 30 and 15 of 20 in control logic. With the frames of commits ee6ea06
+and cb10d4e, that draw's own mutated model fails ``levels`` on mutant 17 and ``sigerr`` on mutant 107 and passes both
+with no mutant, so we expect 27 of 30 and 16 of 20. Mutant 9 (a constant +2 in one pair sum of a combiner multiplier)
+and the inverted macro clocks 15 and 25 are of the kinds described above. The four other control survivors were each
+traced over the twelve runs, port by port and cycle by cycle, against the run with no mutant, and read against the
+RTL.
+
+* Mutant 94 drops the state term of ``est_claim`` in ``rtl/lrx_mmse.sv``, so a cycle in IDLE with ``divide_count``
+  at 49 would hold the beats. That count is reached in IDLE only in the first cycle after a clear or reset that
+  came with the count at 48, since a normal end of the weights leaves it at 7, 37, 1 or 39 for one to four
+  multipliers. The clear empties the bin pairing stage and the FFT in the same cycle, so no beat is offered in the
+  cycle whose ``in_ready`` the mutant lowers. No port changes in any reachable case.
+* Mutant 97 drops the word check of ``word_ready`` in ``rtl/lrx_replay.sv``. A fetch starts only once the window's
+  chain A samples up to its last (241 of them for the signal fields) are written, and a two-chain window waits for
+  chain B's as well. The rest of a signal-field window arrives at one sample every 14 cycles, while the fetch, paced
+  by the FFT's one sample a cycle behind a four-word buffer, reaches the last word about 30 cycles after it is
+  written. ``adc_a_clk`` runs throughout, and a FIFO A reset ends the frame and clears the FFT within a few cycles,
+  long before the FFT would emit a window read past its written samples. No port changes in any reachable case.
+* Mutant 103 lets chain B's write index follow chain A's, so a two-chain window's fetch starts as soon as chain A's
+  samples are in, while the word check still holds every chain B read until its word is written. Chain B's index
+  trails chain A's by about one sample, so the symbols leave up to that much earlier, and a two-chain window's
+  overflow abort comes up to one sample earlier. The data of every beat are unchanged. Beats leave a few cycles
+  earlier in seven of the twelve runs (8 cycles in ``resets``), and the bench cannot tell this from the up to 16
+  samples by which the block's windows may differ from the model's, so no test of ours catches it.
+* Mutant 106 keeps ``rho`` from the previous frame when it should be cleared at the end of the first division. In
+  the two-chain modes the last division writes ``rho`` before any use. In the one-chain modes chain B's entries of
+  H are zero, so rho multiplies only zeros, except in s^2 rho / det G. Its exponent never exceeds that of s^2 / det G,
+  since rho is at most 32767 in a scale of 2^15, and it enters only chain B's weights and a bound that chain A's
+  term dominates. No port changes in any reachable case.
 
 Cell estimate (``cells_estimate``)
 ----------------------------------
