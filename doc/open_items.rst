@@ -123,7 +123,7 @@ RTL.
   multipliers. The clear empties the bin pairing stage and the FFT in the same cycle, so no beat is offered in the
   cycle whose ``in_ready`` the mutant lowers. No port changes in any reachable case.
 * Mutant 97 drops the word check of ``word_ready`` in ``rtl/lrx_replay.sv``. A fetch starts only once the window's
-  chain A samples up to its last (241 of them for the signal fields) are written, and a two-chain window waits for
+  chain A samples are written (the first 241 of them for a signal-field window), and a two-chain window waits for
   chain B's as well. The rest of a signal-field window arrives at one sample every 14 cycles, while the fetch, paced
   by the FFT's one sample a cycle behind a four-word buffer, reaches the last word about 30 cycles after it is
   written. ``adc_a_clk`` runs throughout, and a FIFO A reset ends the frame and clears the FFT within a few cycles,
