@@ -19,6 +19,12 @@ the changed RTL, and coverage (98.58% of lines, 97.10% of branches) and mutants 
 the bench of commit 8177acc. Runs from r08 on take that RTL. The bench of commit 17b855a adds an exact check of LAST_SIGNAL and LAST_NOISE
 against a bit-exact model of the listen path, with no RTL change, and run r12 takes it.
 
+The RTL changed again for release 1.3, at commit c699f0c: the fine CFO estimate's 15-bit operands, which release 1.2
+put in by ECO, are the block's own, and nine defects seen at the ports are repaired (the wait for the end of the frame
+that L-SIG gives, the symbol counts of HT NDPs and HT short-GI frames, the short-GI back-off, the legacy weights' start,
+the signal beats at one multiplier, chain B's ring index, the end marker after an abort and the signal fields at low
+level). Run r17 takes that RTL. The bench, the cases and the documents changed after it, with no RTL change.
+
 .. list-table::
    :header-rows: 1
 
