@@ -1,6 +1,6 @@
-# ELECTRICAL REPAIRS OF A FUNCTIONAL ECO
-# Two repairs on the routed and extracted ECO database, for what sign-off's electrical and clocks items found on the
-# sixth round's database in run r16; every other cell and net stays as it is.
+# ELECTRICAL REPAIRS ON A ROUTED DATABASE
+# Two repairs on the routed and extracted database, for what sign-off's electrical and clocks items found on the ECO's
+# sixth round's database in run r16 and on release 1.3's database in run r17; every other cell and net stays as it is.
 #
 # Port buffers. The functional edit (flow/eco_function.tcl) joins a new cone to the routed design's net of the name
 # that the patched netlist reads, which for an input port is the port's own net, ahead of the buffer that the flow put
@@ -18,7 +18,7 @@
 # far registers to 49.6 ps at TT but left three Rect Only violations of the wide wire on M5, and double widths are
 # not among the widths that the layers' width tables allow, so the rule keeps the width.
 #
-# The stage stops before detailed routing like flow/eco.tcl with ECO_STOP=route, and that script's ECO_START=route
+# Without ECO_PREFIX only the clock nets are routed again. The stage stops before detailed routing like flow/eco.tcl with ECO_STOP=route, and that script's ECO_START=route
 # half routes it.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_ROOT)/flow/eco_common.tcl
@@ -30,7 +30,7 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set eco_name $::env(ECO_NAME)
 set eco_input $::env(ECO_INPUT)
-set prefix $::env(ECO_PREFIX)
+set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : ""}]
 set clock_slew_most $::env(ECO_CLOCK_SLEW_SS)
 
 eco_load $eco_input.odb $eco_input.spef $eco_input.spef
@@ -49,6 +49,7 @@ eco_step "fillers out, incremental global routing opened"
 set rerouted [dict create]
 set moved_pins {}
 foreach bterm [$block getBTerms] {
+    if {$prefix eq ""} break
     if {[$bterm getIoType] != "INPUT"} continue
     set net [$bterm getNet]
     if {$net == "NULL" || [$net isSpecial]} continue

@@ -46,7 +46,7 @@ route:
 final: route
 	$(ORFS) finish
 	$(ORFS) gds
-	$(MAKE) --no-print-directory eco eco2
+	$(MAKE) --no-print-directory eco eco2 eco3
 
 # ECO ON THE ROUTED DATABASE
 # The ECO runs once for each new 6_report.log. ORFS's report and GDS steps then rewrite the 6_final files from its
@@ -137,6 +137,42 @@ $(ECO2_DONE): $(ECO_DONE)
 	cat $(ECO_REPORTS)/6_eco2_changes.rpt $(ECO_REPORTS)/6_eco2_before.rpt $(ECO_FIGURES) > $(ECO_REPORTS)/6_eco2.rpt && \
 	cat $(ECO_REPORTS)/6_eco2.rpt && \
 	rm -f $(ECO2_STARTED) $(ECO2_PLACED) && touch $@
+
+# ELECTRICAL ROUND
+# Run r17's sign-off read 66.6 ps of clock slew at TT on three registers of u_combiner's MMSE engine, against a
+# limit of 60, where the flow's repairs had met every slew limit on their own estimate. The round routes each clock net
+# again at double spacing whose register clock pins exceed ECO_CLOCK_SLEW_SS at SS by the flow's extraction
+# (flow/eco_electrical.tcl); 63 ps at SS sits below 60 ps at TT by the ratio of the two corners on those pins.
+ECO3_PRE = $(FLOW_RESULTS)/6_eco3_pre
+ECO3_STARTED = $(FLOW_RESULTS)/6_eco3.started
+ECO3_PLACED = $(FLOW_RESULTS)/6_eco3_placed.done
+ECO3_DONE = $(FLOW_RESULTS)/6_eco3.done
+ECO3_RUN = $(ECO_RUN) ECO_NAME=6_eco3 ECO_INPUT=$(ECO3_PRE) ECO_TRIM=0
+ECO3_SLEW_SS = 63
+.PHONY: eco3
+eco3: $(ECO3_DONE)
+
+$(ECO3_DONE): $(ECO2_DONE)
+	if [ ! -f $(ECO3_STARTED) ]; then \
+		for kind in odb spef gds sdc v def; do cp $(FLOW_RESULTS)/6_final.$$kind $(ECO3_PRE).$$kind || exit 1; done; \
+		rm -f $(ECO3_PLACED) && touch $(ECO3_STARTED); \
+	fi; \
+	if [ ! -f $(ECO3_PLACED) ]; then \
+		$(ECO3_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_electrical.tcl ECO_CLOCK_SLEW_SS=$(ECO3_SLEW_SS) \
+			RUN_LOG_NAME_STEM=6_eco3 ECO_STOP=route && touch $(ECO3_PLACED) || exit 1; \
+	fi; \
+	if [ -n "$(ECO_STOP)" ]; then echo "eco3: stopped before detailed routing, the round is not complete"; exit 1; fi; \
+	$(ECO3_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco3_route ECO_START=route || exit 1; \
+	cp $(ECO3_PRE).sdc $(FLOW_RESULTS)/6_1_fill.sdc && \
+	$(ORFS) NUM_CORES=$(ECO_CORES) do-6_report do-gds && \
+	cp $(ECO3_PRE).sdc $(FLOW_RESULTS)/6_final.sdc && \
+	$(ECO_MEASURE) RUN_LOG_NAME_STEM=6_eco3_after_func CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef \
+		CHECK_SDC= ECO_LABEL="after electrical round, func with shift budgets" && \
+	$(ECO_MEASURE) RUN_LOG_NAME_STEM=6_eco3_after_shift CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef \
+		CHECK_SDC=$(CURDIR)/$(SHIFT_SDC) ECO_LABEL="after electrical round, shift" && \
+	cat $(ECO_REPORTS)/6_eco3_changes.rpt $(ECO_REPORTS)/6_eco3_before.rpt $(ECO_FIGURES) > $(ECO_REPORTS)/6_eco3.rpt && \
+	cat $(ECO_REPORTS)/6_eco3.rpt && \
+	rm -f $(ECO3_STARTED) $(ECO3_PLACED) && touch $@
 
 # CI: through global placement, then constraints, macros and supplies on the placed database
 ci-place: global-place
