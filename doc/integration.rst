@@ -395,16 +395,10 @@ All figures are from the release database of run r09 after its two ECO rounds an
 What was not checked
 --------------------
 
-- Release 1.2 is signed off: ``signoff run --release`` on the fine CFO precision ECO's routed database of run r16
-  ended ``SIGNOFF PASS`` with 30 checks passed, and its views come from that database (``make release``, in
-  ``build/views/cfo``). The figures of this note were measured on the release database of run r09 (release 1.0,
-  not signed off) and not again on release 1.2. ``signoff/pending`` lists the project's own misses, none of them a
-  sign-off check: the cell estimate, the bench time, the long frames of the frozen design and the time of ``make
-  signoff`` (``doc/open_items.rst``).
-- The fine CFO estimate of release 1.1 drifts over long frames: it misses the residual carrier offset that the
-  specification now states (35 Hz worst, 15 Hz RMS against the model), at 180.9 Hz RMS and 435.7 Hz worst at -18 dB
-  input level, because of its 9-bit operands (``runs/long_frame_study.rst``). The fine CFO precision ECO, which meets
-  the figure, is release 1.2, signed off in run r16 (``runs/r16_cfo_signoff.rst``).
+- Release 1.3 is run r17's routed database (``runs/r17_release_1_3.rst``). Its whole sign-off run's verdict and the
+  views are given in the README, and the figures of this note were measured on the release database of run r09
+  (release 1.0) and not again since. ``signoff/pending`` lists the project's own misses, none of them a sign-off check:
+  the cell estimate and the bench time (``doc/open_items.rst``, which also lists the known limits of the block).
 - Timing through the SRAM macros rests on typical-only Liberty views with a 10% derate, so it is an estimate at SS and
   FF. The macros' power is their Liberty power plus 3 mW each.
 - Sign-off timed SS, TT and FF with one set of parasitics, since ASAP7 has one extraction model, so no RC corner was

@@ -143,8 +143,8 @@ RTL.
 Cell estimate (``cells_estimate``)
 ----------------------------------
 
-Best figure: 149,093 logic cells at ``COMB_CMULS`` 2 (run r08f, sign-off ``size``) against the specification's
-estimate of 50,000. Sign-off ``size`` passes against its limit of 300,000.
+Best figure: 153,400 logic cells at ``COMB_CMULS`` 2 (run r17, sign-off ``size``; release 1.1: 149,093 in run r08f)
+against the specification's estimate of 50,000. Sign-off ``size`` passes against its limit of 300,000.
 
 .. list-table::
    :header-rows: 1
@@ -176,8 +176,8 @@ Bench time (``bench_time``)
 ---------------------------
 
 Best figure: 43 s for the twelve runs in the whole sign-off run of run r11 (commit 7a40e38), against the 40 s aimed
-at; 64 s in the CI run of commit e96a8a1, 84 s in the whole sign-off run of the release run r09, and 127 s in its
-``--release`` run, each beside the run's other checks.
+at. Release 1.3's runs hold 441,864 samples against 317,920 before its repairs and the frames for the mutant
+survivors, and took 92 s in run r17's whole sign-off run (the bench item 132 s, beside the own checks).
 
 One attempt was made, in commit 27e569a: each run ends when the status register shows listening rather than 25 us
 after its last sample (2,731 us simulated over the twelve runs against 2,831 us). The runs took 111 s at commit
@@ -252,50 +252,17 @@ Each was found by a probe or by reading the RTL, and none is covered by a bench 
 - Behind an echo of 0.8 at 12 samples the detector can be up to 36 samples late, beyond the 32-sample back-off, and
   the model's cases do not hold such frames.
 
-Fine CFO precision ECO (``cfo_eco_setup``, closed) and the time of ``make signoff`` (``signoff_time``)
------------------------------------------------------------------------------------------------------
+Fine CFO precision ECO (``cfo_eco_setup``, closed) and the time of ``make signoff`` (``signoff_time``, closed)
+-------------------------------------------------------------------------------------------------------------
 
-Best figure: signed off. ``signoff run --release`` on the seventh round's database (run r16, commit 1147a5e)
-ended::
+Release 1.2 put the fine CFO estimate's 15-bit operands in by a functional ECO on release 1.1's routed database, signed
+off in run r16 (``SIGNOFF PASS lrx_top-cfo: 30 passed``). It took seven routing rounds of 40 to 45 minutes, so ``make
+signoff`` of both configurations took about ten hours, over a session of about five and a half, and the release was
+made over two sessions. The first round missed setup by 262.2 ps, on operand paths through a copy of the pair buffer's
+read multiplexer that the patched netlist read directly, and each later round's repair saw its new nets without wires.
 
-    SIGNOFF PASS lrx_top-cfo: 30 passed; not applicable: antenna, rebuilt, levels, faults
-
-The row ``cfo_eco_setup`` is closed. What stays open is the time: ``make signoff`` of both configurations from a
-clean checkout does not fit a session (below), so release 1.2 was made from runs of the committed files over two
-sessions on one ``build/`` that started empty (runs r15 and r16), not by one ``make signoff``.
-
-The first sign-off of the ECO, on its sixth round's database (run r16), ended SIGNOFF FAIL on two checks that the
-rounds' own measurements do not make: a new cell of the cone loaded the input port ``core_rst_n`` ahead of its buffer
-(``electrical``, ``port_buffers``; the edit joins a cone to the routed net of the name that the patched netlist reads,
-which for a port is the port's own net), and a clock leaf net of ``u_combiner``, which no round changed but the
-routers moved as a neighbour, gave three registers 61.4 ps of clock slew at TT against 60 (``clocks``). A seventh
-round (``flow/eco_electrical.tcl``) moves such loads behind the port buffers and routes such clock nets again at
-double spacing; the edit itself still joins to the port's net, which the next rebuild of the ECO should change in
-``flow/eco_function.tcl`` (it makes every round run again).
-
-Cause of the rounds. The first round puts the resynthesized cones in with their nets unwired and misses setup by
-262.2 ps after extraction, on the operand paths through a copy of the pair buffer's read multiplexer, which the
-patched netlist reads directly. The repairs of later rounds see the new nets without wires, and the extraction takes
-back 30 to 55 ps each time, so sizing took 15.4 and 8.8 ps a round; a register VT swap and useful skew (round 5) and a
-hold round (6) closed it.
-
-Time. ``make signoff`` has to build the base, the ECO and both sign-offs in one session of about five and a half
-hours. Measured on this machine in run r15: the base to GDS with its two ECO rounds 3 h 11 min; the ECO's edits 10
-min; each later round 40 to 45 minutes, of which detailed routing takes about 25 (the router's first iteration works
-over the whole die and peaks at 42 GB, however few nets changed), the flow's report and extraction step, the GDS and
-two timing measurements most of the rest; each sign-off run about 40 minutes, and the base's sign-off cannot run
-beside a detailed routing for memory (run r14). With six rounds that is about nine hours, and the seventh round of
-run r16 adds another 45 minutes. Run r16 measured rounds 4 to 6 at 40 to 41 minutes each, the ECO's sign-off at 40
-minutes and the base's at 31, and ran the base's sign-off beside the seventh round's edits with that round's detailed
-routing held stopped until it ended.
-
-Attempts on the time:
-
-- Detailed routing with held nets (run r15, reverted): the routed nets away from the change held as special nets, so
-  that the router would route only the changed ones. It took as long and as much memory as the whole-design routing
-  (24.4 against 25.0 minutes, 40.8 against 41.4 GB) on the base's first ECO round.
-
-Next: fewer rounds, by removing the cause of the first round's miss (keep one copy of the pair buffer's read
-multiplexer, so that the cones end at its outputs) and by taking the register VT swap into the first repair round,
-where it needs no wires; skipping the GDS and the full report in the rounds that are not the last; and joining the
-cones behind the port buffers in the edit, which makes the seventh round's first repair unneeded.
+Release 1.3 takes the 15-bit operands into the RTL, with the repairs of nine defects, and lays the block out in one
+run (run r17). ``make final`` took 2 h 39 min with one ECO round (+23.2 ps setup and +1.3 ps hold by the flow's
+extraction), the whole sign-off run SIGNOFF_MINUTES minutes and ``make own-checks`` 9 minutes beside it, so the steps
+of ``make signoff`` took TOTAL_TIME from an empty ``build/``. They ran as those three commands, not as one ``make
+signoff``; the sign-off run added ``--record``. The ECO's files stay in the tree and run at commit 1147a5e.

@@ -1,0 +1,99 @@
+r17 release 1.3: the fine CFO estimate in the RTL and nine repairs, laid out in one run
+=====================================================================================
+
+Run r17 builds release 1.3 with ``make final`` from an empty ``build/`` on a new machine, at commit c699f0c. Its RTL
+holds the fine CFO estimate's 15-bit cross-product operands, which release 1.2 put in by ECO, and the repairs of nine
+defects seen at the ports. The flow, constraints and thread counts are those of release 1.1 (8 threads, 12 for global
+and detailed routing and the ECO, under jemalloc).
+
+RTL changes
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Defect at the ports
+     - Cause
+     - Repair
+     - Bench run that failed before and passes after
+   * - A failed or unsupported HT or VHT frame was detected again on its own HT-STF or VHT-STF and gave a second report
+     - the block listened again one cycle after the decision not to go on
+     - after any end of a frame whose L-SIG passed, the block waits for the end that L-SIG gives (frame state 9)
+     - ``formats``, ``sigerr`` (one report for each frame whose L-SIG passed)
+   * - ``COMB_CMULS`` 1: every legacy frame aborted by the ring overflow
+     - a legacy frame's weights started at the decision
+     - they start when L-SIG passes; a legacy frame keeps at most 613 samples of the 1,000
+     - ``formats`` at ``COMB_CMULS`` 1 (``make bench-cmuls1``)
+   * - ``COMB_CMULS`` 1: the wake request up to 686 cycles after the last SIG2 sample
+     - the combiner held every beat for a cycle, signal beats too
+     - only LTF and data beats are held; worst 432 cycles
+     - ``escalate`` at ``COMB_CMULS`` 1
+   * - A frame lost as backpressure when chain B opened within a few cycles of the first LTF window
+     - chain B's ring distance read the index an earlier live frame had left
+     - chain B's index and tests wait for its first word of the wake
+     - ``wake`` (acknowledge stepped over the liveness check)
+   * - L-SIG lost at -18 dB and below
+     - fixed rounding of the signal-field operands; weights from a noise sum near zero
+     - operands shifted to each frame's L-LTF level; a noise floor of 64 in the weights
+     - ``levels`` (VHT 80 at -18 and -20 dB), ``make exact`` (snr)
+   * - An HT NDP got one data symbol
+     - the symbol count started at 1
+     - zero symbols give no beat
+     - ``formats``
+   * - Short-GI data symbols windowed at the start of their guard interval
+     - the 32-sample back-off of long GI
+     - 16 samples from the first LTF on
+     - ``cfo`` (five short-GI frames with bins checked)
+   * - The held beats of an aborted symbol ran into the next frame
+     - no end of the symbol in flight
+     - one end-marker beat with ``dm_last`` after the held beats
+     - ``backpressure``, ``stall`` (demapper framing)
+   * - An HT short-GI frame of 9, 19, 29 ... symbols got one more
+     - the count came from the L-SIG duration
+     - the count comes from HT-SIG's LENGTH, MCS and STBC
+     - ``sigerr``
+
+Each bench check failed on the RTL of commit cb75a37 and passed on commit c699f0c, run by the quick Verilator build
+that ``model/long_frame.py`` uses; the twelve runs, ``make exact`` and ``make fourstate`` passed on the merged RTL
+before the run started. The bench, cases and documents changed after commit c699f0c without an RTL change: the
+restored one-report check, frames for four mutant survivors (``doc/open_items.rst``), a unit check of ``lrx_cmul``
+and the figure lines in sign-off's form.
+
+Flow
+----
+
+``make final`` ran from 22:51 to 01:30, 2 h 39 min (run r15: 3 h 11 min for release 1.1, whose ECO took two rounds).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - r17
+     - r15 (release 1.1)
+   * - Synthesis to detailed placement
+     - 21 min; 162,573 cells synthesized (158,104 in run r12)
+     - 19 min
+   * - Clock tree
+     - 9 min; repair at 50 ps setup margin left setup at +50.0 ps and hold at +10.0 ps on the placement estimate,
+       1,924 hold buffers
+     - 6 min
+   * - Global routing
+     - 15 min; 0 overflow, 20.99% of resources, 1,034,636 um; repair left setup at +43.8 ps on the estimate (81
+       endpoints under the 50 ps margin) with 367 buffers and 1,043 resized cells, and inserted 357 hold buffers
+     - 13 min
+   * - Detailed routing
+     - 51 min, 44.6 GB peak, 0 violations after seven iterations (36,401 after the first)
+     - 46 min, 43.0 GB
+   * - Extraction, before the ECO
+     - setup +24.2 ps at SS, hold +4.1 ps at FF
+     -
+   * - ECO round 1
+     - 11 cells added, 10 resized, 1 moved, 63 nets; detailed routing 29.4 min, 42.0 GB, 0 violations; setup +23.2 ps,
+       hold +1.3 ps at FF
+     - 3 added, 10 resized; hold -27.4 ps
+   * - ECO round 2
+     - not run: no setup or hold miss after the first round
+     - 12 cells added; hold +5.2 ps
+
+The figures are the flow's own extraction (``6_eco_figures.rpt``). The shift mode met setup by +2,851.2 ps and hold by
++1.3 ps at FF after the ECO.
