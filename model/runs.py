@@ -68,6 +68,7 @@ def link(snr, seed, **options):
 LOW_LEVEL_WRITES = [(0x00C, 0x0008_20B4)]     # DETECT minimum energy 8
 WAKE_WRITES = [(0x004, 0x0000_0007), (0x014, 0x0000_00C8)]   # force_wake, SETTLE 200
 BOUNDARY_ACK_CYCLES = (4761, 4762, 4760)
+BRACKET_ACK_CYCLES = (4748, 4774)
 
 # signal fields beyond the block, written over HT-SIG or VHT-SIG-A: (first bit, width, value)
 HT_MCS_17 = ((0, 7, 17),)
@@ -149,6 +150,13 @@ RUNS = [
         Run("wake_boundary", 74, [
             Entry(vht(40, 3, data=2), link(35, 740 + k, taps="flat"), ack_cycles=cycles)
             for k, cycles in enumerate(BOUNDARY_ACK_CYCLES)
+        ], register_writes=WAKE_WRITES),
+        # An acknowledge raised on a clock edge is taken on that edge or the next, and the liveness check moves by
+        # a cycle with the phase of the ADC clock, so a netlist's boundary may lie a cycle or two away from the
+        # RTL's. These frames stand 13 cycles before and after it, so that one goes live and one falls back.
+        Run("wake_bracket", 75, [
+            Entry(vht(40, 3, data=2), link(35, 750 + k, taps="flat"), ack_cycles=cycles)
+            for k, cycles in enumerate(BRACKET_ACK_CYCLES)
         ], register_writes=WAKE_WRITES),
     ]),
     Run("stall", 8, [

@@ -361,6 +361,8 @@ module lrx_tb;
               adc_b_run = 1'b1;
             end
             begin
+              // The acknowledge changes on the edge that samples it. Verilator runs this assignment as a blocking
+              // one, so the RTL takes it on that edge and the netlist's pin register on the next.
               repeat (int'(frame_word(frame, 13))) @(posedge core_clk);
               rf_wake_ack <= 1'b1;
             end
@@ -1028,7 +1030,8 @@ module lrx_tb;
 
     if (test == "backpressure" && offers_while_held == 0) fail("dm_valid never rose while dm_ready was low");
 
-    // The acknowledge steps must fall on both sides of the liveness check, or they no longer test its boundary
+    // The acknowledge steps must fall on both sides of the liveness check, or they no longer test its boundary.
+    // Two frames 13 cycles either side of it keep that true where the sampling edge moves by a cycle or two.
     begin
       int stepped;
       int fell_back;
