@@ -317,6 +317,12 @@ falls, ``STATUS.fallback`` sets, and the frame is received on chain A alone from
 number of streams. An acknowledge that rises after this point is ignored, and the next request waits for it to fall.
 ``rf_wake_req`` falls at the end of the frame.
 
+``rf_wake_ack`` is taken by one register on ``core_clk``, and SETTLE counts from the first edge that registers it high,
+so an acknowledge that changes on a ``core_clk`` edge may be seen on that edge or the next. The cycle of the liveness
+check, counted from the rise of ``rf_wake_req``, can also move by one with the phase of the ADC clock against
+``core_clk``. The acknowledge time at which a frame turns from live to fallback is therefore defined only to one or two
+cycles, and the frame arrives whole either way.
+
 A frame that falls back keeps its symbol count and window timing, and its beats carry the one-stream equalization of
 chain A in stream 0, with the estimate and noise of chain A's first LTF symbol. Stream 1 carries zero with a gain of 0.
 For a frame of two space-time streams that estimate is the sum of both streams' channels (the first column of P), so

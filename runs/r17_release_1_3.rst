@@ -97,3 +97,42 @@ Flow
 
 The figures are the flow's own extraction (``6_eco_figures.rpt``). The shift mode met setup by +2,851.2 ps and hold by
 +1.3 ps at FF after the ECO.
+
+First sign-off run
+------------------
+
+``signoff run signoff/lrx_top.toml --record --out build/signoff/lrx_top`` ran from 01:30 to 02:12 on the sources of
+commit 56676ef, beside ``make own-checks`` (exit status 0, 9 minutes), and renewed ``runs/signoff.csv``::
+
+    SIGNOFF FAIL lrx_top (not signed off): 26 passed; failed: gatesim, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``slack``
+     - 42 of 42: setup +23.2 ps at SS, hold +1.3 ps at FF, over both modes and all three corners
+   * - ``clocks``
+     - 26 of 28: ``slew/func/TT`` and ``slew/shift/TT`` 66.6 ps (at most 60) at
+       ``u_combiner.u_mmse.res_wide[6][3]``, 3 of 18,551 register clock pins over, all on
+       ``clknet_leaf_436_core_clk_regs`` (70.5 to 70.8 ps at SS by the flow's extraction)
+   * - ``gatesim``
+     - 23 of 24: ``final/test=wake`` fails from every start, "3 of the 3 frames with a set acknowledge time lost the
+       wake before their first beat"; the synthesized netlist and the RTL pass it
+   * - ``bench``, ``coverage``, ``mutants``
+     - 18 of 18 (runs 92 s); 98.79% of lines and 96.84% of branches; 27 of 30 and 16 of 20 in control
+   * - ``equiv``, ``rtl``
+     - 6 of 6; 7 of 7, with 398 of 57,886 compare points on random cycles
+   * - ``size``
+     - 153,400 logic cells (162,561 synthesized)
+   * - ``drc``, ``lvs``, ``routing``, ``electrical``
+     - pass (no judged DRC marker on 112 of 560 windows; no open or short among 165,452 nets; 0 rule violations; no
+       slew or capacitance over the limits)
+   * - ``power``, ``ir``
+     - 85.87 mW at TT; static drop 1.57% on VDD, 1.40% on VSS
+
+The clock slew repeats what release 1.2's sixth ECO round met (review row R34): the flow's repairs met every slew limit
+that it checks (0 pins over in its own measurement), while sign-off holds register clock pins to 60 ps at TT, and this
+leaf net's far registers came out above that. The electrical round of release 1.2 (``flow/eco_electrical.tcl``) is now a stage of the
+base flow (``make eco3``).
