@@ -249,6 +249,9 @@ Each was found by a probe or by reading the RTL, and none is covered by a bench 
   (``runs/detect_study.rst``).
 - In the cycle of an abort, ``pipe_clear`` is still a register stage away, so a beat from the combiner may enter the
   output stage in that cycle, ahead of the marker. Read from the RTL, not run.
+- The model's self-check (``model/test_model.py``, not in CI) passes 207 of 209 items: the two frames of ``escalate``
+  behind the echo 12 samples late are detected 25 and 28 samples late, beyond the 24 samples that the bin tolerance
+  covers, so their bins are not checked.
 - Behind an echo of 0.8 at 12 samples the detector can be up to 36 samples late, beyond the 32-sample back-off, and
   the model's cases do not hold such frames.
 
@@ -263,6 +266,31 @@ read multiplexer that the patched netlist read directly, and each later round's 
 
 Release 1.3 takes the 15-bit operands into the RTL, with the repairs of nine defects, and lays the block out in one
 run (run r17). ``make final`` took 2 h 39 min with one ECO round (+23.2 ps setup and +1.3 ps hold by the flow's
-extraction), the whole sign-off run SIGNOFF_MINUTES minutes and ``make own-checks`` 9 minutes beside it, so the steps
-of ``make signoff`` took TOTAL_TIME from an empty ``build/``. They ran as those three commands, not as one ``make
-signoff``; the sign-off run added ``--record``. The ECO's files stay in the tree and run at commit 1147a5e.
+extraction), and the electrical round that its first sign-off run called for added 47 minutes; the whole sign-off run
+takes about 42 minutes and ``make own-checks`` 9 minutes beside it. The steps of ``make signoff`` therefore take about
+4 h 10 min from an empty ``build/``. In run r17 they ran as separate commands, not as one ``make signoff``, and the
+sign-off runs added ``--record`` and ``--release``. The ECO's files stay in the tree and run at commit 1147a5e.
+
+Clock slew of one leaf net (``lrx_top:clocks``)
+-----------------------------------------------
+
+Best figure: 62.9 ps of clock slew at TT on three registers of ``clknet_leaf_436_core_clk_regs`` (``u_combiner``'s
+multiplier and MMSE result registers), against 60, in run r17's release run; 3 of 18,551 register clock pins are over.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Attempt
+     - Result
+   * - r17, first sign-off run
+     - the flow's clock tree and repairs, which met every slew limit they check
+     - 66.6 ps at TT (70.5 to 70.8 ps at SS by the flow's extraction)
+   * - r17, ``make eco3``
+     - the leaf net routed again at double spacing at the layers' own width (``flow/eco_electrical.tcl``)
+     - 62.9 ps at TT
+
+Cause, read from the figures and not traced further: double spacing took only 3.7 ps off, so most of the slew comes
+from the net's length and load behind its driver rather than from coupling. Release 1.2's double-width try reached 49.6 ps on a similar net but left Rect Only
+violations on M5, and double widths are outside the layers' width tables. Next: a stronger clock buffer on the leaf, or
+a second buffer for its far registers, in the electrical round, then one routing round and a sign-off run.

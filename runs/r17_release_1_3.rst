@@ -136,3 +136,56 @@ The clock slew repeats what release 1.2's sixth ECO round met (review row R34): 
 that it checks (0 pins over in its own measurement), while sign-off holds register clock pins to 60 ps at TT, and this
 leaf net's far registers came out above that. The electrical round of release 1.2 (``flow/eco_electrical.tcl``) is now a stage of the
 base flow (``make eco3``).
+
+Electrical round and the bench's acknowledge steps
+--------------------------------------------------
+
+``make eco3`` (commit c1afd75) ran ``flow/eco_electrical.tcl`` on the routed database without ``ECO_PREFIX``, so only
+its clock part acted. Three register clock pins exceeded 63 ps at SS by the flow's extraction, all on
+``clknet_leaf_436_core_clk_regs`` (``u_combiner.g_unit[1].u_cmul.y_reg[3][0]`` 70.5 ps, ``u_combiner.u_mmse.res_w[1][2]``
+and ``res_wide[6][3]`` 70.8 ps), and that net was routed again at double spacing at the layers' own width. A first
+start of the round's detailed routing, held stopped beside the sign-off run, ended on a hangup and was started again
+from its saved database after the sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Changes
+     - Detailed routing
+     - Setup at SS
+     - Hold at FF
+   * - ECO round 1 (``make eco``)
+     - 11 added, 10 resized, 1 moved, 63 nets
+     - 29.4 min, 42.0 GB, 0 violations
+     - +23.2 ps
+     - +1.3 ps
+   * - electrical round (``make eco3``)
+     - 1 clock net spaced, 1 net rerouted
+     - 26.7 min, 42.0 GB, 0 violations
+     - +23.0 ps
+     - +2.5 ps
+
+The round took 42 minutes, so ``make final`` now takes about 3 h 26 min from an empty ``build/``.
+
+The gate-level ``wake`` failure was the bench's own race (commit 42b5647). The RF controller model raised
+``rf_wake_ack`` on the ``core_clk`` edge that samples it, and Verilator runs that nonblocking assignment in an initial
+block as a blocking one, so the RTL's input register took it on that edge and the netlist's, clocked through the tree,
+on the next. A probe on both builds measured the acknowledge seen one cycle later on the netlist for every frame, and
+one liveness check one cycle later as well; no frame was aborted on either. Two more frames, with the acknowledge 13
+cycles before and after the boundary, make the straddle check hold on both, and it still fails with all five steps
+moved 60 cycles to either side. The three boundary frames and their samples are unchanged.
+
+Release run
+-----------
+
+``signoff run signoff/lrx_top.toml --release --out build/signoff/release_base`` ran on the electrical round's database
+from 02:48 to 03:27 on the sources of commit f3056f0, beside ``make own-checks`` (exit status 0 again; insertion
+287.1 ps at SS and 198.4 ps at FF, skew of ``other`` 43.6 and 31.0 ps, every group within 13.5 ps)::
+
+    SIGNOFF FAIL lrx_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``gatesim`` passed 24 of 24 with the bench of commit 42b5647. ``clocks`` failed on the same three registers at 62.9 ps
+at TT (66.6 ps before the round), so release 1.3 is not signed off, and ``signoff/pending`` lists the item as
+``lrx_top:clocks`` (``doc/open_items.rst``). Not done in this run for want of time: another electrical round on the
+leaf net's drive, the sign-off after it, and the views of release 1.3.

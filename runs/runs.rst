@@ -265,3 +265,15 @@ level). Run r17 takes that RTL. The bench, the cases and the documents changed a
      -
      -
      - ``detect_study.rst``
+   * - r17 release 1.3: the fine CFO estimate in the RTL, nine repairs, one run from an empty build/
+     - c699f0c
+     - make final with one ECO round; first sign-off FAIL (gatesim wake, clock slew 66.6 ps at TT); electrical round;
+       release run on its database: SIGNOFF FAIL, 28 passed, clocks failed (62.9 ps at TT against 60)
+     - +23.0 (sign-off)
+     - 0
+     - +2.5 at FF (sign-off)
+     - 0
+     - 0 after each round
+     - 165,460
+     - 21,314.6
+     - ``r17_release_1_3.rst``
