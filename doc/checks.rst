@@ -293,8 +293,11 @@ master that the kit lacks, when no register of the unit may take a later clock, 
 route; it writes what it saw and did to ``6_cfo5_skew.rpt`` (each candidate's setup in and out and hold at FF, each
 chain with its stages and the group's slack and clock arrival before and after, the swapped registers).
 ``flow/eco_electrical.tcl`` stops when an input port with new loads has no buffer or more than one, when a register
-clock pin over the slew has no net, when it finds nothing to repair, and when a changed net has no global route; it
-names each pin that it moves and each clock net that it routes again in its log. The project's clock report reads
+clock pin over the slew has no net, when such a pin's clock net has other than one driver, a driver that is not a
+buffer or a buffer without an input net, when every register pin of the net is over (a split would only move the
+net), when it finds nothing to repair, and when a changed net has no global route; it names each pin that it moves,
+each clock buffer that it adds with its place before and after legalization, and each net that it routes again in
+its log. The project's clock report reads
 arrivals, not slew: the clock slew limit is sign-off's ``clocks`` check alone (review row R34).
 
 Surviving mutants at the ports

@@ -11,15 +11,17 @@
 #
 # Clock slew. Detailed routing of the rounds also rerouted unchanged neighbours, among them a leaf net of the clock
 # tree whose far registers then read 61.4 ps of clock slew at TT in sign-off, against a limit of 60 (57.7 ps on the
-# release 1.1 database). Each clock net that drives a register clock pin whose slew at SS, by the flow's extraction,
-# exceeds ECO_CLOCK_SLEW_SS (ps) is routed again, on the clock layers from M5 up that the flow sets before global
-# routing, with double spacing at the layers' own width. Clock-gate inputs are not counted: the block's worst, on a
-# macro's clock gate, is the same before and after the ECO. A first try at double width as well (run r16) brought the
-# far registers to 49.6 ps at TT but left three Rect Only violations of the wide wire on M5, and double widths are
-# not among the widths that the layers' width tables allow, so the rule keeps the width.
+# release 1.1 database), and 66.6 ps on run r17's. On run r17's database that leaf net, clknet_leaf_436_core_clk_regs,
+# drives twelve registers within 4 um of its buffer and three 24 um away, and its route to those three climbs 26 um
+# north and comes back on M3 and M4: 3.0 kOhm from the buffer to them, against 0.2 to 0.4 kOhm to the near twelve,
+# so the near pins read 19 to 22 ps at TT and the far three 62.5 to 62.9 ps. Routing the net again at double spacing
+# (run r17) took 3.7 ps off, and double width as well (run r16) left three Rect Only violations of the wide wire on
+# M5, double widths not being among the widths that the layers' width tables allow. So the cause is the far pins'
+# distance and route, not the wire's rule, and the repair below gives the pins over the limit a buffer of their own.
+# Clock-gate inputs are not counted: the block's worst, on a macro's clock gate, is the same before and after the ECO.
 #
-# Without ECO_PREFIX only the clock nets are routed again. The stage stops before detailed routing like flow/eco.tcl with ECO_STOP=route, and that script's ECO_START=route
-# half routes it.
+# Without ECO_PREFIX only the clock repair is made. The stage stops before detailed routing like flow/eco.tcl with
+# ECO_STOP=route, and that script's ECO_START=route half routes it.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_ROOT)/flow/eco_common.tcl
 
@@ -94,7 +96,12 @@ if {![llength $moved_pins]} { puts "eco_electrical: no new cell loads an input p
 eco_step "loads moved behind the port buffers"
 
 # CLOCK NETS OVER THE SLEW
-set slow_clock_nets [dict create]
+# Each clock net with register clock pins over ECO_CLOCK_SLEW_SS at SS is split: a second buffer of the driver's cell,
+# placed at the centroid of the pins over the limit and fed from the driver's own input net, takes those pins over on
+# a net of its own, so that they sit one buffer level down from the tree's root as before. The old net keeps its other
+# pins, and the feeding net, the old net and the new one are routed again. Only the new buffer is legalized; every
+# other cell is locked.
+set far_pins [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[string match ICG* [[$inst getMaster] getName]]} continue
@@ -105,15 +112,81 @@ foreach pin [get_pins -hierarchical */CLK] {
     if {$net == "NULL"} { error "eco_electrical: [$inst getName]/CLK has no net" }
     puts [format "eco_electrical: %s/CLK clock slew %.1f ps at SS, over %s, on %s" [$inst getName] $slew \
         $clock_slew_most [$net getName]]
-    dict set slow_clock_nets [$net getName] 1
+    dict lappend far_pins [$net getName] $iterm
 }
-if {[dict size $slow_clock_nets]} {
-    create_ndr -name eco_clock_spaced -spacing {*2} -width {*1}
-    foreach name [dict keys $slow_clock_nets] {
-        assign_ndr -ndr eco_clock_spaced -net $name
-        dict set rerouted $name 1
-        puts "eco_electrical: $name routed again at double spacing"
+set split_buffers {}
+dict for {name iterms} $far_pins {
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend driver [$iterm getInst] }
     }
+    if {[llength $driver] != 1} { error "eco_electrical: clock net $name has [llength $driver] drivers" }
+    set driver [lindex $driver 0]
+    if {![get_property [sta::find_instance [$driver getName]] is_buffer]} {
+        error "eco_electrical: clock net $name is driven by [$driver getName], which is not a buffer"
+    }
+    set feed ""
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} { set feed [$iterm getNet] }
+    }
+    if {$feed == "" || $feed == "NULL"} { error "eco_electrical: buffer [$driver getName] has no input net" }
+    if {[llength $iterms] == [llength [$net getITerms]] - 1} {
+        error "eco_electrical: every register pin of $name is over the slew; a split would only move the net"
+    }
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] ix iy
+        incr x $ix
+        incr y $iy
+    }
+    set x [expr {$x / [llength $iterms]}]
+    set y [expr {$y / [llength $iterms]}]
+    set master [$driver getMaster]
+    set buffer [odb::dbInst_create $block $master [$driver getName]_far]
+    $buffer setOrient R0
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set far_net [odb::dbNet_create $block ${name}_far]
+    $far_net setSigType CLOCK
+    foreach mterm [$master getMTerms] {
+        set sig [$mterm getSigType]
+        if {$sig == "POWER" || $sig == "GROUND"} continue
+        if {[$mterm getIoType] == "INPUT"} { [$buffer findITerm [$mterm getName]] connect $feed }
+        if {[$mterm getIoType] == "OUTPUT"} { [$buffer findITerm [$mterm getName]] connect $far_net }
+    }
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $far_net
+    }
+    lappend split_buffers $buffer
+    dict set rerouted [$feed getName] 1
+    dict set rerouted $name 1
+    dict set rerouted [$far_net getName] 1
+    puts [format "eco_electrical: %d register pins of %s moved to %s, driven by %s (%s) at (%.2f, %.2f) from %s" \
+        [llength $iterms] $name [$far_net getName] [$buffer getName] [$master getName] \
+        [expr {$x / 1000.0}] [expr {$y / 1000.0}] [$feed getName]]
+}
+if {[llength $split_buffers]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $split_buffers $inst] >= 0} continue
+        if {[$inst getPlacementStatus] != "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    set padding 0
+    if {[env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT]} { set padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) }
+    set_placement_padding -global -left $padding -right $padding
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+    foreach buffer $split_buffers {
+        lassign [$buffer getLocation] bx by
+        puts [format "eco_electrical: %s legalized at (%.2f, %.2f)" [$buffer getName] [expr {$bx / 1000.0}] [expr {$by / 1000.0}]]
+    }
+    global_connect
 }
 eco_step "clock nets over the slew"
 if {![dict size $rerouted]} { error "eco_electrical: nothing to repair" }
@@ -122,18 +195,19 @@ file delete $reports/${eco_name}_judged.rpt
 eco_figures "after electrical repairs, changed nets without wires" $reports/${eco_name}_judged.rpt
 
 # CHANGES
-puts [format "eco: 0 cells added, 0 resized, 0 moved, 0 removed, %d pins moved, %d clock nets spaced, %d nets to reroute" \
-    [llength $moved_pins] [dict size $slow_clock_nets] [llength $rerouted]]
+puts [format "eco: %d cells added, 0 resized, 0 moved, 0 removed, %d pins moved, %d clock nets split, %d nets to reroute" \
+    [llength $split_buffers] [llength $moved_pins] [dict size $far_pins] [llength $rerouted]]
 set changes [open $results/${eco_name}_changes.txt w]
+foreach buffer $split_buffers { puts $changes "added [$buffer getName]" }
 foreach name $rerouted { puts $changes "rerouted $name" }
 close $changes
 set summary [open $reports/${eco_name}_changes.rpt w]
-puts $summary [format "cells added     %6d" 0]
+puts $summary [format "cells added     %6d" [llength $split_buffers]]
 puts $summary [format "cells resized   %6d" 0]
 puts $summary [format "cells moved     %6d" 0]
 puts $summary [format "cells removed   %6d" 0]
 puts $summary [format "pins moved      %6d" [llength $moved_pins]]
-puts $summary [format "clock nets spaced %4d" [dict size $slow_clock_nets]]
+puts $summary [format "clock nets split %5d" [dict size $far_pins]]
 puts $summary [format "nets rerouted   %6d" [llength $rerouted]]
 close $summary
 

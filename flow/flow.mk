@@ -136,13 +136,15 @@ $(ECO2_DONE): $(ECO_DONE)
 		CHECK_SDC=$(CURDIR)/$(SHIFT_SDC) ECO_LABEL="after ECO round 2, shift" && \
 	cat $(ECO_REPORTS)/6_eco2_changes.rpt $(ECO_REPORTS)/6_eco2_before.rpt $(ECO_FIGURES) > $(ECO_REPORTS)/6_eco2.rpt && \
 	cat $(ECO_REPORTS)/6_eco2.rpt && \
-	rm -f $(ECO2_STARTED) $(ECO2_PLACED) && touch $@
+	rm -f $(ECO2_STARTED) $(ECO2_PLACED) && touch $(ECO_DONE) && touch $@
 
 # ELECTRICAL ROUND
 # Run r17's sign-off read 66.6 ps of clock slew at TT on three registers of u_combiner's MMSE engine, against a
-# limit of 60, where the flow's repairs had met every slew limit on their own estimate. The round routes each clock net
-# again at double spacing whose register clock pins exceed ECO_CLOCK_SLEW_SS at SS by the flow's extraction
-# (flow/eco_electrical.tcl); 63 ps at SS sits below 60 ps at TT by the ratio of the two corners on those pins.
+# limit of 60, where the flow's repairs had met every slew limit on their own estimate. The round gives the register
+# clock pins that exceed ECO_CLOCK_SLEW_SS at SS by the flow's extraction a clock buffer of their own beside their
+# leaf buffer (flow/eco_electrical.tcl); 63 ps at SS sits below 60 ps at TT by the ratio of the two corners on those
+# pins. Each later round's report step rewrites 6_report.log, on which the first round's stamp depends, so a round's
+# end touches the earlier rounds' stamps again, in order, and a later make finds the rounds done.
 ECO3_PRE = $(FLOW_RESULTS)/6_eco3_pre
 ECO3_STARTED = $(FLOW_RESULTS)/6_eco3.started
 ECO3_PLACED = $(FLOW_RESULTS)/6_eco3_placed.done
@@ -172,7 +174,7 @@ $(ECO3_DONE): $(ECO2_DONE)
 		CHECK_SDC=$(CURDIR)/$(SHIFT_SDC) ECO_LABEL="after electrical round, shift" && \
 	cat $(ECO_REPORTS)/6_eco3_changes.rpt $(ECO_REPORTS)/6_eco3_before.rpt $(ECO_FIGURES) > $(ECO_REPORTS)/6_eco3.rpt && \
 	cat $(ECO_REPORTS)/6_eco3.rpt && \
-	rm -f $(ECO3_STARTED) $(ECO3_PLACED) && touch $@
+	rm -f $(ECO3_STARTED) $(ECO3_PLACED) && touch $(ECO_DONE) && touch $(ECO2_DONE) && touch $@
 
 # CI: through global placement, then constraints, macros and supplies on the placed database
 ci-place: global-place
