@@ -447,3 +447,10 @@ with double spacing on the clock layers from M5 up: that net alone, whose far re
 the flow's extraction, and the release run's ``clocks`` check passed. After the round the clock report read an
 insertion delay of 323.3 ps at SS (327.1 after round 6) and a skew of 71.6 ps in the group ``other`` (75.2).
 
+On release 1.3's database (run r17) the same pattern came back on ``clknet_leaf_436_core_clk_regs``: twelve registers
+within 4 um of the leaf buffer and three 24 um east, reached through a route of about 75 um and 3.0 kOhm, so the far
+three read 66.6 ps at TT and, after double spacing, 62.9 ps. From run r18 on, the round gives the register clock pins
+over 63 ps at SS a buffer of the tree's cell (``BUFx12f_ASAP7_75t_SL``) of their own, at their centroid and fed from
+the leaf buffer's input net, so that they stay one level below the same branch (``clkbuf_leaf_436_core_clk_regs_far``
+at (231.39, 124.20) um). Sign-off then read a worst register clock slew of 24.4 ps at TT over the block. The clock
+report was unchanged within 0.1 ps: insertion 287.1 ps at SS and 198.4 ps at FF, skew of ``other`` 43.7 and 31.0 ps.

@@ -264,9 +264,13 @@ the model's estimate, RMS and worst over the frames of each level.
        limit of 60, and the project's clock report reads arrivals only
      - serious
      - the seventh round routes every clock net with a register clock pin over the release 1.1 database's worst slew
-       at SS again at double spacing on the clock layers (a double-width try left three Rect Only violations on M5)
+       at SS again at double spacing on the clock layers (a double-width try left three Rect Only violations on M5);
+       from run r18 on, the electrical round (``make eco3``) gives such pins a clock buffer of their own beside their
+       leaf buffer, since on release 1.3's database spacing took only 3.7 ps off a leaf whose far registers sat behind
+       a 75 um route
      - sign-off ``clocks`` failed ``slew`` on the sixth round's database (run r16), and passed (28 of 28) on the seventh
-       round's database in the release run (far registers 52.0 ps at TT by the flow's extraction)
+       round's database in the release run (far registers 52.0 ps at TT by the flow's extraction); on release 1.3 it
+       failed at 62.9 ps after spacing (run r17) and read 24.4 ps worst after the split (run r18)
 
 Second review of the plan
 -------------------------

@@ -3,7 +3,8 @@ Open items
 
 Each row of ``signoff/pending`` with its best figure, its cause and the attempts made on it, with their commits and
 results. Every row left is one of the project's own targets, which the sign-off verdict does not read. The last
-sign-off row, ``lrx_top:mutants``, was closed at commit 17b855a, and its history stays below.
+sign-off row, ``lrx_top:clocks``, was closed at commit d93d919 (run r18), and ``lrx_top:mutants`` at commit 17b855a;
+their histories stay below.
 
 Mutants (``lrx_top:mutants``, closed)
 -------------------------------------
@@ -271,11 +272,12 @@ takes about 42 minutes and ``make own-checks`` 9 minutes beside it. The steps of
 4 h 10 min from an empty ``build/``. In run r17 they ran as separate commands, not as one ``make signoff``, and the
 sign-off runs added ``--record`` and ``--release``. The ECO's files stay in the tree and run at commit 1147a5e.
 
-Clock slew of one leaf net (``lrx_top:clocks``)
------------------------------------------------
+Clock slew of one leaf net (``lrx_top:clocks``, closed)
+-------------------------------------------------------
 
-Best figure: 62.9 ps of clock slew at TT on three registers of ``clknet_leaf_436_core_clk_regs`` (``u_combiner``'s
-multiplier and MMSE result registers), against 60, in run r17's release run; 3 of 18,551 register clock pins are over.
+Figure: 24.4 ps worst register clock slew at TT, 0 of 18,551 pins over 60, in run r18's sign-off runs on the split
+leaf's database (``runs/r18_clock_split.rst``). In run r17's release run the figure was 62.9 ps on three registers of
+``clknet_leaf_436_core_clk_regs`` (``u_combiner``'s multiplier and MMSE result registers).
 
 .. list-table::
    :header-rows: 1
@@ -289,8 +291,14 @@ multiplier and MMSE result registers), against 60, in run r17's release run; 3 o
    * - r17, ``make eco3``
      - the leaf net routed again at double spacing at the layers' own width (``flow/eco_electrical.tcl``)
      - 62.9 ps at TT
+   * - r18, ``make eco3`` (commit 308e3b0)
+     - a second buffer of the tree's cell beside the leaf buffer, fed from its input net, for the three pins over the
+       limit, placed at their centroid
+     - 24.4 ps worst at TT over the block; the row is closed
 
-Cause, read from the figures and not traced further: double spacing took only 3.7 ps off, so most of the slew comes
-from the net's length and load behind its driver rather than from coupling. Release 1.2's double-width try reached 49.6 ps on a similar net but left Rect Only
-violations on M5, and double widths are outside the layers' width tables. Next: a stronger clock buffer on the leaf, or
-a second buffer for its far registers, in the electrical round, then one routing round and a sign-off run.
+Cause, traced in run r18 on run r17's release database and its TT extraction: the leaf buffer drives 18.1 ps, and
+its twelve near registers, within 4 um, read 18.8 to 21.5 ps through 0.1 to 0.4 kOhm of wire. The three far
+registers sit 24 um east, and the route to them climbs 26 um north, runs east and comes back on M3, M5 and M7, about
+75 um and 3.0 kOhm. Double spacing changed the coupling and not that length, so it took only 3.7 ps off. Release 1.2's
+double-width try reached 49.6 ps on a similar net but left Rect Only violations on M5, and double widths are outside
+the layers' width tables. Why the router took the long way, with no macro between, was not traced.

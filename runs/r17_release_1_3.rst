@@ -188,4 +188,5 @@ from 02:48 to 03:27 on the sources of commit f3056f0, beside ``make own-checks``
 ``gatesim`` passed 24 of 24 with the bench of commit 42b5647. ``clocks`` failed on the same three registers at 62.9 ps
 at TT (66.6 ps before the round), so release 1.3 is not signed off, and ``signoff/pending`` lists the item as
 ``lrx_top:clocks`` (``doc/open_items.rst``). Not done in this run for want of time: another electrical round on the
-leaf net's drive, the sign-off after it, and the views of release 1.3.
+leaf net's drive, the sign-off after it, and the views of release 1.3. Run r18 (``r18_clock_split.rst``) did those on
+this run's database.

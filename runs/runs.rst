@@ -277,3 +277,15 @@ level). Run r17 takes that RTL. The bench, the cases and the documents changed a
      - 165,460
      - 21,314.6
      - ``r17_release_1_3.rst``
+   * - r18 release 1.3: the electrical round again on run r17's database, with a clock buffer for one leaf net's far registers
+     - d93d919
+     - make eco3 from run r17's first ECO round: 1 clock buffer added, 3 nets rerouted, 0 violations; first sign-off
+       run failed only the emptied pending row; make release: SIGNOFF PASS, 29 passed, worst clock slew 24.4 ps at TT
+     - +23.0 (sign-off)
+     - 0
+     - +3.9 at FF (sign-off)
+     - 0
+     - 0
+     - 165,461
+     - 21,314.9
+     - ``r18_clock_split.rst``
