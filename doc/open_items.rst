@@ -257,7 +257,7 @@ Each was found by a probe or by reading the RTL, and none is covered by a bench 
   the model's cases do not hold such frames.
 
 Fine CFO precision ECO (``cfo_eco_setup``, closed) and the time of ``make signoff`` (``signoff_time``, closed)
--------------------------------------------------------------------------------------------------------------
+--------------------------------------------------------------------------------------------------------------
 
 Release 1.2 put the fine CFO estimate's 15-bit operands in by a functional ECO on release 1.1's routed database, signed
 off in run r16 (``SIGNOFF PASS lrx_top-cfo: 30 passed``). It took seven routing rounds of 40 to 45 minutes, so ``make
