@@ -26,9 +26,9 @@ bench:
 fourstate:
 	$(PYTHON) scripts/four_state_reset.py
 
-# Units of the bit-exact listen path model against their RTL
+# Units of the bit-exact listen path model against their RTL, and the LDPC extra symbol against the model's count
 exact:
-	for unit in fft nco detector snr cmul; do $(PYTHON) tests/exact/run_$$unit.py || exit 1; done
+	for unit in fft nco detector snr cmul ldpc; do $(PYTHON) tests/exact/run_$$unit.py || exit 1; done
 
 # SCAN_EN AND LAYOUT PICTURE ON THE ROUTED DATABASE
 # Both modes hold scan_en by case analysis, so its own arrival at the scan flops is timed here in the shift mode with

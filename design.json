@@ -19,6 +19,7 @@
     "rtl/lrx_fft_cmul.sv",
     "rtl/lrx_fft_delay.sv",
     "rtl/lrx_fft_twiddle.sv",
+    "rtl/lrx_ldpc_symbols.sv",
     "rtl/lrx_mac_out.sv",
     "rtl/lrx_mmse.sv",
     "rtl/lrx_nco.sv",

@@ -95,14 +95,17 @@ module lrx_escalation (
   localparam logic [3:0] STATE_AIR_WAIT = 4'd9;
 
   // DIVIDER JOBS
-  localparam logic [2:0] CALC_IDLE      = 3'd0;
-  localparam logic [2:0] CALC_SUM       = 3'd1;
-  localparam logic [2:0] CALC_SNR_RUN   = 3'd2;
-  localparam logic [2:0] CALC_LAST      = 3'd3;
-  localparam logic [2:0] CALC_LEN1_LOAD = 3'd4;
-  localparam logic [2:0] CALC_LEN1_RUN  = 3'd5;
-  localparam logic [2:0] CALC_LEN2_LOAD = 3'd6;
-  localparam logic [2:0] CALC_LEN2_RUN  = 3'd7;
+  localparam logic [3:0] CALC_IDLE      = 4'd0;
+  localparam logic [3:0] CALC_SUM       = 4'd1;
+  localparam logic [3:0] CALC_SNR_RUN   = 4'd2;
+  localparam logic [3:0] CALC_LAST      = 4'd3;
+  localparam logic [3:0] CALC_LEN1_LOAD = 4'd4;
+  localparam logic [3:0] CALC_LEN1_RUN  = 4'd5;
+  localparam logic [3:0] CALC_LEN2_LOAD = 4'd6;
+  localparam logic [3:0] CALC_LEN2_RUN  = 4'd7;
+  localparam logic [3:0] CALC_LEN3_LOAD = 4'd8;
+  localparam logic [3:0] CALC_LEN3_RUN  = 4'd9;
+  localparam logic [3:0] CALC_LDPC      = 4'd10;
 
   // SYMBOL KINDS
   localparam logic [3:0] KIND_HLTF = 4'd5;
@@ -187,7 +190,7 @@ module lrx_escalation (
   logic [16:0] quotient_80;
 
   // SEQUENTIAL DIVIDER
-  logic [2:0]  calc_state;
+  logic [3:0]  calc_state;
   logic [1:0]  snr_bandwidth;
   logic        sum_for_snr;
   logic [3:0]  sum_select;                   // one-hot subchannel being added
@@ -252,12 +255,13 @@ module lrx_escalation (
     endcase
   end
 
-  // Unsupported: more than two streams, HT extension streams or MCS above 15, VHT MCS above 9 or 160 MHz.
+  // Unsupported: more than two space-time streams, HT extension streams or MCS above 15, VHT MCS above 9 or 160 MHz.
+  // An HT frame has N_SS + STBC space-time streams.
   always_comb begin
     if (sig_is_vht) begin
       sig_unsupported = (sig[12:11] != 2'd0) | (sig[31:28] > 4'd9) | (sig[1:0] == 2'd3);
     end else begin
-      sig_unsupported = (sig[6:4] != 3'd0) | (sig[33:32] != 2'd0);
+      sig_unsupported = (sig[6:4] != 3'd0) | (sig[33:32] != 2'd0) | sig[29] | (sig[3] & sig[28]);
     end
   end
 
@@ -922,14 +926,20 @@ module lrx_escalation (
   end
 
   // HT short GI: m_STBC ceil((8 LENGTH + 16 + 6 N_ES) / (m_STBC N_DBPS)) from HT-SIG, N_ES being 1 up to MCS 15.
-  // LDPC frames drop the tail term, and an extra symbol of the LDPC encoding process is not counted.
+  // LDPC frames drop the tail term and may add m_STBC symbols, which takes the codeword count ceil(N_pld / (1944 R))
+  // from the divider and then lrx_ldpc_symbols.
   logic [15:0] ht_length;
   logic        ht_ldpc;
   logic [9:0]  ht_stream_bits;
   logic [11:0] ht_divisor;
+  logic [11:0] ht_codeword_info;             // 1944 R
   logic [16:0] ht_length_rounded;
   logic [15:0] length_ht_short;
   logic        length_none;
+  logic [15:0] ldpc_base;
+  logic        ldpc_start;
+  logic        ldpc_done;
+  logic        ldpc_extra;
 
   assign ht_length = siga_field[23:8];
   assign ht_ldpc = siga_field[30];
@@ -948,6 +958,15 @@ module lrx_escalation (
   end
 
   assign ht_divisor = {2'b00, ht_stream_bits} << {siga_field[3] & decoded_stbc, siga_field[3] ^ decoded_stbc};
+
+  always_comb begin
+    case (siga_field[2:0])
+      3'd2, 3'd4, 3'd6: ht_codeword_info = 12'd1458;
+      3'd5: ht_codeword_info = 12'd1296;
+      3'd7: ht_codeword_info = 12'd1620;
+      default: ht_codeword_info = 12'd972;
+    endcase
+  end
   assign ht_length_rounded = {1'b0, ht_length} + {15'd0, ~ht_ldpc, ht_ldpc};
   assign length_ht_short = decoded_stbc ? {quotient_low[14:0], 1'b0} + 16'd2 : quotient_low + 16'd1;
   assign length_none = length_remaining[16] | (length_remaining == 17'd0) | (decoded_ht & (ht_length == 16'd0));
@@ -969,16 +988,43 @@ module lrx_escalation (
     end else if ((calc_state == CALC_LEN2_LOAD) & length_none) begin
       length_found = 1'b1;
     end else if (divider_done & (calc_state == CALC_LEN2_RUN)) begin
-      length_found = 1'b1;
       if (decoded_vht) begin
+        length_found = 1'b1;
         if (~length_vht_short[16]) begin
           length_value = length_vht_short[15:0];
         end
-      end else begin
+      end else if (~ht_ldpc) begin
+        length_found = 1'b1;
         length_value = length_ht_short;
       end
+    end else if (ldpc_done & (calc_state == CALC_LDPC)) begin
+      length_found = 1'b1;
+      length_value = ldpc_base + {14'd0, ldpc_extra & decoded_stbc, ldpc_extra & ~decoded_stbc};
     end
   end
+
+  // LDPC EXTRA SYMBOL
+  assign ldpc_start = divider_done & (calc_state == CALC_LEN3_RUN);
+
+  always_ff @(posedge clk) begin
+    if (divider_done & (calc_state == CALC_LEN2_RUN)) begin
+      ldpc_base <= length_ht_short;
+    end
+  end
+
+  lrx_ldpc_symbols u_ldpc_symbols (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .start        (ldpc_start),
+    .length       (ht_length[10:0]),
+    .base_symbols (ldpc_base),
+    .codewords    (quotient_low[9:0] + 10'd1),
+    .mcs          (siga_field[2:0]),
+    .two_streams  (siga_field[3]),
+    .wide         (siga_field[7]),
+    .done         (ldpc_done),
+    .extra        (ldpc_extra)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1056,8 +1102,21 @@ module lrx_escalation (
         CALC_LEN2_LOAD: begin
           calc_state <= length_found ? CALC_IDLE : CALC_LEN2_RUN;
         end
-        default: begin
+        CALC_LEN2_RUN: begin
           if (divider_done) begin
+            calc_state <= length_found ? CALC_IDLE : CALC_LEN3_LOAD;
+          end
+        end
+        CALC_LEN3_LOAD: begin
+          calc_state <= CALC_LEN3_RUN;
+        end
+        CALC_LEN3_RUN: begin
+          if (divider_done) begin
+            calc_state <= CALC_LDPC;
+          end
+        end
+        default: begin
+          if (length_found) begin
             calc_state <= CALC_IDLE;
           end
         end
@@ -1096,7 +1155,8 @@ module lrx_escalation (
   // The sums and the division run thousands of cycles ahead of their use, so only the width of one step matters.
 
   assign sum_step = calc_state == CALC_SUM;
-  assign divider_load = (calc_state == CALC_LEN1_LOAD) | ((calc_state == CALC_LEN2_LOAD) & ~length_found);
+  assign divider_load = (calc_state == CALC_LEN1_LOAD) | ((calc_state == CALC_LEN2_LOAD) & ~length_found)
+                      | (calc_state == CALC_LEN3_LOAD);
   assign divider_start = divider_load | (sum_step & adder_high & sum_for_snr & sum_last);
 
   always_comb begin
@@ -1110,7 +1170,7 @@ module lrx_escalation (
       end
     end else if (decoded_ht) begin
       load_numerator = {18'd0, ht_length_rounded, 1'b1, ht_ldpc, 1'b1};
-      load_denominator = {22'd0, ht_divisor};
+      load_denominator = {22'd0, (calc_state == CALC_LEN3_LOAD) ? ht_codeword_info : ht_divisor};
     end else begin
       load_numerator = {19'd0, length_remaining[15:0], 3'd0} + {21'd0, length_remaining[15:0], 1'b0};
       load_denominator = 34'd9;
