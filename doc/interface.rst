@@ -466,8 +466,8 @@ LSB.
 The noise-estimate rows come from the reference model, whose estimates are those of the block within the gain
 tolerance above. The following is not given and is free: the error against the transmitted points, which depends on
 the channel, the SNR and the estimates; any figure for a frame whose timing error leaves the window outside its
-guard interval (Detection) or that has a short guard interval; and any figure at a ``COMB_CMULS`` other than 2, at
-which the bench figures were measured.
+guard interval (``d - 32 <= e <= 32`` with a long guard interval, ``d - 16 <= e <= 16`` with a short one, Detection);
+and any figure at a ``COMB_CMULS`` other than 2, at which the bench figures were measured.
 
 Register port
 -------------
