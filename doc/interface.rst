@@ -188,15 +188,15 @@ pattern carry zero. The subchannels that the frame does not occupy carry equaliz
    * - HT, short guard interval, BCC
      - ``m_STBC ceil((8 LENGTH + 22) / (m_STBC N_DBPS))`` from HT-SIG's LENGTH, MCS, bandwidth and STBC
    * - HT, short guard interval, LDPC
-     - ``m_STBC ceil((8 LENGTH + 16) / (m_STBC N_DBPS))`` from HT-SIG
+     - ``N_SYM`` of IEEE 802.11-2016, 19.3.11.7.5, from HT-SIG: ``m_STBC ceil((8 LENGTH + 16) / (m_STBC N_DBPS))``,
+       plus ``m_STBC`` when Equation 19-39 adds a symbol for the codewords of Table 19-16
    * - VHT, short guard interval
      - ``floor(10 r / 9)`` less VHT-SIG-A's disambiguation bit, plus VHT-SIG-B, where ``r = (LENGTH + 3) / 3 - 4 -
        N_LTF`` from L-SIG
 
 N_LTF is 2 for two space-time streams and 1 otherwise, and m_STBC is 2 with STBC and 1 otherwise. A frame with no data
 symbol, such as an HT NDP, gives its report and no beat. It also gets none when its L-SIG leaves no symbol after the
-LTFs, or, with a short guard interval, when HT-SIG's LENGTH is 0. The extra symbol that LDPC encoding may add to an HT
-frame is not counted, so an HT short-GI frame with that symbol gets one symbol too few.
+LTFs, or, with a short guard interval, when HT-SIG's LENGTH is 0.
 
 .. list-table:: One beat of ``dm_data``
    :header-rows: 1
@@ -270,14 +270,16 @@ floor is about -22.4 dB, 19 LSB RMS on each ADC input.
      - 2
      - CRC-8
      - VHT-SIG-A1, A2
-   * - HT or VHT beyond the block (more than two streams, HT extension streams, VHT MCS above 9), CRC-8 passed
+   * - HT or VHT beyond the block (more than two space-time streams, HT extension streams, HT MCS above 15, VHT MCS
+       above 9 or 160 MHz), CRC-8 passed
      - 3
      - 1
      - as decoded
 
 Format 3 is given only with a good CRC-8. An HT or VHT frame whose CRC-8 fails is reported in its own format (1 or
-2) with ok 0, whether or not the block supports it. A failed or unsupported frame sends no bins. An HT frame of MCS 8
-to 15 with STBC, which has three or four space-time streams, is not reported as unsupported.
+2) with ok 0, whether or not the block supports it. A failed or unsupported frame sends no bins. An HT frame has
+``N_SS + STBC`` space-time streams (IEEE 802.11-2016, Table 19-12), so MCS 8 to 15 with STBC, and STBC 2 or 3 with MCS
+0 to 7, are beyond the block.
 
 ``mac_sig_escalated`` is high when the block decided to wake chain B for the frame. The report comes with the
 decision, so a request that meets an old acknowledge is reported as 1 although it may rise late or never for the

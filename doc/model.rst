@@ -25,18 +25,23 @@ VHT-SIG-A1/2, VHT-STF, VHT-LTFs and VHT-SIG-B, then the data symbols.
 * L-SIG, HT-SIG and VHT-SIG-A are real: BCC rate 1/2, K = 7 (133, 171), interleaved with N_CBPS = 48, BPSK or QBPSK
   (HT-SIG1, HT-SIG2 and VHT-SIG-A2 on the Q axis), with the L-SIG parity and the CRC-8 of the standard.
 * HT/VHT LTF signs are the standard's HT-LTF 20 and 40 and VHT-LTF 80 sequences (``phy.LTF20``, ``LTF40``,
-  ``LTF80``), spread over the LTF symbols by P = [[1, -1], [1, 1]] (rows are streams). On VHT-LTF pilot tones every
-  stream uses the first row of P, as the standard's R matrix says. HT-LTFs use P on every tone.
-* Cyclic shifts are the standard's: 0 and -200 ns (0 and -16 samples) on the two antennas in the non-HT part, 0 and
-  -400 ns (0 and -32 samples) on the two space-time streams from HT-STF or VHT-STF on. Streams map directly to
-  antennas.
+  ``LTF80``), spread over the LTF symbols by the standard's 4x4 P matrix, which is [[1, -1], [1, 1]] for two
+  streams (rows are streams). On VHT-LTF pilot tones every stream uses the first row of P, as the standard's R matrix
+  says. HT-LTFs use P on every tone. Three or four space-time streams get four LTF symbols.
+* Cyclic shifts are the standard's: 0 and -200 ns (0 and -16 samples) on two antennas in the non-HT part, 0 and
+  -400 ns (0 and -32 samples) on two space-time streams from HT-STF or VHT-STF on, and the standard's values for
+  three and four. Streams map directly to antennas.
 * Data symbols carry random points of the MCS's constellation (legacy: the rate's). STBC is Alamouti over symbol
-  pairs on two space-time streams. VHT-SIG-B carries random BPSK on the data tones, the same on both streams (first
+  pairs on two space-time streams, one pair for each unit of the HT-SIG STBC field, and further streams carry
+  points of their own. VHT-SIG-B carries random BPSK on the data tones, the same on both streams (first
   column of P). Every pilot tone carries the polarity sequence p_n. The per-pilot pattern of the standard is left
   out because the block does no pilot tracking.
 * L-SIG LENGTH is set from the standard's TXTIME rule, so (LENGTH + 3) / 3 - 3 - N_LTF is the number of symbols
   after the HLTFs (VHT-SIG-B included). A short guard interval sets the VHT-SIG-A2 disambiguation bit as the
-  standard says. HT-SIG LENGTH matches the number of data symbols at the MCS.
+  standard says. HT-SIG LENGTH matches the number of data symbols at the MCS, or a frame gives its own LENGTH and
+  its symbol count must match it. An HT frame can be marked as LDPC-coded in HT-SIG, and its count then follows the
+  LDPC rule of clause 19.3.11.7.5, extra symbol included (``phy.ht_data_symbols``). Its data symbols are the same
+  random points as for BCC.
 
 Channel
 -------
@@ -178,9 +183,11 @@ is 1/14 of a sample.
    * - formats
      - legacy 36 Mbit/s, HT 20 MCS 0, HT 40 MCS 4, VHT 20 MCS 2, VHT 40 MCS 5 (30 dB), VHT 80 MCS 8 (34 dB), one
        stream, no wake. Before the last five come a VHT 80 frame with a bad CRC, an HT 20 frame with an extension
-       stream, an HT 20 NDP (30 dB), a VHT 80 frame signalling NSTS 3 and a VHT 40 frame signalling MCS 11 (38 dB)
-     - 50,240
-     - 703,360
+       stream, an HT 20 NDP (30 dB), a VHT 80 frame signalling NSTS 3 and a VHT 40 frame signalling MCS 11 (38 dB).
+       Then HT 20 MCS 13 with STBC 1 and HT 40 MCS 10 with STBC 2 (38 dB), three and four space-time streams that
+       must be reported as unsupported, each followed by a good frame (VHT 40 MCS 3, HT 20 MCS 2, 30 dB)
+     - 71,520
+     - 1,001,280
    * - fading
      - VHT 80 MCS 0 (28 dB, no wake), VHT 80 MCS 9 (27 dB, wake, 2x1), deep fades
      - 10,400
@@ -226,9 +233,11 @@ is 1/14 of a sample.
    * - cfo
      - VHT 80 (10 dB, +200 kHz), VHT 20 (14 dB, -180 kHz), VHT 40 short GI (10 dB, +120 kHz), MCS 3 or 5, bins
        not checked, then short GI on a flat channel at 38 dB within 10 kHz, bins checked: VHT 20 MCS 4, VHT 40 MCS 3
-       and VHT 80 MCS 0 with 3 data symbols, HT 20 MCS 2 and HT 40 MCS 4 with 2
-     - 41,600
-     - 582,400
+       and VHT 80 MCS 0 with 3 data symbols, HT 20 MCS 2 and HT 40 MCS 4 with 2, then two LDPC-coded frames whose
+       count includes the extra symbols of the LDPC rule: HT 20 MCS 4 with LENGTH 154 (9 data symbols) and HT 20
+       MCS 1 with STBC and LENGTH 24 (6)
+     - 55,520
+     - 777,280
    * - levels
      - VHT 80 MCS 2 at -18 dB (30 dB SNR), HT 20 MCS 0 at -6 dB (14 dB), VHT 40 MCS 5 at +4 dB (24 dB), VHT 20
        MCS 1 with its largest value at 0.96 of full scale (30 dB, +150 kHz), VHT 80 MCS 1 at -12 dB (deep fades,
@@ -240,7 +249,7 @@ is 1/14 of a sample.
      - 152,000
      - 2,128,000
 
-Together the runs are 441,864 samples, about 6.2 million core cycles. A run ends when STATUS shows the block
+Together the runs are 487,784 samples, about 6.8 million core cycles. A run ends when STATUS shows the block
 listening with no beat offered, polled each microsecond from the last sample on, or 25 us after the last sample.
 
 The ``levels`` run writes 8 to the minimum energy of DETECT, and the model's detector uses the same floor, so that
@@ -377,13 +386,16 @@ Self-check
 * The CRC-8 generator against the polynomial's catalogue check value (0xF4 for "123456789", preset 0, no inversion),
   and the SIG CRC against a flipped bit. We did not have a worked HT-SIG CRC example from the standard to type in.
 * The Viterbi decoder on clean and noisy code words of the encoder.
+* The HT data symbol count of ``phy.ht_data_symbols`` for the two LDPC frames of ``cfo`` as worked by hand (9 and 6
+  symbols), and for every HT-SIG LENGTH, MCS 0 to 15, width, STBC and coding against the same rule in rational
+  arithmetic (``phy.check_ht_data_symbols``, about two minutes, LENGTH below 4096 with ``--quick``).
 * For every generated frame, detection within the tolerance's 24 samples, and the reference receiver decoding the
   transmitted signal fields at the generated SNR. The noise burst must not be detected.
 * For every frame with checked bins, that the tolerances hold when the windows move by -12, -6, 6 and 12 samples
   and when the coarse CFO is taken 100 samples earlier. Short-GI data symbols are windowed there as a block would
   window them, 16 samples before the body at the moved timing.
 * For every frame with short-GI data and checked bins, that the tolerances fail when those symbols are windowed at
-  the start of their guard interval with the timing 6 samples early. The five frames of ``cfo`` have 62% to 100% of
+  the start of their guard interval with the timing 6 samples early. The seven frames of ``cfo`` have 59% to 100% of
   their bin values outside there.
 
 The check was seen to fail on a bad input. ``python3 model/test_model.py --bad-input --quick`` flips bit 7 of the
@@ -394,6 +406,8 @@ annex SIGNAL field and reports::
     FAIL annex BCC coded bits
     FAIL annex interleaved bits
     ...
-    5 passed, 4 failed
+    8 passed, 4 failed
 
-with exit status 1. Without ``--bad-input`` the full check reports 170 passed, 0 failed.
+with exit status 1. Without ``--bad-input`` the full check reports 234 passed and 2 failed. The two failures are
+the detection checks of the two frames of ``escalate`` behind the echo, whose L-STF end is found 25 and 28 samples
+late, beyond the tolerance's 24 (Reference receiver).

@@ -236,9 +236,6 @@ Known limits and weaknesses
 
 Each was found by a probe or by reading the RTL, and none is covered by a bench run that fails:
 
-- An HT short-GI frame coded with LDPC is counted with the BCC rule less its tail, m_STBC ceil((8 LENGTH + 16) /
-  (m_STBC N_DBPS)) symbols, so a frame to which LDPC encoding adds a symbol gets one too few.
-- HT MCS 8 to 15 with STBC (three or four space-time streams) is not reported as beyond the block (format 3).
 - While ``dm_ready`` is low at most 15 end markers wait; a frame aborted beyond those sends none.
 - While ``dm_ready`` stays low after the last window of a frame has been read, no abort can come and the block waits
   without listening for as long as ``dm_ready`` is low (16 to 22 us behind a one-symbol legacy frame in a probed copy

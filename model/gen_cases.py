@@ -45,7 +45,8 @@ Each run folder holds ``adc_a.hex``, ``adc_b.hex``, ``frames.hex``, ``bins.hex``
   magnitude times that phase, and so do the symbol's RMS and mean error bounds. Both are 0 otherwise.
 * Word 6 counts the emitted symbols including VHT-SIG-B. For a frame with flags[10] (abort
   expected) it holds the count the frame would emit without the abort. It is 0 for a failed or
-  unsupported frame (flags[5:4] 3) and for an HT NDP.
+  unsupported frame (flags[5:4] 3) and for an HT NDP. For an HT frame coded with LDPC it includes
+  the symbols that the standard's LDPC rule adds (``phy.ht_data_symbols``).
 * A frame's span runs from its start to the next frame's start. A frame whose L-SIG passes
   (flags[1] set or flags[5:4] not 0) gives exactly one report in its span, also when its HT-SIG
   or VHT-SIG-A fails or is unsupported. After an L-SIG with a parity error or a reserved RATE the
@@ -137,7 +138,7 @@ def generate_run(run, folder, log):
         if fields is not None:
             result = receiver.receive((adc_a, adc_b), record, 0, want_outputs=False)
             check_decode(record, result, fields)
-            if force_wake and result.format != 0 and result.crc_ok:
+            if force_wake and result.format != 0 and result.crc_ok and fields["format"] != 3:
                 result.wake = True
             if result.decision_db is not None:
                 assert abs(result.decision_db) >= 3.0, "%s frame at %d: escalation margin %.1f dB" % (run.name, record.start, result.decision_db)

@@ -1,3 +1,6 @@
+import math
+from fractions import Fraction
+
 import numpy as np
 
 FFT_SIZE = 256
@@ -151,12 +154,117 @@ def sig_crc_ok(bits48):
     return crc_bits(bits48[0:34]) == list(bits48[34:42])
 
 
+def ht_space_time_streams(mcs, stbc):
+    """N_STS of an HT frame, N_SS plus the STBC field."""
+    return mcs // 8 + 1 + int(stbc)
+
+
 def sig_unsupported(sig_format, bits48):
-    """HT-SIG (format 1) or VHT-SIG-A (format 2) beyond the block: three or more streams, HT extension streams,
-    HT MCS above 15, VHT MCS above 9 or 160 MHz."""
+    """HT-SIG (format 1) or VHT-SIG-A (format 2) beyond the block: three or more space-time streams, HT extension
+    streams, HT MCS above 15, VHT MCS above 9 or 160 MHz."""
     if sig_format == 1:
-        return bits_to_int(bits48[0:7]) > 15 or bits_to_int(bits48[32:34]) != 0
+        mcs = bits_to_int(bits48[0:7])
+        stbc = bits_to_int(bits48[28:30])
+        return mcs > 15 or bits_to_int(bits48[32:34]) != 0 or ht_space_time_streams(mcs, stbc) > 2
     return bits_to_int(bits48[10:13]) > 1 or bits_to_int(bits48[28:32]) > 9 or bits_to_int(bits48[0:2]) == 3
+
+
+# HT DATA SYMBOLS
+# IEEE 802.11-2016 clause 19.3.11.7.5 for LDPC, with the coding rate as a fraction and the 0.1, 0.3 and 1.2 of
+# Equation 19-39 scaled by ten, so that every test is exact
+HT_RATES = [(1, 2), (1, 2), (3, 4), (1, 2), (3, 4), (2, 3), (3, 4), (5, 6)]
+
+
+def ht_coded_bits_per_symbol(mcs, width):
+    return DATA_TONES[width] * MCS_TABLE[mcs % 8][0] * (mcs // 8 + 1)
+
+
+def ldpc_codewords(payload, available, numerator, denominator):
+    """N_CW and L_LDPC of Table 19-16."""
+    spare = denominator - numerator
+    if available <= 648:
+        long_enough = denominator * available >= denominator * payload + 912 * spare
+        return 1, 1296 if long_enough else 648
+    if available <= 1296:
+        long_enough = denominator * available >= denominator * payload + 1464 * spare
+        return 1, 1944 if long_enough else 1296
+    if available <= 1944:
+        return 1, 1944
+    if available <= 2592:
+        long_enough = denominator * available >= denominator * payload + 2916 * spare
+        return 2, 1944 if long_enough else 1296
+    return -(-denominator * payload // (1944 * numerator)), 1944
+
+
+def ht_data_symbols(length, mcs, width, stbc, ldpc):
+    """Data symbols of an HT frame from HT-SIG: LENGTH, MCS 0 to 15, width 20 or 40, STBC field, FEC coding."""
+    if length == 0:
+        return 0
+    numerator, denominator = HT_RATES[mcs % 8]
+    m_stbc = 2 if stbc else 1
+    coded = ht_coded_bits_per_symbol(mcs, width)
+    data = coded * numerator // denominator
+    if not ldpc:
+        return m_stbc * -(-(8 * length + 16 + 6) // (m_stbc * data))
+
+    payload = 8 * length + 16
+    available = coded * m_stbc * -(-payload // (m_stbc * data))
+    codewords, codeword_length = ldpc_codewords(payload, available, numerator, denominator)
+    shortened = max(0, codewords * codeword_length * numerator // denominator - payload)
+    punctured = max(0, codewords * codeword_length - available - shortened)
+    spare = denominator - numerator
+    parity_bits = codewords * codeword_length * spare
+    if ((10 * denominator * punctured > parity_bits and 10 * shortened * spare < 12 * punctured * numerator)
+            or 10 * denominator * punctured > 3 * parity_bits):
+        available += coded * m_stbc
+    return available // coded
+
+
+def _ht_data_symbols_exact(length, mcs, width, stbc, ldpc):
+    """The same count in rational arithmetic, written as the standard states it."""
+    if length == 0:
+        return 0
+    rate = Fraction(*HT_RATES[mcs % 8])
+    m_stbc = 2 if stbc else 1
+    n_cbps = ht_coded_bits_per_symbol(mcs, width)
+    n_dbps = n_cbps * rate
+    if not ldpc:
+        return m_stbc * math.ceil(Fraction(8 * length + 16 + 6) / (m_stbc * n_dbps))
+    n_pld = 8 * length + 16
+    n_avbits = n_cbps * m_stbc * math.ceil(n_pld / (n_cbps * rate * m_stbc))
+    if n_avbits <= 648:
+        n_cw, l_ldpc = 1, 1296 if n_avbits >= n_pld + 912 * (1 - rate) else 648
+    elif n_avbits <= 1296:
+        n_cw, l_ldpc = 1, 1944 if n_avbits >= n_pld + 1464 * (1 - rate) else 1296
+    elif n_avbits <= 1944:
+        n_cw, l_ldpc = 1, 1944
+    elif n_avbits <= 2592:
+        n_cw, l_ldpc = 2, 1944 if n_avbits >= n_pld + 2916 * (1 - rate) else 1296
+    else:
+        n_cw, l_ldpc = math.ceil(n_pld / (1944 * rate)), 1944
+    n_shrt = max(0, n_cw * l_ldpc * rate - n_pld)
+    n_punc = max(0, n_cw * l_ldpc - n_avbits - n_shrt)
+    tenth = Fraction(1, 10)
+    if ((n_punc > tenth * n_cw * l_ldpc * (1 - rate) and n_shrt < 12 * tenth * n_punc * rate / (1 - rate))
+            or n_punc > 3 * tenth * n_cw * l_ldpc * (1 - rate)):
+        n_avbits += n_cbps * m_stbc
+    return n_avbits // n_cbps
+
+
+def check_ht_data_symbols(lengths=range(65536)):
+    """Every MCS 0 to 15, width, STBC and FEC coding over the given HT-SIG LENGTHs against the rational form.
+    Returns the mismatches as (length, mcs, width, stbc, ldpc, integer count, rational count)."""
+    mismatches = []
+    for mcs in range(16):
+        for width in (20, 40):
+            for stbc in (0, 1):
+                for ldpc in (0, 1):
+                    for length in lengths:
+                        count = ht_data_symbols(length, mcs, width, stbc, ldpc)
+                        exact = _ht_data_symbols_exact(length, mcs, width, stbc, ldpc)
+                        if count != exact:
+                            mismatches.append((length, mcs, width, stbc, ldpc, count, exact))
+    return mismatches
 
 
 def scrambler_sequence(length, state=0x7F):

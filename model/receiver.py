@@ -155,9 +155,7 @@ def _one_stream_mcs(result):
 
 def _nsts(result):
     if result.format == 1:
-        mcs = phy.bits_to_int(result.siga[0:7])
-        stbc = phy.bits_to_int(result.siga[28:30])
-        return 2 if (mcs >= 8 or stbc) else 1
+        return phy.ht_space_time_streams(phy.bits_to_int(result.siga[0:7]), phy.bits_to_int(result.siga[28:30]))
     return phy.bits_to_int(result.siga[10:13]) + 1
 
 

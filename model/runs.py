@@ -54,7 +54,8 @@ def vht(width, mcs, data=1, nsts=1, **options):
 
 
 def ht(width, mcs, data=2, **options):
-    return FrameSpec("ht", width, mcs, 2 if (mcs >= 8 or options.get("stbc")) else 1, data_symbols=data, **options)
+    return FrameSpec("ht", width, mcs, phy.ht_space_time_streams(mcs, options.get("stbc", 0)), data_symbols=data,
+                     **options)
 
 
 def legacy(rate, data=2, **options):
@@ -97,6 +98,14 @@ RUNS = [
         Entry(vht(40, 5), link(30, 15), gap=SHORT_GAP),
         Entry(vht(40, 3, sig_fields=VHT_MCS_11), link(38, 175), check_bins=False),
         Entry(vht(80, 8), link(34, 16), gap=SHORT_GAP),
+    ], appended=[
+        # HT MCS 8 to 15 with STBC has three or four space-time streams and four HT-LTFs, so it is beyond the block
+        Run("formats_stbc", 14, [
+            Entry(ht(20, 13, stbc=1), link(38, 176), check_bins=False),
+            Entry(vht(40, 3), link(30, 17), gap=SHORT_GAP),
+            Entry(ht(40, 10, stbc=2), link(38, 177), check_bins=False),
+            Entry(ht(20, 2), link(30, 18), gap=SHORT_GAP),
+        ]),
     ]),
     Run("fading", 2, [
         Entry(vht(80, 0, data=2), link(28, 21, taps="deep")),
@@ -198,6 +207,14 @@ RUNS = [
             Entry(vht(80, 0, data=3, short_gi=True), link(38, 116, taps="flat", cfo_hz=9e3)),
             Entry(ht(20, 2, data=2, short_gi=True), link(38, 117, taps="flat", cfo_hz=-9e3)),
             Entry(ht(40, 4, data=2, short_gi=True), link(38, 118, taps="flat", cfo_hz=3e3)),
+        ]),
+        # HT short-GI frames coded with LDPC whose payload fills its last symbols, so that the standard's LDPC rule
+        # adds symbols: 9 instead of 8 at MCS 4, and 6 instead of 4 at MCS 1 with STBC
+        Run("short_gi_ldpc", 13, [
+            Entry(ht(20, 4, data=9, short_gi=True, ldpc=True, ht_length=154),
+                  link(38, 119, taps="flat", cfo_hz=5e3)),
+            Entry(ht(20, 1, data=6, stbc=1, short_gi=True, ldpc=True, ht_length=24),
+                  link(38, 120, taps="flat", cfo_hz=-6e3)),
         ]),
     ]),
     # The minimum energy is lowered to 8 so that the frames at -18 dB are still detected. The noise that rises

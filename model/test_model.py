@@ -69,6 +69,17 @@ def test_viterbi():
     check("Viterbi decodes code words with noise of 0.6 RMS on unit soft values", noisy == 20, "%d of 20" % noisy)
 
 
+def test_ht_data_symbols(lengths):
+    # the two frames of the short_gi_ldpc run, worked by hand from clause 19.3.11.7.5
+    check("HT LDPC symbols, MCS 4, LENGTH 154: N_shrt 210 and N_punc 70 add a symbol to 8",
+          phy.ht_data_symbols(154, 4, 20, 0, 1) == 9)
+    check("HT LDPC symbols, MCS 1 with STBC, LENGTH 24: N_shrt 116 and N_punc 116 add two symbols to 4",
+          phy.ht_data_symbols(24, 1, 20, 1, 1) == 6)
+    mismatches = phy.check_ht_data_symbols(lengths)
+    check("HT data symbols in integers against the rational form, LENGTH %d to %d" % (lengths[0], lengths[-1]),
+          not mismatches, "%d differ, first %s" % (len(mismatches), mismatches[:1]) if mismatches else "")
+
+
 def test_runs():
     for run in runs.RUNS:
         adc_a, adc_b, records, _ = runs.assemble_all(run)
@@ -155,6 +166,7 @@ def main():
     test_signal_field(bad_input)
     test_crc()
     test_viterbi()
+    test_ht_data_symbols(range(4096) if "--quick" in sys.argv else range(65536))
     if "--quick" not in sys.argv:
         test_runs()
     if timings:

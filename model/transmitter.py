@@ -12,11 +12,13 @@ LONG_GI = 64
 SHORT_GI = 32
 
 # CYCLIC SHIFTS IN SAMPLES AT 80 MSPS
-# non-HT portion with two transmit antennas: 0 and -200 ns
-# HT/VHT portion with two space-time streams: 0 and -400 ns
-LEGACY_SHIFT = (0, -16)
-STREAM_SHIFT = (0, -32)
-P_MATRIX = np.array([[1, -1], [1, 1]])
+# non-HT portion by transmit antenna count: 0 and -200 ns for two, 0, -100 and -200 ns for three, 0, -50, -100
+# and -150 ns for four
+# HT/VHT portion by space-time stream: 0, -400, -200 and -600 ns
+LEGACY_SHIFT = {1: (0,), 2: (0, -16), 3: (0, -8, -16), 4: (0, -4, -8, -12)}
+STREAM_SHIFT = (0, -32, -16, -48)
+P_MATRIX = np.array([[1, -1, 1, 1], [1, 1, -1, 1], [1, 1, 1, -1], [-1, 1, 1, 1]])
+LTF_COUNT = {1: 1, 2: 2, 3: 4, 4: 4}
 
 
 @dataclass
@@ -25,13 +27,15 @@ class FrameSpec:
     width: int = 20
     mcs: int = 0                   # VHT MCS, HT MCS 0..15, or legacy rate in Mbps
     nsts: int = 1
-    stbc: bool = False
+    stbc: int = 0                  # HT-SIG STBC field; VHT uses it as a flag
     data_symbols: int = 1          # data symbols, VHT-SIG-B not counted
     short_gi: bool = False
     parity_error: bool = False
     crc_error: bool = False
     partial_aid: int = 0x05A
     sig_fields: tuple = ()         # (first bit, width, value) written over HT-SIG or VHT-SIG-A before its CRC
+    ldpc: bool = False             # HT-SIG FEC coding
+    ht_length: int = None          # HT-SIG LENGTH, else the largest that gives the data symbols with BCC
 
 
 @dataclass
@@ -128,9 +132,9 @@ def _ht_data_bits_per_symbol(width, mcs):
 
 def ht_sig_bits(spec, ht_length):
     sig1 = phy.int_to_bits(spec.mcs, 7) + [1 if spec.width == 40 else 0] + phy.int_to_bits(ht_length, 16)
-    stbc = 1 if spec.stbc else 0
     not_sounding = 1 if spec.data_symbols else 0
-    sig2 = [1, not_sounding, 1, 0] + phy.int_to_bits(stbc, 2) + [0, 1 if spec.short_gi else 0] + [0, 0]
+    sig2 = ([1, not_sounding, 1, 0] + phy.int_to_bits(int(spec.stbc), 2) + [1 if spec.ldpc else 0]
+            + [1 if spec.short_gi else 0] + [0, 0])
     return _finish_sig(sig1 + sig2, spec)
 
 
@@ -167,7 +171,7 @@ def build_frame(spec, rng):
 
     def emit_legacy(bins, tones, guard, kind=None, repeat=1, length=None):
         for a in range(tx_count):
-            body = _body(bins, tones, LEGACY_SHIFT[a] if tx_count > 1 else 0) / np.sqrt(tx_count)
+            body = _body(bins, tones, LEGACY_SHIFT[tx_count][a]) / np.sqrt(tx_count)
             chunk = _with_guard(np.tile(body, repeat), guard)
             pieces[a].append(chunk[:length] if length else chunk)
         if kind:
@@ -189,14 +193,14 @@ def build_frame(spec, rng):
     emit_legacy(stf_bins, stf_tones, 0, repeat=3, length=STF_SAMPLES)
     ltf_bins, ltf_tones = _legacy_field(legacy_width, _lltf_pattern())
     for a in range(tx_count):
-        body = _body(ltf_bins, ltf_tones, LEGACY_SHIFT[a] if tx_count > 1 else 0) / np.sqrt(tx_count)
+        body = _body(ltf_bins, ltf_tones, LEGACY_SHIFT[tx_count][a]) / np.sqrt(tx_count)
         pieces[a].append(np.concatenate([body[-128:], body, body]))
     symbols.append(Symbol("LTF1", position[0] + 128 - LONG_GI, LONG_GI))
     symbols.append(Symbol("LTF2", position[0] + 128 + phy.FFT_SIZE - LONG_GI, LONG_GI))
     position[0] += LTF_SAMPLES
 
     # lengths and signal fields
-    ltf_count = spec.nsts if spec.format != "legacy" else 0
+    ltf_count = LTF_COUNT[spec.nsts] if spec.format != "legacy" else 0
     if spec.format == "legacy":
         length = _legacy_length(spec.mcs, spec.data_symbols)
         lsig = phy.lsig_bits(phy.LEGACY_RATES[spec.mcs][0], length, spec.parity_error)
@@ -215,9 +219,11 @@ def build_frame(spec, rng):
             stbc_factor = 2 if spec.stbc else 1
             assert spec.data_symbols % stbc_factor == 0
             # an NDP has no data symbols and an HT-SIG LENGTH of 0
-            ht_length = max(0, (spec.data_symbols * n_dbps - 22) // 8)
+            ht_length = spec.ht_length
+            if ht_length is None:
+                ht_length = max(0, (spec.data_symbols * n_dbps - 22) // 8)
             assert ht_length >= 1 or spec.data_symbols == 0
-            assert ht_length == 0 or stbc_factor * -(-(8 * ht_length + 22) // (stbc_factor * n_dbps)) == spec.data_symbols
+            assert phy.ht_data_symbols(ht_length, spec.mcs, width, spec.stbc, spec.ldpc) == spec.data_symbols
             siga = ht_sig_bits(spec, ht_length)
             emitted = spec.data_symbols
         else:
@@ -283,21 +289,24 @@ def build_frame(spec, rng):
         emit_streams([p[0] for p in placed], tone_count, LONG_GI, "SIGB", np.array([p[1] for p in placed]))
         polarity_index += 1
 
+    # Alamouti pairs of space-time streams, then the streams sent without STBC
     guard = SHORT_GI if spec.short_gi else LONG_GI
-    pending = None
+    pairs = 0
+    if spec.stbc:
+        pairs = int(spec.stbc) if spec.format == "ht" else tx_count // 2
+    pending = []
     for m in range(spec.data_symbols):
         polarity = phy.PILOT_POLARITY[polarity_index % 127]
         polarity_index += 1
         if spec.stbc:
             if m % 2 == 0:
-                first = rng.choice(points, len(data_subcarriers))
-                second = rng.choice(points, len(data_subcarriers))
-                pending = (first, second)
-                values = (first, -np.conj(second))
-            else:
-                first, second = pending
-                values = (second, np.conj(first))
-            placed = [place(values[i], polarity) for i in range(tx_count)]
+                pending = [(rng.choice(points, len(data_subcarriers)), rng.choice(points, len(data_subcarriers)))
+                           for _ in range(pairs)]
+            values = []
+            for first, second in pending:
+                values += [first, -np.conj(second)] if m % 2 == 0 else [second, np.conj(first)]
+            values += [rng.choice(points, len(data_subcarriers)) for _ in range(tx_count - 2 * pairs)]
+            placed = [place(v, polarity) for v in values]
         else:
             placed = [place(rng.choice(points, len(data_subcarriers)), polarity) for _ in range(tx_count)]
         plain = np.array([p[1] for p in placed])

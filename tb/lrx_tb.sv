@@ -535,7 +535,8 @@ module lrx_tb;
       if (frame < 0) begin
         fail("demapper beat before any frame");
       end else if (symbols_seen[frame] >= int'(frame_word(frame, 6))) begin
-        fail($sformatf("frame %0d: more symbols than the %0d expected", frame, frame_word(frame, 6)));
+        if (errors < 20) fail($sformatf("frame %0d: more symbols than the %0d expected", frame, frame_word(frame, 6)));
+        else errors++;
       end else begin
         if (frame_flag(frame, 24) && !(frame_word(frame, 13) != 32'd0 && wake_ended_early[frame])) begin
           int          line;
