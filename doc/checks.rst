@@ -203,8 +203,9 @@ flops in the database 18205``. The report itself passed at SS and FF on that dat
 Bit-exact units
 ---------------
 
-``make exact`` runs one script a unit of the bit-exact listen path model (``doc/model.rst``), and one for the
-combiner's four-product multiplier, whose results are exact integer sums of products. Each script writes its
+``make exact`` runs one script a unit of the bit-exact listen path model (``doc/model.rst``), one for the
+combiner's four-product multiplier, whose results are exact integer sums of products, and one for the LDPC extra
+symbol of HT short-GI frames. Each script writes its
 vectors, builds a Verilator testbench of the RTL unit alone with sign-off's Verilator options in ``build/exact/``, runs
 it and compares every output with the model. It prints one line ending in PASS or FAIL and exits non-zero on a
 mismatch, a failed build, a crash, a time-out, a missing or unparsed output line, or a missing end line. CI runs it,
@@ -236,6 +237,11 @@ and so does ``make own-checks``.
      - 40,004 operand sets of ``lrx_cmul``, one a cycle: random, corner, small and mixed 16-bit operands and the four
        full-scale sign patterns, against x0 y0 + x1 y1, x2 y2 + x3 y3 and their sum
      - 40,004 of 40,004 operand sets exact
+   * - ``tests/exact/run_ldpc.py``
+     - 292,608 HT frames coded with LDPC: every HT-SIG LENGTH from 1 to 4095 and 2,000 random longer ones, for each
+       MCS 0 to 15, 20 and 40 MHz and (MCS 0 to 7) STBC, with the divider's two results computed, against
+       ``phy.ht_data_symbols``
+     - at commit e8a9838: 292,608 of 292,608 symbol counts exact, 6,418 of them with the extra symbol
 
 The four took 43 s together from an empty build folder. Each was seen to fail with ``--corrupt``, which flips one
 bit of one expected value: the FFT script reported "65791 exact, 1 differ", the NCO script "238291 exact, 1
@@ -243,6 +249,12 @@ mismatched", the detector script "cases matched 215/216" and the SNR script "1 m
 exit status 1. The multiplier script, added later, took 10 s and reported "40003 exact, 1 mismatched" with
 ``--corrupt``, which changes one expected sum by one. Bit 1 of one carry-save adder input held at 1 (level 5, group 1, in
 both pair trees) adds 2 to every pair sum, and the script failed all 40,004 operand sets on it.
+
+The LDPC script, added for ``lrx_ldpc_symbols``, takes 11 s. With ``--corrupt``, which adds one to one expected
+count, it reported "1 mismatched" and FAIL. A copy of the unit that scales the punctured bits by 16 in place of 18 for
+rate 3/4 failed 963 of its frames. Every LENGTH from 1 to 65,535 for the same MCS, width and STBC settings (3,145,680
+frames, taken with a reference written apart from the model) gave no mismatch either, and the extra symbol came only
+below LENGTH 4096, where the script takes every LENGTH.
 
 Fine CFO precision ECO
 ----------------------
