@@ -233,11 +233,11 @@ is 1/14 of a sample.
    * - cfo
      - VHT 80 (10 dB, +200 kHz), VHT 20 (14 dB, -180 kHz), VHT 40 short GI (10 dB, +120 kHz), MCS 3 or 5, bins
        not checked, then short GI on a flat channel at 38 dB within 10 kHz, bins checked: VHT 20 MCS 4, VHT 40 MCS 3
-       and VHT 80 MCS 0 with 3 data symbols, HT 20 MCS 2 and HT 40 MCS 4 with 2, then two LDPC-coded frames whose
-       count includes the extra symbols of the LDPC rule: HT 20 MCS 4 with LENGTH 154 (9 data symbols) and HT 20
-       MCS 1 with STBC and LENGTH 24 (6)
-     - 55,520
-     - 777,280
+       and VHT 80 MCS 0 with 3 data symbols, HT 20 MCS 2 and HT 40 MCS 4 with 2, then three LDPC-coded frames: HT
+       20 MCS 4 with LENGTH 154 (9 data symbols) and HT 20 MCS 1 with STBC and LENGTH 24 (6), whose counts include
+       the extra symbols of the LDPC rule, and HT 40 MCS 7 with LENGTH 100 (2), which has none
+     - 60,320
+     - 844,480
    * - levels
      - VHT 80 MCS 2 at -18 dB (30 dB SNR), HT 20 MCS 0 at -6 dB (14 dB), VHT 40 MCS 5 at +4 dB (24 dB), VHT 20
        MCS 1 with its largest value at 0.96 of full scale (30 dB, +150 kHz), VHT 80 MCS 1 at -12 dB (deep fades,
@@ -249,7 +249,7 @@ is 1/14 of a sample.
      - 152,000
      - 2,128,000
 
-Together the runs are 487,784 samples, about 6.8 million core cycles. A run ends when STATUS shows the block
+Together the runs are 492,584 samples, about 6.9 million core cycles. A run ends when STATUS shows the block
 listening with no beat offered, polled each microsecond from the last sample on, or 25 us after the last sample.
 
 The ``levels`` run writes 8 to the minimum energy of DETECT, and the model's detector uses the same floor, so that
@@ -386,8 +386,8 @@ Self-check
 * The CRC-8 generator against the polynomial's catalogue check value (0xF4 for "123456789", preset 0, no inversion),
   and the SIG CRC against a flipped bit. We did not have a worked HT-SIG CRC example from the standard to type in.
 * The Viterbi decoder on clean and noisy code words of the encoder.
-* The HT data symbol count of ``phy.ht_data_symbols`` for the two LDPC frames of ``cfo`` as worked by hand (9 and 6
-  symbols), and for every HT-SIG LENGTH, MCS 0 to 15, width, STBC and coding against the same rule in rational
+* The HT data symbol count of ``phy.ht_data_symbols`` for the first two LDPC frames of ``cfo`` as worked by hand (9
+  and 6 symbols), and for every HT-SIG LENGTH, MCS 0 to 15, width, STBC and coding against the same rule in rational
   arithmetic (``phy.check_ht_data_symbols``, about two minutes, LENGTH below 4096 with ``--quick``).
 * For every generated frame, detection within the tolerance's 24 samples, and the reference receiver decoding the
   transmitted signal fields at the generated SNR. The noise burst must not be detected.
@@ -395,7 +395,7 @@ Self-check
   and when the coarse CFO is taken 100 samples earlier. Short-GI data symbols are windowed there as a block would
   window them, 16 samples before the body at the moved timing.
 * For every frame with short-GI data and checked bins, that the tolerances fail when those symbols are windowed at
-  the start of their guard interval with the timing 6 samples early. The seven frames of ``cfo`` have 59% to 100% of
+  the start of their guard interval with the timing 6 samples early. The eight frames of ``cfo`` have 54% to 100% of
   their bin values outside there.
 
 The check was seen to fail on a bad input. ``python3 model/test_model.py --bad-input --quick`` flips bit 7 of the
@@ -408,6 +408,6 @@ annex SIGNAL field and reports::
     ...
     8 passed, 4 failed
 
-with exit status 1. Without ``--bad-input`` the full check reports 234 passed and 2 failed. The two failures are
+with exit status 1. Without ``--bad-input`` the full check reports 238 passed and 2 failed. The two failures are
 the detection checks of the two frames of ``escalate`` behind the echo, whose L-STF end is found 25 and 28 samples
 late, beyond the tolerance's 24 (Reference receiver).

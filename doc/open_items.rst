@@ -113,29 +113,34 @@ The design was not changed to kill a mutant. Mutants 8, 14 and 24 survive, withi
 
 On the repaired RTL sign-off's draw caught 26 of 30 and 15 of 20 in control logic. With the frames of commits ee6ea06
 and cb10d4e, that draw's own mutated model fails ``levels`` on mutant 17 and ``sigerr`` on mutant 107 and passes both
-with no mutant, so we expect 27 of 30 and 16 of 20. Mutant 9 (a constant +2 in one pair sum of a combiner multiplier)
-and the inverted macro clocks 15 and 25 are of the kinds described above. The four other control survivors were each
-traced over the twelve runs, port by port and cycle by cycle, against the run with no mutant, and read against the
-RTL.
+with no mutant, so we expect 27 of 30 and 16 of 20. The RTL of release 1.4 adds ``rtl/lrx_ldpc_symbols.sv``, which
+moves the numbers of sign-off's draw. Its first run (``--only mutants``, commit 2964c2d) also left control mutant 93, a
+step label of the available-bit product in that unit that makes the product 0, which agrees with the unit on the two
+frames that gain the extra symbol; the HT 40 MCS 7 LDPC frame of ``cfo``, which keeps its two symbols, was added for
+it, and the next run caught it. The survivors of that draw are the seven of release 1.3, 27 of 30 and 16 of 20
+(90% and 80%). Mutant 10 (a constant +2 in one pair sum of a combiner multiplier) and the inverted macro clocks 16
+and 26 are of the kinds described above. The four control survivors were each traced over the twelve runs of
+release 1.3's bench, port by port and cycle by cycle, against the run with no mutant, and read against the RTL; they
+are numbered below as in the draw of release 1.4 (94, 97, 103 and 106 in release 1.3's).
 
-* Mutant 94 drops the state term of ``est_claim`` in ``rtl/lrx_mmse.sv``, so a cycle in IDLE with ``divide_count``
+* Mutant 95 drops the state term of ``est_claim`` in ``rtl/lrx_mmse.sv``, so a cycle in IDLE with ``divide_count``
   at 49 would hold the beats. That count is reached in IDLE only in the first cycle after a clear or reset that
   came with the count at 48, since a normal end of the weights leaves it at 7, 37, 1 or 39 for one to four
   multipliers. The clear empties the bin pairing stage and the FFT in the same cycle, so no beat is offered in the
   cycle whose ``in_ready`` the mutant lowers. No port changes in any reachable case.
-* Mutant 97 drops the word check of ``word_ready`` in ``rtl/lrx_replay.sv``. A fetch starts only once the window's
+* Mutant 98 drops the word check of ``word_ready`` in ``rtl/lrx_replay.sv``. A fetch starts only once the window's
   chain A samples are written (the first 241 of them for a signal-field window), and a two-chain window waits for
   chain B's as well. The rest of a signal-field window arrives at one sample every 14 cycles, while the fetch, paced
   by the FFT's one sample a cycle behind a four-word buffer, reaches the last word about 30 cycles after it is
   written. ``adc_a_clk`` runs throughout, and a FIFO A reset ends the frame and clears the FFT within a few cycles,
   long before the FFT would emit a window read past its written samples. No port changes in any reachable case.
-* Mutant 103 lets chain B's write index follow chain A's, so a two-chain window's fetch starts as soon as chain A's
+* Mutant 105 lets chain B's write index follow chain A's, so a two-chain window's fetch starts as soon as chain A's
   samples are in, while the word check still holds every chain B read until its word is written. Chain B's index
   trails chain A's by about one sample, so the symbols leave up to that much earlier, and a two-chain window's
   overflow abort comes up to one sample earlier. The data of every beat are unchanged. Beats leave a few cycles
   earlier in seven of the twelve runs (8 cycles in ``resets``), and the bench cannot tell this from the up to 16
   samples by which the block's windows may differ from the model's, so no test of ours catches it.
-* Mutant 106 keeps ``rho`` from the previous frame when it should be cleared at the end of the first division. In
+* Mutant 108 keeps ``rho`` from the previous frame when it should be cleared at the end of the first division. In
   the two-chain modes the last division writes ``rho`` before any use. In the one-chain modes chain B's entries of
   H are zero, so rho multiplies only zeros, except in s^2 rho / det G. Its exponent never exceeds that of s^2 / det G,
   since rho is at most 32767 in a scale of 2^15, and it enters only chain B's weights and a bound that chain A's
@@ -247,7 +252,7 @@ Each was found by a probe or by reading the RTL, and none is covered by a bench 
   (``runs/detect_study.rst``).
 - In the cycle of an abort, ``pipe_clear`` is still a register stage away, so a beat from the combiner may enter the
   output stage in that cycle, ahead of the marker. Read from the RTL, not run.
-- The model's self-check (``model/test_model.py``, not in CI) passes 207 of 209 items: the two frames of ``escalate``
+- The model's self-check (``model/test_model.py``, not in CI) passes 238 of 240 items: the two frames of ``escalate``
   behind the echo 12 samples late are detected 25 and 28 samples late, beyond the 24 samples that the bin tolerance
   covers, so their bins are not checked.
 - Behind an echo of 0.8 at 12 samples the detector can be up to 36 samples late, beyond the 32-sample back-off, and

@@ -209,12 +209,15 @@ RUNS = [
             Entry(ht(40, 4, data=2, short_gi=True), link(38, 118, taps="flat", cfo_hz=3e3)),
         ]),
         # HT short-GI frames coded with LDPC whose payload fills its last symbols, so that the standard's LDPC rule
-        # adds symbols: 9 instead of 8 at MCS 4, and 6 instead of 4 at MCS 1 with STBC
+        # adds symbols: 9 instead of 8 at MCS 4, and 6 instead of 4 at MCS 1 with STBC. The third, HT 40 MCS 7 with
+        # LENGTH 100, has one codeword of 1944 bits and no punctured bit, so it keeps its 2 symbols.
         Run("short_gi_ldpc", 13, [
             Entry(ht(20, 4, data=9, short_gi=True, ldpc=True, ht_length=154),
                   link(38, 119, taps="flat", cfo_hz=5e3)),
             Entry(ht(20, 1, data=6, stbc=1, short_gi=True, ldpc=True, ht_length=24),
                   link(38, 120, taps="flat", cfo_hz=-6e3)),
+            Entry(ht(40, 7, data=2, short_gi=True, ldpc=True, ht_length=100),
+                  link(38, 178, taps="flat", cfo_hz=4e3)),
         ]),
     ]),
     # The minimum energy is lowered to 8 so that the frames at -18 dB are still detected. The noise that rises
