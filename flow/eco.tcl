@@ -218,9 +218,28 @@ for {set attempt 1} {1} {incr attempt} {
 }
 eco_step "detailed_route"
 
-set drc [open $reports/${eco_name}_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $drc]]
-close $drc
+set violations [eco_violation_count $reports/${eco_name}_drc.rpt]
+
+# VIOLATIONS LEFT
+# The router can leave markers that its later iterations no longer move: run r19's first round kept 274 from its
+# third iteration to its eighth, most of them between nets that the round never touched. The wires of every signal
+# net that a marker names are destroyed and the routing repeated, up to three times.
+for {set repeat 1} {$violations > 0 && $repeat <= 3} {incr repeat} {
+    set marked [eco_violation_nets $reports/${eco_name}_drc.rpt]
+    if {![llength $marked]} break
+    puts "eco: $violations routing violations, routing [llength $marked] nets again without their wires"
+    foreach name $marked {
+        set net [$block findNet $name]
+        if {[$net getWire] != "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    detailed_route {*}$route_args
+    set violations [eco_violation_count $reports/${eco_name}_drc.rpt]
+    set summary [open $reports/${eco_name}_changes.rpt a]
+    puts $summary [format "nets rerouted for violations, repeat %d  %6d" $repeat [llength $marked]]
+    close $summary
+    eco_step "detailed_route repeat $repeat"
+}
+
 set summary [open $reports/${eco_name}_changes.rpt a]
 puts $summary [format "routing violations left %6d" $violations]
 close $summary

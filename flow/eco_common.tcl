@@ -100,3 +100,32 @@ proc eco_access_nets {text} {
     }
     return [lsort -unique $nets]
 }
+
+# NETS IN ROUTING VIOLATIONS
+# Every signal net that a marker of the router's DRC report names
+proc eco_violation_nets {report} {
+    set block [ord::get_db_block]
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set nets {}
+    set unknown {}
+    foreach {- name} [regexp -all -inline -line {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net == "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
+        if {$net == "NULL"} {
+            lappend unknown $name
+        } elseif {![$net isSpecial]} {
+            lappend nets [$net getName]
+        }
+    }
+    if {[llength $unknown]} { error "eco: nets of the DRC report not in the database: [lsort -unique $unknown]" }
+    return [lsort -unique $nets]
+}
+
+proc eco_violation_count {report} {
+    set file [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    return $count
+}
