@@ -47,7 +47,8 @@ if {$start == ""} {
     eco_load $eco_input.odb $spef_slow $spef_fast
     set block [ord::get_db_block]
     file delete $reports/${eco_name}_before.rpt
-    eco_figures "before [expr {$eco_name == "6_eco" ? "ECO" : "ECO round 2"}], func with shift budgets" $reports/${eco_name}_before.rpt
+    set round_label [dict get {6_eco ECO 6_eco2 "ECO round 2" 6_eco4 "hold round"} $eco_name]
+    eco_figures "before $round_label, func with shift budgets" $reports/${eco_name}_before.rpt
     eco_step "timing before the ECO"
 
     # STATE BEFORE THE EDITS

@@ -46,7 +46,7 @@ route:
 final: route
 	$(ORFS) finish
 	$(ORFS) gds
-	$(MAKE) --no-print-directory eco eco2 eco3
+	$(MAKE) --no-print-directory eco eco2 eco3 eco4
 
 # ECO ON THE ROUTED DATABASE
 # The ECO runs once for each new 6_report.log. ORFS's report and GDS steps then rewrite the 6_final files from its
@@ -175,6 +175,43 @@ $(ECO3_DONE): $(ECO2_DONE)
 	cat $(ECO_REPORTS)/6_eco3_changes.rpt $(ECO_REPORTS)/6_eco3_before.rpt $(ECO_FIGURES) > $(ECO_REPORTS)/6_eco3.rpt && \
 	cat $(ECO_REPORTS)/6_eco3.rpt && \
 	rm -f $(ECO3_STARTED) $(ECO3_PLACED) && touch $(ECO_DONE) && touch $(ECO2_DONE) && touch $@
+
+# HOLD ROUND AFTER THE ELECTRICAL ROUND
+# Run when the electrical round's extraction shows a setup or hold miss. In run r19 the far registers of two split
+# leaf nets moved their scan neighbours' SI pins 1.2 ps under hold at FF. The round starts from the electrical
+# round's routed and extracted database (kept as 6_eco4_pre.*) and repairs as the second round does, without the
+# clock trim.
+ECO4_PRE = $(FLOW_RESULTS)/6_eco4_pre
+ECO4_STARTED = $(FLOW_RESULTS)/6_eco4.started
+ECO4_PLACED = $(FLOW_RESULTS)/6_eco4_placed.done
+ECO4_DONE = $(FLOW_RESULTS)/6_eco4.done
+ECO4_RUN = $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_NAME=6_eco4 ECO_INPUT=$(ECO4_PRE) ECO_TRIM=0
+.PHONY: eco4
+eco4: $(ECO4_DONE)
+
+$(ECO4_DONE): $(ECO3_DONE)
+	if [ ! -f $(ECO4_STARTED) ] && ! awk '/^after electrical round,/ { for (i = 1; i < NF; i++) \
+		if (($$i == "setup" || $$i == "hold") && $$(i + 1) + 0 < 0) miss = 1 } END { exit !miss }' $(ECO_FIGURES); then \
+		echo "eco4: no setup or hold miss after the electrical round"; touch $@; exit 0; \
+	fi; \
+	if [ ! -f $(ECO4_STARTED) ]; then \
+		for kind in odb spef gds sdc v def; do cp $(FLOW_RESULTS)/6_final.$$kind $(ECO4_PRE).$$kind || exit 1; done; \
+		rm -f $(ECO4_PLACED) && touch $(ECO4_STARTED); \
+	fi; \
+	if [ ! -f $(ECO4_PLACED) ]; then \
+		$(ECO4_RUN) RUN_LOG_NAME_STEM=6_eco4 ECO_STOP=route && touch $(ECO4_PLACED) || exit 1; \
+	fi; \
+	$(ECO4_RUN) RUN_LOG_NAME_STEM=6_eco4_route ECO_START=route || exit 1; \
+	cp $(ECO4_PRE).sdc $(FLOW_RESULTS)/6_1_fill.sdc && \
+	$(ORFS) NUM_CORES=$(ECO_CORES) do-6_report do-gds && \
+	cp $(ECO4_PRE).sdc $(FLOW_RESULTS)/6_final.sdc && \
+	$(ECO_MEASURE) RUN_LOG_NAME_STEM=6_eco4_after_func CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef \
+		CHECK_SDC= ECO_LABEL="after hold round, func with shift budgets" && \
+	$(ECO_MEASURE) RUN_LOG_NAME_STEM=6_eco4_after_shift CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef \
+		CHECK_SDC=$(CURDIR)/$(SHIFT_SDC) ECO_LABEL="after hold round, shift" && \
+	cat $(ECO_REPORTS)/6_eco4_changes.rpt $(ECO_REPORTS)/6_eco4_before.rpt $(ECO_FIGURES) > $(ECO_REPORTS)/6_eco4.rpt && \
+	cat $(ECO_REPORTS)/6_eco4.rpt && \
+	rm -f $(ECO4_STARTED) $(ECO4_PLACED) && touch $(ECO_DONE) && touch $(ECO2_DONE) && touch $(ECO3_DONE) && touch $@
 
 # CI: through global placement, then constraints, macros and supplies on the placed database
 ci-place: global-place
