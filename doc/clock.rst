@@ -454,3 +454,9 @@ over 63 ps at SS a buffer of the tree's cell (``BUFx12f_ASAP7_75t_SL``) of their
 the leaf buffer's input net, so that they stay one level below the same branch (``clkbuf_leaf_436_core_clk_regs_far``
 at (231.39, 124.20) um). Sign-off then read a worst register clock slew of 24.4 ps at TT over the block. The clock
 report was unchanged within 0.1 ps: insertion 287.1 ps at SS and 198.4 ps at FF, skew of ``other`` 43.7 and 31.0 ps.
+
+In run r19 (release 1.4) the round split two leaf nets, ``clknet_leaf_549_core_clk_regs`` (two registers of the MMSE
+engine's ``l1_h``, 69.3 and 69.4 ps at SS) and ``clknet_leaf_447_core_clk_regs`` (``res_wide[6][9]``, 70.4 ps), and
+sign-off read a worst register clock slew of 28.2 ps at TT. The moved clock pins left two scan SI pins of their
+neighbours 1.2 ps under hold at FF, which the hold round (``make eco4``) then mended with 11 hold buffers. The clock
+report read an insertion delay of 284.8 ps at SS and 203.8 ps at FF and a skew of ``other`` of 39.0 and 34.6 ps.

@@ -149,8 +149,8 @@ are numbered below as in the draw of release 1.4 (94, 97, 103 and 106 in release
 Cell estimate (``cells_estimate``)
 ----------------------------------
 
-Best figure: 153,400 logic cells at ``COMB_CMULS`` 2 (run r17, sign-off ``size``; release 1.1: 149,093 in run r08f)
-against the specification's estimate of 50,000. Sign-off ``size`` passes against its limit of 300,000.
+Best figure: 155,271 logic cells at ``COMB_CMULS`` 2 (run r19, sign-off ``size``; release 1.3: 153,400 in run r17;
+release 1.1: 149,093 in run r08f) against the specification's estimate of 50,000. Sign-off ``size`` passes against its limit of 300,000.
 
 .. list-table::
    :header-rows: 1
@@ -178,12 +178,27 @@ Cause. The plan's unit estimates were low: the FFT's three twiddle multipliers, 
 the NCO's rotation CORDIC are each several thousand cells once mapped, and the design holds about 17,000 flops. No
 setting of ``COMB_CMULS`` comes near the estimate, and the cells are not padded or cut.
 
+Utilization (``utilization``)
+-----------------------------
+
+Figure: 57.3% of the core in run r19's routed database (``make check-routed``: 21,778 um2 of cells and taps and 7,181
+um2 of macros in a core of 266.112 x 190.08 um; sign-off ``placement`` reads 57.25%) against the specification's 56%
++-1. Release 1.3 read 56.7% on the same floorplan (run r18).
+
+Cause. The floorplan was sized for release 1.3's cells. Release 1.4's repairs add the LDPC unit and a third divider
+job, and synthesis gave 164,689 cells against 162,561; with the ECO rounds' buffers the standard-cell area rose from
+21,314.6 to 21,583.3 um2 (1.3%), which is 0.6 points of utilization. No attempt has been made yet. A core about 1%
+larger in area, at the same 1.4:1 aspect (about 267.4 x 191.0 um), would bring it to 56.7%; that is a new floorplan
+and a new run of about 4 h 15 min from an empty ``build/``, with the pin and macro placement moved with the edges.
+Recovering about 130 um2 of cell area on the routed database would also reach 57.0%, at the edge of the band.
+
 Bench time (``bench_time``)
 ---------------------------
 
 Best figure: 43 s for the twelve runs in the whole sign-off run of run r11 (commit 7a40e38), against the 40 s aimed
-at. Release 1.3's runs hold 441,864 samples against 317,920 before its repairs and the frames for the mutant
-survivors, and took 92 s in run r17's whole sign-off run (the bench item 132 s, beside the own checks).
+at. Release 1.4's runs hold 492,584 samples against 317,920 before the repairs of releases 1.3 and 1.4 and the frames
+for the mutant survivors, and took 104 s run alone on the RTL of run r19 (release 1.3: 92 s in run r17's whole
+sign-off run).
 
 One attempt was made, in commit 27e569a: each run ends when the status register shows listening rather than 25 us
 after its last sample (2,731 us simulated over the twelve runs against 2,831 us). The runs took 111 s at commit
@@ -193,7 +208,7 @@ Cause, measured with ``perf`` on the ``formats`` run of the release bench (Veril
 the run time is Verilator's trigger evaluation, and by its instruction profile most of that is the copy and compare
 of the ``tree`` arrays of the FFT's three twiddle multipliers (``rtl/lrx_fft_cmul.sv``). Each level of such an
 array reads the level before it, so Verilator watches the whole array and copies it at every evaluation pass. The RTL
-is frozen for this release. The remaining time is the design's own evaluation, spread over many small functions;
+changed for releases 1.3 and 1.4 only for defects seen at the ports, not for simulation speed. The remaining time is the design's own evaluation, spread over many small functions;
 shortening the runs further would mean fewer frames.
 
 CI time (met, row removed)
@@ -252,6 +267,10 @@ Each was found by a probe or by reading the RTL, and none is covered by a bench 
   (``runs/detect_study.rst``).
 - In the cycle of an abort, ``pipe_clear`` is still a register stage away, so a beat from the combiner may enter the
   output stage in that cycle, ahead of the marker. Read from the RTL, not run.
+- The frames of three and four space-time streams in ``formats`` are sent from three and four antennas, and their
+  data after HT-SIG is plausible rather than a coded 802.11 signal; the four-stream frame writes 0 in the cases'
+  two-bit stream field (flags bits 17:16), which the bench reads only in ``workload``. The block reports both frames as
+  beyond it after HT-SIG, so neither reaches the bins.
 - The model's self-check (``model/test_model.py``, not in CI) passes 238 of 240 items: the two frames of ``escalate``
   behind the echo 12 samples late are detected 25 and 28 samples late, beyond the 24 samples that the bin tolerance
   covers, so their bins are not checked.
@@ -273,6 +292,12 @@ extraction), and the electrical round that its first sign-off run called for add
 takes about 42 minutes and ``make own-checks`` 9 minutes beside it. The steps of ``make signoff`` therefore take about
 4 h 10 min from an empty ``build/``. In run r17 they ran as separate commands, not as one ``make signoff``, and the
 sign-off runs added ``--record`` and ``--release``. The ECO's files stay in the tree and run at commit 1147a5e.
+
+Release 1.4 (run r19) was built in one clean checkout from an empty ``build/``: ``make final`` took 3 h 29 min, and
+``make eco4``, the hold round added to it during the run, 47 minutes more. ``make signoff`` in the same checkout, at
+commit bbcf0e7, then found the flow done and ran the whole sign-off run (38 minutes, SIGNOFF PASS) and the own checks
+after it (6 minutes), which failed only the routed utilization (above). The steps of ``make signoff`` from an
+empty ``build/`` therefore take about 5 h 20 min on this machine.
 
 Clock slew of one leaf net (``lrx_top:clocks``, closed)
 -------------------------------------------------------

@@ -25,6 +25,10 @@ that L-SIG gives, the symbol counts of HT NDPs and HT short-GI frames, the short
 the signal beats at one multiplier, chain B's ring index, the end marker after an abort and the signal fields at low
 level). Run r17 takes that RTL. The bench, the cases and the documents changed after it, with no RTL change.
 
+The RTL changed for release 1.4, at commit e8a9838: the symbol count of HT short-GI frames coded with LDPC takes the
+extra symbol of the LDPC rule (``rtl/lrx_ldpc_symbols.sv``), and HT frames of more than two space-time streams are
+reported as beyond the block. Run r19 takes that RTL.
+
 .. list-table::
    :header-rows: 1
 
@@ -289,3 +293,16 @@ level). Run r17 takes that RTL. The bench, the cases and the documents changed a
      - 165,461
      - 21,314.9
      - ``r18_clock_split.rst``
+   * - r19 release 1.4: the HT LDPC symbol count and HT space-time streams, make final from an empty build/
+     - bbcf0e7
+     - make final with one ECO round (274 routing violations left, cleared by the electrical round's routing) and
+       the electrical round (2 clock buffers), then the new hold round make eco4 (11 hold buffers); make signoff:
+       SIGNOFF PASS, 29 passed; own checks failed the routed utilization (57.3% against 56% +-1)
+     - +18.1 (sign-off)
+     - 0
+     - +5.4 at FF (sign-off)
+     - 0
+     - 0 after the last three rounds
+     - 167,658
+     - 21,583.3
+     - ``r19_release_1_4.rst``
