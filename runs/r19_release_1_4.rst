@@ -201,4 +201,5 @@ So ``make signoff`` exited with status 2 after 46 minutes, and release 1.4 is no
 run passes, and one of the project's own checks does not. ``signoff/pending`` lists the miss as ``utilization``
 (``doc/open_items.rst``). ``make views`` built the hand-off views from the same database beside the sign-off run
 (13:18 to 13:32), and each was read back (``views read-back: PASS``). Not run: ``make release`` (a ``--release``
-run), and the bench at ``COMB_CMULS`` 1 on the final sources (it passed on commit 2964c2d's).
+run). ``make bench-cmuls1`` passed on the sources of commit 3b320de after the run (``formats`` and ``escalate``, 432
+cycles to the wake decision).
