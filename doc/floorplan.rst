@@ -106,6 +106,18 @@ to routing as 2 to 5% (r06 grew 3.1% to global routing), which puts the placed w
 global-placed database came to 54.6%, and its global-routed database to 55.8% (21,023 um2 of cells and taps, 1.400:1),
 inside 56% within one point.
 
+Releases 1.3 and 1.4 kept that outline while the cells grew. Run r19's routed database (release 1.4) held 21,778 um2
+of cells and taps, 57.3% of the 266.112 x 190.08 um core, outside the tolerance. The outline was derived again from
+that database:
+
+- core: (21,778 + 7,181) / 0.56 = 51,713 um2
+- height: sqrt(51,713 / 1.4) = 192.2 um, rounded to 192.24 um (89 steps of 2.16 um)
+- width: 1.4 x 192.24 = 269.136 um (623 steps of 0.432 um), 1.400:1
+- utilization 55.97% with r19's area; die 273.456 x 196.56 um, 53,751 um2
+
+Run r20 built this outline (``flow/config.mk``). The bump feed points of the sign-off configuration were printed again
+from its floorplan, and the macro table below gives its positions.
+
 Macro placement
 ---------------
 
@@ -114,7 +126,7 @@ positions are fractions of the core width, so the plan survives a change of outl
 west edge on M4, so R0 faces them west and MY faces them east, toward the logic that uses them. A macro is flush with a
 core edge or at least 14 um from it.
 
-.. list-table:: Macro placement (die coordinates of the lower-left corner, um)
+.. list-table:: Macro placement in the outline of run r20 (die coordinates of the lower-left corner, um)
    :header-rows: 1
 
    * - Instance
@@ -127,73 +139,73 @@ core edge or at least 14 um from it.
      - ``fakeram7_128x64``
      - MY
      - 23.760
-     - 88.560
+     - 87.504
      - west third, pins east to the detector
    * - ``u_replay.u_ring_a0.u_macro``
      - ``fakeram_256x64``
      - R0
-     - 62.208
-     - 154.560
+     - 61.344
+     - 152.400
      - flush north, pins west to the NCO
    * - ``u_replay.u_ring_a1.u_macro``
      - ``fakeram_256x64``
      - MY
-     - 78.928
-     - 154.560
+     - 78.064
+     - 152.400
      - abuts A0, pins east to the FFT
    * - ``u_replay.u_ring_b0.u_macro``
      - ``fakeram_256x64``
      - R0
-     - 62.208
+     - 61.344
      - 2.160
      - flush south, pins west to the NCO
    * - ``u_replay.u_ring_b1.u_macro``
      - ``fakeram_256x64``
      - MY
-     - 78.928
+     - 78.064
      - 2.160
      - abuts B0, pins east to the FFT
    * - ``u_fft.u_delay128.u_macro``
      - ``fakeregfile_128x64``
      - R0
-     - 119.232
-     - 82.560
+     - 117.936
+     - 81.504
      - middle third, on the centre line
    * - ``u_fft.u_delay64.u_macro``
      - ``fakeregfile_64x64``
      - R0
-     - 140.832
+     - 139.536
      - 16.176
      - middle third, 14 um from the south edge
    * - ``u_fft.u_delay32.u_macro``
      - ``fakeregfile_32x46``
      - R0
-     - 165.456
-     - 76.944
+     - 163.728
+     - 75.888
      - middle third, below the centre line
    * - ``u_viterbi.u_decision_ram.u_macro``
      - ``fakeregfile_64x64``
      - R0
-     - 130.032
-     - 154.560
+     - 128.736
+     - 152.400
      - 14 um from the north edge
    * - ``u_bin_pair.u_pair_ram.u_macro``
      - ``fakeram7_256x32``
      - R0
-     - 162.864
-     - 140.544
+     - 161.136
+     - 138.384
      - 14 um from the north edge, toward the combiner
    * - ``u_combiner.u_est_ram.u_macro``
      - ``fakeram_256x128``
      - R0
-     - 216.864
-     - 57.360
+     - 213.840
+     - 56.304
      - east third, pins west to the bin pairing and combiner
    * - ``u_combiner.u_weight_ram.u_macro``
      - ``fakeram_256x128``
      - R0
-     - 257.600
-     - 57.360
+     - 254.576
+     - 56.304
      - flush east, pins west into the combiner channel
 
 - The detector's delay line sits in the west third, with its pins toward the detector and the rings.
