@@ -189,7 +189,14 @@ if {[llength $split_buffers]} {
     global_connect
 }
 eco_step "clock nets over the slew"
-if {![dict size $rerouted]} { error "eco_electrical: nothing to repair" }
+# Nothing to repair: the round leaves the database as it is, and the stamp below tells make so
+if {![dict size $rerouted]} {
+    set none [open $results/${eco_name}_none.txt w]
+    puts $none "no register clock pin over $::env(ECO_CLOCK_SLEW_SS) ps at SS and no load moved behind a port buffer"
+    close $none
+    puts "eco_electrical: nothing to repair, the round is not needed"
+    exit
+}
 set rerouted [lsort [dict keys $rerouted]]
 file delete $reports/${eco_name}_judged.rpt
 eco_figures "after electrical repairs, changed nets without wires" $reports/${eco_name}_judged.rpt

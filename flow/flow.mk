@@ -143,12 +143,14 @@ $(ECO2_DONE): $(ECO_DONE)
 # limit of 60, where the flow's repairs had met every slew limit on their own estimate. The round gives the register
 # clock pins that exceed ECO_CLOCK_SLEW_SS at SS by the flow's extraction a clock buffer of their own beside their
 # leaf buffer (flow/eco_electrical.tcl); 63 ps at SS sits below 60 ps at TT by the ratio of the two corners on those
-# pins. Each later round's report step rewrites 6_report.log, on which the first round's stamp depends, so a round's
+# pins. With no such pin the round stops before its routing and leaves the database as it is (run r20).
+# Each later round's report step rewrites 6_report.log, on which the first round's stamp depends, so a round's
 # end touches the earlier rounds' stamps again, in order, and a later make finds the rounds done.
 ECO3_PRE = $(FLOW_RESULTS)/6_eco3_pre
 ECO3_STARTED = $(FLOW_RESULTS)/6_eco3.started
 ECO3_PLACED = $(FLOW_RESULTS)/6_eco3_placed.done
 ECO3_DONE = $(FLOW_RESULTS)/6_eco3.done
+ECO3_NONE = $(FLOW_RESULTS)/6_eco3_none.txt
 ECO3_RUN = $(ECO_RUN) ECO_NAME=6_eco3 ECO_INPUT=$(ECO3_PRE) ECO_TRIM=0
 ECO3_SLEW_SS = 63
 .PHONY: eco3
@@ -160,8 +162,14 @@ $(ECO3_DONE): $(ECO2_DONE)
 		rm -f $(ECO3_PLACED) && touch $(ECO3_STARTED); \
 	fi; \
 	if [ ! -f $(ECO3_PLACED) ]; then \
+		rm -f $(ECO3_NONE) && \
 		$(ECO3_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_electrical.tcl ECO_CLOCK_SLEW_SS=$(ECO3_SLEW_SS) \
-			RUN_LOG_NAME_STEM=6_eco3 ECO_STOP=route && touch $(ECO3_PLACED) || exit 1; \
+			RUN_LOG_NAME_STEM=6_eco3 ECO_STOP=route || exit 1; \
+		if [ -f $(ECO3_NONE) ]; then \
+			echo "eco3: $$(cat $(ECO3_NONE)), the round is not needed"; \
+			rm -f $(ECO3_STARTED) && touch $(ECO_DONE) && touch $(ECO2_DONE) && touch $@; exit 0; \
+		fi; \
+		touch $(ECO3_PLACED); \
 	fi; \
 	if [ -n "$(ECO_STOP)" ]; then echo "eco3: stopped before detailed routing, the round is not complete"; exit 1; fi; \
 	$(ECO3_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco3_route ECO_START=route || exit 1; \
