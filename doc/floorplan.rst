@@ -107,16 +107,15 @@ global-placed database came to 54.6%, and its global-routed database to 55.8% (2
 inside 56% within one point.
 
 Releases 1.3 and 1.4 kept that outline while the cells grew. Run r19's routed database (release 1.4) held 21,778 um2
-of cells and taps, 57.3% of the 266.112 x 190.08 um core, outside the tolerance. The outline was derived again from
-that database:
+of cells and taps, 57.3% of the core, outside the tolerance. Run r20 laid the same RTL out in a core derived again from
+that area, 269.136 x 192.24 um with the same 2.16 um margin, and routed at 55.9%. Its die of 273.456 x 196.56 um
+(53,751 um2) broke the specification's outline, at most 52,600 um2 of die (sign-off ``goals``), so that outline was
+dropped (``runs/r20_outline.rst``).
 
-- core: (21,778 + 7,181) / 0.56 = 51,713 um2
-- height: sqrt(51,713 / 1.4) = 192.2 um, rounded to 192.24 um (89 steps of 2.16 um)
-- width: 1.4 x 192.24 = 269.136 um (623 steps of 0.432 um), 1.400:1
-- utilization 55.97% with r19's area; die 273.456 x 196.56 um, 53,751 um2
-
-Run r20 built this outline (``flow/config.mk``). The bump feed points of the sign-off configuration were printed again
-from its floorplan, and the macro table below gives its positions.
+Within the die of 270.432 x 194.4 um the core can still grow if the margin shrinks. A margin of 0.432 um on the west
+and east sides (one step of sites and M5 tracks), with 2.16 um kept on the north and south sides for the rows and M4
+tracks, gives a core of 269.568 x 190.08 um (51,239 um2, 1.418:1, within the 0.02 tolerance of the aspect check) and
+56.5% with run r19's area. That outline has not yet been routed.
 
 Macro placement
 ---------------
@@ -126,7 +125,7 @@ positions are fractions of the core width, so the plan survives a change of outl
 west edge on M4, so R0 faces them west and MY faces them east, toward the logic that uses them. A macro is flush with a
 core edge or at least 14 um from it.
 
-.. list-table:: Macro placement in the outline of run r20 (die coordinates of the lower-left corner, um)
+.. list-table:: Macro placement of release 1.4, run r19 (die coordinates of the lower-left corner, um)
    :header-rows: 1
 
    * - Instance
@@ -138,74 +137,74 @@ core edge or at least 14 um from it.
    * - ``u_detector.u_delay_ram.u_macro``
      - ``fakeram7_128x64``
      - MY
-     - 23.760
-     - 87.504
+     - 23.328
+     - 86.400
      - west third, pins east to the detector
    * - ``u_replay.u_ring_a0.u_macro``
      - ``fakeram_256x64``
      - R0
-     - 61.344
-     - 152.400
+     - 60.912
+     - 150.240
      - flush north, pins west to the NCO
    * - ``u_replay.u_ring_a1.u_macro``
      - ``fakeram_256x64``
      - MY
-     - 78.064
-     - 152.400
+     - 77.632
+     - 150.240
      - abuts A0, pins east to the FFT
    * - ``u_replay.u_ring_b0.u_macro``
      - ``fakeram_256x64``
      - R0
-     - 61.344
+     - 60.912
      - 2.160
      - flush south, pins west to the NCO
    * - ``u_replay.u_ring_b1.u_macro``
      - ``fakeram_256x64``
      - MY
-     - 78.064
+     - 77.632
      - 2.160
      - abuts B0, pins east to the FFT
    * - ``u_fft.u_delay128.u_macro``
      - ``fakeregfile_128x64``
      - R0
-     - 117.936
-     - 81.504
+     - 116.640
+     - 80.400
      - middle third, on the centre line
    * - ``u_fft.u_delay64.u_macro``
      - ``fakeregfile_64x64``
      - R0
-     - 139.536
+     - 137.808
      - 16.176
      - middle third, 14 um from the south edge
    * - ``u_fft.u_delay32.u_macro``
      - ``fakeregfile_32x46``
      - R0
-     - 163.728
-     - 75.888
+     - 162.000
+     - 74.784
      - middle third, below the centre line
    * - ``u_viterbi.u_decision_ram.u_macro``
      - ``fakeregfile_64x64``
      - R0
-     - 128.736
-     - 152.400
+     - 127.440
+     - 150.240
      - 14 um from the north edge
    * - ``u_bin_pair.u_pair_ram.u_macro``
      - ``fakeram7_256x32``
      - R0
-     - 161.136
-     - 138.384
+     - 158.976
+     - 136.224
      - 14 um from the north edge, toward the combiner
    * - ``u_combiner.u_est_ram.u_macro``
      - ``fakeram_256x128``
      - R0
-     - 213.840
-     - 56.304
+     - 210.816
+     - 55.200
      - east third, pins west to the bin pairing and combiner
    * - ``u_combiner.u_weight_ram.u_macro``
      - ``fakeram_256x128``
      - R0
-     - 254.576
-     - 56.304
+     - 251.552
+     - 55.200
      - flush east, pins west into the combiner channel
 
 - The detector's delay line sits in the west third, with its pins toward the detector and the rings.

@@ -181,16 +181,23 @@ setting of ``COMB_CMULS`` comes near the estimate, and the cells are not padded 
 Utilization (``utilization``)
 -----------------------------
 
-Figure: 57.3% of the core in run r19's routed database (``make check-routed``: 21,778 um2 of cells and taps and 7,181
-um2 of macros in a core of 266.112 x 190.08 um; sign-off ``placement`` reads 57.25%) against the specification's 56%
-+-1. Release 1.3 read 56.7% on the same floorplan (run r18).
+Figure: 57.3% of the core in run r19's routed database, release 1.4 (``make check-routed``: 21,778 um2 of cells and
+taps and 7,181 um2 of macros in a core of 266.112 x 190.08 um; sign-off ``placement`` reads 57.25%) against the
+specification's 56% +-1. Release 1.3 read 56.7% on the same floorplan (run r18).
 
 Cause. The floorplan was sized for release 1.3's cells. Release 1.4's repairs add the LDPC unit and a third divider
-job, and synthesis gave 164,689 cells against 162,561; with the ECO rounds' buffers the standard-cell area rose from
-21,314.6 to 21,583.3 um2 (1.3%), which is 0.6 points of utilization. No attempt has been made yet. A core about 1%
-larger in area, at the same 1.4:1 aspect (about 267.4 x 191.0 um), would bring it to 56.7%; that is a new floorplan
-and a new run of about 4 h 15 min from an empty ``build/``, with the pin and macro placement moved with the edges.
-Recovering about 130 um2 of cell area on the routed database would also reach 57.0%, at the edge of the band.
+job, and synthesis gave 164,689 cells against 162,561. With the ECO rounds' buffers the standard-cell area rose from
+21,314.6 to 21,583.3 um2 (1.3%), which is 0.6 points of utilization. The specification also bounds the die at
+52,600 um2 (sign-off ``goals``), and the outline's die is 52,572 um2, so the core cannot grow with the 2.16 um margin.
+
+Attempts.
+
+- Run r20 (commits 1130cae and d4d7212): the same RTL in a core derived again from run r19's area, 269.136 x 192.24 um
+  with the 2.16 um margin, from an empty ``build/``. It routed at 55.9% (21,760 um2 of cells and taps), and ``make
+  signoff`` ended ``SIGNOFF FAIL lrx_top: 28 passed; failed: goals`` on its die of 53,751 um2 against 52,600. The
+  outline was dropped (``runs/r20_outline.rst``).
+- Next: the same die with a narrower margin on the west and east sides, a core of 269.568 x 190.08 um (56.5% with
+  run r19's area, ``doc/floorplan.rst``), which needs a run of about 4 h from an empty ``build/``.
 
 Bench time (``bench_time``)
 ---------------------------
@@ -276,6 +283,15 @@ Each was found by a probe or by reading the RTL, and none is covered by a bench 
   covers, so their bins are not checked.
 - Behind an echo of 0.8 at 12 samples the detector can be up to 36 samples late, beyond the 32-sample back-off, and
   the model's cases do not hold such frames.
+- Run r20's routed database keeps 52 markers of the router's own check from the first ECO round:
+  37 spacing markers on M1 to M3 (31 of all markers name a supply rail, most of the signal nets named are upper
+  levels of the clock trees, which carry a non-default rule), 11 markers that the router left to check again, 3
+  end-of-line keep-outs on M2 and one cut spacing on V5. Sign-off's ``routing`` and ``drc`` checks pass on that
+  database; its ``routing`` check notes that nets with a non-default rule were held to the LEF's spacing. The cause
+  in the router has not been found.
+- ``flow/eco.tcl`` routes the nets named by leftover markers again up to three times, and in run r20 each repeat (22
+  minutes) left the same 52 markers; the loop does not yet stop when a repeat makes no progress, so 66 minutes of the
+  run were spent for no change.
 
 Fine CFO precision ECO (``cfo_eco_setup``, closed) and the time of ``make signoff`` (``signoff_time``, closed)
 --------------------------------------------------------------------------------------------------------------

@@ -44,12 +44,11 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
-# Core from the routed database of run r19: (cells and taps + macros) / 0.56 at 1.4:1, that is
-# (21,778 + 7,181) / 0.56 = 51,713 um2, which gives 55.97% with r19's figures; the height on the 2.16 um step of rows
-# and M4 tracks (89 steps), the width on the 0.432 um step of sites and M5 tracks (623 steps); 2.16 um margin for
-# the grid. The earlier core of 266.112 x 190.08 um (from run r06) routed at 57.3% in r19.
-export CORE_WIDTH = 269.136
-export CORE_HEIGHT = 192.24
+# Core from the global-routed run r06: (cells and taps at global route + macros) / 0.56 at 1.4:1, which gives
+# 55.96% with r06's 21,124 um2 of cells and taps and 7,181 um2 of macros; the height on the 2.16 um step of rows and
+# M4 tracks, the width on the 0.432 um step of sites and M5 tracks; 2.16 um margin for the grid
+export CORE_WIDTH = 266.112
+export CORE_HEIGHT = 190.08
 export CORE_MARGIN = 2.16
 export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN)" | bc)
 export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(shell echo "$(CORE_WIDTH) + $(CORE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN)" | bc)

@@ -27,7 +27,7 @@ level). Run r17 takes that RTL. The bench, the cases and the documents changed a
 
 The RTL changed for release 1.4, at commit e8a9838: the symbol count of HT short-GI frames coded with LDPC takes the
 extra symbol of the LDPC rule (``rtl/lrx_ldpc_symbols.sv``), and HT frames of more than two space-time streams are
-reported as beyond the block. Run r19 takes that RTL.
+reported as beyond the block. Runs r19 and r20 take that RTL.
 
 .. list-table::
    :header-rows: 1
@@ -306,3 +306,16 @@ reported as beyond the block. Run r19 takes that RTL.
      - 167,658
      - 21,583.3
      - ``r19_release_1_4.rst``
+   * - r20 release 1.4's RTL in a core of 269.136 x 192.24 um, make final from an empty build/; outline dropped
+     - d7caabf
+     - make final with one ECO round (52 router markers left after three repeats, held to the LEF's spacing by
+       sign-off), the electrical round with nothing to repair; make signoff: SIGNOFF FAIL, 28 passed, goals failed
+       (die 53,751 um2 against 52,600); routed utilization 55.9%
+     - +30.0 (sign-off)
+     - 0
+     - +5.0 at FF (sign-off)
+     - 0
+     - 52 router markers
+     - 167,436
+     - 21,564.0
+     - ``r20_outline.rst``

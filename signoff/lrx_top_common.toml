@@ -102,59 +102,59 @@ reason = "test controls, held by the tester for a whole test and by case analysi
 
 # POWER
 # Feed points on the M9 straps under each bump of the 30 um array, three to a strap, printed by flow/power_sources.tcl
-# from the floorplan of a 269.136 x 192.24 um core (run r20); print them again when the outline or the M9 straps change
+# from the floorplan of a 266.112 x 190.08 um core (run r07); print them again when the outline or the M9 straps change
 [power]
 sources.VDD = [
-    ["M9", 21.060, 17.280], ["M9", 21.060, 23.280], ["M9", 21.060, 29.280], ["M9", 10.260, 17.280], ["M9", 10.260, 23.280],
-    ["M9", 10.260, 29.280], ["M9", 21.060, 77.280], ["M9", 21.060, 83.280], ["M9", 21.060, 89.280], ["M9", 10.260, 77.280],
-    ["M9", 10.260, 83.280], ["M9", 10.260, 89.280], ["M9", 21.060, 137.280], ["M9", 21.060, 143.280], ["M9", 21.060, 149.280],
-    ["M9", 10.260, 137.280], ["M9", 10.260, 143.280], ["M9", 10.260, 149.280], ["M9", 53.460, 47.280], ["M9", 53.460, 53.280],
-    ["M9", 53.460, 59.280], ["M9", 42.660, 47.280], ["M9", 42.660, 53.280], ["M9", 42.660, 59.280], ["M9", 53.460, 107.280],
-    ["M9", 53.460, 113.280], ["M9", 53.460, 119.280], ["M9", 42.660, 107.280], ["M9", 42.660, 113.280], ["M9", 42.660, 119.280],
-    ["M9", 53.460, 167.280], ["M9", 53.460, 173.280], ["M9", 53.460, 179.280], ["M9", 42.660, 167.280], ["M9", 42.660, 173.280],
-    ["M9", 42.660, 179.280], ["M9", 75.060, 17.280], ["M9", 75.060, 23.280], ["M9", 75.060, 29.280], ["M9", 75.060, 77.280],
-    ["M9", 75.060, 83.280], ["M9", 75.060, 89.280], ["M9", 75.060, 137.280], ["M9", 75.060, 143.280], ["M9", 75.060, 149.280],
-    ["M9", 107.460, 47.280], ["M9", 107.460, 53.280], ["M9", 107.460, 59.280], ["M9", 107.460, 107.280], ["M9", 107.460, 113.280],
-    ["M9", 107.460, 119.280], ["M9", 107.460, 167.280], ["M9", 107.460, 173.280], ["M9", 107.460, 179.280], ["M9", 139.860, 17.280],
-    ["M9", 139.860, 23.280], ["M9", 139.860, 29.280], ["M9", 129.060, 17.280], ["M9", 129.060, 23.280], ["M9", 129.060, 29.280],
-    ["M9", 139.860, 77.280], ["M9", 139.860, 83.280], ["M9", 139.860, 89.280], ["M9", 129.060, 77.280], ["M9", 129.060, 83.280],
-    ["M9", 129.060, 89.280], ["M9", 139.860, 137.280], ["M9", 139.860, 143.280], ["M9", 139.860, 149.280], ["M9", 129.060, 137.280],
-    ["M9", 129.060, 143.280], ["M9", 129.060, 149.280], ["M9", 172.260, 47.280], ["M9", 172.260, 53.280], ["M9", 172.260, 59.280],
-    ["M9", 161.460, 47.280], ["M9", 161.460, 53.280], ["M9", 161.460, 59.280], ["M9", 172.260, 107.280], ["M9", 172.260, 113.280],
-    ["M9", 172.260, 119.280], ["M9", 161.460, 107.280], ["M9", 161.460, 113.280], ["M9", 161.460, 119.280], ["M9", 172.260, 167.280],
-    ["M9", 172.260, 173.280], ["M9", 172.260, 179.280], ["M9", 161.460, 167.280], ["M9", 161.460, 173.280], ["M9", 161.460, 179.280],
-    ["M9", 204.660, 17.280], ["M9", 204.660, 23.280], ["M9", 204.660, 29.280], ["M9", 193.860, 17.280], ["M9", 193.860, 23.280],
-    ["M9", 193.860, 29.280], ["M9", 204.660, 77.280], ["M9", 204.660, 83.280], ["M9", 204.660, 89.280], ["M9", 193.860, 77.280],
-    ["M9", 193.860, 83.280], ["M9", 193.860, 89.280], ["M9", 204.660, 137.280], ["M9", 204.660, 143.280], ["M9", 204.660, 149.280],
-    ["M9", 193.860, 137.280], ["M9", 193.860, 143.280], ["M9", 193.860, 149.280], ["M9", 226.260, 47.280], ["M9", 226.260, 53.280],
-    ["M9", 226.260, 59.280], ["M9", 226.260, 107.280], ["M9", 226.260, 113.280], ["M9", 226.260, 119.280], ["M9", 226.260, 167.280],
-    ["M9", 226.260, 173.280], ["M9", 226.260, 179.280], ["M9", 258.660, 17.280], ["M9", 258.660, 23.280], ["M9", 258.660, 29.280],
-    ["M9", 258.660, 77.280], ["M9", 258.660, 83.280], ["M9", 258.660, 89.280], ["M9", 258.660, 137.280], ["M9", 258.660, 143.280],
-    ["M9", 258.660, 149.280],
+    ["M9", 21.060, 16.200], ["M9", 21.060, 22.200], ["M9", 21.060, 28.200], ["M9", 10.260, 16.200], ["M9", 10.260, 22.200],
+    ["M9", 10.260, 28.200], ["M9", 21.060, 76.200], ["M9", 21.060, 82.200], ["M9", 21.060, 88.200], ["M9", 10.260, 76.200],
+    ["M9", 10.260, 82.200], ["M9", 10.260, 88.200], ["M9", 21.060, 136.200], ["M9", 21.060, 142.200], ["M9", 21.060, 148.200],
+    ["M9", 10.260, 136.200], ["M9", 10.260, 142.200], ["M9", 10.260, 148.200], ["M9", 42.660, 46.200], ["M9", 42.660, 52.200],
+    ["M9", 42.660, 58.200], ["M9", 42.660, 106.200], ["M9", 42.660, 112.200], ["M9", 42.660, 118.200], ["M9", 42.660, 166.200],
+    ["M9", 42.660, 172.200], ["M9", 42.660, 178.200], ["M9", 75.060, 16.200], ["M9", 75.060, 22.200], ["M9", 75.060, 28.200],
+    ["M9", 75.060, 76.200], ["M9", 75.060, 82.200], ["M9", 75.060, 88.200], ["M9", 75.060, 136.200], ["M9", 75.060, 142.200],
+    ["M9", 75.060, 148.200], ["M9", 107.460, 46.200], ["M9", 107.460, 52.200], ["M9", 107.460, 58.200], ["M9", 107.460, 106.200],
+    ["M9", 107.460, 112.200], ["M9", 107.460, 118.200], ["M9", 107.460, 166.200], ["M9", 107.460, 172.200], ["M9", 107.460, 178.200],
+    ["M9", 139.860, 16.200], ["M9", 139.860, 22.200], ["M9", 139.860, 28.200], ["M9", 129.060, 16.200], ["M9", 129.060, 22.200],
+    ["M9", 129.060, 28.200], ["M9", 139.860, 76.200], ["M9", 139.860, 82.200], ["M9", 139.860, 88.200], ["M9", 129.060, 76.200],
+    ["M9", 129.060, 82.200], ["M9", 129.060, 88.200], ["M9", 139.860, 136.200], ["M9", 139.860, 142.200], ["M9", 139.860, 148.200],
+    ["M9", 129.060, 136.200], ["M9", 129.060, 142.200], ["M9", 129.060, 148.200], ["M9", 172.260, 46.200], ["M9", 172.260, 52.200],
+    ["M9", 172.260, 58.200], ["M9", 161.460, 46.200], ["M9", 161.460, 52.200], ["M9", 161.460, 58.200], ["M9", 172.260, 106.200],
+    ["M9", 172.260, 112.200], ["M9", 172.260, 118.200], ["M9", 161.460, 106.200], ["M9", 161.460, 112.200], ["M9", 161.460, 118.200],
+    ["M9", 172.260, 166.200], ["M9", 172.260, 172.200], ["M9", 172.260, 178.200], ["M9", 161.460, 166.200], ["M9", 161.460, 172.200],
+    ["M9", 161.460, 178.200], ["M9", 193.860, 16.200], ["M9", 193.860, 22.200], ["M9", 193.860, 28.200], ["M9", 193.860, 76.200],
+    ["M9", 193.860, 82.200], ["M9", 193.860, 88.200], ["M9", 193.860, 136.200], ["M9", 193.860, 142.200], ["M9", 193.860, 148.200],
+    ["M9", 226.260, 46.200], ["M9", 226.260, 52.200], ["M9", 226.260, 58.200], ["M9", 226.260, 106.200], ["M9", 226.260, 112.200],
+    ["M9", 226.260, 118.200], ["M9", 226.260, 166.200], ["M9", 226.260, 172.200], ["M9", 226.260, 178.200], ["M9", 258.660, 16.200],
+    ["M9", 258.660, 22.200], ["M9", 258.660, 28.200], ["M9", 247.860, 16.200], ["M9", 247.860, 22.200], ["M9", 247.860, 28.200],
+    ["M9", 258.660, 76.200], ["M9", 258.660, 82.200], ["M9", 258.660, 88.200], ["M9", 247.860, 76.200], ["M9", 247.860, 82.200],
+    ["M9", 247.860, 88.200], ["M9", 258.660, 136.200], ["M9", 258.660, 142.200], ["M9", 258.660, 148.200], ["M9", 247.860, 136.200],
+    ["M9", 247.860, 142.200], ["M9", 247.860, 148.200],
 ]
 sources.VSS = [
-    ["M9", 15.660, 47.280], ["M9", 15.660, 53.280], ["M9", 15.660, 59.280], ["M9", 15.660, 107.280], ["M9", 15.660, 113.280],
-    ["M9", 15.660, 119.280], ["M9", 15.660, 167.280], ["M9", 15.660, 173.280], ["M9", 15.660, 179.280], ["M9", 48.060, 17.280],
-    ["M9", 48.060, 23.280], ["M9", 48.060, 29.280], ["M9", 48.060, 77.280], ["M9", 48.060, 83.280], ["M9", 48.060, 89.280],
-    ["M9", 48.060, 137.280], ["M9", 48.060, 143.280], ["M9", 48.060, 149.280], ["M9", 80.460, 47.280], ["M9", 80.460, 53.280],
-    ["M9", 80.460, 59.280], ["M9", 69.660, 47.280], ["M9", 69.660, 53.280], ["M9", 69.660, 59.280], ["M9", 80.460, 107.280],
-    ["M9", 80.460, 113.280], ["M9", 80.460, 119.280], ["M9", 69.660, 107.280], ["M9", 69.660, 113.280], ["M9", 69.660, 119.280],
-    ["M9", 80.460, 167.280], ["M9", 80.460, 173.280], ["M9", 80.460, 179.280], ["M9", 69.660, 167.280], ["M9", 69.660, 173.280],
-    ["M9", 69.660, 179.280], ["M9", 112.860, 17.280], ["M9", 112.860, 23.280], ["M9", 112.860, 29.280], ["M9", 102.060, 17.280],
-    ["M9", 102.060, 23.280], ["M9", 102.060, 29.280], ["M9", 112.860, 77.280], ["M9", 112.860, 83.280], ["M9", 112.860, 89.280],
-    ["M9", 102.060, 77.280], ["M9", 102.060, 83.280], ["M9", 102.060, 89.280], ["M9", 112.860, 137.280], ["M9", 112.860, 143.280],
-    ["M9", 112.860, 149.280], ["M9", 102.060, 137.280], ["M9", 102.060, 143.280], ["M9", 102.060, 149.280], ["M9", 134.460, 47.280],
-    ["M9", 134.460, 53.280], ["M9", 134.460, 59.280], ["M9", 134.460, 107.280], ["M9", 134.460, 113.280], ["M9", 134.460, 119.280],
-    ["M9", 134.460, 167.280], ["M9", 134.460, 173.280], ["M9", 134.460, 179.280], ["M9", 166.860, 17.280], ["M9", 166.860, 23.280],
-    ["M9", 166.860, 29.280], ["M9", 166.860, 77.280], ["M9", 166.860, 83.280], ["M9", 166.860, 89.280], ["M9", 166.860, 137.280],
-    ["M9", 166.860, 143.280], ["M9", 166.860, 149.280], ["M9", 199.260, 47.280], ["M9", 199.260, 53.280], ["M9", 199.260, 59.280],
-    ["M9", 199.260, 107.280], ["M9", 199.260, 113.280], ["M9", 199.260, 119.280], ["M9", 199.260, 167.280], ["M9", 199.260, 173.280],
-    ["M9", 199.260, 179.280], ["M9", 231.660, 17.280], ["M9", 231.660, 23.280], ["M9", 231.660, 29.280], ["M9", 220.860, 17.280],
-    ["M9", 220.860, 23.280], ["M9", 220.860, 29.280], ["M9", 231.660, 77.280], ["M9", 231.660, 83.280], ["M9", 231.660, 89.280],
-    ["M9", 220.860, 77.280], ["M9", 220.860, 83.280], ["M9", 220.860, 89.280], ["M9", 231.660, 137.280], ["M9", 231.660, 143.280],
-    ["M9", 231.660, 149.280], ["M9", 220.860, 137.280], ["M9", 220.860, 143.280], ["M9", 220.860, 149.280], ["M9", 264.060, 47.280],
-    ["M9", 264.060, 53.280], ["M9", 264.060, 59.280], ["M9", 253.260, 47.280], ["M9", 253.260, 53.280], ["M9", 253.260, 59.280],
-    ["M9", 264.060, 107.280], ["M9", 264.060, 113.280], ["M9", 264.060, 119.280], ["M9", 253.260, 107.280], ["M9", 253.260, 113.280],
-    ["M9", 253.260, 119.280], ["M9", 264.060, 167.280], ["M9", 264.060, 173.280], ["M9", 264.060, 179.280], ["M9", 253.260, 167.280],
-    ["M9", 253.260, 173.280], ["M9", 253.260, 179.280],
+    ["M9", 15.660, 46.200], ["M9", 15.660, 52.200], ["M9", 15.660, 58.200], ["M9", 15.660, 106.200], ["M9", 15.660, 112.200],
+    ["M9", 15.660, 118.200], ["M9", 15.660, 166.200], ["M9", 15.660, 172.200], ["M9", 15.660, 178.200], ["M9", 48.060, 16.200],
+    ["M9", 48.060, 22.200], ["M9", 48.060, 28.200], ["M9", 37.260, 16.200], ["M9", 37.260, 22.200], ["M9", 37.260, 28.200],
+    ["M9", 48.060, 76.200], ["M9", 48.060, 82.200], ["M9", 48.060, 88.200], ["M9", 37.260, 76.200], ["M9", 37.260, 82.200],
+    ["M9", 37.260, 88.200], ["M9", 48.060, 136.200], ["M9", 48.060, 142.200], ["M9", 48.060, 148.200], ["M9", 37.260, 136.200],
+    ["M9", 37.260, 142.200], ["M9", 37.260, 148.200], ["M9", 80.460, 46.200], ["M9", 80.460, 52.200], ["M9", 80.460, 58.200],
+    ["M9", 69.660, 46.200], ["M9", 69.660, 52.200], ["M9", 69.660, 58.200], ["M9", 80.460, 106.200], ["M9", 80.460, 112.200],
+    ["M9", 80.460, 118.200], ["M9", 69.660, 106.200], ["M9", 69.660, 112.200], ["M9", 69.660, 118.200], ["M9", 80.460, 166.200],
+    ["M9", 80.460, 172.200], ["M9", 80.460, 178.200], ["M9", 69.660, 166.200], ["M9", 69.660, 172.200], ["M9", 69.660, 178.200],
+    ["M9", 112.860, 16.200], ["M9", 112.860, 22.200], ["M9", 112.860, 28.200], ["M9", 102.060, 16.200], ["M9", 102.060, 22.200],
+    ["M9", 102.060, 28.200], ["M9", 112.860, 76.200], ["M9", 112.860, 82.200], ["M9", 112.860, 88.200], ["M9", 102.060, 76.200],
+    ["M9", 102.060, 82.200], ["M9", 102.060, 88.200], ["M9", 112.860, 136.200], ["M9", 112.860, 142.200], ["M9", 112.860, 148.200],
+    ["M9", 102.060, 136.200], ["M9", 102.060, 142.200], ["M9", 102.060, 148.200], ["M9", 134.460, 46.200], ["M9", 134.460, 52.200],
+    ["M9", 134.460, 58.200], ["M9", 134.460, 106.200], ["M9", 134.460, 112.200], ["M9", 134.460, 118.200], ["M9", 134.460, 166.200],
+    ["M9", 134.460, 172.200], ["M9", 134.460, 178.200], ["M9", 166.860, 16.200], ["M9", 166.860, 22.200], ["M9", 166.860, 28.200],
+    ["M9", 166.860, 76.200], ["M9", 166.860, 82.200], ["M9", 166.860, 88.200], ["M9", 166.860, 136.200], ["M9", 166.860, 142.200],
+    ["M9", 166.860, 148.200], ["M9", 199.260, 46.200], ["M9", 199.260, 52.200], ["M9", 199.260, 58.200], ["M9", 188.460, 46.200],
+    ["M9", 188.460, 52.200], ["M9", 188.460, 58.200], ["M9", 199.260, 106.200], ["M9", 199.260, 112.200], ["M9", 199.260, 118.200],
+    ["M9", 188.460, 106.200], ["M9", 188.460, 112.200], ["M9", 188.460, 118.200], ["M9", 199.260, 166.200], ["M9", 199.260, 172.200],
+    ["M9", 199.260, 178.200], ["M9", 188.460, 166.200], ["M9", 188.460, 172.200], ["M9", 188.460, 178.200], ["M9", 231.660, 16.200],
+    ["M9", 231.660, 22.200], ["M9", 231.660, 28.200], ["M9", 220.860, 16.200], ["M9", 220.860, 22.200], ["M9", 220.860, 28.200],
+    ["M9", 231.660, 76.200], ["M9", 231.660, 82.200], ["M9", 231.660, 88.200], ["M9", 220.860, 76.200], ["M9", 220.860, 82.200],
+    ["M9", 220.860, 88.200], ["M9", 231.660, 136.200], ["M9", 231.660, 142.200], ["M9", 231.660, 148.200], ["M9", 220.860, 136.200],
+    ["M9", 220.860, 142.200], ["M9", 220.860, 148.200], ["M9", 253.260, 46.200], ["M9", 253.260, 52.200], ["M9", 253.260, 58.200],
+    ["M9", 253.260, 106.200], ["M9", 253.260, 112.200], ["M9", 253.260, 118.200], ["M9", 253.260, 166.200], ["M9", 253.260, 172.200],
+    ["M9", 253.260, 178.200],
 ]
