@@ -224,10 +224,18 @@ set violations [eco_violation_count $reports/${eco_name}_drc.rpt]
 # VIOLATIONS LEFT
 # The router can leave markers that its later iterations no longer move: run r19's first round kept 274 from its
 # third iteration to its eighth, most of them between nets that the round never touched. The wires of every signal
-# net that a marker names are destroyed and the routing repeated, up to three times.
+# net that a marker names are destroyed and the routing repeated, up to three times. The repeats end once one leaves
+# as many markers on the same nets as the one before: in run r20 three repeats of 22 minutes each left the same 52.
+set marked_before {}
 for {set repeat 1} {$violations > 0 && $repeat <= 3} {incr repeat} {
-    set marked [eco_violation_nets $reports/${eco_name}_drc.rpt]
+    set marked [lsort [eco_violation_nets $reports/${eco_name}_drc.rpt]]
     if {![llength $marked]} break
+    if {$repeat > 1 && $marked eq $marked_before && $violations >= $violations_before} {
+        puts "eco: repeat [expr {$repeat - 1}] left the same $violations routing violations on the same nets, no further repeat"
+        break
+    }
+    set marked_before $marked
+    set violations_before $violations
     puts "eco: $violations routing violations, routing [llength $marked] nets again without their wires"
     foreach name $marked {
         set net [$block findNet $name]
