@@ -290,8 +290,9 @@ Each was found by a probe or by reading the RTL, and none is covered by a bench 
   database; its ``routing`` check notes that nets with a non-default rule were held to the LEF's spacing. The cause
   in the router has not been found.
 - ``flow/eco.tcl`` routes the nets named by leftover markers again up to three times, and in run r20 each repeat (22
-  minutes) left the same 52 markers; the loop does not yet stop when a repeat makes no progress, so 66 minutes of the
-  run were spent for no change.
+  minutes) left the same 52 markers, so 66 minutes of the run were spent for no change. The repeats now end once one
+  leaves as many markers on the same nets as the one before (commit 82f46ce). That was tried in ``tclsh`` with the
+  router and the report stubbed (one repeat when the markers stay, two when they fall from 52 to 40), not in a run.
 
 Fine CFO precision ECO (``cfo_eco_setup``, closed) and the time of ``make signoff`` (``signoff_time``, closed)
 --------------------------------------------------------------------------------------------------------------

@@ -76,7 +76,7 @@ commit 7a78060 then destroyed the wires of the 31 signal nets that the markers n
 carry the tree's non-default rule. Sign-off's ``routing`` check passed on the database, with the note "nets with a
 non-default rule were held to the LEF's spacing, not to that rule's", and its ``drc`` check passed (no judged marker,
 95,271 in the rules that stock blocks break). The cause in the router was not found. The repeats cost 66 minutes for no
-change, and the loop does not yet stop when a repeat makes no progress (``doc/open_items.rst``).
+change. The loop now ends when a repeat leaves the same markers on the same nets (commit 82f46ce).
 
 Sign-off
 --------
