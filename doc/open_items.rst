@@ -197,7 +197,8 @@ Attempts.
   signoff`` ended ``SIGNOFF FAIL lrx_top: 28 passed; failed: goals`` on its die of 53,751 um2 against 52,600. The
   outline was dropped (``runs/r20_outline.rst``).
 - Next: the same die with a narrower margin on the west and east sides, a core of 269.568 x 190.08 um (56.5% with
-  run r19's area, ``doc/floorplan.rst``), which needs a run of about 4 h from an empty ``build/``.
+  run r19's area, ``doc/floorplan.rst``). Run r21 placed it with every placement check passing (55.1% placed, against
+  54.6% for run r20, which routed at 55.9%). It needs a run of about 4 h from an empty ``build/``.
 
 Bench time (``bench_time``)
 ---------------------------
