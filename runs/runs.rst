@@ -320,7 +320,7 @@ reported as beyond the block. Runs r19 and r20 take that RTL.
      - 21,564.0
      - ``r20_outline.rst``
    * - r21 placement of a core of 269.568 x 190.08 um in release 1.4's die (west and east margins of 0.432 um)
-     - 6454bbf with the margins changed, not committed
+     - d7caabf with the outline and margins changed, not committed
      - make ci-place and make signoff-early: floorplan check 16 of 16 (55.1% placed, aspect 1.418), both SDCs' flow
        checks clean, early sign-off run 5 passed
      - not timed
