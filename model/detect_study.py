@@ -100,7 +100,7 @@ def timing_error(spec, link, rng):
     found = detector.detect(listen(words), RATIO, MIN_PLATEAU, MIN_ENERGY)
     if found is None:
         return None
-    return found.position - detector.END_LAG - (start + STF_SAMPLES)
+    return ((found.stf_end_index - (start + STF_SAMPLES) + 0x8000) & 0xFFFF) - 0x8000
 
 
 def detected(spec, link, rng):

@@ -17,6 +17,10 @@ DETECT_MIN_PLATEAU = 0x20
 DETECT_MIN_ENERGY = 0x0040
 DETECTOR_LAG = 32
 END_HOLD = 16
+RISE_WINDOW = 160                  # plateau samples whose area under abs(C) gives the rise estimate
+RISE_LEVEL = 64                    # last samples of that window that give the plateau's level
+RISE_LAG = 702                     # rise estimate: plateau start + RISE_LAG - RISE_LEVEL area / level
+RISE_REACH = 63                    # the rise estimate is taken 1 to RISE_REACH samples before the fall estimate
 
 # TOLERANCE
 WINDOW_SHIFT_MARGIN = 24           # samples of window shift covered (detector spec is 16)
@@ -74,7 +78,21 @@ def detect(adc_a, min_energy=DETECT_MIN_ENERGY):
     energy[:128] = 0
     plateau = (np.abs(corr) >= DETECT_RATIO * energy) & (energy / 2 ** 20 >= min_energy)
 
-    # the end of a plateau counts only after END_HOLD failing samples in a row
+    # the end of a plateau counts only after END_HOLD failing samples in a row; the L-STF end is the fall estimate
+    # (confirming sample - DETECTOR_LAG) or, where it lies 1 to RISE_REACH samples earlier, the rise estimate
+    magnitude = np.abs(corr)
+
+    def stf_end(begin, n):
+        fall = n - DETECTOR_LAG
+        if n <= begin + RISE_WINDOW:
+            return fall
+        area = np.sum(magnitude[begin:begin + RISE_WINDOW])
+        level = np.sum(magnitude[begin + RISE_WINDOW - RISE_LEVEL:begin + RISE_WINDOW])
+        if level <= 0 or RISE_LEVEL * area >= 256 * level:
+            return fall
+        rise = begin + RISE_LAG - int(np.floor(RISE_LEVEL * area / level))
+        return rise if 1 <= fall - rise <= RISE_REACH else fall
+
     runs = []
     length = 0
     failing = 0
@@ -91,7 +109,7 @@ def detect(adc_a, min_energy=DETECT_MIN_ENERGY):
         elif length < DETECT_MIN_PLATEAU:
             length = 0
         elif failing == END_HOLD - 1:
-            runs.append((n, n - DETECTOR_LAG, (begin + n - END_HOLD) // 2))
+            runs.append((n, stf_end(begin, n), (begin + n - END_HOLD) // 2))
             length = 0
         else:
             failing += 1

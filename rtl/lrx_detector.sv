@@ -28,10 +28,23 @@ module lrx_detector (
 );
 
   // The end of a plateau is confirmed by END_HOLD failing samples in a row. With the default ratio this puts the
-  // confirming sample 32 samples after the last short-training sample of a clean frame, hence END_LAG.
+  // confirming sample 32 samples after the last short-training sample of a clean frame, hence END_LAG: the fall
+  // estimate of the L-STF end.
   localparam logic [4:0]  END_HOLD = 5'd16;
   localparam logic [15:0] END_LAG = 16'd32;
   localparam logic [9:0]  AVERAGE_LENGTH = 10'd512;
+
+  // The fall estimate is late where the first samples of the L-LTF still correlate with the L-STF 64 samples before
+  // them: frames from two transmit antennas with their cyclic shift, and echoes. The rise estimate does not depend on
+  // what follows the L-STF. abs(C) rises from the plateau's start to its level over 64 samples, so the area under it
+  // over the plateau's first RISE_WINDOW samples, divided by its mean over the last 64 of them, is RISE_WINDOW less
+  // the middle of the rise, which lies RISE_LAG - RISE_WINDOW samples before the L-STF end. The rise estimate is
+  // taken where it lies 1 to RISE_REACH samples before the fall estimate; a plateau that starts inside the L-STF
+  // (listening began there, or a dip restarted it) gives a late rise estimate and keeps the fall estimate.
+  localparam logic [7:0]  RISE_WINDOW = 8'd160;
+  localparam logic [7:0]  RISE_LEVEL_FROM = 8'd96;     // RISE_WINDOW less the 64 samples of the level
+  localparam logic [15:0] RISE_LAG = 16'd702;
+  localparam logic [15:0] RISE_REACH = 16'd63;
 
   typedef enum logic [2:0] {
     SEARCH,
@@ -445,6 +458,108 @@ module lrx_detector (
     end
   end
 
+  // RISE ESTIMATE
+  // Every decided sample of the plateau from its first one adds abs(C) >> 8 to the area until RISE_WINDOW samples
+  // are in, the last 64 of them to the level as well. A restoring division then forms 64 area / level in nine steps;
+  // a quotient of 256 or more (or a zero level) gives no estimate. rise_after marks a sample decided after the
+  // window, so that the estimate is ready at least one sample period before the plateau's end can take it.
+  logic [7:0]  rise_count;
+  logic [30:0] rise_area;
+  logic [28:0] rise_level;
+  logic [15:0] rise_start;
+  logic [3:0]  rise_step;
+  logic        rise_finish;
+  logic [36:0] rise_remainder;
+  logic [36:0] rise_divisor;
+  logic [8:0]  rise_quotient;
+  logic        rise_ready;
+  logic        rise_after;
+  logic [15:0] rise_index;
+  logic [15:0] rise_gap;
+  logic        rise_near;
+  logic        rise_taken;
+  logic [22:0] rise_term;
+  logic [30:0] rise_area_next;
+  logic [28:0] rise_level_next;
+  logic        rise_open;
+
+  assign rise_term = magnitude[30:8];
+  assign rise_open = (state == PLATEAU) && decide[3] && (rise_count != RISE_WINDOW);
+  assign rise_area_next = rise_area + 31'(rise_term);
+  assign rise_level_next = (rise_count >= RISE_LEVEL_FROM) ? rise_level + 29'(rise_term) : rise_level;
+  assign rise_taken = rise_after & rise_ready & rise_near;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rise_count <= '0;
+      rise_step <= '0;
+      rise_finish <= 1'b0;
+      rise_ready <= 1'b0;
+      rise_after <= 1'b0;
+      rise_near <= 1'b0;
+    end else if (!armed) begin
+      rise_count <= '0;
+      rise_step <= '0;
+      rise_finish <= 1'b0;
+      rise_ready <= 1'b0;
+      rise_after <= 1'b0;
+      rise_near <= 1'b0;
+    end else begin
+      rise_near <= (rise_gap != 16'd0) && (rise_gap <= RISE_REACH);
+      if (state == SEARCH && decide[3] && condition) begin
+        rise_count <= 8'd1;
+        rise_step <= '0;
+        rise_finish <= 1'b0;
+        rise_ready <= 1'b0;
+        rise_after <= 1'b0;
+      end else begin
+        rise_finish <= (rise_step == 4'd1);
+        if (rise_open) begin
+          rise_count <= rise_count + 8'd1;
+          if (rise_count == RISE_WINDOW - 8'd1) begin
+            rise_step <= 4'd9;
+          end
+        end else if (rise_step != 4'd0) begin
+          rise_step <= rise_step - 4'd1;
+        end
+        if (state == PLATEAU && decide[3] && rise_count == RISE_WINDOW) begin
+          rise_after <= 1'b1;
+        end
+        if (rise_finish) begin
+          rise_ready <= ~rise_quotient[8];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rise_gap <= decision_index - END_LAG - rise_index;
+    if (state == SEARCH && decide[3] && condition) begin
+      rise_start <= decision_index;
+      rise_area <= 31'(rise_term);
+      rise_level <= '0;
+    end else if (rise_open) begin
+      rise_area <= rise_area_next;
+      rise_level <= rise_level_next;
+      if (rise_count == RISE_WINDOW - 8'd1) begin
+        rise_remainder <= {rise_area_next, 6'd0};
+        rise_divisor <= {rise_level_next, 8'd0};
+        rise_quotient <= '0;
+      end
+    end else if (rise_step != 4'd0) begin
+      if (rise_remainder >= rise_divisor) begin
+        rise_remainder <= rise_remainder - rise_divisor;
+        rise_quotient <= {rise_quotient[7:0], 1'b1};
+      end else begin
+        rise_quotient <= {rise_quotient[7:0], 1'b0};
+      end
+      rise_divisor <= {1'b0, rise_divisor[36:1]};
+    end
+    if (rise_finish) begin
+      rise_index <= rise_start + RISE_LAG - {8'd0, rise_quotient[7:0]};
+    end
+  end
+
   // PLATEAU TRACKING
   // Before a plateau reaches min_plateau samples one failing sample restarts it; afterwards short dips are bridged.
   logic [9:0]         plateau_length;
@@ -495,7 +610,7 @@ module lrx_detector (
               plateau_length <= '0;
             end else if (fail_count == END_HOLD - 5'd1) begin
               state <= NORMALIZE;
-              stf_end_index <= decision_index - END_LAG;
+              stf_end_index <= rise_taken ? rise_index : decision_index - END_LAG;
             end else begin
               fail_count <= fail_count + 5'd1;
             end

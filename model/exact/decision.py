@@ -80,7 +80,7 @@ def candidates(samples, start, count, settings):
     if found is None:
         raise ValueError("frame at %d: the detector model finds nothing" % start)
     deciding = first + found.position
-    stf_end = deciding - 32
+    stf_end = deciding - detector.END_LAG - ((found.fall_index - found.stf_end_index) & 0xFFFF)
     window = stf_end + LTF_OFFSET
     pairs = []
     for latency in COARSE_LATENCY:

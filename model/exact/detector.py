@@ -14,12 +14,20 @@ DELAY = 64
 FULL_FILL = 127
 END_HOLD = 16
 END_LAG = 32
+# Rise estimate: the area under abs(C) over the first RISE_WINDOW samples of the plateau against its level over the
+# last RISE_LEVEL of them gives the middle of the rising edge, RISE_LAG - RISE_WINDOW samples before the L-STF end.
+RISE_SHIFT = 8
+RISE_WINDOW = 160
+RISE_LEVEL = 64
+RISE_LAG = 702
+RISE_REACH = 63
 AVERAGE_LENGTH = 512
 PLATEAU_LIMIT = 1023
 SUM_WIDTH = 31
 ANGLE_SUM_WIDTH = 35
 
-Found = namedtuple("Found", "position stf_end_index cfo_angle plateau_start plateau_length angle_x angle_y shifts")
+Found = namedtuple("Found", "position stf_end_index cfo_angle plateau_start plateau_length angle_x angle_y shifts "
+                             "fall_index rise_index")
 
 
 def wrap(value, width):
@@ -98,17 +106,35 @@ def plateau_tests(samples, ratio, min_energy):
 
     full = np.arange(count) >= FULL_FILL
     condition = ((magnitude << 8) >= ratio_power) & energy_ok & full
-    return condition.tolist(), (sum_r >> 6).tolist(), (sum_i >> 6).tolist()
+    return condition.tolist(), (sum_r >> 6).tolist(), (sum_i >> 6).tolist(), magnitude.tolist()
+
+
+def rise_index(samples, magnitude, start):
+    """L-STF end from the rising edge of a plateau that starts at list position start, or None.
+
+    The area under abs(C) >> RISE_SHIFT over the RISE_WINDOW samples from the plateau's first one, divided by the
+    mean over the last RISE_LEVEL of them, is the window less the half-rise point. The quotient takes 8 bits; a larger
+    one (or a zero level) gives no estimate.
+    """
+    if start + RISE_WINDOW > len(magnitude):
+        return None
+    values = [m >> RISE_SHIFT for m in magnitude[start:start + RISE_WINDOW]]
+    area = sum(values)
+    level = sum(values[RISE_WINDOW - RISE_LEVEL:])
+    if (area << 6) >= (level << 8):
+        return None
+    quotient = (area << 6) // level
+    return (samples[start][0] + RISE_LAG - quotient) & 0xFFFF
 
 
 def detect(samples, ratio, min_plateau, min_energy):
     """Run lrx_detector over samples, a list of (in_index, in_i, in_q) accepted from arming on.
 
     Returns None while no plateau has ended, or a Found record. Its position is the place in the list of the
-    sample whose decision ended the plateau (the sixteenth failing one), and stf_end_index is that sample's index
-    less 32. The detector accepts one more sample after it when samples come 12 to 21 cycles apart.
+    sample whose decision ended the plateau (the sixteenth failing one). fall_index is that sample's index less 32,
+    rise_index the estimate from the plateau's rising edge (or None), and stf_end_index the one of them taken. The detector accepts one more sample after it when samples come 12 to 21 cycles apart.
     """
-    condition, snap_r, snap_i = plateau_tests(samples, ratio, min_energy)
+    condition, snap_r, snap_i, magnitude = plateau_tests(samples, ratio, min_energy)
 
     # Plateau tracking
     in_plateau = False
@@ -154,5 +180,12 @@ def detect(samples, ratio, min_plateau, min_energy):
         shifts += 1
 
     angle, _ = vectoring(sum_x, sum_y)
-    stf_end_index = (samples[ended][0] - END_LAG) & 0xFFFF
-    return Found(ended, stf_end_index, angle, plateau_start, plateau_length, sum_x, sum_y, shifts)
+
+    # L-STF end: the fall estimate, or the rise estimate where at least one sample was decided between the plateau's
+    # first RISE_WINDOW samples and its end, and the rise estimate lies 1 to RISE_REACH samples earlier
+    fall = (samples[ended][0] - END_LAG) & 0xFFFF
+    rise = rise_index(samples, magnitude, plateau_start) if ended > plateau_start + RISE_WINDOW else None
+    stf_end_index = fall
+    if rise is not None and 1 <= ((fall - rise) & 0xFFFF) <= RISE_REACH:
+        stf_end_index = rise
+    return Found(ended, stf_end_index, angle, plateau_start, plateau_length, sum_x, sum_y, shifts, fall, rise)
