@@ -46,12 +46,16 @@ export REMOVE_ABC_BUFFERS = 1
 # FLOORPLAN
 # Core from the global-routed run r06: (cells and taps at global route + macros) / 0.56 at 1.4:1, which gives
 # 55.96% with r06's 21,124 um2 of cells and taps and 7,181 um2 of macros; the height on the 2.16 um step of rows and
-# M4 tracks, the width on the 0.432 um step of sites and M5 tracks; 2.16 um margin for the grid
-export CORE_WIDTH = 266.112
+# M4 tracks, the width on the 0.432 um step of sites and M5 tracks. Run r19 routed 57.3% in a 266.112 um wide core,
+# so the core takes the die of run r19 (270.432 x 194.4 um, 52,572 um2, under the die area goal of 52,600 um2) with
+# the west and east margins cut to one 0.432 um step (placement run r21): 269.568 x 190.08 um at 1.418:1. The south
+# and north margins stay 2.16 um, the step on which rows and M4 tracks meet.
+export CORE_WIDTH = 269.568
 export CORE_HEIGHT = 190.08
-export CORE_MARGIN = 2.16
-export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN)" | bc)
-export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(shell echo "$(CORE_WIDTH) + $(CORE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN)" | bc)
+export CORE_MARGIN_X = 0.432
+export CORE_MARGIN_Y = 2.16
+export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN_X)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN_Y)" | bc)
+export CORE_AREA = $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(shell echo "$(CORE_WIDTH) + $(CORE_MARGIN_X)" | bc) $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN_Y)" | bc)
 export TARGET_UTILIZATION = 56
 export TARGET_ASPECT = 1.4
 
