@@ -102,59 +102,59 @@ reason = "test controls, held by the tester for a whole test and by case analysi
 
 # POWER
 # Feed points on the M9 straps under each bump of the 30 um array, three to a strap, printed by flow/power_sources.tcl
-# from the floorplan of a 266.112 x 190.08 um core (run r07); print them again when the outline or the M9 straps change
+# from the floorplan of a 269.568 x 190.08 um core (run r22); print them again when the outline or the M9 straps change
 [power]
 sources.VDD = [
-    ["M9", 21.060, 16.200], ["M9", 21.060, 22.200], ["M9", 21.060, 28.200], ["M9", 10.260, 16.200], ["M9", 10.260, 22.200],
-    ["M9", 10.260, 28.200], ["M9", 21.060, 76.200], ["M9", 21.060, 82.200], ["M9", 21.060, 88.200], ["M9", 10.260, 76.200],
-    ["M9", 10.260, 82.200], ["M9", 10.260, 88.200], ["M9", 21.060, 136.200], ["M9", 21.060, 142.200], ["M9", 21.060, 148.200],
-    ["M9", 10.260, 136.200], ["M9", 10.260, 142.200], ["M9", 10.260, 148.200], ["M9", 42.660, 46.200], ["M9", 42.660, 52.200],
-    ["M9", 42.660, 58.200], ["M9", 42.660, 106.200], ["M9", 42.660, 112.200], ["M9", 42.660, 118.200], ["M9", 42.660, 166.200],
-    ["M9", 42.660, 172.200], ["M9", 42.660, 178.200], ["M9", 75.060, 16.200], ["M9", 75.060, 22.200], ["M9", 75.060, 28.200],
-    ["M9", 75.060, 76.200], ["M9", 75.060, 82.200], ["M9", 75.060, 88.200], ["M9", 75.060, 136.200], ["M9", 75.060, 142.200],
-    ["M9", 75.060, 148.200], ["M9", 107.460, 46.200], ["M9", 107.460, 52.200], ["M9", 107.460, 58.200], ["M9", 107.460, 106.200],
-    ["M9", 107.460, 112.200], ["M9", 107.460, 118.200], ["M9", 107.460, 166.200], ["M9", 107.460, 172.200], ["M9", 107.460, 178.200],
-    ["M9", 139.860, 16.200], ["M9", 139.860, 22.200], ["M9", 139.860, 28.200], ["M9", 129.060, 16.200], ["M9", 129.060, 22.200],
-    ["M9", 129.060, 28.200], ["M9", 139.860, 76.200], ["M9", 139.860, 82.200], ["M9", 139.860, 88.200], ["M9", 129.060, 76.200],
-    ["M9", 129.060, 82.200], ["M9", 129.060, 88.200], ["M9", 139.860, 136.200], ["M9", 139.860, 142.200], ["M9", 139.860, 148.200],
-    ["M9", 129.060, 136.200], ["M9", 129.060, 142.200], ["M9", 129.060, 148.200], ["M9", 172.260, 46.200], ["M9", 172.260, 52.200],
-    ["M9", 172.260, 58.200], ["M9", 161.460, 46.200], ["M9", 161.460, 52.200], ["M9", 161.460, 58.200], ["M9", 172.260, 106.200],
-    ["M9", 172.260, 112.200], ["M9", 172.260, 118.200], ["M9", 161.460, 106.200], ["M9", 161.460, 112.200], ["M9", 161.460, 118.200],
-    ["M9", 172.260, 166.200], ["M9", 172.260, 172.200], ["M9", 172.260, 178.200], ["M9", 161.460, 166.200], ["M9", 161.460, 172.200],
-    ["M9", 161.460, 178.200], ["M9", 193.860, 16.200], ["M9", 193.860, 22.200], ["M9", 193.860, 28.200], ["M9", 193.860, 76.200],
-    ["M9", 193.860, 82.200], ["M9", 193.860, 88.200], ["M9", 193.860, 136.200], ["M9", 193.860, 142.200], ["M9", 193.860, 148.200],
-    ["M9", 226.260, 46.200], ["M9", 226.260, 52.200], ["M9", 226.260, 58.200], ["M9", 226.260, 106.200], ["M9", 226.260, 112.200],
-    ["M9", 226.260, 118.200], ["M9", 226.260, 166.200], ["M9", 226.260, 172.200], ["M9", 226.260, 178.200], ["M9", 258.660, 16.200],
-    ["M9", 258.660, 22.200], ["M9", 258.660, 28.200], ["M9", 247.860, 16.200], ["M9", 247.860, 22.200], ["M9", 247.860, 28.200],
-    ["M9", 258.660, 76.200], ["M9", 258.660, 82.200], ["M9", 258.660, 88.200], ["M9", 247.860, 76.200], ["M9", 247.860, 82.200],
-    ["M9", 247.860, 88.200], ["M9", 258.660, 136.200], ["M9", 258.660, 142.200], ["M9", 258.660, 148.200], ["M9", 247.860, 136.200],
-    ["M9", 247.860, 142.200], ["M9", 247.860, 148.200],
+    ["M9", 19.332, 16.200], ["M9", 19.332, 22.200], ["M9", 19.332, 28.200], ["M9", 8.532, 16.200], ["M9", 8.532, 22.200],
+    ["M9", 8.532, 28.200], ["M9", 19.332, 76.200], ["M9", 19.332, 82.200], ["M9", 19.332, 88.200], ["M9", 8.532, 76.200],
+    ["M9", 8.532, 82.200], ["M9", 8.532, 88.200], ["M9", 19.332, 136.200], ["M9", 19.332, 142.200], ["M9", 19.332, 148.200],
+    ["M9", 8.532, 136.200], ["M9", 8.532, 142.200], ["M9", 8.532, 148.200], ["M9", 51.732, 46.200], ["M9", 51.732, 52.200],
+    ["M9", 51.732, 58.200], ["M9", 40.932, 46.200], ["M9", 40.932, 52.200], ["M9", 40.932, 58.200], ["M9", 51.732, 106.200],
+    ["M9", 51.732, 112.200], ["M9", 51.732, 118.200], ["M9", 40.932, 106.200], ["M9", 40.932, 112.200], ["M9", 40.932, 118.200],
+    ["M9", 51.732, 166.200], ["M9", 51.732, 172.200], ["M9", 51.732, 178.200], ["M9", 40.932, 166.200], ["M9", 40.932, 172.200],
+    ["M9", 40.932, 178.200], ["M9", 73.332, 16.200], ["M9", 73.332, 22.200], ["M9", 73.332, 28.200], ["M9", 73.332, 76.200],
+    ["M9", 73.332, 82.200], ["M9", 73.332, 88.200], ["M9", 73.332, 136.200], ["M9", 73.332, 142.200], ["M9", 73.332, 148.200],
+    ["M9", 105.732, 46.200], ["M9", 105.732, 52.200], ["M9", 105.732, 58.200], ["M9", 105.732, 106.200], ["M9", 105.732, 112.200],
+    ["M9", 105.732, 118.200], ["M9", 105.732, 166.200], ["M9", 105.732, 172.200], ["M9", 105.732, 178.200], ["M9", 138.132, 16.200],
+    ["M9", 138.132, 22.200], ["M9", 138.132, 28.200], ["M9", 127.332, 16.200], ["M9", 127.332, 22.200], ["M9", 127.332, 28.200],
+    ["M9", 138.132, 76.200], ["M9", 138.132, 82.200], ["M9", 138.132, 88.200], ["M9", 127.332, 76.200], ["M9", 127.332, 82.200],
+    ["M9", 127.332, 88.200], ["M9", 138.132, 136.200], ["M9", 138.132, 142.200], ["M9", 138.132, 148.200], ["M9", 127.332, 136.200],
+    ["M9", 127.332, 142.200], ["M9", 127.332, 148.200], ["M9", 170.532, 46.200], ["M9", 170.532, 52.200], ["M9", 170.532, 58.200],
+    ["M9", 159.732, 46.200], ["M9", 159.732, 52.200], ["M9", 159.732, 58.200], ["M9", 170.532, 106.200], ["M9", 170.532, 112.200],
+    ["M9", 170.532, 118.200], ["M9", 159.732, 106.200], ["M9", 159.732, 112.200], ["M9", 159.732, 118.200], ["M9", 170.532, 166.200],
+    ["M9", 170.532, 172.200], ["M9", 170.532, 178.200], ["M9", 159.732, 166.200], ["M9", 159.732, 172.200], ["M9", 159.732, 178.200],
+    ["M9", 202.932, 16.200], ["M9", 202.932, 22.200], ["M9", 202.932, 28.200], ["M9", 192.132, 16.200], ["M9", 192.132, 22.200],
+    ["M9", 192.132, 28.200], ["M9", 202.932, 76.200], ["M9", 202.932, 82.200], ["M9", 202.932, 88.200], ["M9", 192.132, 76.200],
+    ["M9", 192.132, 82.200], ["M9", 192.132, 88.200], ["M9", 202.932, 136.200], ["M9", 202.932, 142.200], ["M9", 202.932, 148.200],
+    ["M9", 192.132, 136.200], ["M9", 192.132, 142.200], ["M9", 192.132, 148.200], ["M9", 224.532, 46.200], ["M9", 224.532, 52.200],
+    ["M9", 224.532, 58.200], ["M9", 224.532, 106.200], ["M9", 224.532, 112.200], ["M9", 224.532, 118.200], ["M9", 224.532, 166.200],
+    ["M9", 224.532, 172.200], ["M9", 224.532, 178.200], ["M9", 256.932, 16.200], ["M9", 256.932, 22.200], ["M9", 256.932, 28.200],
+    ["M9", 256.932, 76.200], ["M9", 256.932, 82.200], ["M9", 256.932, 88.200], ["M9", 256.932, 136.200], ["M9", 256.932, 142.200],
+    ["M9", 256.932, 148.200],
 ]
 sources.VSS = [
-    ["M9", 15.660, 46.200], ["M9", 15.660, 52.200], ["M9", 15.660, 58.200], ["M9", 15.660, 106.200], ["M9", 15.660, 112.200],
-    ["M9", 15.660, 118.200], ["M9", 15.660, 166.200], ["M9", 15.660, 172.200], ["M9", 15.660, 178.200], ["M9", 48.060, 16.200],
-    ["M9", 48.060, 22.200], ["M9", 48.060, 28.200], ["M9", 37.260, 16.200], ["M9", 37.260, 22.200], ["M9", 37.260, 28.200],
-    ["M9", 48.060, 76.200], ["M9", 48.060, 82.200], ["M9", 48.060, 88.200], ["M9", 37.260, 76.200], ["M9", 37.260, 82.200],
-    ["M9", 37.260, 88.200], ["M9", 48.060, 136.200], ["M9", 48.060, 142.200], ["M9", 48.060, 148.200], ["M9", 37.260, 136.200],
-    ["M9", 37.260, 142.200], ["M9", 37.260, 148.200], ["M9", 80.460, 46.200], ["M9", 80.460, 52.200], ["M9", 80.460, 58.200],
-    ["M9", 69.660, 46.200], ["M9", 69.660, 52.200], ["M9", 69.660, 58.200], ["M9", 80.460, 106.200], ["M9", 80.460, 112.200],
-    ["M9", 80.460, 118.200], ["M9", 69.660, 106.200], ["M9", 69.660, 112.200], ["M9", 69.660, 118.200], ["M9", 80.460, 166.200],
-    ["M9", 80.460, 172.200], ["M9", 80.460, 178.200], ["M9", 69.660, 166.200], ["M9", 69.660, 172.200], ["M9", 69.660, 178.200],
-    ["M9", 112.860, 16.200], ["M9", 112.860, 22.200], ["M9", 112.860, 28.200], ["M9", 102.060, 16.200], ["M9", 102.060, 22.200],
-    ["M9", 102.060, 28.200], ["M9", 112.860, 76.200], ["M9", 112.860, 82.200], ["M9", 112.860, 88.200], ["M9", 102.060, 76.200],
-    ["M9", 102.060, 82.200], ["M9", 102.060, 88.200], ["M9", 112.860, 136.200], ["M9", 112.860, 142.200], ["M9", 112.860, 148.200],
-    ["M9", 102.060, 136.200], ["M9", 102.060, 142.200], ["M9", 102.060, 148.200], ["M9", 134.460, 46.200], ["M9", 134.460, 52.200],
-    ["M9", 134.460, 58.200], ["M9", 134.460, 106.200], ["M9", 134.460, 112.200], ["M9", 134.460, 118.200], ["M9", 134.460, 166.200],
-    ["M9", 134.460, 172.200], ["M9", 134.460, 178.200], ["M9", 166.860, 16.200], ["M9", 166.860, 22.200], ["M9", 166.860, 28.200],
-    ["M9", 166.860, 76.200], ["M9", 166.860, 82.200], ["M9", 166.860, 88.200], ["M9", 166.860, 136.200], ["M9", 166.860, 142.200],
-    ["M9", 166.860, 148.200], ["M9", 199.260, 46.200], ["M9", 199.260, 52.200], ["M9", 199.260, 58.200], ["M9", 188.460, 46.200],
-    ["M9", 188.460, 52.200], ["M9", 188.460, 58.200], ["M9", 199.260, 106.200], ["M9", 199.260, 112.200], ["M9", 199.260, 118.200],
-    ["M9", 188.460, 106.200], ["M9", 188.460, 112.200], ["M9", 188.460, 118.200], ["M9", 199.260, 166.200], ["M9", 199.260, 172.200],
-    ["M9", 199.260, 178.200], ["M9", 188.460, 166.200], ["M9", 188.460, 172.200], ["M9", 188.460, 178.200], ["M9", 231.660, 16.200],
-    ["M9", 231.660, 22.200], ["M9", 231.660, 28.200], ["M9", 220.860, 16.200], ["M9", 220.860, 22.200], ["M9", 220.860, 28.200],
-    ["M9", 231.660, 76.200], ["M9", 231.660, 82.200], ["M9", 231.660, 88.200], ["M9", 220.860, 76.200], ["M9", 220.860, 82.200],
-    ["M9", 220.860, 88.200], ["M9", 231.660, 136.200], ["M9", 231.660, 142.200], ["M9", 231.660, 148.200], ["M9", 220.860, 136.200],
-    ["M9", 220.860, 142.200], ["M9", 220.860, 148.200], ["M9", 253.260, 46.200], ["M9", 253.260, 52.200], ["M9", 253.260, 58.200],
-    ["M9", 253.260, 106.200], ["M9", 253.260, 112.200], ["M9", 253.260, 118.200], ["M9", 253.260, 166.200], ["M9", 253.260, 172.200],
-    ["M9", 253.260, 178.200],
+    ["M9", 13.932, 46.200], ["M9", 13.932, 52.200], ["M9", 13.932, 58.200], ["M9", 13.932, 106.200], ["M9", 13.932, 112.200],
+    ["M9", 13.932, 118.200], ["M9", 13.932, 166.200], ["M9", 13.932, 172.200], ["M9", 13.932, 178.200], ["M9", 46.332, 16.200],
+    ["M9", 46.332, 22.200], ["M9", 46.332, 28.200], ["M9", 46.332, 76.200], ["M9", 46.332, 82.200], ["M9", 46.332, 88.200],
+    ["M9", 46.332, 136.200], ["M9", 46.332, 142.200], ["M9", 46.332, 148.200], ["M9", 78.732, 46.200], ["M9", 78.732, 52.200],
+    ["M9", 78.732, 58.200], ["M9", 67.932, 46.200], ["M9", 67.932, 52.200], ["M9", 67.932, 58.200], ["M9", 78.732, 106.200],
+    ["M9", 78.732, 112.200], ["M9", 78.732, 118.200], ["M9", 67.932, 106.200], ["M9", 67.932, 112.200], ["M9", 67.932, 118.200],
+    ["M9", 78.732, 166.200], ["M9", 78.732, 172.200], ["M9", 78.732, 178.200], ["M9", 67.932, 166.200], ["M9", 67.932, 172.200],
+    ["M9", 67.932, 178.200], ["M9", 111.132, 16.200], ["M9", 111.132, 22.200], ["M9", 111.132, 28.200], ["M9", 100.332, 16.200],
+    ["M9", 100.332, 22.200], ["M9", 100.332, 28.200], ["M9", 111.132, 76.200], ["M9", 111.132, 82.200], ["M9", 111.132, 88.200],
+    ["M9", 100.332, 76.200], ["M9", 100.332, 82.200], ["M9", 100.332, 88.200], ["M9", 111.132, 136.200], ["M9", 111.132, 142.200],
+    ["M9", 111.132, 148.200], ["M9", 100.332, 136.200], ["M9", 100.332, 142.200], ["M9", 100.332, 148.200], ["M9", 132.732, 46.200],
+    ["M9", 132.732, 52.200], ["M9", 132.732, 58.200], ["M9", 132.732, 106.200], ["M9", 132.732, 112.200], ["M9", 132.732, 118.200],
+    ["M9", 132.732, 166.200], ["M9", 132.732, 172.200], ["M9", 132.732, 178.200], ["M9", 165.132, 16.200], ["M9", 165.132, 22.200],
+    ["M9", 165.132, 28.200], ["M9", 165.132, 76.200], ["M9", 165.132, 82.200], ["M9", 165.132, 88.200], ["M9", 165.132, 136.200],
+    ["M9", 165.132, 142.200], ["M9", 165.132, 148.200], ["M9", 197.532, 46.200], ["M9", 197.532, 52.200], ["M9", 197.532, 58.200],
+    ["M9", 197.532, 106.200], ["M9", 197.532, 112.200], ["M9", 197.532, 118.200], ["M9", 197.532, 166.200], ["M9", 197.532, 172.200],
+    ["M9", 197.532, 178.200], ["M9", 229.932, 16.200], ["M9", 229.932, 22.200], ["M9", 229.932, 28.200], ["M9", 219.132, 16.200],
+    ["M9", 219.132, 22.200], ["M9", 219.132, 28.200], ["M9", 229.932, 76.200], ["M9", 229.932, 82.200], ["M9", 229.932, 88.200],
+    ["M9", 219.132, 76.200], ["M9", 219.132, 82.200], ["M9", 219.132, 88.200], ["M9", 229.932, 136.200], ["M9", 229.932, 142.200],
+    ["M9", 229.932, 148.200], ["M9", 219.132, 136.200], ["M9", 219.132, 142.200], ["M9", 219.132, 148.200], ["M9", 262.332, 46.200],
+    ["M9", 262.332, 52.200], ["M9", 262.332, 58.200], ["M9", 251.532, 46.200], ["M9", 251.532, 52.200], ["M9", 251.532, 58.200],
+    ["M9", 262.332, 106.200], ["M9", 262.332, 112.200], ["M9", 262.332, 118.200], ["M9", 251.532, 106.200], ["M9", 251.532, 112.200],
+    ["M9", 251.532, 118.200], ["M9", 262.332, 166.200], ["M9", 262.332, 172.200], ["M9", 262.332, 178.200], ["M9", 251.532, 166.200],
+    ["M9", 251.532, 172.200], ["M9", 251.532, 178.200],
 ]
