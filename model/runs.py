@@ -219,6 +219,28 @@ RUNS = [
             Entry(ht(40, 7, data=2, short_gi=True, ldpc=True, ht_length=100),
                   link(38, 178, taps="flat", cfo_hz=4e3)),
         ]),
+        # Short-GI frames from two transmit antennas with the standard's cyclic shifts, each antenna on a single
+        # path. The second antenna's copy keeps the correlation ratio above the threshold for up to 20 samples into
+        # the L-LTF, so a detector that takes the L-STF end from the plateau's fall alone places their data windows
+        # in the next symbol.
+        Run("csd", 16, [
+            Entry(ht(20, 15, short_gi=True), link(38, 1601, taps="flat", cfo_hz=6e3)),
+            Entry(ht(20, 8, short_gi=True), link(38, 1602, taps="flat", cfo_hz=-8e3), gap=SHORT_GAP),
+            Entry(ht(20, 12, short_gi=True), link(38, 1603, taps="flat", cfo_hz=2e3), gap=SHORT_GAP),
+            Entry(ht(40, 10, short_gi=True), link(38, 1604, taps="flat", cfo_hz=-5e3), gap=SHORT_GAP),
+            Entry(ht(40, 14, short_gi=True), link(38, 1605, taps="flat", cfo_hz=9e3), gap=SHORT_GAP),
+            Entry(ht(20, 5, stbc=1, short_gi=True), link(38, 1606, taps="flat", cfo_hz=-3e3), gap=SHORT_GAP),
+            Entry(ht(40, 2, stbc=1, short_gi=True), link(38, 1607, taps="flat", cfo_hz=7e3), gap=SHORT_GAP),
+            Entry(vht(20, 6, data=2, nsts=2, short_gi=True), link(38, 1608, taps="flat", cfo_hz=-9e3), gap=SHORT_GAP),
+            Entry(vht(40, 4, data=2, nsts=2, short_gi=True), link(38, 1609, taps="flat", cfo_hz=4e3), gap=SHORT_GAP),
+            Entry(vht(80, 2, data=2, nsts=2, short_gi=True), link(38, 1610, taps="flat", cfo_hz=-6e3), gap=SHORT_GAP),
+            Entry(vht(20, 3, data=2, nsts=2, stbc=True, short_gi=True), link(38, 1611, taps="flat", cfo_hz=8e3),
+                  gap=SHORT_GAP),
+            Entry(vht(40, 0, data=2, nsts=2, stbc=True, short_gi=True), link(38, 1612, taps="flat", cfo_hz=-2e3),
+                  gap=SHORT_GAP),
+            Entry(vht(80, 1, data=2, nsts=2, stbc=True, short_gi=True), link(38, 1613, taps="flat", cfo_hz=5e3),
+                  gap=SHORT_GAP),
+        ]),
     ]),
     # The minimum energy is lowered to 8 so that the frames at -18 dB are still detected. The noise that rises
     # before the 14 dB frame is then above the detector's floor. The fifth and sixth frames carry 18 dB more noise

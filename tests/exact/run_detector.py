@@ -139,7 +139,142 @@ def build_cases(generator):
         deciding = int(generator.integers(0, 32))
         first_index = (deciding - result.position) & 0xFFFF if result is not None else 0
         cases.append(("wrapping burst %d" % burst, words, first_index, RESET_DETECT))
+    return cases + rise_cases()
+
+
+# RISE ESTIMATE STRETCHES
+# Each stretch is a periodic burst in weak noise whose pattern has a constant magnitude, so that the plateau's end
+# moves by one sample with each sample of length. The length is chosen on the model to put the plateau's end or the
+# rise estimate exactly where the case needs it.
+RISE_SEED = 4711
+RISE_LEAD = 300
+RISE_TAIL = 300
+LOW_RATIO_DETECT = (0x40, 0x20, 0x0040)
+RESTART_LENGTH = 690
+
+
+def rise_stretch(length, level=4000.0, fade=None, inverted=(), noise_level=20.0):
+    """Burst of length samples after RISE_LEAD samples of noise. fade = (first sample, factor per 64, floor)."""
+    generator = np.random.default_rng(RISE_SEED)
+    pattern = np.exp(2j * np.pi * generator.random(64))
+    values = noise(generator, RISE_LEAD + 1200 + RISE_TAIL, noise_level)[:RISE_LEAD + length + RISE_TAIL]
+    n = np.arange(length)
+    envelope = np.ones(length)
+    if fade is not None:
+        first, factor, floor = fade
+        envelope = np.where(n < first, 1.0, np.maximum(factor ** ((n - first) / 64.0), floor))
+    burst = level * envelope * np.tile(pattern, length // 64 + 1)[:length]
+    for position in inverted:
+        burst[position] = -burst[position]
+    values[RISE_LEAD:RISE_LEAD + length] += burst
+    return to_words(values)
+
+
+def rise_terms(words, setting, first_index):
+    """Model result and 64 area / level of its plateau (None for a zero level)."""
+    samples = sample_list(words, first_index)
+    result = detector.detect(samples, *setting)
+    if result is None:
+        return None, None
+    _, _, _, magnitude = detector.plateau_tests(samples, setting[0], setting[2])
+    start = result.plateau_start
+    values = [m >> detector.RISE_SHIFT for m in magnitude[start:start + detector.RISE_WINDOW]]
+    level = sum(values[detector.RISE_WINDOW - detector.RISE_LEVEL:])
+    return result, (sum(values) << 6) // level if level else None
+
+
+def distance(later, earlier):
+    return (later - earlier) & 0xFFFF
+
+
+def tuned(name, setting, first_index, wanted, lengths, **shape):
+    """The first burst length whose stretch meets wanted(result, quotient, first_index), as a case."""
+    for length in lengths:
+        words = rise_stretch(length, **shape)
+        result, quotient = rise_terms(words, setting, first_index)
+        if result is not None and wanted(result, quotient, first_index):
+            return name, words, first_index, setting
+    raise RuntimeError("no burst length gives the stretch '%s'" % name)
+
+
+def overflow_near(lowest, highest):
+    """Test for a quotient in lowest..highest whose wrapped estimate lies 16 to 48 samples before the fall estimate."""
+    def wanted(result, quotient, first_index):
+        # The nine restoring steps leave all ones above 511 and with a zero level
+        steps = 511 if quotient is None else min(quotient, 511)
+        wrapped = (first_index + result.plateau_start + detector.RISE_LAG - (steps & 0xFF)) & 0xFFFF
+        if lowest is None:
+            inside = quotient is None
+        else:
+            inside = quotient is not None and lowest <= quotient <= highest
+        return inside and result.rise_index is None and 16 <= distance(result.fall_index, wrapped) <= 48
+    return wanted
+
+
+def rise_cases():
+    cases = []
+
+    # A level that falls during the plateau's first samples, as fast as a ratio of 0x40 passes, gives a quotient of
+    # 256 or more and so no rise estimate. The length puts the estimate that the quotient's low eight bits would give
+    # well inside the reach of the fall estimate, where a detector that ignored the overflow would take it.
+    cases.append(tuned("rise quotient 256 to 511", LOW_RATIO_DETECT, 0, overflow_near(256, 511), range(300, 1100),
+                       level=20000.0, fade=(16, 0.4, 0.1)))
+    cases.append(tuned("rise quotient 512 or more", LOW_RATIO_DETECT, 0, overflow_near(512, 1 << 20),
+                       range(300, 1100), level=20000.0, fade=(16, 0.3, 0.06)))
+
+    # With no minimum energy, a burst too weak for abs(C) >> 8 gives a zero area and level
+    cases.append(tuned("rise level zero", (0xB4, 0x20, 0x0000), 0, overflow_near(None, None), range(300, 1100),
+                       level=24.0, noise_level=6.0))
+
+    # The plateau ends on the first sample after the rise window and on the next one. A rise estimate can come
+    # within reach of the fall estimate only on a plateau of 480 samples or more, so both keep the fall estimate.
+    ends = {}
+    for after in (detector.RISE_WINDOW, detector.RISE_WINDOW + 1):
+        ends[after] = tuned("plateau end %d samples after its start" % after, RESET_DETECT, 0,
+                            lambda result, quotient, first_index, after=after:
+                            result.position - result.plateau_start == after, range(120, 300))
+        cases.append(ends[after])
+
+    # With samples 12 cycles apart, the closest that the detector takes, the decision on the first sample after the
+    # window comes before the reach test has seen the new rise estimate, and it still holds the one of the plateau
+    # before. The indices put that estimate 32 samples before this fall estimate, so the fall estimate is kept only
+    # because no sample was decided after the window.
+    name, words, _, setting = ends[detector.RISE_WINDOW]
+    _, before_words, before_index, _ = ends[detector.RISE_WINDOW + 1]
+    earlier = detector.detect(sample_list(before_words, before_index), *RESET_DETECT).rise_index
+    ending = detector.detect(sample_list(words, 0), *RESET_DETECT).position
+    first_index = (earlier + detector.END_LAG + 32 - ending) & 0xFFFF
+    cases.append((name + ", samples 12 cycles apart", words, first_index, setting, 12))
+
+    # The rise estimate 63 samples before the fall estimate is taken and 64 before is not, once with the indices
+    # wrapping between the two estimates
+    for reach, first_index in ((63, 0), (64, 0), (63, 0xFC40), (64, 0xFC40)):
+        cases.append(tuned("rise estimate %d before the fall, first index %d" % (reach, first_index), RESET_DETECT,
+                           first_index,
+                           lambda result, quotient, first_index, reach=reach:
+                           result.rise_index is not None and distance(result.fall_index, result.rise_index) == reach,
+                           range(600, 800)))
+
+    # Inverted samples early in the burst fail the test before the plateau has min_plateau samples, so that it starts
+    # again. Two samples restart it 11 samples later, and its rise estimate, from the second start, is taken. Ten
+    # restart it past the rising edge, and the fall estimate is kept where the first start's estimate would be taken.
+    cases.append(restarted_case("plateau restarted early, rise estimate taken", range(72, 74), True))
+    cases.append(restarted_case("plateau restarted late, fall estimate kept", range(84, 94), False))
     return cases
+
+
+def restarted_case(name, inverted, rise_taken):
+    words = rise_stretch(RESTART_LENGTH, inverted=inverted)
+    samples = sample_list(words, 0)
+    result = detector.detect(samples, *RESET_DETECT)
+    unbroken = detector.detect(sample_list(rise_stretch(RESTART_LENGTH), 0), *RESET_DETECT)
+    condition = detector.plateau_tests(samples, RESET_DETECT[0], RESET_DETECT[2])[0]
+    first_pass = condition.index(True)
+    first_length = condition[first_pass:].index(False)
+    assert first_length < RESET_DETECT[1] and result.plateau_start > first_pass, name
+    assert (result.stf_end_index == result.rise_index) == rise_taken, name
+    assert result.stf_end_index != unbroken.stf_end_index and unbroken.stf_end_index == unbroken.rise_index, name
+    return name, words, 0, RESET_DETECT
 
 
 def build_vectors(generator):
@@ -163,13 +298,17 @@ def sample_list(words, first_index):
 def write_commands(path, cases, vectors, generator):
     lines = []
     vector_position = 0
-    for number, (_, words, first_index, (ratio, min_plateau, min_energy)) in enumerate(cases):
+    for number, case in enumerate(cases):
+        _, words, first_index, (ratio, min_plateau, min_energy) = case[:4]
+        spacing = case[4] if len(case) > 4 else None
         low_cycles = int(generator.integers(1, 5))
         lead_cycles = int(generator.integers(1, 8))
         lines.append(0x1 << 60 | low_cycles << 56 | lead_cycles << 52 | ratio << 40 | min_plateau << 32 |
                      min_energy << 16 | number)
         for index, i, q in sample_list(words, first_index):
             gap = 15 if generator.random() < 0.2 else 14
+            if spacing is not None:
+                gap = spacing
             if index == first_index:
                 gap = int(generator.integers(1, 16))
             lines.append(0x2 << 60 | gap << 48 | index << 32 | i << 16 | q)
@@ -187,7 +326,8 @@ def write_commands(path, cases, vectors, generator):
 # EXPECTED AND OBSERVED
 def expected_events(cases, vectors):
     expected = []
-    for number, (_, words, first_index, (ratio, min_plateau, min_energy)) in enumerate(cases):
+    for number, case in enumerate(cases):
+        _, words, first_index, (ratio, min_plateau, min_energy) = case[:4]
         samples = sample_list(words, first_index)
         result = detector.detect(samples, ratio, min_plateau, min_energy)
         if result is None:
