@@ -154,12 +154,45 @@ def false_detections(spec, snr, seed):
     return count, (end - first_data) / SAMPLE_RATE
 
 
+# TIMING
+DELAY_SPREAD = {"flat": 0, "mild": 9, "deep": channel.MAX_DELAY, "echo": channel.MAX_DELAY}
+
+
+def timing_table(trials):
+    print("\nTIMING ERROR OF THE DETECTED L-STF END (samples), %d frames a row, offsets within +-200 kHz" % trials)
+    print("VHT frames from one antenna (one stream) and from two (two streams, cyclic shifts of 0 and -200 ns)")
+    print("short GI: share with d - 16 <= e <= 16 for the channel's delay spread d")
+    print("width  channel  antennas  SNR   within 24  short GI   min   1%  median   99%   max  (of errors within +-100)")
+    for taps in ("flat", "mild", "deep", "echo"):
+        spread = DELAY_SPREAD[taps]
+        for antennas in (1, 2):
+            for width in (20, 40, 80):
+                for snr in (20, 30, 40):
+                    rng = np.random.default_rng([31, width, snr, len(taps), antennas])
+                    errors = []
+                    for _ in range(trials):
+                        link = ChannelSpec(snr_db=snr, cfo_hz=rng.uniform(-200e3, 200e3), taps=taps, seed=0)
+                        spec = FrameSpec("vht", width, 0, nsts=antennas, data_symbols=1)
+                        errors.append(timing_error(spec, link, rng))
+                    near = np.array([e for e in errors if e is not None and abs(e) <= 100])
+                    within24 = np.mean([e is not None and abs(e) <= 24 for e in errors])
+                    short_gi = np.mean([e is not None and spread - 16 <= e <= 16 for e in errors])
+                    print("%2d MHz %-7s %9d %4d %9.1f%% %8.1f%% %5d %4.0f %7.0f %5.0f %5d"
+                          % (width, taps, antennas, snr, 100 * within24, 100 * short_gi, near.min(),
+                             np.percentile(near, 1), np.median(near), np.percentile(near, 99), near.max()))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--quick", action="store_true", help="fewer trials and shorter data")
+    parser.add_argument("--timing", action="store_true", help="the timing table alone")
     args = parser.parse_args()
     trials = 40 if args.quick else 200
     symbols = 250 if args.quick else 2500
+
+    if args.timing:
+        timing_table(trials)
+        return
 
     rng = np.random.default_rng(1)
     check_rotate(rng)
@@ -188,23 +221,7 @@ def main():
             channel_db = "" if points[1] is None else "%.1f" % (points[1] + 10 * np.log10(occupied / 256))
             print("%2d MHz %-9s %s   (%s)" % (width, name, text, channel_db))
 
-    # TIMING
-    print("\nTIMING ERROR OF THE DETECTED L-STF END (samples), %d frames a row, offsets within +-200 kHz" % trials)
-    print("width  channel  SNR   within 24  within 16   min   1%  median   99%   max  (of errors within +-100)")
-    for width in (20, 40, 80):
-        for taps in ("mild", "deep"):
-            for snr in (20, 30, 40):
-                rng = np.random.default_rng([31, width, snr, len(taps)])
-                errors = []
-                for _ in range(trials):
-                    link = ChannelSpec(snr_db=snr, cfo_hz=rng.uniform(-200e3, 200e3), taps=taps, seed=0)
-                    errors.append(timing_error(FrameSpec("vht", width, 0, data_symbols=1), link, rng))
-                near = np.array([e for e in errors if e is not None and abs(e) <= 100])
-                within24 = np.mean([e is not None and abs(e) <= 24 for e in errors])
-                within16 = np.mean([e is not None and abs(e) <= 16 for e in errors])
-                print("%2d MHz %-7s %4d %9.1f%% %9.1f%% %5d %4.0f %7.0f %5.0f %5d"
-                      % (width, taps, snr, 100 * within24, 100 * within16, near.min(), np.percentile(near, 1),
-                         np.median(near), np.percentile(near, 99), near.max()))
+    timing_table(trials)
 
     # WITHOUT A PREAMBLE
     print("\nDETECTIONS IN DATA WITHOUT A PREAMBLE (listening from the first data symbol, re-armed %d samples after"
