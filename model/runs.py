@@ -133,12 +133,11 @@ RUNS = [
         Entry(vht(80, 9), link(27, 54)),
         Entry(vht(80, 2), link(25, 55)),
     ], appended=[
-        # A strong echo 12 samples late makes the detector 25 to 28 samples late, which the escalation budget must
-        # still cover at every multiplier count. The tolerances of two streams behind such an echo are too wide to
-        # judge bins by.
+        # Behind an echo 2 dB down at 12 samples the detector is 5 and 7 samples late, inside the 24 samples that the
+        # bin tolerances cover
         Run("escalate_echo", 56, [
-            Entry(ht(40, 9, data=1), link(24, 602, taps="echo"), check_bins=False),
-            Entry(vht(80, 4, nsts=2), link(36, 707, taps="echo"), check_bins=False),
+            Entry(ht(40, 9, data=1), link(24, 602, taps="echo")),
+            Entry(vht(80, 4, nsts=2), link(36, 707, taps="echo")),
         ]),
     ]),
     Run("resets", 6, [
