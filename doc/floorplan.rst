@@ -130,7 +130,7 @@ positions are fractions of the core width, so the plan survives a change of outl
 west edge on M4, so R0 faces them west and MY faces them east, toward the logic that uses them. A macro is flush with a
 core edge or at least 14 um from it.
 
-.. list-table:: Macro placement of release 1.4, run r19 (die coordinates of the lower-left corner, um)
+.. list-table:: Macro placement of run r22 (die coordinates of the lower-left corner, um)
    :header-rows: 1
 
    * - Instance
@@ -142,37 +142,37 @@ core edge or at least 14 um from it.
    * - ``u_detector.u_delay_ram.u_macro``
      - ``fakeram7_128x64``
      - MY
-     - 23.328
+     - 22.032
      - 86.400
      - west third, pins east to the detector
    * - ``u_replay.u_ring_a0.u_macro``
      - ``fakeram_256x64``
      - R0
-     - 60.912
+     - 59.616
      - 150.240
      - flush north, pins west to the NCO
    * - ``u_replay.u_ring_a1.u_macro``
      - ``fakeram_256x64``
      - MY
-     - 77.632
+     - 76.336
      - 150.240
      - abuts A0, pins east to the FFT
    * - ``u_replay.u_ring_b0.u_macro``
      - ``fakeram_256x64``
      - R0
-     - 60.912
+     - 59.616
      - 2.160
      - flush south, pins west to the NCO
    * - ``u_replay.u_ring_b1.u_macro``
      - ``fakeram_256x64``
      - MY
-     - 77.632
+     - 76.336
      - 2.160
      - abuts B0, pins east to the FFT
    * - ``u_fft.u_delay128.u_macro``
      - ``fakeregfile_128x64``
      - R0
-     - 116.640
+     - 116.208
      - 80.400
      - middle third, on the centre line
    * - ``u_fft.u_delay64.u_macro``
@@ -190,25 +190,25 @@ core edge or at least 14 um from it.
    * - ``u_viterbi.u_decision_ram.u_macro``
      - ``fakeregfile_64x64``
      - R0
-     - 127.440
+     - 127.008
      - 150.240
      - 14 um from the north edge
    * - ``u_bin_pair.u_pair_ram.u_macro``
      - ``fakeram7_256x32``
      - R0
-     - 158.976
+     - 159.408
      - 136.224
      - 14 um from the north edge, toward the combiner
    * - ``u_combiner.u_est_ram.u_macro``
      - ``fakeram_256x128``
      - R0
-     - 210.816
+     - 212.544
      - 55.200
      - east third, pins west to the bin pairing and combiner
    * - ``u_combiner.u_weight_ram.u_macro``
      - ``fakeram_256x128``
      - R0
-     - 251.552
+     - 253.280
      - 55.200
      - flush east, pins west into the combiner channel
 

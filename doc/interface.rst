@@ -385,13 +385,47 @@ approximation, and the other column has offsets drawn within 200 kHz.
 
 Below these SNRs 16 failing samples in a row end the plateau inside the L-STF, and the frame is not detected or is
 detected hundreds of samples early, so that its signal fields are read in the wrong place. A 20 MHz frame of MCS 0,
-whose escalation threshold is 5 dB, is therefore detected reliably only from 16.5 dB. On the mild channel the detected
-L-STF end lies -9 to +16 samples from the true one. On the deep-fade channel it lies up to +31 samples late, and 2 to 5% of
-frames lie more than 24 samples late. A window of a long guard interval stays inside its symbol while the timing
-error e and the channel's delay spread d meet ``d - 32 <= e <= 32`` samples, and a window of a short guard interval
-while they meet ``d - 16 <= e <= 16``. A strong late echo moves the plateau's end with it: with a second path of 0.8
-times the first, 12 samples late, the error reached +32 samples for one-stream frames and +36 for two-stream HT frames
-at 40 dB (60 frames each), so that some of them take intersymbol interference.
+whose escalation threshold is 5 dB, is therefore detected reliably only from 16.5 dB.
+
+The L-STF end is taken from the plateau's rising edge where that estimate is the earlier one, and from its end
+otherwise (plateau test, below). The first samples of the L-LTF still correlate with the L-STF 64 samples before
+them when the frame comes from two transmit antennas with the cyclic shift of its non-HT fields, or over an echo, so
+the end of a plateau is late for those frames, while its rise is not. The table gives the timing error e of the
+detected L-STF end at 20, 30 and 40 dB, over 20, 40 and 80 MHz frames (200 frames each, offsets within 200 kHz,
+``python3 model/detect_study.py --timing`` at commit e3bb582, on the bit-exact model of commit fc4baa1). Frames
+from two antennas carry two streams, and a frame from one antenna one.
+
+.. list-table:: Timing error of the detected L-STF end, in samples at 80 Msps
+   :header-rows: 1
+
+   * - Channel (delay spread d)
+     - One antenna
+     - Two antennas
+     - Frames with ``d - 16 <= e <= 16``, two antennas
+   * - single path (0)
+     - -6 to +2
+     - -12 to +12
+     - 100%
+   * - mild (9)
+     - -8 to +4
+     - -12 to +14
+     - 90 to 98.5%
+   * - deep fade (12)
+     - -7 to +8
+     - -9 to +16
+     - 82.5 to 97%
+   * - echo of 0.8 at 12 samples (12)
+     - -5 to +11
+     - -9 to +18
+     - 94.5 to 99%
+
+A window of a long guard interval stays inside its symbol while the timing error e and the channel's delay spread d
+meet ``d - 32 <= e <= 32`` samples, and a window of a short guard interval while they meet ``d - 16 <= e <= 16``.
+Every frame above meets the first. With one antenna, 93.5 to 100% of the frames meet the second on the deep-fade
+channel and 98 to 100% on the others. The frames that miss it lie up to 5 samples below ``d - 16``, so that the
+tail of the previous symbol reaches into the window, except for some two-antenna frames behind the echo of 0.8,
+which lie up to 2 samples beyond +16. With two antennas the rise itself moves by up to 12 samples either way,
+because the two copies of the L-STF add to an envelope that differs from frame to frame.
 
 Data symbols of a frame whose start was missed can form a plateau. Listening from the first data symbol and again
 920 samples after each detection, over 10 ms of data at each SNR, the detections were:
@@ -568,6 +602,14 @@ The plateau test compares an approximate magnitude of the autocorrelation C with
 ``256 |C| >= ratio P``. The magnitude is 15/16 of the larger plus 15/32 of the smaller of ``|Re C|`` and ``|Im C|``,
 which lies between 0.9375 and 1.048 times ``|C|`` depending on the angle of C, that is on the carrier offset. A ratio
 above 0xF0 can therefore reject a clean L-STF.
+
+The end of a plateau is confirmed by 16 failing samples in a row, and the fall estimate of the L-STF end is the index
+of the confirming sample less 32. The rise estimate uses the plateau's first 160 samples from the one that started it
+(index s). With A the sum of the magnitude, shifted right by 8, over those 160 samples and L its sum over the last 64
+of them, it is ``s + 702 - floor(64 A / L)``, and there is none when ``64 A >= 256 L``. The detector takes the rise
+estimate when it lies 1 to 63 samples before the fall estimate and at least one sample was decided between the 160
+samples and the plateau's end. Otherwise it takes the fall estimate, as for a plateau that started inside the L-STF
+because listening began there.
 
 A subchannel takes part in the signal-field combining when its own L-LTF sums meet ``16 S >= SUBCHANNEL x N``, the
 test of the decision for one subchannel. When no subchannel passes, every soft bit is zero and the fine CFO is left

@@ -70,9 +70,11 @@ Reference receiver
 The receiver (``model/receiver.py``) follows the interface specification step by step in floating point.
 
 * Detector on chain A: delayed autocorrelation over 64 samples, plateau while abs(C) >= 0.70 P and P >> 20 >= 64,
-  end confirmed after 16 failing samples in a row, stf_end_index = confirming sample - 32. The model's windows come
-  from this detector, not from the known frame timing. Over all generated frames but those behind the echo its
-  stf_end error is -10 to +15 samples (mean +0.1), and behind the echo it is +25 and +28.
+  end confirmed after 16 failing samples in a row. stf_end_index is the rise estimate from the area under abs(C)
+  over the plateau's first 160 samples where it lies 1 to 63 samples before the confirming sample - 32, and that
+  sample - 32 otherwise (interface specification, plateau test). The model's windows come from this detector, not
+  from the known frame timing. Over the 91 generated frames with a preamble but those behind the echo its stf_end
+  error is -10 to +8 samples (mean -1.7), and behind the echo it is +5 and +7.
 * Coarse CFO from C in the middle of the plateau, derotation from the L-STF end on. L-LTF windows at w1 and
   w1 + 256, per-subchannel signal and noise sums, fine CFO from the active subchannels, applied from w1 + 576 with
   the phase jump of 5/4 of the fine angle.
@@ -203,7 +205,7 @@ is 1/14 of a sample.
      - 336,000
    * - escalate
      - VHT 20 NSTS 2, VHT 40 STBC, HT 20 MCS 12 (36 dB), VHT 80 MCS 9 at 27 dB (wake), VHT 80 MCS 2 at 25 dB (no
-       wake), then HT 40 MCS 9 (24 dB) and VHT 80 NSTS 2 MCS 4 (36 dB) behind an echo 12 samples late, bins not checked
+       wake), then HT 40 MCS 9 (24 dB) and VHT 80 NSTS 2 MCS 4 (36 dB) behind an echo 12 samples late
      - 36,160
      - 506,240
    * - resets
@@ -235,9 +237,12 @@ is 1/14 of a sample.
        not checked, then short GI on a flat channel at 38 dB within 10 kHz, bins checked: VHT 20 MCS 4, VHT 40 MCS 3
        and VHT 80 MCS 0 with 3 data symbols, HT 20 MCS 2 and HT 40 MCS 4 with 2, then three LDPC-coded frames: HT
        20 MCS 4 with LENGTH 154 (9 data symbols) and HT 20 MCS 1 with STBC and LENGTH 24 (6), whose counts include
-       the extra symbols of the LDPC rule, and HT 40 MCS 7 with LENGTH 100 (2), which has none
-     - 60,320
-     - 844,480
+       the extra symbols of the LDPC rule, and HT 40 MCS 7 with LENGTH 100 (2), which has none. Then thirteen
+       short-GI frames from two antennas, each on a single path at 38 dB within 10 kHz, bins checked: HT 20 MCS 15,
+       8 and 12, HT 40 MCS 10 and 14, HT 20 MCS 5 and HT 40 MCS 2 with STBC, VHT 20, 40 and 80 with two streams
+       and with STBC
+     - 127,360
+     - 1,783,040
    * - levels
      - VHT 80 MCS 2 at -18 dB (30 dB SNR), HT 20 MCS 0 at -6 dB (14 dB), VHT 40 MCS 5 at +4 dB (24 dB), VHT 20
        MCS 1 with its largest value at 0.96 of full scale (30 dB, +150 kHz), VHT 80 MCS 1 at -12 dB (deep fades,
@@ -249,7 +254,7 @@ is 1/14 of a sample.
      - 152,000
      - 2,128,000
 
-Together the runs are 492,584 samples, about 6.9 million core cycles. A run ends when STATUS shows the block
+Together the runs are 559,624 samples, about 7.8 million core cycles. A run ends when STATUS shows the block
 listening with no beat offered, polled each microsecond from the last sample on, or 25 us after the last sample.
 
 The ``levels`` run writes 8 to the minimum energy of DETECT, and the model's detector uses the same floor, so that
@@ -395,8 +400,7 @@ Self-check
   and when the coarse CFO is taken 100 samples earlier. Short-GI data symbols are windowed there as a block would
   window them, 16 samples before the body at the moved timing.
 * For every frame with short-GI data and checked bins, that the tolerances fail when those symbols are windowed at
-  the start of their guard interval with the timing 6 samples early. The eight frames of ``cfo`` have 54% to 100% of
-  their bin values outside there.
+  the start of their guard interval with the timing 6 samples early.
 
 The check was seen to fail on a bad input. ``python3 model/test_model.py --bad-input --quick`` flips bit 7 of the
 annex SIGNAL field and reports::
@@ -408,6 +412,10 @@ annex SIGNAL field and reports::
     ...
     8 passed, 4 failed
 
-with exit status 1. Without ``--bad-input`` the full check reports 238 passed and 2 failed. The two failures are
-the detection checks of the two frames of ``escalate`` behind the echo, whose L-STF end is found 25 and 28 samples
-late, beyond the tolerance's 24 (Reference receiver).
+with exit status 1. Without ``--bad-input`` the full check (commit 89540fd) reports 281 passed and 13 failed. Ten
+failures are the check of moved windows: nine short-GI frames of ``cfo`` from two antennas (the HT 20 MCS 1 frame
+with STBC and eight of the thirteen two-antenna frames at the end of the run) and the HT 40 frame of ``escalate`` behind the echo
+(1 of 1,140 bin values outside). Their detected timing lies -8 to +7 samples from the true one, so a short-GI
+window moved 12 samples more leaves the guard interval. Three are the check of early windows: three 40 MHz frames
+of ``cfo`` from two antennas have no bin value outside their tolerances when windowed 6 samples early at the start
+of the guard interval. Of the 21 short-GI frames checked there, the others have 0.3% to 100% of their values outside.

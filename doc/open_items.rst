@@ -279,11 +279,18 @@ Each was found by a probe or by reading the RTL, and none is covered by a bench 
   data after HT-SIG is plausible rather than a coded 802.11 signal; the four-stream frame writes 0 in the cases'
   two-bit stream field (flags bits 17:16), which the bench reads only in ``workload``. The block reports both frames as
   beyond it after HT-SIG, so neither reaches the bins.
-- The model's self-check (``model/test_model.py``, not in CI) passes 238 of 240 items: the two frames of ``escalate``
-  behind the echo 12 samples late are detected 25 and 28 samples late, beyond the 24 samples that the bin tolerance
-  covers, so their bins are not checked.
-- Behind an echo of 0.8 at 12 samples the detector can be up to 36 samples late, beyond the 32-sample back-off, and
-  the model's cases do not hold such frames.
+- The model's self-check (``model/test_model.py``, not in CI) passes 281 of 294 items (``doc/model.rst``, Self-check).
+  Ten frames with checked bins, nine of them short-GI frames from two antennas in ``cfo``, fail the check that their
+  tolerances hold for windows moved by up to 12 samples, and three 40 MHz two-antenna frames of ``cfo`` fail the
+  check that their tolerances catch a short-GI window 6 samples early at the start of the guard interval. The bench
+  does not notice a block whose short-GI windows sit 6 samples early on those three frames.
+- The detected L-STF end still leaves the short guard interval for some frames over echoes: up to 5 samples below
+  ``d - 16`` on the mild, deep-fade and echo profiles (82.5 to 100% of the frames inside), and up to 2 samples
+  beyond +16 for some two-antenna frames behind the echo of 0.8 (interface specification, Detection). No bench run
+  holds a short-GI frame over an echo.
+- The check of the two ``escalate`` frames behind the echo passes on the detector before the rise estimate as well
+  (windows 25 to 28 samples late, worst 0.74 of a bound), because their tolerances are wide. Only the ``cfo`` frames
+  from two antennas catch that detector.
 - Run r20's routed database keeps 52 markers of the router's own check from the first ECO round:
   37 spacing markers on M1 to M3 (31 of all markers name a supply rail, most of the signal nets named are upper
   levels of the clock trees, which carry a non-default rule), 11 markers that the router left to check again, 3
