@@ -460,3 +460,12 @@ engine's ``l1_h``, 69.3 and 69.4 ps at SS) and ``clknet_leaf_447_core_clk_regs``
 sign-off read a worst register clock slew of 28.2 ps at TT. The moved clock pins left two scan SI pins of their
 neighbours 1.2 ps under hold at FF, which the hold round (``make eco4``) then mended with 11 hold buffers. The clock
 report read an insertion delay of 284.8 ps at SS and 203.8 ps at FF and a skew of ``other`` of 39.0 and 34.6 ps.
+
+In run r22 (release 1.5) the round split one leaf net, ``clknet_leaf_462_core_clk_regs`` (``res_w[1][5]`` and
+``res_w[6][0]`` of the MMSE engine, 64.1 and 64.0 ps at SS), which left hold at -6.8 ps at FF until the hold round
+added 3 hold buffers. The clock report read an insertion delay of 305.4 ps at SS and 228.2 ps at FF and a skew of
+``other`` of 55.8 and 58.1 ps, but the channel-estimate memory's clock (``u_combiner.u_est_ram``) arrived 24.1 ps
+before the mean at FF, beyond the macro group's 20 ps, while it read -11.3 ps at SS. The first ECO round's trim had
+sized the macro gates (``trim_sized: worst macro arrival error +16.8 ps``), and on the final database the macro
+arrivals spread from -24.1 to +16.8 ps at FF, so the report fails on that one pin. Why the trim left that gate so
+early at FF has not been traced.

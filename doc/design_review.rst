@@ -115,9 +115,10 @@ named by their ``+test`` argument.
      - size for the routed area (1.25 times the synthesized cells plus the macros), 56% measured on the routed database
      - utilization and aspect script on the routed database (``make check-routed``): the growth from placement to
        routing was 3%, not the 11% allowed, so run r06 landed at 53.5%; the outline derived from it gives 55.8% at
-       1.400:1 on the routed database of run r07 and 55.5% on run r09; release 1.4's larger RTL reads 57.3% on run r19
-       (missed, ``signoff/pending``), and run r20's larger core read 55.9% but broke the die bound of the
-       specification (``runs/r20_outline.rst``)
+       1.400:1 on the routed database of run r07 and 55.5% on run r09; release 1.4's larger RTL read 57.3% on run
+       r19, and run r20's larger core read 55.9% but broke the die bound of the specification
+       (``runs/r20_outline.rst``); release 1.5 reads 56.7% at 1.418:1 on run r22, in a core widened inside the same
+       die (``doc/floorplan.rst``)
    * - R17
      - The coarse CFO from one 64-sample correlation at 10 dB has a sigma of 7.9 kHz; with no refinement SIG-A2 sees
        34 degrees of phase error, and about 18% of frames read QBPSK as BPSK

@@ -115,12 +115,10 @@ dropped (``runs/r20_outline.rst``).
 Within the die of 270.432 x 194.4 um the core can still grow if the margin shrinks. A margin of 0.432 um on the west
 and east sides (one step of sites and M5 tracks), with 2.16 um kept on the north and south sides for the rows and M4
 tracks, gives a core of 269.568 x 190.08 um (51,239 um2, 1.418:1, within the 0.02 tolerance of the aspect check) and
-56.5% with run r19's area. Run r21 placed it (``make ci-place`` and ``make signoff-early`` on release 1.4's RTL,
-with ``CORE_MARGIN_X`` = 0.432 and ``CORE_MARGIN_Y`` = 2.16 in place of ``CORE_MARGIN``, not committed), and every
-check passed: 55.1% placed (21,050 um2 of cells and taps) inside the window of 53.0 to 56.2%, aspect 1.418, both
-SDCs' flow checks clean with every supply shape connected, and the early sign-off run's placement, constraints and
-exceptions. Run r20's placement read 54.6% and routed 55.9%, so about 56.4% routed is expected. The outline has not
-yet been routed, and the feed points would have to be printed again for it, since the core and its straps move.
+56.5% with run r19's area. Run r21 placed it on release 1.4's RTL at 55.1%, and ``flow/config.mk`` takes it since
+commit 480b6d6 (``CORE_MARGIN_X`` = 0.432, ``CORE_MARGIN_Y`` = 2.16). Run r22 (release 1.5) placed 55.3% (21,150 um2
+of cells and taps) and routed 56.7% in it (21,886 um2 after the last ECO round). The feed points of the sign-off
+configuration were printed again from r22's floorplan, since the core and its straps moved 1.728 um west.
 
 Macro placement
 ---------------

@@ -5,13 +5,14 @@ lrx_top integration notes
 asynchronous clocks. The chip places it as a hard block from its abstract LEF and GDS, and times it either from its
 Liberty models or flat from its netlist, SPEF and constraints. Figures measured on a layout stand in one table at the
 end, each with the run that made it. They are from the release database of run r09 (release 1.0), which is not
-signed off: the README gives the verdict and what is open. Release 1.4 is run r19's database after its hold round,
-which passed the whole sign-off run in ``make signoff`` but misses the utilization target; its views (into
-``build/views/base``, by ``make views``) come from that database and passed the read-back below, with the same 279
-signal pins, outline and supplies, and its figures are in the README's release 1.4 table. Release 1.3, run r17's
-database with run r18's electrical round, was signed off with ``make release`` in run r18 and had its views built the
-same way. Release 1.2, the fine CFO precision ECO's database signed off in run r16, had its
-views built the same way (``build/views/cfo``). The figures in this document were not measured again on either.
+signed off: the README gives the verdict and what is open. Release 1.5 is run r22's database after its hold round;
+its views (into ``build/views``, by ``make views``) come from that database and passed the read-back below, with the
+same 279 signal pins and supplies in a die of the same 270.432 x 194.4 um, and its figures are in the README's
+release 1.5 table. Its core is 269.568 x 190.08 um from (0.432, 2.16) um, so the M9 straps and the feed points lie
+1.728 um further west than in the earlier releases (``signoff/lrx_top_common.toml``). Release 1.4, run r19's database,
+and release 1.3, run r17's database with run r18's electrical round, had their views built the same way. Release
+1.2, the fine CFO precision ECO's database signed off in run r16, had its views built the same way
+(``build/views/cfo``). The figures in this document were not measured again on any of them.
 
 Views
 -----
@@ -398,11 +399,11 @@ All figures are from the release database of run r09 after its two ECO rounds an
 What was not checked
 --------------------
 
-- Release 1.4 is run r19's routed database after its hold round (``runs/r19_release_1_4.rst``). Its sign-off verdict
+- Release 1.5 is run r22's routed database after its hold round (``runs/r22_release_1_5.rst``). Its sign-off verdict
   and the views are given in the README, and the figures of this note were measured on the release database of run
   r09 (release 1.0) and not again since. ``signoff/pending`` lists the project's own misses, none of them a sign-off
-  check: the utilization, the cell estimate and the bench time (``doc/open_items.rst``, which also lists the known
-  limits of the block).
+  check: the cell estimate and the bench time (``doc/open_items.rst``, which also lists the known limits of the
+  block).
 - Timing through the SRAM macros rests on typical-only Liberty views with a 10% derate, so it is an estimate at SS and
   FF. The macros' power is their Liberty power plus 3 mW each.
 - Sign-off timed SS, TT and FF with one set of parasitics, since ASAP7 has one extraction model, so no RC corner was

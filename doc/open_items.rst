@@ -10,7 +10,7 @@ Mutants (``lrx_top:mutants``, closed)
 -------------------------------------
 
 Figure: 27 of 30 caught over all modules, where 26 are needed, and 16 of 20 in control logic, where 14 are needed
-(``signoff run --only mutants`` at commit 17b855a). From release run r09 to commit 54bcfff the figure was 25 of 30.
+(``signoff run --only mutants`` at commit 17b855a, and run r22's sign-off run at commit ccb87e8). From release run r09 to commit 54bcfff the figure was 25 of 30.
 
 Attempts, each a better test for the survivors of its time:
 
@@ -121,7 +121,11 @@ it, and the next run caught it. The survivors of that draw are the seven of rele
 (90% and 80%). Mutant 10 (a constant +2 in one pair sum of a combiner multiplier) and the inverted macro clocks 16
 and 26 are of the kinds described above. The four control survivors were each traced over the twelve runs of
 release 1.3's bench, port by port and cycle by cycle, against the run with no mutant, and read against the RTL; they
-are numbered below as in the draw of release 1.4 (94, 97, 103 and 106 in release 1.3's).
+are numbered below as in the draw of release 1.4 (94, 97, 103 and 106 in release 1.3's). Release 1.5's rise estimate
+moves the numbers of the whole draw again: run r22's sign-off leaves 11 (one bit of a combiner multiplier's
+carry-save tree stuck at 1), 17 and 26 (the inverted clocks of the decision memory's write port and the detector's
+delay line), and the same four control survivors, 27 of 30 and 16 of 20. Whether mutant 11 is the same fault as
+release 1.4's mutant 10 was not checked.
 
 * Mutant 95 drops the state term of ``est_claim`` in ``rtl/lrx_mmse.sv``, so a cycle in IDLE with ``divide_count``
   at 49 would hold the beats. That count is reached in IDLE only in the first cycle after a clear or reset that
@@ -149,8 +153,9 @@ are numbered below as in the draw of release 1.4 (94, 97, 103 and 106 in release
 Cell estimate (``cells_estimate``)
 ----------------------------------
 
-Best figure: 155,271 logic cells at ``COMB_CMULS`` 2 (run r19, sign-off ``size``; release 1.3: 153,400 in run r17;
-release 1.1: 149,093 in run r08f) against the specification's estimate of 50,000. Sign-off ``size`` passes against its limit of 300,000.
+Figure: 156,214 logic cells at ``COMB_CMULS`` 2 (run r22, release 1.5, sign-off ``size``; release 1.4: 155,271 in
+run r19; release 1.3: 153,400 in run r17; release 1.1: 149,093 in run r08f) against the specification's estimate of
+50,000. Sign-off ``size`` passes against its limit of 300,000.
 
 .. list-table::
    :header-rows: 1
@@ -178,35 +183,51 @@ Cause. The plan's unit estimates were low: the FFT's three twiddle multipliers, 
 the NCO's rotation CORDIC are each several thousand cells once mapped, and the design holds about 17,000 flops. No
 setting of ``COMB_CMULS`` comes near the estimate, and the cells are not padded or cut.
 
-Utilization (``utilization``)
------------------------------
+Utilization (``utilization``, met, row removed)
+-----------------------------------------------
 
-Figure: 57.3% of the core in run r19's routed database, release 1.4 (``make check-routed``: 21,778 um2 of cells and
-taps and 7,181 um2 of macros in a core of 266.112 x 190.08 um; sign-off ``placement`` reads 57.25%) against the
-specification's 56% +-1. Release 1.3 read 56.7% on the same floorplan (run r18).
+Figure: 56.7% of the core in run r22's routed database, release 1.5 (``make check-routed``: 21,886 um2 of cells and
+taps and 7,181 um2 of macros in a core of 269.568 x 190.08 um), inside the specification's 56% +-1. Release 1.4 read
+57.3% in a core of 266.112 x 190.08 um (run r19), and release 1.3 56.7% (run r18).
 
-Cause. The floorplan was sized for release 1.3's cells. Release 1.4's repairs add the LDPC unit and a third divider
-job, and synthesis gave 164,689 cells against 162,561. With the ECO rounds' buffers the standard-cell area rose from
-21,314.6 to 21,583.3 um2 (1.3%), which is 0.6 points of utilization. The specification also bounds the die at
-52,600 um2 (sign-off ``goals``), and the outline's die is 52,572 um2, so the core cannot grow with the 2.16 um margin.
+Cause of the miss. The floorplan was sized for release 1.3's cells. Release 1.4's repairs added the LDPC unit and a
+third divider job (164,689 cells synthesized against 162,561), and with the ECO rounds' buffers the standard-cell area
+rose by 1.3%, 0.6 points of utilization. The specification also bounds the die at 52,600 um2 (sign-off ``goals``), and
+the outline's die is 52,572 um2, so the core could not grow with a 2.16 um margin on every side.
 
 Attempts.
 
-- Run r20 (commits 1130cae and d4d7212): the same RTL in a core derived again from run r19's area, 269.136 x 192.24 um
-  with the 2.16 um margin, from an empty ``build/``. It routed at 55.9% (21,760 um2 of cells and taps), and ``make
-  signoff`` ended ``SIGNOFF FAIL lrx_top: 28 passed; failed: goals`` on its die of 53,751 um2 against 52,600. The
-  outline was dropped (``runs/r20_outline.rst``).
-- Next: the same die with a narrower margin on the west and east sides, a core of 269.568 x 190.08 um (56.5% with
-  run r19's area, ``doc/floorplan.rst``). Run r21 placed it with every placement check passing (55.1% placed, against
-  54.6% for run r20, which routed at 55.9%). It needs a run of about 4 h from an empty ``build/``.
+- Run r20 (commits 1130cae and d4d7212): release 1.4's RTL in a core derived again from run r19's area, 269.136 x
+  192.24 um with the 2.16 um margin. It routed at 55.9%, and ``make signoff`` ended ``SIGNOFF FAIL lrx_top: 28 passed;
+  failed: goals`` on its die of 53,751 um2. The outline was dropped (``runs/r20_outline.rst``).
+- Run r21 placed the same die with margins of 0.432 um on the west and east sides, a core of 269.568 x 190.08 um, at
+  55.1% with every placement check passing.
+- Run r22 (release 1.5, ``runs/r22_release_1_5.rst``) laid that outline out from an empty ``build/`` with the RTL of
+  commit fc4baa1, whose rise estimate adds 1,020 synthesized cells: 55.3% placed and 56.7% routed.
+
+Group arrivals (``group_arrivals``)
+-----------------------------------
+
+Figure: the channel-estimate memory's clock pin (``u_combiner.u_est_ram``) arrives 24.1 ps before the mean register
+arrival at FF on run r22's routed database (release 1.5), against the macro group's tolerance of 20 ps; it reads
+-11.3 ps at SS. Every other macro pin lies within -9.8 to +16.8 ps at FF and -3.0 to +12.3 ps at SS, and the ACS and
+port register groups (-9.1 to +11.2 ps), the insertion delay (305.4 ps at SS, 228.2 ps at FF) and the skew outside
+the groups (55.8 and 58.1 ps) are met (clock report of ``make views`` at commit ccb87e8).
+
+Cause. The first ECO round's trim sized the macro gates on the extracted database (``trim_sized: worst macro arrival
+error +16.8 ps``). The later rounds changed no macro gate. Why the channel-estimate memory's gate ends so early at
+FF has not been traced; the same gate was the one outside the window in run r09 (+26.4 ps at SS then).
+
+Attempts: none yet. The next step is a scripted ECO stage on the routed database that sizes that gate, or hangs it
+one level lower, checked at both corners, followed by ``make signoff``.
 
 Bench time (``bench_time``)
 ---------------------------
 
 Best figure: 43 s for the twelve runs in the whole sign-off run of run r11 (commit 7a40e38), against the 40 s aimed
-at. Release 1.4's runs hold 492,584 samples against 317,920 before the repairs of releases 1.3 and 1.4 and the frames
-for the mutant survivors, and took 104 s run alone on the RTL of run r19 (release 1.3: 92 s in run r17's whole
-sign-off run).
+at. Release 1.5's runs hold 559,624 samples against 317,920 before the repairs of releases 1.3 to 1.5 and the frames
+for the mutant survivors, and took 103 s in run r22's sign-off run (release 1.4: 104 s run alone on the RTL of run
+r19; release 1.3: 92 s in run r17's whole sign-off run).
 
 One attempt was made, in commit 27e569a: each run ends when the status register shows listening rather than 25 us
 after its last sample (2,731 us simulated over the twelve runs against 2,831 us). The runs took 111 s at commit
@@ -216,7 +237,7 @@ Cause, measured with ``perf`` on the ``formats`` run of the release bench (Veril
 the run time is Verilator's trigger evaluation, and by its instruction profile most of that is the copy and compare
 of the ``tree`` arrays of the FFT's three twiddle multipliers (``rtl/lrx_fft_cmul.sv``). Each level of such an
 array reads the level before it, so Verilator watches the whole array and copies it at every evaluation pass. The RTL
-changed for releases 1.3 and 1.4 only for defects seen at the ports, not for simulation speed. The remaining time is the design's own evaluation, spread over many small functions;
+changed for releases 1.3 to 1.5 only for defects seen at the ports, not for simulation speed. The remaining time is the design's own evaluation, spread over many small functions;
 shortening the runs further would mean fewer frames.
 
 CI time (met, row removed)
@@ -291,16 +312,14 @@ Each was found by a probe or by reading the RTL, and none is covered by a bench 
 - The check of the two ``escalate`` frames behind the echo passes on the detector before the rise estimate as well
   (windows 25 to 28 samples late, worst 0.74 of a bound), because their tolerances are wide. Only the ``cfo`` frames
   from two antennas catch that detector.
-- Run r20's routed database keeps 52 markers of the router's own check from the first ECO round:
-  37 spacing markers on M1 to M3 (31 of all markers name a supply rail, most of the signal nets named are upper
-  levels of the clock trees, which carry a non-default rule), 11 markers that the router left to check again, 3
-  end-of-line keep-outs on M2 and one cut spacing on V5. Sign-off's ``routing`` and ``drc`` checks pass on that
-  database; its ``routing`` check notes that nets with a non-default rule were held to the LEF's spacing. The cause
-  in the router has not been found.
-- ``flow/eco.tcl`` routes the nets named by leftover markers again up to three times, and in run r20 each repeat (22
-  minutes) left the same 52 markers, so 66 minutes of the run were spent for no change. The repeats now end once one
-  leaves as many markers on the same nets as the one before (commit 82f46ce). That was tried in ``tclsh`` with the
-  router and the report stubbed (one repeat when the markers stay, two when they fall from 52 to 40), not in a run.
+- Run r20's routed database kept 52 markers of the router's own check from the first ECO round, and run r22's first
+  round left 60 of the same kinds: 38 spacing markers (35 on M2, 33 of all markers naming a supply rail, several on
+  upper levels of the clock trees, which carry a non-default rule), 16 left to check again, 3 shorts and 3
+  end-of-line keep-outs. In r22 the second round's routing cleared them, and its database and the later rounds'
+  have none. The cause
+  in the router has not been found. ``flow/eco.tcl`` now ends the repeats of the leftover-violation step once one
+  leaves as many markers on the same nets as the one before (commit 82f46ce); in run r22 that ended them after one
+  repeat of about 22 minutes.
 
 Fine CFO precision ECO (``cfo_eco_setup``, closed) and the time of ``make signoff`` (``signoff_time``, closed)
 --------------------------------------------------------------------------------------------------------------

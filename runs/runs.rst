@@ -331,3 +331,17 @@ reported as beyond the block. Runs r19 and r20 take that RTL.
      - not counted
      - 21,050 (placed)
      - ``doc/floorplan.rst``, Outline
+   * - r22 release 1.5: the detector's rise estimate in a core of 269.568 x 190.08 um, make final from an empty build/
+     - ccb87e8
+     - make final with one ECO round (60 routing violations left, cleared by the second round), the second round (24
+       hold buffers), the electrical round (1 clock buffer) and the hold round (3 hold buffers); make signoff: SIGNOFF
+       PASS, 29 passed; own checks failed the clock report (channel-estimate memory 24.1 ps early at FF); routed
+       utilization 56.7%
+     - +16.2 (sign-off)
+     - 0
+     - +4.5 at FF (sign-off)
+     - 0
+     - 0 after the last three rounds
+     - 168,269
+     - 21,688.7
+     - ``r22_release_1_5.rst``
